@@ -1,0 +1,332 @@
+.. =============================================================================
+.. interface.rst: ports, registers and transfer rules of txps
+.. =============================================================================
+
+=========================
+TXPS interface definition
+=========================
+
+1 Overview
+==========
+
+The ``txps`` macro takes eight 16QAM symbols per cycle of the sample clock
+``clk``, delays them by a programmed number of cycles, filters them with a
+complex FIR filter at two samples per symbol and drives 16 complex 10-bit
+samples per cycle. A 32-bit AHB-Lite slave on the fabric clock ``hclk``
+gives access to the two tap stores and to the control registers. A sync bus
+enters on the south edge, passes one register and leaves on the north edge,
+so that stacked copies form a chain.
+
+``TAPS`` is the filter span in real taps per output (even, 16 to 32). Each
+phase has ``K = TAPS/2`` complex taps. Every rule below holds for any legal
+``TAPS``; figures are given for the chosen value where it matters.
+
+2 Ports
+=======
+
+2.1 Port list
+-------------
+
+All ports are listed in the table below. Widths are in bits.
+
+=====================  =====  =====  ======  =========================================
+Port                   Dir    Width  Clock   Function
+=====================  =====  =====  ======  =========================================
+``clk``                in     1      --      sample clock, 1.0 GHz
+``rst_n``              in     1      --      clk-domain reset, active low
+``hclk``               in     1      --      fabric clock, 500 MHz, asynchronous to clk
+``hresetn``            in     1      --      hclk-domain reset, active low
+``sym_data``           in     32     clk     eight symbols, symbol i in bits [4i+3:4i]
+``sym_valid``          in     1      clk     the cycle carries eight symbols
+``sym_frame``          in     1      clk     symbol 0 of the cycle starts a frame
+``smp_data``           out    320    clk     16 complex samples, sample j in [20j+19:20j]
+``smp_valid``          out    1      clk     the cycle carries 16 samples
+``sync_in_frame``      in     1      clk     sync bus from the copy below
+``sync_in_swap``       in     1      clk     swap request
+``sync_in_time``       in     8      clk     timestamp of the request
+``sync_out_frame``     out    1      clk     sync bus to the copy above
+``sync_out_swap``      out    1      clk
+``sync_out_time``      out    8      clk
+``ahb_sel``            in     1      hclk    HSEL
+``ahb_addr``           in     13     hclk    HADDR, byte address
+``ahb_trans``          in     2      hclk    HTRANS
+``ahb_write``          in     1      hclk    HWRITE
+``ahb_size``           in     3      hclk    HSIZE
+``ahb_wdata``          in     32     hclk    HWDATA
+``ahb_ready``          in     1      hclk    HREADY from the bus
+``ahb_readyout``       out    1      hclk    HREADYOUT
+``ahb_rdata``          out    32     hclk    HRDATA
+``ahb_resp``           out    1      hclk    HRESP
+``scan_en``            in     1      --      scan shift enable
+``test_mode``          in     1      --      test mode, bypasses the reset synchronizers
+``scan_in``            in     8      --      scan chain inputs
+``scan_out``           out    8      --      scan chain outputs
+=====================  =====  =====  ======  =========================================
+
+``scan_en`` and ``test_mode`` must be held low in functional operation. The
+RTL leaves ``scan_in`` unread and drives ``scan_out`` low. Chains 0 to 6
+hold clk flops and chain 7 holds the hclk flops, once they are stitched in
+the layout.
+
+2.2 Resets
+----------
+
+``rst_n`` is asynchronous to ``clk`` and passes a two-stage synchronizer.
+Let e be the first rising edge of ``clk`` at which ``rst_n`` is low. The clk
+domain is reset from edge e+2 on, and symbols on the pins at edges e and e+1
+are still taken. Likewise, if e is the first edge at which ``rst_n`` is high
+again, the domain leaves reset at edge e+2, which is the first edge that
+takes symbols. In test mode the synchronizer is bypassed.
+
+``hresetn`` is synchronous to ``hclk``, as AHB defines it, and resets the
+hclk domain at every edge at which it is low. The first edge at which it is
+high samples an address phase normally.
+
+Every register is reset synchronously, so each clock must run while its
+reset is low. Either reset may be asserted alone, at any time, for at least
+four cycles of its own clock.
+
+3 Data formats
+==============
+
+3.1 Symbols
+-----------
+
+Each symbol is four bits. Bits 3:2 are the in-phase dimension and bits 1:0
+the quadrature one. In each pair the upper bit is the sign (1 is negative)
+and the lower bit the magnitude (1 is 3), as the following table shows.
+
+=====  =====
+Bits   Level
+=====  =====
+00     +1
+01     +3
+10     -1
+11     -3
+=====  =====
+
+Symbol 0 of ``sym_data`` is the earliest of the cycle. A cycle with
+``sym_valid`` low carries no symbols, and ``sym_frame`` is ignored in it.
+
+3.2 Taps
+--------
+
+A tap is a complex number with 8-bit two's complement real and imaginary
+parts, real part in the low byte. Tap store p (p = 0 or 1) holds the taps
+of output phase p. Version v (0 to 63) occupies rows 4v to 4v+3, and row
+4v+r holds taps 4r to 4r+3, tap k in bits [16(k mod 4)+15 : 16(k mod 4)].
+Only the first ceil(K/4) rows of a version are read.
+
+3.3 Filter
+----------
+
+Let x[n] be the n-th valid symbol at the filter input, counting every
+symbol that has left the bulk delay since the clk-domain reset. Symbols
+that precede x[0] are absent and count as zero. For phase p the filter
+computes
+
+    y_p[n] = sum over k = 0 .. K-1 of h_p[k] * x[n-k]
+
+in complex arithmetic, where h_p are the active taps. The real part is
+the sum of hr*xr - hi*xi and the imaginary part the sum of hr*xi + hi*xr,
+2K products each, in 15-bit two's complement without overflow.
+
+Each part s is then shifted right by the programmed shift r (0 to 5) with
+round half up, ``(s + 2^(r-1)) >> r`` for r > 0 with an arithmetic shift,
+and saturated to [-512, 511].
+
+3.4 Samples
+-----------
+
+The samples of symbol i of a cycle (i = 0 to 7) are sample 2i (phase 0)
+and sample 2i+1 (phase 1). Sample j occupies ``smp_data[20j+19:20j]``,
+real part in bits [20j+9:20j] and imaginary part in [20j+19:20j+10]. While
+``smp_valid`` is low, ``smp_data`` is zero.
+
+4 Timing of the data path
+=========================
+
+With bulk delay D, the samples of the symbols that are on the pins in cycle
+T (``sym_valid`` high) appear on ``smp_data`` with ``smp_valid`` high in
+cycle T + 7 + D. Cycles with ``sym_valid`` low give cycles with
+``smp_valid`` low at the same distance. The macro takes eight symbols in
+every cycle and has no back-pressure.
+
+While the clk domain is in reset, ``smp_valid`` is low and symbols on the
+pins are dropped. The first symbol accepted after a reset is x[0], so the
+first samples after reset see absent symbols before it, not a preamble.
+
+5 Sync bus
+==========
+
+The sync bus passes one register without a reset: ``sync_out_*`` in cycle
+c+1 equals ``sync_in_*`` in cycle c, also while the clk domain is in reset.
+
+A cycle in which the registered bus (the value on ``sync_out_*``) has both
+frame and swap high arms a swap and records the timestamp, unless the clk
+domain is in reset. Arming again while armed records the new timestamp.
+
+An armed swap takes effect at the first valid cycle whose symbol 0 carries
+a frame start at the filter input after the shadow taps are complete (see
+section 7). The samples of every symbol of that cycle use the new taps, and
+the swap clears the armed state. A swap that is armed while a load is
+running waits for the load to complete, then for the next frame start.
+
+In a column of copies, copy k sees the bus k cycles after copy 0. All
+copies swap on the same frame if the request is on copy 0's
+``sync_in_*`` at least 15 + 64 + 3 = 82 cycles before that frame's first
+symbol reaches the west edge of any copy, and after the previous frame
+start has passed the filter input of every copy, and every copy's shadow
+is complete by then.
+
+6 Bulk delay
+============
+
+The bulk delay D (0 to 64 cycles) is added between the input register and
+the filter input. Delay 0 is a bypass. A new delay takes effect at one
+clk edge after its register write. From that edge on, the symbols on the
+pins reach the filter input exactly D cycles later than with delay 0.
+Symbols that entered before the change and had not yet reached the filter
+input are dropped, and the filter input is invalid for the first D cycles
+after the change. The filter history (section 3.3) is kept across the
+change.
+
+7 Registers
+===========
+
+7.1 Address map
+---------------
+
+The 13-bit byte address space holds the tap stores in its lower half and
+the registers above, as the following table shows. Only 32-bit transfers
+to word-aligned addresses are accepted.
+
+===============  ===========  ==========================================
+Address          Name         Access
+===============  ===========  ==========================================
+0x0000-0x07FF    TAPS0        tap store 0: row addr[10:3], word addr[2]
+0x0800-0x0FFF    TAPS1        tap store 1: row addr[10:3], word addr[2]
+0x1000           VERSION      read and write
+0x1004           DELAY        read and write
+0x1008           SHIFT        read and write
+0x100C           STATUS       read only
+0x1010-0x1FFF    --           unmapped
+===============  ===========  ==========================================
+
+7.2 Register fields
+-------------------
+
+The register fields are listed below. Bits not listed read as zero and
+ignore writes.
+
+==========  =======  =====  ===========================================
+Register    Bits     Reset  Function
+==========  =======  =====  ===========================================
+VERSION     [5:0]    0      version select; a write starts a load
+DELAY       [6:0]    0      bulk delay in cycles; a value above 64 is stored as 64
+SHIFT       [2:0]    0      output right shift; a value above 5 is stored as 5
+STATUS      [5:0]    0      version of the active taps
+STATUS      [15:8]   0      timestamp recorded at the last arming
+STATUS      [16]     0      LOADING: a load is running
+STATUS      [17]     0      LOADED: the shadow taps are complete
+STATUS      [18]     0      ARMED: a swap is armed
+==========  =======  =====  ===========================================
+
+All registers are in the clk domain and are reset by ``rst_n``.
+
+7.3 Tap store access
+--------------------
+
+A tap-store row is 64 bits, written through a 32-bit holding register that
+both stores share. A write of the low word (addr[2] = 0) loads the holding
+register and leaves the store unchanged. A write of the high word writes the
+whole row, high word from the transfer and low word from the holding
+register. A high-word write with no low-word write before it since the
+clk-domain reset writes zeros in the low word. A read of either word reads
+the row from the store and returns that word. The holding register is reset
+by ``rst_n``; the store contents are not reset.
+
+7.4 Version load and swap
+-------------------------
+
+A write of VERSION starts a load of rows 4v to 4v+ceil(K/4)-1 from both
+stores into the shadow taps, clears LOADED and sets LOADING. When the last
+row is in, LOADING clears and LOADED sets. A new write of VERSION during a
+load restarts it with the new value. The swap (section 5) copies the shadow
+taps into the active taps and the shadow's version into STATUS[5:0].
+
+The active and shadow taps are zero after a clk-domain reset, LOADED is
+clear, and no load runs until VERSION is written, so the macro drives
+zero-valued valid samples until the first swap.
+
+8 AHB-Lite slave
+================
+
+8.1 Transfers
+-------------
+
+The slave samples the address phase when ``ahb_sel``, ``ahb_ready`` and
+``ahb_trans[1]`` are high. IDLE and BUSY transfers get a zero-wait OKAY
+response. Each accepted transfer crosses to the clk domain, and the slave
+holds ``ahb_readyout`` low until the clk side has answered. Write data is
+taken from the first cycle of the data phase.
+
+A transfer completes with OKAY and changes the target as section 7 states.
+``ahb_rdata`` holds the data of the most recent OKAY read and is zero after
+``hresetn``. A transfer takes at most 40 hclk cycles, plus the rest of a
+version load that is running when it reaches the clk side.
+
+8.2 Errors
+----------
+
+The following transfers get a two-cycle ERROR response (``ahb_resp`` high
+with ``ahb_readyout`` low, then both high) and change nothing:
+
+- a size other than 32 bits, or an address that is not word-aligned;
+- an unmapped address, or a write to STATUS;
+- any transfer while the clk domain is in reset or not yet ready after it.
+
+8.3 Order and conflicts
+-----------------------
+
+The cases in which two requests meet on one address or resource have the
+outcomes listed below.
+
+==============================================  ===============================================
+Case                                            Outcome
+==============================================  ===============================================
+AHB access to a store while a load runs         the load has the port; the access waits and completes after it
+VERSION written during a load                   the load restarts with the new version
+Swap armed before the load completes            the swap waits for LOADED, then for the next frame start
+DELAY written in mid-stream                     as section 6: D cycles invalid, then the new delay
+SHIFT written in mid-stream                     samples leaving the output stage from one edge on use the new shift
+Tap store row written while it is loaded        the order is free: the shadow gets the old or the new row
+rst_n alone in mid-traffic                      see section 9
+hresetn alone in mid-traffic                    see section 9
+==============================================  ===============================================
+
+9 Resets of one domain
+======================
+
+9.1 rst_n alone
+---------------
+
+The clk domain drops its symbols, clears the bulk delay, the filter history,
+the taps, the registers and the holding register, and drives ``smp_valid``
+low with ``smp_data`` zero. The sync bus is still forwarded. A transfer that
+reaches the slave while the clk domain is in reset, or before it is ready
+again, gets ERROR. A transfer that was waiting for the clk side when the
+reset came gets ERROR, and may or may not have taken effect. The clk side
+becomes ready a few cycles after the reset ends, and from then on transfers
+complete normally. The hclk domain keeps its state apart from the
+transfer in flight.
+
+9.2 hresetn alone
+-----------------
+
+The slave returns to idle with ``ahb_readyout`` high, ``ahb_resp`` low and
+``ahb_rdata`` zero. A transfer that had already reached the clk side
+completes there. A transfer in the first cycle after ``hresetn`` rises is
+accepted and waits (``ahb_readyout`` low) until the clk side has finished
+any transfer from before the reset, then completes with its own response.
+The data path is not disturbed.
