@@ -172,19 +172,24 @@ section 7). The samples of every symbol of that cycle use the new taps, and
 the swap clears the armed state. A swap that is armed while a load is
 running waits for the load to complete, then for the next frame start.
 
+A swap leaves LOADED set, since the shadow still holds a complete set. A
+later armed swap copies the same shadow again and changes no tap.
+
 In a column of copies, copy k sees the bus k cycles after copy 0. All
-copies swap on the same frame if the request is on copy 0's
-``sync_in_*`` at least 15 + 64 + 3 = 82 cycles before that frame's first
-symbol reaches the west edge of any copy, and after the previous frame
-start has passed the filter input of every copy, and every copy's shadow
-is complete by then.
+copies swap on the same frame if every copy's shadow is complete when the
+request reaches it, and the request is on copy 0's ``sync_in_*`` at least
+15 + 64 + 3 = 82 cycles before that frame's first symbol reaches the west
+edge of any copy, and after the previous frame start has passed the filter
+input of every copy. The rule is sufficient for any bulk delays, though not
+necessary: a copy with a long bulk delay can take a later request.
 
 6 Bulk delay
 ============
 
 The bulk delay D (0 to 64 cycles) is added between the input register and
 the filter input. Delay 0 is a bypass. A new delay takes effect at one
-clk edge after its register write. From that edge on, the symbols on the
+clk edge between the write's address phase and the cycle in which the
+write completes on the bus. From that edge on, the symbols on the
 pins reach the filter input exactly D cycles later than with delay 0.
 Symbols that entered before the change and had not yet reached the filter
 input are dropped, and the filter input is invalid for the first D cycles
@@ -225,7 +230,7 @@ Register    Bits     Reset  Function
 VERSION     [5:0]    0      version select; a write starts a load
 DELAY       [6:0]    0      bulk delay in cycles; a value above 64 is stored as 64
 SHIFT       [2:0]    0      output right shift; a value above 5 is stored as 5
-STATUS      [5:0]    0      version of the active taps
+STATUS      [5:0]    0      version of the active taps (0 also before the first swap)
 STATUS      [15:8]   0      timestamp recorded at the last arming
 STATUS      [16]     0      LOADING: a load is running
 STATUS      [17]     0      LOADED: the shadow taps are complete
@@ -316,9 +321,10 @@ the taps, the registers and the holding register, and drives ``smp_valid``
 low with ``smp_data`` zero. The sync bus is still forwarded. A transfer that
 reaches the slave while the clk domain is in reset, or before it is ready
 again, gets ERROR. A transfer that was waiting for the clk side when the
-reset came gets ERROR, and may or may not have taken effect. The clk side
-becomes ready a few cycles after the reset ends, and from then on transfers
-complete normally. The hclk domain keeps its state apart from the
+reset came gets ERROR, and may or may not have taken effect. A transfer in
+the first hclk cycle after ``rst_n`` rises gets ERROR, because the clk side
+is not yet ready. The clk side is ready again at most 12 hclk cycles after
+``rst_n`` rises, and from then on transfers complete normally. The hclk domain keeps its state apart from the
 transfer in flight.
 
 9.2 hresetn alone

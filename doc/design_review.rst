@@ -1,0 +1,134 @@
+.. =============================================================================
+.. design_review.rst: review findings on the txps plan
+.. =============================================================================
+
+==================
+TXPS design review
+==================
+
+1 Review
+========
+
+The plan of ``txps`` was reviewed before design work by readers who had not
+written it and who had only the requirements and the plan. One reader took
+ordinary operation, one took limits, errors and mode changes, and one took
+the budgets. Each reader worked concrete cases through the plan and reported
+only faults that could be shown with a failing case. Findings reported twice
+were merged. The plan was then corrected, and the corrected plan is the *TXPS
+specification* together with the *TXPS interface definition*.
+
+A change to the architecture after this point is reviewed the same way, and
+its findings are added to the table below.
+
+2 Findings
+==========
+
+The findings are listed below with their failing case, severity, fix and the
+test or run that covers them.
+
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| ID  | Severity | Failing case                       | Fix                            | Covered by                      |
++=====+==========+====================================+================================+=================================+
+| R1  | high     | A write is accepted and its        | The clk side exports a ready   | ``+test=r1_reset_in_flight``    |
+|     |          | request rises, then ``rst_n`` is   | level. If ready falls with a   | (ERROR, no hang, a correct      |
+|     |          | low for 10 cycles before the clk   | request pending, the slave     | access right after the reset)   |
+|     |          | side answers. The clk side loses   | drops the request and ends the | and ``+test=reset_clk``         |
+|     |          | its acknowledge and waits for the  | transfer with ERROR. Such a    |                                 |
+|     |          | request to fall, while the slave   | transfer may or may not have   |                                 |
+|     |          | waits for the acknowledge.         | taken effect.                  |                                 |
+|     |          | ``ahb_readyout`` stays low until   |                                |                                 |
+|     |          | ``hresetn``.                       |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R2  | high     | A tap-store write waits 4 cycles   | The clk side copies the        | ``+test=r2_hreset_behind_load`` |
+|     |          | behind a version load, ``hresetn`` | request word when it takes it  | (read data and the write's      |
+|     |          | is low for one hclk cycle, and a   | and exports a busy level.      | stated outcome) and             |
+|     |          | read follows in the first cycle    | After ``hresetn`` the slave    | ``+test=reset_hclk``            |
+|     |          | after it. The slave raises a new   | raises no request until busy   |                                 |
+|     |          | request before the write is        | and acknowledge are both low.  |                                 |
+|     |          | acknowledged, so the read ends     |                                |                                 |
+|     |          | with the write's response, or the  |                                |                                 |
+|     |          | write takes the read's address.    |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R3  | high     | A clock gate enabled only by valid | Each gate's enable includes    | The testbench's check that      |
+|     |          | passes no edge in reset or in an   | its domain's synchronous       | ``smp_data`` is zero while      |
+|     |          | idle cycle. From an all-ones start | reset, valid flops are not     | ``smp_valid`` is low,           |
+|     |          | the active taps stay at -1 and the | gated, and the output register | ``+test=reset_clk``, and        |
+|     |          | window at -3-3j. After a valid     | is enabled on its stage's      | sign-off's gate-level           |
+|     |          | cycle and an idle one,             | valid or on ``smp_valid`` and  | simulation from random and      |
+|     |          | ``smp_data`` keeps the old sample  | loads zeros.                   | all-ones starts                 |
+|     |          | while ``smp_valid`` is low.        |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R4  | high     | The 32x46 file reads at a clock    | A register between the files.  | ``+test=bulk_delay`` (D = 0, 1, |
+|     |          | edge, so one 32-row ring gives 1   | Delays 1 to 31 come from the   | 2, 31, 32, 33, 63 and 64, and a |
+|     |          | to 31 cycles and a plain cascade   | first file alone and 32 to 64  | change of D in mid-stream)      |
+|     |          | gives 3 to 63. D = 1 and 2 have no | from both, each ring at most   |                                 |
+|     |          | path, and D = 64 reads a row at    | 31 rows, with the same fixed   |                                 |
+|     |          | the edge that rewrites it.         | latency on all paths.          |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R5  | medium   | Copy k sees the sync bus k cycles  | No logic change. The interface | Not covered yet. It needs a     |
+|     |          | after copy 0. A request close to a | definition, section 5, and the | simulation of chained copies    |
+|     |          | frame start swaps the low copies   | integration notes state the    | with different bulk delays that |
+|     |          | at frame N and the high ones at    | window in which the request    | shows one swap frame for all of |
+|     |          | N+1, and different bulk delays     | must reach copy 0.             | them.                           |
+|     |          | widen the spread to about          |                                |                                 |
+|     |          | 80 cycles.                         |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R6  | medium   | The symbol code has no zero level, | A present bit per window slot, | ``+test=first_samples`` (first  |
+|     |          | so a window reset to zero bits     | cleared by reset. An absent    | samples after reset against the |
+|     |          | holds 16 symbols of 1+j. After a   | symbol contributes zero.       | model, which starts from        |
+|     |          | swap at stream start, the first 22 |                                | silence)                        |
+|     |          | samples carry the response to      |                                |                                 |
+|     |          | symbols that were not sent.        |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R7  | high     | With ``scan_en`` held at 1 in the  | The flow's constraints leave   | Sign-off hold in ``shift`` at   |
+|     |          | flow, a clock gate with its test   | ``scan_en`` and ``test_mode``  | FF                              |
+|     |          | enable at 1 passes no edge in the  | free, the sign-off modes set   |                                 |
+|     |          | timer, so chain links under gated  | them by case analysis, and     |                                 |
+|     |          | branches are neither timed nor     | chains are ordered by gate     |                                 |
+|     |          | repaired. At FF a link between two | branch.                        |                                 |
+|     |          | branches 40 ps apart misses hold   |                                |                                 |
+|     |          | by about 25 ps.                    |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R8  | medium   | A stock ASAP7 tree at about 50,000 | A planned tree with clock      | The insertion-delay and skew    |
+|     |          | cells has measured up to 480 ps,   | wires estimated on M5, large   | script at SS after the tree,    |
+|     |          | an ICG adds about 50 ps at SS, and | LVT clock buffers and a skew   | recorded in the runs table      |
+|     |          | the tree builder clocked the SRAMs | bound. SRAM clock pins are     |                                 |
+|     |          | 150 ps ahead of the flops. The     | moved onto the register tree,  |                                 |
+|     |          | plan could only add delay.         | and root delay is added only   |                                 |
+|     |          |                                    | if the tree is short.          |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R9  | medium   | fakeram_256x64 is 16.72 x 42.0 um  | Both stores upright in MY      | The flow's floorplan check      |
+|     |          | with M4 pins on one long side.     | orientation, pins facing east, | (macro orientation) and the     |
+|     |          | Turned by 90 degrees its pins      | offset in x to keep the        | global-route congestion at the  |
+|     |          | would lie on a horizontal edge,    | midline open, with M5 to M7    | midline                         |
+|     |          | and a FinFET macro is not turned.  | free over them.                |                                 |
+|     |          | Upright in both halves of the      |                                |                                 |
+|     |          | core, the two stores leave about   |                                |                                 |
+|     |          | 1 um at the midline.               |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R10 | medium   | The sample pins were driven        | One buffer or inverter per     | Sign-off's electrical check and |
+|     |          | straight from the output register. | output pin after the output    | the output-delay slack at SS    |
+|     |          | Sign-off requires a buffer or pad  | register. About 150 ps of the  |                                 |
+|     |          | at each digital port that          | 280 ps budget remains at SS.   |                                 |
+|     |          | switches, and the ASAP7 scan flop  |                                |                                 |
+|     |          | has only a QN output.              |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R11 | medium   | A core of 14,000 um2 at 46%        | The outline is planned at      | The outline derived from the    |
+|     |          | utilization, less the macros and   | about 180 x 90 um until the    | first synthesis and recorded in |
+|     |          | the scan flops, leaves 0.067 um2   | floorplan netlist is measured. | runs/                           |
+|     |          | for each other cell, which is      |                                |                                 |
+|     |          | below the smallest datapath cells. |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+
+
+The testbench runs are selected by the ``+test`` plusarg. The other entries
+name sign-off checks and the flow's own checks, whose figures are kept in
+runs/.
+
+3 Open coverage
+===============
+
+R5 has no test yet. The fault appears only across a column of copies with
+different bulk delays, and no run simulates such a column yet. The
+physical findings R7 to R11 are covered only once the flow has reached the
+stage that each check needs.

@@ -1,0 +1,514 @@
+.. =============================================================================
+.. spec.rst: txps specification, floorplan and clocking
+.. =============================================================================
+
+==================
+TXPS specification
+==================
+
+1 Design
+========
+
+1.1 Function
+------------
+
+``txps`` shapes and precompensates the transmit signal of one subcarrier and
+one polarization in a 400G coherent DSP. In each cycle of the 1.0 GHz sample
+clock it takes eight 16QAM symbols, delays them by a programmed number of
+cycles, filters them with a complex FIR filter at two samples per symbol and
+drives 16 complex 10-bit samples. The filter merges the root-raised-cosine
+pulse, the dispersion precompensation and the DAC response into one set of
+taps per output phase. Each phase has 64 stored versions of that set, one
+for each fractional delay, and the selected version is swapped in at a frame
+start.
+
+The chip carries eight digital subcarriers per polarization at 8 GBd each.
+It places 16 copies of one GDS in a column between the symbol mapper on the
+west and the subcarrier combiner on the east. Symbols enter on the west edge
+and samples leave on the east edge. A sync bus enters each copy on its south
+edge and leaves on its north edge through one register, so the copies form a
+chain up the column. A 32-bit AHB-Lite slave on the fabric clock gives access
+to the tap stores and the control registers.
+
+The macro is one hardened level in ASAP7, closed at SS (0.63 V, 100 C) with
+5% OCV and with hold closed at FF (0.77 V, 25 C). It is not partitioned,
+because the filter's wiring crosses the block in both directions and any cut
+would put the critical paths on partition ports.
+
+Ports, data formats, registers and transfer rules are defined in the *TXPS
+interface definition* and are not repeated here. The chip team's view of the
+macro is in the *TXPS integration notes*.
+
+1.2 Main figures
+----------------
+
+The main figures of the macro are listed below.
+
+==========================  ===============================================
+Item                        Value
+==========================  ===============================================
+Sample clock ``clk``        1.0 GHz
+Fabric clock ``hclk``       500 MHz, asynchronous to ``clk``
+Throughput                  8 symbols (16 samples) in every cycle, no stalls
+Latency at bulk delay 0     7 cycles (limit 11)
+Bulk delay                  0 to 64 cycles
+Filter span ``TAPS``        24 planned, even values from 16 to 32 allowed
+Tap versions                64 per phase
+Output sample               10-bit real and 10-bit imaginary parts
+Cells                       about 50,000 (plan)
+SRAM macros                 2 fakeram_256x64, 2 fakeregfile_32x46
+Outline                     2:1, about 180 x 90 um (plan, section 5.1)
+==========================  ===============================================
+
+1.3 Names
+---------
+
+The following names are used alike by the RTL, the constraints, the flow and
+the sign-off configuration, and are fixed.
+
+==========================  ===============================================
+Item                        Name
+==========================  ===============================================
+Level and top module        ``txps``
+Sample clock, 1.0 ns        ``clk`` (port and SDC clock)
+Fabric clock, 2.0 ns        ``hclk`` (port and SDC clock)
+Resets, active low          ``rst_n`` (clk domain), ``hresetn`` (hclk domain)
+Modes                       ``func``, ``shift``
+Filter span parameter       ``TAPS``
+SRAM wrappers               ``txps_sram_sp256x64``, ``txps_sram_tp32x46``
+Clock gate wrapper          ``txps_clock_gate``
+Synchronizer wrapper        ``txps_sync``
+==========================  ===============================================
+
+2 Data path
+===========
+
+2.1 Units
+---------
+
+The RTL has one module per file. SRAMs, clock gates and synchronizers are
+instantiated only through their wrappers. The units are listed below in
+data-flow order.
+
+=========================  ======  ==================================================
+Unit                       Clock   Function
+=========================  ======  ==================================================
+``txps_input``             clk     input register at the west edge
+``txps_bulk_delay``        clk     two cascaded 32x46 files with a register between
+``txps_window``            clk     24-symbol history with a present bit per slot
+``txps_fir_lane`` (16)     clk     partial products, carry-save tree, final adder
+``txps_taps``              clk     shadow and active taps with their 3h values
+``txps_tap_store``         clk     two 256x64 stores, version loader, port arbiter
+``txps_output``            clk     shift, round, saturate, output and sync registers
+``txps_regs``              clk     VERSION, DELAY, SHIFT and STATUS
+``txps_ahb``               hclk    AHB-Lite slave with wait states
+``txps_cdc``               both    four-phase request and acknowledge, held words
+=========================  ======  ==================================================
+
+There are eight lanes for each output phase. A lane computes the real and
+imaginary sums of one sample.
+
+2.2 Arithmetic
+--------------
+
+A 16QAM dimension is plus or minus 1 or 3, so a partial product needs no
+multiplier. It is a select among +h, -h, +3h and -3h, with 3h computed once in
+the tap registers. The select-based multiply and the scaling of the sum follow
+section 4 of *10.7 Gb/s transmission over 1200 km of standard single-mode
+fiber by electronic predistortion using FPGA-based real-time digital signal
+processing*. The symmetric-tap folding of that design is not used, because
+the merged filter is not symmetric.
+
+A tap part lies in [-128, 127], so a partial product lies in [-384, 384] and
+takes 10 bits. Each real or imaginary output sums TAPS partial products. The
+largest magnitude is 24 x 384 = 9,216 at the planned span and 32 x 384 =
+12,288 at the largest. Both exceed the 14-bit range (8,191) and fit the
+15-bit range (16,383), so the tree and the final adder are 15 bits wide for
+every legal TAPS and no sum can overflow. The rounding constant of at most
+16 keeps the sum inside 15 bits.
+
+The output stage applies the shift, round and saturation of the interface
+definition, section 3.3. Two's complement samples need no offset, and the
+gain is a power of two set by SHIFT.
+
+2.3 Pipeline and latency
+------------------------
+
+The planned pipeline is shown below. Cycle T is the cycle in which the last
+symbol of a sample's window is on the pins, with bulk delay 0.
+
+=============================================  ==================
+Stage                                          Available in cycle
+=============================================  ==================
+Input register                                 T+1
+Bulk-delay bypass register                     T+2
+Window register                                T+3
+Partial products and first tree stage          T+4
+Second tree stage                              T+5
+Final adder (15-bit sums)                      T+6
+Shift, round and saturate, output register     T+7
+=============================================  ==================
+
+The latency is 7 cycles against the limit of 11. The 4 spare cycles are kept
+for register stages on the tap and symbol broadcasts, to be added only if
+placed timing needs them. Bulk delay D adds exactly D cycles. The workload
+run of the testbench measures the latency and the throughput.
+
+2.4 Memories
+------------
+
+The four SRAM macros are listed below.
+
+=====================  =====  ============  ========  ===================================
+Macro                  Count  Size (um)     Words     Use
+=====================  =====  ============  ========  ===================================
+fakeram_256x64         2      16.72 x 42.0  256 x 64  tap store, one per output phase
+fakeregfile_32x46      2      6.08 x 16.8   32 x 46   bulk delay, cascaded
+=====================  =====  ============  ========  ===================================
+
+A tap is 16 bits (8-bit real and imaginary parts), so a 64-bit row holds four
+taps, and a version of four rows holds up to 16 taps. That is K = TAPS/2 at
+the largest span. Sixty-four versions of four rows fill the 256 rows. At
+TAPS = 24 a version uses ceil(12/4) = 3 rows, and a load reads 3 rows from
+each store in parallel. The fourth row of each version is then unused.
+
+A bulk-delay row holds one input cycle, which is 32 symbol bits with valid
+and frame (34 of the 46 bits). Both files are written in every cycle. Delay 0
+takes the bypass register. Delays 1 to 31 come from the first file alone and
+32 to 64 from both files through the register between them. Each file runs
+as a ring of at most 31 rows, so that no row is read at the edge that
+rewrites it. All paths, the bypass included, have the same fixed latency. A
+row that is read before it has been written since the reset or the last delay
+change is marked invalid.
+
+3 Control
+=========
+
+3.1 Register access
+-------------------
+
+Each AHB transfer crosses into the clk domain through one four-phase request
+and acknowledge handshake. The hclk side holds the request word (address,
+data, direction), and the clk side copies it into its own register when it
+takes the request. The clk side holds the response word (read data, error).
+Each crossing is therefore a held word qualified by a request or acknowledge
+that passes a two-stage synchronizer. The slave holds ``ahb_readyout`` low
+until the acknowledge has returned.
+
+Register access and the version loader both use the single port of each tap
+store. The loader has priority, and an AHB access waits for it.
+
+3.2 Version load and swap
+-------------------------
+
+A write of VERSION loads ceil(K/4) rows from each store into the shadow taps.
+A swap is armed from the sync bus and copies the shadow into the active taps
+at the first frame start that reaches the filter input after the shadow is
+complete, so all samples of that cycle use the new taps. The rules are those
+of the interface definition, sections 5 and 7.4. The conditions under which
+all 16 copies swap on one frame are in the integration notes, section 2.2.
+
+4 Filter span
+=============
+
+``TAPS`` is planned at 24. It is set once, after the first synthesis, to the
+even value from 16 to 32 whose synthesized cell count lies nearest 50,000.
+Throughput and latency are the same for every value, and the chosen value is
+fixed with the outline at RTL freeze.
+
+The measured figures are entered in the following table when the first
+synthesis is recorded in runs/.
+
+==========================  ===============  ====================================
+Item                        Plan             Measured
+==========================  ===============  ====================================
+TAPS                        24               *to be entered after first synthesis*
+Cells, synthesized netlist  about 50,000     *to be entered after first synthesis*
+Cells at other TAPS tried   --               *to be entered after first synthesis*
+==========================  ===============  ====================================
+
+5 Floorplan
+===========
+
+5.1 Outline
+-----------
+
+The outline is a 2:1 rectangle with its long side running west to east. It
+is sized so that the floorplan netlist, after the scan swap, fills 46% of the
+core with standard cells and macros. The utilization starts this low because
+the adder trees' fan-in wiring needs the room.
+
+The plan's area budget is shown below.
+
+=====================================  ============  ===============  ==========
+Item                                   Count         Unit area (um2)  Area (um2)
+=====================================  ============  ===============  ==========
+Tap stores (16.72 x 42.0 um)           2             702.2            1,404
+Bulk-delay files (6.08 x 16.8 um)      2             102.1            204
+Scan flops (SDFHx1, 1.35 x 0.27 um)    about 5,000   0.365            1,823
+Other cells (mean)                     about 45,000  0.09             4,050
+Total                                                                 7,481
+=====================================  ============  ===============  ==========
+
+The core is then 7,481 / 0.46 = 16,264 um2. At 2:1 the height is
+sqrt(16,264 / 2) = 90.2 um and the width 180.4 um, about 180 x 90 um.
+
+**This outline is the plan's estimate.** It stands until the first synthesis
+is recorded in runs/. The outline is then derived again by the same
+arithmetic from the measured floorplan netlist, and the figures are entered
+in the following table.
+
+==============================  ===============  ====================================
+Item                            Plan             Measured
+==============================  ===============  ====================================
+Scan flops                      about 5,000      *to be entered after first synthesis*
+Standard-cell area (um2)        5,873            *to be entered after first synthesis*
+Core area at 46% (um2)          16,264           *to be entered after first synthesis*
+Core outline (um)               180 x 90         *to be entered after first synthesis*
+==============================  ===============  ====================================
+
+5.2 Placement
+-------------
+
+The floorplan follows the data flow. Symbols enter at the middle of the west
+edge. The input register and the two bulk-delay files are placed beside the
+pins, with the files' pins facing east, and feed the window at the west end
+of the horizontal midline. The south half of the core holds the eight phase-0
+lanes and the north half the eight phase-1 lanes. Each lane is a horizontal
+stripe whose sums flow east. The output stage is a column along the east
+edge, and each lane's 20 output pins lie at its own stripe, so the pin order
+follows the stripes and not the bus index.
+
+Tap store 0 lies in the south half and tap store 1 in the north half, each in
+the west part of its half and flush with its outer edge, so each phase's taps
+spread through its own half only. A store has its pins on M4 along one 42 um
+side, and a FinFET macro is not turned by 90 degrees, so both stores stand
+upright. Their pins lie on the west side of the macro's own outline, so the MY
+orientation turns them to face east, as it does for the bulk-delay files.
+Placed at the same x in a 90 um core, the stores would leave
+90 - 2 x 42.0 = 6 um at the midline, less their halos. They are therefore offset in x, which
+keeps the midline channel open for the symbol broadcast. The stores block M1
+to M4 only, and wires may cross them on M5 to M7.
+
+The AHB slave, the crossing and the registers are placed at the west edge near
+their pins. The sync pins lie near the east end of the south and north
+edges, at identical x offsets on the same layer, so stacked copies abut.
+
+5.3 Pins
+--------
+
+Pins on the west and east edges are on M4 and pins on the north and south
+edges on M5. Both layers have a 0.048 um track pitch, and pins are placed at
+least two tracks (0.096 um) apart. The pin count of each edge is compared
+with its length below, using the plan's outline.
+
+=====  ===========  =====  ======================================  =====  ==========
+Edge   Length (um)  Layer  Signals                                 Pins   Span (um)
+=====  ===========  =====  ======================================  =====  ==========
+East   90           M4     samples 320, valid 1                    321    30.8
+West   90           M4     symbols 34, AHB 87, clocks and resets   143    13.7
+                           4, test 18
+North  180          M5     sync bus out 10                         10     1.0
+South  180          M5     sync bus in 10                          10     1.0
+=====  ===========  =====  ======================================  =====  ==========
+
+The 484 pins fit with room to spare. On the east edge each of the 16 lane
+stripes is 90 / 16 = 5.6 um high and takes its 20 pins in 1.9 um, with
+``smp_valid`` at the midline. On the west edge the pins fill about 14 um
+around the midline. The tap stores reach to within 3 um of the midline from
+either side, so they stand back from the west edge, with the input register,
+the bulk-delay files and the AHB logic between them and the pins.
+
+5.4 Routing and power grid
+--------------------------
+
+Signals are routed on M1 to M7. The power grid has M1 and M2 rails, M8
+horizontal and M9 vertical straps, and via stacks between them. The supply
+pins are the M9 straps. They run the full height of the macro at a fixed
+pitch and offset, so that stacked copies continue each other's grid.
+
+=====================  ==============================================
+Item                   Value
+=====================  ==============================================
+M9 strap pitch         *to be entered when the power grid is built*
+M9 strap offset        *to be entered when the power grid is built*
+=====================  ==============================================
+
+The static IR drop must stay within 3% of the supply on each rail. For the
+analysis each fakeram_256x64 counts 3 mW and each fakeregfile_32x46 counts
+1.5 mW, which adds 9 mW of macro power to the standard cells' power on the
+workload. The drop is taken from the M9 pins, so the chip's grid adds its
+own drop on top of it.
+
+6 Clocks and timing
+===================
+
+6.1 Clocks and modes
+--------------------
+
+The two clocks are listed below.
+
+======  ==========  ===========  ==================================================
+Clock   ``func``    ``shift``    Domain
+======  ==========  ===========  ==================================================
+clk     1.0 ns      10 ns        data path, taps, tap stores, registers
+hclk    2.0 ns      10 ns        AHB slave and the hclk side of the crossing
+======  ==========  ===========  ==================================================
+
+The sign-off modes hold the test inputs by case analysis, as shown below.
+
+=========  ===========  =============  =========================================
+Mode       ``scan_en``  ``test_mode``  Use
+=========  ===========  =============  =========================================
+func       0            0              functional operation
+shift      1            1              scan shift at 100 MHz on both clocks
+=========  ===========  =============  =========================================
+
+Clock uncertainty is 30 ps for setup and 8 ps for hold in both modes. Inputs
+are driven by BUFx4_ASAP7_75t_R and outputs drive 5 fF, which stands for a
+chip-level repeater beside the macro edge.
+
+6.2 Clock tree
+--------------
+
+The clk tree must give an insertion delay of 300 to 350 ps at SS, clock gates
+included, and a skew of no more than 80 ps. The chip balances all 16 copies
+and the combiner on one tree, and these two targets are what it plans with.
+
+A stock tree at this size has measured up to 480 ps, an ICG adds about 50 ps
+at SS, and the tree builder has clocked SRAMs 150 ps ahead of the flops. The
+tree is therefore planned. Clock wires are estimated on M5, the clock buffers
+are LVT with large drive, the tree builder is given a skew bound, and the SRAM
+clock pins are moved onto the register tree after it is built. Delay is
+added at the root only if the tree comes out short. Port registers are kept
+within 40 ps (half the skew bound) of the mean arrival.
+
+The clk pin lies at the middle of the west edge and the hclk pin beside the
+AHB pins. Clock gates are instantiated through ``txps_clock_gate`` for each
+register group with an enable (taps, registers, AHB words, and the pipeline
+stages on their valid). The gate's test enable is ``scan_en``.
+
+6.3 Port budgets
+----------------
+
+The port budgets count from the mean clock arrival at the registers. A port
+path inside the macro has the period, less the outside delay, the 30 ps setup
+uncertainty and 40 ps for a port register clocked away from the mean. The
+budgets and the time they leave inside are shown below.
+
+========================  =====  ===========  ============  ==============
+Ports                     Mode   Input delay  Output delay  Left inside
+========================  =====  ===========  ============  ==============
+``sym_*``                 func   450 ps       --            480 ps
+``smp_*``                 func   --           650 ps        280 ps
+``sync_in_*``             func   500 ps       --            430 ps
+``sync_out_*``            func   --           500 ps        430 ps
+``ahb_*`` (hclk)          func   800 ps       800 ps        1,130 ps
+test ports                func   40%          40%           --
+all ports                 shift  40%          40%           --
+========================  =====  ===========  ============  ==============
+
+The sample outputs are the tight case, with 1,000 - 650 - 30 - 40 = 280 ps.
+Each output register stands in the column at the east edge, and only the port
+buffer that sign-off requires at a switching port lies between it and the
+pin. One buffer or inverter is placed per pin, because the ASAP7 scan flop
+has only a QN output. The flop, that buffer and the short wire are estimated
+at about 130 ps at SS, which leaves about 150 ps of slack. The measured
+slack is recorded in runs/ and replaces this estimate.
+
+Hold at the ports counts from a minimum outside delay of zero.
+
+6.4 Crossings and exceptions
+----------------------------
+
+The two clocks are asynchronous. Each path between them either carries a held
+word or enters a two-stage synchronizer. These paths, and ``rst_n`` into its
+synchronizer, are bounded by set_max_delay of one clk period (1.0 ns)
+ignoring clock latency, with their hold check cut. The bound keeps a held
+word settled well before the synchronized request or acknowledge that
+qualifies it is used. Each exception in the constraints carries its reason.
+
+6.5 Cells and estimates
+-----------------------
+
+SLVT cells are held to 25% of all cells (about 12,500 at 50,000 cells). LVT
+is unrestricted.
+
+The SRAM macros have typical views only. Their arcs are derated by 10% at
+every corner, and each figure that rests on them is an estimate.
+
+7 Test
+======
+
+Scan is full. The flops are swapped for scan flops after the floorplan and
+stitched by location after the first global placement into the chains below.
+Each chain holds one clock domain.
+
+=========  =======  ============================  ====================================
+Chains     Clock    Flops (plan)                  Flops (measured)
+=========  =======  ============================  ====================================
+0 to 6     clk      about 5,000 in all, balanced  *to be entered after scan stitching*
+7          hclk     the hclk domain               *to be entered after scan stitching*
+=========  =======  ============================  ====================================
+
+ASAP7 scan flops have no asynchronous reset, so all registers are reset
+synchronously behind reset synchronizers. The synchronizer flops stay off the
+chains, and ``test_mode`` bypasses them. Chains are ordered by clock-gate
+branch to keep shift hold paths local. At 100 MHz a clk chain of about 700
+flops loads in about 7 us.
+
+The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that
+hold repair sees both the functional and the shift paths. A clock gate whose
+test enable is held at 1 passes no edge in the timer, and the shift paths
+under gated branches would otherwise go untimed. Only the sign-off modes set
+the two inputs by case analysis (section 6.1).
+
+8 Special cases
+===============
+
+8.1 Reset of one domain
+-----------------------
+
+Either reset may be asserted alone at any time, with the rules of the
+interface definition, sections 2.2 and 9. Because the resets are synchronous,
+each clock must run while its reset is low.
+
+The clk side exports a ready level and a busy level to the slave. Ready is
+cleared by ``rst_n`` and set again only after the clk side has seen the
+request low, so a request from before the reset is not executed twice. If
+ready falls while a request is pending, the slave drops the request and ends
+the transfer with ERROR. After ``hresetn`` alone the slave raises no new
+request until busy and acknowledge are both low. A transfer in the first
+cycle after the reset then waits and completes with its own response.
+
+Each clock gate's enable includes its domain's synchronous reset, so that a
+reset reaches the gated registers. After a clk-domain reset the window's
+present bits are clear, and absent symbols contribute zero. The first samples
+after a reset therefore see silence before the first symbol, rather than a
+run of 1+j, which the all-zero symbol code would give.
+
+The sync register has no reset, so a copy in reset still forwards the bus to
+the copies above. Its swap request is ignored while the clk domain is in
+reset.
+
+8.2 Idle cycles
+---------------
+
+Valid flops are never gated. The output register is enabled on its stage's
+valid or on ``smp_valid``, and it loads zeros when the stage is invalid.
+``smp_data`` is therefore zero in any cycle in which ``smp_valid`` is low.
+
+8.3 Change of bulk delay
+------------------------
+
+A new delay applies as the interface definition, section 6, states. Rows
+that have not been written since the change are read as invalid, so no
+symbol from before the change reaches the filter through the new path.
+
+8.4 Swap across the column
+--------------------------
+
+Copy k of the column sees the sync bus k cycles after copy 0, and the bulk
+delays of the copies differ by up to 64 cycles. The copies swap on the same
+frame only if the request meets the window of the interface definition,
+section 5. The integration notes, section 2.2, work an example.
