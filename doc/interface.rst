@@ -169,8 +169,10 @@ domain is in reset. Arming again while armed records the new timestamp.
 An armed swap takes effect at the first valid cycle whose symbol 0 carries
 a frame start at the filter input after the shadow taps are complete (see
 section 7). The samples of every symbol of that cycle use the new taps, and
-the swap clears the armed state. A swap that is armed while a load is
-running waits for the load to complete, then for the next frame start.
+the swap clears the armed state. If a new arming falls in the cycle of a
+swap, the swap takes place and the new arming stays, with its timestamp. A
+swap that is armed while a load is running waits for the load to complete,
+then for the next frame start.
 
 A swap leaves LOADED set, since the shadow still holds a complete set. A
 later armed swap copies the same shadow again and changes no tap.
@@ -187,14 +189,14 @@ necessary: a copy with a long bulk delay can take a later request.
 ============
 
 The bulk delay D (0 to 64 cycles) is added between the input register and
-the filter input. Delay 0 is a bypass. A new delay takes effect at one
-clk edge between the write's address phase and the cycle in which the
-write completes on the bus. From that edge on, the symbols on the
-pins reach the filter input exactly D cycles later than with delay 0.
-Symbols that entered before the change and had not yet reached the filter
-input are dropped, and the filter input is invalid for the first D cycles
-after the change. The filter history (section 3.3) is kept across the
-change.
+the filter input. Delay 0 is a bypass. A write of DELAY takes effect at one
+clk edge W between the write's address phase and the cycle in which the
+write completes on the bus. The filter input is invalid for the D cycles
+after W, and the symbols that the input register takes at edge W or later
+reach the filter input exactly D cycles later than with delay 0. Symbols
+taken before W that had not yet reached the filter input are dropped. A
+write of the value already held restarts the delay in the same way. The
+filter history (section 3.3) is kept across the change.
 
 7 Registers
 ===========
@@ -260,9 +262,10 @@ row is in, LOADING clears and LOADED sets. A new write of VERSION during a
 load restarts it with the new value. The swap (section 5) copies the shadow
 taps into the active taps and the shadow's version into STATUS[5:0].
 
-The active and shadow taps are zero after a clk-domain reset, LOADED is
-clear, and no load runs until VERSION is written, so the macro drives
-zero-valued valid samples until the first swap.
+The active taps are zero after a clk-domain reset, LOADED is clear, and no
+load runs until VERSION is written, so the macro drives zero-valued valid
+samples until the first swap. The shadow taps are not reset, since no swap
+can read them before a load has completed.
 
 8 AHB-Lite slave
 ================
