@@ -1,0 +1,49 @@
+# =============================================================================
+# pdn.tcl: M1 and M2 rails, M8 and M9 mesh, M9 pins
+# =============================================================================
+
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# -----------------------------------------------------------------------------
+# Core grid
+# -----------------------------------------------------------------------------
+
+# The M9 straps are the supply pins. They run the full height of the die at
+# a fixed pitch from its west edge, so copies stacked north to south continue
+# each other's grid.
+define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with GROUND
+
+add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
+
+# M8 carries the horizontal straps in the core margin, north and south, where
+# they tie the M9 straps into a mesh. Over the rows an M8 strap would keep the
+# via stacks from the rails of both nets within about 0.6 um of it, and
+# pdngen then leaves those rails unconnected.
+add_pdn_ring -grid core -layers {M8 M9} -widths 0.6 -spacings 0.5 -core_offsets 1.5
+
+# Straps of each net every 5.4 um, so that both nets cross every macro,
+# the 6.08 um bulk-delay files included.
+add_pdn_stripe -grid core -layer M9 -width 0.8 -pitch 5.4 -offset 1.0 -spacing 1.9 \
+    -extend_to_boundary
+
+add_pdn_connect -grid core -layers {M1 M2}
+
+# Vias above M6 need a wider cut pitch than pdngen takes by default (V6 and
+# V8 spacing), and the stacks from the rails are kept to two cuts so that
+# they block few signal tracks.
+add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
+add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
+
+# -----------------------------------------------------------------------------
+# Macro grid
+# -----------------------------------------------------------------------------
+
+# The M4 supply stripes of each SRAM rise to the M9 straps that cross it.
+define_pdn_grid -name macros -voltage_domains CORE -macro \
+    -cells {fakeram_256x64 fakeregfile_32x46}
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 2
