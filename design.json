@@ -26,12 +26,24 @@
   "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
   "bench": {
     "top": "txps_tb",
-    "files": ["tb/txps_tb.sv"],
+    "files": ["tb/txps_tb_pkg.sv", "tb/txps_tb.sv"],
     "inc": [],
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=reset_clk",
+      "+test=reset_hclk",
+      "+test=r1_reset_in_flight",
+      "+test=r2_hreset_behind_load",
+      "+test=bulk_delay",
+      "+test=first_samples",
+      "+test=vectors",
+      "+test=ahb_errors",
+      "+test=swap_timing",
+      "+test=sync_bus"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/txps_model.py",

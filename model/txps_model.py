@@ -1,0 +1,615 @@
+#!/usr/bin/env python3
+# =============================================================================
+# txps_model.py: cycle-accurate reference model of txps
+# =============================================================================
+
+import argparse
+import random
+import sys
+
+# -----------------------------------------------------------------------------
+# Constants
+# -----------------------------------------------------------------------------
+
+TAPS = 24
+LEVELS = (1, 3, -1, -3)
+SAMPLE_MIN = -512
+SAMPLE_MAX = 511
+MAX_DELAY = 64
+MAX_SHIFT = 5
+LINE_DEPTH = 64
+
+TAPS0_BASE = 0x0000
+TAPS1_BASE = 0x0800
+VERSION_ADDR = 0x1000
+DELAY_ADDR = 0x1004
+SHIFT_ADDR = 0x1008
+STATUS_ADDR = 0x100C
+
+VECTOR_MAGIC = 0x54585053
+VECTOR_FORMAT = 1
+CMD_END = 0
+CMD_WRITE = 1
+CMD_READ = 2
+CMD_WAIT_LOADED = 3
+CMD_STREAM = 4
+RECORD_WORDS = 13
+
+# -----------------------------------------------------------------------------
+# Arithmetic
+# -----------------------------------------------------------------------------
+
+
+def signed(value, bits):
+    value &= (1 << bits) - 1
+    return value - (1 << bits) if value >> (bits - 1) else value
+
+
+def symbol_value(code):
+    return LEVELS[(code >> 2) & 3], LEVELS[code & 3]
+
+
+def symbols_of(data):
+    return [(data >> (4 * i)) & 0xF for i in range(8)]
+
+
+def tap_of_row(row, slot):
+    word = (row >> (16 * slot)) & 0xFFFF
+    return signed(word, 8), signed(word >> 8, 8)
+
+
+def tap_word(real, imag):
+    return ((imag & 0xFF) << 8) | (real & 0xFF)
+
+
+def round_shift(value, shift):
+    if shift == 0:
+        return value
+    return (value + (1 << (shift - 1))) >> shift
+
+
+def saturate(value):
+    return max(SAMPLE_MIN, min(SAMPLE_MAX, value))
+
+
+def shape(value, shift):
+    return saturate(round_shift(value, shift))
+
+
+def filter_sum(taps, window):
+    """Complex sum of h[k] * x[n-k]; window[k] is x[n-k] or None if absent."""
+    real = 0
+    imag = 0
+    for (tap_real, tap_imag), symbol in zip(taps, window):
+        if symbol is None:
+            continue
+        sym_real, sym_imag = symbol
+        real += tap_real * sym_real - tap_imag * sym_imag
+        imag += tap_real * sym_imag + tap_imag * sym_real
+    assert -(1 << 14) <= real < (1 << 14) and -(1 << 14) <= imag < (1 << 14)
+    return real, imag
+
+
+def pack_samples(samples):
+    data = 0
+    for index, (real, imag) in enumerate(samples):
+        data |= (((imag & 0x3FF) << 10) | (real & 0x3FF)) << (20 * index)
+    return data
+
+
+def ahb_error(addr, size, write):
+    """True for a transfer that the slave answers with ERROR whatever the state."""
+    if size != 2 or addr & 3:
+        return True
+    if addr >= 0x1010:
+        return True
+    return write and addr == STATUS_ADDR
+
+
+def clamp_delay(data):
+    return min(data & 0x7F, MAX_DELAY)
+
+
+def clamp_shift(data):
+    return min(data & 0x7, MAX_SHIFT)
+
+
+# -----------------------------------------------------------------------------
+# Cycle model
+# -----------------------------------------------------------------------------
+
+
+class Slot:
+    __slots__ = ("valid", "frame", "data")
+
+    def __init__(self, valid=False, frame=False, data=0):
+        self.valid = bool(valid)
+        self.frame = bool(frame) and bool(valid)
+        self.data = data if valid else 0
+
+
+EMPTY = Slot()
+
+
+class Txps:
+    """One copy of the macro, stepped once per clk cycle.
+
+    cycle() returns the outputs during the cycle and then applies the rising
+    edge at its end, which samples the given pins. access() performs a
+    register or tap-store transfer on the clk side at the edge just applied.
+    """
+
+    def __init__(self, taps=TAPS, load_cycles=None):
+        assert taps % 2 == 0 and 16 <= taps <= 32
+        self.k = taps // 2
+        self.rows = (self.k + 3) // 4
+        self.load_cycles = load_cycles or self.rows
+        self.stores = [[None] * 256 for _ in range(2)]
+        self.sync_first = True
+        self.sync_second = True
+        self.sync_bus = (0, 0, 0)
+        self._reset()
+
+    def _reset(self):
+        zero_taps = [[(0, 0)] * self.k for _ in range(2)]
+        self.version = 0
+        self.delay = 0
+        self.delay_active = 0
+        self.delay_pending = False
+        self.shift = 0
+        self.holding = 0
+        self.loading = False
+        self.loaded = False
+        self.load_version = 0
+        self.load_step = 0
+        self.shadow = [list(phase) for phase in zero_taps]
+        self.shadow_version = 0
+        self.active = [list(phase) for phase in zero_taps]
+        self.active_version = 0
+        self.armed = False
+        self.timestamp = 0
+        self.inreg = EMPTY
+        self.line = [EMPTY] * LINE_DEPTH
+        self.fi = EMPTY
+        self.history = [None] * (self.k - 1)
+        self.pipe = [None] * 4
+        self.out = None
+
+    # Status and outputs
+
+    @property
+    def in_reset(self):
+        return not self.sync_second
+
+    def status(self):
+        return (self.active_version
+                | self.timestamp << 8
+                | int(self.loading) << 16
+                | int(self.loaded) << 17
+                | int(self.armed) << 18)
+
+    def outputs(self):
+        valid = self.out is not None
+        data = pack_samples(self.out) if valid else 0
+        return valid, data, self.sync_bus
+
+    # One cycle
+
+    def cycle(self, sym_valid=0, sym_frame=0, sym_data=0,
+              sync_frame=0, sync_swap=0, sync_time=0, rst_n=1):
+        result = self.outputs()
+        reset = not self.sync_second
+        self.sync_second = self.sync_first
+        self.sync_first = bool(rst_n)
+        bus = self.sync_bus
+        self.sync_bus = (int(bool(sync_frame)), int(bool(sync_swap)), sync_time & 0xFF)
+        if reset:
+            self._reset()
+            return result
+        self._edge(Slot(sym_valid, sym_frame, sym_data), bus)
+        return result
+
+    def _edge(self, pins, bus):
+        # Swap at a frame start on the filter input
+        taps = self.active
+        armed = self.armed
+        if self.fi.valid and self.fi.frame and self.armed and self.loaded:
+            taps = self.shadow
+            self.active = [list(phase) for phase in self.shadow]
+            self.active_version = self.shadow_version
+            armed = False
+        if bus[0] and bus[1]:
+            armed = True
+            self.timestamp = bus[2]
+        self.armed = armed
+
+        # Version load, one row of each store per step
+        if self.loading:
+            self._load_step()
+
+        # Filter and output pipeline
+        sums = self._filter(self.fi, taps) if self.fi.valid else None
+        last = self.pipe[-1]
+        self.out = None if last is None else [
+            (shape(real, self.shift), shape(imag, self.shift)) for real, imag in last]
+        self.pipe = [sums] + self.pipe[:-1]
+
+        # Bulk delay
+        fi = self.inreg if self.delay_active == 0 else self.line[self.delay_active - 1]
+        self.line = [self.inreg] + self.line[:-1]
+        if self.delay_pending:
+            self.line = [EMPTY] * LINE_DEPTH
+            self.delay_active = self.delay
+            self.delay_pending = False
+        self.fi = fi
+        self.inreg = pins
+
+    def _load_step(self):
+        self.load_step += 1
+        if self.load_step < self.load_cycles:
+            return
+        for phase in range(2):
+            for row in range(self.rows):
+                content = self.stores[phase][4 * self.load_version + row]
+                if content is None:
+                    raise ValueError("load of an unwritten tap-store row")
+                for slot in range(4):
+                    tap = 4 * row + slot
+                    if tap < self.k:
+                        self.shadow[phase][tap] = tap_of_row(content, slot)
+        self.shadow_version = self.load_version
+        self.loading = False
+        self.loaded = True
+
+    def _filter(self, slot, taps):
+        sequence = self.history + [symbol_value(code) for code in symbols_of(slot.data)]
+        sums = []
+        for index in range(8):
+            newest = self.k - 1 + index
+            window = [sequence[newest - tap] for tap in range(self.k)]
+            for phase in range(2):
+                sums.append(filter_sum(taps[phase], window))
+        self.history = sequence[-(self.k - 1):]
+        return sums
+
+    # Register and tap-store access
+
+    def access(self, write, addr, data=0, size=2):
+        """Returns (error, read data). A store access during a load is refused."""
+        if ahb_error(addr, size, write) or self.in_reset:
+            return True, 0
+        if addr < VERSION_ADDR:
+            store = addr >> 11 & 1
+            row = addr >> 3 & 0xFF
+            high = addr >> 2 & 1
+            if self.loading:
+                raise RuntimeError("tap-store access while a load runs")
+            if write:
+                if high:
+                    self.stores[store][row] = (data & 0xFFFFFFFF) << 32 | self.holding
+                else:
+                    self.holding = data & 0xFFFFFFFF
+                return False, 0
+            content = self.stores[store][row] or 0
+            return False, (content >> (32 * high)) & 0xFFFFFFFF
+        if write:
+            if addr == VERSION_ADDR:
+                self.version = data & 0x3F
+                self.loading = True
+                self.loaded = False
+                self.load_version = self.version
+                self.load_step = 0
+            elif addr == DELAY_ADDR:
+                self.delay = clamp_delay(data)
+                self.delay_pending = True
+            elif addr == SHIFT_ADDR:
+                self.shift = clamp_shift(data)
+            return False, 0
+        value = {VERSION_ADDR: self.version, DELAY_ADDR: self.delay,
+                 SHIFT_ADDR: self.shift, STATUS_ADDR: self.status()}[addr]
+        return False, value
+
+
+# -----------------------------------------------------------------------------
+# Vector file
+# -----------------------------------------------------------------------------
+
+
+class Program:
+    """Commands for the vectors run, replayed against the model as they are added."""
+
+    def __init__(self, model):
+        self.model = model
+        self.words = []
+        self.notes = []
+
+    def write(self, addr, data):
+        error, _ = self.model.access(True, addr, data)
+        assert not error
+        self.words += [CMD_WRITE, addr, data & 0xFFFFFFFF]
+
+    def read(self, addr):
+        error, value = self.model.access(False, addr)
+        assert not error
+        self.words += [CMD_READ, addr, value]
+        return value
+
+    def write_row(self, store, row, content):
+        base = TAPS1_BASE if store else TAPS0_BASE
+        self.write(base + 8 * row, content & 0xFFFFFFFF)
+        self.write(base + 8 * row + 4, content >> 32)
+
+    def wait_loaded(self):
+        for _ in range(100):
+            if self.model.loaded:
+                break
+            self.model.cycle()
+        assert self.model.loaded
+        self.words.append(CMD_WAIT_LOADED)
+
+    def stream(self, cycles):
+        self.words += [CMD_STREAM, len(cycles)]
+        for pins in cycles:
+            valid, data, bus = self.model.cycle(**pins)
+            stimulus = (int(bool(pins.get("sym_valid")))
+                        | int(bool(pins.get("sym_frame"))) << 1
+                        | int(bool(pins.get("sync_frame"))) << 2
+                        | int(bool(pins.get("sync_swap"))) << 3
+                        | (pins.get("sync_time", 0) & 0xFF) << 8)
+            expected = int(valid) | bus[0] << 2 | bus[1] << 3 | bus[2] << 8
+            self.words += [pins.get("sym_data", 0) & 0xFFFFFFFF, stimulus, expected]
+            self.words += [(data >> (32 * word)) & 0xFFFFFFFF for word in range(10)]
+
+    def end(self):
+        self.words.append(CMD_END)
+
+
+def random_row(rng, extreme=False):
+    content = 0
+    for slot in range(4):
+        if extreme:
+            real = rng.choice((-128, -127, 127, rng.randint(-128, 127)))
+            imag = rng.choice((-128, 127, 0, rng.randint(-128, 127)))
+        else:
+            real = rng.randint(-128, 127)
+            imag = rng.randint(-128, 127)
+        content |= tap_word(real, imag) << (16 * slot)
+    return content
+
+
+def random_sync(rng):
+    frame = rng.random() < 0.5
+    swap = (not frame) and rng.random() < 0.5
+    return {"sync_frame": int(frame), "sync_swap": int(swap),
+            "sync_time": rng.randrange(256)}
+
+
+def stream_cycles(rng, count, valid_rate, frame_every, arms, delay,
+                  saturate_at=(), start_frame=None):
+    """Random symbol cycles. arms maps a cycle index to a timestamp."""
+    cycles = []
+    since_frame = 0
+    for index in range(count):
+        pins = random_sync(rng)
+        valid = rng.random() < valid_rate
+        if start_frame is not None and index < start_frame:
+            valid = False
+        pins["sym_valid"] = int(valid)
+        if valid:
+            since_frame += 1
+            frame = since_frame >= frame_every or index == start_frame
+            if frame:
+                since_frame = 0
+            pins["sym_frame"] = int(frame)
+            if any(first <= index < first + 6 for first in saturate_at):
+                pins["sym_data"] = rng.choice((0xFFFFFFFF, 0x55555555, 0xDDDDDDDD))
+            else:
+                pins["sym_data"] = rng.getrandbits(32)
+        else:
+            pins["sym_frame"] = int(rng.random() < 0.3)
+            pins["sym_data"] = rng.getrandbits(32)
+        if index in arms:
+            pins.update(sync_frame=1, sync_swap=1, sync_time=arms[index])
+        cycles.append(pins)
+
+    # An arm and a swap on the same edge have no stated order, so the frame
+    # that would reach the filter input in the arming cycle is removed.
+    for index in arms:
+        clash = index - 1 - delay
+        if 0 <= clash < count:
+            cycles[clash]["sym_frame"] = 0
+    return cycles
+
+
+def idle_cycles(count):
+    return [{} for _ in range(count)]
+
+
+def build_vectors(seed, taps):
+    """The vectors run: two configurations, a swap at x[0] and one mid-stream."""
+    rng = random.Random(seed)
+    model = Txps(taps)
+    program = Program(model)
+    first_version = 5
+    second_version = 41
+
+    # Tap stores, all four rows of each version
+    for store in range(2):
+        for row in range(4):
+            program.write_row(store, 4 * first_version + row, random_row(rng))
+            program.write_row(store, 4 * second_version + row, random_row(rng, extreme=True))
+    program.read(TAPS1_BASE + 8 * (4 * second_version + 1) + 4)
+    program.read(TAPS0_BASE + 8 * (4 * first_version))
+
+    # First configuration, swap on x[0]
+    program.write(SHIFT_ADDR, 2)
+    program.write(DELAY_ADDR, 0)
+    program.write(VERSION_ADDR, first_version)
+    program.wait_loaded()
+    program.read(STATUS_ADDR)
+    first = idle_cycles(2) + stream_cycles(
+        rng, 320, 0.85, 12, {1: 0x5A, 190: 0xC3}, 0, saturate_at=(60, 240), start_frame=6)
+    program.stream(first + idle_cycles(24))
+    program.read(STATUS_ADDR)
+
+    # Second configuration, swap in mid-stream behind a long bulk delay
+    program.write(VERSION_ADDR, second_version)
+    program.wait_loaded()
+    program.write(SHIFT_ADDR, 0xF)
+    program.write(SHIFT_ADDR, 0x9)
+    program.write(DELAY_ADDR, 0xCF)
+    program.read(DELAY_ADDR)
+    program.write(DELAY_ADDR, 37)
+    program.read(DELAY_ADDR)
+    program.read(SHIFT_ADDR)
+    program.read(STATUS_ADDR)
+    second = stream_cycles(rng, 300, 0.95, 9, {150: 0x17}, 37, saturate_at=(40, 200))
+    program.stream(second + idle_cycles(37 + 24))
+    program.read(STATUS_ADDR)
+    program.read(VERSION_ADDR)
+    program.end()
+    return program.words
+
+
+def write_vectors(path, words, seed, taps):
+    name = path.rsplit("/", 1)[-1]
+    lines = [
+        "// " + "=" * 77,
+        "// %s: model vectors for the vectors run" % name,
+        "// " + "=" * 77,
+        "// Generated by python3 -m model.txps_model vectors --seed %d --taps %d; do not edit."
+        % (seed, taps),
+        "%08x" % VECTOR_MAGIC,
+        "%08x" % VECTOR_FORMAT,
+        "%08x" % taps,
+    ]
+    lines += ["%08x" % word for word in words]
+    with open(path, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+
+# -----------------------------------------------------------------------------
+# Self-test
+# -----------------------------------------------------------------------------
+
+
+def selftest():
+    # Symbol levels
+    assert symbol_value(0b0000) == (1, 1)
+    assert symbol_value(0b0111) == (3, -3)
+    assert symbol_value(0b1110) == (-3, -1)
+
+    # Tap layout, real byte low
+    row = 0x0403_02FF_7F80_0101
+    assert tap_of_row(row, 0) == (1, 1)
+    assert tap_of_row(row, 1) == (-128, 127)
+    assert tap_of_row(row, 2) == (-1, 2)
+    assert tap_of_row(row, 3) == (3, 4)
+
+    # One product: (2 - j)(3 - j) = 5 - 5j
+    assert filter_sum([(2, -1)], [(3, -1)]) == (5, -5)
+
+    # Largest sum for K = 12: taps 127 - 128j, symbols -3 - 3j
+    assert filter_sum([(127, -128)] * 12, [(-3, -3)] * 12) == (-9180, 36)
+
+    # Round half up and saturation
+    assert shape(5, 1) == 3
+    assert shape(-5, 1) == -2
+    assert shape(-6, 2) == -1
+    assert shape(-7, 2) == -2
+    assert shape(2047, 2) == 511
+    assert shape(2043, 2) == 511
+    assert shape(2041, 2) == 510
+    assert shape(-600, 0) == -512
+    assert shape(-2050, 2) == -512
+    assert shape(-2047, 2) == -512
+    assert shape(-2046, 2) == -511
+
+    # Sample packing: sample 1 = 3 - 2j
+    assert pack_samples([(0, 0), (3, -2)]) == ((0x3FE << 10 | 3) << 20)
+
+    # Latency 7 + D and silence before x[0]
+    for delay in (0, 1, 33, 64):
+        model = Txps()
+        for store in range(2):
+            model.stores[store][0] = tap_word(1, 0) | tap_word(2, 0) << 16
+            model.stores[store][1] = 0
+            model.stores[store][2] = 0
+        model.access(True, DELAY_ADDR, delay)
+        model.access(True, VERSION_ADDR, 0)
+        model.cycle(sync_frame=1, sync_swap=1, sync_time=9)
+        for _ in range(4):
+            model.cycle()
+        assert model.loaded and model.armed
+        first = None
+        for index in range(delay + 12):
+            pins = {"sym_valid": 1, "sym_frame": 1, "sym_data": 0x0000_0051} if index == 0 else {}
+            valid, data, _ = model.cycle(**pins)
+            if valid and first is None:
+                first = index
+                # x[0] = 1 + 3j, x[1] = 3 + 3j, x[2] = 1 + j, with h[0] = 1 and h[1] = 2
+                # y[0] = 1 + 3j, y[1] = x[1] + 2 x[0] = 5 + 9j, y[2] = x[2] + 2 x[1] = 7 + 7j
+                assert data & 0xFFFFF == (3 << 10 | 1)
+                assert (data >> 40) & 0xFFFFF == (9 << 10 | 5)
+                assert (data >> 80) & 0xFFFFF == (7 << 10 | 7)
+        assert first == 7 + delay, (delay, first)
+        assert model.status() == 9 << 8 | 1 << 17
+
+    # Delay change in mid-stream: 3 to 2 drops 3 cycles and leaves a 2-cycle gap
+    model = Txps()
+    model.access(True, DELAY_ADDR, 3)
+    model.cycle()
+    model.cycle()
+    valid_cycles = []
+    for index in range(60):
+        if index == 20:
+            model.access(True, DELAY_ADDR, 2)
+        valid, _, _ = model.cycle(sym_valid=1, sym_data=index)
+        valid_cycles.append(valid)
+    gap = [index for index in range(60) if index >= 10 and not valid_cycles[index]]
+    assert gap == [27, 28], gap
+
+    # Tap-store holding register and register clamps
+    model = Txps()
+    model.access(True, TAPS1_BASE + 8 * 7 + 4, 0x12345678)
+    assert model.access(False, TAPS1_BASE + 8 * 7) == (False, 0)
+    model.access(True, TAPS0_BASE + 8 * 3, 0xCAFEF00D)
+    model.access(True, TAPS1_BASE + 8 * 9 + 4, 0x0BADBEEF)
+    assert model.stores[1][9] == 0x0BADBEEF_CAFEF00D
+    assert model.access(True, DELAY_ADDR, 0x41) == (False, 0)
+    assert model.access(False, DELAY_ADDR) == (False, 64)
+    model.access(True, SHIFT_ADDR, 6)
+    assert model.access(False, SHIFT_ADDR) == (False, 5)
+    assert model.access(True, STATUS_ADDR, 0) == (True, 0)
+    assert ahb_error(0x1010, 2, False) and ahb_error(0x1002, 2, False) and ahb_error(0x1000, 1, False)
+    print("selftest passed")
+
+
+# -----------------------------------------------------------------------------
+# Command line
+# -----------------------------------------------------------------------------
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="txps reference model")
+    parser.add_argument("--selftest", action="store_true", help="run the hand-checked cases")
+    commands = parser.add_subparsers(dest="command")
+    vectors = commands.add_parser("vectors", help="write the vector file of the vectors run")
+    vectors.add_argument("--seed", type=int, default=1)
+    vectors.add_argument("--taps", type=int, default=TAPS)
+    vectors.add_argument("--out", default="tests/cases/txps_vectors.hex")
+    args = parser.parse_args(argv)
+    if args.selftest:
+        selftest()
+        return 0
+    if args.command == "vectors":
+        words = build_vectors(args.seed, args.taps)
+        write_vectors(args.out, words, args.seed, args.taps)
+        print("wrote %s (%d words)" % (args.out, len(words) + 3))
+        return 0
+    parser.print_help()
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,1943 @@
+// =============================================================================
+// txps_tb.sv: self-checking top-level testbench of txps
+// =============================================================================
+
+`timescale 1ns / 1ps
+
+module txps_tb;
+
+  import txps_tb_pkg::*;
+
+  // ---------------------------------------------------------------------------
+  // Limits
+  // ---------------------------------------------------------------------------
+
+  localparam int    WATCHDOG_NS    = 60000;
+  localparam int    TRANSFER_LIMIT = 48;
+  localparam int    READY_CYCLES   = 40;
+  localparam int    RESET_SETTLE   = 8;
+  localparam int    LOAD_SLACK     = 64;
+  localparam int    MAX_HYPOTHESES = 256;
+  localparam int    MAX_MESSAGES   = 40;
+  localparam int    VECTOR_WORDS   = 32768;
+  localparam string VECTOR_FILE    = "tests/cases/txps_vectors.hex";
+
+  // ---------------------------------------------------------------------------
+  // Run options and clocks
+  // ---------------------------------------------------------------------------
+
+  real   period_ns = 1.0;
+  real   hclk_phase_ns = 0.8;
+  string test_name = "workload";
+  int    seed = 1;
+
+  logic clk = 1'b0;
+  logic hclk = 1'b0;
+
+  // ---------------------------------------------------------------------------
+  // Design under test
+  // ---------------------------------------------------------------------------
+
+  logic         rst_n = 1'b0;
+  logic         hresetn = 1'b0;
+  logic [31:0]  sym_data = '0;
+  logic         sym_valid = 1'b0;
+  logic         sym_frame = 1'b0;
+  logic [319:0] smp_data;
+  logic         smp_valid;
+  logic         sync_in_frame = 1'b0;
+  logic         sync_in_swap = 1'b0;
+  logic [7:0]   sync_in_time = '0;
+  logic         sync_out_frame;
+  logic         sync_out_swap;
+  logic [7:0]   sync_out_time;
+  logic         ahb_sel = 1'b0;
+  logic [12:0]  ahb_addr = '0;
+  logic [1:0]   ahb_trans = '0;
+  logic         ahb_write = 1'b0;
+  logic [2:0]   ahb_size = '0;
+  logic [31:0]  ahb_wdata = '0;
+  logic         ahb_ready;
+  logic         ahb_readyout;
+  logic [31:0]  ahb_rdata;
+  logic         ahb_resp;
+  logic         scan_en = 1'b0;
+  logic         test_mode = 1'b0;
+  logic [7:0]   scan_in = '0;
+  logic [7:0]   scan_out;
+
+  txps dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .hclk           (hclk),
+    .hresetn        (hresetn),
+    .sym_data       (sym_data),
+    .sym_valid      (sym_valid),
+    .sym_frame      (sym_frame),
+    .smp_data       (smp_data),
+    .smp_valid      (smp_valid),
+    .sync_in_frame  (sync_in_frame),
+    .sync_in_swap   (sync_in_swap),
+    .sync_in_time   (sync_in_time),
+    .sync_out_frame (sync_out_frame),
+    .sync_out_swap  (sync_out_swap),
+    .sync_out_time  (sync_out_time),
+    .ahb_sel        (ahb_sel),
+    .ahb_addr       (ahb_addr),
+    .ahb_trans      (ahb_trans),
+    .ahb_write      (ahb_write),
+    .ahb_size       (ahb_size),
+    .ahb_wdata      (ahb_wdata),
+    .ahb_ready      (ahb_ready),
+    .ahb_readyout   (ahb_readyout),
+    .ahb_rdata      (ahb_rdata),
+    .ahb_resp       (ahb_resp),
+    .scan_en        (scan_en),
+    .test_mode      (test_mode),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  // ---------------------------------------------------------------------------
+  // Reporting and random numbers
+  // ---------------------------------------------------------------------------
+
+  int          errors = 0;
+  longint      sample_checks = 0;
+  longint      response_checks = 0;
+  int          vector_checks = 0;
+  int          aborted_transfers = 0;
+  int          most_hypotheses = 1;
+  logic [31:0] random_state [3] = '{32'h1234_5678, 32'h9abc_def1, 32'h0fed_cba9};
+
+  localparam int RANDOM_CLK  = 0;
+  localparam int RANDOM_BUS  = 1;
+  localparam int RANDOM_TEST = 2;
+
+  function automatic void fail(string message);
+    errors++;
+    if (errors <= MAX_MESSAGES) $display("ERROR %0.1f ns [%s] %s", $realtime, test_name, message);
+    if (errors == MAX_MESSAGES) $display("ERROR further messages suppressed");
+  endfunction
+
+  function automatic logic [31:0] random_word(int source);
+    logic [31:0] value;
+    value = random_state[source];
+    value ^= value << 13;
+    value ^= value >> 17;
+    value ^= value << 5;
+    random_state[source] = value;
+    return value;
+  endfunction
+
+  function automatic int random_below(int source, int limit);
+    return int'(random_word(source) % limit);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Shared models of registers and tap stores
+  // ---------------------------------------------------------------------------
+
+  // Register values as read over AHB, with a second value where an aborted
+  // transfer may or may not have taken effect
+  logic [5:0]  version_reg = '0;
+  logic [6:0]  delay_reg = '0;
+  logic [2:0]  shift_reg = '0;
+  logic [31:0] register_alt [3] = '{default: '0};
+  logic        register_has_alt [3] = '{default: 1'b0};
+  logic [31:0] holding = '0;
+  logic        holding_known = 1'b1;
+
+  logic [63:0] store_row [2][256];
+  logic [63:0] store_alt [2][256];
+  logic        store_known [2][256];
+  logic        store_has_alt [2][256];
+
+  int          clk_resets = 0;
+  logic        clk_in_reset = 1'b1;
+  realtime     rst_fall_time = 0.0;
+  realtime     rst_rise_time = 0.0;
+
+  initial begin
+    for (int store = 0; store < 2; store++) begin
+      for (int row = 0; row < 256; row++) begin
+        store_row[store][row] = '0;
+        store_alt[store][row] = '0;
+        store_known[store][row] = 1'b0;
+        store_has_alt[store][row] = 1'b0;
+      end
+    end
+  end
+
+  function automatic int register_index(logic [12:0] addr);
+    return (addr == VERSION_ADDR) ? 0 : (addr == DELAY_ADDR) ? 1 : 2;
+  endfunction
+
+  function automatic logic [31:0] register_value(logic [12:0] addr);
+    if (addr == VERSION_ADDR) return {26'd0, version_reg};
+    if (addr == DELAY_ADDR) return {25'd0, delay_reg};
+    return {29'd0, shift_reg};
+  endfunction
+
+  function automatic void set_register(logic [12:0] addr, logic [31:0] data);
+    if (addr == VERSION_ADDR) version_reg = data[5:0];
+    else if (addr == DELAY_ADDR) delay_reg = data[6:0];
+    else shift_reg = data[2:0];
+  endfunction
+
+  function automatic logic [31:0] stored_register(logic [12:0] addr, logic [31:0] data);
+    if (addr == VERSION_ADDR) return {26'd0, data[5:0]};
+    if (addr == DELAY_ADDR) return {25'd0, clamp_delay(data)};
+    return {29'd0, clamp_shift(data)};
+  endfunction
+
+  function automatic void reset_registers();
+    version_reg = '0;
+    delay_reg = '0;
+    shift_reg = '0;
+    holding = '0;
+    holding_known = 1'b1;
+    for (int index = 0; index < 3; index++) register_has_alt[index] = 1'b0;
+  endfunction
+
+  logic unknown_load_reported = 1'b0;
+
+  function automatic tap_set_t version_taps(logic [5:0] version);
+    logic [1:0][3:0][63:0] rows;
+    for (int store = 0; store < 2; store++) begin
+      for (int row = 0; row < 4; row++) begin
+        rows[store][row] = store_row[store][4 * version + row];
+        if (row < ROWS && (!store_known[store][4 * version + row]
+                           || store_has_alt[store][4 * version + row])
+            && !unknown_load_reported) begin
+          fail($sformatf("bench loads version %0d with an unknown row", version));
+          unknown_load_reported = 1'b1;
+        end
+      end
+    end
+    return taps_of_rows(rows);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clk-domain scoreboard
+  // ---------------------------------------------------------------------------
+
+  // The clk side keeps a set of hypotheses of the state. A transfer whose
+  // edge in the clk domain is unknown spawns one at each candidate edge, and
+  // every output cycle removes those that disagree with the pins.
+  state_t hypotheses [$];
+
+  typedef struct {
+    logic        open;
+    logic [12:0] addr;
+    logic        write;
+    logic [31:0] data;
+    int          mode;
+  } operation_t;
+
+  localparam int CLOSE_DONE  = 0;
+  localparam int CLOSE_MAYBE = 1;
+  localparam int CLOSE_NONE  = 2;
+  localparam int CLOSE_READ  = 3;
+
+  operation_t operations [$];
+  logic        operation_open = 1'b0;
+  logic [12:0] operation_addr = '0;
+  logic        operation_write = 1'b0;
+  logic [31:0] operation_data = '0;
+  realtime     load_deadline = 0.0;
+  logic        load_deadline_set = 1'b0;
+
+  logic        bus_frame = 1'b0;
+  logic        bus_swap = 1'b0;
+  logic [7:0]  bus_time = '0;
+  logic        bus_known = 1'b0;
+  logic        rst_first = 1'b1;
+  logic        rst_second = 1'b1;
+  longint      cycle = 0;
+
+  initial begin
+    state_t start;
+    start = '0;
+    hypotheses.push_back(start);
+  end
+
+  function automatic void merge_hypotheses();
+    state_t kept [$];
+    logic   duplicate;
+    foreach (hypotheses[index]) begin
+      duplicate = 1'b0;
+      foreach (kept[other]) if (kept[other] == hypotheses[index]) duplicate = 1'b1;
+      if (!duplicate) kept.push_back(hypotheses[index]);
+    end
+    if (kept.size() > most_hypotheses) most_hypotheses = kept.size();
+    if (kept.size() > MAX_HYPOTHESES) begin
+      fail($sformatf("bench holds %0d hypotheses", kept.size()));
+      kept = kept[0:MAX_HYPOTHESES-1];
+    end
+    hypotheses = kept;
+  endfunction
+
+  function automatic string sample_text(logic [19:0] sample);
+    return $sformatf("(%0d, %0d)", $signed(sample[9:0]), $signed(sample[19:10]));
+  endfunction
+
+  function automatic void check_samples();
+    state_t kept [$];
+    state_t first;
+    int     sample;
+    if (!hypotheses[0].known) return;
+    sample_checks++;
+
+    // Samples are zero in every cycle without smp_valid
+    if (smp_valid !== 1'b1 && smp_data !== '0)
+      fail($sformatf("smp_data is not zero while smp_valid is %b", smp_valid));
+
+    foreach (hypotheses[index]) begin
+      if (hypotheses[index].out_valid === smp_valid && hypotheses[index].out_data === smp_data)
+        kept.push_back(hypotheses[index]);
+    end
+    if (kept.size() > 0) begin
+      hypotheses = kept;
+      return;
+    end
+
+    first = hypotheses[0];
+    sample = 0;
+    for (int index = 15; index >= 0; index--) begin
+      if (first.out_data[20 * index +: 20] !== smp_data[20 * index +: 20]) sample = index;
+    end
+    fail({$sformatf("samples of cycle %0d: smp_valid %b expected %b, sample %0d is %s expected %s",
+                    cycle - 1, smp_valid, first.out_valid, sample,
+                    sample_text(smp_data[20 * sample +: 20]),
+                    sample_text(first.out_data[20 * sample +: 20])),
+          $sformatf(" (%0d hypotheses, delay %0d, shift %0d, version %0d)", hypotheses.size(),
+                    first.delay, first.shift, first.active_version)});
+  endfunction
+
+  function automatic void check_sync();
+    if (!bus_known) return;
+    if (sync_out_frame !== bus_frame || sync_out_swap !== bus_swap || sync_out_time !== bus_time)
+      fail($sformatf("sync_out %b %b %02h, expected %b %b %02h", sync_out_frame, sync_out_swap,
+                     sync_out_time, bus_frame, bus_swap, bus_time));
+  endfunction
+
+  function automatic void close_operation(operation_t event_item);
+    state_t      kept [$];
+    string       seen;
+    foreach (hypotheses[index]) begin
+      case (event_item.mode)
+        CLOSE_DONE:  if (hypotheses[index].op_done) kept.push_back(hypotheses[index]);
+        CLOSE_NONE:  if (!hypotheses[index].op_done) kept.push_back(hypotheses[index]);
+        CLOSE_READ:  if (hypotheses[index].op_done
+                         && hypotheses[index].read_value === event_item.data)
+                       kept.push_back(hypotheses[index]);
+        default:     kept.push_back(hypotheses[index]);
+      endcase
+    end
+    if (kept.size() == 0) begin
+      seen = "";
+      foreach (hypotheses[index]) begin
+        if (index < 4 && hypotheses[index].op_done)
+          seen = {seen, $sformatf(" %08h", hypotheses[index].read_value)};
+      end
+      if (event_item.mode == CLOSE_READ)
+        fail($sformatf("STATUS read %08h, expected one of:%s", event_item.data, seen));
+      else
+        fail($sformatf("write of %04h never took effect in the clk domain", operation_addr));
+      kept = hypotheses;
+    end
+    foreach (kept[index]) begin
+      kept[index].op_done = 1'b0;
+      kept[index].read_value = '0;
+    end
+    hypotheses = kept;
+    operation_open = 1'b0;
+  endfunction
+
+  function automatic void take_operations();
+    operation_t event_item;
+    while (operations.size() > 0) begin
+      event_item = operations.pop_front();
+      if (event_item.open) begin
+        if (operation_open) fail("bench issued overlapping clk-side operations");
+        operation_open = 1'b1;
+        operation_addr = event_item.addr;
+        operation_write = event_item.write;
+        operation_data = event_item.data;
+      end else begin
+        close_operation(event_item);
+      end
+    end
+  endfunction
+
+  function automatic void spawn_hypotheses();
+    int     count;
+    state_t next;
+    count = hypotheses.size();
+
+    // Load completion at this edge
+    for (int index = 0; index < count; index++) begin
+      if (hypotheses[index].loading) begin
+        next = complete_load(hypotheses[index], version_taps(hypotheses[index].load_version));
+        hypotheses.push_back(next);
+      end
+    end
+
+    // Open transfer executed at this edge
+    if (operation_open) begin
+      for (int index = 0; index < count; index++) begin
+        if (!hypotheses[index].op_done) begin
+          next = hypotheses[index];
+          if (operation_write) begin
+            next = apply_write(next, operation_addr, operation_data);
+          end else begin
+            next.op_done = 1'b1;
+            next.read_value = status_word(next);
+          end
+          hypotheses.push_back(next);
+        end
+      end
+    end
+
+    // A load must end within its slack
+    if (load_deadline_set && $realtime > load_deadline) begin
+      state_t kept [$];
+      foreach (hypotheses[index]) if (!hypotheses[index].loading) kept.push_back(hypotheses[index]);
+      if (kept.size() == 0) begin
+        fail("LOADED not set within the load slack");
+        kept = hypotheses;
+      end
+      hypotheses = kept;
+      load_deadline_set = 1'b0;
+    end
+    merge_hypotheses();
+  endfunction
+
+  function automatic logic arm_clash();
+    foreach (hypotheses[index]) if (frame_next(hypotheses[index])) return 1'b1;
+    return 1'b0;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Clk-domain stimulus
+  // ---------------------------------------------------------------------------
+
+  localparam int MODE_IDLE   = 0;
+  localparam int MODE_RANDOM = 1;
+  localparam int MODE_VECTOR = 2;
+
+  // Written by the test at falling edges of clk
+  int          stream_mode = MODE_IDLE;
+  int          valid_percent = 100;
+  int          frame_every = 16;
+  int          saturate_percent = 0;
+  logic        force_frame = 1'b0;
+  logic        sync_random = 1'b1;
+  logic        arm_request = 1'b0;
+  logic        arm_sent = 1'b0;
+  logic [7:0]  arm_time = '0;
+  int          arm_countdown = 0;
+  int          rst_hold = 8;
+  logic [31:0] fixed_data = '0;
+  logic        use_fixed_data = 1'b0;
+  int          frames_since = 0;
+
+  // Measurements
+  logic        measuring = 1'b0;
+  longint      measure_cycles = 0;
+  longint      measure_valid = 0;
+  logic        latency_probe = 1'b0;
+  longint      latency_start = -1;
+  longint      latency_cycles = -1;
+  logic        capture_armed = 1'b0;
+  logic [319:0] captured_data = '0;
+
+  // Vector replay
+  logic [31:0] vector_words [VECTOR_WORDS];
+  int          vector_next = 0;
+  int          vector_left = 0;
+  int          vector_checked = -1;
+  logic        vector_done = 1'b0;
+
+  function automatic void check_vector_record();
+    int          base;
+    logic [31:0] expected;
+    logic [319:0] expected_data;
+    if (vector_checked < 0) return;
+    base = vector_checked;
+    expected = vector_words[base + 2];
+    for (int word = 0; word < 10; word++) expected_data[32 * word +: 32] = vector_words[base + 3 + word];
+    if (smp_valid !== expected[0] || smp_data !== expected_data)
+      fail($sformatf("vector record at word %0d: smp_valid %b expected %b, data differs %b",
+                     base, smp_valid, expected[0], smp_data !== expected_data));
+    if (sync_out_frame !== expected[2] || sync_out_swap !== expected[3]
+        || sync_out_time !== expected[15:8])
+      fail($sformatf("vector record at word %0d: sync_out differs", base));
+    vector_checked = -1;
+    vector_checks++;
+    if (vector_left == 0) vector_done = 1'b1;
+  endfunction
+
+  always @(posedge clk) begin
+    slot_t      pins;
+    logic       reset_edge;
+    logic       arm;
+    logic [31:0] noise;
+
+    cycle++;
+
+    // Outputs of the cycle that just ended
+    check_sync();
+    check_samples();
+    check_vector_record();
+    if (measuring) begin
+      measure_cycles++;
+      if (smp_valid === 1'b1) measure_valid++;
+    end
+    if (latency_start >= 0 && latency_cycles < 0 && smp_valid === 1'b1)
+      latency_cycles = cycle - 1 - latency_start;
+    if (capture_armed && smp_valid === 1'b1) begin
+      captured_data = smp_data;
+      capture_armed = 1'b0;
+    end
+
+    // Reset synchronizer, two stages
+    reset_edge = !rst_second;
+    rst_second = rst_first;
+    rst_first = rst_n;
+
+    // Step every hypothesis
+    take_operations();
+    pins.valid = sym_valid;
+    pins.frame = sym_frame & sym_valid;
+    pins.data = sym_valid ? sym_data : '0;
+    arm = bus_known && bus_frame && bus_swap;
+    foreach (hypotheses[index]) hypotheses[index] = step(hypotheses[index], pins, reset_edge, arm, bus_time);
+    bus_frame = sync_in_frame;
+    bus_swap = sync_in_swap;
+    bus_time = sync_in_time;
+    bus_known = 1'b1;
+    clk_in_reset = reset_edge;
+    if (reset_edge) begin
+      reset_registers();
+      clk_resets++;
+    end
+    if (!reset_edge) spawn_hypotheses();
+
+    // rst_n
+    if (rst_hold > 0) begin
+      if (rst_n) rst_fall_time = $realtime;
+      rst_n <= 1'b0;
+      rst_hold--;
+    end else begin
+      if (!rst_n) rst_rise_time = $realtime;
+      rst_n <= 1'b1;
+    end
+
+    // Symbols
+    noise = random_word(RANDOM_CLK);
+    sym_valid <= 1'b0;
+    sym_frame <= noise[0];
+    sym_data <= random_word(RANDOM_CLK);
+    if (stream_mode == MODE_RANDOM && random_below(RANDOM_CLK, 100) < valid_percent) begin
+      sym_valid <= 1'b1;
+      frames_since++;
+      if (force_frame || (frame_every > 0 && frames_since >= frame_every)) begin
+        sym_frame <= 1'b1;
+        frames_since = 0;
+        force_frame = 1'b0;
+      end else begin
+        sym_frame <= 1'b0;
+      end
+      if (use_fixed_data) sym_data <= fixed_data;
+      else if (random_below(RANDOM_CLK, 100) < saturate_percent)
+        sym_data <= noise[1] ? 32'hFFFF_FFFF : (noise[2] ? 32'h5555_5555 : 32'hDDDD_DDDD);
+      if (latency_probe) begin
+        latency_start = cycle;
+        latency_probe = 1'b0;
+      end
+    end
+
+    // Sync bus
+    noise = random_word(RANDOM_CLK);
+    sync_in_frame <= sync_random & noise[0];
+    sync_in_swap <= sync_random & !noise[0] & noise[1];
+    sync_in_time <= sync_random ? noise[15:8] : 8'h00;
+    if (arm_countdown > 0) begin
+      arm_countdown--;
+      if (arm_countdown == 0) begin
+        sync_in_frame <= 1'b1;
+        sync_in_swap <= 1'b1;
+        sync_in_time <= arm_time;
+      end
+    end else if (arm_request && !arm_sent && !arm_clash()) begin
+      sync_in_frame <= 1'b1;
+      sync_in_swap <= 1'b1;
+      sync_in_time <= arm_time;
+      arm_sent = 1'b1;
+    end
+
+    // Vector replay overrides the generators
+    if (stream_mode == MODE_VECTOR && vector_left > 0) begin
+      sym_data <= vector_words[vector_next];
+      sym_valid <= vector_words[vector_next + 1][0];
+      sym_frame <= vector_words[vector_next + 1][1];
+      sync_in_frame <= vector_words[vector_next + 1][2];
+      sync_in_swap <= vector_words[vector_next + 1][3];
+      sync_in_time <= vector_words[vector_next + 1][15:8];
+      vector_checked = vector_next;
+      vector_next += 13;
+      vector_left--;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
+  // AHB master, bus and response checks
+  // ---------------------------------------------------------------------------
+
+  localparam int REQ_DUT   = 0;
+  localparam int REQ_OTHER = 1;
+
+  localparam int STATE_QUEUED    = 0;
+  localparam int STATE_PRESENTED = 1;
+  localparam int STATE_ACCEPTED  = 2;
+  localparam int STATE_DONE      = 3;
+
+  localparam int RESP_OKAY      = 0;
+  localparam int RESP_ERROR     = 1;
+  localparam int RESP_ABANDONED = 2;
+  localparam int RESP_DROPPED   = 3;
+
+  localparam int EXPECT_OKAY      = 0;
+  localparam int EXPECT_ERROR     = 1;
+  localparam int EXPECT_ERROR_NOW = 2;
+  localparam int EXPECT_EITHER    = 3;
+
+  localparam int DATA_NONE  = 0;
+  localparam int DATA_DUT   = 1;
+  localparam int DATA_IDLE  = 2;
+  localparam int DATA_OTHER = 3;
+
+  typedef struct {
+    int          id;
+    int          kind;
+    logic        write;
+    logic [12:0] addr;
+    logic [2:0]  size;
+    logic [1:0]  trans;
+    logic [31:0] wdata;
+    int          other_wait;
+  } request_t;
+
+  request_t    requests [$];
+  int          next_id = 0;
+  int          result_state [1024];
+  int          result_resp [1024];
+  logic [31:0] result_data [1024];
+
+  int          hreset_hold = 4;
+  logic [1:0]  ready_source = 2'd0;
+  logic        other_ready = 1'b1;
+
+  assign ahb_ready = (ready_source == 2'd1) ? ahb_readyout :
+                     (ready_source == 2'd2) ? other_ready : 1'b1;
+
+  logic        address_active = 1'b0;
+  request_t    address_item;
+  int          data_kind = DATA_NONE;
+  request_t    data_item;
+  int          data_cycles = 0;
+  logic        error_first = 1'b0;
+  logic        limit_reported = 1'b0;
+  int          expect_resp = EXPECT_OKAY;
+  logic        data_has_operation = 1'b0;
+  int          data_resets = 0;
+  logic        data_first_cycle = 1'b0;
+  int          other_left = 0;
+  logic        slave_known = 1'b0;
+  logic [31:0] last_rdata = '0;
+  logic        abandoned_pending = 1'b0;
+  int          abandoned_wait = 0;
+  realtime     data_item_time = 0.0;
+
+  initial begin
+    for (int index = 0; index < 1024; index++) begin
+      result_state[index] = STATE_QUEUED;
+      result_resp[index] = RESP_OKAY;
+      result_data[index] = '0;
+    end
+  end
+
+  function automatic logic has_operation(request_t item);
+    if (item.write) return item.addr == VERSION_ADDR || item.addr == DELAY_ADDR
+                           || item.addr == SHIFT_ADDR;
+    return item.addr == STATUS_ADDR;
+  endfunction
+
+  function automatic void push_close(int mode, logic [31:0] data);
+    operation_t event_item;
+    event_item.open = 1'b0;
+    event_item.addr = '0;
+    event_item.write = 1'b0;
+    event_item.data = data;
+    event_item.mode = mode;
+    operations.push_back(event_item);
+  endfunction
+
+  // Expected response of a transfer from the clk domain's reset history
+  function automatic int classify(request_t item);
+    realtime now;
+    now = $realtime;
+    if (decode_error(item.addr, item.size, item.write)) return EXPECT_ERROR_NOW;
+    if ((rst_n === 1'b0 || clk_in_reset) && now - rst_fall_time > RESET_SETTLE * period_ns)
+      return EXPECT_ERROR;
+    if (rst_n === 1'b1 && now - rst_rise_time > READY_CYCLES * period_ns) return EXPECT_OKAY;
+    return EXPECT_EITHER;
+  endfunction
+
+  // Effect of a write that may or may not have happened
+  function automatic void uncertain_effect(request_t item);
+    int store;
+    int row;
+    if (item.addr < VERSION_ADDR) begin
+      store = item.addr[11];
+      row = item.addr[10:3];
+      if (item.addr[2]) begin
+        store_alt[store][row] = {item.wdata, holding};
+        store_has_alt[store][row] = store_known[store][row] && holding_known;
+        if (!holding_known) store_known[store][row] = 1'b0;
+      end else begin
+        holding_known = 1'b0;
+      end
+    end else if (item.addr != STATUS_ADDR) begin
+      register_alt[register_index(item.addr)] = stored_register(item.addr, item.wdata);
+      register_has_alt[register_index(item.addr)] = 1'b1;
+    end
+  endfunction
+
+  function automatic void certain_effect(request_t item, logic reset_seen);
+    int store;
+    int row;
+    if (item.addr < VERSION_ADDR) begin
+      store = item.addr[11];
+      row = item.addr[10:3];
+      if (reset_seen) begin
+        uncertain_effect(item);
+      end else if (item.addr[2]) begin
+        store_row[store][row] = {item.wdata, holding};
+        store_known[store][row] = holding_known;
+        store_has_alt[store][row] = 1'b0;
+      end else begin
+        holding = item.wdata;
+        holding_known = 1'b1;
+      end
+    end else if (!reset_seen) begin
+      set_register(item.addr, stored_register(item.addr, item.wdata));
+      register_has_alt[register_index(item.addr)] = 1'b0;
+    end
+  endfunction
+
+  function automatic void check_read(request_t item, logic [31:0] data);
+    int          store;
+    int          row;
+    int          index;
+    logic [31:0] old_word;
+    logic [31:0] new_word;
+    if (item.addr == STATUS_ADDR) return;
+    if (item.addr < VERSION_ADDR) begin
+      store = item.addr[11];
+      row = item.addr[10:3];
+      if (!store_known[store][row]) return;
+      old_word = item.addr[2] ? store_row[store][row][63:32] : store_row[store][row][31:0];
+      new_word = item.addr[2] ? store_alt[store][row][63:32] : store_alt[store][row][31:0];
+      if (store_has_alt[store][row]) begin
+        if (data === new_word && data !== old_word) begin
+          store_row[store][row] = store_alt[store][row];
+          store_has_alt[store][row] = 1'b0;
+        end else if (data === old_word && data !== new_word) begin
+          store_has_alt[store][row] = 1'b0;
+        end else if (data !== old_word) begin
+          fail($sformatf("read of %04h returned %08h, expected %08h or %08h", item.addr, data,
+                         old_word, new_word));
+        end
+      end else if (data !== old_word) begin
+        fail($sformatf("read of %04h returned %08h, expected %08h", item.addr, data, old_word));
+      end
+      return;
+    end
+    index = register_index(item.addr);
+    if (register_has_alt[index] && data === register_alt[index]) begin
+      set_register(item.addr, data);
+      register_has_alt[index] = 1'b0;
+    end else if (data !== register_value(item.addr)) begin
+      fail($sformatf("read of %04h returned %08h, expected %08h", item.addr, data,
+                     register_value(item.addr)));
+    end else begin
+      register_has_alt[index] = 1'b0;
+    end
+  endfunction
+
+  function automatic void complete(int resp, logic [31:0] data);
+    logic reset_seen;
+    int   id;
+    id = data_item.id % 1024;
+    reset_seen = clk_resets != data_resets || rst_fall_time > data_item_time;
+    result_resp[id] = resp;
+    result_data[id] = data;
+    result_state[id] = STATE_DONE;
+
+    // A transfer aborted by hresetn finishes on the clk side before this one
+    if (abandoned_pending) begin
+      push_close(CLOSE_MAYBE, '0);
+      abandoned_pending = 1'b0;
+    end
+
+    if (resp == RESP_OKAY) begin
+      if (expect_resp == EXPECT_ERROR || expect_resp == EXPECT_ERROR_NOW)
+        fail($sformatf("transfer to %04h answered OKAY, expected ERROR", data_item.addr));
+      if (data_item.write) begin
+        certain_effect(data_item, reset_seen);
+        if (data_item.addr == VERSION_ADDR && !reset_seen) begin
+          load_deadline = $realtime + LOAD_SLACK * period_ns;
+          load_deadline_set = 1'b1;
+        end
+      end else begin
+        check_read(data_item, data);
+      end
+      if (data_has_operation) begin
+        if (!data_item.write) push_close(CLOSE_READ, data);
+        else push_close(reset_seen ? CLOSE_MAYBE : CLOSE_DONE, '0);
+      end
+    end else begin
+      if (expect_resp == EXPECT_OKAY && !reset_seen)
+        fail($sformatf("transfer to %04h answered ERROR, expected OKAY", data_item.addr));
+      if (reset_seen && data_item.write && expect_resp != EXPECT_ERROR_NOW)
+        uncertain_effect(data_item);
+      if (data_has_operation) push_close(reset_seen ? CLOSE_MAYBE : CLOSE_NONE, '0);
+    end
+    data_kind = DATA_NONE;
+  endfunction
+
+  // Returns 1 when an OKAY read completes in this cycle
+  function automatic logic check_response();
+    logic readyout;
+    logic resp;
+    readyout = ahb_readyout;
+    resp = ahb_resp;
+    response_checks++;
+    if (data_kind != DATA_DUT) begin
+      if (readyout !== 1'b1 || resp !== 1'b0)
+        fail($sformatf("slave not idle: ahb_readyout %b ahb_resp %b", readyout, resp));
+      return 1'b0;
+    end
+
+    data_cycles++;
+    if (error_first) begin
+      if (readyout !== 1'b1 || resp !== 1'b1)
+        fail($sformatf("second ERROR cycle is readyout %b resp %b", readyout, resp));
+      if (readyout === 1'b1) complete(RESP_ERROR, ahb_rdata);
+      return 1'b0;
+    end
+    if (readyout === 1'b0 && resp === 1'b0) begin
+      if (expect_resp == EXPECT_ERROR_NOW && data_cycles == 1)
+        fail($sformatf("transfer to %04h size %0d waits instead of a two-cycle ERROR",
+                       data_item.addr, data_item.size));
+      if (data_cycles > TRANSFER_LIMIT * (abandoned_pending ? 2 : 1) && !limit_reported) begin
+        fail($sformatf("transfer to %04h still waiting after %0d cycles", data_item.addr,
+                       data_cycles));
+        limit_reported = 1'b1;
+      end
+      return 1'b0;
+    end
+    if (readyout === 1'b0 && resp === 1'b1) begin
+      error_first = 1'b1;
+      return 1'b0;
+    end
+    if (readyout === 1'b1 && resp === 1'b0) begin
+      complete(RESP_OKAY, ahb_rdata);
+      return !data_item.write;
+    end
+    fail($sformatf("transfer to %04h ended with readyout %b resp %b", data_item.addr, readyout,
+                   resp));
+    complete(RESP_ERROR, ahb_rdata);
+    return 1'b0;
+  endfunction
+
+  function automatic void abandon_transfers();
+    if (data_kind == DATA_DUT) begin
+      aborted_transfers++;
+      result_resp[data_item.id % 1024] = RESP_ABANDONED;
+      result_state[data_item.id % 1024] = STATE_DONE;
+      if (data_item.write && !decode_error(data_item.addr, data_item.size, 1'b1))
+        uncertain_effect(data_item);
+      if (data_has_operation) abandoned_pending = 1'b1;
+      abandoned_wait = 0;
+    end
+    if (address_active) begin
+      result_resp[address_item.id % 1024] = RESP_DROPPED;
+      result_state[address_item.id % 1024] = STATE_DONE;
+      address_active = 1'b0;
+    end
+    data_kind = DATA_NONE;
+  endfunction
+
+  function automatic void start_data_phase();
+    operation_t event_item;
+    data_kind = DATA_NONE;
+    data_first_cycle = 1'b0;
+    if (!address_active) begin
+      if (ahb_sel === 1'b1) data_kind = DATA_IDLE;
+      return;
+    end
+    address_active = 1'b0;
+    result_state[address_item.id % 1024] = STATE_ACCEPTED;
+    if (address_item.kind == REQ_OTHER) begin
+      data_kind = DATA_OTHER;
+      other_left = address_item.other_wait;
+      result_state[address_item.id % 1024] = STATE_DONE;
+      return;
+    end
+    if (!address_item.trans[1]) begin
+      data_kind = DATA_IDLE;
+      result_state[address_item.id % 1024] = STATE_DONE;
+      return;
+    end
+    data_kind = DATA_DUT;
+    data_item = address_item;
+    data_item_time = $realtime;
+    data_cycles = 0;
+    error_first = 1'b0;
+    limit_reported = 1'b0;
+    data_resets = clk_resets;
+    data_first_cycle = 1'b1;
+    expect_resp = classify(address_item);
+    data_has_operation = expect_resp != EXPECT_ERROR_NOW && expect_resp != EXPECT_ERROR
+                         && has_operation(address_item);
+    if (data_has_operation) begin
+      event_item.open = 1'b1;
+      event_item.addr = address_item.addr;
+      event_item.write = address_item.write;
+      event_item.data = address_item.wdata;
+      event_item.mode = CLOSE_DONE;
+      operations.push_back(event_item);
+    end
+  endfunction
+
+  always @(posedge hclk) begin
+    logic        ready_now;
+    logic        hresetn_now;
+    logic        read_done;
+    logic        drive_reset;
+    logic [31:0] noise;
+    request_t    item;
+
+    ready_now = ahb_ready;
+    hresetn_now = hresetn;
+
+    // Responses of the cycle that just ended
+    read_done = 1'b0;
+    if (slave_known) begin
+      read_done = check_response();
+      if (read_done) last_rdata = ahb_rdata;
+      else if (ahb_rdata !== last_rdata)
+        fail($sformatf("ahb_rdata %08h changed without an OKAY read, holds %08h", ahb_rdata,
+                       last_rdata));
+    end
+    if (abandoned_pending && data_kind == DATA_NONE && requests.size() == 0) begin
+      abandoned_wait++;
+      if (abandoned_wait > 4 * TRANSFER_LIMIT) begin
+        push_close(CLOSE_MAYBE, '0);
+        abandoned_pending = 1'b0;
+      end
+    end
+
+    // Slave reset, or the end of a data phase
+    if (hresetn_now !== 1'b1) begin
+      abandon_transfers();
+      slave_known = 1'b1;
+      last_rdata = '0;
+    end else if (data_kind == DATA_OTHER && ready_now !== 1'b1) begin
+      if (other_left > 0) other_left--;
+    end else if (ready_now === 1'b1) begin
+      start_data_phase();
+    end
+
+    // hresetn, with the next address phase on the bus when it rises
+    drive_reset = hreset_hold > 0;
+    if (drive_reset) begin
+      hresetn <= 1'b0;
+      hreset_hold--;
+    end else begin
+      hresetn <= 1'b1;
+    end
+
+    // Next address phase
+    noise = random_word(RANDOM_BUS);
+    if (!drive_reset && !address_active && requests.size() > 0) begin
+      item = requests.pop_front();
+      address_item = item;
+      address_active = 1'b1;
+      result_state[item.id % 1024] = STATE_PRESENTED;
+    end
+    if (address_active) begin
+      ahb_sel <= address_item.kind == REQ_DUT;
+      ahb_addr <= address_item.addr;
+      ahb_trans <= address_item.trans;
+      ahb_write <= address_item.write;
+      ahb_size <= address_item.size;
+    end else begin
+      // Idle cycles carry random controls but never a transfer to the slave
+      ahb_sel <= noise[0];
+      ahb_trans <= noise[0] ? {1'b0, noise[1]} : noise[2:1];
+      ahb_addr <= noise[15:3];
+      ahb_write <= noise[16];
+      ahb_size <= noise[19:17];
+    end
+
+    // Write data of the first data cycle only
+    ahb_wdata <= random_word(RANDOM_BUS);
+    if (data_kind == DATA_DUT && data_first_cycle) ahb_wdata <= data_item.wdata;
+    data_first_cycle = 1'b0;
+
+    // Ready of the selected slave
+    ready_source <= (data_kind == DATA_DUT || data_kind == DATA_IDLE) ? 2'd1 :
+                    (data_kind == DATA_OTHER) ? 2'd2 : 2'd0;
+    other_ready <= data_kind == DATA_OTHER && other_left == 0;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Test steps
+  // ---------------------------------------------------------------------------
+
+  task automatic clk_wait(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic hclk_wait(int count);
+    repeat (count) @(negedge hclk);
+  endtask
+
+  function automatic int issue(logic write, logic [12:0] addr, logic [31:0] wdata,
+                               logic [2:0] size = 3'd2, logic [1:0] trans = 2'b10,
+                               int kind = REQ_DUT, int other_wait = 0);
+    request_t item;
+    item.id = next_id;
+    item.kind = kind;
+    item.write = write;
+    item.addr = addr;
+    item.size = size;
+    item.trans = trans;
+    item.wdata = wdata;
+    item.other_wait = other_wait;
+    result_state[next_id % 1024] = STATE_QUEUED;
+    requests.push_back(item);
+    next_id++;
+    return item.id;
+  endfunction
+
+  task automatic wait_done(int id, output int resp, output logic [31:0] data);
+    int waited;
+    waited = 0;
+    while (result_state[id % 1024] != STATE_DONE) begin
+      @(negedge hclk);
+      waited++;
+      if (waited > 600) begin
+        fail($sformatf("transfer %0d never completed", id));
+        resp = -1;
+        data = '0;
+        return;
+      end
+    end
+    resp = result_resp[id % 1024];
+    data = result_data[id % 1024];
+  endtask
+
+  task automatic wait_state(int id, int state);
+    int waited;
+    waited = 0;
+    while (result_state[id % 1024] < state && waited < 600) begin
+      @(negedge hclk);
+      waited++;
+    end
+  endtask
+
+  task automatic access(logic write, logic [12:0] addr, inout logic [31:0] data,
+                        input int expected = RESP_OKAY, input logic [2:0] size = 3'd2);
+    int id;
+    int resp;
+    id = issue(write, addr, data, size);
+    wait_done(id, resp, data);
+    if (expected >= 0 && resp != expected)
+      fail($sformatf("%s of %04h size %0d answered %0d, expected %0d", write ? "write" : "read",
+                     addr, size, resp, expected));
+  endtask
+
+  task automatic write_word(logic [12:0] addr, logic [31:0] data, int expected = RESP_OKAY);
+    logic [31:0] value = '0;
+    value = data;
+    access(1'b1, addr, value, expected);
+  endtask
+
+  task automatic read_word(logic [12:0] addr, output logic [31:0] data,
+                           input int expected = RESP_OKAY);
+    logic [31:0] value = '0;
+    value = '0;
+    access(1'b0, addr, value, expected);
+    data = value;
+  endtask
+
+  function automatic logic [12:0] row_addr(int store, int row, int high);
+    return 13'(store * 'h800 + row * 8 + high * 4);
+  endfunction
+
+  task automatic write_row(int store, int row, logic [63:0] content);
+    write_word(row_addr(store, row, 0), content[31:0]);
+    write_word(row_addr(store, row, 1), content[63:32]);
+  endtask
+
+  localparam int STYLE_RANDOM  = 0;
+  localparam int STYLE_EXTREME = 1;
+  localparam int STYLE_SMALL   = 2;
+  localparam int STYLE_UNIT    = 3;
+
+  function automatic logic [63:0] make_row(int style);
+    logic [63:0] content;
+    logic [31:0] noise;
+    for (int slot = 0; slot < 4; slot++) begin
+      noise = random_word(RANDOM_TEST);
+      case (style)
+        STYLE_EXTREME: begin
+          content[16 * slot +: 8] = noise[1:0] == 0 ? 8'h80 : noise[1:0] == 1 ? 8'h7F :
+                                    noise[1:0] == 2 ? 8'h81 : noise[15:8];
+          content[16 * slot + 8 +: 8] = noise[3:2] == 0 ? 8'h80 : noise[3:2] == 1 ? 8'h7F :
+                                        noise[3:2] == 2 ? 8'h00 : noise[23:16];
+        end
+        STYLE_SMALL: content[16 * slot +: 16] = {{5{noise[3]}}, noise[2:0], {5{noise[7]}}, noise[6:4]};
+        STYLE_UNIT:  content[16 * slot +: 16] = 16'h0001;
+        default:     content[16 * slot +: 16] = noise[15:0];
+      endcase
+    end
+    return content;
+  endfunction
+
+  task automatic write_version(int version, int style);
+    for (int store = 0; store < 2; store++) begin
+      for (int row = 0; row < 4; row++) write_row(store, 4 * version + row, make_row(style));
+    end
+  endtask
+
+  task automatic load_version(int version);
+    logic [31:0] status;
+    write_word(VERSION_ADDR, version);
+    for (int attempt = 0; attempt < 30; attempt++) begin
+      read_word(STATUS_ADDR, status);
+      if (status[17] && !status[16]) return;
+    end
+    fail($sformatf("version %0d never loaded", version));
+  endtask
+
+  task automatic arm_swap(logic [7:0] stamp);
+    arm_time = stamp;
+    arm_request = 1'b1;
+    while (!arm_sent) @(negedge clk);
+    arm_request = 1'b0;
+    arm_sent = 1'b0;
+  endtask
+
+  task automatic wait_ready();
+    logic [31:0] value = '0;
+    int          id;
+    int          resp;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      id = issue(1'b0, VERSION_ADDR, '0);
+      wait_done(id, resp, value);
+      if (resp == RESP_OKAY) return;
+    end
+    fail("clk side never became ready");
+  endtask
+
+  task automatic pulse_rst(int cycles);
+    @(negedge clk);
+    rst_hold = cycles;
+    wait (rst_n === 1'b0);
+  endtask
+
+  task automatic wait_rst_release();
+    wait (rst_hold == 0);
+    wait (rst_n === 1'b1);
+  endtask
+
+  task automatic set_stream(int mode, int valid, int frames, int saturate);
+    @(negedge clk);
+    stream_mode = mode;
+    valid_percent = valid;
+    frame_every = frames;
+    saturate_percent = saturate;
+  endtask
+
+  task automatic start_up();
+    wait (rst_n === 1'b1 && hresetn === 1'b1);
+    hclk_wait(2);
+    wait_ready();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Runs
+  // ---------------------------------------------------------------------------
+
+  task automatic test_workload();
+    logic [31:0] value = '0;
+    int          active;
+    int          next;
+    real         symbols;
+
+    start_up();
+    for (int version = 1; version <= 4; version++)
+      write_version(version, version % 2 ? STYLE_RANDOM : STYLE_EXTREME);
+    write_word(SHIFT_ADDR, 1);
+    load_version(1);
+    active = 1;
+    arm_swap(8'h11);
+
+    // Stream from an idle pipeline so the first valid cycle gives the latency
+    @(negedge clk);
+    latency_probe = 1'b1;
+    force_frame = 1'b1;
+    set_stream(MODE_RANDOM, 100, 16, 10);
+    clk_wait(200);
+    measuring = 1'b1;
+
+    for (int round = 0; round < 12; round++) begin
+      case (round % 4)
+        0: write_word(SHIFT_ADDR, random_below(RANDOM_TEST, 8));
+        1: begin
+          // Rewriting the rows of a loaded version leaves the shadow as loaded
+          next = active % 4 + 1;
+          load_version(next);
+          write_version(next, random_below(RANDOM_TEST, 3));
+          read_word(row_addr(0, 4 * next, 0), value);
+          read_word(row_addr(1, 4 * next + 3, 1), value);
+          arm_swap(8'(random_word(RANDOM_TEST)));
+          active = next;
+        end
+        2: begin
+          read_word(STATUS_ADDR, value);
+          read_word(row_addr(random_below(RANDOM_TEST, 2), 4 * active + 1, 1), value);
+          read_word(SHIFT_ADDR, value);
+          read_word(VERSION_ADDR, value);
+        end
+        default: write_version(active % 4 + 1, random_below(RANDOM_TEST, 3));
+      endcase
+      clk_wait(100 + random_below(RANDOM_TEST, 100));
+    end
+    measuring = 1'b0;
+
+    symbols = 8.0 * measure_valid / measure_cycles;
+    $display("FIGURE symbols_per_cycle %0.2f", symbols);
+    $display("FIGURE latency_cycles %0d", latency_cycles);
+    if (measure_cycles < 1000 || symbols < 8.0) fail("sustained rate below 8 symbols per cycle");
+    if (latency_cycles != 7) fail($sformatf("latency %0d cycles, specified 7", latency_cycles));
+    set_stream(MODE_IDLE, 0, 0, 0);
+    clk_wait(30);
+  endtask
+
+  task automatic test_reset_clk();
+    logic [31:0] value = '0;
+    int          id;
+    int          resp;
+
+    start_up();
+    write_version(7, STYLE_RANDOM);
+    write_version(6, STYLE_EXTREME);
+    write_word(SHIFT_ADDR, 2);
+    write_word(DELAY_ADDR, 3);
+    load_version(7);
+    arm_swap(8'h21);
+    force_frame = 1'b1;
+    set_stream(MODE_RANDOM, 90, 8, 10);
+    clk_wait(150);
+    read_word(STATUS_ADDR, value);
+    read_word(SHIFT_ADDR, value);
+
+    // rst_n alone, then an access in the first cycle after it
+    pulse_rst(6 + random_below(RANDOM_TEST, 4));
+    wait_rst_release();
+    id = issue(1'b0, DELAY_ADDR, '0);
+    wait_done(id, resp, value);
+    if (resp != RESP_ERROR) fail($sformatf("access right after rst_n answered %0d, expected ERROR", resp));
+    wait_ready();
+    read_word(DELAY_ADDR, value);
+    read_word(SHIFT_ADDR, value);
+    read_word(VERSION_ADDR, value);
+    read_word(STATUS_ADDR, value);
+    if (value != 0) fail($sformatf("STATUS %08h after rst_n", value));
+    clk_wait(40);
+
+    // Tap stores keep their contents across rst_n
+    read_word(row_addr(1, 4 * 7 + 2, 0), value);
+    load_version(7);
+    arm_swap(8'h22);
+    clk_wait(120);
+
+    // rst_n while a load runs, with a long bulk delay and a swap armed
+    write_word(DELAY_ADDR, 40);
+    clk_wait(80);
+    id = issue(1'b1, VERSION_ADDR, 6);
+    wait_state(id, STATE_DONE);
+    arm_time = 8'h23;
+    arm_countdown = 3;
+    pulse_rst(4);
+    wait_rst_release();
+    wait_ready();
+    read_word(DELAY_ADDR, value);
+    read_word(STATUS_ADDR, value);
+    clk_wait(60);
+    load_version(6);
+    arm_swap(8'h24);
+    clk_wait(120);
+    read_word(STATUS_ADDR, value);
+    set_stream(MODE_IDLE, 0, 0, 0);
+    clk_wait(30);
+  endtask
+
+  task automatic test_reset_hclk();
+    logic [31:0] value = '0;
+    int          id;
+    int          resp;
+
+    start_up();
+    write_version(8, STYLE_RANDOM);
+    write_row(1, 200, 64'h0123_4567_89AB_CDEF);
+    write_row(0, 201, 64'h0BAD_CAFE_0000_0201);
+    write_word(SHIFT_ADDR, 1);
+    write_word(DELAY_ADDR, 5);
+    load_version(8);
+    arm_swap(8'h31);
+    force_frame = 1'b1;
+    set_stream(MODE_RANDOM, 100, 8, 5);
+    clk_wait(100);
+
+    for (int round = 0; round < 6; round++) begin
+      // Transfer in flight when hresetn comes, or an idle bus
+      case (round)
+        0: id = -1;
+        1: id = issue(1'b0, row_addr(1, 200, 1), '0);
+        2: id = issue(1'b1, SHIFT_ADDR, 3);
+        3: id = issue(1'b1, row_addr(0, 201, 1), 32'h5A5A_0000 + round);
+        4: id = issue(1'b0, STATUS_ADDR, '0);
+        default: id = issue(1'b1, DELAY_ADDR, 9);
+      endcase
+      if (id >= 0) wait_state(id, STATE_ACCEPTED);
+      hclk_wait(round % 3);
+      @(negedge hclk);
+      hreset_hold = 4 + round % 2;
+      hclk_wait(1);
+
+      // Access in the first cycle after hresetn rises. A transfer that
+      // follows an aborted register access carries no clk-side operation.
+      case (round)
+        0, 3: id = issue(1'b1, DELAY_ADDR, 5 + round);
+        1: id = issue(1'b0, row_addr(1, 200, 0), '0);
+        4: id = issue(1'b0, row_addr(1, 200, 1), '0);
+        default: id = issue(1'b0, DELAY_ADDR, '0);
+      endcase
+      wait_done(id, resp, value);
+      if (resp != RESP_OKAY) fail($sformatf("access after hresetn answered %0d", resp));
+      read_word(DELAY_ADDR, value);
+      read_word(SHIFT_ADDR, value);
+      clk_wait(30);
+    end
+    read_word(row_addr(0, 201, 1), value);
+    read_word(row_addr(0, 201, 0), value);
+    write_word(row_addr(0, 201, 1), 32'h0F0F_0F0F);
+    read_word(row_addr(0, 201, 1), value);
+    clk_wait(40);
+    set_stream(MODE_IDLE, 0, 0, 0);
+    clk_wait(40);
+  endtask
+
+  task automatic test_r1_reset_in_flight();
+    logic [31:0] value = '0;
+    int          id;
+    int          resp;
+
+    start_up();
+    write_version(10, STYLE_RANDOM);
+    write_row(0, 100, 64'hDEAD_BEEF_0BAD_F00D);
+    write_word(SHIFT_ADDR, 2);
+    load_version(10);
+    arm_swap(8'h41);
+    force_frame = 1'b1;
+    set_stream(MODE_RANDOM, 95, 10, 5);
+    clk_wait(80);
+
+    for (int round = 0; round < 3; round++) begin
+      case (round)
+        0: begin
+          write_word(row_addr(0, 100, 0), 32'h1111_2222);
+          id = issue(1'b1, row_addr(0, 100, 1), 32'h3333_4444);
+        end
+        1: id = issue(1'b1, DELAY_ADDR, 17);
+        default: id = issue(1'b1, VERSION_ADDR, 10);
+      endcase
+
+      // rst_n falls while the write is on the bus
+      wait_state(id, STATE_PRESENTED);
+      @(negedge clk);
+      rst_hold = 10;
+      wait_done(id, resp, value);
+      if (resp != RESP_ERROR) fail($sformatf("write in flight at rst_n answered %0d, expected ERROR", resp));
+
+      // An access right after the reset, ERROR only while the clk side is not ready
+      wait_rst_release();
+      id = issue(1'b0, row_addr(0, 100, 1), '0);
+      wait_done(id, resp, value);
+      wait_ready();
+      read_word(row_addr(0, 100, 1), value);
+      read_word(row_addr(0, 100, 0), value);
+      read_word(DELAY_ADDR, value);
+      read_word(VERSION_ADDR, value);
+      read_word(STATUS_ADDR, value);
+      write_word(DELAY_ADDR, 12);
+      read_word(DELAY_ADDR, value);
+      write_word(DELAY_ADDR, 0);
+      load_version(10);
+      arm_swap(8'h42 + round);
+      clk_wait(60);
+    end
+    set_stream(MODE_IDLE, 0, 0, 0);
+    clk_wait(30);
+  endtask
+
+  task automatic test_r2_hreset_behind_load();
+    logic [31:0] value = '0;
+    int          write_id;
+    int          id;
+    int          resp;
+
+    start_up();
+    write_version(9, STYLE_RANDOM);
+    write_version(20, STYLE_SMALL);
+    write_row(0, 120, 64'h0000_0120_0000_0120);
+    write_row(1, 200, 64'hFEDC_BA98_7654_3210);
+    write_word(DELAY_ADDR, 42);
+    write_word(SHIFT_ADDR, 3);
+    load_version(9);
+    arm_swap(8'h51);
+    force_frame = 1'b1;
+    set_stream(MODE_RANDOM, 100, 10, 5);
+    clk_wait(60);
+
+    for (int offset = 0; offset < 6; offset++) begin
+      // Tap-store write queued behind a version load
+      write_word(row_addr(0, 120, 0), 32'hA000_0000 + offset);
+      void'(issue(1'b1, VERSION_ADDR, offset % 2 ? 9 : 20));
+      write_id = issue(1'b1, row_addr(0, 120, 1), 32'hB000_0000 + offset);
+      wait_state(write_id, STATE_ACCEPTED);
+      hclk_wait(offset);
+      @(negedge hclk);
+      hreset_hold = 4;
+      hclk_wait(1);
+
+      // Read in the first cycle after hresetn: its own data
+      id = issue(1'b0, offset % 2 ? row_addr(1, 200, 1) : DELAY_ADDR, '0);
+      wait_done(id, resp, value);
+      if (resp != RESP_OKAY) fail($sformatf("read after hresetn answered %0d", resp));
+      if (value !== (offset % 2 ? 32'hFEDC_BA98 : 32'd42))
+        fail($sformatf("read after hresetn returned %08h", value));
+
+      // The write is whole or absent
+      read_word(row_addr(0, 120, 1), value);
+      read_word(row_addr(0, 120, 0), value);
+      load_version(offset % 2 ? 20 : 9);
+      arm_swap(8'h60 + offset);
+      clk_wait(40);
+    end
+    set_stream(MODE_IDLE, 0, 0, 0);
+    clk_wait(60);
+  endtask
+
+  task automatic test_bulk_delay();
+    logic [31:0] value = '0;
+    int          delays [14] = '{0, 1, 2, 3, 4, 5, 30, 31, 32, 33, 34, 62, 63, 64};
+    int          changes [13] = '{5, 40, 0, 64, 1, 33, 2, 3, 4, 2, 31, 32, 5};
+
+    start_up();
+    write_version(3, STYLE_RANDOM);
+    write_word(SHIFT_ADDR, 3);
+    load_version(3);
+    arm_swap(8'h71);
+    force_frame = 1'b1;
+    set_stream(MODE_RANDOM, 85, 10, 0);
+    clk_wait(40);
+
+    // Each delay from an empty line
+    foreach (delays[index]) begin
+      set_stream(MODE_IDLE, 0, 10, 0);
+      clk_wait(80);
+      write_word(DELAY_ADDR, delays[index]);
+      read_word(DELAY_ADDR, value);
+      set_stream(MODE_RANDOM, 85, 10, 0);
+      clk_wait(60 + delays[index]);
+    end
+
+    // Changes in mid-stream
+    set_stream(MODE_RANDOM, 100, 10, 0);
+    foreach (changes[index]) begin
+      write_word(DELAY_ADDR, changes[index]);
+      clk_wait(90 + changes[index]);
+    end
+
+    // Values above 64 and bits above the field
+    write_word(DELAY_ADDR, 32'h41);
+    read_word(DELAY_ADDR, value);
+    clk_wait(100);
+    write_word(DELAY_ADDR, 32'hFFFF_FF7F);
+    read_word(DELAY_ADDR, value);
+    write_word(DELAY_ADDR, 32'h0000_0183);
+    read_word(DELAY_ADDR, value);
+    clk_wait(60);
+    set_stream(MODE_IDLE, 0, 0, 0);
+    clk_wait(40);
+  endtask
+
+  task automatic test_first_samples();
+    logic [319:0] expected;
+
+    start_up();
+    write_version(12, STYLE_RANDOM);
+    write_version(13, STYLE_EXTREME);
+    write_version(14, STYLE_UNIT);
+    write_word(SHIFT_ADDR, 0);
+    load_version(13);
+    arm_swap(8'h81);
+    force_frame = 1'b1;
+    set_stream(MODE_RANDOM, 90, 8, 0);
+    clk_wait(80);
+
+    for (int round = 0; round < 3; round++) begin
+      // Reset in mid-traffic, then no symbol until the taps are in
+      pulse_rst(10);
+      clk_wait(4);
+      set_stream(MODE_IDLE, 0, 8, 0);
+      wait_rst_release();
+      wait_ready();
+      load_version(round == 0 ? 14 : 12);
+      arm_swap(8'h82 + round);
+      clk_wait(4);
+
+      // x[0] carries the frame start and sees silence before it
+      @(negedge clk);
+      force_frame = 1'b1;
+      use_fixed_data = round == 0;
+      fixed_data = 32'h0000_0000;
+      capture_armed = round == 0;
+      set_stream(MODE_RANDOM, round == 0 ? 100 : 80, 8, 0);
+      clk_wait(1);
+      if (round == 0) begin
+        set_stream(MODE_IDLE, 0, 8, 0);
+        use_fixed_data = 1'b0;
+        clk_wait(20);
+
+        // Unit taps and eight symbols of 1+j give (n+1)(1+j) for x[n]
+        for (int sample = 0; sample < 16; sample++)
+          expected[20 * sample +: 20] = {10'(sample / 2 + 1), 10'(sample / 2 + 1)};
+        if (captured_data !== expected) fail("first samples after reset are not (n+1)(1+j)");
+        set_stream(MODE_RANDOM, 90, 8, 0);
+      end
+      clk_wait(100);
+    end
+    set_stream(MODE_IDLE, 0, 0, 0);
+    clk_wait(30);
+  endtask
+
+  task automatic test_vectors();
+    logic [31:0] value = '0;
+    int          position;
+    int          command;
+    int          count;
+
+    $readmemh(VECTOR_FILE, vector_words);
+    if (vector_words[0] !== 32'h5458_5053 || vector_words[1] !== 32'd1) begin
+      fail($sformatf("vector file %s is missing or has another format", VECTOR_FILE));
+      return;
+    end
+    if (vector_words[2] !== TAPS) begin
+      fail($sformatf("vector file is for TAPS %0d, the bench for %0d", vector_words[2], TAPS));
+      return;
+    end
+    sync_random = 1'b0;
+    start_up();
+
+    position = 3;
+    while (1) begin
+      command = vector_words[position];
+      case (command)
+        1: begin
+          write_word(vector_words[position + 1][12:0], vector_words[position + 2]);
+          position += 3;
+        end
+        2: begin
+          read_word(vector_words[position + 1][12:0], value);
+          if (value !== vector_words[position + 2])
+            fail($sformatf("vector read of %04h returned %08h, model %08h",
+                           vector_words[position + 1], value, vector_words[position + 2]));
+          position += 3;
+        end
+        3: begin
+          for (int attempt = 0; attempt < 30; attempt++) begin
+            read_word(STATUS_ADDR, value);
+            if (value[17]) break;
+          end
+          position += 1;
+        end
+        4: begin
+          count = vector_words[position + 1];
+          @(negedge clk);
+          vector_next = position + 2;
+          vector_left = count;
+          vector_done = 1'b0;
+          stream_mode = MODE_VECTOR;
+          wait (vector_done);
+          @(negedge clk);
+          stream_mode = MODE_IDLE;
+          position += 2 + 13 * count;
+        end
+        0: break;
+        default: begin
+          fail($sformatf("vector file has command %0d at word %0d", command, position));
+          break;
+        end
+      endcase
+    end
+    clk_wait(20);
+  endtask
+
+  task automatic test_ahb_errors();
+    logic [31:0] value = '0;
+    logic [12:0] unmapped [6] = '{13'h1010, 13'h1014, 13'h1020, 13'h1800, 13'h1ABC, 13'h1FFC};
+    int          id;
+    int          resp;
+
+    start_up();
+    set_stream(MODE_RANDOM, 70, 12, 0);
+    write_version(33, STYLE_SMALL);
+    write_version(5, STYLE_SMALL);
+    write_version(0, STYLE_SMALL);
+    write_word(DELAY_ADDR, 7);
+    write_word(SHIFT_ADDR, 2);
+    write_word(VERSION_ADDR, 33);
+    write_row(0, 4, 64'h0102_0304_0506_0708);
+    write_row(1, 255, 64'h1112_1314_1516_1718);
+
+    // Sizes other than a word
+    value = '0;
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      access(1'b1, SHIFT_ADDR, value, RESP_ERROR, 3'(size));
+      value = 32'hFFFF_FFFF;
+      access(1'b1, DELAY_ADDR, value, RESP_ERROR, 3'(size));
+      access(1'b0, DELAY_ADDR, value, RESP_ERROR, 3'(size));
+      access(1'b1, row_addr(0, 4, 1), value, RESP_ERROR, 3'(size));
+    end
+
+    // Addresses off the word grid, unmapped, and STATUS writes
+    for (int offset = 1; offset < 4; offset++) begin
+      write_word(DELAY_ADDR + offset, 1, RESP_ERROR);
+      read_word(SHIFT_ADDR + offset, value, RESP_ERROR);
+      write_word(row_addr(1, 255, 1) + offset, 0, RESP_ERROR);
+      read_word(row_addr(0, 4, 0) + offset, value, RESP_ERROR);
+    end
+    foreach (unmapped[index]) begin
+      write_word(unmapped[index], 32'hFFFF_FFFF, RESP_ERROR);
+      read_word(unmapped[index], value, RESP_ERROR);
+    end
+    write_word(STATUS_ADDR, 32'h0007_FF3F, RESP_ERROR);
+    read_word(STATUS_ADDR, value);
+    read_word(DELAY_ADDR, value);
+    read_word(SHIFT_ADDR, value);
+    read_word(VERSION_ADDR, value);
+    read_word(row_addr(0, 4, 1), value);
+    read_word(row_addr(1, 255, 1), value);
+
+    // Register fields and clamps
+    write_word(VERSION_ADDR, 32'hFFFF_FFC5);
+    read_word(VERSION_ADDR, value);
+    write_word(DELAY_ADDR, 32'h40);
+    read_word(DELAY_ADDR, value);
+    write_word(DELAY_ADDR, 32'h41);
+    read_word(DELAY_ADDR, value);
+    write_word(DELAY_ADDR, 32'h3F);
+    read_word(DELAY_ADDR, value);
+    write_word(DELAY_ADDR, 32'h7F);
+    read_word(DELAY_ADDR, value);
+    write_word(DELAY_ADDR, 32'hFFFF_FF80);
+    read_word(DELAY_ADDR, value);
+    for (int shift = 0; shift < 16; shift++) begin
+      write_word(SHIFT_ADDR, {random_word(RANDOM_TEST)} & ~32'hF | shift);
+      read_word(SHIFT_ADDR, value);
+    end
+
+    // Holding register of the tap stores
+    write_word(row_addr(1, 17, 0), 32'hC0DE_0001);
+    read_word(row_addr(0, 4, 0), value);
+    write_word(row_addr(0, 17, 1), 32'hC0DE_0002);
+    read_word(row_addr(0, 17, 0), value);
+    read_word(row_addr(0, 17, 1), value);
+    write_word(row_addr(1, 255, 0), 32'hAAAA_5555);
+    read_word(row_addr(1, 255, 0), value);
+    write_word(row_addr(1, 0, 1), 32'h1234_4321);
+    write_word(row_addr(0, 255, 1), 32'h0000_FFFF);
+    read_word(row_addr(1, 0, 0), value);
+    read_word(row_addr(0, 255, 0), value);
+    for (int row = 0; row < 24; row++) begin
+      write_word(row_addr(row % 2, 7 * row + 30, 0), random_word(RANDOM_TEST));
+      write_word(row_addr(row % 2, 7 * row + 30, 1), random_word(RANDOM_TEST));
+    end
+    for (int row = 0; row < 24; row++) begin
+      read_word(row_addr(row % 2, 7 * row + 30, row % 3 == 0), value);
+    end
+
+    // IDLE and BUSY transfers, and an address held while another slave waits
+    for (int round = 0; round < 8; round++) begin
+      id = issue(1'b1, VERSION_ADDR, 0, 3'd2, 2'(round % 2));
+      id = issue(1'b0, 13'h0, '0, 3'd2, 2'b10, REQ_OTHER, round % 4);
+      id = issue(1'b1, DELAY_ADDR, 20 + round);
+      id = issue(1'b0, DELAY_ADDR, '0);
+      id = issue(1'b0, 13'h0, '0, 3'd2, 2'b10, REQ_OTHER, 2);
+      id = issue(1'b0, row_addr(round % 2, 4 + 251 * (round % 2), 1), '0);
+      id = issue(1'b1, 13'h1010 + 4 * round, '0);
+      id = issue(1'b0, SHIFT_ADDR, '0);
+      wait_done(id, resp, value);
+    end
+
+    // Back-to-back transfers
+    for (int round = 0; round < 6; round++) begin
+      id = issue(1'b1, row_addr(0, 60 + round, 0), random_word(RANDOM_TEST));
+      id = issue(1'b1, row_addr(0, 60 + round, 1), random_word(RANDOM_TEST));
+      id = issue(1'b0, row_addr(0, 60 + round, 0), '0);
+      id = issue(1'b0, row_addr(0, 60 + round, 1), '0);
+      id = issue(1'b1, SHIFT_ADDR, round);
+      id = issue(1'b0, SHIFT_ADDR, '0);
+    end
+    wait_done(id, resp, value);
+
+    // Every transfer gets ERROR while rst_n is low
+    pulse_rst(200);
+    clk_wait(20);
+    write_word(DELAY_ADDR, 5, RESP_ERROR);
+    read_word(DELAY_ADDR, value, RESP_ERROR);
+    read_word(row_addr(0, 4, 0), value, RESP_ERROR);
+    write_word(row_addr(0, 4, 1), 32'h7777_7777, RESP_ERROR);
+    read_word(STATUS_ADDR, value, RESP_ERROR);
+    write_word(STATUS_ADDR, 0, RESP_ERROR);
+    wait_rst_release();
+    wait_ready();
+
+    // The holding register is cleared by rst_n
+    write_word(row_addr(0, 5, 1), 32'h8765_4321);
+    read_word(row_addr(0, 5, 0), value);
+    read_word(row_addr(0, 4, 1), value);
+    read_word(DELAY_ADDR, value);
+    set_stream(MODE_IDLE, 0, 0, 0);
+    clk_wait(20);
+  endtask
+
+  task automatic test_swap_timing();
+    logic [31:0] value = '0;
+    int          id;
+    int          resp;
+
+    start_up();
+    write_version(20, STYLE_RANDOM);
+    write_version(21, STYLE_EXTREME);
+    write_version(22, STYLE_SMALL);
+    write_word(SHIFT_ADDR, 1);
+    set_stream(MODE_RANDOM, 100, 6, 5);
+
+    // Armed before any load: frames pass without a swap
+    arm_swap(8'h33);
+    clk_wait(60);
+    read_word(STATUS_ADDR, value);
+    if (value !== 32'h0004_3300) fail($sformatf("STATUS %08h, expected armed with no load", value));
+
+    // The load completes and the next frame swaps
+    write_word(VERSION_ADDR, 20);
+    clk_wait(80);
+    read_word(STATUS_ADDR, value);
+
+    // Arming again while armed records the new timestamp
+    set_stream(MODE_RANDOM, 100, 0, 5);
+    load_version(21);
+    arm_swap(8'h44);
+    clk_wait(10);
+    arm_swap(8'h55);
+    clk_wait(10);
+    read_word(STATUS_ADDR, value);
+    if (value !== 32'h0006_5514) fail($sformatf("STATUS %08h, expected armed at 55 with 20 active", value));
+
+    // Frame bits on cycles without symbols are ignored
+    set_stream(MODE_RANDOM, 60, 0, 5);
+    clk_wait(60);
+    read_word(STATUS_ADDR, value);
+    set_stream(MODE_RANDOM, 100, 5, 5);
+    clk_wait(40);
+    read_word(STATUS_ADDR, value);
+
+    // A second VERSION write restarts the load
+    set_stream(MODE_RANDOM, 100, 0, 5);
+    id = issue(1'b1, VERSION_ADDR, 22);
+    id = issue(1'b1, VERSION_ADDR, 20);
+    wait_done(id, resp, value);
+    for (int attempt = 0; attempt < 30; attempt++) begin
+      read_word(STATUS_ADDR, value);
+      if (value[17]) break;
+    end
+    arm_swap(8'h66);
+    set_stream(MODE_RANDOM, 100, 7, 5);
+    clk_wait(60);
+    read_word(STATUS_ADDR, value);
+
+    // Armed while loaded, then VERSION written with frames on every cycle
+    set_stream(MODE_RANDOM, 100, 0, 5);
+    arm_swap(8'h77);
+    write_word(VERSION_ADDR, 22);
+    set_stream(MODE_RANDOM, 100, 1, 5);
+    clk_wait(80);
+    read_word(STATUS_ADDR, value);
+
+    // Requests and VERSION writes at random distances, frames at random gaps
+    for (int round = 0; round < 12; round++) begin
+      set_stream(MODE_RANDOM, 100, 2 + random_below(RANDOM_TEST, 6), 5);
+      clk_wait(random_below(RANDOM_TEST, 8));
+      arm_time = 8'hC0 + round;
+      arm_countdown = 1 + random_below(RANDOM_TEST, 12);
+      id = issue(1'b1, VERSION_ADDR, 20 + round % 3);
+      wait_done(id, resp, value);
+      clk_wait(random_below(RANDOM_TEST, 20));
+      write_word(row_addr(round % 2, 4 * (20 + (round + 1) % 3) + 3, 1), random_word(RANDOM_TEST));
+      read_word(STATUS_ADDR, value);
+      clk_wait(40);
+    end
+
+    // Shift changes in mid-stream
+    for (int shift = 0; shift < 8; shift++) begin
+      write_word(SHIFT_ADDR, (shift * 5) % 8);
+      clk_wait(30);
+    end
+    set_stream(MODE_IDLE, 0, 0, 0);
+    clk_wait(30);
+  endtask
+
+  task automatic test_sync_bus();
+    logic [31:0] value = '0;
+
+    start_up();
+    write_version(30, STYLE_RANDOM);
+    load_version(30);
+    set_stream(MODE_RANDOM, 80, 9, 0);
+
+    // Requests during a long rst_n are forwarded but never arm
+    @(negedge clk);
+    rst_hold = 200;
+    for (int request = 0; request < 6; request++) begin
+      clk_wait(20);
+      @(negedge clk);
+      arm_time = 8'h90 + request;
+      arm_countdown = 1;
+    end
+    wait_rst_release();
+    wait_ready();
+    read_word(STATUS_ADDR, value);
+    if (value !== 0) fail($sformatf("STATUS %08h after requests during rst_n", value));
+
+    // Requests around the end of rst_n: the clk domain leaves reset two edges later
+    for (int offset = -2; offset <= 3; offset++) begin
+      @(negedge clk);
+      rst_hold = 6;
+      arm_time = 8'hA0 + offset;
+      arm_countdown = 6 + offset;
+      wait_rst_release();
+      wait_ready();
+      read_word(STATUS_ADDR, value);
+      clk_wait(10);
+    end
+
+    // Quiet and busy stretches on the bus while the data path runs
+    load_version(30);
+    sync_random = 1'b0;
+    for (int stretch = 0; stretch < 10; stretch++) begin
+      @(negedge clk);
+      sync_random = 1'b1;
+      clk_wait(7);
+      @(negedge clk);
+      sync_random = 1'b0;
+    end
+    sync_random = 1'b1;
+    arm_swap(8'hB1);
+    clk_wait(60);
+    read_word(STATUS_ADDR, value);
+    set_stream(MODE_IDLE, 0, 0, 0);
+    clk_wait(30);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Main
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    hclk_phase_ns = period_ns * (0.6 + 0.1 * (seed % 4)) + 0.001;
+    random_state[RANDOM_CLK] ^= 32'(seed) * 32'h9E37_79B9;
+    random_state[RANDOM_BUS] ^= 32'(seed) * 32'h85EB_CA6B;
+    random_state[RANDOM_TEST] ^= 32'(seed) * 32'hC2B2_AE35;
+
+    fork
+      forever #(period_ns / 2.0) clk = ~clk;
+      // hclk runs 2 ps slow, so its phase against clk drifts through every
+      // value. Its edges stay on odd picoseconds and never meet an edge of clk.
+      begin
+        #(hclk_phase_ns);
+        forever begin
+          hclk = 1'b1;
+          #(period_ns);
+          hclk = 1'b0;
+          #(period_ns + 0.002);
+        end
+      end
+      begin
+        #(WATCHDOG_NS * period_ns);
+        fail("watchdog expired");
+        $display("BENCH FAIL");
+        $finish;
+      end
+    join_none
+
+    case (test_name)
+      "workload":              test_workload();
+      "reset_clk":             test_reset_clk();
+      "reset_hclk":            test_reset_hclk();
+      "r1_reset_in_flight":    test_r1_reset_in_flight();
+      "r2_hreset_behind_load": test_r2_hreset_behind_load();
+      "bulk_delay":            test_bulk_delay();
+      "first_samples":         test_first_samples();
+      "vectors":               test_vectors();
+      "ahb_errors":            test_ahb_errors();
+      "swap_timing":           test_swap_timing();
+      "sync_bus":              test_sync_bus();
+      default:                 fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    $display("txps_tb: %s, %0d sample cycles, %0d bus cycles and %0d vector records checked",
+             test_name, sample_checks, response_checks, vector_checks);
+    $display("txps_tb: %0d transfers cut by hresetn, at most %0d hypotheses, %0d errors",
+             aborted_transfers, most_hypotheses, errors);
+    if (errors == 0) $display("BENCH PASS");
+    else $display("BENCH FAIL");
+    $finish;
+  end
+
+endmodule
