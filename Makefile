@@ -4,7 +4,8 @@
 
 include tools/flow.mk
 
-TAPS    ?= 24
+# Filter span, as the RTL sets it
+TAPS    := $(shell sed -n 's/.*parameter int TAPS *= *\([0-9]*\).*/\1/p' rtl/txps.sv)
 THREADS ?= 8
 CPUS    ?= 0-7
 

@@ -11,7 +11,7 @@ import sys
 # Constants
 # -----------------------------------------------------------------------------
 
-TAPS = 24
+TAPS = 32
 LEVELS = (1, 3, -1, -3)
 SAMPLE_MIN = -512
 SAMPLE_MAX = 511
@@ -533,8 +533,8 @@ def selftest():
         model = Txps()
         for store in range(2):
             model.stores[store][0] = tap_word(1, 0) | tap_word(2, 0) << 16
-            model.stores[store][1] = 0
-            model.stores[store][2] = 0
+            for row in range(1, model.rows):
+                model.stores[store][row] = 0
         model.access(True, DELAY_ADDR, delay)
         model.access(True, VERSION_ADDR, 0)
         model.cycle(sync_frame=1, sync_swap=1, sync_time=9)

@@ -3,7 +3,7 @@
 // =============================================================================
 
 module txps #(
-  parameter int TAPS = 24
+  parameter int TAPS = 32
 ) (
   input  logic         clk,
   input  logic         rst_n,

@@ -8,7 +8,7 @@ package txps_tb_pkg;
   // Sizes and addresses
   // ---------------------------------------------------------------------------
 
-  localparam int TAPS       = 24;
+  localparam int TAPS       = 32;
   localparam int K          = TAPS / 2;
   localparam int ROWS       = (K + 3) / 4;
   localparam int LINE_DEPTH = 64;
