@@ -15,7 +15,7 @@ RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
 PIN          := taskset -c $(CPUS)
 
-.PHONY: all synth counts floorplan place check-floorplan check-floorplan-bad early equivalence picture ci versions clean FORCE
+.PHONY: all synth counts floorplan place check-floorplan check-floorplan-bad early equivalence picture figure signoff-function ci versions clean FORCE
 all: place
 
 # -----------------------------------------------------------------------------
@@ -41,7 +41,7 @@ endef
 
 SYNTH_DIR      := $(BUILD)/synth
 SYNTH_VT       := LVT RVT SLVT
-SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG*
+SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG* *_ASAP7_75t_R
 SYNTH_EFFORT   ?= medium
 SYNTH_DERATE   ?= 1.10
 SYNTH_SETTINGS := TAPS=$(TAPS) VT=$(SYNTH_VT) DONT_USE=$(SYNTH_DONT_USE) EFFORT=$(SYNTH_EFFORT) DERATE=$(SYNTH_DERATE)
@@ -69,8 +69,10 @@ counts: $(SYNTH_DIR)/txps.v
 # -----------------------------------------------------------------------------
 
 # Repair may not add SLVT cells, so the share that synthesis chose is the
-# most the layout can have.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* *_ASAP7_75t_SL
+# most the layout can have. RVT is barred in synthesis and layout alike,
+# because the timing-driven placer otherwise trades LVT adders on the
+# critical stage for RVT ones (run 10). The RTL clock gates stay RVT.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* *_ASAP7_75t_SL *_ASAP7_75t_R
 FLOW_WORK     := $(CURDIR)/$(BUILD)/orfs
 RESULTS       := $(FLOW_WORK)/results/asap7/txps/base
 REPORTS       := $(FLOW_WORK)/reports/asap7/txps/base
@@ -155,6 +157,10 @@ equivalence: $(PLACE_DIR)/txps.def
 
 picture: $(PLACE_DIR)/placed.png
 
+# The README's small picture of the placed layout (ImageMagick)
+figure: $(PLACE_DIR)/placed.png
+	convert $< -resize 800x -colors 16 doc/figures/txps_placed.png
+
 $(PLACE_DIR)/placed.png: $(PLACE_DIR)/txps.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
 	openroad -exit -no_splash flow/picture.tcl > $@.log 2>&1
@@ -163,8 +169,21 @@ $(PLACE_DIR)/placed.png: $(PLACE_DIR)/txps.def flow/picture.tcl
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-ci: check-floorplan check-floorplan-bad equivalence early
-	$(PIN) signoff run signoff/txps.toml --only lock,design,bench -j $(THREADS)
+# Function checks of the sign-off command, then the flow through placement
+# and its own checks. Each target runs even when an earlier one failed.
+CI_TARGETS := signoff-function check-floorplan check-floorplan-bad equivalence early
+
+signoff-function:
+	$(PIN) signoff run signoff/txps.toml --only lock,design,bench,mutants --out $(BUILD)/function -j $(THREADS)
+
+ci:
+	@passed=0; failed=0; \
+	for target in $(CI_TARGETS); do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
 
 versions:
 	@$(TOOL_VERSIONS)

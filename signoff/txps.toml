@@ -33,3 +33,40 @@ model = ["tb/macros/fakeram_256x64.v"]
 [[macro]]
 name  = "fakeregfile_32x46"
 model = ["tb/macros/fakeregfile_32x46.v"]
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "flops are swapped to scan flops after the floorplan and stitched after global placement"
+
+# -----------------------------------------------------------------------------
+# Crossings
+# -----------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+modes  = ["func"]
+reason = "rst_n is asynchronous to clk and passes the two-stage reset synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n high while it shifts"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cdc.request", "u_cdc.acknowledge", "u_cdc.busy", "u_cdc.ready"]
+reason = "handshake levels of the AHB crossing, each through a two-stage synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cdc.request_addr", "u_cdc.request_write", "u_cdc.request_wdata",
+          "u_cdc.response_error", "u_cdc.response_rdata"]
+reason = "request and response words, held while their level is up and read only after it is synchronized"
