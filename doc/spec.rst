@@ -216,15 +216,16 @@ even value from 16 to 32 whose synthesized cell count lies nearest 50,000.
 Throughput and latency are the same for every value, and the chosen value is
 fixed with the outline at RTL freeze.
 
-The measured figures are entered in the following table when the first
-synthesis is recorded in runs/.
+The first synthesis counted logic cells (buffers and ties aside) at five
+values, and TAPS = 32 lies nearest 50,000. The counts are recorded in runs/
+(runs 8 and 12) and listed below.
 
 ==========================  ===============  ====================================
 Item                        Plan             Measured
 ==========================  ===============  ====================================
-TAPS                        24               *to be entered after first synthesis*
-Cells, synthesized netlist  about 50,000     *to be entered after first synthesis*
-Cells at other TAPS tried   --               *to be entered after first synthesis*
+TAPS                        24               32
+Cells, synthesized netlist  about 50,000     51,316 (LVT and SLVT cell set)
+Cells at other TAPS tried   --               29,752 (16), 40,682 (24), 46,279 (28), 48,623 (30)
 ==========================  ===============  ====================================
 
 5 Floorplan
@@ -253,18 +254,18 @@ Total                                                                 7,481
 The core is then 7,481 / 0.46 = 16,264 um2. At 2:1 the height is
 sqrt(16,264 / 2) = 90.2 um and the width 180.4 um, about 180 x 90 um.
 
-**This outline is the plan's estimate.** It stands until the first synthesis
-is recorded in runs/. The outline is then derived again by the same
-arithmetic from the measured floorplan netlist, and the figures are entered
-in the following table.
+The outline was then derived again by the same arithmetic from the measured
+floorplan netlist of run 12 (TAPS = 32, after the scan swap). The figures
+are listed below. The core has a margin of 4.32 um on every side for the
+grid's ring.
 
 ==============================  ===============  ====================================
 Item                            Plan             Measured
 ==============================  ===============  ====================================
-Scan flops                      about 5,000      *to be entered after first synthesis*
-Standard-cell area (um2)        5,873            *to be entered after first synthesis*
-Core area at 46% (um2)          16,264           *to be entered after first synthesis*
-Core outline (um)               180 x 90         *to be entered after first synthesis*
+Scan flops                      about 5,000      6,999
+Standard-cell area (um2)        5,873            8,577.9
+Core area at 46% (um2)          16,264           22,166.8 (45.95%)
+Core outline (um)               180 x 90         214.92 x 103.14 (die 223.56 x 111.78)
 ==============================  ===============  ====================================
 
 5.2 Placement
@@ -330,8 +331,8 @@ pitch and offset, so that stacked copies continue each other's grid.
 =====================  ==============================================
 Item                   Value
 =====================  ==============================================
-M9 strap pitch         *to be entered when the power grid is built*
-M9 strap offset        *to be entered when the power grid is built*
+M9 strap pitch         5.4 um for each net, 0.8 um wide
+M9 strap offset        1.0 um from the core's west edge
 =====================  ==============================================
 
 The static IR drop must stay within 3% of the supply on each rail. For the
@@ -447,8 +448,8 @@ Each chain holds one clock domain.
 =========  =======  ============================  ====================================
 Chains     Clock    Flops (plan)                  Flops (measured)
 =========  =======  ============================  ====================================
-0 to 6     clk      about 5,000 in all, balanced  *to be entered after scan stitching*
-7          hclk     the hclk domain               *to be entered after scan stitching*
+0 to 6     clk      about 5,000 in all, balanced  981 or 982 each, 6,869 in all
+7          hclk     the hclk domain               130
 =========  =======  ============================  ====================================
 
 ASAP7 scan flops have no asynchronous reset, so all registers are reset
