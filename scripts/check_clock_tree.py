@@ -1,0 +1,154 @@
+#!/usr/bin/env python3
+# =============================================================================
+# check_clock_tree.py: insertion delay and skew at three corners
+# =============================================================================
+
+import argparse
+import math
+import os
+import statistics
+import subprocess
+import sys
+import traceback
+from pathlib import Path
+
+SCRIPT = Path(__file__).with_name("clock_tree.tcl")
+CORNERS = ("SS", "TT", "FF")
+CLOCKS = ("clk", "hclk")
+
+# Targets for clk at SS, in ps
+INSERTION_MIN = 300.0
+INSERTION_MAX = 350.0
+SKEW_MAX = 80.0
+
+
+class ClockError(Exception):
+    pass
+
+
+def run_corners(arguments, work):
+    processes = {}
+    for corner in CORNERS:
+        environment = dict(os.environ, PLATFORM_DIR=arguments.platform, CLOCK_DEF=arguments.design,
+                           CLOCK_SDC=arguments.sdc, CLOCK_SPEF=arguments.spef or "", CLOCK_CORNER=corner,
+                           CLOCK_OUT=str(work / f"arrivals_{corner}.txt"))
+        (work / f"arrivals_{corner}.txt").unlink(missing_ok=True)
+        log = (work / f"clock_tree_{corner}.log").open("w")
+        processes[corner] = (subprocess.Popen([arguments.openroad, "-no_init", "-no_splash", "-exit", str(SCRIPT)],
+                                              env=environment, stdout=log, stderr=subprocess.STDOUT), log)
+    for corner, (process, log) in processes.items():
+        status = process.wait()
+        log.close()
+        if status != 0:
+            tail = (work / f"clock_tree_{corner}.log").read_text().splitlines()[-5:]
+            raise ClockError(f"timing run at {corner} ended with exit {status}: " + " | ".join(tail))
+
+
+def read_arrivals(path):
+    header, pins = {}, []
+    lines = path.read_text().splitlines() if path.is_file() else []
+    if not lines or lines[-1] != "# end":
+        raise ClockError(f"{path} is missing or incomplete")
+    for line in lines[:-1]:
+        if line.startswith("# "):
+            key, _, value = line[2:].partition(" ")
+            header[key] = value
+            continue
+        words = line.split()
+        try:
+            clock, kind, pin, master, arrival = words
+            pins.append((clock, kind, pin, master, float(arrival)))
+        except ValueError:
+            raise ClockError(f"{path}: cannot read '{line}'")
+        if not math.isfinite(pins[-1][4]):
+            raise ClockError(f"{path}: no clock arrives at {pin}")
+    if "missing" in header:
+        raise ClockError(f"{path}: the SDC defines no {header['missing']}")
+    return header, pins
+
+
+def summary(values):
+    return min(values), statistics.fmean(values), max(values)
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--platform", required=True)
+    parser.add_argument("--design", required=True, help="placed or routed DEF")
+    parser.add_argument("--sdc", required=True)
+    parser.add_argument("--spef", help="parasitics, in place of extraction")
+    parser.add_argument("--work", required=True)
+    parser.add_argument("--openroad", default="openroad")
+    arguments = parser.parse_args()
+
+    work = Path(arguments.work)
+    work.mkdir(parents=True, exist_ok=True)
+    print(f"check_clock_tree: design {arguments.design}")
+    try:
+        for path in (arguments.design, arguments.sdc, arguments.spef):
+            if path and not Path(path).is_file():
+                raise ClockError(f"missing input {path}")
+        run_corners(arguments, work)
+        results = {corner: read_arrivals(work / f"arrivals_{corner}.txt") for corner in CORNERS}
+        table = {}
+        for corner, (_, pins) in results.items():
+            for clock in CLOCKS:
+                registers = [pin for pin in pins if pin[0] == clock and pin[1] == "register"]
+                if not registers:
+                    raise ClockError(f"no register clock pin on {clock} at {corner}")
+                table[clock, corner] = (registers, [pin for pin in pins if pin[0] == clock and pin[1] == "sram"])
+    except (ClockError, OSError) as error:
+        print(f"check_clock_tree: ERROR, {error}")
+        return 2
+
+    parasitics = results["SS"][0].get("parasitics", "unknown")
+    print(f"check_clock_tree: parasitics {parasitics}")
+    if "estimated" in parasitics:
+        print("check_clock_tree: the design is not routed, so every figure below rests on estimated wires")
+    print("check_clock_tree: clock arrival at the clock pins, rising edge, without on-chip variation")
+
+    print()
+    print(f"{'clock':<6} {'corner':<6} {'registers':>9} {'min_ps':>8} {'mean_ps':>8} {'max_ps':>8} {'skew_ps':>8}")
+    for (clock, corner), (registers, _) in table.items():
+        low, mean, high = summary([pin[4] for pin in registers])
+        print(f"{clock:<6} {corner:<6} {len(registers):>9} {low:>8.1f} {mean:>8.1f} {high:>8.1f} {high - low:>8.1f}")
+
+    print()
+    print("The SRAM clock pins are listed apart, with their offset from the registers' mean arrival.")
+    print(f"{'clock':<6} {'corner':<6} {'pins':>9} {'min_ps':>8} {'max_ps':>8} {'offset_ps':>18}")
+    for (clock, corner), (registers, srams) in table.items():
+        if srams:
+            mean = statistics.fmean(pin[4] for pin in registers)
+            low, _, high = summary([pin[4] for pin in srams])
+            print(f"{clock:<6} {corner:<6} {len(srams):>9} {low:>8.1f} {high:>8.1f} "
+                  f"{low - mean:>+8.1f} to {high - mean:>+6.1f}")
+
+    registers = table["clk", "SS"][0]
+    earliest, latest = min(registers, key=lambda pin: pin[4]), max(registers, key=lambda pin: pin[4])
+    print()
+    print(f"check_clock_tree: clk at SS earliest {earliest[4]:.1f} ps at {earliest[2]}")
+    print(f"check_clock_tree: clk at SS latest   {latest[4]:.1f} ps at {latest[2]}")
+
+    # The chip balances its copies to the mean arrival, so the insertion
+    # delay target applies to the mean.
+    low, mean, high = summary([pin[4] for pin in registers])
+    targets = [("insertion delay, mean", f"{INSERTION_MIN:.0f} to {INSERTION_MAX:.0f} ps", mean,
+                INSERTION_MIN <= mean <= INSERTION_MAX),
+               ("skew", f"at most {SKEW_MAX:.0f} ps", high - low, high - low <= SKEW_MAX)]
+    print()
+    print(f"{'clk at SS':<22} {'target':<14} {'measured':>10}")
+    for name, target, value, met in targets:
+        print(f"{name:<22} {target:<14} {value:>7.1f} ps  {'met' if met else 'missed'}")
+    missed = sum(not met for *_, met in targets)
+    print(f"check_clock_tree: {'FAIL' if missed else 'PASS'}, {missed} of {len(targets)} targets missed")
+    return 1 if missed else 0
+
+
+# A crash exits with 2, so that it never reads as a failed check
+if __name__ == "__main__":
+    try:
+        sys.exit(main())
+    except Exception:
+        traceback.print_exc()
+        print("check_clock_tree: ERROR, the script crashed")
+        sys.exit(2)
