@@ -384,8 +384,7 @@ def random_sync(rng):
             "sync_time": rng.randrange(256)}
 
 
-def stream_cycles(rng, count, valid_rate, frame_every, arms, delay,
-                  saturate_at=(), start_frame=None):
+def stream_cycles(rng, count, valid_rate, frame_every, arms, saturate_at=(), start_frame=None):
     """Random symbol cycles. arms maps a cycle index to a timestamp."""
     cycles = []
     since_frame = 0
@@ -411,14 +410,24 @@ def stream_cycles(rng, count, valid_rate, frame_every, arms, delay,
         if index in arms:
             pins.update(sync_frame=1, sync_swap=1, sync_time=arms[index])
         cycles.append(pins)
-
-    # An arm and a swap on the same edge have no stated order, so the frame
-    # that would reach the filter input in the arming cycle is removed.
-    for index in arms:
-        clash = index - 1 - delay
-        if 0 <= clash < count:
-            cycles[clash]["sym_frame"] = 0
     return cycles
+
+
+def frame_starts(cycles):
+    return [index for index, pins in enumerate(cycles)
+            if pins.get("sym_valid") and pins.get("sym_frame")]
+
+
+def arm_in_swap(cycles, armed_at, stamp, delay):
+    """Puts a request in the cycle in which the arming at armed_at swaps.
+
+    A request in cycle a arms on the edge that ends cycle a + 1, and a frame
+    start on the pins in cycle f swaps on the edge that ends cycle f + 2 + delay.
+    """
+    frame = next(index for index in frame_starts(cycles) if index + delay >= armed_at)
+    request = frame + 1 + delay
+    cycles[request].update(sync_frame=1, sync_swap=1, sync_time=stamp)
+    return request
 
 
 def idle_cycles(count):
@@ -448,7 +457,8 @@ def build_vectors(seed, taps):
     program.wait_loaded()
     program.read(STATUS_ADDR)
     first = idle_cycles(2) + stream_cycles(
-        rng, 320, 0.85, 12, {1: 0x5A, 190: 0xC3}, 0, saturate_at=(60, 240), start_frame=6)
+        rng, 320, 0.85, 12, {1: 0x5A, 190: 0xC3}, saturate_at=(60, 240), start_frame=6)
+    arm_in_swap(first, 3, 0x5B, 0)
     program.stream(first + idle_cycles(24))
     program.read(STATUS_ADDR)
 
@@ -459,12 +469,22 @@ def build_vectors(seed, taps):
     program.write(SHIFT_ADDR, 0x9)
     program.write(DELAY_ADDR, 0xCF)
     program.read(DELAY_ADDR)
-    program.write(DELAY_ADDR, 37)
+    delay = 37
+    program.write(DELAY_ADDR, delay)
     program.read(DELAY_ADDR)
     program.read(SHIFT_ADDR)
     program.read(STATUS_ADDR)
-    second = stream_cycles(rng, 300, 0.95, 9, {150: 0x17}, 37, saturate_at=(40, 200))
-    program.stream(second + idle_cycles(37 + 24))
+    second = stream_cycles(rng, 300, 0.95, 9, {150: 0x17}, saturate_at=(40, 200))
+    arm_in_swap(second, 150, 0x18, delay)
+
+    # The last swap of the stream gets a request in its own cycle, and no
+    # frame start follows, so the arming shows in STATUS
+    last = max(index for index in frame_starts(second) if index + delay + 1 < len(second))
+    for pins in second[last + 1:]:
+        pins["sym_frame"] = 0
+    second[last + delay - 5].update(sync_frame=1, sync_swap=1, sync_time=0x19)
+    arm_in_swap(second, last + delay - 5, 0x1A, delay)
+    program.stream(second + idle_cycles(delay + 24))
     program.read(STATUS_ADDR)
     program.read(VERSION_ADDR)
     program.end()
@@ -554,6 +574,24 @@ def selftest():
                 assert (data >> 80) & 0xFFFFF == (7 << 10 | 7)
         assert first == 7 + delay, (delay, first)
         assert model.status() == 9 << 8 | 1 << 17
+
+    # A request in the cycle of a swap: the swap takes place and the arming stays
+    model = Txps()
+    for store in range(2):
+        for row in range(model.rows):
+            model.stores[store][4 + row] = tap_word(1, 0) if row == 0 else 0
+    model.access(True, VERSION_ADDR, 1)
+    model.cycle(sync_frame=1, sync_swap=1, sync_time=0x21)
+    for _ in range(4):
+        model.cycle()
+    model.cycle(sym_valid=1, sym_frame=1, sym_data=0)
+    model.cycle(sync_frame=1, sync_swap=1, sync_time=0x22)
+    model.cycle()
+    assert model.status() == 1 | 0x22 << 8 | 1 << 17 | 1 << 18, hex(model.status())
+    model.cycle(sym_valid=1, sym_frame=1, sym_data=0)
+    model.cycle()
+    model.cycle()
+    assert model.status() == 1 | 0x22 << 8 | 1 << 17, hex(model.status())
 
     # Delay change in mid-stream: 3 to 2 drops 3 cycles and leaves a 2-cycle gap
     model = Txps()

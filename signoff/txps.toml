@@ -70,3 +70,12 @@ scheme = "qualified"
 from   = ["u_cdc.request_addr", "u_cdc.request_write", "u_cdc.request_wdata",
           "u_cdc.response_error", "u_cdc.response_rdata"]
 reason = "request and response words, held while their level is up and read only after it is synchronized"
+
+# -----------------------------------------------------------------------------
+# Coverage
+# -----------------------------------------------------------------------------
+
+[[coverage.exclude]]
+module = "txps_ahb"
+text   = ["default"]
+reason = "the slave state has five used codes of eight and reset enters IDLE, so no input reaches the default arm"

@@ -419,6 +419,17 @@ module txps_tb;
     return 1'b0;
   endfunction
 
+  // True when every hypothesis swaps on the edge at which a request driven
+  // now would arm
+  function automatic logic swap_due();
+    foreach (hypotheses[index]) begin
+      if (!hypotheses[index].armed || !hypotheses[index].loaded || !frame_next(hypotheses[index])
+          || (hypotheses[index].fi.valid && hypotheses[index].fi.frame))
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
   // ---------------------------------------------------------------------------
   // Clk-domain stimulus
   // ---------------------------------------------------------------------------
@@ -435,6 +446,7 @@ module txps_tb;
   logic        force_frame = 1'b0;
   logic        sync_random = 1'b1;
   logic        arm_request = 1'b0;
+  logic        arm_on_swap = 1'b0;
   logic        arm_sent = 1'b0;
   logic [7:0]  arm_time = '0;
   int          arm_countdown = 0;
@@ -452,6 +464,8 @@ module txps_tb;
   longint      latency_cycles = -1;
   logic        capture_armed = 1'b0;
   logic [319:0] captured_data = '0;
+  logic        gap_probe = 1'b0;
+  int          gap_length = 0;
 
   // Vector replay
   logic [31:0] vector_words [VECTOR_WORDS];
@@ -501,9 +515,13 @@ module txps_tb;
       captured_data = smp_data;
       capture_armed = 1'b0;
     end
+    if (gap_probe) begin
+      if (smp_valid !== 1'b1) gap_length++;
+      else if (gap_length > 0) gap_probe = 1'b0;
+    end
 
-    // Reset synchronizer, two stages
-    reset_edge = !rst_second;
+    // Reset synchronizer, two stages, bypassed in test mode
+    reset_edge = test_mode ? !rst_n : !rst_second;
     rst_second = rst_first;
     rst_first = rst_n;
 
@@ -572,6 +590,11 @@ module txps_tb;
         sync_in_time <= arm_time;
       end
     end else if (arm_request && !arm_sent && !arm_clash()) begin
+      sync_in_frame <= 1'b1;
+      sync_in_swap <= 1'b1;
+      sync_in_time <= arm_time;
+      arm_sent = 1'b1;
+    end else if (arm_on_swap && !arm_sent && swap_due()) begin
       sync_in_frame <= 1'b1;
       sync_in_swap <= 1'b1;
       sync_in_time <= arm_time;
@@ -1145,6 +1168,53 @@ module txps_tb;
     arm_sent = 1'b0;
   endtask
 
+  task automatic arm_at_swap(logic [7:0] stamp);
+    int waited;
+    arm_time = stamp;
+    arm_on_swap = 1'b1;
+    waited = 0;
+    while (!arm_sent && waited < 400) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (!arm_sent) fail("no swap came for the request in its cycle");
+    arm_on_swap = 1'b0;
+    arm_sent = 1'b0;
+  endtask
+
+  function automatic logic [31:0] status_of(logic armed, logic loaded, logic [7:0] stamp,
+                                            logic [5:0] version);
+    return {13'd0, armed, loaded, 1'b0, stamp, 2'd0, version};
+  endfunction
+
+  // Length of the sample gap that a DELAY write leaves in a full stream
+  task automatic check_delay_gap(logic [31:0] data, int expected);
+    @(negedge clk);
+    gap_length = 0;
+    gap_probe = 1'b1;
+    write_word(DELAY_ADDR, data);
+    clk_wait(40 + expected);
+    if (gap_length != expected)
+      fail($sformatf("DELAY write of %08h left a gap of %0d cycles, expected %0d", data, gap_length,
+                     expected));
+    gap_probe = 1'b0;
+  endtask
+
+  // Latency of the first symbols from an empty pipeline
+  task automatic check_latency(int expected);
+    set_stream(MODE_IDLE, 0, 10, 0);
+    clk_wait(90);
+    @(negedge clk);
+    latency_start = -1;
+    latency_cycles = -1;
+    latency_probe = 1'b1;
+    force_frame = 1'b1;
+    set_stream(MODE_RANDOM, 100, 10, 0);
+    clk_wait(expected + 10);
+    if (latency_cycles != expected)
+      fail($sformatf("latency %0d cycles, expected %0d", latency_cycles, expected));
+  endtask
+
   task automatic wait_ready();
     logic [31:0] value = '0;
     int          id;
@@ -1297,6 +1367,30 @@ module txps_tb;
     arm_swap(8'h24);
     clk_wait(120);
     read_word(STATUS_ADDR, value);
+
+    // Test mode bypasses the synchronizer, so rst_n acts from its first edge
+    @(negedge clk);
+    test_mode = 1'b1;
+    set_stream(MODE_RANDOM, 100, 8, 10);
+    clk_wait(40);
+    pulse_rst(5);
+    wait_rst_release();
+    clk_wait(2);
+    wait_ready();
+    read_word(STATUS_ADDR, value);
+    if (value !== 0) fail($sformatf("STATUS %08h after rst_n in test mode", value));
+    load_version(6);
+    arm_swap(8'h26);
+    clk_wait(40);
+    pulse_rst(4);
+    wait_rst_release();
+    wait_ready();
+    load_version(7);
+    arm_swap(8'h27);
+    clk_wait(60);
+    @(negedge clk);
+    test_mode = 1'b0;
+    clk_wait(20);
     set_stream(MODE_IDLE, 0, 0, 0);
     clk_wait(30);
   endtask
@@ -1461,10 +1555,14 @@ module txps_tb;
   task automatic test_bulk_delay();
     logic [31:0] value = '0;
     int          delays [14] = '{0, 1, 2, 3, 4, 5, 30, 31, 32, 33, 34, 62, 63, 64};
-    int          changes [13] = '{5, 40, 0, 64, 1, 33, 2, 3, 4, 2, 31, 32, 5};
+    int          changes [17] = '{5, 5, 40, 0, 0, 64, 64, 1, 33, 33, 2, 3, 4, 2, 31, 32, 5};
+    int          repeats [8] = '{1, 5, 31, 32, 33, 63, 64, 0};
+    logic [31:0] clamped [5] = '{32'h41, 32'h64, 32'h7F, 32'hFFFF_FFC0, 32'h0000_01E5};
+    logic [31:0] shifts [4] = '{32'h6, 32'h7, 32'hFFFF_FFFE, 32'h0000_010F};
 
     start_up();
     write_version(3, STYLE_RANDOM);
+    write_version(15, STYLE_UNIT);
     write_word(SHIFT_ADDR, 3);
     load_version(3);
     arm_swap(8'h71);
@@ -1482,12 +1580,55 @@ module txps_tb;
       clk_wait(60 + delays[index]);
     end
 
-    // Changes in mid-stream
+    // Changes in mid-stream, some to the value already held
     set_stream(MODE_RANDOM, 100, 10, 0);
     foreach (changes[index]) begin
       write_word(DELAY_ADDR, changes[index]);
       clk_wait(90 + changes[index]);
     end
+
+    // Rewriting the held value restarts the delay, so a full stream loses D cycles
+    foreach (repeats[index]) begin
+      write_word(DELAY_ADDR, repeats[index]);
+      clk_wait(80 + repeats[index]);
+      check_delay_gap(repeats[index], repeats[index]);
+      check_delay_gap(repeats[index] | 32'hFFFF_FF80, repeats[index]);
+    end
+
+    // Fields above 64 are stored as 64, bits above the field are ignored
+    foreach (clamped[index]) begin
+      write_word(DELAY_ADDR, clamped[index]);
+      read_word(DELAY_ADDR, value);
+      if (value !== 32'd64) fail($sformatf("DELAY write of %08h reads %08h", clamped[index], value));
+      check_latency(7 + 64);
+    end
+    write_word(DELAY_ADDR, 32'h0000_0080);
+    read_word(DELAY_ADDR, value);
+    if (value !== 32'd0) fail($sformatf("DELAY write of 00000080 reads %08h", value));
+    check_latency(7);
+
+    // SHIFT above 5 acts as 5: unit taps and symbols of 3+3j give 48+48j before the shift
+    load_version(15);
+    arm_swap(8'h72);
+    @(negedge clk);
+    use_fixed_data = 1'b1;
+    fixed_data = 32'h5555_5555;
+    set_stream(MODE_RANDOM, 100, 10, 0);
+    foreach (shifts[index]) begin
+      write_word(SHIFT_ADDR, shifts[index]);
+      read_word(SHIFT_ADDR, value);
+      if (value !== 32'd5) fail($sformatf("SHIFT write of %08h reads %08h", shifts[index], value));
+      clk_wait(20);
+      @(negedge clk);
+      capture_armed = 1'b1;
+      clk_wait(2);
+      for (int sample = 0; sample < 16; sample++) begin
+        if (captured_data[20 * sample +: 20] !== {10'd2, 10'd2})
+          fail($sformatf("SHIFT write of %08h: sample %0d is %s, expected (2, 2)", shifts[index],
+                         sample, sample_text(captured_data[20 * sample +: 20])));
+      end
+    end
+    use_fixed_data = 1'b0;
 
     // Values above 64 and bits above the field
     write_word(DELAY_ADDR, 32'h41);
@@ -1746,6 +1887,7 @@ module txps_tb;
 
   task automatic test_swap_timing();
     logic [31:0] value = '0;
+    logic [5:0]  version;
     int          id;
     int          resp;
 
@@ -1821,7 +1963,42 @@ module txps_tb;
       clk_wait(40);
     end
 
+    // A request in the cycle of a swap: the swap takes place and the new arming
+    // stays. LOADED stays set, and each later swap copies the same shadow.
+    set_stream(MODE_RANDOM, 100, 12, 5);
+    for (int attempt = 0; attempt < 8; attempt++) begin
+      clk_wait(40);
+      read_word(STATUS_ADDR, value);
+      if (!value[18] && !value[16]) break;
+    end
+    version = (value[5:0] == 21) ? 22 : 21;
+    load_version(version);
+    read_word(STATUS_ADDR, value);
+    if (value[18] || value[5:0] == version) fail($sformatf("STATUS %08h before the request", value));
+    arm_swap(8'hD1);
+    arm_at_swap(8'hD2);
+    set_stream(MODE_RANDOM, 100, 0, 5);
+    clk_wait(4);
+    read_word(STATUS_ADDR, value);
+    if (value !== status_of(1'b1, 1'b1, 8'hD2, version))
+      fail($sformatf("STATUS %08h after a request in the cycle of a swap", value));
+    @(negedge clk);
+    force_frame = 1'b1;
+    clk_wait(20);
+    read_word(STATUS_ADDR, value);
+    if (value !== status_of(1'b0, 1'b1, 8'hD2, version))
+      fail($sformatf("STATUS %08h after the second swap", value));
+    arm_swap(8'hD3);
+    clk_wait(4);
+    @(negedge clk);
+    force_frame = 1'b1;
+    clk_wait(20);
+    read_word(STATUS_ADDR, value);
+    if (value !== status_of(1'b0, 1'b1, 8'hD3, version))
+      fail($sformatf("STATUS %08h after a swap with no new load", value));
+
     // Shift changes in mid-stream
+    set_stream(MODE_RANDOM, 100, 7, 5);
     for (int shift = 0; shift < 8; shift++) begin
       write_word(SHIFT_ADDR, (shift * 5) % 8);
       clk_wait(30);
