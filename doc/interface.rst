@@ -313,6 +313,11 @@ rst_n alone in mid-traffic                      see section 9
 hresetn alone in mid-traffic                    see section 9
 ==============================================  ===============================================
 
+At the specified clocks a load lasts ceil(K/4) + 2 = 6 clk cycles, and two
+transfers reach the clk side at least 16 clk cycles apart, so the first two
+rows of the table cannot arise from the AHB port alone. They are stated
+because the arbitration exists.
+
 9 Resets of one domain
 ======================
 
