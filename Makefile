@@ -1,5 +1,5 @@
 # =============================================================================
-# Makefile: txps from RTL to placed layout
+# Makefile: txps from RTL to GDS
 # =============================================================================
 
 include tools/flow.mk
@@ -15,8 +15,8 @@ RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
 PIN          := taskset -c $(CPUS)
 
-.PHONY: all synth counts floorplan place check-floorplan check-floorplan-bad early equivalence picture figure signoff-function ci versions clean FORCE
-all: place
+.PHONY: all synth counts floorplan place cts route final check-floorplan check-floorplan-bad early equivalence picture figure signoff-function signoff ci versions clean FORCE
+all: final
 
 # -----------------------------------------------------------------------------
 # Content stamps
@@ -94,7 +94,7 @@ endef
 
 FLOORPLAN_DIR := $(BUILD)/floorplan
 FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/routing.tcl flow/pins.tcl flow/scan_rules.tcl \
-                   flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/grid_check.tcl
+                   flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/grid_straps.tcl flow/grid_check.tcl
 
 $(eval $(call stamp,floorplan,$(FLOW_DONT_USE),$(SYNTH_DIR)/txps.v $(CONSTRAINTS) $(FLOORPLAN_HOOKS),$(SYNTH_DIR)/txps.v))
 
@@ -132,6 +132,93 @@ $(PLACE_DIR)/txps.def: $(STAMPS)/place.sha
 	$(call export_stage,$(RESULTS)/3_place.odb,$@,$(PLACE_DIR)/txps.v)
 	@head -4 $(PLACE_DIR)/timing_flow.txt $(PLACE_DIR)/timing_func.txt
 
+# Times a stage database with one SDC of the results folder, from placement
+# estimates, global routes or a SPEF file.
+define report_stage
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_timing.tcl RUN_LOG_NAME_STEM=report_$(notdir $(4)) \
+	    REPORT_ODB=$(1) REPORT_SDC=$(2) REPORT_PARASITICS=$(3) REPORT_OUT=$(CURDIR)/$(4) > $(4).log 2>&1
+endef
+
+CTS_DIR   := $(BUILD)/cts
+CTS_HOOKS := flow/config.mk flow/clock_prepare.tcl flow/clock_repair.tcl flow/report_timing.tcl
+
+$(eval $(call stamp,cts,$(FLOW_DONT_USE),$(PLACE_DIR)/txps.odb $(CONSTRAINTS) $(CTS_HOOKS),$(PLACE_DIR)/txps.def))
+
+cts: $(CTS_DIR)/txps.def
+
+# The placed SDC is the floorplan's, which the results folder still holds
+# when the floorplan ran again and placement did not.
+$(CTS_DIR)/txps.def: $(STAMPS)/cts.sha
+	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
+	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
+	cp $(PLACE_DIR)/txps.odb $(RESULTS)/3_place.odb
+	cp $(RESULTS)/2_floorplan.sdc $(RESULTS)/3_place.sdc
+	$(FLOW) do-cts > $(CTS_DIR)/flow.log 2>&1 || { tail -20 $(CTS_DIR)/flow.log; exit 1; }
+	cp $(RESULTS)/4_cts.odb $(CTS_DIR)/txps.odb
+	cp $(RESULTS)/4_cts.sdc $(CTS_DIR)/txps.sdc
+	cp constraints/txps_func.sdc $(RESULTS)/txps_func.sdc
+	$(call report_stage,4_cts.odb,4_cts.sdc,placement,$(CTS_DIR)/timing_flow)
+	$(call report_stage,4_cts.odb,txps_func.sdc,placement,$(CTS_DIR)/timing_func)
+	$(call export_stage,$(RESULTS)/4_cts.odb,$@)
+	@cat $(CTS_DIR)/timing_flow.txt $(CTS_DIR)/timing_func.txt
+
+ROUTE_DIR   := $(BUILD)/route
+ROUTE_HOOKS := flow/config.mk flow/routing.tcl flow/report_timing.tcl
+
+$(eval $(call stamp,route,$(FLOW_DONT_USE),$(CTS_DIR)/txps.odb $(CTS_DIR)/txps.sdc $(CONSTRAINTS) $(ROUTE_HOOKS),$(CTS_DIR)/txps.def))
+
+route: $(ROUTE_DIR)/txps.def
+
+# Global routing is saved and timed on its own, since settings are judged
+# there before the detailed route.
+$(ROUTE_DIR)/txps.def: $(STAMPS)/route.sha
+	rm -rf $(ROUTE_DIR) && mkdir -p $(ROUTE_DIR)
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	cp $(CTS_DIR)/txps.odb $(RESULTS)/4_cts.odb
+	cp $(CTS_DIR)/txps.sdc $(RESULTS)/4_cts.sdc
+	$(FLOW) do-5_1_grt > $(ROUTE_DIR)/global.log 2>&1 || { tail -20 $(ROUTE_DIR)/global.log; exit 1; }
+	cp $(RESULTS)/5_1_grt.odb $(ROUTE_DIR)/global.odb
+	cp $(REPORTS)/congestion.rpt $(ROUTE_DIR)/congestion.rpt
+	cp constraints/txps_func.sdc $(RESULTS)/txps_func.sdc
+	$(call report_stage,5_1_grt.odb,5_1_grt.sdc,global_routing,$(ROUTE_DIR)/timing_global)
+	$(FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc > $(ROUTE_DIR)/flow.log 2>&1 || \
+	    { tail -20 $(ROUTE_DIR)/flow.log; exit 1; }
+	cp $(RESULTS)/5_route.odb $(ROUTE_DIR)/txps.odb
+	cp $(RESULTS)/5_route.sdc $(ROUTE_DIR)/txps.sdc
+	cp $(REPORTS)/5_route_drc.rpt $(ROUTE_DIR)/drc.rpt
+	$(call export_stage,$(RESULTS)/5_1_grt.odb,$(ROUTE_DIR)/global.def)
+	$(call export_stage,$(RESULTS)/5_route.odb,$@)
+	@cat $(ROUTE_DIR)/timing_global.txt
+
+FINAL_DIR   := $(BUILD)/final
+FINAL_HOOKS := flow/config.mk flow/final_rc.tcl flow/report_timing.tcl flow/picture_routed.tcl
+
+$(eval $(call stamp,final,$(FLOW_DONT_USE),$(ROUTE_DIR)/txps.odb $(ROUTE_DIR)/txps.sdc $(CONSTRAINTS) $(FINAL_HOOKS),$(ROUTE_DIR)/txps.def))
+
+final: $(FINAL_DIR)/txps.gds
+
+# The final DEF, GDS and netlist are those that the sign-off configuration
+# names.
+$(FINAL_DIR)/txps.gds: $(STAMPS)/final.sha
+	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
+	rm -f $(RESULTS)/6_*
+	cp $(ROUTE_DIR)/txps.odb $(RESULTS)/5_route.odb
+	cp $(ROUTE_DIR)/txps.sdc $(RESULTS)/5_route.sdc
+	$(FLOW) do-finish > $(FINAL_DIR)/flow.log 2>&1 || { tail -20 $(FINAL_DIR)/flow.log; exit 1; }
+	$(FLOW) do-gds > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	cp $(RESULTS)/6_final.odb $(FINAL_DIR)/txps.odb
+	cp $(RESULTS)/6_final.def $(FINAL_DIR)/txps.def
+	cp $(RESULTS)/6_final.v $(FINAL_DIR)/txps.v
+	cp $(RESULTS)/6_final.spef $(FINAL_DIR)/txps.spef
+	cp $(RESULTS)/6_final.sdc $(FINAL_DIR)/txps.sdc
+	cp constraints/txps_func.sdc $(RESULTS)/txps_func.sdc
+	$(call report_stage,6_final.odb,6_final.sdc,$(RESULTS)/6_final.spef,$(FINAL_DIR)/timing_flow)
+	$(call report_stage,6_final.odb,txps_func.sdc,$(RESULTS)/6_final.spef,$(FINAL_DIR)/timing_func)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DIR)/txps.def PICTURE_PNG=$(FINAL_DIR)/final.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture_routed.tcl > $(FINAL_DIR)/final.png.log 2>&1
+	cp $(RESULTS)/6_final.gds $@
+	@cat $(FINAL_DIR)/timing_flow.txt $(FINAL_DIR)/timing_func.txt
+
 # -----------------------------------------------------------------------------
 # Checks and views
 # -----------------------------------------------------------------------------
@@ -157,9 +244,9 @@ equivalence: $(PLACE_DIR)/txps.def
 
 picture: $(PLACE_DIR)/placed.png
 
-# The README's small picture of the placed layout (ImageMagick)
-figure: $(PLACE_DIR)/placed.png
-	convert $< -resize 800x -colors 16 doc/figures/txps_placed.png
+# The README's small picture of the routed layout (ImageMagick)
+figure: $(FINAL_DIR)/txps.gds
+	convert $(FINAL_DIR)/final.png -resize 800x -colors 16 doc/figures/txps_final.png
 
 $(PLACE_DIR)/placed.png: $(PLACE_DIR)/txps.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
@@ -170,11 +257,18 @@ $(PLACE_DIR)/placed.png: $(PLACE_DIR)/txps.def flow/picture.tcl
 # -----------------------------------------------------------------------------
 
 # Function checks of the sign-off command, then the flow through placement
-# and its own checks. Each target runs even when an earlier one failed.
-CI_TARGETS := signoff-function check-floorplan check-floorplan-bad equivalence early
+# and its own checks. Each target runs even when an earlier one failed. The
+# clock tree check needs a routed design, so CI runs only its failing case.
+CI_TARGETS := signoff-function check-floorplan check-floorplan-bad equivalence early \
+              check-slvt check-utilization check-scan check-reset checks-bad
 
 signoff-function:
-	$(PIN) signoff run signoff/txps.toml --only lock,design,bench,mutants --out $(BUILD)/function -j $(THREADS)
+	$(PIN) signoff run signoff/txps.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function -j $(THREADS)
+
+# The whole sign-off on the final layout, then the project's own checks
+signoff: final
+	$(PIN) signoff run signoff/txps.toml --out build/signoff/txps -j $(THREADS)
+	$(MAKE) --no-print-directory checks chain
 
 ci:
 	@passed=0; failed=0; \
@@ -190,3 +284,10 @@ versions:
 
 clean:
 	rm -rf $(BUILD)
+
+# -----------------------------------------------------------------------------
+# Own checks and bench targets
+# -----------------------------------------------------------------------------
+
+include scripts/checks.mk
+include tb/bench.mk

@@ -31,6 +31,12 @@ export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib \
                          $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 export GDS_ALLOW_EMPTY = fake.*
 
+# Setup is repaired at SS and hold at FF in one session, with the macros'
+# typical views in both.
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
 # -----------------------------------------------------------------------------
 # Floorplan
 # -----------------------------------------------------------------------------
@@ -44,7 +50,7 @@ export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/pins.tcl
 export POST_FLOORPLAN_TCL  = $(PROJECT_ROOT)/flow/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(PROJECT_ROOT)/flow/macros.tcl
 export PDN_TCL             = $(PROJECT_ROOT)/flow/pdn.tcl
-export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/grid_check.tcl
+export POST_PDN_TCL        = $(PROJECT_ROOT)/flow/grid_straps.tcl
 
 export MIN_ROUTING_LAYER     = M2
 export MIN_CLK_ROUTING_LAYER = M4
@@ -63,3 +69,43 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(PROJECT_ROOT)/flow/scan_stitch.tcl
 export PLACE_DENSITY          = 0.60
 export GPL_TIMING_DRIVEN      = 1
 export GPL_ROUTABILITY_DRIVEN = 1
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/clock_prepare.tcl
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_repair.tcl
+
+# LVT buffers of large drive, and a bound on skew, without which the tree
+# builder spends skew on timing.
+export CTS_ARGS = -buf_list BUFx12_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 50
+
+# Timing is repaired in the hook, once the port budgets follow the tree.
+# The flow clears SDC_FILE before that, so the hook reads the file from here.
+export SKIP_CTS_REPAIR_TIMING = 1
+export REPAIR_SDC_FILE        = $(SDC_FILE)
+
+# In ps, as the SDC
+export HOLD_SLACK_MARGIN = 20
+
+# -----------------------------------------------------------------------------
+# Routing
+# -----------------------------------------------------------------------------
+
+# The kit has no antenna rules, so these passes find nothing today. They stay
+# so that a rule deck with antenna values is honoured.
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 3
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+
+# -----------------------------------------------------------------------------
+# Finishing
+# -----------------------------------------------------------------------------
+
+# LVT fillers and decaps first, to which the platform adds the other
+# flavours. The half-site filler is barred from the logic with the other
+# *xp* cells, but gaps of one site need it.
+export FILL_CELLS = FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L \
+                    DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L
+
+export PRE_FINAL_REPORT_TCL = $(PROJECT_ROOT)/flow/final_rc.tcl

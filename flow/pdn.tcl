@@ -20,10 +20,10 @@ define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with GROUND
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
-# M8 carries the horizontal straps in the core margin, north and south, where
-# they tie the M9 straps into a mesh. Over the rows an M8 strap would keep the
-# via stacks from the rails of both nets within about 0.6 um of it, and
-# pdngen then leaves those rails unconnected.
+# The ring's M8 sides tie the M9 straps together in the core margin, north
+# and south. The M8 straps over the rows are drawn after pdngen, in
+# grid_straps.tcl, because pdngen would leave the rails beside them without
+# stacks.
 add_pdn_ring -grid core -layers {M8 M9} -widths 0.6 -spacings 0.5 -core_offsets 1.5
 
 # Straps of each net every 5.4 um, so that both nets cross every macro,
@@ -44,6 +44,11 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # -----------------------------------------------------------------------------
 
 # The M4 supply stripes of each SRAM rise to the M9 straps that cross it.
+# Over the macros, where no signal tracks are lost, the stacks take six cuts
+# a layer. At seven the M7 pads grow past the rule's 0.64 um (M7.W.2). The
+# drop analysis feeds each stripe at its middle, and a bulk-delay file is
+# crossed by one M9 strap of each net only, so these stacks carry the
+# file's whole current.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
     -cells {fakeram_256x64 fakeregfile_32x46}
-add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 2
+add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 6

@@ -72,6 +72,15 @@ from   = ["u_cdc.request_addr", "u_cdc.request_write", "u_cdc.request_wdata",
 reason = "request and response words, held while their level is up and read only after it is synchronized"
 
 # -----------------------------------------------------------------------------
+# Structure
+# -----------------------------------------------------------------------------
+
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_trans[0]"]
+reason = "HTRANS bit 0 only tells SEQ from NONSEQ and BUSY from IDLE; the slave treats every transfer as a single one and takes it on bit 1 alone"
+
+# -----------------------------------------------------------------------------
 # Coverage
 # -----------------------------------------------------------------------------
 

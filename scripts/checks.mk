@@ -1,0 +1,132 @@
+# =============================================================================
+# checks.mk: clock tree, SLVT, utilization, scan and reset checks
+# =============================================================================
+
+ifndef BENCH_SIM
+include tools/sim.mk
+endif
+
+CHECK_CPUS     ?= 0-3
+CHECK_THREADS  ?= 4
+CHECK_PIN      := taskset -c $(CHECK_CPUS)
+CHECK_BUILD    := build/checks
+CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# -----------------------------------------------------------------------------
+# Design under check
+# -----------------------------------------------------------------------------
+
+# The final layout once it exists, else the placed one. Set CHECK_DESIGN to
+# a stage folder, or CHECK_DEF and CHECK_NETLIST alone, to choose another.
+# The clock tree check extracts its own parasitics from a routed DEF, so
+# that no SPEF older than the DEF can be read with it. CHECK_SPEF gives one.
+CHECK_PLACED    := build/txps/place
+CHECK_FINAL     := build/txps/final
+CHECK_DESIGN    ?= $(if $(wildcard $(CHECK_FINAL)/txps.def),$(CHECK_FINAL),$(CHECK_PLACED))
+CHECK_DEF       ?= $(CHECK_DESIGN)/txps.def
+CHECK_NETLIST   ?= $(CHECK_DESIGN)/txps.v
+CHECK_SPEF      ?=
+CHECK_CHAINS    ?= $(CHECK_PLACED)/scan_chains.txt
+CHECK_FLOORPLAN ?= build/txps/floorplan/swapped.def
+
+CHECK_CELLS     := $(CHECK_BUILD)/cells/asap7_cells.v
+CHECK_LIBRARIES := $(CHECK_CELLS) tb/macros/fakeram_256x64.v tb/macros/fakeregfile_32x46.v
+
+CHECKS     := check-clock-tree check-slvt check-utilization check-scan check-reset
+CHECKS_BAD := $(addsuffix -bad,$(CHECKS))
+
+.PHONY: checks checks-bad $(CHECKS) $(CHECKS_BAD)
+
+# A failing case must end in a failed check (exit 1). An error (exit 2)
+# means that the check could not run, which proves nothing.
+define expect_failure
+	status=0; $(1) || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "$@: the check failed, as it must"; \
+	else echo "$@: expected a failed check, got exit $$status"; exit 1; fi
+endef
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+CLOCK_TREE = $(CHECK_PIN) python3 scripts/check_clock_tree.py --platform $(CHECK_PLATFORM)
+
+check-clock-tree:
+	$(CLOCK_TREE) --design $(CHECK_DEF) --sdc constraints/txps_func.sdc \
+	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECK_BUILD)/clock
+
+check-clock-tree-bad:
+	$(call expect_failure,$(CLOCK_TREE) --design tests/cases/unbalanced_clock.def \
+	    --sdc tests/cases/unbalanced_clock.sdc --work $(CHECK_BUILD)/clock_bad)
+
+# -----------------------------------------------------------------------------
+# SLVT share and utilization
+# -----------------------------------------------------------------------------
+
+check-slvt:
+	python3 scripts/check_slvt.py $(CHECK_DEF)
+
+check-slvt-bad:
+	$(call expect_failure,python3 scripts/check_slvt.py tests/cases/slvt_heavy.v)
+
+check-utilization:
+	python3 scripts/check_utilization.py --platform $(CHECK_PLATFORM) --floorplan $(CHECK_FLOORPLAN) \
+	    --design $(CHECK_PLACED)/txps.def --design $(CHECK_DEF)
+
+check-utilization-bad:
+	$(call expect_failure,python3 scripts/check_utilization.py --platform $(CHECK_PLATFORM) \
+	    --floorplan tests/cases/unbalanced_clock.def --design tests/cases/unbalanced_clock.def)
+
+# -----------------------------------------------------------------------------
+# Gate-level simulations
+# -----------------------------------------------------------------------------
+
+# The kit models only its RVT cells, so the models are rebuilt here for
+# every flavour and never committed.
+$(CHECK_CELLS): scripts/cell_models.py
+	python3 scripts/cell_models.py $(CHECK_PLATFORM) $@
+
+# Builds and runs a testbench on a netlist: $(call check_sim,TOP,TESTBENCH,NETLIST,WORK)
+check_sim = $(call BENCH_SIM,$(1),$(CHECK_LIBRARIES),$(2) $(3),$(4),$(CHECK_THREADS))
+
+SCAN_FLUSH = $(CHECK_PIN) python3 scripts/scan_flush.py --chains $(CHECK_CHAINS)
+SCAN_TB    = tests/scan/txps_scan_tb.sv
+SCAN_BAD   = $(CHECK_BUILD)/scan_bad
+
+check-scan: $(CHECK_CELLS)
+	$(SCAN_FLUSH) --netlist $(CHECK_NETLIST) --log $(CHECK_BUILD)/scan/flush.log \
+	    --simulate "$(call check_sim,txps_scan_tb,$(SCAN_TB),$(CHECK_NETLIST),$(CHECK_BUILD)/scan)"
+
+check-scan-bad: $(CHECK_CELLS)
+	python3 scripts/break_netlist.py --netlist $(CHECK_NETLIST) --chains $(CHECK_CHAINS) \
+	    --case tests/cases/scan_link_cut.txt --output $(SCAN_BAD)/txps.v
+	$(call expect_failure,$(SCAN_FLUSH) --netlist $(SCAN_BAD)/txps.v --log $(SCAN_BAD)/flush.log \
+	    --simulate "$(call check_sim,txps_scan_tb,$(SCAN_TB),$(SCAN_BAD)/txps.v,$(SCAN_BAD))")
+
+RESET_CHECK = $(CHECK_PIN) python3 scripts/reset_check.py
+RESET_TB    = tests/reset/txps_reset_tb.sv
+RESET_BAD   = $(CHECK_BUILD)/reset_bad
+
+check-reset: $(CHECK_CELLS)
+	$(RESET_CHECK) --netlist $(CHECK_NETLIST) --log $(CHECK_BUILD)/reset/reset.log \
+	    --simulate "$(call check_sim,txps_reset_tb,$(RESET_TB),$(CHECK_NETLIST),$(CHECK_BUILD)/reset)"
+
+check-reset-bad: $(CHECK_CELLS)
+	python3 scripts/break_netlist.py --netlist $(CHECK_NETLIST) \
+	    --case tests/cases/reset_cut.txt --output $(RESET_BAD)/txps.v
+	$(call expect_failure,$(RESET_CHECK) --netlist $(RESET_BAD)/txps.v --log $(RESET_BAD)/reset.log \
+	    --simulate "$(call check_sim,txps_reset_tb,$(RESET_TB),$(RESET_BAD)/txps.v,$(RESET_BAD))")
+
+# -----------------------------------------------------------------------------
+# All checks
+# -----------------------------------------------------------------------------
+
+# Each check runs even when an earlier one failed.
+checks checks-bad:
+	@passed=0; failed=0; \
+	for target in $(if $(filter checks,$@),$(CHECKS),$(CHECKS_BAD)); do \
+	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "$@: $$target failed"; fi; \
+	done; \
+	echo "$@: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
