@@ -11,3 +11,10 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 10,07_taps32_lvt.rst,place,32,51215,func,-119.7,-254.9,732.4,0.0,-,-,-,-,46.0,TAPS 32 with the RVT-led threshold mix of run 9
 11,07_taps32_lvt.rst,place,32,51316,func,-21.3,-42.0,707.8,0.0,-,-,-,-,46.0,synthesis on LVT and SLVT only; the placer still moved adders to RVT
 12,07_taps32_lvt.rst,place,32,51316,func,60.8,0.0,822.3,0.0,-,-,-,10709,46.0,RVT barred in layout too
+13,09_clock_tree.rst,cts,32,51316,func,32.1,0.0,804.0,0.0,20.0,-,-,-,46.0,first tree: M5 clock-wire estimate and BUFx12 LVT with a 50 ps skew bound and SRAM clock pins on the nearest leaf
+14,09_clock_tree.rst,cts,32,51316,func,46.3,0.0,803.9,0.0,20.0,-,-,-,46.0,SRAM clock pins on buffers of their own and four root buffers (mean arrival 340 ps at SS)
+15,09_clock_tree.rst 10_global_route.rst,final,32,51316,func,72.6,0.0,810.1,0.0,15.9,29,0,11216,46.0,root delay aimed at 315 ps and the first route to GDS with M8 straps drawn after the grid
+16,10_global_route.rst,grt,32,51316,func,44.9,0.0,816.1,0.0,18.1,184,-,11156,46.0,trial: placement density 0.52 against 0.60 at global route
+17,08_grid_m8_straps.rst,final,32,51316,func,59.1,0.0,811.6,0.0,16.4,25,0,11207,46.0,macro supply stacks with seven cuts a layer against two
+18,08_grid_m8_straps.rst,final,32,51316,func,61.2,0.0,813.0,0.0,16.4,30,0,11207,46.0,trial: M5 straps across the bulk-delay files
+19,08_grid_m8_straps.rst 11_first_signoff.rst,final,32,51316,func,76.7,0.0,810.4,0.0,13.2,21,0,11207,46.0,six cuts a layer and five V5 cuts in the macro stacks (first full sign-off)
