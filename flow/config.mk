@@ -44,6 +44,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 export TARGET_UTILIZATION = 46
 export CORE_MARGIN        = 4.32
 
+# Outline frozen with the RTL. It is the one that the 46% starting
+# utilization gave the floorplan netlist of run 12.
+export DIE_AREA  = 0 0 223.560 111.780
+export CORE_AREA = 4.320 4.320 219.240 107.460
+
 export PRE_FLOORPLAN_TCL   = $(PROJECT_ROOT)/flow/outline.tcl
 export FASTROUTE_TCL       = $(PROJECT_ROOT)/flow/routing.tcl
 export FOOTPRINT_TCL       = $(PROJECT_ROOT)/flow/pins.tcl

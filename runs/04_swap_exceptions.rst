@@ -25,12 +25,12 @@ swapped. The exceptions in the floorplan SDC before and after are listed
 below.
 
 ========================================  ======  =====
-Exceptions in the floorplan SDC            Before  After
+Exceptions in the floorplan SDC           Before  After
 ========================================  ======  =====
-rst_n into u_sync_reset (max, hold)        2       2
-request level and word (max, hold)         0       4
-status levels and response word            0       4
-test-mode multicycles (setup, hold)        2       2
+rst_n into u_sync_reset (max, hold)       2       2
+request level and word (max, hold)        0       4
+status levels and response word           0       4
+test-mode multicycles (setup, hold)       2       2
 ========================================  ======  =====
 
 3 Result
