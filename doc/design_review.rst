@@ -65,11 +65,11 @@ test or run that covers them.
 |     |          | path, and D = 64 reads a row at    | 31 rows, with the same fixed   |                                 |
 |     |          | the edge that rewrites it.         | latency on all paths.          |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
-| R5  | medium   | Copy k sees the sync bus k cycles  | No logic change. The interface | Not covered yet. It needs a     |
-|     |          | after copy 0. A request close to a | definition, section 5, and the | simulation of chained copies    |
-|     |          | frame start swaps the low copies   | integration notes state the    | with different bulk delays that |
-|     |          | at frame N and the high ones at    | window in which the request    | shows one swap frame for all of |
-|     |          | N+1, and different bulk delays     | must reach copy 0.             | them.                           |
+| R5  | medium   | Copy k sees the sync bus k cycles  | No logic change. The interface | ``make chain``: 16 chained      |
+|     |          | after copy 0. A request close to a | definition, section 5, and the | copies with delays from 0 to 64 |
+|     |          | frame start swaps the low copies   | integration notes state the    | swap on one frame for requests  |
+|     |          | at frame N and the high ones at    | window in which the request    | inside the window, and split as |
+|     |          | N+1, and different bulk delays     | must reach copy 0.             | predicted outside it            |
 |     |          | widen the spread to about          |                                |                                 |
 |     |          | 80 cycles.                         |                                |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
@@ -128,7 +128,9 @@ runs/.
 3 Open coverage
 ===============
 
-R5 has no test yet. The fault appears only across a column of copies with
-different bulk delays, and no run simulates such a column yet. The
-physical findings R7 to R11 are covered only once the flow has reached the
-stage that each check needs.
+The failing case of R2 needs a transfer waiting behind a running version
+load. At the specified clocks a load lasts 6 clk cycles and transfers reach
+the clk side at least 16 cycles apart, so no transfer meets a load from the
+AHB port. The run named for R2 therefore checks the hresetn sequence and
+the read's own response, but not a write held behind a load. The findings
+R7 to R11 are covered by the runs named above, whose figures are in runs/.

@@ -83,8 +83,7 @@ The AHB slave takes a transfer on ``ahb_trans[1]`` alone (NONSEQ or SEQ),
 so ``ahb_trans[0]``, which only tells SEQ from NONSEQ and BUSY from IDLE, is
 read nowhere in the RTL. The structure check asks for an ``[[allow]]`` entry
 with ``what = "unread_input"`` and that reason in ``signoff/txps.toml``. It
-is a configuration entry, not a layout change, and it stands in
-``signoff/pending`` until it is made.
+is a configuration entry, not a layout change.
 
 4 Not checked
 =============
@@ -95,3 +94,23 @@ drop are estimates, and glitch power is left out. The crossing check does
 not search the shift mode. The record check had no earlier figures to
 compare with. This run wrote them to ``runs/signoff.csv``, and the next
 whole run is held to them.
+
+5 Second run
+============
+
+The entry was added, and ``signoff/pending`` emptied, on the same layout.
+The whole run was started again as ``signoff run signoff/txps.toml --out
+build/signoff-full2 -j 12`` on cores 0 to 13 (run 20 of the table). It took
+21 minutes and ended:
+
+.. code-block:: text
+
+   PASS  structure    7 of 7 items passed, 66 s
+           note: unread inputs that are listed: 1
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS txps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure lay within 2% of this run's record in ``runs/signoff.csv``.
+The checks that the command does not make (hand-off views and the Liberty
+agreement) were not part of it.
+

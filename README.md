@@ -9,41 +9,92 @@ and drives 16 complex 10-bit samples. The taps come from two 256x64 SRAM
 tap stores through shadow registers that swap at a frame start. A 32-bit
 AHB-Lite slave on a 500 MHz fabric clock reaches the stores and registers.
 
-![Placed layout](doc/figures/txps_placed.png)
+![Routed layout](doc/figures/txps_final.png)
 
-The picture is the placed design of run 12 (tap stores upright in their
-halves with pins east, bulk-delay files beside the west symbol pins), made
-by `make figure` from the placed DEF.
+The picture is the routed design of run 19: tap stores upright in their own
+halves with pins east, bulk-delay files beside the west symbol pins, the 16
+lanes' sample pins in stripes on the east edge and the sync pins near the
+east end of the north and south edges. It is made by `make figure` from the
+final DEF.
 
 ## Status
 
-The design is **not signed off**. It has been taken through detailed
-placement only. Clock trees, routing, GDS, the full sign-off run and the
-hand-off views are not built yet.
+The sign-off command's whole run gives **SIGNOFF PASS** on the routed
+layout of run 19 (run 20 of `runs/runs.csv`, flow and configuration of
+commit cb1bbd0): 29 checks pass and five have nothing to judge (no frozen
+start, no antenna rules in the kit, no rebuilt views, no lower level, no
+project faults). The project's own checks below pass on the same layout.
+The macro is **not yet handed off**: the abstract LEF and the Liberty views
+at SS, TT and FF are not built, so the Liberty agreement, which the
+specification makes part of the hand-over, is open.
 
-The table compares the specification's targets with what has been measured.
-Figures come from run 12 of `runs/runs.csv` at commit 79fa306 unless the
-row says otherwise.
+The table compares the specification's targets with what has been measured
+on the routed design of run 19 (`runs/runs.csv`), whose flow is that of
+commit cb1bbd0. Sign-off figures are from the whole sign-off run of that
+layout (`runs/signoff.csv`, report excerpt in `runs/signoff_excerpt.txt`).
+The own checks are listed in the next table.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
-| Throughput | 8 symbols per cycle | 8 (bench workload, sign-off `bench`) | met |
+| Throughput | 8 symbols per cycle | 8 (bench workload) | met |
 | Latency, bulk delay 0 | at most 11 cycles | 7 (bench workload) | met |
-| Sample clock setup at SS, OCV 5% | 1.0 GHz | +60.8 ps WNS, placed, ideal clocks | open: no tree, no routing |
-| Fabric clock setup at SS | 500 MHz | +822.3 ps WNS, placed, ideal clocks | open: no tree, no routing |
-| Hold at FF | no violation | not run | open |
-| Cell count | about 50,000 | 51,316 logic cells at TAPS=32 | met |
-| SLVT share | at most 25% of cells | 3.2% after synthesis | open: layout adds cells |
-| Starting utilization | 46% | 46.0% at the floorplan, 48% placed | met |
-| Outline | 2:1, west to east | 223.56 x 111.78 um die | not frozen |
-| Insertion delay at SS | 300 to 350 ps | not built | open |
-| Clock skew | at most 80 ps | not built | open |
-| Static IR drop | at most 3% per rail | not run | open |
-| Liberty agreement | 10 ps or 3% | no views yet | open |
-| Mutants | 85% of 30, 70% of 20 in control | passed (sign-off `mutants`) | met |
+| Sample clock at SS with 5% OCV | 1.0 GHz | setup slack +88.4 ps, every mode | met |
+| Fabric clock at SS | 500 MHz | met in the same run | met |
+| Hold at FF | no violation | +16.1 ps (func and shift) | met |
+| Insertion delay at SS | 300 to 350 ps | 316.3 ps (sign-off), 314.7 ps (own check) | met |
+| Clock skew at SS | at most 80 ps | 23.8 ps (sign-off), 22.7 ps (own check) | met |
+| Port registers against the mean arrival | ASAP7 limit in sign-off | 13.0 ps | met |
+| SLVT share | at most 25% of cells | 0.02% (own check) | met |
+| Static IR drop | at most 3% per rail | 1.43% VDD, 2.49% VSS | met |
+| Starting utilization | 46% | 45.98% at the floorplan, 50.6% routed | met |
+| Outline | 2:1, west to east | 223.56 x 111.78 um die (24,990 um2), core 214.92 x 103.14 um | frozen |
+| Cell count | about 50,000 | 51,312 logic cells at TAPS=32 | met |
+| Liberty agreement at SS, TT and FF | 10 ps or 3% | no views yet | open |
+| Hand-off views | GDS, LEF, netlist, SPEF, SDC, Liberty x3 | GDS, netlist, SPEF and SDC built by the flow; no LEF or Liberty yet | open |
 
-The macro is a single hardened level, so flat timing across levels does not
-apply.
+Coverage is 100% of lines and branches, and the benches catch 100% of the
+30 drawn mutants and 90% of the 20 in control logic (sign-off run above).
+Power on the workload is 61.0 mW at TT, an estimate because the SRAMs have
+typical views only. The macro is a single hardened level, so flat timing
+across levels does not apply.
+
+The project's own checks measure what the sign-off command does not. Each
+was seen to fail on a bad input (its `-bad` target). The figures are from
+the final design of run 19.
+
+| Check | Target | Figure | Failing case |
+|---|---|---|---|
+| `make check-clock-tree` | clk at SS: mean insertion 300 to 350 ps, skew at most 80 ps | 314.7 ps, 22.7 ps; hclk 109.4 ps, 7.1 ps | `check-clock-tree-bad` |
+| `make check-slvt` | SLVT at most 25% of logic cells | 11 of 61,761 (0.02%) | `check-slvt-bad` |
+| `make check-utilization` | 46% at the floorplan | 45.98%, 48.31% placed, 50.56% final | `check-utilization-bad` |
+| `make check-scan` | every chain shifts a known pattern through | 8 of 8 chains (981/982 flops on clk, 130 on hclk) | `check-scan-bad` |
+| `make check-reset` | no unknown control output after reset, zero data while invalid | 0 faults in 106 cycles | `check-reset-bad` |
+| `make check-floorplan` | floorplan and scan targets of the placed design | 0 failures | `check-floorplan-bad` |
+| `make chain` | 16 chained copies swap on one frame inside the window (R5) | all 16 on the target frame; predicted split outside | `chain-bad` |
+
+## RTL freeze
+
+The RTL and the outline are frozen at this commit. The RTL has not changed
+since commit af28d3e (TAPS=32), and the outline is fixed in `flow/config.mk`
+(die 223.56 x 111.78 um, core 214.92 x 103.14 um, die_area_um2 24,990 in the
+sign-off placement figures). A later RTL change needs a reason from a
+report, a review finding or a failing test, named in its commit.
+
+## Known weaknesses
+
+- No AHB transfer can meet a running version load at the specified clocks
+  (a load lasts 6 clk cycles, transfers reach the clk side at least 16
+  apart), so the loader's priority over an access (the failing case of
+  review finding R2) is not exercised by the bench at the pins.
+- The mutants that survive the default draw and the draws of seeds 2 and 3
+  change only logic that no pin can observe at the specified clocks. The
+  reasoning for each is in `runs/12_mutant_survivors.rst`. It was worked
+  through by hand and by probing the bench, not proved.
+- The scan check shifts at zero delay, so shift hold is judged only by
+  sign-off's timing in shift mode. The reset check has one scenario with
+  both resets together.
+- The SRAMs have typical timing views only, so their paths, power and drop
+  are estimates.
 
 ## Building and testing
 
@@ -52,18 +103,22 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (`lock`, `design`, `bench`,
-`mutants`), the flow through detailed placement, the floorplan and scan
-check and its failing case, the equivalence of the placed netlist with the
-RTL, and the early sign-off on the placed DEF. Other targets:
+`coverage`, `mutants`), the flow through detailed placement, the floorplan
+and scan check, the equivalence of the placed netlist with the RTL, the
+early sign-off on the placed DEF, the own checks that run on a placed
+design, and the failing cases of all own checks. `make signoff` builds the
+final layout from a clean checkout, runs the whole sign-off and then the own
+checks. Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist and cell counts under `build/txps/synth` |
-| `make floorplan` | floorplan with scan flops, macros, pins and grid |
-| `make place` | placed design, its timing in func mode and the scan chains |
-| `make check-floorplan` | the placed design held to the floorplan and scan targets |
+| `make floorplan`, `make place` | floorplan with scan flops, macros, pins and grid; placed design |
+| `make cts`, `make route`, `make final` | clock tree, routed design, final DEF, GDS and netlist |
 | `make equivalence` | placed netlist proved equal to the RTL |
 | `make early` | early sign-off on the placed DEF |
+| `make checks`, `make checks-bad` | the own checks, and their failing cases |
+| `make chain` | the chained-copies simulation |
 | `make figure` | the picture above |
 
 Each stage reruns only when the content of its inputs changes. `build/` may
@@ -71,22 +126,22 @@ be a link to a cache folder, and is never committed.
 
 The project needs the installed sign-off command `signoff` (configuration in
 `signoff/txps.toml`, which includes the locked limits `signoff/txps.limits.toml`),
-OpenROAD-flow-scripts with its ASAP7 platform, and the synthesis, layout,
-simulation and equivalence tools named in `tools/README.rst`, where their
-versions and the step each one runs are listed. Only a SIGNOFF PASS of the
-whole run signs the design off.
+OpenROAD-flow-scripts with its ASAP7 platform, KLayout, ImageMagick for the
+picture, and the synthesis, layout, simulation and equivalence tools named
+in `tools/README.rst`, where their versions and the step each one runs are
+listed. Only a SIGNOFF PASS of the whole run signs the design off.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench and the macros' simulation models |
+| `tb/` | self-checking testbench, chained-copies testbench, the macros' simulation models |
 | `model/` | bit-exact Python reference model |
-| `tests/cases/` | model vectors and the floorplan check's bad layout |
+| `tests/` | model vectors, bad inputs of the own checks, scan and reset testbenches |
 | `constraints/` | SDC for the func and shift modes and for the flow |
-| `flow/` | flow settings and hook scripts (floorplan, pins, grid, scan) |
-| `scripts/` | the floorplan and scan check |
+| `flow/` | flow settings and hook scripts (floorplan, pins, grid, scan, clock tree) |
+| `scripts/` | the own checks |
 | `tools/` | everything that names a specific tool |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface definition, review table, integration notes |
