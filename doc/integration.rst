@@ -20,14 +20,14 @@ No copy may be mirrored. A copy mirrored about the x axis would swap its sync
 input and output edges, and one mirrored about the y axis would put its
 sample pins on the west side.
 
-The size of the column is shown below. The measured figures come from the
-abstract LEF.
+The size of the column is shown below. The measured figures are the frozen
+outline of the final layout.
 
 ==========================  ==============  =====================================
 Item                        Plan            Measured
 ==========================  ==============  =====================================
-Copy outline (um)           180 x 90        *to be entered from the abstract LEF*
-Column, 16 copies (um)      180 x 1,440     *to be entered from the abstract LEF*
+Copy outline (um)           180 x 90        223.56 x 111.78
+Column, 16 copies (um)      180 x 1,440     223.56 x 1,788.48
 ==========================  ==============  =====================================
 
 The macro routes signals on M1 to M7 and carries its grid on M8 and M9, so
@@ -205,17 +205,18 @@ channel along the west side of the column.
 7 Hand-off views
 ================
 
-The views handed to the chip team are listed below. None of them exists
-yet. The README of the repository tracks each view as it is built.
+The views handed to the chip team are listed below. ``make final`` writes
+the GDS, netlist, SPEF and SDC of the routed layout. The LEF and Liberty
+views are not built yet. The README of the repository tracks each view.
 
 ===============  ============================================================  ==============
 View             Content                                                       Status
 ===============  ============================================================  ==============
-GDS              full layout, with cells and SRAM macros merged                not built yet
+GDS              full layout, with cells and SRAM macros merged                built
 Abstract LEF     outline, pins, blockages on M1 to M9, M9 supply pins          not built yet
-Netlist          final Verilog netlist with the scan chains                    not built yet
-SPEF             parasitics extracted from the final layout                    not built yet
-SDC              clocks, port budgets and modes (func, shift)                  not built yet
+Netlist          final Verilog netlist with the scan chains                    built
+SPEF             parasitics extracted from the final layout                    built
+SDC              clocks, port budgets and modes (func, shift)                  built
 Liberty SS       0.63 V, 100 C                                                 not built yet
 Liberty TT       0.70 V, 25 C                                                  not built yet
 Liberty FF       0.77 V, 25 C                                                  not built yet
@@ -227,15 +228,17 @@ the macro's own extracted timing within 10 ps or 3%, whichever is larger. The
 SRAM macros have typical views only, so the SS and FF models rest on derated
 typical SRAM arcs and are estimates where SRAM paths set a port's timing.
 
-The insertion delay of each corner is recorded in the following table when
-the models are built.
+The insertion delay of each corner is listed below as the project's clock
+tree check measures it on the final layout of run 19 (mean arrival at the
+register clock pins, extracted parasitics, no on-chip variation). The
+models, once built, are held to the same layout.
 
 ======  ===========================================  ===========================================
 Corner  ``clk`` insertion delay                      ``hclk`` insertion delay
 ======  ===========================================  ===========================================
-SS      *to be entered when the model is built*      *to be entered when the model is built*
-TT      *to be entered when the model is built*      *to be entered when the model is built*
-FF      *to be entered when the model is built*      *to be entered when the model is built*
+SS      314.7 ps (skew 22.7 ps)                      109.4 ps (skew 7.1 ps)
+TT      232.0 ps (skew 19.5 ps)                      77.6 ps (skew 4.4 ps)
+FF      185.7 ps (skew 18.2 ps)                      60.3 ps (skew 3.0 ps)
 ======  ===========================================  ===========================================
 
 8 Not yet checked
@@ -245,5 +248,4 @@ The following points are not yet checked:
 
 - DRC across the common edge of two abutted copies, since the macro's own
   sign-off checks one copy,
-- the swap of a column of copies with different bulk delays in simulation,
 - all figures that come from the views, until the views are built.

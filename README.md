@@ -74,7 +74,7 @@ the final design of run 19.
 
 ## RTL freeze
 
-The RTL and the outline are frozen at this commit. The RTL has not changed
+The RTL and the outline are frozen from commit a9b3748 on. The RTL has not changed
 since commit af28d3e (TAPS=32), and the outline is fixed in `flow/config.mk`
 (die 223.56 x 111.78 um, core 214.92 x 103.14 um, die_area_um2 24,990 in the
 sign-off placement figures). A later RTL change needs a reason from a
