@@ -266,9 +266,10 @@ signoff-function:
 	$(PIN) signoff run signoff/txps.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function -j $(THREADS)
 
 # The whole sign-off on the final layout, then the project's own checks
+# and the hand-off views with their Liberty agreement
 signoff: final
 	$(PIN) signoff run signoff/txps.toml --out build/signoff/txps -j $(THREADS)
-	$(MAKE) --no-print-directory checks chain
+	$(MAKE) --no-print-directory checks chain views check-liberty
 
 ci:
 	@passed=0; failed=0; \
@@ -291,3 +292,4 @@ clean:
 
 include scripts/checks.mk
 include tb/bench.mk
+include flow/views.mk
