@@ -206,20 +206,21 @@ channel along the west side of the column.
 ================
 
 The views handed to the chip team are listed below. ``make final`` writes
-the GDS, netlist, SPEF and SDC of the routed layout. The LEF and Liberty
-views are not built yet. The README of the repository tracks each view.
+the GDS, netlist, SPEF and SDC of the routed layout, and ``make views`` the
+abstract LEF and the three Liberty views. The README of the repository
+tracks each view.
 
 ===============  ============================================================  ==============
 View             Content                                                       Status
 ===============  ============================================================  ==============
 GDS              full layout, with cells and SRAM macros merged                built
-Abstract LEF     outline, pins, blockages on M1 to M9, M9 supply pins          not built yet
+Abstract LEF     outline, pins, blockages on M1 to M9, M9 supply pins          built
 Netlist          final Verilog netlist with the scan chains                    built
 SPEF             parasitics extracted from the final layout                    built
 SDC              clocks, port budgets and modes (func, shift)                  built
-Liberty SS       0.63 V, 100 C                                                 not built yet
-Liberty TT       0.70 V, 25 C                                                  not built yet
-Liberty FF       0.77 V, 25 C                                                  not built yet
+Liberty SS       0.63 V, 100 C                                                 built
+Liberty TT       0.70 V, 25 C                                                  built
+Liberty FF       0.77 V, 25 C                                                  built
 ===============  ============================================================  ==============
 
 Each Liberty model is written in a session of its own corner, from an SDC
@@ -228,10 +229,17 @@ the macro's own extracted timing within 10 ps or 3%, whichever is larger. The
 SRAM macros have typical views only, so the SS and FF models rest on derated
 typical SRAM arcs and are estimates where SRAM paths set a port's timing.
 
+The Liberty views carry no cell derates, so the top's own on-chip
+variation reaches their arcs. The ``rst_n`` arc is left out of the models,
+because the pin enters the reset synchronizer under a max-delay exception,
+and the top must bound that crossing again.
+
 The insertion delay of each corner is listed below as the project's clock
 tree check measures it on the final layout of run 19 (mean arrival at the
-register clock pins, extracted parasitics, no on-chip variation). The
-models, once built, are held to the same layout.
+register clock pins, with the clock port's driving cell, extracted
+parasitics, no on-chip variation). The views record it without the driving
+cell, which the top supplies: 288.3 ps at SS, 217.1 ps at TT and 177.1 ps
+at FF for ``clk``.
 
 ======  ===========================================  ===========================================
 Corner  ``clk`` insertion delay                      ``hclk`` insertion delay
@@ -247,5 +255,4 @@ FF      185.7 ps (skew 18.2 ps)                      60.3 ps (skew 3.0 ps)
 The following points are not yet checked:
 
 - DRC across the common edge of two abutted copies, since the macro's own
-  sign-off checks one copy,
-- all figures that come from the views, until the views are built.
+  sign-off checks one copy.

@@ -23,10 +23,10 @@ The sign-off command's whole run gives **SIGNOFF PASS** on the routed
 layout of run 19 (run 20 of `runs/runs.csv`, flow and configuration of
 commit cb1bbd0): 29 checks pass and five have nothing to judge (no frozen
 start, no antenna rules in the kit, no rebuilt views, no lower level, no
-project faults). The project's own checks below pass on the same layout.
-The macro is **not yet handed off**: the abstract LEF and the Liberty views
-at SS, TT and FF are not built, so the Liberty agreement, which the
-specification makes part of the hand-over, is open.
+project faults). The project's own checks below, the hand-off views and
+their Liberty agreement pass on the same layout. They were run one by one
+on that build; a single `make signoff` from a clean checkout, which runs
+all of them in a row, has not been run yet.
 
 The table compares the specification's targets with what has been measured
 on the routed design of run 19 (`runs/runs.csv`), whose flow is that of
@@ -49,8 +49,8 @@ The own checks are listed in the next table.
 | Starting utilization | 46% | 45.98% at the floorplan, 50.6% routed | met |
 | Outline | 2:1, west to east | 223.56 x 111.78 um die (24,990 um2), core 214.92 x 103.14 um | frozen |
 | Cell count | about 50,000 | 51,312 logic cells at TAPS=32 | met |
-| Liberty agreement at SS, TT and FF | 10 ps or 3% | no views yet | open |
-| Hand-off views | GDS, LEF, netlist, SPEF, SDC, Liberty x3 | GDS, netlist, SPEF and SDC built by the flow; no LEF or Liberty yet | open |
+| Liberty agreement at SS, TT and FF | 10 ps or 3% | worst +7.7 ps (SS), +4.0 ps (TT), +3.3 ps (FF); `rst_n` not judged | met |
+| Hand-off views | GDS, LEF, netlist, SPEF, SDC, Liberty x3 | all built: `make final` and `make views` | met |
 
 Coverage is 100% of lines and branches, and the benches catch 100% of the
 30 drawn mutants and 90% of the 20 in control logic (sign-off run above).
@@ -71,6 +71,7 @@ the final design of run 19.
 | `make check-reset` | no unknown control output after reset, zero data while invalid | 0 faults in 106 cycles | `check-reset-bad` |
 | `make check-floorplan` | floorplan and scan targets of the placed design | 0 failures | `check-floorplan-bad` |
 | `make chain` | 16 chained copies swap on one frame inside the window (R5) | all 16 on the target frame; predicted split outside | `chain-bad` |
+| `make check-liberty` | each view's port setup, hold and clock-to-out within 10 ps or 3% of flat timing | 105 inputs and 373 output arcs a corner agree | `check-liberty-bad` |
 
 ## RTL freeze
 
@@ -95,6 +96,12 @@ report, a review finding or a failing test, named in its commit.
   both resets together.
 - The SRAMs have typical timing views only, so their paths, power and drop
   are estimates.
+- The Liberty views leave out the cell derates (the top applies its own)
+  and the `rst_n` arc, which enters the reset synchronizer under a
+  max-delay exception that the model drops; the top must bound that
+  crossing again. Each view is compared at one table point (zero slew,
+  5 fF), and all three read the kit's single extraction corner. The views
+  are rebuilt by file date, not by the content stamps of the other stages.
 
 ## Building and testing
 
@@ -119,6 +126,8 @@ checks. Other targets:
 | `make early` | early sign-off on the placed DEF |
 | `make checks`, `make checks-bad` | the own checks, and their failing cases |
 | `make chain` | the chained-copies simulation |
+| `make views`, `make check-liberty` | abstract LEF and Liberty at SS, TT and FF under `build/views`, and their agreement check |
+| `make signoff` | the whole sign-off, the own checks, the views and their check, from the final layout |
 | `make figure` | the picture above |
 
 Each stage reruns only when the content of its inputs changes. `build/` may
