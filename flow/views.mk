@@ -8,7 +8,7 @@ VIEW_CPUS    ?= 8-13
 VIEW_PIN     := taskset -c $(VIEW_CPUS)
 VIEW_CORNERS := SS TT FF
 
-# Every Vt of the kit at one corner, in the platform's own issues of each
+# Every Vt of the kit at one corner, in the platform's own editions of each
 # file, then the SRAMs' typical views
 view_groups = AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPLE_%_211120.lib.gz SEQ_%_220123.lib
 view_libs   = $(foreach group,$(view_groups),$(foreach vt,LVT RVT SLVT,\
