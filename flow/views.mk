@@ -17,6 +17,13 @@ view_libs   = $(foreach group,$(view_groups),$(foreach vt,LVT RVT SLVT,\
 
 .PHONY: views check-liberty check-liberty-bad
 
+# The views and the flat port timing rerun when the final layout, the
+# constraints or the scripts change in content.
+VIEW_INPUTS := $(VIEW_FINAL)/txps.odb $(VIEW_FINAL)/txps.v $(VIEW_FINAL)/txps.spef $(CONSTRAINTS) \
+               flow/views.tcl scripts/port_timing.tcl
+
+$(eval $(call stamp,views,$(VIEW_CORNERS) $(foreach corner,$(VIEW_CORNERS),$(call view_libs,$(corner))),$(VIEW_INPUTS),$(VIEW_FINAL)/txps.gds))
+
 # -----------------------------------------------------------------------------
 # View constraints
 # -----------------------------------------------------------------------------
@@ -27,7 +34,7 @@ view_libs   = $(foreach group,$(view_groups),$(foreach vt,LVT RVT SLVT,\
 # checks but not to the clock-to-output arcs. The top's own SDC gives both
 # again, and its derates then reach the views' arcs. The derates of the SRAMs'
 # typical views stay.
-$(VIEWS_DIR)/txps_views.sdc: constraints/txps_func.sdc constraints/txps_environment.sdc
+$(VIEWS_DIR)/txps_views.sdc: $(STAMPS)/views.sha
 	mkdir -p $(@D)
 	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate.*_delay$$/d' \
 	    constraints/txps_environment.sdc > $(@D)/txps_environment.sdc
@@ -41,7 +48,7 @@ $(VIEWS_DIR)/txps_views.sdc: constraints/txps_func.sdc constraints/txps_environm
 # the slow corner's clock-to-output. The kit's extraction rules have a single
 # corner, so every view reads the same SPEF.
 define view_corner
-$(VIEWS_DIR)/txps_$(1).lib: $(VIEW_FINAL)/txps.odb $(VIEW_FINAL)/txps.spef $(VIEWS_DIR)/txps_views.sdc flow/views.tcl
+$(VIEWS_DIR)/txps_$(1).lib: $(VIEWS_DIR)/txps_views.sdc
 	VIEW_CORNER=$(1) VIEW_LIBS='$(call view_libs,$(1))' VIEW_ODB=$(VIEW_FINAL)/txps.odb \
 	VIEW_SDC=$(VIEWS_DIR)/txps_views.sdc VIEW_SPEF=$(VIEW_FINAL)/txps.spef VIEW_OUT=$(VIEWS_DIR) \
 	$(if $(filter SS,$(1)),VIEW_LEF=$(VIEWS_DIR)/txps.lef) \
@@ -78,7 +85,7 @@ $(CHECK_DIR)/txps_ports_free.sdc: $(VIEWS_DIR)/txps_views.sdc
 	sed '/txps_ports_func.sdc/d' $< > $@
 
 define port_corner
-$(CHECK_DIR)/port_$(1).txt: $(VIEW_FINAL)/txps.v $(VIEW_FINAL)/txps.spef $(CHECK_DIR)/txps_ports_free.sdc scripts/port_timing.tcl
+$(CHECK_DIR)/port_$(1).txt: $(CHECK_DIR)/txps_ports_free.sdc
 	PORT_LIBS='$(call view_libs,$(1))' PORT_NETLIST=$(VIEW_FINAL)/txps.v PORT_SDC=$(CHECK_DIR)/txps_ports_free.sdc \
 	PORT_SPEF=$(VIEW_FINAL)/txps.spef PORT_OUT=$$@ \
 	$(VIEW_PIN) sta -no_splash -exit -threads 6 scripts/port_timing.tcl > $(CHECK_DIR)/port_$(1).log 2>&1 \
