@@ -42,7 +42,8 @@
       "+test=vectors",
       "+test=ahb_errors",
       "+test=swap_timing",
-      "+test=sync_bus"
+      "+test=sync_bus",
+      "+test=reset_edges"
     ]
   },
   "spec": "doc/spec.rst",

@@ -56,10 +56,12 @@ and must be checked at FF.
 ---------------
 
 A swap request is one cycle with ``sync_in_frame`` and ``sync_in_swap`` both
-high on copy 0, with a timestamp on ``sync_in_time``. Each copy arms when the
-request passes its sync register and records the timestamp in STATUS. It
-swaps at the next frame start that reaches its filter input once its shadow
-taps are complete.
+high on copy 0, with a timestamp on ``sync_in_time``. When the request
+passes a copy's sync register, the copy arms and records the timestamp in
+STATUS if LOADED is set, that is, if its shadow holds a complete version that
+has not been swapped in. It then swaps at the next frame start that reaches
+its filter input. A copy without LOADED ignores the request and sets MISSED
+in STATUS, and it does not swap later on its own.
 
 All 16 copies swap on the same frame only if the request lies in the window
 of the interface definition, section 5. The request must be on ``sync_in_*``
@@ -72,7 +74,11 @@ of copy 0:
   which it does at most 3 + 64 = 67 cycles after it reached the west edge.
 
 Software writes VERSION in all copies and waits for LOADED in each before it
-sends the request. Under this rule, frame starts must be at least
+sends the request. After the frame, it reads STATUS in each copy: the new
+version with MISSED clear in every copy shows that the column swapped
+together. A copy with MISSED set, for example one that was reset alone after
+its load, keeps its old taps, and software then loads the version into every
+copy again and sends a new request. Under this rule, frame starts must be at least
 67 + 1 + 82 = 150 cycles (1,200 symbols) apart, or no cycle meets both
 conditions.
 
@@ -140,7 +146,9 @@ IR budget must leave the macro its 3% and give the chip level the rest.
 ---------
 
 ``rst_n`` is asynchronous and is synchronized inside the macro. ``hresetn``
-is synchronous to ``hclk``, as AHB defines it. Each reset must be held low
+follows the AHB rule: it may be asserted asynchronously and must be released
+on an ``hclk`` edge, and once released it must stay high for at least two
+``hclk`` cycles. Each reset must be held low
 for at least four cycles of its own clock, with that clock running, because
 all registers are reset synchronously. Either reset may be asserted alone at
 any time, and the copies may have one reset net in common or one each.
@@ -173,7 +181,8 @@ the active taps are zero, and the copy drives valid samples of zero.
 After ``rst_n`` alone, a copy has lost its taps, its delay and its
 registers, and it drives ``smp_valid`` low until symbols pass again. A
 transfer that was in flight ends with ERROR and may or may not have taken
-effect, so software repeats it. The copy needs steps 4, 6 and 7 of the
+effect, so software repeats it. A tap-row write is repeated with both words,
+because the reset clears the holding register. The copy needs steps 4, 6 and 7 of the
 start-up and a new column-wide swap request before it carries signal again.
 Step 5 is not repeated, because the tap stores are not reset.
 

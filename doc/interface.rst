@@ -78,9 +78,15 @@ are still taken. Likewise, if e is the first edge at which ``rst_n`` is high
 again, the domain leaves reset at edge e+2, which is the first edge that
 takes symbols. In test mode the synchronizer is bypassed.
 
-``hresetn`` is synchronous to ``hclk``, as AHB defines it, and resets the
-hclk domain at every edge at which it is low. The first edge at which it is
-high samples an address phase normally.
+``hresetn`` follows the AHB rule: it may fall at any time, asynchronously
+to ``hclk``, and it rises synchronously to ``hclk``. Its fall passes a
+two-stage synchronizer: if e is the first rising edge of ``hclk`` at which
+``hresetn`` is low, the hclk domain runs normally at edges e and e+1 and is
+reset from edge e+2 on. Its rise acts at once, without the synchronizer: the
+first edge at which ``hresetn`` is high again runs normally and samples an
+address phase. Once high, ``hresetn`` must stay high for at least two
+``hclk`` cycles before it falls again. In test mode the synchronizer is
+bypassed and ``hresetn`` resets the domain at every edge at which it is low.
 
 Every register is reset synchronously, so each clock must run while its
 reset is low. Either reset may be asserted alone, at any time, for at least
@@ -163,27 +169,34 @@ The sync bus passes one register without a reset: ``sync_out_*`` in cycle
 c+1 equals ``sync_in_*`` in cycle c, also while the clk domain is in reset.
 
 A cycle in which the registered bus (the value on ``sync_out_*``) has both
-frame and swap high arms a swap and records the timestamp, unless the clk
-domain is in reset. Arming again while armed records the new timestamp.
+frame and swap high is a swap request. A request while the clk domain is in
+reset is ignored and changes nothing. Otherwise the request is taken if, in
+its cycle, the shadow taps hold a complete version that has not been swapped
+in (LOADED set), no swap takes place, and no load starts (section 7.4). A
+taken request arms the swap, records the timestamp and clears MISSED. Taking
+a request again while armed records the new timestamp. A request that is not
+taken leaves ARMED and the timestamp as they are and sets MISSED, so a copy
+that has no new version never swaps later on its own.
 
 An armed swap takes effect at the first valid cycle whose symbol 0 carries
-a frame start at the filter input after the shadow taps are complete (see
-section 7). The samples of every symbol of that cycle use the new taps, and
-the swap clears the armed state. If a new arming falls in the cycle of a
-swap, the swap takes place and the new arming stays, with its timestamp. A
-swap that is armed while a load is running waits for the load to complete,
-then for the next frame start.
-
-A swap leaves LOADED set, since the shadow still holds a complete set. A
-later armed swap copies the same shadow again and changes no tap.
+a frame start at the filter input. The samples of every symbol of that cycle
+use the new taps. The swap clears ARMED and LOADED, so a further request
+finds no new version until the next load has completed; a request in the
+cycle of the swap is not taken. A load that starts while a swap is armed
+clears ARMED and sets MISSED, because the armed version is leaving the
+shadow.
 
 In a column of copies, copy k sees the bus k cycles after copy 0. All
-copies swap on the same frame if every copy's shadow is complete when the
-request reaches it, and the request is on copy 0's ``sync_in_*`` at least
+copies swap on the same frame if every copy has LOADED set when the request
+reaches it, and the request is on copy 0's ``sync_in_*`` at least
 15 + 64 + 3 = 82 cycles before that frame's first symbol reaches the west
 edge of any copy, and after the previous frame start has passed the filter
 input of every copy. The rule is sufficient for any bulk delays, though not
-necessary: a copy with a long bulk delay can take a later request.
+necessary: a copy with a long bulk delay can take a later request. A copy
+without LOADED when the request reaches it does not swap, keeps its active
+taps and sets MISSED; software reads STATUS in every copy after the request
+and repeats the load and the request for the whole column if any copy shows
+MISSED.
 
 6 Bulk delay
 ============
@@ -235,8 +248,9 @@ SHIFT       [2:0]    0      output right shift; a value above 5 is stored as 5
 STATUS      [5:0]    0      version of the active taps (0 also before the first swap)
 STATUS      [15:8]   0      timestamp recorded at the last arming
 STATUS      [16]     0      LOADING: a load is running
-STATUS      [17]     0      LOADED: the shadow taps are complete
+STATUS      [17]     0      LOADED: the shadow holds a complete version not yet swapped in
 STATUS      [18]     0      ARMED: a swap is armed
+STATUS      [19]     0      MISSED: the last swap request was not taken, or a load cancelled the armed swap
 ==========  =======  =====  ===========================================
 
 All registers are in the clk domain and are reset by ``rst_n``.
@@ -257,10 +271,12 @@ by ``rst_n``; the store contents are not reset.
 -------------------------
 
 A write of VERSION starts a load of rows 4v to 4v+ceil(K/4)-1 from both
-stores into the shadow taps, clears LOADED and sets LOADING. When the last
-row is in, LOADING clears and LOADED sets. A new write of VERSION during a
-load restarts it with the new value. The swap (section 5) copies the shadow
-taps into the active taps and the shadow's version into STATUS[5:0].
+stores into the shadow taps, at one clk edge between the write's address
+phase and its completion. The load start clears LOADED and ARMED, sets
+LOADING, and sets MISSED if a swap was armed. When the last row is in,
+LOADING clears and LOADED sets. A new write of VERSION during a load restarts
+it with the new value. The swap (section 5) copies the shadow taps into the
+active taps and the shadow's version into STATUS[5:0], and clears LOADED.
 
 The active taps are zero after a clk-domain reset, LOADED is clear, and no
 load runs until VERSION is written, so the macro drives zero-valued valid
@@ -305,7 +321,10 @@ Case                                            Outcome
 ==============================================  ===============================================
 AHB access to a store while a load runs         the load has the port; the access waits and completes after it
 VERSION written during a load                   the load restarts with the new version
-Swap armed before the load completes            the swap waits for LOADED, then for the next frame start
+Swap request before the load completes          not taken: MISSED is set and no swap follows
+Swap request in the cycle of a swap             not taken: the swap takes place and MISSED is set
+Load started while a swap is armed              the swap is cancelled and MISSED is set
+Swap request in the cycle of a load start       not taken: the load runs and MISSED is set
 DELAY written in mid-stream                     as section 6: D cycles invalid, then the new delay
 SHIFT written in mid-stream                     samples leaving the output stage from one edge on use the new shift
 Tap store row written while it is loaded        the order is free: the shadow gets the old or the new row
@@ -329,7 +348,12 @@ the taps, the registers and the holding register, and drives ``smp_valid``
 low with ``smp_data`` zero. The sync bus is still forwarded. A transfer that
 reaches the slave while the clk domain is in reset, or before it is ready
 again, gets ERROR. A transfer that was waiting for the clk side when the
-reset came gets ERROR, and may or may not have taken effect. A transfer in
+reset came gets ERROR, and may or may not have taken effect, unless the clk
+side had completed it before the reset: it then ends with its normal
+response, and a read returns the data read before the reset. A high-word
+write that ends with ERROR can also be taken just after the clk-domain
+reset, and it then writes its row with a zero low word, because the reset
+clears the holding register (section 7.3). A transfer in
 the first hclk cycle after ``rst_n`` rises gets ERROR, because the clk side
 is not yet ready. The clk side is ready again at most 12 hclk cycles after
 ``rst_n`` rises, and from then on transfers complete normally. The hclk domain keeps its state apart from the
@@ -338,9 +362,21 @@ transfer in flight.
 9.2 hresetn alone
 -----------------
 
-The slave returns to idle with ``ahb_readyout`` high, ``ahb_resp`` low and
-``ahb_rdata`` zero. A transfer that had already reached the clk side
-completes there. A transfer in the first cycle after ``hresetn`` rises is
-accepted and waits (``ahb_readyout`` low) until the clk side has finished
-any transfer from before the reset, then completes with its own response.
-The data path is not disturbed.
+From the second ``hclk`` edge after ``hresetn`` falls (section 2.2), the
+slave is idle with ``ahb_readyout`` high, ``ahb_resp`` low and ``ahb_rdata``
+zero. A transfer that had already reached the clk side completes there. A
+transfer whose address phase is sampled at the first edge at which
+``hresetn`` is high again is accepted and waits (``ahb_readyout`` low) until
+the clk side has finished any transfer from before the reset, then completes
+with its own response. The data path is not disturbed.
+
+9.3 Words across the crossing
+-----------------------------
+
+The request word (address, data, direction) and the response word (read
+data, error) have no reset. The hclk side loads a new request word only when
+the crossing is idle: no request up, acknowledge and busy both low, and at
+least seven ``hclk`` cycles after ``hresetn`` or after an ERROR that dropped
+a request. The clk side loads the response word only when it completes an
+access. A reset of either domain therefore never changes a word while the
+other side may still copy it.

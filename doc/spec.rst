@@ -202,9 +202,12 @@ store. The loader has priority, and an AHB access waits for it.
 -------------------------
 
 A write of VERSION loads ceil(K/4) rows from each store into the shadow taps.
-A swap is armed from the sync bus and copies the shadow into the active taps
-at the first frame start that reaches the filter input after the shadow is
-complete, so all samples of that cycle use the new taps. The rules are those
+A swap request on the sync bus arms a swap only while the shadow holds a
+complete version that has not been swapped in. The armed swap copies the
+shadow into the active taps at the next frame start that reaches the filter
+input, so all samples of that cycle use the new taps. A request that finds no
+such version is dropped and flagged in STATUS, so a copy that was reset or
+not reloaded never swaps later on its own. The rules are those
 of the interface definition, sections 5 and 7.4. The conditions under which
 all 16 copies swap on one frame are in the integration notes, section 2.2.
 
@@ -432,6 +435,12 @@ ignoring clock latency, with their hold check cut. The bound keeps a held
 word settled well before the synchronized request or acknowledge that
 qualifies it is used. Each exception in the constraints carries its reason.
 
+``hresetn`` rises on an ``hclk`` edge, so it is timed as an AHB input. It
+may fall at any time, and that fall reaches the hclk logic only through the
+output of its own two-stage synchronizer, which is ORed with the pin. The
+untimed fall therefore changes no register other than the synchronizer's
+first stage.
+
 6.5 Cells and estimates
 -----------------------
 
@@ -462,10 +471,13 @@ branch to keep shift hold paths local. At 100 MHz a clk chain of about 700
 flops loads in about 7 us.
 
 The flow's constraints leave ``scan_en`` and ``test_mode`` free, so that
-hold repair sees both the functional and the shift paths. A clock gate whose
-test enable is held at 1 passes no edge in the timer, and the shift paths
-under gated branches would otherwise go untimed. Only the sign-off modes set
-the two inputs by case analysis (section 6.1).
+hold repair sees both the functional and the shift paths. In the flow's timer
+a clock gate whose test enable is held at 1 passes no edge, and the shift
+paths under gated branches would otherwise go unrepaired. Only the sign-off
+modes set the two inputs by case analysis (section 6.1). The sign-off timer
+propagates the clock through the open gates: in its shift mode every
+register is a clock sink, and the scan input of every chained flop has a
+hold check, those behind clock gates included.
 
 8 Special cases
 ===============
@@ -477,6 +489,12 @@ Either reset may be asserted alone at any time, with the rules of the
 interface definition, sections 2.2 and 9. Because the resets are synchronous,
 each clock must run while its reset is low.
 
+Both resets reach the logic through plain two-stage synchronizers, so the
+domain enters reset on a clock edge and every flop sees it at the same edge.
+``rst_n`` also leaves reset through its synchronizer. ``hresetn`` leaves
+reset at once, because AHB releases it on an ``hclk`` edge, so the first
+address phase after it is sampled.
+
 The clk side exports a ready level and a busy level to the slave. Ready is
 cleared by ``rst_n`` and set again only after the clk side has seen the
 request low, so a request from before the reset is not executed twice. If
@@ -484,6 +502,10 @@ ready falls while a request is pending, the slave drops the request and ends
 the transfer with ERROR. After ``hresetn`` alone the slave raises no new
 request until busy and acknowledge are both low. A transfer in the first
 cycle after the reset then waits and completes with its own response.
+
+The request and response words have no reset. Each is loaded only while the
+handshake is idle (interface definition, section 9.3), so a reset of either
+domain never changes a word that the other side is copying.
 
 Each clock gate's enable includes its domain's synchronous reset, so that a
 reset reaches the gated registers. After a clk-domain reset the window's

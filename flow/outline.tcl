@@ -14,7 +14,7 @@ set dbu   [$block getDbUnitsPerMicron]
 
 # Every flop but the synchronizers will become its scan twin, so the outline
 # counts the twin's area now.
-set synchronizers [synchronizer_stages $block {rst_n}]
+set synchronizers [synchronizer_stages $block {rst_n hresetn}]
 
 set cell_area  0.0
 set macro_area 0.0

@@ -8,7 +8,7 @@ set db    [ord::get_db]
 set block [ord::get_db_block]
 
 set scan_enable [[$block findBTerm scan_en] getNet]
-set synchronizers [synchronizer_stages $block {rst_n}]
+set synchronizers [synchronizer_stages $block {rst_n hresetn}]
 
 # -----------------------------------------------------------------------------
 # Swap

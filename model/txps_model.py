@@ -158,6 +158,7 @@ class Txps:
         self.delay_pending = False
         self.shift = 0
         self.holding = 0
+        self.load_pending = False
         self.loading = False
         self.loaded = False
         self.load_version = 0
@@ -167,6 +168,7 @@ class Txps:
         self.active = [list(phase) for phase in zero_taps]
         self.active_version = 0
         self.armed = False
+        self.missed = False
         self.timestamp = 0
         self.inreg = EMPTY
         self.line = [EMPTY] * LINE_DEPTH
@@ -186,7 +188,8 @@ class Txps:
                 | self.timestamp << 8
                 | int(self.loading) << 16
                 | int(self.loaded) << 17
-                | int(self.armed) << 18)
+                | int(self.armed) << 18
+                | int(self.missed) << 19)
 
     def outputs(self):
         valid = self.out is not None
@@ -213,18 +216,39 @@ class Txps:
         # Swap at a frame start on the filter input
         taps = self.active
         armed = self.armed
-        if self.fi.valid and self.fi.frame and self.armed and self.loaded:
+        loaded = self.loaded
+        swap = self.fi.valid and self.fi.frame and self.armed
+        if swap:
             taps = self.shadow
             self.active = [list(phase) for phase in self.shadow]
             self.active_version = self.shadow_version
             armed = False
+            loaded = False
+
+        # Load start, one edge after the VERSION write
+        start = self.load_pending
+        if start:
+            self.load_pending = False
+            self.loading = True
+            self.load_step = 0
+            loaded = False
+            armed = False
+            if self.armed:
+                self.missed = True
+
+        # Swap request, taken only with a new version in the shadow
         if bus[0] and bus[1]:
-            armed = True
-            self.timestamp = bus[2]
+            if self.loaded and not swap and not start:
+                armed = True
+                self.timestamp = bus[2]
+                self.missed = False
+            else:
+                self.missed = True
         self.armed = armed
+        self.loaded = loaded
 
         # Version load, one row of each store per step
-        if self.loading:
+        if self.loading and not start:
             self._load_step()
 
         # Filter and output pipeline
@@ -295,10 +319,8 @@ class Txps:
         if write:
             if addr == VERSION_ADDR:
                 self.version = data & 0x3F
-                self.loading = True
-                self.loaded = False
                 self.load_version = self.version
-                self.load_step = 0
+                self.load_pending = True
             elif addr == DELAY_ADDR:
                 self.delay = clamp_delay(data)
                 self.delay_pending = True
@@ -341,7 +363,7 @@ class Program:
 
     def wait_loaded(self):
         for _ in range(100):
-            if self.model.loaded:
+            if self.model.loaded and not self.model.load_pending:
                 break
             self.model.cycle()
         assert self.model.loaded
@@ -435,7 +457,7 @@ def idle_cycles(count):
 
 
 def build_vectors(seed, taps):
-    """The vectors run: two configurations, a swap at x[0] and one mid-stream."""
+    """The vectors run: a swap at x[0], one in mid-stream and one cancelled."""
     rng = random.Random(seed)
     model = Txps(taps)
     program = Program(model)
@@ -450,7 +472,8 @@ def build_vectors(seed, taps):
     program.read(TAPS1_BASE + 8 * (4 * second_version + 1) + 4)
     program.read(TAPS0_BASE + 8 * (4 * first_version))
 
-    # First configuration, swap on x[0]
+    # First configuration, swap on x[0]. The requests in the cycle of the swap
+    # and after it find no new version.
     program.write(SHIFT_ADDR, 2)
     program.write(DELAY_ADDR, 0)
     program.write(VERSION_ADDR, first_version)
@@ -476,15 +499,20 @@ def build_vectors(seed, taps):
     program.read(STATUS_ADDR)
     second = stream_cycles(rng, 300, 0.95, 9, {150: 0x17}, saturate_at=(40, 200))
     arm_in_swap(second, 150, 0x18, delay)
-
-    # The last swap of the stream gets a request in its own cycle, and no
-    # frame start follows, so the arming shows in STATUS
-    last = max(index for index in frame_starts(second) if index + delay + 1 < len(second))
-    for pins in second[last + 1:]:
-        pins["sym_frame"] = 0
-    second[last + delay - 5].update(sync_frame=1, sync_swap=1, sync_time=0x19)
-    arm_in_swap(second, last + delay - 5, 0x1A, delay)
     program.stream(second + idle_cycles(delay + 24))
+    program.read(STATUS_ADDR)
+    program.read(VERSION_ADDR)
+
+    # A taken request with no frame start after it stays armed, a load then
+    # cancels it, and the frames after that load swap nothing
+    program.write(VERSION_ADDR, first_version)
+    program.wait_loaded()
+    program.stream(stream_cycles(rng, 40, 0.9, 1000, {6: 0x2C}) + idle_cycles(delay + 24))
+    program.read(STATUS_ADDR)
+    program.write(VERSION_ADDR, second_version)
+    program.wait_loaded()
+    program.read(STATUS_ADDR)
+    program.stream(stream_cycles(rng, 160, 0.9, 7, {}) + idle_cycles(delay + 24))
     program.read(STATUS_ADDR)
     program.read(VERSION_ADDR)
     program.end()
@@ -557,9 +585,10 @@ def selftest():
                 model.stores[store][row] = 0
         model.access(True, DELAY_ADDR, delay)
         model.access(True, VERSION_ADDR, 0)
-        model.cycle(sync_frame=1, sync_swap=1, sync_time=9)
-        for _ in range(4):
+        for _ in range(6):
             model.cycle()
+        model.cycle(sync_frame=1, sync_swap=1, sync_time=9)
+        model.cycle()
         assert model.loaded and model.armed
         first = None
         for index in range(delay + 12):
@@ -573,25 +602,57 @@ def selftest():
                 assert (data >> 40) & 0xFFFFF == (9 << 10 | 5)
                 assert (data >> 80) & 0xFFFFF == (7 << 10 | 7)
         assert first == 7 + delay, (delay, first)
-        assert model.status() == 9 << 8 | 1 << 17
+        assert model.status() == 9 << 8
 
-    # A request in the cycle of a swap: the swap takes place and the arming stays
+    # Requests without a new version: before any load, in the cycle of a
+    # swap and after it. None is taken and no later frame swaps.
     model = Txps()
     for store in range(2):
         for row in range(model.rows):
             model.stores[store][4 + row] = tap_word(1, 0) if row == 0 else 0
+            model.stores[store][8 + row] = tap_word(2, 0) if row == 0 else 0
+    model.cycle(sync_frame=1, sync_swap=1, sync_time=0x20)
+    model.cycle()
+    assert model.status() == 1 << 19, hex(model.status())
     model.access(True, VERSION_ADDR, 1)
-    model.cycle(sync_frame=1, sync_swap=1, sync_time=0x21)
-    for _ in range(4):
+    for _ in range(6):
         model.cycle()
+    model.cycle(sym_valid=1, sym_frame=1, sym_data=0)
+    model.cycle()
+    model.cycle()
+    assert model.status() == 1 << 17 | 1 << 19, hex(model.status())
+    model.cycle(sync_frame=1, sync_swap=1, sync_time=0x21)
+    model.cycle()
+    assert model.status() == 0x21 << 8 | 1 << 17 | 1 << 18, hex(model.status())
     model.cycle(sym_valid=1, sym_frame=1, sym_data=0)
     model.cycle(sync_frame=1, sync_swap=1, sync_time=0x22)
     model.cycle()
-    assert model.status() == 1 | 0x22 << 8 | 1 << 17 | 1 << 18, hex(model.status())
+    assert model.status() == 1 | 0x21 << 8 | 1 << 19, hex(model.status())
+    model.cycle(sync_frame=1, sync_swap=1, sync_time=0x23)
     model.cycle(sym_valid=1, sym_frame=1, sym_data=0)
     model.cycle()
     model.cycle()
-    assert model.status() == 1 | 0x22 << 8 | 1 << 17, hex(model.status())
+    assert model.status() == 1 | 0x21 << 8 | 1 << 19, hex(model.status())
+
+    # A load started while armed cancels the swap, and a request in the
+    # cycle of a load start is not taken
+    model.access(True, VERSION_ADDR, 2)
+    for _ in range(6):
+        model.cycle()
+    model.cycle(sync_frame=1, sync_swap=1, sync_time=0x24)
+    model.cycle()
+    assert model.status() == 1 | 0x24 << 8 | 1 << 17 | 1 << 18, hex(model.status())
+    model.access(True, VERSION_ADDR, 1)
+    model.cycle()
+    assert model.status() == 1 | 0x24 << 8 | 1 << 16 | 1 << 19, hex(model.status())
+    for _ in range(6):
+        model.cycle()
+    model.cycle(sync_frame=1, sync_swap=1, sync_time=0x25)
+    model.access(True, VERSION_ADDR, 2)
+    model.cycle()
+    for _ in range(6):
+        model.cycle(sym_valid=1, sym_frame=1, sym_data=0)
+    assert model.status() == 1 | 0x24 << 8 | 1 << 17 | 1 << 19, hex(model.status())
 
     # Delay change in mid-stream: 3 to 2 drops 3 cycles and leaves a 2-cycle gap
     model = Txps()

@@ -52,17 +52,29 @@ module txps #(
   // ===========================================================================
 
   logic reset_synced;
+  logic hreset_synced;
   logic reset_n;
   logic hreset_n;
 
+  // rst_n is asynchronous at both edges, so both pass the synchronizer.
   txps_sync u_sync_reset (
     .clk      (clk),
     .data_in  (rst_n),
     .data_out (reset_synced)
   );
 
+  // hresetn may fall asynchronously but rises on an hclk edge (AHB). Its fall
+  // reaches the hclk logic only when the synchronizer's output falls, on an
+  // hclk edge. Its rise acts at once, so the first address phase after the
+  // reset is sampled.
+  txps_sync u_sync_hreset (
+    .clk      (hclk),
+    .data_in  (hresetn),
+    .data_out (hreset_synced)
+  );
+
   assign reset_n  = test_mode ? rst_n : reset_synced;
-  assign hreset_n = hresetn;
+  assign hreset_n = test_mode ? hresetn : (hresetn | hreset_synced);
 
   // ===========================================================================
   // AHB slave, crossing and registers
@@ -99,6 +111,7 @@ module txps #(
   logic [7:0]   swap_time;
   logic         taps_loaded;
   logic         swap_armed;
+  logic         swap_missed;
 
   logic         load_start;
   logic         shadow_write;
@@ -182,6 +195,7 @@ module txps #(
     .swap_time        (swap_time),
     .taps_loaded      (taps_loaded),
     .swap_armed       (swap_armed),
+    .swap_missed      (swap_missed),
     .load_busy        (load_busy)
   );
 
@@ -293,7 +307,8 @@ module txps #(
     .active_version (active_version),
     .swap_time      (swap_time),
     .taps_loaded    (taps_loaded),
-    .swap_armed     (swap_armed)
+    .swap_armed     (swap_armed),
+    .swap_missed    (swap_missed)
   );
 
   // ===========================================================================

@@ -27,6 +27,7 @@ module txps_regs (
   input  logic [7:0]  swap_time,
   input  logic        taps_loaded,
   input  logic        swap_armed,
+  input  logic        swap_missed,
   input  logic        load_busy
 );
 
@@ -133,7 +134,7 @@ module txps_regs (
       INDEX_VERSION: regs_rdata[5:0]  = cfg_version;
       INDEX_DELAY:   regs_rdata[6:0]  = cfg_delay;
       INDEX_SHIFT:   regs_rdata[2:0]  = cfg_shift;
-      INDEX_STATUS:  regs_rdata[18:0] = {swap_armed, taps_loaded, load_busy, swap_time, 2'b00, active_version};
+      INDEX_STATUS:  regs_rdata[19:0] = {swap_missed, swap_armed, taps_loaded, load_busy, swap_time, 2'b00, active_version};
     endcase
   end
 

@@ -28,7 +28,8 @@ module txps_taps #(
   output logic [5:0]                   active_version,
   output logic [7:0]                   swap_time,
   output logic                         taps_loaded,
-  output logic                         swap_armed
+  output logic                         swap_armed,
+  output logic                         swap_missed
 );
 
   localparam int K    = TAPS / 2;
@@ -42,28 +43,43 @@ module txps_taps #(
   // Swap control
   // ===========================================================================
 
-  logic arm;
+  // A request is taken only while the shadow holds a complete version that
+  // has not been swapped in, and not in the cycle of a swap or a load start.
+  // A request that is not taken, or an armed swap cancelled by a load, sets
+  // swap_missed, so a copy without a new version never swaps later alone.
+  logic request;
+  logic take;
   logic swap;
+  logic cancel;
 
-  assign arm  = reset_n & sync_frame & sync_swap;
-  assign swap = swap_armed & taps_loaded & frame_start;
+  assign request = reset_n & sync_frame & sync_swap;
+  assign swap    = swap_armed & frame_start;
+  assign take    = request & taps_loaded & ~swap & ~load_start;
+  assign cancel  = swap_armed & load_start;
 
   always_ff @(posedge clk) begin
-    if (!reset_n || load_start) begin
+    if (!reset_n || load_start || swap) begin
       taps_loaded <= 1'b0;
     end else if (load_done) begin
       taps_loaded <= 1'b1;
     end
   end
 
-  // A new request in the cycle of a swap arms again
+  always_ff @(posedge clk) begin
+    if (!reset_n || load_start || swap) begin
+      swap_armed <= 1'b0;
+    end else if (take) begin
+      swap_armed <= 1'b1;
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      swap_armed <= 1'b0;
-    end else if (arm) begin
-      swap_armed <= 1'b1;
-    end else if (swap) begin
-      swap_armed <= 1'b0;
+      swap_missed <= 1'b0;
+    end else if ((request && !take) || cancel) begin
+      swap_missed <= 1'b1;
+    end else if (take) begin
+      swap_missed <= 1'b0;
     end
   end
 
@@ -92,7 +108,7 @@ module txps_taps #(
 
   txps_clock_gate u_gate_swap_time (
     .clk         (clk),
-    .enable      (arm | ~reset_n),
+    .enable      (take | ~reset_n),
     .test_enable (scan_en),
     .gated_clk   (swap_time_clk)
   );

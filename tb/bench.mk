@@ -50,7 +50,7 @@ CHAIN_RUN      = $(BENCH_PIN) $(call BENCH_SIM,txps_chain_tb,$(CHAIN_CELLS),$(CH
 chain:
 	@mkdir -p $(CHAIN_DIR)
 	@status=0; $(CHAIN_RUN) > $(CHAIN_DIR)/chain.log 2>&1 || status=$$?; \
-	grep -E '^(ERROR|in window|late request|early request)' $(CHAIN_DIR)/chain.log | head -40; \
+	grep -E '^(ERROR|in window|late request|early request|(after a )?lone reset)' $(CHAIN_DIR)/chain.log | head -40; \
 	if [ $$status -eq 0 ] && grep -qx 'CHAIN PASS' $(CHAIN_DIR)/chain.log; then echo "chain: PASS"; \
 	else echo "chain: FAIL, see $(CHAIN_DIR)/chain.log"; exit 1; fi
 

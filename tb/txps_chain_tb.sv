@@ -11,6 +11,7 @@ module txps_chain_tb;
   // ---------------------------------------------------------------------------
 
   localparam int    COPIES        = 16;
+  localparam int    LONE_COPY     = 5;
   localparam int    FRAME_CYCLES  = 256;
   localparam int    FIRST_FRAME   = 100;
   localparam int    HISTORY       = 16384;
@@ -44,6 +45,9 @@ module txps_chain_tb;
   logic hclk = 1'b0;
   logic rst_n = 1'b0;
   logic hresetn = 1'b0;
+
+  // A copy may also be reset alone
+  logic [COPIES-1:0] copy_rst_n = '1;
 
   always #0.5 clk = ~clk;
 
@@ -101,7 +105,7 @@ module txps_chain_tb;
 
     txps dut (
       .clk            (clk),
-      .rst_n          (rst_n),
+      .rst_n          (rst_n & copy_rst_n[copy]),
       .hclk           (hclk),
       .hresetn        (hresetn),
       .sym_data       (sym_data),
@@ -202,17 +206,20 @@ module txps_chain_tb;
   // Sample monitor
   // ---------------------------------------------------------------------------
 
-  int   delays [COPIES];
-  logic steady = 1'b0;
-  int   active_set [COPIES];
-  int   swaps [COPIES];
-  int   swap_cycle [COPIES];
+  int                delays [COPIES];
+  logic              steady = 1'b0;
+  logic [COPIES-1:0] watched = '1;
+  int                active_set [COPIES];
+  int                swaps [COPIES];
+  int                swap_cycle [COPIES];
+  int                first_swap_cycle [COPIES];
 
   initial begin
     for (int copy = 0; copy < COPIES; copy++) begin
       active_set[copy] = SET_ZERO;
       swaps[copy] = 0;
       swap_cycle[copy] = -1;
+      first_swap_cycle[copy] = -1;
     end
   end
 
@@ -241,6 +248,7 @@ module txps_chain_tb;
     int set;
     if (!steady) return;
     for (int copy = 0; copy < COPIES; copy++) begin
+      if (!watched[copy]) continue;
       output_cycle = cycle;
       input_cycle = output_cycle - 7 - delays[copy];
       if (smp_valid[copy] !== 1'b1) begin
@@ -259,6 +267,7 @@ module txps_chain_tb;
           fail($sformatf("copy %0d: taps changed at input cycle %0d, no frame start", copy,
                          input_cycle));
         active_set[copy] = set;
+        if (swaps[copy] == 0) first_swap_cycle[copy] = input_cycle;
         swaps[copy]++;
         swap_cycle[copy] = input_cycle;
       end
@@ -361,6 +370,7 @@ module txps_chain_tb;
     string       frames;
     string       wanted;
 
+    for (int copy = 0; copy < COPIES; copy++) swaps[copy] = 0;
     load_all(set == SET_A ? VERSION_A : VERSION_B);
 
     // The next target frame that leaves room for the request
@@ -370,7 +380,6 @@ module txps_chain_tb;
       target++;
       request += FRAME_CYCLES;
     end
-    for (int copy = 0; copy < COPIES; copy++) swaps[copy] = 0;
     request_stamp = 8'(random_word());
     request_cycle = request;
 
@@ -390,7 +399,10 @@ module txps_chain_tb;
       if (swaps[copy] != 1 || active_set[copy] != set) begin
         fail($sformatf("copy %0d: %0d tap changes, set %0d, expected one change to set %0d",
                        copy, swaps[copy], active_set[copy], set));
-        frames = {frames, " ?"};
+        if (swaps[copy] > 0)
+          frames = {frames, $sformatf(" %0d?", frame_index(first_swap_cycle[copy]) - target)};
+        else
+          frames = {frames, " ?"};
         bad = 1'b1;
         continue;
       end
@@ -400,8 +412,9 @@ module txps_chain_tb;
       if (expected > last) last = expected;
       if (expected != predicted_frame(copy, request) - target) bad = 1'b1;
 
+      // The taken request cleared MISSED, the swap ARMED and LOADED
       read_one(copy, STATUS_ADDR, status);
-      if (status[18] || !status[17] || status[15:8] !== request_stamp
+      if (status[19:16] !== 4'b0000 || status[15:8] !== request_stamp
           || status[5:0] != (set == SET_A ? VERSION_A : VERSION_B))
         fail($sformatf("copy %0d: STATUS %08h after the swap", copy, status));
     end
@@ -418,6 +431,42 @@ module txps_chain_tb;
       if (!split) fail($sformatf("%s: the request does not split the column", name));
       if (bad || first == last) fail($sformatf("%s: the copies did not split as expected", name));
     end
+  endtask
+
+  // One copy is reset alone after the column has swapped. A request then
+  // finds no new version in any copy, and none may swap on it later.
+  task automatic reset_one_copy();
+    logic [31:0] status;
+    logic [31:0] lone_status;
+    int          request;
+
+    watched[LONE_COPY] = 1'b0;
+    @(negedge clk);
+    copy_rst_n[LONE_COPY] = 1'b0;
+    repeat (8) @(negedge clk);
+    copy_rst_n[LONE_COPY] = 1'b1;
+    repeat (20) @(negedge hclk);
+    read_one(LONE_COPY, STATUS_ADDR, status);
+    if (status !== '0) fail($sformatf("copy %0d: STATUS %08h after its reset", LONE_COPY, status));
+    write_one(LONE_COPY, DELAY_ADDR, delays[LONE_COPY]);
+    repeat (7 + 64 + 8) @(posedge clk);
+    active_set[LONE_COPY] = SET_ZERO;
+    watched[LONE_COPY] = 1'b1;
+
+    for (int copy = 0; copy < COPIES; copy++) swaps[copy] = 0;
+    request = cycle + 16;
+    request_stamp = 8'(random_word());
+    request_cycle = request;
+    wait (cycle > request + COPIES + 2 * FRAME_CYCLES);
+    for (int copy = 0; copy < COPIES; copy++) begin
+      read_one(copy, STATUS_ADDR, status);
+      if (copy == LONE_COPY) lone_status = status;
+      if (status[19:16] !== 4'b1000)
+        fail($sformatf("copy %0d: STATUS %08h after a request with no new version", copy, status));
+      if (swaps[copy] != 0) fail($sformatf("copy %0d: taps changed with no new version", copy));
+    end
+    $display("lone reset: request in cycle %0d with no new version, copy %0d STATUS %08h", request,
+             LONE_COPY, lone_status);
   endtask
 
   // ---------------------------------------------------------------------------
@@ -473,6 +522,10 @@ module txps_chain_tb;
     run_case("in window, first cycle", 1'b1, 0, EARLY_LIMIT, SET_A);
     run_case("late request", 1'b0, 1, -4, SET_B);
     run_case("early request", 1'b0, 0, 30, SET_A);
+
+    // Copy 5 must swap with the column, not at its first frame after the load
+    reset_one_copy();
+    run_case("after a lone reset", 1'b1, 0, 120, SET_B);
 
     $display("txps_chain_tb: %0d copies, bulk delays %p, %0d errors", COPIES, delays, errors);
     if (errors == 0) begin

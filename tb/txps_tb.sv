@@ -13,8 +13,9 @@ module txps_tb;
   // ---------------------------------------------------------------------------
 
   localparam int    WATCHDOG_NS    = 60000;
+  localparam int    SWEEP_WATCHDOG = 300000;
   localparam int    TRANSFER_LIMIT = 48;
-  localparam int    READY_CYCLES   = 40;
+  localparam int    READY_CYCLES   = 25;
   localparam int    RESET_SETTLE   = 8;
   localparam int    LOAD_SLACK     = 64;
   localparam int    MAX_HYPOTHESES = 256;
@@ -30,6 +31,7 @@ module txps_tb;
   real   hclk_phase_ns = 0.8;
   string test_name = "workload";
   int    seed = 1;
+  int    watchdog_ns = WATCHDOG_NS;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -148,10 +150,11 @@ module txps_tb;
   logic [31:0] holding = '0;
   logic        holding_known = 1'b1;
 
+  // A row cut by a reset may also hold one of up to two other values
   logic [63:0] store_row [2][256];
-  logic [63:0] store_alt [2][256];
+  logic [63:0] store_alt [2][256][2];
+  int          store_alts [2][256];
   logic        store_known [2][256];
-  logic        store_has_alt [2][256];
 
   int          clk_resets = 0;
   logic        clk_in_reset = 1'b1;
@@ -162,9 +165,9 @@ module txps_tb;
     for (int store = 0; store < 2; store++) begin
       for (int row = 0; row < 256; row++) begin
         store_row[store][row] = '0;
-        store_alt[store][row] = '0;
+        store_alt[store][row] = '{default: '0};
+        store_alts[store][row] = 0;
         store_known[store][row] = 1'b0;
-        store_has_alt[store][row] = 1'b0;
       end
     end
   end
@@ -208,7 +211,7 @@ module txps_tb;
       for (int row = 0; row < 4; row++) begin
         rows[store][row] = store_row[store][4 * version + row];
         if (row < ROWS && (!store_known[store][4 * version + row]
-                           || store_has_alt[store][4 * version + row])
+                           || store_alts[store][4 * version + row] > 0)
             && !unknown_load_reported) begin
           fail($sformatf("bench loads version %0d with an unknown row", version));
           unknown_load_reported = 1'b1;
@@ -423,7 +426,7 @@ module txps_tb;
   // now would arm
   function automatic logic swap_due();
     foreach (hypotheses[index]) begin
-      if (!hypotheses[index].armed || !hypotheses[index].loaded || !frame_next(hypotheses[index])
+      if (!hypotheses[index].armed || !frame_next(hypotheses[index])
           || (hypotheses[index].fi.valid && hypotheses[index].fi.frame))
         return 1'b0;
     end
@@ -496,7 +499,7 @@ module txps_tb;
   always @(posedge clk) begin
     slot_t      pins;
     logic       reset_edge;
-    logic       arm;
+    logic       request;
     logic [31:0] noise;
 
     cycle++;
@@ -530,8 +533,9 @@ module txps_tb;
     pins.valid = sym_valid;
     pins.frame = sym_frame & sym_valid;
     pins.data = sym_valid ? sym_data : '0;
-    arm = bus_known && bus_frame && bus_swap;
-    foreach (hypotheses[index]) hypotheses[index] = step(hypotheses[index], pins, reset_edge, arm, bus_time);
+    request = bus_known && bus_frame && bus_swap;
+    foreach (hypotheses[index])
+      hypotheses[index] = step(hypotheses[index], pins, reset_edge, request, bus_time);
     bus_frame = sync_in_frame;
     bus_swap = sync_in_swap;
     bus_time = sync_in_time;
@@ -658,8 +662,13 @@ module txps_tb;
   int          result_state [1024];
   int          result_resp [1024];
   logic [31:0] result_data [1024];
+  int          result_cycles [1024];
 
   int          hreset_hold = 4;
+  logic        hreset_first = 1'b1;
+  logic        hreset_second = 1'b1;
+  logic        running_in_hreset = 1'b0;
+  logic        rdata_cleared = 1'b0;
   logic [1:0]  ready_source = 2'd0;
   logic        other_ready = 1'b1;
 
@@ -684,11 +693,20 @@ module txps_tb;
   int          abandoned_wait = 0;
   realtime     data_item_time = 0.0;
 
+  // Taken when the data phase starts: a write in flight uses the holding
+  // register of that time, and a read cut by rst_n returns the value of then
+  logic [31:0] data_holding = '0;
+  logic        data_holding_known = 1'b1;
+  logic [31:0] data_register = '0;
+  logic [31:0] data_register_alt = '0;
+  logic        data_register_has_alt = 1'b0;
+
   initial begin
     for (int index = 0; index < 1024; index++) begin
       result_state[index] = STATE_QUEUED;
       result_resp[index] = RESP_OKAY;
       result_data[index] = '0;
+      result_cycles[index] = 0;
     end
   end
 
@@ -719,7 +737,21 @@ module txps_tb;
     return EXPECT_EITHER;
   endfunction
 
-  // Effect of a write that may or may not have happened
+  function automatic void add_store_alt(int store, int row, logic [63:0] content);
+    if (!store_known[store][row] || content === store_row[store][row]) return;
+    for (int index = 0; index < store_alts[store][row]; index++)
+      if (store_alt[store][row][index] === content) return;
+    if (store_alts[store][row] == 2) begin
+      store_known[store][row] = 1'b0;
+      return;
+    end
+    store_alt[store][row][store_alts[store][row]] = content;
+    store_alts[store][row]++;
+  endfunction
+
+  // Effect of a write that may or may not have happened. One cut by rst_n
+  // can also be taken after the clk-domain reset, with the holding register
+  // cleared.
   function automatic void uncertain_effect(request_t item);
     int store;
     int row;
@@ -727,9 +759,10 @@ module txps_tb;
       store = item.addr[11];
       row = item.addr[10:3];
       if (item.addr[2]) begin
-        store_alt[store][row] = {item.wdata, holding};
-        store_has_alt[store][row] = store_known[store][row] && holding_known;
-        if (!holding_known) store_known[store][row] = 1'b0;
+        if (!data_holding_known) store_known[store][row] = 1'b0;
+        add_store_alt(store, row, {item.wdata, data_holding});
+        if (clk_resets != data_resets || rst_fall_time > data_item_time)
+          add_store_alt(store, row, {item.wdata, 32'd0});
       end else begin
         holding_known = 1'b0;
       end
@@ -739,54 +772,67 @@ module txps_tb;
     end
   endfunction
 
-  function automatic void certain_effect(request_t item, logic reset_seen);
+  // An OKAY write took effect on the clk side before any later clk-domain
+  // reset, which then cleared the registers and the holding register again
+  function automatic void certain_effect(request_t item);
     int store;
     int row;
     if (item.addr < VERSION_ADDR) begin
       store = item.addr[11];
       row = item.addr[10:3];
-      if (reset_seen) begin
-        uncertain_effect(item);
-      end else if (item.addr[2]) begin
-        store_row[store][row] = {item.wdata, holding};
-        store_known[store][row] = holding_known;
-        store_has_alt[store][row] = 1'b0;
-      end else begin
+      if (item.addr[2]) begin
+        store_row[store][row] = {item.wdata, data_holding};
+        store_known[store][row] = data_holding_known;
+        store_alts[store][row] = 0;
+      end else if (clk_resets == data_resets) begin
         holding = item.wdata;
         holding_known = 1'b1;
       end
-    end else if (!reset_seen) begin
+    end else if (clk_resets == data_resets) begin
       set_register(item.addr, stored_register(item.addr, item.wdata));
       register_has_alt[register_index(item.addr)] = 1'b0;
     end
   endfunction
 
-  function automatic void check_read(request_t item, logic [31:0] data);
+  function automatic void check_read(request_t item, logic [31:0] data, logic reset_seen);
     int          store;
     int          row;
     int          index;
-    logic [31:0] old_word;
-    logic [31:0] new_word;
+    int          count;
+    logic [63:0] kept [3];
+    logic [31:0] word;
+    string       choices;
     if (item.addr == STATUS_ADDR) return;
     if (item.addr < VERSION_ADDR) begin
       store = item.addr[11];
       row = item.addr[10:3];
       if (!store_known[store][row]) return;
-      old_word = item.addr[2] ? store_row[store][row][63:32] : store_row[store][row][31:0];
-      new_word = item.addr[2] ? store_alt[store][row][63:32] : store_alt[store][row][31:0];
-      if (store_has_alt[store][row]) begin
-        if (data === new_word && data !== old_word) begin
-          store_row[store][row] = store_alt[store][row];
-          store_has_alt[store][row] = 1'b0;
-        end else if (data === old_word && data !== new_word) begin
-          store_has_alt[store][row] = 1'b0;
-        end else if (data !== old_word) begin
-          fail($sformatf("read of %04h returned %08h, expected %08h or %08h", item.addr, data,
-                         old_word, new_word));
-        end
-      end else if (data !== old_word) begin
-        fail($sformatf("read of %04h returned %08h, expected %08h", item.addr, data, old_word));
+
+      // Keep the values of the row that agree with the word read
+      count = 0;
+      choices = "";
+      for (index = -1; index < store_alts[store][row]; index++) begin
+        kept[count] = index < 0 ? store_row[store][row] : store_alt[store][row][index];
+        word = item.addr[2] ? kept[count][63:32] : kept[count][31:0];
+        choices = {choices, $sformatf(" %08h", word)};
+        if (word === data) count++;
       end
+      if (count == 0) begin
+        if (store_alts[store][row] > 0) choices = {" one of", choices};
+        fail($sformatf("read of %04h returned %08h, expected%s", item.addr, data, choices));
+        return;
+      end
+      store_row[store][row] = kept[0];
+      store_alts[store][row] = count - 1;
+      for (index = 1; index < count; index++) store_alt[store][row][index - 1] = kept[index];
+      return;
+    end
+
+    // A read that the clk side completed before rst_n returns the value of then
+    if (reset_seen) begin
+      if (data !== data_register && !(data_register_has_alt && data === data_register_alt))
+        fail($sformatf("read of %04h across rst_n returned %08h, expected %08h", item.addr, data,
+                       data_register));
       return;
     end
     index = register_index(item.addr);
@@ -808,6 +854,7 @@ module txps_tb;
     reset_seen = clk_resets != data_resets || rst_fall_time > data_item_time;
     result_resp[id] = resp;
     result_data[id] = data;
+    result_cycles[id] = data_cycles;
     result_state[id] = STATE_DONE;
 
     // A transfer aborted by hresetn finishes on the clk side before this one
@@ -820,13 +867,13 @@ module txps_tb;
       if (expect_resp == EXPECT_ERROR || expect_resp == EXPECT_ERROR_NOW)
         fail($sformatf("transfer to %04h answered OKAY, expected ERROR", data_item.addr));
       if (data_item.write) begin
-        certain_effect(data_item, reset_seen);
+        certain_effect(data_item);
         if (data_item.addr == VERSION_ADDR && !reset_seen) begin
           load_deadline = $realtime + LOAD_SLACK * period_ns;
           load_deadline_set = 1'b1;
         end
       end else begin
-        check_read(data_item, data);
+        check_read(data_item, data, reset_seen);
       end
       if (data_has_operation) begin
         if (!data_item.write) push_close(CLOSE_READ, data);
@@ -934,6 +981,13 @@ module txps_tb;
     limit_reported = 1'b0;
     data_resets = clk_resets;
     data_first_cycle = 1'b1;
+    data_holding = holding;
+    data_holding_known = holding_known;
+    if (address_item.addr >= VERSION_ADDR && address_item.addr < STATUS_ADDR) begin
+      data_register = register_value(address_item.addr);
+      data_register_alt = register_alt[register_index(address_item.addr)];
+      data_register_has_alt = register_has_alt[register_index(address_item.addr)];
+    end
     expect_resp = classify(address_item);
     data_has_operation = expect_resp != EXPECT_ERROR_NOW && expect_resp != EXPECT_ERROR
                          && has_operation(address_item);
@@ -950,6 +1004,7 @@ module txps_tb;
   always @(posedge hclk) begin
     logic        ready_now;
     logic        hresetn_now;
+    logic        slave_reset;
     logic        read_done;
     logic        drive_reset;
     logic [31:0] noise;
@@ -958,15 +1013,29 @@ module txps_tb;
     ready_now = ahb_ready;
     hresetn_now = hresetn;
 
+    // The fall of hresetn passes two stages, its rise acts at once
+    slave_reset = test_mode === 1'b1 ? hresetn_now !== 1'b1
+                                     : hresetn_now !== 1'b1 && hreset_second !== 1'b1;
+    hreset_second = hreset_first;
+    hreset_first = hresetn_now;
+
     // Responses of the cycle that just ended
     read_done = 1'b0;
     if (slave_known) begin
       read_done = check_response();
-      if (read_done) last_rdata = ahb_rdata;
+      if (read_done) begin
+        last_rdata = ahb_rdata;
+        rdata_cleared = 1'b0;
+      end else if (ahb_rdata !== last_rdata && running_in_hreset)
+        fail($sformatf("ahb_rdata %08h, held %08h: slave reset before the second edge of hresetn",
+                       ahb_rdata, last_rdata));
+      else if (ahb_rdata !== last_rdata && rdata_cleared)
+        fail($sformatf("ahb_rdata %08h, expected zero after the slave reset", ahb_rdata));
       else if (ahb_rdata !== last_rdata)
         fail($sformatf("ahb_rdata %08h changed without an OKAY read, holds %08h", ahb_rdata,
                        last_rdata));
     end
+    running_in_hreset = hresetn_now !== 1'b1 && !slave_reset;
     if (abandoned_pending && data_kind == DATA_NONE && requests.size() == 0) begin
       abandoned_wait++;
       if (abandoned_wait > 4 * TRANSFER_LIMIT) begin
@@ -976,10 +1045,11 @@ module txps_tb;
     end
 
     // Slave reset, or the end of a data phase
-    if (hresetn_now !== 1'b1) begin
+    if (slave_reset) begin
       abandon_transfers();
       slave_known = 1'b1;
       last_rdata = '0;
+      rdata_cleared = 1'b1;
     end else if (data_kind == DATA_OTHER && ready_now !== 1'b1) begin
       if (other_left > 0) other_left--;
     end else if (ready_now === 1'b1) begin
@@ -1150,14 +1220,18 @@ module txps_tb;
     end
   endtask
 
-  task automatic load_version(int version);
+  task automatic wait_loaded();
     logic [31:0] status;
-    write_word(VERSION_ADDR, version);
     for (int attempt = 0; attempt < 30; attempt++) begin
       read_word(STATUS_ADDR, status);
       if (status[17] && !status[16]) return;
     end
-    fail($sformatf("version %0d never loaded", version));
+    fail("LOADED never set");
+  endtask
+
+  task automatic load_version(int version);
+    write_word(VERSION_ADDR, version);
+    wait_loaded();
   endtask
 
   task automatic arm_swap(logic [7:0] stamp);
@@ -1182,9 +1256,9 @@ module txps_tb;
     arm_sent = 1'b0;
   endtask
 
-  function automatic logic [31:0] status_of(logic armed, logic loaded, logic [7:0] stamp,
-                                            logic [5:0] version);
-    return {13'd0, armed, loaded, 1'b0, stamp, 2'd0, version};
+  function automatic logic [31:0] status_of(logic missed, logic armed, logic loaded,
+                                            logic [7:0] stamp, logic [5:0] version);
+    return {12'd0, missed, armed, loaded, 1'b0, stamp, 2'd0, version};
   endfunction
 
   // Length of the sample gap that a DELAY write leaves in a full stream
@@ -1250,6 +1324,108 @@ module txps_tb;
     wait (rst_n === 1'b1 && hresetn === 1'b1);
     hclk_wait(2);
     wait_ready();
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Resets between clock edges, row groups and pin checks
+  // ---------------------------------------------------------------------------
+
+  // Every asynchronous fall lands 2 ps after its nominal time. Clock edges
+  // fall on whole nanoseconds and odd picoseconds, so a fall never meets one.
+  localparam real EDGE_SKEW_NS = 0.002;
+
+  // The clock process then holds the reset low for the given edges
+  task automatic drop_rst(real delay_ns, int cycles);
+    #(delay_ns + EDGE_SKEW_NS);
+    rst_fall_time = $realtime;
+    rst_n <= 1'b0;
+    rst_hold = cycles;
+  endtask
+
+  task automatic drop_hresetn(real delay_ns, int cycles);
+    #(delay_ns + EDGE_SKEW_NS);
+    hresetn <= 1'b0;
+    hreset_hold = cycles;
+  endtask
+
+  function automatic int neighbour(int row, int bit_index);
+    return bit_index < 0 ? row : row ^ (1 << bit_index);
+  endfunction
+
+  task automatic wait_all(int ids [$], string what);
+    logic [31:0] value;
+    int          resp;
+    foreach (ids[index]) begin
+      wait_done(ids[index], resp, value);
+      if (resp != RESP_OKAY) fail($sformatf("%s: transfer %0d answered %0d", what, index, resp));
+    end
+  endtask
+
+  // A row and every row one address bit away from it, in both stores
+  task automatic fill_neighbourhood(int row);
+    logic [63:0] content;
+    int          ids [$];
+    for (int store = 0; store < 2; store++) begin
+      for (int bit_index = -1; bit_index < 8; bit_index++) begin
+        content = make_row(STYLE_RANDOM);
+        ids.push_back(issue(1'b1, row_addr(store, neighbour(row, bit_index), 0), content[31:0]));
+        ids.push_back(issue(1'b1, row_addr(store, neighbour(row, bit_index), 1), content[63:32]));
+      end
+    end
+    wait_all(ids, "row fill");
+  endtask
+
+  task automatic read_neighbourhood(int row, string what);
+    int ids [$];
+    for (int store = 0; store < 2; store++) begin
+      for (int bit_index = -1; bit_index < 8; bit_index++) begin
+        ids.push_back(issue(1'b0, row_addr(store, neighbour(row, bit_index), 0), '0));
+        ids.push_back(issue(1'b0, row_addr(store, neighbour(row, bit_index), 1), '0));
+      end
+    end
+    wait_all(ids, what);
+  endtask
+
+  // New content for a known row, with both words unlike the old ones
+  function automatic logic [63:0] fresh_row(int store, int row);
+    logic [63:0] content;
+    do content = make_row(STYLE_RANDOM);
+    while (content[31:0] == store_row[store][row][31:0] || content[31:0] == '0
+           || content[63:32] == store_row[store][row][63:32]);
+    return content;
+  endfunction
+
+  // Samples of a steady stream of 1+j symbols under the given taps
+  function automatic logic [319:0] steady_samples(tap_set_t taps);
+    int           real_sum [2];
+    int           imag_sum [2];
+    int           tap_real;
+    int           tap_imag;
+    logic [319:0] samples;
+    for (int phase = 0; phase < 2; phase++) begin
+      real_sum[phase] = 0;
+      imag_sum[phase] = 0;
+      for (int tap = 0; tap < K; tap++) begin
+        tap_real = $signed(taps[phase][tap][7:0]);
+        tap_imag = $signed(taps[phase][tap][15:8]);
+        real_sum[phase] += tap_real - tap_imag;
+        imag_sum[phase] += tap_real + tap_imag;
+      end
+    end
+    for (int sample = 0; sample < 16; sample++)
+      samples[20 * sample +: 20] = {shape(imag_sum[sample % 2], shift_reg),
+                                    shape(real_sum[sample % 2], shift_reg)};
+    return samples;
+  endfunction
+
+  // Needs a full stream of fixed zero data, so every symbol is 1+j
+  task automatic check_pins(tap_set_t taps, string what);
+    @(negedge clk);
+    capture_armed = 1'b1;
+    wait (!capture_armed);
+    if (captured_data !== steady_samples(taps))
+      fail($sformatf("%s: samples do not show the expected taps, sample 0 is %s expected %s", what,
+                     sample_text(captured_data[19:0]), sample_text(steady_samples(taps)[19:0])));
   endtask
 
   // ---------------------------------------------------------------------------
@@ -1898,16 +2074,24 @@ module txps_tb;
     write_word(SHIFT_ADDR, 1);
     set_stream(MODE_RANDOM, 100, 6, 5);
 
-    // Armed before any load: frames pass without a swap
+    // A request before any load is not taken, and the load alone never swaps
     arm_swap(8'h33);
     clk_wait(60);
     read_word(STATUS_ADDR, value);
-    if (value !== 32'h0004_3300) fail($sformatf("STATUS %08h, expected armed with no load", value));
-
-    // The load completes and the next frame swaps
+    if (value !== status_of(1'b1, 1'b0, 1'b0, 8'h00, 6'd0))
+      fail($sformatf("STATUS %08h after a request with no load", value));
     write_word(VERSION_ADDR, 20);
     clk_wait(80);
     read_word(STATUS_ADDR, value);
+    if (value !== status_of(1'b1, 1'b0, 1'b1, 8'h00, 6'd0))
+      fail($sformatf("STATUS %08h after the load, expected no swap", value));
+
+    // The next request is taken and the next frame swaps
+    arm_swap(8'h34);
+    clk_wait(40);
+    read_word(STATUS_ADDR, value);
+    if (value !== status_of(1'b0, 1'b0, 1'b0, 8'h34, 6'd20))
+      fail($sformatf("STATUS %08h after the swap of version 20", value));
 
     // Arming again while armed records the new timestamp
     set_stream(MODE_RANDOM, 100, 0, 5);
@@ -1917,7 +2101,8 @@ module txps_tb;
     arm_swap(8'h55);
     clk_wait(10);
     read_word(STATUS_ADDR, value);
-    if (value !== 32'h0006_5514) fail($sformatf("STATUS %08h, expected armed at 55 with 20 active", value));
+    if (value !== status_of(1'b0, 1'b1, 1'b1, 8'h55, 6'd20))
+      fail($sformatf("STATUS %08h, expected armed at 55 with 20 active", value));
 
     // Frame bits on cycles without symbols are ignored
     set_stream(MODE_RANDOM, 60, 0, 5);
@@ -1941,13 +2126,19 @@ module txps_tb;
     clk_wait(60);
     read_word(STATUS_ADDR, value);
 
-    // Armed while loaded, then VERSION written with frames on every cycle
+    // A load started while armed cancels the swap, and frames on every cycle
+    // then pass without one
     set_stream(MODE_RANDOM, 100, 0, 5);
+    load_version(21);
     arm_swap(8'h77);
+    read_word(STATUS_ADDR, value);
+    version = value[5:0];
     write_word(VERSION_ADDR, 22);
     set_stream(MODE_RANDOM, 100, 1, 5);
     clk_wait(80);
     read_word(STATUS_ADDR, value);
+    if (value !== status_of(1'b1, 1'b0, 1'b1, 8'h77, version))
+      fail($sformatf("STATUS %08h after a load that cancelled the swap", value));
 
     // Requests and VERSION writes at random distances, frames at random gaps
     for (int round = 0; round < 12; round++) begin
@@ -1963,8 +2154,8 @@ module txps_tb;
       clk_wait(40);
     end
 
-    // A request in the cycle of a swap: the swap takes place and the new arming
-    // stays. LOADED stays set, and each later swap copies the same shadow.
+    // A request in the cycle of a swap is not taken. The swap clears LOADED,
+    // so a later request finds no new version and no frame swaps.
     set_stream(MODE_RANDOM, 100, 12, 5);
     for (int attempt = 0; attempt < 8; attempt++) begin
       clk_wait(40);
@@ -1980,22 +2171,22 @@ module txps_tb;
     set_stream(MODE_RANDOM, 100, 0, 5);
     clk_wait(4);
     read_word(STATUS_ADDR, value);
-    if (value !== status_of(1'b1, 1'b1, 8'hD2, version))
+    if (value !== status_of(1'b1, 1'b0, 1'b0, 8'hD1, version))
       fail($sformatf("STATUS %08h after a request in the cycle of a swap", value));
     @(negedge clk);
     force_frame = 1'b1;
     clk_wait(20);
     read_word(STATUS_ADDR, value);
-    if (value !== status_of(1'b0, 1'b1, 8'hD2, version))
-      fail($sformatf("STATUS %08h after the second swap", value));
+    if (value !== status_of(1'b1, 1'b0, 1'b0, 8'hD1, version))
+      fail($sformatf("STATUS %08h after a frame with no swap armed", value));
     arm_swap(8'hD3);
     clk_wait(4);
     @(negedge clk);
     force_frame = 1'b1;
     clk_wait(20);
     read_word(STATUS_ADDR, value);
-    if (value !== status_of(1'b0, 1'b1, 8'hD3, version))
-      fail($sformatf("STATUS %08h after a swap with no new load", value));
+    if (value !== status_of(1'b1, 1'b0, 1'b0, 8'hD1, version))
+      fail($sformatf("STATUS %08h after a request with no new load", value));
 
     // Shift changes in mid-stream
     set_stream(MODE_RANDOM, 100, 7, 5);
@@ -2059,6 +2250,398 @@ module txps_tb;
     clk_wait(30);
   endtask
 
+  // rst_n falls at each tenth of a clk cycle, from the edge after a row
+  // write's address phase to past its response
+  task automatic test_tap_write_at_rst();
+    int          targets [2] = '{8'h5A, 8'hC3};
+    int          outcome [4] = '{0, 0, 0, 0};
+    logic [63:0] content;
+    logic [31:0] value;
+    int          store;
+    int          row;
+    int          id;
+    int          resp;
+
+    start_up();
+    foreach (targets[index]) fill_neighbourhood(targets[index]);
+
+    for (int step = 1; step <= 7; step++) begin
+      for (int tenth = 0; tenth < 10; tenth++) begin
+        store = (step + tenth) % 2;
+        row = targets[tenth % 2];
+        content = fresh_row(store, row);
+        write_word(row_addr(store, row, 0), content[31:0]);
+
+        // High word on the bus, then rst_n
+        @(negedge hclk);
+        id = issue(1'b1, row_addr(store, row, 1), content[63:32]);
+        @(posedge hclk);
+        @(posedge hclk);
+        repeat (step) @(posedge clk);
+        drop_rst(0.1 * tenth, 3 + tenth % 3);
+        wait_done(id, resp, value);
+
+        // From 12 hclk cycles after the release every transfer completes
+        wait_rst_release();
+        hclk_wait(12);
+        read_neighbourhood(row, $sformatf("rows after rst_n at %0d.%0d cycles", step, tenth));
+        if (resp == RESP_OKAY) outcome[3]++;
+        else if (store_row[store][row] === content) outcome[1]++;
+        else if (store_row[store][row] === {content[63:32], 32'd0}) outcome[2]++;
+        else outcome[0]++;
+      end
+    end
+
+    $display("tap_write_at_rst: ERROR with the old row %0d, the new row %0d, %s %0d; OKAY %0d",
+             outcome[0], outcome[1], "the new row written after the reset", outcome[2], outcome[3]);
+    if (outcome[0] == 0 || outcome[3] == 0) fail("the rst_n times did not span the row write");
+  endtask
+
+  // The row write follows a read, so it waits for the crossing before its
+  // request goes up. hresetn falls at fifths of an hclk cycle, from the edge
+  // that accepts the write to past its response. The first transfer after
+  // the reset alternates between a read of a known word and a row write next
+  // to the target.
+  task automatic test_write_at_hreset();
+    int          targets [2] = '{8'h96, 8'h2D};
+    int          outcome [3] = '{0, 0, 0};
+    logic [63:0] content;
+    logic [63:0] other;
+    logic [31:0] value;
+    string       where;
+    int          store;
+    int          row;
+    int          id;
+    int          next;
+    int          resp;
+
+    start_up();
+    foreach (targets[index]) fill_neighbourhood(targets[index]);
+
+    for (int step = 0; step <= 7; step++) begin
+      for (int fifth = 0; fifth < 5; fifth++) begin
+        store = (step + fifth) % 2;
+        row = targets[fifth % 2];
+        content = fresh_row(store, row);
+        write_word(row_addr(store, row, 0), content[31:0]);
+
+        // The read leaves a non-zero word on ahb_rdata, which the reset clears
+        next = issue(1'b0, row_addr(1 - store, row, 0), '0);
+        id = issue(1'b1, row_addr(store, row, 1), content[63:32]);
+        wait (result_state[id % 1024] >= STATE_ACCEPTED);
+        repeat (step) @(posedge hclk);
+        drop_hresetn(0.4 * fifth, 3 + fifth % 2);
+        wait_done(next, resp, value);
+        if (resp != RESP_OKAY || value === '0) fail("bench left no non-zero word on ahb_rdata");
+        if ((fifth + step / 2) % 2) begin
+          next = issue(1'b0, row_addr(store, neighbour(row, 3), 1), '0);
+        end else begin
+          other = fresh_row(store, neighbour(row, 0));
+          next = issue(1'b1, row_addr(store, neighbour(row, 0), 1), other[63:32]);
+        end
+        wait_done(id, resp, value);
+        wait_done(next, resp, value);
+        where = $sformatf("hresetn at %0d.%0d cycles", step, 2 * fifth);
+        if (resp != RESP_OKAY)
+          fail($sformatf("first transfer after %s answered %0d", where, resp));
+        if (result_cycles[next % 1024] < 2)
+          fail($sformatf("first transfer after %s did not wait", where));
+
+        read_neighbourhood(row, {"rows after ", where});
+        if (result_resp[id % 1024] == RESP_OKAY) outcome[2]++;
+        else if (store_row[store][row] === content) outcome[1]++;
+        else outcome[0]++;
+      end
+    end
+
+    $display("write_at_hreset: %0d cut with the old row, %0d cut with the new row, %0d OKAY",
+             outcome[0], outcome[1], outcome[2]);
+    if (outcome[0] + outcome[1] == 0 || outcome[2] == 0)
+      fail("the hresetn times did not span the row write");
+  endtask
+
+  // rst_n falls around the cycle in which the clk side completes a read of
+  // a non-zero row or register
+  task automatic test_read_at_rst();
+    int          outcome [2] = '{0, 0};
+    logic [12:0] addr;
+    logic [31:0] value;
+    int          row = 8'h71;
+    int          id;
+    int          resp;
+
+    start_up();
+    write_row(0, row, 64'h8BAD_F00D_0DEF_ACED);
+    write_row(1, row, 64'h7654_3210_FEDC_BA98);
+
+    for (int step = 1; step <= 16; step++) begin
+      for (int kind = 0; kind < 4; kind++) begin
+        case (kind)
+          0: addr = row_addr(0, row, 1);
+          1: addr = row_addr(1, row, 0);
+          2: addr = DELAY_ADDR;
+          default: addr = SHIFT_ADDR;
+        endcase
+        if (kind == 2) write_word(DELAY_ADDR, 40 + step);
+        if (kind == 3) write_word(SHIFT_ADDR, 1 + step % 5);
+
+        @(negedge hclk);
+        id = issue(1'b0, addr, '0);
+        @(posedge hclk);
+        @(posedge hclk);
+        repeat (step) @(posedge clk);
+        drop_rst(0.25 * kind, 3);
+        wait_done(id, resp, value);
+        if (resp == RESP_OKAY && value === '0)
+          fail($sformatf("read of %04h across rst_n answered OKAY with zero", addr));
+        outcome[resp == RESP_OKAY]++;
+        wait_rst_release();
+        hclk_wait(12);
+      end
+    end
+
+    $display("read_at_rst: %0d ERROR, %0d OKAY", outcome[0], outcome[1]);
+    if (outcome[0] == 0 || outcome[1] == 0) fail("the rst_n times did not span the read");
+  endtask
+
+  // Transfers sampled at the first edge at which hresetn is high again
+  task automatic test_first_after_hreset();
+    int          phases [10] = '{-24, -14, -10, -6, -3, -1, 0, 2, 4, 8};
+    int          outcome [2] = '{0, 0};
+    logic [63:0] content;
+    logic [31:0] value;
+    int          row = 8'hB4;
+    int          id;
+    int          resp;
+
+    start_up();
+    write_row(0, row, make_row(STYLE_RANDOM));
+    write_row(1, row, make_row(STYLE_RANDOM));
+
+    // hresetn alone, a write and then a read
+    for (int round = 0; round < 4; round++) begin
+      content = fresh_row(round % 2, row);
+      write_word(row_addr(round % 2, row, 0), content[31:0]);
+      @(negedge hclk);
+      hreset_hold = 4 + round % 2;
+      hclk_wait(1);
+      id = issue(1'b1, row_addr(round % 2, row, 1), content[63:32]);
+      wait_done(id, resp, value);
+      if (resp != RESP_OKAY || result_cycles[id % 1024] < 2)
+        fail($sformatf("write after hresetn answered %0d after %0d cycles", resp,
+                       result_cycles[id % 1024]));
+
+      @(negedge hclk);
+      hreset_hold = 4;
+      hclk_wait(1);
+      id = issue(1'b0, row_addr(round % 2, row, 1), '0);
+      wait_done(id, resp, value);
+      if (resp != RESP_OKAY || value !== content[63:32] || result_cycles[id % 1024] < 2)
+        fail($sformatf("read after hresetn answered %0d with %08h after %0d cycles", resp, value,
+                       result_cycles[id % 1024]));
+      read_word(row_addr(round % 2, row, 0), value);
+    end
+
+    // In test mode hresetn resets the slave from its first low edge on
+    @(negedge clk);
+    test_mode = 1'b1;
+    for (int round = 0; round < 2; round++) begin
+      content = fresh_row(round, row);
+      write_word(row_addr(round, row, 0), content[31:0]);
+      read_word(row_addr(1 - round, row, 1), value);
+      @(negedge hclk);
+      hreset_hold = 4;
+      hclk_wait(1);
+      id = issue(1'b1, row_addr(round, row, 1), content[63:32]);
+      wait_done(id, resp, value);
+      if (resp != RESP_OKAY)
+        fail($sformatf("write after hresetn in test mode answered %0d", resp));
+      read_word(row_addr(round, row, 1), value);
+    end
+    @(negedge clk);
+    test_mode = 1'b0;
+
+    // hresetn pulses of four cycles at distances in hclk cycles from a pulse
+    // of rst_n. Where the clk side is not ready, ERROR is correct.
+    foreach (phases[index]) begin
+      content = fresh_row(index % 2, row);
+      write_word(row_addr(index % 2, row, 0), content[31:0]);
+      @(negedge hclk);
+      if (phases[index] < 0) begin
+        rst_hold = 4;
+        hclk_wait(-phases[index]);
+      end
+      hreset_hold = 4;
+      hclk_wait(1);
+      id = issue(1'b1, row_addr(index % 2, row, 1), content[63:32]);
+      if (phases[index] >= 0) begin
+        hclk_wait(phases[index]);
+        @(negedge clk);
+        rst_hold = 4;
+      end
+      wait_done(id, resp, value);
+      outcome[resp == RESP_OKAY]++;
+      wait_rst_release();
+      wait_ready();
+      read_word(row_addr(index % 2, row, 1), value);
+      read_word(row_addr(index % 2, row, 0), value);
+    end
+    $display("first_after_hreset: next to rst_n, %0d ERROR, %0d OKAY", outcome[0], outcome[1]);
+  endtask
+
+  // Requests that find no new version are not taken, set MISSED and never
+  // swap later on their own
+  task automatic test_swap_requests();
+    int          outcome [3] = '{0, 0, 0};
+    logic [31:0] value;
+    logic [31:0] status;
+    logic [7:0]  stamp;
+    logic [5:0]  active;
+    logic [5:0]  loaded;
+    tap_set_t    zero_taps = '0;
+    int          id;
+    int          resp;
+
+    start_up();
+    pulse_rst(6);
+    wait_rst_release();
+    wait_ready();
+    for (int version = 40; version <= 44; version++) write_version(version, STYLE_RANDOM);
+    write_word(SHIFT_ADDR, 2);
+    @(negedge clk);
+    use_fixed_data = 1'b1;
+    fixed_data = '0;
+    set_stream(MODE_RANDOM, 100, 8, 0);
+    clk_wait(20);
+
+    // Before any load
+    arm_swap(8'h61);
+    clk_wait(4);
+    read_word(STATUS_ADDR, value);
+    if (value !== status_of(1'b1, 1'b0, 1'b0, 8'h00, 6'd0))
+      fail($sformatf("STATUS %08h after a request before any load", value));
+    load_version(40);
+    clk_wait(64);
+    read_word(STATUS_ADDR, value);
+    if (value !== status_of(1'b1, 1'b0, 1'b1, 8'h00, 6'd0))
+      fail($sformatf("STATUS %08h frames after the load, expected no swap", value));
+    check_pins(zero_taps, "after a request before any load");
+
+    // A taken request clears MISSED
+    set_stream(MODE_RANDOM, 100, 0, 0);
+    arm_swap(8'h62);
+    clk_wait(4);
+    read_word(STATUS_ADDR, value);
+    if (value !== status_of(1'b0, 1'b1, 1'b1, 8'h62, 6'd0))
+      fail($sformatf("STATUS %08h after a taken request", value));
+    set_stream(MODE_RANDOM, 100, 8, 0);
+    clk_wait(40);
+    read_word(STATUS_ADDR, value);
+    if (value !== status_of(1'b0, 1'b0, 1'b0, 8'h62, 6'd40))
+      fail($sformatf("STATUS %08h after the swap of version 40", value));
+    check_pins(version_taps(40), "after the swap of version 40");
+
+    // After a swap, LOADED is clear
+    arm_swap(8'h63);
+    clk_wait(4);
+    load_version(41);
+    clk_wait(64);
+    read_word(STATUS_ADDR, value);
+    if (value !== status_of(1'b1, 1'b0, 1'b1, 8'h62, 6'd40))
+      fail($sformatf("STATUS %08h after a request that followed a swap", value));
+    check_pins(version_taps(40), "after a request that followed a swap");
+
+    // In the cycle of a swap
+    arm_swap(8'h64);
+    arm_at_swap(8'h65);
+    load_version(42);
+    clk_wait(64);
+    read_word(STATUS_ADDR, value);
+    if (value !== status_of(1'b1, 1'b0, 1'b1, 8'h64, 6'd41))
+      fail($sformatf("STATUS %08h after a request in the cycle of a swap", value));
+    check_pins(version_taps(41), "after a request in the cycle of a swap");
+
+    // A load started while armed
+    set_stream(MODE_RANDOM, 100, 0, 0);
+    arm_swap(8'h66);
+    load_version(43);
+    set_stream(MODE_RANDOM, 100, 8, 0);
+    clk_wait(64);
+    read_word(STATUS_ADDR, value);
+    if (value !== status_of(1'b1, 1'b0, 1'b1, 8'h66, 6'd41))
+      fail($sformatf("STATUS %08h after a load that cancelled the swap", value));
+    check_pins(version_taps(41), "after a load that cancelled the swap");
+
+    // Requests at each clk cycle across a load. With LOADED set before it, a
+    // request before the load start is taken and then cancelled, one from the
+    // load start until LOADED is not taken, and a later one swaps.
+    active = 6'd41;
+    loaded = 6'd43;
+    for (int step = 0; step <= 24; step++) begin
+      stamp = 8'h80 + 8'(step);
+      set_stream(MODE_RANDOM, 100, 0, 0);
+      if (loaded == 6'd0) begin
+        loaded = (active == 6'd44) ? 6'd40 : active + 6'd1;
+        load_version(loaded);
+      end
+      read_word(STATUS_ADDR, status);
+      loaded = (loaded == 6'd44) ? 6'd40 : loaded + 6'd1;
+      if (loaded == active) loaded = (loaded == 6'd44) ? 6'd40 : loaded + 6'd1;
+
+      @(negedge hclk);
+      id = issue(1'b1, VERSION_ADDR, loaded);
+      @(posedge hclk);
+      @(posedge hclk);
+      repeat (step) @(negedge clk);
+      arm_time = stamp;
+      arm_countdown = 1;
+      wait_done(id, resp, value);
+      wait_loaded();
+      set_stream(MODE_RANDOM, 100, 8, 0);
+      clk_wait(64);
+      read_word(STATUS_ADDR, value);
+
+      if (value === status_of(1'b1, 1'b0, 1'b1, stamp, active)) begin
+        outcome[0]++;
+        check_pins(version_taps(active), $sformatf("request %0d cycles into a load", step));
+      end else if (value === status_of(1'b1, 1'b0, 1'b1, status[15:8], active)) begin
+        outcome[1]++;
+        check_pins(version_taps(active), $sformatf("request %0d cycles into a load", step));
+      end else if (value === status_of(1'b0, 1'b0, 1'b0, stamp, loaded)) begin
+        outcome[2]++;
+        active = loaded;
+        loaded = 6'd0;
+        check_pins(version_taps(active), $sformatf("request %0d cycles into a load", step));
+      end else begin
+        fail($sformatf("STATUS %08h after a request %0d cycles into a load", value, step));
+      end
+    end
+    $display("swap_requests: across a load, %0d cancelled, %0d not taken, %0d swapped", outcome[0],
+             outcome[1], outcome[2]);
+    if (outcome[0] == 0 || outcome[1] == 0 || outcome[2] == 0)
+      fail("the requests did not span the load");
+
+    // Requests while the clk domain is in reset are ignored
+    arm_swap(8'h70);
+    clk_wait(40);
+    arm_swap(8'h71);
+    @(negedge clk);
+    rst_hold = 24;
+    for (int request = 0; request < 4; request++) begin
+      clk_wait(5);
+      @(negedge clk);
+      arm_time = 8'hE0 + 8'(request);
+      arm_countdown = 1;
+    end
+    wait_rst_release();
+    wait_ready();
+    read_word(STATUS_ADDR, value);
+    if (value !== '0) fail($sformatf("STATUS %08h after requests during rst_n", value));
+    use_fixed_data = 1'b0;
+    set_stream(MODE_IDLE, 0, 0, 0);
+    clk_wait(30);
+  endtask
+
   // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
@@ -2071,6 +2654,9 @@ module txps_tb;
     random_state[RANDOM_CLK] ^= 32'(seed) * 32'h9E37_79B9;
     random_state[RANDOM_BUS] ^= 32'(seed) * 32'h85EB_CA6B;
     random_state[RANDOM_TEST] ^= 32'(seed) * 32'hC2B2_AE35;
+    if (test_name == "reset_edges" || test_name == "tap_write_at_rst"
+        || test_name == "write_at_hreset")
+      watchdog_ns = SWEEP_WATCHDOG;
 
     fork
       forever #(period_ns / 2.0) clk = ~clk;
@@ -2086,7 +2672,7 @@ module txps_tb;
         end
       end
       begin
-        #(WATCHDOG_NS * period_ns);
+        #(watchdog_ns * period_ns);
         fail("watchdog expired");
         $display("BENCH FAIL");
         $finish;
@@ -2103,10 +2689,20 @@ module txps_tb;
       "first_samples":         test_first_samples();
       "vectors":               test_vectors();
       "ahb_errors":            test_ahb_errors();
-      "swap_timing":           test_swap_timing();
       "sync_bus":              test_sync_bus();
+      "swap_timing", "swap_requests", "reset_edges", "tap_write_at_rst", "write_at_hreset",
+      "read_at_rst", "first_after_hreset": ;
       default:                 fail($sformatf("unknown test %s", test_name));
     endcase
+
+    // Runs of several parts. Every task call is compiled inline, so each
+    // part has one call whichever run it belongs to.
+    if (test_name == "swap_timing") test_swap_timing();
+    if (test_name == "swap_timing" || test_name == "swap_requests") test_swap_requests();
+    if (test_name == "reset_edges" || test_name == "tap_write_at_rst") test_tap_write_at_rst();
+    if (test_name == "reset_edges" || test_name == "write_at_hreset") test_write_at_hreset();
+    if (test_name == "reset_edges" || test_name == "read_at_rst") test_read_at_rst();
+    if (test_name == "reset_edges" || test_name == "first_after_hreset") test_first_after_hreset();
 
     $display("txps_tb: %s, %0d sample cycles, %0d bus cycles and %0d vector records checked",
              test_name, sample_checks, response_checks, vector_checks);

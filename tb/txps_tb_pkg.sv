@@ -37,12 +37,14 @@ package txps_tb_pkg;
     logic                   known;
     logic [6:0]             delay;
     logic [2:0]             shift;
+    logic                   load_pending;
     logic                   loading;
     logic                   loaded;
     logic [5:0]             load_version;
     logic [5:0]             shadow_version;
     logic [5:0]             active_version;
     logic                   armed;
+    logic                   missed;
     logic [7:0]             timestamp;
     tap_set_t               shadow;
     tap_set_t               active;
@@ -92,7 +94,7 @@ package txps_tb_pkg;
   endfunction
 
   function automatic logic [31:0] status_word(state_t state);
-    return {13'd0, state.armed, state.loaded, state.loading, state.timestamp, 2'd0,
+    return {12'd0, state.missed, state.armed, state.loaded, state.loading, state.timestamp, 2'd0,
             state.active_version};
   endfunction
 
@@ -150,10 +152,11 @@ package txps_tb_pkg;
   // One clk edge
   // ---------------------------------------------------------------------------
 
-  function automatic state_t step(state_t state, slot_t pins, logic reset_edge, logic arm,
-                                  logic [7:0] arm_time);
+  function automatic state_t step(state_t state, slot_t pins, logic reset_edge, logic request,
+                                  logic [7:0] request_time);
     state_t   next;
     tap_set_t taps;
+    logic     swap;
     int       real_value;
     int       imag_value;
 
@@ -166,17 +169,35 @@ package txps_tb_pkg;
       return next;
     end
 
-    // Swap at a frame start, then arming
+    // Swap at a frame start
     taps = state.active;
-    if (state.fi.valid && state.fi.frame && state.armed && state.loaded) begin
+    swap = state.fi.valid && state.fi.frame && state.armed;
+    if (swap) begin
       taps = state.shadow;
       next.active = state.shadow;
       next.active_version = state.shadow_version;
       next.armed = 1'b0;
+      next.loaded = 1'b0;
     end
-    if (arm) begin
-      next.armed = 1'b1;
-      next.timestamp = arm_time;
+
+    // Load start, one edge after the VERSION write
+    if (state.load_pending) begin
+      next.load_pending = 1'b0;
+      next.loading = 1'b1;
+      next.loaded = 1'b0;
+      next.armed = 1'b0;
+      if (state.armed) next.missed = 1'b1;
+    end
+
+    // Swap request
+    if (request) begin
+      if (state.loaded && !swap && !state.load_pending) begin
+        next.armed = 1'b1;
+        next.timestamp = request_time;
+        next.missed = 1'b0;
+      end else begin
+        next.missed = 1'b1;
+      end
     end
 
     // Filter and history
@@ -222,8 +243,7 @@ package txps_tb_pkg;
     next.op_done = 1'b1;
     if (addr == VERSION_ADDR) begin
       next.load_version = data[5:0];
-      next.loading = 1'b1;
-      next.loaded = 1'b0;
+      next.load_pending = 1'b1;
     end else if (addr == DELAY_ADDR) begin
       next.delay = clamp_delay(data);
       next.line = '0;
