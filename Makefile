@@ -256,11 +256,10 @@ $(PLACE_DIR)/placed.png: $(PLACE_DIR)/txps.def flow/picture.tcl
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Function checks of the sign-off command, then the flow through placement
-# and its own checks. Each target runs even when an earlier one failed. The
-# clock tree check needs a routed design, so CI runs only its failing case.
-CI_TARGETS := signoff-function check-floorplan check-floorplan-bad equivalence early \
-              check-slvt check-utilization check-scan check-reset checks-bad
+# Function checks of the sign-off command, then the flow to the final
+# layout and its own checks. Each target runs even when an earlier one failed.
+CI_TARGETS := signoff-function check-floorplan check-floorplan-bad equivalence early final \
+              check-clock-tree check-slvt check-utilization check-scan check-reset checks-bad
 
 signoff-function:
 	$(PIN) signoff run signoff/txps.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function -j $(THREADS)
