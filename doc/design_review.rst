@@ -119,11 +119,62 @@ test or run that covers them.
 |     |          | for each other cell, which is      |                                |                                 |
 |     |          | below the smallest datapath cells. |                                |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R12 | high     | ``hresetn`` may fall at any time   | A plain two-stage synchronizer | ``+test=reset_edges``           |
+|     |          | under AHB rules, but it entered    | on ``hresetn``, ORed with the  | (``rst_n`` and ``hresetn``      |
+|     |          | the hclk D logic straight from the | pin. The fall reaches the      | falling at sub-cycle offsets    |
+|     |          | pin. A fall close to an edge       | logic only from the            | during tap writes) and          |
+|     |          | resets some flops and not others,  | synchronizer, on an edge. The  | sign-off's crossing check of    |
+|     |          | for example the request level and  | rise acts at once, as AHB      | ``rst_n``                       |
+|     |          | not its hold-off counter, and the  | releases it on an edge.        |                                 |
+|     |          | timer does not see the fall.       | ``rst_n`` already had          |                                 |
+|     |          |                                    | plain-flop stages.             |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R13 | high     | Were the request or response word  | No change. Neither word has a  | ``+test=reset_edges``           |
+|     |          | reset, ``hresetn`` could clear the | reset, the request word is     | (``hresetn`` at each cycle of a |
+|     |          | request word while the clk side    | loaded only while the crossing | write's life, ``rst_n`` at each |
+|     |          | copies it, and ``rst_n`` could     | is idle and seven cycles after | cycle around a read's           |
+|     |          | clear read data that the slave     | a reset, and the response word | acknowledge)                    |
+|     |          | returns with OKAY after the        | only when an access completes. |                                 |
+|     |          | acknowledge.                       | The interface definition,      |                                 |
+|     |          |                                    | section 9.3, states the rule.  |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R14 | high     | A swap request reached a copy      | A request arms only while      | The swap requests of            |
+|     |          | whose shadow was not complete, for | LOADED is set, and not in the  | ``+test=swap_timing`` and       |
+|     |          | example one reset alone. The copy  | cycle of a swap or a load      | ``make chain`` (copy 5 reset    |
+|     |          | stayed armed and swapped at the    | start. Otherwise it sets       | alone, then a column-wide load  |
+|     |          | first frame after its next load,   | MISSED in STATUS. A swap       | and request, all 16 copies on   |
+|     |          | ahead of the column's planned      | clears LOADED, and a load      | one frame)                      |
+|     |          | frame.                             | cancels an armed swap and sets |                                 |
+|     |          |                                    | MISSED.                        |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R15 | high     | If ``hresetn`` were released       | No change. The release of      | ``+test=reset_edges`` (a write  |
+|     |          | through a synchronizer, the slave  | ``hresetn`` acts at once (see  | and a read in the first cycle   |
+|     |          | would stay in reset two cycles     | R12), so the first address     | after ``hresetn``, also in test |
+|     |          | after the pin rose, and a transfer | phase is sampled, waits for    | mode)                           |
+|     |          | in the first cycle would be lost   | the crossing and completes     |                                 |
+|     |          | with OKAY.                         | with its own response.         |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
 
 
 The testbench runs are selected by the ``+test`` plusarg. The other entries
 name sign-off checks and the flow's own checks, whose figures are kept in
 runs/.
+
+The findings R12 to R15 came from a second reading of the plan against the
+requirements, after the first layout had been signed off. R12 and R14 were
+faults of the design and were fixed. R13 and R15 held for the plan as
+written but not for the design, whose words had no reset and whose
+``hresetn`` release had no synchronizer. Each was then run on the design
+before and after the fix (record 13 in runs/).
+
+The same reading also held that sign-off in ``shift`` mode leaves every
+register behind a clock gate untimed, because the mode holds the gates'
+test enable at 1. That holds for the flow's timer (R7) but not for
+sign-off's, which propagates the clock through the open gates. In the
+sign-off run of record 13 every one of the 7,012 registers is a clock sink
+in ``shift`` mode, and all 7,000 scan flops have a hold check at their scan
+input, the gated ones included. The worst of these, +12.0 ps at FF, ends
+at ``u_ahb.host_write`` behind the gate ``u_gate_address``.
 
 3 Open coverage
 ===============
@@ -134,3 +185,12 @@ the clk side at least 16 cycles apart, so no transfer meets a load from the
 AHB port. The run named for R2 therefore checks the hresetn sequence and
 the read's own response, but not a write held behind a load. The findings
 R7 to R11 are covered by the runs named above, whose figures are in runs/.
+
+The bench sees the design only at its pins. For R13 it therefore cannot
+tell whether the clk side completed a transfer before ``rst_n``, so the rule
+that such a transfer keeps its normal response is checked in one direction
+only: an OKAY write took effect, and an OKAY read returned the data from
+before the reset. For R14, a request in the very cycle of a load start
+shows the same STATUS as one during the load. The sweep puts a request in
+every clk cycle across the load and checks each outcome, but it cannot show
+which trial met the load start's cycle.

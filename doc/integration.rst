@@ -244,18 +244,18 @@ because the pin enters the reset synchronizer under a max-delay exception,
 and the top must bound that crossing again.
 
 The insertion delay of each corner is listed below as the project's clock
-tree check measures it on the final layout of run 19 (mean arrival at the
+tree check measures it on the final layout of run 22 (mean arrival at the
 register clock pins, with the clock port's driving cell, extracted
 parasitics, no on-chip variation). The views record it without the driving
-cell, which the top supplies: 288.3 ps at SS, 217.1 ps at TT and 177.1 ps
+cell, which the top supplies: 300.3 ps at SS, 227.1 ps at TT and 185.4 ps
 at FF for ``clk``.
 
 ======  ===========================================  ===========================================
 Corner  ``clk`` insertion delay                      ``hclk`` insertion delay
 ======  ===========================================  ===========================================
-SS      314.7 ps (skew 22.7 ps)                      109.4 ps (skew 7.1 ps)
-TT      232.0 ps (skew 19.5 ps)                      77.6 ps (skew 4.4 ps)
-FF      185.7 ps (skew 18.2 ps)                      60.3 ps (skew 3.0 ps)
+SS      321.0 ps (skew 21.7 ps)                      105.5 ps (skew 8.5 ps)
+TT      236.7 ps (skew 16.0 ps)                      74.8 ps (skew 6.3 ps)
+FF      189.2 ps (skew 14.6 ps)                      58.2 ps (skew 5.2 ps)
 ======  ===========================================  ===========================================
 
 8 Not yet checked

@@ -460,7 +460,7 @@ Each chain holds one clock domain.
 =========  =======  ============================  ====================================
 Chains     Clock    Flops (plan)                  Flops (measured)
 =========  =======  ============================  ====================================
-0 to 6     clk      about 5,000 in all, balanced  981 or 982 each, 6,869 in all
+0 to 6     clk      about 5,000 in all, balanced  981 or 982 each, 6,870 in all
 7          hclk     the hclk domain               130
 =========  =======  ============================  ====================================
 

@@ -19,3 +19,5 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 18,08_grid_m8_straps.rst,final,32,51316,func,61.2,0.0,813.0,0.0,16.4,30,0,11207,46.0,trial: M5 straps across the bulk-delay files
 19,08_grid_m8_straps.rst 11_first_signoff.rst,final,32,51316,func,76.7,0.0,810.4,0.0,13.2,21,0,11207,46.0,six cuts a layer and five V5 cuts in the macro stacks (first full sign-off)
 20,11_first_signoff.rst,signoff,32,51312,func,88.4,0.0,-,0.0,16.1,-,0,11125,46.0,layout of run 19 signed off again with ahb_trans[0] listed as unread: SIGNOFF PASS
+21,13_review_cases.rst,final,32,51331,func,61.1,0.0,837.4,0.0,16.0,45,0,11157,46.0,hresetn fall through a synchronizer and swap requests only with LOADED (RTL of commit 3e5fc60)
+22,13_review_cases.rst,signoff,32,51327,func,83.9,0.0,-,0.0,12.0,-,0,11075,46.0,whole make signoff from a clean checkout of commit 715ba6a: SIGNOFF PASS

@@ -11,7 +11,7 @@ AHB-Lite slave on a 500 MHz fabric clock reaches the stores and registers.
 
 ![Routed layout](doc/figures/txps_final.png)
 
-The picture is the routed design of run 19: tap stores upright in their own
+The picture is the routed design of run 21: tap stores upright in their own
 halves with pins east, bulk-delay files beside the west symbol pins, the 16
 lanes' sample pins in stripes on the east edge and the sync pins near the
 east end of the north and south edges. It is made by `make figure` from the
@@ -19,67 +19,67 @@ final DEF.
 
 ## Status
 
-The sign-off command's whole run gives **SIGNOFF PASS** on the routed
-layout of run 19 (run 20 of `runs/runs.csv`, flow and configuration of
-commit cb1bbd0): 29 checks pass and five have nothing to judge (no frozen
+`make signoff`, run in a clean checkout of commit 715ba6a, built the
+layout from the RTL in 51 minutes and gave **SIGNOFF PASS** (run 22 of
+`runs/runs.csv`): 29 checks pass and five have nothing to judge (no frozen
 start, no antenna rules in the kit, no rebuilt views, no lower level, no
-project faults). The project's own checks below, the hand-off views and
-their Liberty agreement pass on the same layout. They were run one by one
-on that build; a single `make signoff` from a clean checkout, which runs
-all of them in a row, has not been run yet.
+project faults). In the same command the project's own checks, the
+chained-copies simulation, the hand-off views and their Liberty agreement
+passed. The RTL is that of
+commit 3e5fc60, which took the findings R12 and R14 of the design review.
 
-The table compares the specification's targets with what has been measured
-on the routed design of run 19 (`runs/runs.csv`), whose flow is that of
-commit cb1bbd0. Sign-off figures are from the whole sign-off run of that
-layout (`runs/signoff.csv`, report excerpt in `runs/signoff_excerpt.txt`).
-The own checks are listed in the next table.
+The table compares the specification's targets with what run 22 measured
+(`runs/signoff.csv`, report excerpt in `runs/signoff_excerpt.txt`, record
+`runs/13_review_cases.rst`). The own checks are listed in the next table.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Throughput | 8 symbols per cycle | 8 (bench workload) | met |
 | Latency, bulk delay 0 | at most 11 cycles | 7 (bench workload) | met |
-| Sample clock at SS with 5% OCV | 1.0 GHz | setup slack +88.4 ps, every mode | met |
+| Sample clock at SS with 5% OCV | 1.0 GHz | setup slack +83.9 ps, every mode | met |
 | Fabric clock at SS | 500 MHz | met in the same run | met |
-| Hold at FF | no violation | +16.1 ps (func and shift) | met |
-| Insertion delay at SS | 300 to 350 ps | 316.3 ps (sign-off), 314.7 ps (own check) | met |
-| Clock skew at SS | at most 80 ps | 23.8 ps (sign-off), 22.7 ps (own check) | met |
-| Port registers against the mean arrival | ASAP7 limit in sign-off | 13.0 ps | met |
-| SLVT share | at most 25% of cells | 0.02% (own check) | met |
+| Hold at FF | no violation | +12.0 ps (func and shift) | met |
+| Insertion delay at SS | 300 to 350 ps | 326.3 ps (sign-off), 321.0 ps (own check) | met |
+| Clock skew at SS | at most 80 ps | 23.7 ps (sign-off), 21.7 ps (own check) | met |
+| Port registers against the mean arrival | ASAP7 limit in sign-off | 16.8 ps | met |
+| SLVT share | at most 25% of cells | 0 cells (own check) | met |
 | Static IR drop | at most 3% per rail | 1.43% VDD, 2.49% VSS | met |
-| Starting utilization | 46% | 45.98% at the floorplan, 50.6% routed | met |
+| Starting utilization | 46% | 45.99% at the floorplan, 50.3% routed | met |
 | Outline | 2:1, west to east | 223.56 x 111.78 um die (24,990 um2), core 214.92 x 103.14 um | frozen |
-| Cell count | about 50,000 | 51,312 logic cells at TAPS=32 | met |
-| Liberty agreement at SS, TT and FF | 10 ps or 3% | worst +7.7 ps (SS), +4.0 ps (TT), +3.3 ps (FF); `rst_n` not judged | met |
+| Cell count | about 50,000 | 51,327 logic cells at TAPS=32 | met |
+| Liberty agreement at SS, TT and FF | 10 ps or 3% | worst +4.3 ps (SS), +3.0 ps (TT), +2.4 ps (FF); `rst_n` not judged | met |
 | Hand-off views | GDS, LEF, netlist, SPEF, SDC, Liberty x3 | all built: `make final` and `make views` | met |
 
 Coverage is 100% of lines and branches, and the benches catch 100% of the
 30 drawn mutants and 90% of the 20 in control logic (sign-off run above).
-Power on the workload is 61.0 mW at TT, an estimate because the SRAMs have
+Power on the workload is 60.6 mW at TT, an estimate because the SRAMs have
 typical views only. The macro is a single hardened level, so flat timing
 across levels does not apply.
 
 The project's own checks measure what the sign-off command does not. Each
 was seen to fail on a bad input (its `-bad` target). The figures are from
-the final design of run 19.
+run 22.
 
 | Check | Target | Figure | Failing case |
 |---|---|---|---|
-| `make check-clock-tree` | clk at SS: mean insertion 300 to 350 ps, skew at most 80 ps | 314.7 ps, 22.7 ps; hclk 109.4 ps, 7.1 ps | `check-clock-tree-bad` |
-| `make check-slvt` | SLVT at most 25% of logic cells | 11 of 61,761 (0.02%) | `check-slvt-bad` |
-| `make check-utilization` | 46% at the floorplan | 45.98%, 48.31% placed, 50.56% final | `check-utilization-bad` |
+| `make check-clock-tree` | clk at SS: mean insertion 300 to 350 ps, skew at most 80 ps | 321.0 ps, 21.7 ps; hclk 105.5 ps, 8.5 ps | `check-clock-tree-bad` |
+| `make check-slvt` | SLVT at most 25% of logic cells | 0 of 61,106 | `check-slvt-bad` |
+| `make check-utilization` | 46% at the floorplan | 45.99%, 48.18% placed, 50.33% final | `check-utilization-bad` |
 | `make check-scan` | every chain shifts a known pattern through | 8 of 8 chains (981/982 flops on clk, 130 on hclk) | `check-scan-bad` |
 | `make check-reset` | no unknown control output after reset, zero data while invalid | 0 faults in 106 cycles | `check-reset-bad` |
 | `make check-floorplan` | floorplan and scan targets of the placed design | 0 failures | `check-floorplan-bad` |
-| `make chain` | 16 chained copies swap on one frame inside the window (R5) | all 16 on the target frame; predicted split outside | `chain-bad` |
+| `make chain` | 16 chained copies swap on one frame inside the window (R5), also after one copy was reset alone (R14) | all 16 on the target frame; predicted split outside | `chain-bad` |
 | `make check-liberty` | each view's port setup, hold and clock-to-out within 10 ps or 3% of flat timing | 105 inputs and 373 output arcs a corner agree | `check-liberty-bad` |
 
 ## RTL freeze
 
-The RTL and the outline are frozen from commit a9b3748 on. The RTL has not changed
-since commit af28d3e (TAPS=32), and the outline is fixed in `flow/config.mk`
-(die 223.56 x 111.78 um, core 214.92 x 103.14 um, die_area_um2 24,990 in the
-sign-off placement figures). A later RTL change needs a reason from a
-report, a review finding or a failing test, named in its commit.
+The RTL and the outline were frozen at commit a9b3748, and the outline is
+fixed in `flow/config.mk` (die 223.56 x 111.78 um, core 214.92 x 103.14 um,
+die_area_um2 24,990 in the sign-off placement figures). Since then the RTL
+has changed once, in commit 3e5fc60, for the review findings R12 and R14
+(`doc/design_review.rst`); the layout was rebuilt from it with the same
+outline and settings. A later RTL change needs a reason from a report, a
+review finding or a failing test, named in its commit.
 
 ## Known weaknesses
 
@@ -89,8 +89,15 @@ report, a review finding or a failing test, named in its commit.
   review finding R2) is not exercised by the bench at the pins.
 - The mutants that survive the default draw and the draws of seeds 2 and 3
   change only logic that no pin can observe at the specified clocks. The
-  reasoning for each is in `runs/12_mutant_survivors.rst`. It was worked
-  through by hand and by probing the bench, not proved.
+  reasoning for each is in `runs/12_mutant_survivors.rst` and
+  `runs/13_review_cases.rst`. It was worked through by hand and by probing
+  the bench, not proved. Two survivors shorten the crossing's hold-off
+  after `hresetn` from seven cycles to five or three, so the hold-off has
+  margin that no test shows.
+- The bench sees only the pins. A transfer that the clk side completed just
+  before `rst_n` is checked only through its OKAY outcome, and a swap
+  request in the very cycle of a load start cannot be told from one during
+  the load (design review, section 3).
 - The scan check shifts at zero delay, so shift hold is judged only by
   sign-off's timing in shift mode. The reset check has one scenario with
   both resets together.
@@ -100,8 +107,7 @@ report, a review finding or a failing test, named in its commit.
   and the `rst_n` arc, which enters the reset synchronizer under a
   max-delay exception that the model drops; the top must bound that
   crossing again. Each view is compared at one table point (zero slew,
-  5 fF), and all three read the kit's single extraction corner. The views
-  are rebuilt by file date, not by the content stamps of the other stages.
+  5 fF), and all three read the kit's single extraction corner.
 
 ## Building and testing
 
@@ -110,12 +116,13 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (`lock`, `design`, `bench`,
-`coverage`, `mutants`), the flow through detailed placement, the floorplan
-and scan check, the equivalence of the placed netlist with the RTL, the
-early sign-off on the placed DEF, the own checks that run on a placed
-design, and the failing cases of all own checks. `make signoff` builds the
-final layout from a clean checkout, runs the whole sign-off and then the own
-checks. Other targets:
+`coverage`, `mutants`), the floorplan and scan check, the equivalence of the
+placed netlist with the RTL, the early sign-off on the placed DEF, the flow
+to the final layout, the own checks on it, and the failing cases of all own
+checks. It took 22 minutes from a clean checkout of commit 715ba6a, beside
+the run-22 sign-off on other cores. `make signoff` builds the final layout
+from a clean checkout, runs the whole sign-off and then the own checks, the
+chained copies and the views. Other targets:
 
 | Target | Result |
 |---|---|
