@@ -119,8 +119,8 @@ It runs the sign-off command's function checks (`lock`, `design`, `bench`,
 `coverage`, `mutants`), the floorplan and scan check, the equivalence of the
 placed netlist with the RTL, the early sign-off on the placed DEF, the flow
 to the final layout, the own checks on it, and the failing cases of all own
-checks. It took 22 minutes from a clean checkout of commit 715ba6a, beside
-the run-22 sign-off on other cores. `make signoff` builds the final layout
+checks. It passed in 16 minutes from a clean checkout of commit 10d0caa
+with an empty HOME. `make signoff` builds the final layout
 from a clean checkout, runs the whole sign-off and then the own checks, the
 chained copies and the views. Other targets:
 
