@@ -113,3 +113,10 @@ min    = 8
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 11
+
+# Outline frozen with the RTL: 223.56 x 111.78 um die, which sets the pitch
+# of the 16-copy column
+[[goal]]
+figure = "die_area_um2"
+min    = 24989
+max    = 24990
