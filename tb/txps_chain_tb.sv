@@ -18,7 +18,7 @@ module txps_chain_tb;
   localparam int    WATCHDOG_NS   = 20000;
   localparam int    LATE_LIMIT    = 15 + 64 + 3;
   localparam int    EARLY_LIMIT   = 3 + 64 + 1;
-  localparam string COLUMN_FILE   = "tests/chain/column.hex";
+  localparam string COLUMN_FILE   = "tests/cases/column.hex";
 
   localparam logic [12:0] VERSION_ADDR = 13'h1000;
   localparam logic [12:0] DELAY_ADDR   = 13'h1004;
