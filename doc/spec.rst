@@ -378,17 +378,33 @@ chip-level repeater beside the macro edge.
 6.2 Clock tree
 --------------
 
-The clk tree must give an insertion delay of 300 to 350 ps at SS, clock gates
-included, and a skew of no more than 80 ps. The chip balances all 16 copies
-and the combiner on one tree, and these two targets are what it plans with.
+The clk tree must give an insertion delay of 300 to 350 ps at SS and a skew
+of no more than 80 ps. The chip balances all 16 copies and the combiner on
+one tree, and these two targets are what it plans with.
+
+The insertion delay of a clock is defined once, as follows. It is the mean
+arrival of the rising edge at the clock pins of the registers and SRAM
+macros that the clock reaches, registers behind clock gates included and the
+gates themselves not counted as sinks. It is counted from an ideal edge at
+the macro's clock pin (no port driver, zero transition), on the routed layout
+with extracted parasitics, and without on-chip variation. The earliest and
+latest of these arrivals are the clock's minimum and maximum clock tree
+paths, and their difference is its skew. The window above applies to this
+figure at SS. It is the figure that the Liberty views carry, that the clock
+tree check measures and that the integration notes quote. Figures that count
+the port driver or a late derate, such as those of the sign-off command and
+of the flow's timer, are larger by about 20 ps and are not compared with the
+window.
 
 A stock tree at this size has measured up to 480 ps, an ICG adds about 50 ps
 at SS, and the tree builder has clocked SRAMs 150 ps ahead of the flops. The
 tree is therefore planned. Clock wires are estimated on M5, the clock buffers
 are LVT with large drive, the tree builder is given a skew bound, and the SRAM
-clock pins are moved onto the register tree after it is built. Delay is
-added at the root only if the tree comes out short. Port registers are kept
-within 40 ps (half the skew bound) of the mean arrival.
+clock pins are moved onto the register tree after it is built. A tree that
+comes out short is lengthened at its root, beside the clk pin, aiming at
+325 ps, the middle of the window, so that a change of one root buffer or of
+the root wire after an ECO keeps it inside. Port registers are kept within
+40 ps (half the skew bound) of the mean arrival.
 
 The clk pin lies at the middle of the west edge and the hclk pin beside the
 AHB pins. Clock gates are instantiated through ``txps_clock_gate`` for each

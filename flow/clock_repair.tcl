@@ -119,29 +119,85 @@ set_propagated_clock [all_clocks]
 # Root delay
 # -----------------------------------------------------------------------------
 
-# The chip plans with an insertion delay of 300 to 350 ps at SS. A shorter
-# tree is lengthened at its root, beside the clk pin, one buffer at a time
-# until the mean register arrival reaches 315 ps on placement estimates,
-# which leaves room for the routed wires.
-set root_target 315.0
-set clock_net   [$block findNet clk]
+# The chip plans with an insertion delay of 300 to 350 ps at SS, counted from
+# an ideal edge at the clk pin (specification, section 6.2). The SDC puts the
+# chip's port driver on clk, so its delay, the arrival at the input of the
+# buffer on the pin, is taken off the mean register arrival. Routed and
+# extracted, the insertion delay came out 8 ps below this placement estimate
+# (run 23), so the root aims at 333 ps to land near 325 ps.
+set root_target  333.0
+set root_masters {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+                  BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+set clock_net    [$block findNet clk]
 lassign [position [lindex [$clock_net getBTerms] 0]] pin_x pin_y
 set pin_x [expr {max($pin_x, [[$block getCoreArea] xMin])}]
 
-set added 0
-estimate_parasitics -placement
-while {[set arrival [mean_clock_arrival clk slow]] < $root_target && $added < 8} {
+proc rising_arrival {pin} {
+    with_output_to_variable text {report_arrival -scene slow $pin}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        utl::error FLW 915 "no rising clk arrival at [get_full_name $pin]"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Mean register arrival less the port driver's delay, on placement estimates
+proc pin_insertion {clock_net} {
+    estimate_parasitics -placement
+    set driver 0.0
+    foreach iterm [$clock_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            set driver [rising_arrival [get_pins [$iterm getName]]]
+            break
+        }
+    }
+    expr {[mean_clock_arrival clk slow] - $driver}
+}
+
+# BUFx12 buffers are added at the pin while the figure stays below the
+# target. The last one then takes the drive strength that lands nearest, or
+# is left out where that is nearer, since a step of about 23 ps is too coarse
+# alone.
+set added   0
+set arrival [pin_insertion $clock_net]
+set start   $arrival
+while {$arrival < $root_target && $added < 8} {
     set loads {}
     foreach iterm [$clock_net getITerms] {
         if {[$iterm isInputSignal]} {
             lappend loads $iterm
         }
     }
-    add_clock_buffer clkbuf_root_$added $clock_net $pin_x $pin_y $loads
+    set buffer [add_clock_buffer clkbuf_root_$added $clock_net $pin_x $pin_y $loads]
+    set best_master [lindex $root_masters 0]
+    set best [pin_insertion $clock_net]
+    if {$best >= $root_target} {
+        foreach master [lrange $root_masters 1 end] {
+            $buffer swapMaster [[ord::get_db] findMaster $master]
+            set trial [pin_insertion $clock_net]
+            if {abs($trial - $root_target) < abs($best - $root_target)} {
+                set best_master $master
+                set best $trial
+            }
+        }
+    }
+    if {abs($best - $root_target) >= abs($arrival - $root_target)} {
+        set output [[$buffer findITerm Y] getNet]
+        foreach load $loads {
+            $load disconnect
+            $load connect $clock_net
+        }
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $output
+        break
+    }
+    $buffer swapMaster [[ord::get_db] findMaster $best_master]
+    set arrival $best
+    utl::info FLW 916 [format "clk root: clkbuf_root_%d as %s, %.1f ps from the pin" $added $best_master $arrival]
     incr added
-    estimate_parasitics -placement
 }
-utl::info FLW 914 [format "clk root: %d buffers added, mean register arrival %.1f ps at SS" $added $arrival]
+estimate_parasitics -placement
+utl::info FLW 914 [format "clk root: %d buffers added, %.1f to %.1f ps from the pin at SS (target %.0f)" \
+    $added $start $arrival $root_target]
 
 # -----------------------------------------------------------------------------
 # Repair

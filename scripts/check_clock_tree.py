@@ -105,13 +105,14 @@ def main():
     print(f"check_clock_tree: parasitics {parasitics}")
     if "estimated" in parasitics:
         print("check_clock_tree: the design is not routed, so every figure below rests on estimated wires")
-    print("check_clock_tree: clock arrival at the clock pins, rising edge, without on-chip variation")
+    print("check_clock_tree: rising-edge arrival at the register and SRAM clock pins, from an ideal edge at")
+    print("check_clock_tree: the clock pin, without port driver or on-chip variation")
 
     print()
-    print(f"{'clock':<6} {'corner':<6} {'registers':>9} {'min_ps':>8} {'mean_ps':>8} {'max_ps':>8} {'skew_ps':>8}")
-    for (clock, corner), (registers, _) in table.items():
-        low, mean, high = summary([pin[4] for pin in registers])
-        print(f"{clock:<6} {corner:<6} {len(registers):>9} {low:>8.1f} {mean:>8.1f} {high:>8.1f} {high - low:>8.1f}")
+    print(f"{'clock':<6} {'corner':<6} {'sinks':>9} {'min_ps':>8} {'mean_ps':>8} {'max_ps':>8} {'skew_ps':>8}")
+    for (clock, corner), (registers, srams) in table.items():
+        low, mean, high = summary([pin[4] for pin in registers + srams])
+        print(f"{clock:<6} {corner:<6} {len(registers + srams):>9} {low:>8.1f} {mean:>8.1f} {high:>8.1f} {high - low:>8.1f}")
 
     print()
     print("The SRAM clock pins are listed apart, with their offset from the registers' mean arrival.")
@@ -123,15 +124,16 @@ def main():
             print(f"{clock:<6} {corner:<6} {len(srams):>9} {low:>8.1f} {high:>8.1f} "
                   f"{low - mean:>+8.1f} to {high - mean:>+6.1f}")
 
-    registers = table["clk", "SS"][0]
-    earliest, latest = min(registers, key=lambda pin: pin[4]), max(registers, key=lambda pin: pin[4])
+    registers, srams = table["clk", "SS"]
+    sinks = registers + srams
+    earliest, latest = min(sinks, key=lambda pin: pin[4]), max(sinks, key=lambda pin: pin[4])
     print()
     print(f"check_clock_tree: clk at SS earliest {earliest[4]:.1f} ps at {earliest[2]}")
     print(f"check_clock_tree: clk at SS latest   {latest[4]:.1f} ps at {latest[2]}")
 
     # The chip balances its copies to the mean arrival, so the insertion
     # delay target applies to the mean.
-    low, mean, high = summary([pin[4] for pin in registers])
+    low, mean, high = summary([pin[4] for pin in sinks])
     targets = [("insertion delay, mean", f"{INSERTION_MIN:.0f} to {INSERTION_MAX:.0f} ps", mean,
                 INSERTION_MIN <= mean <= INSERTION_MAX),
                ("skew", f"at most {SKEW_MAX:.0f} ps", high - low, high - low <= SKEW_MAX)]

@@ -18,14 +18,15 @@ CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
 # The final layout once it exists, else the placed one. Set CHECK_DESIGN to
 # a stage folder, or CHECK_DEF and CHECK_NETLIST alone, to choose another.
-# The clock tree check extracts its own parasitics from a routed DEF, so
-# that no SPEF older than the DEF can be read with it. CHECK_SPEF gives one.
+# On the final layout the clock tree check reads the SPEF that the views
+# read, which the same flow step wrote with the DEF. Elsewhere it extracts
+# from a routed DEF or estimates from placement.
 CHECK_PLACED    := build/txps/place
 CHECK_FINAL     := build/txps/final
 CHECK_DESIGN    ?= $(if $(wildcard $(CHECK_FINAL)/txps.def),$(CHECK_FINAL),$(CHECK_PLACED))
 CHECK_DEF       ?= $(CHECK_DESIGN)/txps.def
 CHECK_NETLIST   ?= $(CHECK_DESIGN)/txps.v
-CHECK_SPEF      ?=
+CHECK_SPEF      ?= $(if $(filter $(CHECK_FINAL),$(CHECK_DESIGN)),$(CHECK_FINAL)/txps.spef)
 CHECK_CHAINS    ?= $(CHECK_PLACED)/scan_chains.txt
 CHECK_FLOORPLAN ?= build/txps/floorplan/swapped.def
 

@@ -36,10 +36,15 @@ read_liberty $platform/lib/NLDM/fakeregfile_32x46.lib
 # -----------------------------------------------------------------------------
 
 read_def $::env(CLOCK_DEF)
-read_sdc $::env(CLOCK_SDC)
 
-# Insertion delay is quoted without on-chip variation, so the SDC's derates
-# are taken out again.
+# Insertion delay is counted from an ideal edge at the clock pin, without
+# on-chip variation, so the SDC's port drivers are skipped and its derates
+# taken out again.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
+read_sdc $::env(CLOCK_SDC)
+rename set_driving_cell {}
+rename sdc_set_driving_cell set_driving_cell
 unset_timing_derate
 
 # -----------------------------------------------------------------------------
