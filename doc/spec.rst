@@ -42,7 +42,9 @@ macro is in the *TXPS integration notes*.
 1.2 Main figures
 ----------------
 
-The main figures of the macro are listed below.
+The main figures of the built macro are listed below. The plan's figures
+(TAPS = 24, about 50,000 cells, about 180 x 90 um) stay in the sizing
+derivations of sections 4 and 5.1.
 
 ==========================  ===============================================
 Item                        Value
@@ -52,13 +54,17 @@ Fabric clock ``hclk``       500 MHz, asynchronous to ``clk``
 Throughput                  8 symbols (16 samples) in every cycle, no stalls
 Latency at bulk delay 0     7 cycles (limit 11)
 Bulk delay                  0 to 64 cycles
-Filter span ``TAPS``        24 planned, even values from 16 to 32 allowed
+Filter span ``TAPS``        32 (section 4)
 Tap versions                64 per phase
 Output sample               10-bit real and 10-bit imaginary parts
-Cells                       about 50,000 (plan)
+Logic cells                 51,327 in the synthesized netlist
+Registers                   7,012 (7,000 scan flops, 12 synchronizer flops)
 SRAM macros                 2 fakeram_256x64, 2 fakeregfile_32x46
-Outline                     2:1, about 180 x 90 um (plan, section 5.1)
+Die outline                 223.56 x 111.78 um (24,990 um2), frozen with the RTL
+Core outline                214.92 x 103.14 um (section 5.1)
 ==========================  ===============================================
+
+The cell and register counts are those of the release sign-off, run 25.
 
 1.3 Names
 ---------
@@ -387,9 +393,12 @@ arrival of the rising edge at the clock pins of the registers and SRAM
 macros that the clock reaches, registers behind clock gates included and the
 gates themselves not counted as sinks. It is counted from an ideal edge at
 the macro's clock pin (no port driver, zero transition), on the routed layout
-with extracted parasitics, and without on-chip variation. The earliest and
-latest of these arrivals are the clock's minimum and maximum clock tree
-paths, and their difference is its skew. The window above applies to this
+with extracted parasitics, and without on-chip variation. The clock gates'
+library views give two conditional arcs from clock to gated clock, so a sink
+behind a gate has an early and a late arrival even without variation. Each
+sink's arrival is taken midway between the two, as the port budgets count
+it, and the spread of these arrivals is the skew. The earliest early and the
+latest late arrival are the clock's minimum and maximum clock tree paths. The window above applies to this
 figure at SS. It is the figure that the Liberty views carry, that the clock
 tree check measures and that the integration notes quote. Figures that count
 the port driver or a late derate, such as those of the sign-off command and

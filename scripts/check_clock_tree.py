@@ -56,11 +56,12 @@ def read_arrivals(path):
             continue
         words = line.split()
         try:
-            clock, kind, pin, master, arrival = words
-            pins.append((clock, kind, pin, master, float(arrival)))
+            clock, kind, pin, master, early, late = words
+            early, late = float(early), float(late)
+            pins.append((clock, kind, pin, master, (early + late) / 2, early, late))
         except ValueError:
             raise ClockError(f"{path}: cannot read '{line}'")
-        if not math.isfinite(pins[-1][4]):
+        if not all(math.isfinite(value) for value in pins[-1][4:]):
             raise ClockError(f"{path}: no clock arrives at {pin}")
     if "missing" in header:
         raise ClockError(f"{path}: the SDC defines no {header['missing']}")
@@ -106,13 +107,19 @@ def main():
     if "estimated" in parasitics:
         print("check_clock_tree: the design is not routed, so every figure below rests on estimated wires")
     print("check_clock_tree: rising-edge arrival at the register and SRAM clock pins, from an ideal edge at")
-    print("check_clock_tree: the clock pin, without port driver or on-chip variation")
+    print("check_clock_tree: the clock pin, without port driver or on-chip variation. A clock gate's conditional")
+    print("check_clock_tree: arcs give each sink an early and a late arrival: min, mean, max and skew are taken")
+    print("check_clock_tree: midway between them, and the tree paths are the earliest early and latest late.")
 
     print()
-    print(f"{'clock':<6} {'corner':<6} {'sinks':>9} {'min_ps':>8} {'mean_ps':>8} {'max_ps':>8} {'skew_ps':>8}")
+    print(f"{'clock':<6} {'corner':<6} {'sinks':>6} {'min_ps':>8} {'mean_ps':>8} {'max_ps':>8} {'skew_ps':>8} "
+          f"{'tree_min_ps':>11} {'tree_max_ps':>11}")
     for (clock, corner), (registers, srams) in table.items():
-        low, mean, high = summary([pin[4] for pin in registers + srams])
-        print(f"{clock:<6} {corner:<6} {len(registers + srams):>9} {low:>8.1f} {mean:>8.1f} {high:>8.1f} {high - low:>8.1f}")
+        sinks = registers + srams
+        low, mean, high = summary([pin[4] for pin in sinks])
+        earliest, latest = min(pin[5] for pin in sinks), max(pin[6] for pin in sinks)
+        print(f"{clock:<6} {corner:<6} {len(sinks):>6} {low:>8.1f} {mean:>8.1f} {high:>8.1f} {high - low:>8.1f} "
+              f"{earliest:>11.1f} {latest:>11.1f}")
 
     print()
     print("The SRAM clock pins are listed apart, with their offset from the registers' mean arrival.")

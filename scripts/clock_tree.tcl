@@ -103,8 +103,9 @@ foreach clock {clk hclk} {
     foreach pin [lsort -unique $pins] {
         set master [get_property [get_cells -of_objects $pin] ref_name]
         set kind [expr {$master in $macros ? "sram" : "register"}]
-        set arrival [get_property $pin arrival_max_rise]
-        puts $report [format "%s %s %s %s %s" $clock $kind [get_full_name $pin] $master $arrival]
+        set early [get_property $pin arrival_min_rise]
+        set late  [get_property $pin arrival_max_rise]
+        puts $report [format "%s %s %s %s %s %s" $clock $kind [get_full_name $pin] $master $early $late]
     }
 }
 puts $report "# end"
