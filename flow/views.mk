@@ -5,6 +5,7 @@
 VIEWS_DIR    := build/views
 VIEW_FINAL   := $(BUILD)/final
 VIEW_CPUS    ?= 8-13
+VIEW_THREADS ?= 5
 VIEW_PIN     := taskset -c $(VIEW_CPUS)
 VIEW_CORNERS := SS TT FF
 
@@ -17,12 +18,39 @@ view_libs   = $(foreach group,$(view_groups),$(foreach vt,LVT RVT SLVT,\
 
 .PHONY: views check-liberty check-liberty-bad
 
+# -----------------------------------------------------------------------------
+# Check settings
+# -----------------------------------------------------------------------------
+
+CHECK_DIR := $(VIEWS_DIR)/check
+
+# Table points of the check: the driver's slew or the slow slew at the data
+# inputs, and the SDC's load or a heavy one at the outputs. port_timing.tcl
+# derives the driver's slew at each corner. The slow slew is what the same
+# driver gives at SS into 20 fF, about 100 um of the platform's signal wire
+# (0.17 fF/um), so a pin at the end of a long top-level run.
+VIEW_LOAD      := $(shell sed -n 's/^set_load *\([0-9.]*\) *\[all_outputs\]/\1/p' constraints/txps_environment.sdc)
+VIEW_DRIVER    := $(shell sed -n 's/^driver *= *"\(.*\)"/\1/p' signoff/txps.limits.toml)
+VIEW_SLOW_SLEW := 80
+VIEW_LOADS     := $(VIEW_LOAD) 20
+
+# rst_n reaches the reset synchronizer under a max-delay exception, which the
+# timing model leaves out. The check prints its figures without judging them,
+# and the top must constrain that crossing again.
+VIEW_EXEMPT := rst_n
+
+# -----------------------------------------------------------------------------
+# Stamp
+# -----------------------------------------------------------------------------
+
 # The views and the flat port timing rerun when the final layout, the
 # constraints or the scripts change in content.
-VIEW_INPUTS := $(VIEW_FINAL)/txps.odb $(VIEW_FINAL)/txps.v $(VIEW_FINAL)/txps.spef $(CONSTRAINTS) \
-               flow/views.tcl scripts/port_timing.tcl
+VIEW_INPUTS   := $(VIEW_FINAL)/txps.odb $(VIEW_FINAL)/txps.v $(VIEW_FINAL)/txps.spef $(CONSTRAINTS) \
+                 flow/views.tcl scripts/clock_tree_arcs.py scripts/port_timing.tcl
+VIEW_SETTINGS := $(VIEW_CORNERS) $(foreach corner,$(VIEW_CORNERS),$(call view_libs,$(corner))) \
+                 $(VIEW_DRIVER) $(VIEW_SLOW_SLEW) $(VIEW_LOADS)
 
-$(eval $(call stamp,views,$(VIEW_CORNERS) $(foreach corner,$(VIEW_CORNERS),$(call view_libs,$(corner))),$(VIEW_INPUTS),$(VIEW_FINAL)/txps.gds))
+$(eval $(call stamp,views,$(VIEW_SETTINGS),$(VIEW_INPUTS),$(VIEW_FINAL)/txps.gds))
 
 # -----------------------------------------------------------------------------
 # View constraints
@@ -46,14 +74,17 @@ $(VIEWS_DIR)/txps_views.sdc: $(STAMPS)/views.sha
 
 # One session a corner, because with several corners loaded every view gets
 # the slow corner's clock-to-output. The kit's extraction rules have a single
-# corner, so every view reads the same SPEF.
+# corner, so every view reads the same SPEF. The timing model is kept under
+# model/, and the view is that model with the measured clock tree arcs.
 define view_corner
 $(VIEWS_DIR)/txps_$(1).lib: $(VIEWS_DIR)/txps_views.sdc
+	mkdir -p $(VIEWS_DIR)/model
 	VIEW_CORNER=$(1) VIEW_LIBS='$(call view_libs,$(1))' VIEW_ODB=$(VIEW_FINAL)/txps.odb \
 	VIEW_SDC=$(VIEWS_DIR)/txps_views.sdc VIEW_SPEF=$(VIEW_FINAL)/txps.spef VIEW_OUT=$(VIEWS_DIR) \
-	$(if $(filter SS,$(1)),VIEW_LEF=$(VIEWS_DIR)/txps.lef) \
-	$(VIEW_PIN) $(PNR_CMD) -threads 6 flow/views.tcl > $(VIEWS_DIR)/view_$(1).log 2>&1 \
+	VIEW_MODEL=$(VIEWS_DIR)/model/txps_$(1).lib $(if $(filter SS,$(1)),VIEW_LEF=$(VIEWS_DIR)/txps.lef) \
+	$(VIEW_PIN) $(PNR_CMD) -threads $(VIEW_THREADS) flow/views.tcl > $(VIEWS_DIR)/view_$(1).log 2>&1 \
 	    || { tail -20 $(VIEWS_DIR)/view_$(1).log; exit 1; }
+	python3 scripts/clock_tree_arcs.py $(VIEWS_DIR)/model/txps_$(1).lib $(VIEWS_DIR)/clock_tree_$(1).txt $$@
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call view_corner,$(corner))))
 
@@ -67,16 +98,29 @@ views: $(VIEWS_DIR)/txps.lef $(VIEWS_DIR)/insertion.txt
 	@cat $(VIEWS_DIR)/insertion.txt
 
 # -----------------------------------------------------------------------------
-# Liberty agreement
+# Views in the timer
 # -----------------------------------------------------------------------------
 
-CHECK_DIR   := $(VIEWS_DIR)/check
-VIEW_LOAD   := $(shell sed -n 's/^set_load *\([0-9.]*\) *\[all_outputs\]/\1/p' constraints/txps_environment.sdc)
+# Every view must load and link in the timer without a message. The timer
+# exits 0 even after an error in a file, so its log is searched.
+load_view = (printf 'read_liberty %s\nread_verilog %s\nlink_design txps_wrapper\n' $(1) $(CHECK_DIR)/txps_wrapper.v \
+                 | $(VIEW_PIN) sta -no_splash > $(2) 2>&1 || exit 2; \
+             ! grep -i -E 'warning|error' $(2))
 
-# rst_n reaches the reset synchronizer under a max-delay exception, which the
-# timing model leaves out. The check prints its figures without judging them,
-# and the top must constrain that crossing again.
-VIEW_EXEMPT := rst_n
+$(CHECK_DIR)/txps_wrapper.v:
+	mkdir -p $(@D)
+	printf 'module txps_wrapper ();\n  txps u_txps ();\nendmodule\n' > $@
+
+define view_load
+$(CHECK_DIR)/load_$(1).log: $(VIEWS_DIR)/txps_$(1).lib $(CHECK_DIR)/txps_wrapper.v
+	$$(call load_view,$(VIEWS_DIR)/txps_$(1).lib,$$@.new)
+	mv $$@.new $$@
+endef
+$(foreach corner,$(VIEW_CORNERS),$(eval $(call view_load,$(corner))))
+
+# -----------------------------------------------------------------------------
+# Flat timing
+# -----------------------------------------------------------------------------
 
 # The flat timing runs without port budgets, which OpenSTA cannot remove once
 # they name a reference pin.
@@ -86,25 +130,45 @@ $(CHECK_DIR)/txps_ports_free.sdc: $(VIEWS_DIR)/txps_views.sdc
 
 define port_corner
 $(CHECK_DIR)/port_$(1).txt: $(CHECK_DIR)/txps_ports_free.sdc
+	test -n '$(VIEW_DRIVER)' || { echo "views: no port driver in signoff/txps.limits.toml"; exit 2; }
 	PORT_LIBS='$(call view_libs,$(1))' PORT_NETLIST=$(VIEW_FINAL)/txps.v PORT_SDC=$(CHECK_DIR)/txps_ports_free.sdc \
-	PORT_SPEF=$(VIEW_FINAL)/txps.spef PORT_OUT=$$@ \
-	$(VIEW_PIN) sta -no_splash -exit -threads 6 scripts/port_timing.tcl > $(CHECK_DIR)/port_$(1).log 2>&1 \
+	PORT_SPEF=$(VIEW_FINAL)/txps.spef PORT_DRIVER=$(VIEW_DRIVER) PORT_SLOW_SLEW=$(VIEW_SLOW_SLEW) \
+	PORT_LOADS='$(VIEW_LOADS)' PORT_OUT=$$@ \
+	$(VIEW_PIN) sta -no_splash -exit -threads $(VIEW_THREADS) scripts/port_timing.tcl > $(CHECK_DIR)/port_$(1).log 2>&1 \
 	    || { tail -20 $(CHECK_DIR)/port_$(1).log; exit 1; }
+	@grep '^driver' $(CHECK_DIR)/port_$(1).log
 endef
 $(foreach corner,$(VIEW_CORNERS),$(eval $(call port_corner,$(corner))))
 
-check-liberty: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/txps_$(corner).lib $(CHECK_DIR)/port_$(corner).txt)
-	python3 scripts/check_liberty.py --load $(VIEW_LOAD) $(addprefix --exempt ,$(VIEW_EXEMPT)) \
-	    $(foreach corner,$(VIEW_CORNERS),--view $(corner) $(VIEWS_DIR)/txps_$(corner).lib $(CHECK_DIR)/port_$(corner).txt)
+# -----------------------------------------------------------------------------
+# Liberty agreement
+# -----------------------------------------------------------------------------
 
-# The TT view with 60 ps added to the first setup requirement (ahb_ready at
-# zero slew), which the check must refuse with exit 1.
-check-liberty-bad: $(VIEWS_DIR)/txps_TT.lib $(CHECK_DIR)/port_TT.txt
-	mkdir -p $(CHECK_DIR)/bad
+CHECK_LIBERTY = python3 scripts/check_liberty.py $(addprefix --exempt ,$(VIEW_EXEMPT))
+
+check-liberty: $(foreach corner,$(VIEW_CORNERS),$(CHECK_DIR)/load_$(corner).log $(CHECK_DIR)/port_$(corner).txt)
+	$(CHECK_LIBERTY) $(foreach corner,$(VIEW_CORNERS),--view $(corner) $(VIEWS_DIR)/txps_$(corner).lib $(CHECK_DIR)/port_$(corner).txt)
+
+# Three spoiled copies of the TT view, each of which must fail: 60 ps added
+# to the first setup requirement (ahb_ready), 30 ps added to the rising edge
+# of max_clock_tree_path on clk at every transition, and a table on a
+# template that the view does not define.
+BAD_DIR := $(CHECK_DIR)/bad
+
+check-liberty-bad: $(VIEWS_DIR)/txps_TT.lib $(CHECK_DIR)/port_TT.txt $(CHECK_DIR)/txps_wrapper.v
+	mkdir -p $(BAD_DIR)
 	awk '/timing_type : setup_rising/ && !done { armed = 1 } \
 	     armed && /values\("/ { match($$0, /-?[0-9.]+/); \
 	         $$0 = substr($$0, 1, RSTART - 1) (substr($$0, RSTART, RLENGTH) + 60) substr($$0, RSTART + RLENGTH); \
-	         armed = 0; done = 1 } { print }' $(VIEWS_DIR)/txps_TT.lib > $(CHECK_DIR)/bad/txps_TT.lib
-	! cmp -s $(VIEWS_DIR)/txps_TT.lib $(CHECK_DIR)/bad/txps_TT.lib
-	python3 scripts/check_liberty.py --load $(VIEW_LOAD) $(addprefix --exempt ,$(VIEW_EXEMPT)) --view TT $(CHECK_DIR)/bad/txps_TT.lib $(CHECK_DIR)/port_TT.txt; \
-	    status=$$?; echo "check-liberty-bad: exit $$status"; test $$status -eq 1
+	         armed = 0; done = 1 } { print }' $< > $(BAD_DIR)/txps_TT_setup.lib
+	awk '/pin\("clk"\)/ { pin = 1 } pin && /timing_type : max_clock_tree_path/ { armed = 1 } \
+	     armed && /values\("/ { rest = $$0; $$0 = ""; \
+	         while (match(rest, /-?[0-9.]+/)) { \
+	             $$0 = $$0 substr(rest, 1, RSTART - 1) (substr(rest, RSTART, RLENGTH) + 30); \
+	             rest = substr(rest, RSTART + RLENGTH) } \
+	         $$0 = $$0 rest; armed = 0; pin = 0 } { print }' $< > $(BAD_DIR)/txps_TT_tree.lib
+	sed '0,/cell_rise(clock_tree_transition)/s//cell_rise(no_such_template)/' $< > $(BAD_DIR)/txps_TT_template.lib
+	for case in setup tree template; do ! cmp -s $< $(BAD_DIR)/txps_TT_$$case.lib || exit 2; done
+	$(call expect_failure,$(CHECK_LIBERTY) --view TT $(BAD_DIR)/txps_TT_setup.lib $(CHECK_DIR)/port_TT.txt)
+	$(call expect_failure,$(CHECK_LIBERTY) --view TT $(BAD_DIR)/txps_TT_tree.lib $(CHECK_DIR)/port_TT.txt)
+	$(call expect_failure,$(call load_view,$(BAD_DIR)/txps_TT_template.lib,$(BAD_DIR)/load_template.log))

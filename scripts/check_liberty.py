@@ -15,7 +15,10 @@ KINDS = {
     "setup_rising": "setup", "setup_falling": "setup",
     "hold_rising": "hold", "hold_falling": "hold",
     "rising_edge": "out", "falling_edge": "out",
+    "min_clock_tree_path": "tree_min", "max_clock_tree_path": "tree_max",
 }
+CHECKS = ("setup", "hold", "out_max", "out_min", "tree_min", "tree_max")
+EDGES = {"cell_rise": "rise", "cell_fall": "fall"}
 
 
 class Unreadable(Exception):
@@ -121,7 +124,8 @@ def lookup(table, templates, point):
 # Figures of a view
 # -----------------------------------------------------------------------------
 
-def view_figures(path, load):
+def view_pins(path):
+    """The view's table templates and the pins of its one cell"""
     library = read_liberty(path)
     templates = {group.args: group for group in library.groups if group.kind == "lu_table_template"}
     cells = [group for group in library.groups if group.kind == "cell"]
@@ -134,23 +138,38 @@ def view_figures(path, load):
                 if pin.kind == "pin":
                     pin.attributes = {**bus.attributes, **pin.attributes}
                     pins.append(pin)
+    return templates, pins
+
+
+def view_figures(path, templates, pins, point):
+    """{(port, clock or edge, kind): ps} of the view at one point"""
+    data_slew, clock_slew, load = point
     figures = {}
     for pin in pins:
         # The view folds the wire inside the macro into the output pin's
         # capacitance, and its tables index the total on the net.
         own = float(pin.attributes.get("capacitance", 0.0)) if pin.attributes.get("direction") == "output" else 0.0
-        point = {"related_pin_transition": 0.0, "constrained_pin_transition": 0.0,
-                 "input_net_transition": 0.0, "total_output_net_capacitance": own + load}
+        lookup_point = {"related_pin_transition": clock_slew, "constrained_pin_transition": data_slew,
+                        "input_net_transition": clock_slew, "total_output_net_capacitance": own + load}
         for timing in pin.groups:
             if timing.kind != "timing":
                 continue
             kind = KINDS.get(timing.attributes.get("timing_type", "combinational"))
             if kind is None:
                 continue
-            values = [lookup(table, templates, point) for table in timing.groups
+            tables = [table for table in timing.groups
                       if table.kind in ("rise_constraint", "fall_constraint", "cell_rise", "cell_fall")]
-            if not values:
+            if not tables:
                 raise Unreadable(f"{path}: pin {pin.args} has a {kind} arc without tables")
+
+            # A clock tree arc gives each edge of the clock at the pin.
+            if kind.startswith("tree"):
+                for table in tables:
+                    if table.kind in EDGES:
+                        figures[(pin.args, EDGES[table.kind], kind)] = lookup(table, templates, lookup_point)
+                continue
+
+            values = [lookup(table, templates, lookup_point) for table in tables]
             # The timing model writes the early clock-to-output in the groups
             # that carry an sdf_cond, and the late one in the others.
             if kind == "out":
@@ -164,6 +183,7 @@ def view_figures(path, load):
 
 
 def timing_figures(path):
+    """{point: {(port, clock or edge, kind): ps}} of the flat timing"""
     figures = {}
     try:
         with open(path) as handle:
@@ -175,8 +195,9 @@ def timing_figures(path):
             continue
         fields = line.split()
         try:
-            port, clock, kind, value = fields
-            figures[(port, clock, kind)] = float(value)
+            data_slew, clock_slew, load, port, clock, kind, value = fields
+            point = (float(data_slew), float(clock_slew), float(load))
+            figures.setdefault(point, {})[(port, clock, kind)] = float(value)
         except ValueError:
             raise Unreadable(f"{path}:{number}: cannot parse {line.strip()!r}")
     if not figures:
@@ -188,39 +209,55 @@ def timing_figures(path):
 # Comparison
 # -----------------------------------------------------------------------------
 
-def compare(corner, view, timing, exempt):
+def point_name(point):
+    data_slew, clock_slew, load = point
+    return f"in {data_slew:g} ps, clock {clock_slew:g} ps, {load:g} fF"
+
+
+def compare(corner, liberty, timing, exempt):
+    """Judges every point of a corner and prints the worst gap of each kind"""
+    templates, pins = view_pins(liberty)
     failures = 0
-    rows = []
-    for key in sorted(key for key in set(view) | set(timing) if key[0] in exempt):
-        figures = [f"{side} {source[key]:.1f}" for side, source in (("view", view), ("timing", timing)) if key in source]
-        print(f"{corner}: {key[0]} {key[2]} against {key[1]} exempt ({', '.join(figures)})")
-    for kind in ("setup", "hold", "out_max", "out_min"):
-        keys = sorted(key for key in set(view) | set(timing) if key[2] == kind and key[0] not in exempt)
-        worst = None
-        for key in keys:
-            if key not in view or key not in timing:
+    worst = {kind: None for kind in CHECKS}
+    counts = {kind: 0 for kind in CHECKS}
+    for point in sorted(timing):
+        view = view_figures(liberty, templates, pins, point)
+        flat = timing[point]
+        # Exempt ports at the ideal point only, for the record
+        for key in sorted(key for key in set(view) | set(flat) if key[0] in exempt and point == min(timing)):
+            figures = [f"{side} {source[key]:.1f}" for side, source in (("view", view), ("timing", flat))
+                       if key in source]
+            print(f"{corner}: {key[0]} {key[2]} against {key[1]} exempt ({', '.join(figures)})")
+        for key in sorted(key for key in set(view) | set(flat) if key[0] not in exempt):
+            kind = key[2]
+            if kind not in worst:
+                raise Unreadable(f"{corner}: unknown check {kind}")
+            counts[kind] += 1
+            if key not in view or key not in flat:
                 failures += 1
                 side = "view" if key in view else "timing"
-                print(f"{corner}: {key[0]} {kind} against {key[1]} only in the {side}")
+                print(f"{corner}: {key[0]} {kind} against {key[1]} only in the {side} at {point_name(point)}")
                 continue
-            gap = view[key] - timing[key]
-            limit = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(timing[key]))
+            gap = view[key] - flat[key]
+            limit = max(TOLERANCE_PS, TOLERANCE_SHARE * abs(flat[key]))
             if abs(gap) > limit:
                 failures += 1
-            if worst is None or abs(gap) - limit > worst[0]:
-                worst = (abs(gap) - limit, key, gap, limit)
-        if not keys:
-            failures += 1
-            print(f"{corner}: no port has a {kind} figure")
-        if worst is None:
-            rows.append((kind, len(keys), "-", "", "", "", "", "FAIL"))
-            continue
-        _, key, gap, limit = worst
-        rows.append((kind, len(keys), f"{key[0]} ({key[1]})", f"{view[key]:.1f}", f"{timing[key]:.1f}",
-                     f"{gap:+.1f}", f"{limit:.1f}", "FAIL" if abs(gap) > limit else "ok"))
+            if worst[kind] is None or abs(gap) - limit > worst[kind][0]:
+                worst[kind] = (abs(gap) - limit, point, key, view[key], flat[key], gap, limit)
 
-    print(f"\nCorner {corner}")
-    header = ("check", "ports", "worst port", "view_ps", "timing_ps", "gap_ps", "limit_ps", "result")
+    rows = []
+    for kind in CHECKS:
+        if worst[kind] is None:
+            failures += 1
+            print(f"{corner}: no {kind} figure")
+            rows.append((kind, counts[kind], "-", "-", "", "", "", "", "FAIL"))
+            continue
+        _, point, key, view_value, flat_value, gap, limit = worst[kind]
+        rows.append((kind, counts[kind], f"{key[0]} ({key[1]})", point_name(point), f"{view_value:.1f}",
+                     f"{flat_value:.1f}", f"{gap:+.1f}", f"{limit:.1f}", "FAIL" if abs(gap) > limit else "ok"))
+
+    print(f"\nCorner {corner}, {len(timing)} points")
+    header = ("check", "arcs", "worst", "point", "view_ps", "timing_ps", "gap_ps", "limit_ps", "result")
     widths = [max(len(str(row[column])) for row in rows + [header]) for column in range(len(header))]
     for row in [header] + rows:
         print("  ".join(str(cell).ljust(width) for cell, width in zip(row, widths)).rstrip())
@@ -229,9 +266,8 @@ def compare(corner, view, timing, exempt):
 
 def main():
     parser = argparse.ArgumentParser(description="Compare Liberty views with the flat timing of the macro.")
-    parser.add_argument("--load", type=float, required=True, help="output load in fF, as the SDC sets it")
     parser.add_argument("--view", nargs=3, action="append", required=True, metavar=("CORNER", "LIBERTY", "TIMING"),
-                        help="a corner, its Liberty view and its port timing")
+                        help="a corner, its Liberty view and its port timing at each table point")
     parser.add_argument("--exempt", action="append", default=[], metavar="PORT",
                         help="a port under an exception that the view leaves out")
     arguments = parser.parse_args()
@@ -239,13 +275,12 @@ def main():
     failures = 0
     try:
         for corner, liberty, timing in arguments.view:
-            failures += compare(corner, view_figures(liberty, arguments.load), timing_figures(timing),
-                                set(arguments.exempt))
+            failures += compare(corner, liberty, timing_figures(timing), set(arguments.exempt))
     except Unreadable as error:
         print(f"check_liberty: {error}", file=sys.stderr)
         return 2
 
-    print(f"\n{failures} disagreement{'s' if failures > 1 else ''}" if failures else "\nall ports agree")
+    print(f"\n{failures} disagreement{'s' if failures > 1 else ''}" if failures else "\nall arcs agree at every point")
     return 1 if failures else 0
 
 
