@@ -1,0 +1,103 @@
+# =============================================================================
+# handoff.mk: hand-off SDC per mode, abutment and neighbour hold
+# =============================================================================
+
+HANDOFF_DIR     := build/handoff
+HANDOFF_FINAL   := $(BUILD)/final
+HANDOFF_CPUS    ?= 13-14
+HANDOFF_THREADS ?= 2
+HANDOFF_PIN     := taskset -c $(HANDOFF_CPUS)
+HANDOFF_MODES   := func shift
+HANDOFF_LIBS     = $(call view_libs,SS)
+
+.PHONY: handoff-final handoff-sdc check-handoff-sdc check-handoff-sdc-bad check-abutment check-abutment-bad sync-hold
+
+# -----------------------------------------------------------------------------
+# Hand-off SDC
+# -----------------------------------------------------------------------------
+
+HANDOFF_INPUTS := $(HANDOFF_FINAL)/txps.v $(HANDOFF_FINAL)/txps.spef $(CONSTRAINTS) \
+                  flow/handoff_sdc.tcl scripts/sdc_summary.tcl
+
+# The final layout is read as it stands and never rebuilt from here, so no
+# flow stage can start from these targets. Without it they stop with exit 2.
+$(eval $(call stamp,handoff,SS $(HANDOFF_LIBS),$(HANDOFF_INPUTS),handoff-final))
+
+handoff-final:
+	@test -f $(HANDOFF_FINAL)/txps.gds -a -f $(HANDOFF_FINAL)/txps.spef || \
+	    { echo "$(HANDOFF_FINAL) holds no final layout, run make final first"; exit 2; }
+
+# Each mode is written from a session of its own on the final netlist at SS.
+# The mode SDC's port budgets resolve there to a register clock pin, which
+# the written file names.
+define handoff_mode
+$(HANDOFF_DIR)/txps_$(1).sdc: $(STAMPS)/handoff.sha
+	mkdir -p $$(@D)
+	HANDOFF_LIBS='$(HANDOFF_LIBS)' HANDOFF_NETLIST=$(HANDOFF_FINAL)/txps.v HANDOFF_SPEF=$(HANDOFF_FINAL)/txps.spef \
+	HANDOFF_MODE_SDC=constraints/txps_$(1).sdc HANDOFF_SDC=$$@ SUMMARY_OUT=$(HANDOFF_DIR)/txps_$(1)_written.txt \
+	$(HANDOFF_PIN) sta -no_splash -exit -threads $(HANDOFF_THREADS) flow/handoff_sdc.tcl > $(HANDOFF_DIR)/txps_$(1).log 2>&1 \
+	    || { tail -5 $(HANDOFF_DIR)/txps_$(1).log; rm -f $$@; exit 1; }
+endef
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_mode,$(mode))))
+
+handoff-sdc: $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/txps_$(mode).sdc)
+
+HANDOFF_CHECK = $(HANDOFF_PIN) python3 scripts/check_handoff_sdc.py --libs '$(HANDOFF_LIBS)' \
+                --netlist $(HANDOFF_FINAL)/txps.v --spef $(HANDOFF_FINAL)/txps.spef --threads $(HANDOFF_THREADS)
+
+check-handoff-sdc: handoff-sdc
+	$(HANDOFF_CHECK) --work $(HANDOFF_DIR)/check \
+	    $(foreach mode,$(HANDOFF_MODES),--mode $(mode) $(HANDOFF_DIR)/txps_$(mode).sdc $(HANDOFF_DIR)/txps_$(mode)_written.txt)
+
+# The written func SDC twice spoiled: without the setup budget of
+# sync_in_frame, and without the case analysis on scan_en. Each must fail.
+HANDOFF_BAD := $(HANDOFF_DIR)/bad
+
+check-handoff-sdc-bad: $(HANDOFF_DIR)/txps_func.sdc
+	mkdir -p $(HANDOFF_BAD)
+	grep -v '^set_input_delay .* -max .*\[get_ports {sync_in_frame}\]$$' $< > $(HANDOFF_BAD)/txps_func_budget.sdc
+	grep -v '^set_case_analysis 0 \[get_ports {scan_en}\]$$' $< > $(HANDOFF_BAD)/txps_func_case.sdc
+	for spoiled in budget case; do \
+	  test $$(( $$(wc -l < $<) - $$(wc -l < $(HANDOFF_BAD)/txps_func_$$spoiled.sdc) )) -eq 1 || exit 2; \
+	done
+	$(call expect_failure,$(HANDOFF_CHECK) --work $(HANDOFF_BAD) \
+	    --mode func $(HANDOFF_BAD)/txps_func_budget.sdc $(HANDOFF_DIR)/txps_func_written.txt)
+	$(call expect_failure,$(HANDOFF_CHECK) --work $(HANDOFF_BAD) \
+	    --mode func $(HANDOFF_BAD)/txps_func_case.sdc $(HANDOFF_DIR)/txps_func_written.txt)
+
+# -----------------------------------------------------------------------------
+# Abutment of stacked copies
+# -----------------------------------------------------------------------------
+
+# The interpreter with the klayout module
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+ABUTMENT_KIT   := --layers $(PLATFORM_DIR)/KLayout/asap7.lyt --deck $(PLATFORM_DIR)/drc/asap7.lydrc
+ABUTMENT_CHECK := $(HANDOFF_PIN) $(KLAYOUT_PYTHON) scripts/check_abutment.py $(ABUTMENT_KIT)
+
+check-abutment: handoff-final
+	$(ABUTMENT_CHECK) --gds $(HANDOFF_FINAL)/txps.gds
+
+# The final GDS with sync_in_time[3] one M5 track east, so that it no longer
+# meets sync_out_time[3] of the copy below.
+check-abutment-bad: handoff-final
+	mkdir -p $(HANDOFF_BAD)
+	$(HANDOFF_PIN) $(KLAYOUT_PYTHON) scripts/move_pin.py --pin 'sync_in_time[3]' --tracks 1 \
+	    --gds $(HANDOFF_FINAL)/txps.gds --out $(HANDOFF_BAD)/txps_pin_moved.gds \
+	    --layers $(PLATFORM_DIR)/KLayout/asap7.lyt --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef || exit 2
+	$(call expect_failure,$(ABUTMENT_CHECK) --gds $(HANDOFF_BAD)/txps_pin_moved.gds)
+
+# -----------------------------------------------------------------------------
+# Hold between neighbours
+# -----------------------------------------------------------------------------
+
+# From the Liberty views that make views writes. FF is the corner that
+# matters, the others are printed where their views exist. The views carry
+# no derates, so the top's early cell derate is applied here as well.
+SYNC_HOLD_DERATE := $(shell sed -n 's/^set_timing_derate -early *\([0-9.]*\) -cell_delay$$/\1/p' \
+                                constraints/txps_environment.sdc)
+SYNC_HOLD_VIEWS   = $(foreach corner,$(VIEW_CORNERS),$(if $(wildcard $(VIEWS_DIR)/txps_$(corner).lib),\
+                        --view $(corner) $(VIEWS_DIR)/txps_$(corner).lib))
+
+sync-hold:
+	@test -f $(VIEWS_DIR)/txps_FF.lib || { echo "$(VIEWS_DIR)/txps_FF.lib is missing, run make views first"; exit 2; }
+	python3 scripts/sync_hold.py --early-derate $(SYNC_HOLD_DERATE) $(SYNC_HOLD_VIEWS)
