@@ -15,7 +15,7 @@ RTL          := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
 PIN          := taskset -c $(CPUS)
 
-.PHONY: all synth counts floorplan place cts route final check-floorplan check-floorplan-bad early equivalence picture figure signoff-function signoff ci versions clean FORCE
+.PHONY: all synth counts floorplan place cts route final check-floorplan check-floorplan-bad early equivalence picture figure signoff-function signoff record ci versions clean FORCE
 all: final
 
 # -----------------------------------------------------------------------------
@@ -259,16 +259,23 @@ $(PLACE_DIR)/placed.png: $(PLACE_DIR)/txps.def flow/picture.tcl
 # Function checks of the sign-off command, then the flow to the final
 # layout and its own checks. Each target runs even when an earlier one failed.
 CI_TARGETS := signoff-function check-floorplan check-floorplan-bad equivalence early final \
-              check-clock-tree check-slvt check-utilization check-scan check-reset checks-bad
+              check-clock-tree check-slvt check-utilization check-scan check-reset checks-bad \
+              check-abutment check-abutment-bad
 
 signoff-function:
 	$(PIN) signoff run signoff/txps.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function -j $(THREADS)
 
-# The whole sign-off on the final layout, then the project's own checks
-# and the hand-off views with their Liberty agreement
+# The whole sign-off on the final layout under the release bars, then the
+# project's own checks, the chained copies, the hand-off views with their
+# checks and the abutment of stacked copies
 signoff: final
-	$(PIN) signoff run signoff/txps.toml --out build/signoff/txps -j $(THREADS)
-	$(MAKE) --no-print-directory checks chain views check-liberty
+	$(PIN) signoff run signoff/txps.toml --release --out build/signoff/txps -j $(THREADS)
+	$(MAKE) --no-print-directory checks chain views check-liberty check-handoff-sdc check-abutment sync-hold
+
+# A release run compares its figures with runs/signoff.csv, which a whole
+# run of its own writes after a change that moves them.
+record: final
+	$(PIN) signoff run signoff/txps.toml --record --out build/signoff/record -j $(THREADS)
 
 ci:
 	@passed=0; failed=0; \
@@ -292,3 +299,4 @@ clean:
 include scripts/checks.mk
 include tb/bench.mk
 include flow/views.mk
+include flow/handoff.mk
