@@ -52,6 +52,22 @@ with the Liberty models. It has no wire outside the copies, so hold between
 neighbours depends on the clk skew that the chip's tree leaves between them
 and must be checked at FF.
 
+The hold margin between neighbours is the earliest clock-to-output at a
+``sync_out_*`` pin, into the load of the neighbour's ``sync_in_*`` pin at
+zero wire, less the hold requirement at that pin, both against ``clk`` as
+the Liberty views give them. It is the most by which the upper copy's clk
+may arrive after the lower copy's. The margins of the views of run 25
+(``make sync-hold``) are listed below. The worst pin is ``sync_out_time[6]``
+on its falling edge at every corner.
+
+======  ===================  ==================================
+Corner  Margin               With the top's 0.95 early derate
+======  ===================  ==================================
+SS      235.1 ps             213.2 ps
+TT      166.1 ps             149.8 ps
+FF      123.0 ps             109.9 ps
+======  ===================  ==================================
+
 2.2 Swap window
 ---------------
 
@@ -112,9 +128,12 @@ at the next column-wide request.
 ==========
 
 ``clk`` reaches the 16 copies and the combiner from one balanced tree of the
-chip. The macro's insertion delay at each corner is stated in its Liberty
-model (section 7) and is held to the targets of the *TXPS specification*,
-section 6.2.
+chip. The macro's insertion delay is defined in the *TXPS specification*,
+section 6.2: the mean arrival at the register and SRAM clock pins from an
+ideal edge at the clock pin, extracted, without driver or derate. It is
+held there to 300 to 350 ps at SS. Each Liberty view carries the earliest
+and latest arrival of its corner as clock tree path arcs (section 7), and
+the chip balances the combiner to those.
 
 The sample output delay is counted against the combiner's clock, which the
 chip balances to the macro's insertion delay. The chip's wires and repeaters
@@ -214,54 +233,129 @@ channel along the west side of the column.
 7 Hand-off views
 ================
 
-The views handed to the chip team are listed below. ``make final`` writes
-the GDS, netlist, SPEF and SDC of the routed layout, and ``make views`` the
-abstract LEF and the three Liberty views. The README of the repository
-tracks each view.
+7.1 Views
+---------
 
-===============  ============================================================  ==============
-View             Content                                                       Status
-===============  ============================================================  ==============
-GDS              full layout, with cells and SRAM macros merged                built
-Abstract LEF     outline, pins, blockages on M1 to M9, M9 supply pins          built
-Netlist          final Verilog netlist with the scan chains                    built
-SPEF             parasitics extracted from the final layout                    built
-SDC              clocks, port budgets and modes (func, shift)                  built
-Liberty SS       0.63 V, 100 C                                                 built
-Liberty TT       0.70 V, 25 C                                                  built
-Liberty FF       0.77 V, 25 C                                                  built
-===============  ============================================================  ==============
+The views handed to the chip team are listed below. Each is built from the
+committed files by the target given. The SRAM macros have typical views
+only, so the timing of paths through them at SS and FF, and the SRAMs' share
+of power and drop, are estimates in every view that holds them.
 
-Each Liberty model is written in a session of its own corner, from an SDC
-without a driving cell. Its port setup, hold and clock-to-out must agree with
-the macro's own extracted timing within 10 ps or 3%, whichever is larger. The
-SRAM macros have typical views only, so the SS and FF models rest on derated
-typical SRAM arcs and are estimates where SRAM paths set a port's timing.
+=====================  ====================  =====================  ===============  ==========================================
+View                   File                  Target                 Corner or mode   Note
+=====================  ====================  =====================  ===============  ==========================================
+GDS                    ``txps.gds``          ``make final``         --               cells and SRAM macros merged
+Netlist                ``txps.v``            ``make final``         --               final netlist with the scan chains
+SPEF                   ``txps.spef``         ``make final``         single RC        the kit's one extraction corner
+Abstract LEF           ``txps.lef``          ``make views``         --               pins, blockages on M1 to M9, M9 supply pins
+Liberty SS             ``txps_SS.lib``       ``make views``         0.63 V, 100 C    SRAM arcs derated typical (estimate)
+Liberty TT             ``txps_TT.lib``       ``make views``         0.70 V, 25 C     SRAM arcs typical
+Liberty FF             ``txps_FF.lib``       ``make views``         0.77 V, 25 C     SRAM arcs derated typical (estimate)
+SDC, functional        ``txps_func.sdc``     ``make handoff-sdc``   func             written at SS, stands alone
+SDC, scan shift        ``txps_shift.sdc``    ``make handoff-sdc``   shift            written at SS, stands alone
+=====================  ====================  =====================  ===============  ==========================================
 
-The Liberty views carry no cell derates, so the top's own on-chip
-variation reaches their arcs. The ``rst_n`` arc is left out of the models,
-because the pin enters the reset synchronizer under a max-delay exception,
-and the top must bound that crossing again.
+``make final`` writes under ``build/txps/final``, ``make views`` under
+``build/views`` and ``make handoff-sdc`` under ``build/handoff``. The flow's
+own SDC (``build/txps/final/txps.sdc``) leaves the test controls free and is
+not a hand-off view.
 
-The insertion delay of each corner is listed below as the project's clock
-tree check measures it on the final layout of run 22 (mean arrival at the
-register clock pins, with the clock port's driving cell, extracted
-parasitics, no on-chip variation). The views record it without the driving
-cell, which the top supplies: 300.3 ps at SS, 227.1 ps at TT and 185.4 ps
-at FF for ``clk``.
+7.2 Liberty views
+-----------------
 
-======  ===========================================  ===========================================
-Corner  ``clk`` insertion delay                      ``hclk`` insertion delay
-======  ===========================================  ===========================================
-SS      321.0 ps (skew 21.7 ps)                      105.5 ps (skew 8.5 ps)
-TT      236.7 ps (skew 16.0 ps)                      74.8 ps (skew 6.3 ps)
-FF      189.2 ps (skew 14.6 ps)                      58.2 ps (skew 5.2 ps)
-======  ===========================================  ===========================================
+Each Liberty view is written in a session of its own corner, from the
+functional SDC without port drivers and without on-chip variation derates,
+so that the top's own drivers and derates reach its arcs. The ``rst_n`` arc
+is left out, because the pin enters the reset synchronizer under a
+max-delay exception, and the top must bound that crossing again.
+
+Each view holds ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
+``clk`` and ``hclk``. They give the earliest and latest arrival of each
+clock edge at the register and SRAM clock pins, from the clock pin without
+driver or derate, in a table on the clock pin's transition from 0 to
+160 ps. The figures of run 25 at an ideal edge are listed below, with the
+insertion delay of the specification, section 6.2.
+
+======  ==========================================  ==========================================
+Corner  ``clk`` min / insertion / max               ``hclk`` min / insertion / max
+======  ==========================================  ==========================================
+SS      309.2 / 322.6 / 363.0 ps                    65.1 / 73.1 / 80.1 ps
+TT      232.8 / 243.8 / 273.6 ps                    49.4 / 55.4 / 60.5 ps
+FF      188.6 / 198.9 / 223.2 ps                    40.4 / 45.6 / 49.5 ps
+======  ==========================================  ==========================================
+
+The latest arrivals are those of the SRAM clock pins, which are clocked up
+to 40 ps after the registers' mean. The project's clock tree check reads the
+same figures from the final layout.
+
+``make check-liberty`` compares every view with flat timing of the final
+netlist and SPEF at five points of each corner: an ideal edge with 5 fF on
+the outputs, and then the slew of the port driver BUFx4_ASAP7_75t_R (33.5,
+21.5 and 15.3 ps at SS, TT and FF) or 80 ps at the data inputs, with the
+driver's slew at ``clk`` and ``hclk`` and 5 fF or 20 fF on the outputs. The
+slow slew is what the driver gives into about 100 um of top-level wire.
+Setup, hold, clock-to-out and the clock tree arcs must agree within 10 ps or
+3%, whichever is larger. In run 25 every arc agreed at every point, and the
+worst gap at each corner is listed below.
+
+======  ===================  =============================================
+Corner  Worst gap            Arc and point
+======  ===================  =============================================
+SS      +4.6 ps              setup of ``hresetn``, 80 ps slew, 5 fF
+TT      +3.2 ps              setup of ``hresetn``, 80 ps slew, 5 fF
+FF      +2.7 ps              setup of ``hresetn``, 80 ps slew, 5 fF
+======  ===================  =============================================
+
+All three views read the kit's single extraction corner.
+
+7.3 SDC
+-------
+
+``txps_func.sdc`` and ``txps_shift.sdc`` are written by the timer from a
+session of their mode on the final netlist with its SPEF at SS. The port
+budgets, which the mode constraints count from the mean clock arrival, are
+written as delays against one register clock pin, so each file stands alone
+and names no other file. ``make check-handoff-sdc`` times each file again in
+a fresh session and finds the same endpoints, worst slack and port slack as
+the session that wrote it.
+
+The figures of run 25 at SS are listed below.
+
+======  =====  ==============  =============  =========
+Mode    Clock  Setup slack     Hold slack     Endpoints
+======  =====  ==============  =============  =========
+func    clk    +71.7 ps        +42.4 ps       14,407
+func    hclk   +829.0 ps       +32.7 ps       304
+shift   clk    +5,075.6 ps     +47.8 ps       330
+shift   hclk   +5,632.0 ps     +50.5 ps       30
+======  =====  ==============  =============  =========
+
+Note that OpenSTA passes no rising edge through a clock gate whose test
+enable is held at 1, so in shift mode it times only the 330 clk and 30 hclk
+endpoints that no gate clocks. The sign-off timer propagates the clock
+through the gates and checks hold at every scan input in shift mode.
+
+7.4 Abutment
+------------
+
+``make check-abutment`` stacks two copies of the final GDS as section 1
+places them and checks their common edge. Every ``sync_out_*`` pin meets the
+``sync_in_*`` pin of the same suffix on the same layer (M5), at the same x
+and width, and all 80 M9 straps (40 VDD, 40 VSS) continue across the edge.
+Apart from these pins, the wires drawn onto them and the straps, no shape
+lies closer to the edge than the smallest spacing of its layer in the kit's
+DRC deck, and no two shapes of different nets across the edge are closer
+than the largest spacing of their layer. In run 25 it passed, and the
+nearest other shape was an M5 via landing 0.037 um from the south edge
+(rule 0.024 um). ``make check-abutment-bad`` moves ``sync_in_time[3]`` one M5
+track east, and the check fails.
 
 8 Not yet checked
 =================
 
 The following points are not yet checked:
 
-- DRC across the common edge of two abutted copies, since the macro's own
-  sign-off checks one copy.
+- The kit's DRC deck on two abutted copies. The abutment check holds the
+  pins, straps and edge spacing only (section 7.4).
+- Timing of the views at more than one extraction corner, since the kit's
+  extraction rules have a single corner.

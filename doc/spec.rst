@@ -64,7 +64,7 @@ Die outline                 223.56 x 111.78 um (24,990 um2), frozen with the RTL
 Core outline                214.92 x 103.14 um (section 5.1)
 ==========================  ===============================================
 
-The cell and register counts are those of the release sign-off, run 25.
+The cell and register counts are those of the release sign-off, run 27.
 
 1.3 Names
 ---------

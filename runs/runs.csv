@@ -21,3 +21,7 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 20,11_first_signoff.rst,signoff,32,51312,func,88.4,0.0,-,0.0,16.1,-,0,11125,46.0,layout of run 19 signed off again with ahb_trans[0] listed as unread: SIGNOFF PASS
 21,13_review_cases.rst,final,32,51331,func,61.1,0.0,837.4,0.0,16.0,45,0,11157,46.0,hresetn fall through a synchronizer and swap requests only with LOADED (RTL of commit 3e5fc60)
 22,13_review_cases.rst,signoff,32,51327,func,83.9,0.0,-,0.0,12.0,-,0,11075,46.0,whole make signoff from a clean checkout of commit 715ba6a: SIGNOFF PASS
+23,14_release.rst,final,32,51327,func,65.9,0.0,829.0,0.0,14.4,-,0,-,46.0,clock root from an ideal edge at the clk pin: 4 BUFx12 for a 340 ps estimate; 329.3 ps routed (late arrival)
+24,14_release.rst,final,32,51327,func,99.4,0.0,837.0,0.0,13.6,54,0,11147,46.0,root aimed at 333 ps with a BUFx2 on the pin; 320.3 ps routed with each sink midway
+25,14_release.rst,final,32,51327,func,65.9,0.0,829.0,0.0,14.4,47,0,11152,46.0,root aimed at 338 ps (4 BUFx12); insertion 322.6 ps at SS; views with clock tree arcs; hand-off SDC; abutment check
+26,14_release.rst,signoff,32,51327,func,77.8,0.0,-,0.0,13.2,-,0,11152,46.0,whole sign-off of run 25 with --record: SIGNOFF PASS; runs/signoff.csv renewed

@@ -1,16 +1,16 @@
 name,figure,value
 txps,bench_latency_cycles,7
 txps,bench_symbols_per_cycle,8
-txps,cell_area_um2,9466.05
+txps,cell_area_um2,9461.14
 txps,core_area_um2,22166.8
 txps,die_area_um2,24989.5
 txps,excepted_endpoints,344
 txps,exceptions,14
-txps,hold_slack_ns,0.012004
+txps,hold_slack_ns,0.013174
 txps,max_delays_ns,11
 txps,period_ns,1
-txps,power_mw,60.6329
-txps,setup_slack_ns,0.083918
+txps,power_mw,60.837
+txps,setup_slack_ns,0.077798
 txps,synth_cells,51440
 txps,timed_endpoints,29432
-txps,wire_length_um,507812
+txps,wire_length_um,509729
