@@ -46,7 +46,7 @@ VIEW_EXEMPT := rst_n
 # The views and the flat port timing rerun when the final layout, the
 # constraints or the scripts change in content.
 VIEW_INPUTS   := $(VIEW_FINAL)/txps.odb $(VIEW_FINAL)/txps.v $(VIEW_FINAL)/txps.spef $(CONSTRAINTS) \
-                 flow/views.tcl scripts/clock_tree_arcs.py scripts/port_timing.tcl
+                 flow/views.tcl scripts/clock_sinks.tcl scripts/clock_tree_arcs.py scripts/port_timing.tcl
 VIEW_SETTINGS := $(VIEW_CORNERS) $(foreach corner,$(VIEW_CORNERS),$(call view_libs,$(corner))) \
                  $(VIEW_DRIVER) $(VIEW_SLOW_SLEW) $(VIEW_LOADS)
 
