@@ -411,9 +411,11 @@ tree is therefore planned. Clock wires are estimated on M5, the clock buffers
 are LVT with large drive, the tree builder is given a skew bound, and the SRAM
 clock pins are moved onto the register tree after it is built. A tree that
 comes out short is lengthened at its root, beside the clk pin, aiming at
-325 ps, the middle of the window, so that a change of one root buffer or of
-the root wire after an ECO keeps it inside. Port registers are kept within
-40 ps (half the skew bound) of the mean arrival.
+325 ps, the middle of the window, so that a change of the root wire or of a
+root buffer's drive strength after an ECO keeps it inside. A root buffer
+adds about 22 ps at SS, so one buffer fewer would bring it near the lower
+end. Port registers are kept within 40 ps (half the skew bound) of the mean
+arrival.
 
 The clk pin lies at the middle of the west edge and the hclk pin beside the
 AHB pins. Clock gates are instantiated through ``txps_clock_gate`` for each

@@ -2,9 +2,9 @@
 .. 14_release.rst: insertion delay, hand-off views and release 1.0
 .. =============================================================================
 
-=============================================================
-Runs 23 to 26: insertion delay, hand-off views and sign-off
-=============================================================
+==============================================================
+Runs 23 to 27: insertion delay, hand-off views and release 1.0
+==============================================================
 
 1 Findings
 ==========
@@ -82,7 +82,7 @@ TT      232.8 / 243.8 / 273.6 ps    32.1 ps    49.4 / 55.4 / 60.5 ps
 FF      188.6 / 198.9 / 223.2 ps    27.8 ps    40.4 / 45.6 / 49.5 ps
 ======  ==========================  =========  ==========================
 
-The skew now includes the SRAM clock pins, which arrive 31 to 39 ps after
+The skew now includes the SRAM clock pins, which arrive 29 to 35 ps after
 the registers' mean at SS. Over the registers alone it stays near 22 ps.
 
 3 Views and their checks
@@ -140,12 +140,64 @@ derate, so it rose with the root by about as much as the insertion delay
 (22 ps). The worst hold path is still ``scan_in[7]`` into
 ``u_ahb.host_write`` in both modes.
 
-5 Not checked
+5 DRC windows
 =============
 
-The DRC deck ran on 56 of the die's 276 windows. The views rest on the
-kit's single extraction corner. The kit's DRC deck
-was not run on two abutted copies. The hand-off SDCs are written at SS
+The DRC deck runs on 56 of the die's 276 windows of 10 um, drawn by the
+seed, and the draw favours windows that hold more wires. The report does
+not name its windows, so five further seeds were run on the layout of
+run 25 with ``signoff run signoff/txps.toml --only drc --seed N -j 4`` on
+cores 0 to 3, each about 20 minutes. Every draw passed, with no marker in a
+rule that stock blocks do not also break. The results are listed below.
+
+====  ======  ==================================================
+Seed  Result  Markers in rules that stock blocks also break
+====  ======  ==================================================
+0     PASS    38,173 in 18 rules (release run 27)
+1     PASS    38,058 in 18 rules
+2     PASS    39,130 in 21 rules
+3     PASS    36,839 in 18 rules
+4     PASS    38,276 in 15 rules
+5     PASS    38,989 in 19 rules
+====  ======  ==================================================
+
+How many of the 276 windows the six draws covered together is not known,
+since the windows are not named.
+
+6 Release sign-off
+==================
+
+Commit 1c68ba7, the release commit, was cloned into an empty folder with
+an empty build folder, and ``make signoff CPUS=4-11 THREADS=8`` was run
+there (run 27). It built the layout from the RTL (the root step added the
+same four BUFx12 buffers, and the flow's slack figures equalled run 25's),
+ran ``signoff run signoff/txps.toml --release`` and then the own checks,
+the chained copies, the views and their checks, the hand-off SDC check,
+the abutment check and the neighbour hold. It ended with exit 0 after
+50 minutes. The sign-off's last lines were:
+
+.. code-block:: text
+
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       17 of 17 items passed, 0 s
+   SIGNOFF PASS txps: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Every figure lay within 2% of the record of run 26, and setup (+77.8 ps),
+hold (+13.2 ps), power (60.8 mW) and cell area came out the same. The own
+checks gave the figures of run 25: insertion 322.6 ps at SS, SLVT 0 of
+61,465 cells, utilization 45.99% at the floorplan and 50.31% final, 8 of 8
+chains, no reset fault, all 16 chained copies on the target frame, every
+Liberty arc in agreement, both hand-off SDCs timed again alike, the copies
+abutting, and 123.0 ps of neighbour hold margin at FF. The excerpt is in
+``runs/signoff_excerpt.txt``.
+
+7 Not checked
+=============
+
+The share of the die's DRC windows that the six draws covered is not
+known. The views rest on the kit's single extraction corner. The kit's DRC
+deck was not run on two abutted copies. The hand-off SDCs are written at SS
 only. The sink set of the views and of the flat timing comes from the same
 procedure, so their agreement on the clock tree arcs shows that the two
 timers agree, not that the set is right. The timing model's own arcs,

@@ -25,3 +25,4 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 24,14_release.rst,final,32,51327,func,99.4,0.0,837.0,0.0,13.6,54,0,11147,46.0,root aimed at 333 ps with a BUFx2 on the pin; 320.3 ps routed with each sink midway
 25,14_release.rst,final,32,51327,func,65.9,0.0,829.0,0.0,14.4,47,0,11152,46.0,root aimed at 338 ps (4 BUFx12); insertion 322.6 ps at SS; views with clock tree arcs; hand-off SDC; abutment check
 26,14_release.rst,signoff,32,51327,func,77.8,0.0,-,0.0,13.2,-,0,11152,46.0,whole sign-off of run 25 with --record: SIGNOFF PASS; runs/signoff.csv renewed
+27,14_release.rst,signoff,32,51327,func,77.8,0.0,-,0.0,13.2,-,0,11152,46.0,make signoff in a clean checkout of release commit 1c68ba7: --release SIGNOFF PASS and every own check; release 1.0

@@ -19,16 +19,18 @@ final DEF.
 
 ## Status
 
-This is **release 1.0** of the macro. The release commit is tagged `v1.0`.
-Its sign-off is `make signoff` in a clean checkout of the release commit,
-which runs the sign-off command under its release bars (`--release`) and
-then the project's own checks, the chained copies, the hand-off views and
-their checks and the abutment check (run 27 of `runs/runs.csv`, record
-`runs/14_release.rst`). The figures below are those of run 26, the whole
-sign-off of the same layout that wrote `runs/signoff.csv`: **SIGNOFF PASS**,
-28 checks pass and six have nothing to judge (no frozen start, no antenna
-rules in the kit, no rebuilt views, no lower level, no project faults, and
-no earlier record to compare).
+This is **release 1.0** of the macro, at commit 1c68ba7 (tag `v1.0`).
+`make signoff`, run in a clean checkout of that commit with an empty build
+folder, built the layout from the RTL, ran the sign-off command under its
+release bars (`--release`) and then the project's own checks, the chained
+copies, the hand-off views and their checks and the abutment check. It
+ended in **SIGNOFF PASS** after 50 minutes (run 27 of `runs/runs.csv`,
+record `runs/14_release.rst`, excerpt `runs/signoff_excerpt.txt`): 29 checks
+pass, including the record check against `runs/signoff.csv`, and five have
+nothing to judge (no frozen start, no antenna rules in the kit, no rebuilt
+views, no lower level, no project faults). Every own check passed in the
+same command. The figures below are those of run 27, on the layout of run
+25.
 
 The table compares the specification's targets with what was measured.
 
@@ -54,7 +56,7 @@ The insertion delay is quoted once, as the specification defines it: the
 mean arrival at the register and SRAM clock pins from an ideal edge at the
 `clk` pin, extracted, without port driver or on-chip variation, each sink
 midway between its early and late arrival. The SS Liberty view and the own
-clock tree check both give 322.6 ps (run 25). The sign-off command's clock
+clock tree check both give 322.6 ps (run 27). The sign-off command's clock
 latency, 347.7 ps, also counts the port's BUFx4 driver and the 5% late
 derate, and is not compared with the window.
 
@@ -63,11 +65,12 @@ Coverage is 100% of lines and branches, and the benches catch 100% of the
 is 60.8 mW at TT, an estimate because the SRAMs have typical views only.
 The macro is a single hardened level, so flat timing across levels does not
 apply. The DRC deck checks 56 of the die's 276 windows a run. Five further
-seeds were run on the same layout (`runs/14_release.rst`, section 4).
+seeds were run on the same layout, and all passed (`runs/14_release.rst`,
+section 5).
 
 The project's own checks measure what the sign-off command does not. Each
 was seen to fail on a bad input (its `-bad` target). The figures are from
-the layout of run 25.
+run 27.
 
 | Check | Target | Figure | Failing case |
 |---|---|---|---|
@@ -149,7 +152,7 @@ review finding or a failing test, named in its commit.
 - The DRC deck checks a fifth of the die's windows a run, and its report
   does not name them, so the share of windows that the six draws covered
   is not known.
-- The SRAM clock pins arrive 31 to 39 ps after the registers' mean at SS,
+- The SRAM clock pins arrive 29 to 35 ps after the registers' mean at SS,
   which doubles the skew over all sinks (42.2 ps against about 22 ps).
 
 ## Building and testing
