@@ -165,8 +165,8 @@ It runs the sign-off command's function checks (`lock`, `design`, `bench`,
 `coverage`, `mutants`), the floorplan and scan check, the equivalence of the
 placed netlist with the RTL, the early sign-off on the placed DEF, the flow
 to the final layout, the own checks on it, the abutment check, and the
-failing cases of all of them. It passed in 16 minutes from a clean checkout
-of commit 10d0caa with an empty HOME. `make signoff` builds the final
+failing cases of all of them. It passed (14 targets) in 13 minutes from a
+clean checkout of commit f316b04 with an empty HOME. `make signoff` builds the final
 layout from a clean checkout, runs the whole sign-off under the release
 bars and then the own checks, the chained copies, the views and their
 checks and the abutment check. `make record` runs the whole sign-off and
