@@ -154,6 +154,86 @@ test or run that covers them.
 |     |          | in the first cycle would be lost   | the crossing and completes     |                                 |
 |     |          | with OKAY.                         | with its own response.         |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R16 | high     | Were CLIP zeroed by a clear, a     | No change. At the clear's edge | ``+test=bulk_delay``, part      |
+|     |          | clip taken at the clear's own edge | CLIP loads ``clip_hit``, so    | ``clip_clear``: one clipping    |
+|     |          | would be lost: a sample saturates  | CLIPPED and CLIPS are both 0   | cycle at the clear's edge       |
+|     |          | on the pins in the cycle that the  | or both 1. The interface       | (check ``after a clear with a   |
+|     |          | clear's edge ends, and CLIP then   | definition, section 7.5, lists | clip 0 cycles from its edge``)  |
+|     |          | reads CLIPPED 0 and CLIPS 0.       | the outcomes.                  |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R17 | medium   | Were the clip taken from the       | No change. ``clip_hit`` is a   | ``+test=bulk_delay``, part      |
+|     |          | output stage's sums, it would be   | register, high while the       | ``clip_clear``: one clipping    |
+|     |          | counted one edge before its        | clipping samples are on the    | cycle before the edge and one   |
+|     |          | samples reach the pins. A clip     | pins, and CLIP takes it at the | after it (the same check at     |
+|     |          | that software sees on the pins in  | edge that ends that cycle.     | distances -1 and 1), and the    |
+|     |          | the cycle that a clear ends would  |                                | model's self-test               |
+|     |          | then be cleared.                   |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R18 | medium   | The clear's edge cannot be seen at | The interface definition,      | ``+test=bulk_delay``, part      |
+|     |          | the pins, and the interface        | section 7.5, ties the clear's  | ``clip_clear``: the edge is     |
+|     |          | definition gave no cycle in which  | edge to a SHIFT write with the | measured with a timed SHIFT     |
+|     |          | a SHIFT write shows, so no test    | same timing and states that    | write before and after the      |
+|     |          | could place a clip next to a clear | its first rescaled samples are | clears (check ``timed write     |
+|     |          | and check R16 or R17.              | on the pins two cycles after   | moved``)                        |
+|     |          |                                    | its edge.                      |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R19 | high     | ``rst_n`` falls while clipping     | No change. The reset has       | ``+test=reset_clk`` (checks     |
+|     |          | samples flow, so ``clip_hit`` can  | priority in CLIP and in        | ``after rst_n in traffic``,     |
+|     |          | be high at the first edge of the   | ``clip_hit``, and each slot's  | ``after rst_n during a load``   |
+|     |          | reset. Were CLIP to take it there  | clip is qualified by its own   | and ``after rst_n in test       |
+|     |          | and keep it, or were the sums'     | sum's valid, which the reset   | mode``) and                     |
+|     |          | valid left out of the reset, CLIP  | clears.                        | ``+test=r1_reset_in_flight``    |
+|     |          | would show a clip after the reset  |                                |                                 |
+|     |          | with zero taps.                    |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R20 | high     | Were CLIP reset by ``hresetn`` as  | No change. CLIP is in the clk  | ``+test=reset_hclk``:           |
+|     |          | well, for example through the      | domain and is reset by         | ``hresetn`` with no samples in  |
+|     |          | crossing's reset, a fabric reset   | ``rst_n`` only.                | flight (check ``after hresetn   |
+|     |          | alone would clear it, and software |                                | alone``), and reads of CLIP     |
+|     |          | would see no clips although        |                                | after each ``hresetn`` while    |
+|     |          | samples saturated.                 |                                | samples flow                    |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R21 | medium   | ``rst_n`` reaches the clk domain   | No change. The reset has       | ``+test=bulk_delay``, part      |
+|     |          | at the edge of a clear, with a     | priority and holds for at      | ``clip_clear`` (``rst_n`` timed |
+|     |          | clip in that cycle. Had the clear  | least four edges, so a clear   | to the clear's edge: ERROR,     |
+|     |          | priority, CLIP would load that     | cannot outlast it. The clear's | then check ``after rst_n at the |
+|     |          | clip at the reset's first edge.    | transfer ends with ERROR.      | edge of a clear``) and          |
+|     |          |                                    |                                | ``+test=r1_reset_in_flight``,   |
+|     |          |                                    |                                | round 3                         |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R22 | high     | Were every write of 0x1010 a       | No change. Only a write with   | ``+test=ahb_errors``: writes of |
+|     |          | clear, a write of 0, or of a value | bit 0 set clears CLIP. Bits    | 0 and FFFFFFFE (check ``after   |
+|     |          | read back with bit 0 clear, would  | 15:1 read as zero, and bits    | writes that must not clear      |
+|     |          | lose the status, and writes to     | other than bit 0 ignore        | it``), and ``+test=vectors``:   |
+|     |          | bits 31:16 could change the count. | writes.                        | writes of 0, FFFFFFFE and       |
+|     |          |                                    |                                | FFFFFFFF against the model      |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R23 | high     | The release 1.0 decode marked      | No change. The slave answers   | ``+test=ahb_errors``: the       |
+|     |          | 0x1010 to 0x1FFF unmapped by       | ERROR above 0x1010, and the    | unmapped list from 0x1014 to    |
+|     |          | address bits 11:4. A decode        | register block decodes 0x1010  | 0x1FFC and eight addresses one  |
+|     |          | widened by one bit would map       | exactly. 0x1014 to 0x1FFF stay | bit from 0x1010, read and       |
+|     |          | 0x1010 and also alias it at        | unmapped.                      | write, each ERROR with CLIP     |
+|     |          | 0x1030, 0x1050 or 0x1810, where a  |                                | unchanged                       |
+|     |          | stray write would clear CLIP with  |                                |                                 |
+|     |          | OKAY.                              |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R24 | medium   | Were the size checked after the    | No change. The slave rejects   | ``+test=ahb_errors``: sizes 0,  |
+|     |          | register decode, a byte or         | the size in the address phase, | 1 and 3 to 7 and offsets 1 to 3 |
+|     |          | halfword write of 1 to 0x1010      | so no request reaches the clk  | at 0x1010, read and write, each |
+|     |          | would clear CLIP.                  | side.                          | ERROR with CLIP unchanged       |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R25 | medium   | A read while clips are counted.    | No change. The response word   | ``+test=workload``: reads of    |
+|     |          | Were the read data sampled again   | is loaded once, at the access  | CLIP while samples flow, each   |
+|     |          | after the access edge, bits of two | edge, and held until the       | equal to the model at one clk   |
+|     |          | counts could mix, for example      | acknowledge returns.           | edge between request and        |
+|     |          | 0x00FF and 0x0100 read as 0x01FF.  |                                | response                        |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R26 | medium   | Were CLIPS a plain 16-bit counter, | No change. CLIPS stays at      | ``+test=workload``: 65,600      |
+|     |          | it would wrap after 65,536         | 65,535.                        | saturated cycles after a clear  |
+|     |          | clipping cycles (66 us of          |                                | (check ``after 65,600 saturated |
+|     |          | saturated output) and read as a    |                                | cycles``)                       |
+|     |          | few clips.                         |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
 
 
 The testbench runs are selected by the ``+test`` plusarg. The other entries
@@ -166,6 +246,14 @@ faults of the design and were fixed. R13 and R15 held for the plan as
 written but not for the design, whose words had no reset and whose
 ``hresetn`` release had no synchronizer. Each was then run on the design
 before and after the fix (record 13 in runs/).
+
+The findings R16 to R26 came from a reading of the change plan of release
+1.1, which adds the CLIP register at 0x1010. The reading looked for failing
+cases at the cycle in which a clear meets a clip, at the resets and at the
+access path, and checked each against the plan and the changed RTL. Only
+R18 needed a change, to the interface definition, which now gives the cycle
+in which a SHIFT write shows on the pins. The others hold for the plan as
+written, and each is covered by the run named in the table.
 
 The same reading also held that sign-off in ``shift`` mode leaves every
 register behind a clock gate untimed, because the mode holds the gates'
@@ -194,3 +282,14 @@ before the reset. For R14, a request in the very cycle of a load start
 shows the same STATUS as one during the load. The sweep puts a request in
 every clk cycle across the load and checks each outcome, but it cannot show
 which trial met the load start's cycle.
+
+The clear of CLIP (R16 to R18) cannot be seen at the pins. The bench finds
+its edge with a SHIFT write of the same timing, measured before and after
+the clears, and relies on the two writes taking the same path. For R19, a
+``clip_hit`` without its reset gives the same pins and reads, because the
+reset holds for more than one edge and also clears the sums' valid. At
+TAPS = 32 no sum reaches the limits of shift 5, and no steady window hits
+the low limit of shift 4 exactly, so those limits are checked at a margin
+of one or two or not at all (``+test=vectors``). Reads of CLIP while samples
+flow are checked against the model at every clk edge between request and
+response, since the bench cannot tell which edge the read used.

@@ -230,7 +230,8 @@ Address          Name         Access
 0x1004           DELAY        read and write
 0x1008           SHIFT        read and write
 0x100C           STATUS       read only
-0x1010-0x1FFF    --           unmapped
+0x1010           CLIP         read, write 1 to clear
+0x1014-0x1FFF    --           unmapped
 ===============  ===========  ==========================================
 
 7.2 Register fields
@@ -251,6 +252,8 @@ STATUS      [16]     0      LOADING: a load is running
 STATUS      [17]     0      LOADED: the shadow holds a complete version not yet swapped in
 STATUS      [18]     0      ARMED: a swap is armed
 STATUS      [19]     0      MISSED: the last swap request was not taken, or a load cancelled the armed swap
+CLIP        [0]      0      CLIPPED: an output cycle clipped since the last clear; write 1 to clear
+CLIP        [31:16]  0      CLIPS: output cycles that clipped since the last clear, up to 65,535
 ==========  =======  =====  ===========================================
 
 All registers are in the clk domain and are reset by ``rst_n``.
@@ -283,6 +286,41 @@ load runs until VERSION is written, so the macro drives zero-valued valid
 samples until the first swap. The shadow taps are not reset, since no swap
 can read them before a load has completed.
 
+7.5 Clip status
+---------------
+
+An output cycle clips when ``smp_valid`` is high and the rounded value of
+at least one real or imaginary part of its 16 samples lies outside -512 to
+511 before saturation (section 3.3), with the shift that scales that cycle.
+Each such cycle sets CLIPPED and adds one to CLIPS, which stays at 65,535
+once it gets there.
+
+Let cycle n be the cycle in which a clipping cycle's samples are on
+``smp_data``. CLIP takes the clip at the clk edge that ends cycle n. A read
+returns CLIP as it stands after one clk edge R between the read's address
+phase and its completion, so it includes the clip if R is the edge that
+ends cycle n or a later one.
+
+A write of CLIP with bit 0 set clears it at one clk edge W. W is the edge
+at which a write of SHIFT issued with the same timing would take effect,
+since both take the same path through the crossing. A SHIFT write that
+takes effect at the edge that ends cycle k first changes the samples on the
+pins in cycle k + 2. At W the register keeps the clip of the cycle that W
+ends, so no clip is lost. The outcomes of a single clipping cycle next to
+the clear are listed below.
+
+=====================================  ================================
+Clipping cycle                         CLIP after W and that cycle
+=====================================  ================================
+the cycle before the one that W ends   CLIPPED 0, CLIPS 0
+the cycle that W ends                  CLIPPED 1, CLIPS 1
+the cycle after the one that W ends    CLIPPED 1, CLIPS 1
+=====================================  ================================
+
+A write of CLIP with bit 0 clear changes nothing, and bits 15:1 read as
+zero and ignore writes. Both kinds of write answer OKAY. ``rst_n`` clears
+CLIP, and ``hresetn`` leaves it as it is.
+
 8 AHB-Lite slave
 ================
 
@@ -307,7 +345,7 @@ The following transfers get a two-cycle ERROR response (``ahb_resp`` high
 with ``ahb_readyout`` low, then both high) and change nothing:
 
 - a size other than 32 bits, or an address that is not word-aligned;
-- an unmapped address, or a write to STATUS;
+- an unmapped address (0x1014 to 0x1FFF), or a write to STATUS;
 - any transfer while the clk domain is in reset or not yet ready after it.
 
 8.3 Order and conflicts
@@ -327,6 +365,7 @@ Load started while a swap is armed              the swap is cancelled and MISSED
 Swap request in the cycle of a load start       not taken: the load runs and MISSED is set
 DELAY written in mid-stream                     as section 6: D cycles invalid, then the new delay
 SHIFT written in mid-stream                     samples leaving the output stage from one edge on use the new shift
+CLIP cleared in the cycle of a clip             the clip is kept, as section 7.5 states
 Tap store row written while it is loaded        the order is free: the shadow gets the old or the new row
 rst_n alone in mid-traffic                      see section 9
 hresetn alone in mid-traffic                    see section 9
@@ -368,7 +407,8 @@ zero. A transfer that had already reached the clk side completes there. A
 transfer whose address phase is sampled at the first edge at which
 ``hresetn`` is high again is accepted and waits (``ahb_readyout`` low) until
 the clk side has finished any transfer from before the reset, then completes
-with its own response. The data path is not disturbed.
+with its own response. The data path is not disturbed, and CLIP keeps
+counting.
 
 9.3 Words across the crossing
 -----------------------------

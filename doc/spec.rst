@@ -96,20 +96,20 @@ The RTL has one module per file. SRAMs, clock gates and synchronizers are
 instantiated only through their wrappers. The units are listed below in
 data-flow order.
 
-=========================  ======  ==================================================
+=========================  ======  ==================================================================
 Unit                       Clock   Function
-=========================  ======  ==================================================
+=========================  ======  ==================================================================
 ``txps_input``             clk     input register at the west edge
 ``txps_bulk_delay``        clk     two cascaded 32x46 files with a register between
 ``txps_window``            clk     24-symbol history with a present bit per slot
 ``txps_fir_lane`` (16)     clk     partial products, carry-save tree, final adder
 ``txps_taps``              clk     shadow and active taps with their 3h values
 ``txps_tap_store``         clk     two 256x64 stores, version loader, port arbiter
-``txps_output``            clk     shift, round, saturate, output and sync registers
-``txps_regs``              clk     VERSION, DELAY, SHIFT and STATUS
+``txps_output``            clk     shift, round, saturate, clip detection, output and sync registers
+``txps_regs``              clk     VERSION, DELAY, SHIFT, STATUS and CLIP
 ``txps_ahb``               hclk    AHB-Lite slave with wait states
 ``txps_cdc``               both    four-phase request and acknowledge, held words
-=========================  ======  ==================================================
+=========================  ======  ==================================================================
 
 There are eight lanes for each output phase. A lane computes the real and
 imaginary sums of one sample.
@@ -216,6 +216,21 @@ such version is dropped and flagged in STATUS, so a copy that was reset or
 not reloaded never swaps later on its own. The rules are those
 of the interface definition, sections 5 and 7.4. The conditions under which
 all 16 copies swap on one frame are in the integration notes, section 2.2.
+
+3.3 Clip status
+---------------
+
+The output stage compares each valid sum with the range that the shift in
+force leaves after rounding, for both parts of all 16 samples. A register
+(``clip_hit``) is loaded with the result at the edge that loads the output
+register, so it is high in the cycle in which the clipping samples are on
+the pins. The register block counts it into CLIP at the next edge.
+
+A clear of CLIP is an ordinary register write through the crossing, so it
+takes effect at the same edge as a SHIFT write with the same timing. At
+that edge CLIP loads ``clip_hit`` instead of adding it, which keeps a clip
+in the cycle of the clear. The register is reset by ``rst_n`` only. The
+rules are those of the interface definition, section 7.5.
 
 4 Filter span
 =============

@@ -25,6 +25,8 @@ VERSION_ADDR = 0x1000
 DELAY_ADDR = 0x1004
 SHIFT_ADDR = 0x1008
 STATUS_ADDR = 0x100C
+CLIP_ADDR = 0x1010
+CLIPS_MAX = 0xFFFF
 
 VECTOR_MAGIC = 0x54585053
 VECTOR_FORMAT = 1
@@ -72,6 +74,10 @@ def saturate(value):
     return max(SAMPLE_MIN, min(SAMPLE_MAX, value))
 
 
+def saturates(value, shift):
+    return not SAMPLE_MIN <= round_shift(value, shift) <= SAMPLE_MAX
+
+
 def shape(value, shift):
     return saturate(round_shift(value, shift))
 
@@ -101,7 +107,7 @@ def ahb_error(addr, size, write):
     """True for a transfer that the slave answers with ERROR whatever the state."""
     if size != 2 or addr & 3:
         return True
-    if addr >= 0x1010:
+    if addr > CLIP_ADDR:
         return True
     return write and addr == STATUS_ADDR
 
@@ -137,6 +143,7 @@ class Txps:
     cycle() returns the outputs during the cycle and then applies the rising
     edge at its end, which samples the given pins. access() performs a
     register or tap-store transfer on the clk side at the edge just applied.
+    A write takes effect at that edge, and a read returns the state after it.
     """
 
     def __init__(self, taps=TAPS, load_cycles=None):
@@ -170,6 +177,10 @@ class Txps:
         self.armed = False
         self.missed = False
         self.timestamp = 0
+        self.clip_hit = False
+        self.clip_taken = False
+        self.clipped = False
+        self.clips = 0
         self.inreg = EMPTY
         self.line = [EMPTY] * LINE_DEPTH
         self.fi = EMPTY
@@ -190,6 +201,9 @@ class Txps:
                 | int(self.loaded) << 17
                 | int(self.armed) << 18
                 | int(self.missed) << 19)
+
+    def clip(self):
+        return self.clips << 16 | int(self.clipped)
 
     def outputs(self):
         valid = self.out is not None
@@ -251,11 +265,19 @@ class Txps:
         if self.loading and not start:
             self._load_step()
 
+        # Clip status takes the samples on the pins in the cycle ending here
+        self.clip_taken = self.clip_hit
+        if self.clip_hit:
+            self.clipped = True
+            self.clips = min(self.clips + 1, CLIPS_MAX)
+
         # Filter and output pipeline
         sums = self._filter(self.fi, taps) if self.fi.valid else None
         last = self.pipe[-1]
         self.out = None if last is None else [
             (shape(real, self.shift), shape(imag, self.shift)) for real, imag in last]
+        self.clip_hit = last is not None and any(
+            saturates(real, self.shift) or saturates(imag, self.shift) for real, imag in last)
         self.pipe = [sums] + self.pipe[:-1]
 
         # Bulk delay
@@ -326,9 +348,14 @@ class Txps:
                 self.delay_pending = True
             elif addr == SHIFT_ADDR:
                 self.shift = clamp_shift(data)
+            elif addr == CLIP_ADDR and data & 1:
+                # The clear keeps a clip that is taken at its own edge
+                self.clipped = self.clip_taken
+                self.clips = int(self.clip_taken)
             return False, 0
         value = {VERSION_ADDR: self.version, DELAY_ADDR: self.delay,
-                 SHIFT_ADDR: self.shift, STATUS_ADDR: self.status()}[addr]
+                 SHIFT_ADDR: self.shift, STATUS_ADDR: self.status(),
+                 CLIP_ADDR: self.clip()}[addr]
         return False, value
 
 
@@ -485,6 +512,15 @@ def build_vectors(seed, taps):
     program.stream(first + idle_cycles(24))
     program.read(STATUS_ADDR)
 
+    # Clip status: writes without bit 0 change nothing, a write of 1 clears
+    program.read(CLIP_ADDR)
+    program.write(CLIP_ADDR, 0)
+    program.read(CLIP_ADDR)
+    program.write(CLIP_ADDR, 0xFFFFFFFE)
+    program.read(CLIP_ADDR)
+    program.write(CLIP_ADDR, 1)
+    program.read(CLIP_ADDR)
+
     # Second configuration, swap in mid-stream behind a long bulk delay
     program.write(VERSION_ADDR, second_version)
     program.wait_loaded()
@@ -502,6 +538,9 @@ def build_vectors(seed, taps):
     program.stream(second + idle_cycles(delay + 24))
     program.read(STATUS_ADDR)
     program.read(VERSION_ADDR)
+    program.read(CLIP_ADDR)
+    program.write(CLIP_ADDR, 0xFFFFFFFF)
+    program.read(CLIP_ADDR)
 
     # A taken request with no frame start after it stays armed, a load then
     # cancels it, and the frames after that load swap nothing
@@ -515,8 +554,95 @@ def build_vectors(seed, taps):
     program.stream(stream_cycles(rng, 160, 0.9, 7, {}) + idle_cycles(delay + 24))
     program.read(STATUS_ADDR)
     program.read(VERSION_ADDR)
+    program.read(CLIP_ADDR)
+
+    program.write(DELAY_ADDR, 0)
+    add_clip_limits(program, first_version=8)
     program.end()
     return program.words
+
+
+def steady_sums(target, imaginary, shift, k):
+    """Symbol code and tap sums for which one part of a steady output is target.
+
+    Under a steady symbol a + bj and tap sums A + Bj the output is
+    (aA - bB) + (bA + aB)j. The other part must not saturate.
+    """
+    best = None
+    for code in range(16):
+        a, b = symbol_value(code)
+        for first in range(-128 * k, 127 * k + 1):
+            if imaginary:
+                numerator, divisor = target - b * first, a
+            else:
+                numerator, divisor = a * first - target, b
+            if numerator % divisor:
+                continue
+            second = numerator // divisor
+            if not -128 * k <= second <= 127 * k:
+                continue
+            other = a * first - b * second if imaginary else b * first + a * second
+            if saturates(other, shift):
+                continue
+            if best is None or abs(other) < best[0]:
+                best = (abs(other), code, first, second)
+    return None if best is None else best[1:]
+
+
+def spread(total, k):
+    base, extra = divmod(total, k)
+    return [base + 1] * extra + [base] * (k - extra)
+
+
+def add_clip_limits(program, first_version):
+    """Steady outputs just inside and just outside each saturation limit.
+
+    The limits are found with the model's own rounding. High limits are set on
+    the real part and low ones on the imaginary part. At shift 5 the largest
+    sums of either sign stay in range.
+    """
+    model = program.model
+    k = model.k
+    cases = []
+    for shift in range(MAX_SHIFT):
+        high = next(value for value in range(1 << 14) if saturates(value, shift))
+        low = next(value for value in range(0, -(1 << 14), -1) if saturates(value, shift))
+        phase = shift % 2
+        cases += [(shift, phase, False, high, 1), (shift, phase, False, high - 1, -1),
+                  (shift, 1 - phase, True, low, -1), (shift, 1 - phase, True, low + 1, 1)]
+    cases += [(MAX_SHIFT, 0, False, 768 * k, -1), (MAX_SHIFT, 1, True, -768 * k, 1)]
+
+    # A value that no steady window reaches is replaced by the next one away
+    # from the limit, so the expected outcome stays the same
+    version = first_version
+    for shift, phase, imaginary, target, step in cases:
+        for _ in range(8):
+            found = steady_sums(target, imaginary, shift, k)
+            if found is not None:
+                break
+            target += step
+        if found is None:
+            continue
+        code, real_sum, imag_sum = found
+        rows = [0] * 4
+        for tap, (real, imag) in enumerate(zip(spread(real_sum, k), spread(imag_sum, k))):
+            rows[tap // 4] |= tap_word(real, imag) << (16 * (tap % 4))
+        for store in range(2):
+            for row in range(4):
+                program.write_row(store, 4 * version + row, rows[row] if store == phase else 0)
+        program.write(SHIFT_ADDR, shift)
+        program.write(VERSION_ADDR, version)
+        program.wait_loaded()
+
+        # Swap at the first frame, then a clear and outputs of full windows
+        data = int(("%x" % code) * 8, 16)
+        steady = {"sym_valid": 1, "sym_data": data}
+        swap = [{"sync_frame": 1, "sync_swap": 1}, {}, dict(steady, sym_frame=1)]
+        program.stream(swap + [steady] * 3 + idle_cycles(10))
+        program.write(CLIP_ADDR, 1)
+        program.stream([steady] * 3 + idle_cycles(10))
+        program.read(CLIP_ADDR)
+        version += 1
 
 
 def write_vectors(path, words, seed, taps):
@@ -680,7 +806,73 @@ def selftest():
     model.access(True, SHIFT_ADDR, 6)
     assert model.access(False, SHIFT_ADDR) == (False, 5)
     assert model.access(True, STATUS_ADDR, 0) == (True, 0)
-    assert ahb_error(0x1010, 2, False) and ahb_error(0x1002, 2, False) and ahb_error(0x1000, 1, False)
+    assert ahb_error(0x1014, 2, False) and ahb_error(0x1FFC, 2, True) and ahb_error(0x1011, 2, False)
+    assert ahb_error(0x1002, 2, False) and ahb_error(0x1000, 1, False) and ahb_error(0x1010, 1, True)
+    assert not ahb_error(0x1010, 2, False) and not ahb_error(0x1010, 2, True)
+
+    # Saturation limits of the rounded value
+    for shift, high, low in ((0, 512, -513), (1, 1023, -1026), (2, 2046, -2051),
+                             (3, 4092, -4101), (4, 8184, -8201)):
+        assert saturates(high, shift) and not saturates(high - 1, shift), shift
+        assert saturates(low, shift) and not saturates(low + 1, shift), shift
+    assert not saturates(12288, 5) and not saturates(-12288, 5)
+
+    # Tap 0 alone, 127 - 128j: 1 + j gives 255 - j, 3 + 3j gives 765 - 3j,
+    # which saturates at shift 0 only
+    def clip_model():
+        model = Txps()
+        for store in range(2):
+            model.stores[store][0] = tap_word(127, -128)
+            for row in range(1, model.rows):
+                model.stores[store][row] = 0
+        model.access(True, VERSION_ADDR, 0)
+        for _ in range(6):
+            model.cycle()
+        model.cycle(sync_frame=1, sync_swap=1)
+        model.cycle()
+        for index in range(12):
+            model.cycle(sym_valid=1, sym_frame=int(index == 0))
+        assert model.active_version == 0 and model.clip() == 0
+        return model
+
+    # Symbols on the pins in cycle i give samples in cycle i + 7. The clear
+    # after cycle 20 takes effect at the edge that ends it, so a clip in
+    # cycle 19 is cleared and one in cycle 20 or 21 is kept alone.
+    for offset, expected in ((-1, 0), (0, 1 << 16 | 1), (1, 1 << 16 | 1)):
+        model = clip_model()
+        data = [0] * 32
+        data[2] = data[3] = data[13 + offset] = 0x55555555
+        for index in range(32):
+            valid, samples, _ = model.cycle(sym_valid=1, sym_data=data[index])
+            if index == 10:
+                assert samples & 0xFFFFF == (0x3FD << 10 | 511), hex(samples & 0xFFFFF)
+                assert model.clip() == 2 << 16 | 1, hex(model.clip())
+            if index == 20:
+                model.access(True, CLIP_ADDR, 1)
+        assert model.access(False, CLIP_ADDR) == (False, expected), (offset, hex(model.clip()))
+
+    # Writes without bit 0, a shift that does not saturate, the count limit
+    # and rst_n
+    model = clip_model()
+    for index in range(12):
+        model.cycle(sym_valid=1, sym_data=0x55555555 if index < 3 else 0)
+    assert model.clip() == 3 << 16 | 1
+    model.access(True, CLIP_ADDR, 0)
+    model.access(True, CLIP_ADDR, 0xFFFFFFFE)
+    assert model.access(False, CLIP_ADDR) == (False, 3 << 16 | 1)
+    model.access(True, SHIFT_ADDR, 1)
+    for index in range(12):
+        model.cycle(sym_valid=1, sym_data=0x55555555)
+    assert model.clip() == 3 << 16 | 1
+    model.access(True, SHIFT_ADDR, 0)
+    model.clips = CLIPS_MAX - 2
+    for index in range(12):
+        model.cycle(sym_valid=1, sym_data=0x55555555 if index < 4 else 0)
+    assert model.clip() == CLIPS_MAX << 16 | 1
+    model.cycle(rst_n=0)
+    model.cycle(rst_n=0)
+    model.cycle(rst_n=0)
+    assert model.clip() == 0
     print("selftest passed")
 
 

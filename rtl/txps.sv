@@ -121,6 +121,7 @@ module txps #(
   logic         load_done;
   logic [5:0]   load_version;
   logic         load_busy;
+  logic         clip_hit;
 
   txps_ahb u_ahb (
     .hclk         (hclk),
@@ -196,7 +197,8 @@ module txps #(
     .taps_loaded      (taps_loaded),
     .swap_armed       (swap_armed),
     .swap_missed      (swap_missed),
-    .load_busy        (load_busy)
+    .load_busy        (load_busy),
+    .clip_hit         (clip_hit)
   );
 
   txps_tap_store #(
@@ -360,6 +362,7 @@ module txps #(
     .sum_imag       (sum_imag),
     .smp_data       (smp_data),
     .smp_valid      (smp_valid),
+    .clip_hit       (clip_hit),
     .sync_in_frame  (sync_in_frame),
     .sync_in_swap   (sync_in_swap),
     .sync_in_time   (sync_in_time),

@@ -48,6 +48,7 @@ module txps_ahb (
   // ---------------------------------------------------------------------------
 
   localparam logic [12:2] ADDR_STATUS = 11'h403;
+  localparam logic [12:2] ADDR_CLIP   = 11'h404;
 
   logic accept;
   logic address_error;
@@ -56,7 +57,7 @@ module txps_ahb (
 
   assign address_error = (ahb_size != 3'b010)
                       || (ahb_addr[1:0] != 2'b00)
-                      || (ahb_addr[12] && ahb_addr[11:4] != '0)
+                      || (ahb_addr[12] && ahb_addr[12:2] > ADDR_CLIP)
                       || (ahb_write && ahb_addr[12:2] == ADDR_STATUS);
 
   // ---------------------------------------------------------------------------

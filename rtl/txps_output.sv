@@ -14,6 +14,7 @@ module txps_output (
 
   output logic [319:0]      smp_data,
   output logic              smp_valid,
+  output logic              clip_hit,
 
   input  logic              sync_in_frame,
   input  logic              sync_in_swap,
@@ -37,6 +38,24 @@ module txps_output (
       return 10'h200;
     end
     return result[9:0];
+  endfunction
+
+  // The same rounding saturates exactly when the sum lies outside a window
+  // that the shift sets: at shift p >= 1 the rounded value is
+  // floor((sum + 2^(p-1)) / 2^p), which exceeds 511 for sum >= 2^(9+p) - 2^(p-1)
+  // and lies below -512 for sum < -2^(9+p) - 2^(p-1); at shift 0 it is the sum.
+  function automatic logic clips(input logic signed [14:0] sum, input logic [2:0] places);
+    logic signed [15:0] high;
+    logic signed [15:0] low;
+    case (places)
+      3'd0:    begin high = 16'sd512;   low = -16'sd512;   end
+      3'd1:    begin high = 16'sd1023;  low = -16'sd1025;  end
+      3'd2:    begin high = 16'sd2046;  low = -16'sd2050;  end
+      3'd3:    begin high = 16'sd4092;  low = -16'sd4100;  end
+      3'd4:    begin high = 16'sd8184;  low = -16'sd8200;  end
+      default: begin high = 16'sd16368; low = -16'sd16400; end
+    endcase
+    return (16'(sum) >= high) || (16'(sum) < low);
   endfunction
 
   // ===========================================================================
@@ -70,6 +89,21 @@ module txps_output (
     end
 
     assign smp_data[20*j +: 20] = {sample_imag, sample_real};
+  end
+
+  // ===========================================================================
+  // Clip status
+  // ===========================================================================
+
+  // High in the cycle in which a valid sample that saturated is on the pins
+  logic [15:0] slot_clips;
+
+  for (genvar j = 0; j < 16; j++) begin : clip
+    assign slot_clips[j] = sum_valid[j] & (clips(sum_real[j], shift) | clips(sum_imag[j], shift));
+  end
+
+  always_ff @(posedge clk) begin
+    clip_hit <= reset_n & (|slot_clips);
   end
 
   // ===========================================================================

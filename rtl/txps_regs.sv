@@ -1,5 +1,5 @@
 // =============================================================================
-// txps_regs.sv: VERSION, DELAY, SHIFT and STATUS registers
+// txps_regs.sv: VERSION, DELAY, SHIFT, STATUS and CLIP registers
 // =============================================================================
 
 module txps_regs (
@@ -28,7 +28,8 @@ module txps_regs (
   input  logic        taps_loaded,
   input  logic        swap_armed,
   input  logic        swap_missed,
-  input  logic        load_busy
+  input  logic        load_busy,
+  input  logic        clip_hit
 );
 
   // ---------------------------------------------------------------------------
@@ -39,25 +40,28 @@ module txps_regs (
   localparam logic [1:0] INDEX_DELAY   = 2'd1;
   localparam logic [1:0] INDEX_SHIFT   = 2'd2;
   localparam logic [1:0] INDEX_STATUS  = 2'd3;
+  localparam logic [12:2] ADDR_CLIP    = 11'h404;
 
   logic       mapped;
   logic       write_strobe;
   logic       write_version;
   logic       write_delay;
   logic       write_shift;
+  logic       clip_clear;
   logic [6:0] delay_value;
   logic [2:0] shift_value;
 
-  assign mapped = access_addr[12] && (access_addr[11:4] == '0);
+  assign mapped = access_addr[12] && (access_addr[11:4] == '0 || access_addr == ADDR_CLIP);
 
   // The slave already rejects these, so the flag only guards the block itself
   assign regs_done  = access_valid && access_addr[12];
-  assign regs_error = !mapped || (access_write && access_addr[3:2] == INDEX_STATUS);
+  assign regs_error = !mapped || (access_write && access_addr[4:2] == {1'b0, INDEX_STATUS});
 
   assign write_strobe  = regs_done && mapped && access_write;
-  assign write_version = write_strobe && access_addr[3:2] == INDEX_VERSION;
-  assign write_delay   = write_strobe && access_addr[3:2] == INDEX_DELAY;
-  assign write_shift   = write_strobe && access_addr[3:2] == INDEX_SHIFT;
+  assign write_version = write_strobe && access_addr[4:2] == {1'b0, INDEX_VERSION};
+  assign write_delay   = write_strobe && access_addr[4:2] == {1'b0, INDEX_DELAY};
+  assign write_shift   = write_strobe && access_addr[4:2] == {1'b0, INDEX_SHIFT};
+  assign clip_clear    = write_strobe && access_addr == ADDR_CLIP && access_wdata[0];
 
   // Clamp to the legal range
   assign delay_value = (access_wdata[6:0] > 7'd64) ? 7'd64 : access_wdata[6:0];
@@ -125,12 +129,38 @@ module txps_regs (
   end
 
   // ---------------------------------------------------------------------------
+  // Clip status
+  // ---------------------------------------------------------------------------
+
+  // clip_hit is high in the cycle in which a valid sample that saturated is
+  // on the output pins. A clear takes the hit of its own cycle, so no event
+  // is lost, and the count saturates at 65,535.
+  logic        clipped;
+  logic [15:0] clips;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      clipped <= 1'b0;
+      clips   <= '0;
+    end else if (clip_clear) begin
+      clipped <= clip_hit;
+      clips   <= {15'd0, clip_hit};
+    end else begin
+      clipped <= clipped | clip_hit;
+      if (clip_hit && clips != 16'hffff)
+        clips <= clips + 16'd1;
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Read data
   // ---------------------------------------------------------------------------
 
   always_comb begin
     regs_rdata = '0;
-    case (access_addr[3:2])
+    if (access_addr[4])
+      regs_rdata = {clips, 15'd0, clipped};
+    else case (access_addr[3:2])
       INDEX_VERSION: regs_rdata[5:0]  = cfg_version;
       INDEX_DELAY:   regs_rdata[6:0]  = cfg_delay;
       INDEX_SHIFT:   regs_rdata[2:0]  = cfg_shift;

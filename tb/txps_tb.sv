@@ -345,7 +345,8 @@ module txps_tb;
           seen = {seen, $sformatf(" %08h", hypotheses[index].read_value)};
       end
       if (event_item.mode == CLOSE_READ)
-        fail($sformatf("STATUS read %08h, expected one of:%s", event_item.data, seen));
+        fail($sformatf("read of %04h returned %08h, expected one of:%s", operation_addr,
+                       event_item.data, seen));
       else
         fail($sformatf("write of %04h never took effect in the clk domain", operation_addr));
       kept = hypotheses;
@@ -396,7 +397,7 @@ module txps_tb;
             next = apply_write(next, operation_addr, operation_data);
           end else begin
             next.op_done = 1'b1;
-            next.read_value = status_word(next);
+            next.read_value = operation_addr == CLIP_ADDR ? clip_word(next) : status_word(next);
           end
           hypotheses.push_back(next);
         end
@@ -458,6 +459,12 @@ module txps_tb;
   logic        use_fixed_data = 1'b0;
   int          frames_since = 0;
 
+  // Symbols for chosen cycles, and a reset that starts at a chosen cycle
+  longint      marked_cycles [$];
+  logic [31:0] marked_data = '0;
+  longint      rst_cycle = -1;
+  int          rst_cycle_hold = 0;
+
   // Measurements
   logic        measuring = 1'b0;
   longint      measure_cycles = 0;
@@ -469,6 +476,10 @@ module txps_tb;
   logic [319:0] captured_data = '0;
   logic        gap_probe = 1'b0;
   int          gap_length = 0;
+  realtime     clk_rise_time = 0.0;
+  logic        watch_armed = 1'b0;
+  logic [19:0] watch_sample = '0;
+  longint      watch_cycle = -1;
 
   // Vector replay
   logic [31:0] vector_words [VECTOR_WORDS];
@@ -522,6 +533,11 @@ module txps_tb;
       if (smp_valid !== 1'b1) gap_length++;
       else if (gap_length > 0) gap_probe = 1'b0;
     end
+    if (watch_armed && smp_valid === 1'b1 && smp_data[19:0] === watch_sample) begin
+      watch_cycle = cycle - 1;
+      watch_armed = 1'b0;
+    end
+    clk_rise_time = $realtime;
 
     // Reset synchronizer, two stages, bypassed in test mode
     reset_edge = test_mode ? !rst_n : !rst_second;
@@ -548,6 +564,7 @@ module txps_tb;
     if (!reset_edge) spawn_hypotheses();
 
     // rst_n
+    if (cycle == rst_cycle) rst_hold = rst_cycle_hold;
     if (rst_hold > 0) begin
       if (rst_n) rst_fall_time = $realtime;
       rst_n <= 1'b0;
@@ -575,6 +592,7 @@ module txps_tb;
       if (use_fixed_data) sym_data <= fixed_data;
       else if (random_below(RANDOM_CLK, 100) < saturate_percent)
         sym_data <= noise[1] ? 32'hFFFF_FFFF : (noise[2] ? 32'h5555_5555 : 32'hDDDD_DDDD);
+      foreach (marked_cycles[index]) if (marked_cycles[index] == cycle) sym_data <= marked_data;
       if (latency_probe) begin
         latency_start = cycle;
         latency_probe = 1'b0;
@@ -712,8 +730,8 @@ module txps_tb;
 
   function automatic logic has_operation(request_t item);
     if (item.write) return item.addr == VERSION_ADDR || item.addr == DELAY_ADDR
-                           || item.addr == SHIFT_ADDR;
-    return item.addr == STATUS_ADDR;
+                           || item.addr == SHIFT_ADDR || item.addr == CLIP_ADDR;
+    return item.addr == STATUS_ADDR || item.addr == CLIP_ADDR;
   endfunction
 
   function automatic void push_close(int mode, logic [31:0] data);
@@ -766,7 +784,7 @@ module txps_tb;
       end else begin
         holding_known = 1'b0;
       end
-    end else if (item.addr != STATUS_ADDR) begin
+    end else if (item.addr != STATUS_ADDR && item.addr != CLIP_ADDR) begin
       register_alt[register_index(item.addr)] = stored_register(item.addr, item.wdata);
       register_has_alt[register_index(item.addr)] = 1'b1;
     end
@@ -788,7 +806,7 @@ module txps_tb;
         holding = item.wdata;
         holding_known = 1'b1;
       end
-    end else if (clk_resets == data_resets) begin
+    end else if (clk_resets == data_resets && item.addr != CLIP_ADDR) begin
       set_register(item.addr, stored_register(item.addr, item.wdata));
       register_has_alt[register_index(item.addr)] = 1'b0;
     end
@@ -802,7 +820,7 @@ module txps_tb;
     logic [63:0] kept [3];
     logic [31:0] word;
     string       choices;
-    if (item.addr == STATUS_ADDR) return;
+    if (item.addr == STATUS_ADDR || item.addr == CLIP_ADDR) return;
     if (item.addr < VERSION_ADDR) begin
       store = item.addr[11];
       row = item.addr[10:3];
@@ -1429,6 +1447,71 @@ module txps_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Clip status
+  // ---------------------------------------------------------------------------
+
+  // Tap 0 alone, 127 - 128j in both phases. Symbols of 1+j give 255 - j and
+  // never saturate, symbols of 3+3j give 765 - 3j and saturate at shift 0 only.
+  localparam logic [63:0] CLIP_ROW         = 64'h0000_0000_0000_807F;
+  localparam logic [31:0] CLIP_SYMBOLS     = 32'h5555_5555;
+  localparam logic [19:0] PLAIN_AT_SHIFT_1 = {10'd0, 10'd128};
+  localparam int          TIMED_WAIT       = 2;
+
+  task automatic write_clip_version(int version);
+    for (int store = 0; store < 2; store++) begin
+      write_row(store, 4 * version, CLIP_ROW);
+      for (int row = 1; row < 4; row++) write_row(store, 4 * version + row, '0);
+    end
+  endtask
+
+  task automatic expect_clip(logic [31:0] expected, string what);
+    logic [31:0] value;
+    read_word(CLIP_ADDR, value);
+    if (value !== expected) fail($sformatf("CLIP %08h %s, expected %08h", value, what, expected));
+  endtask
+
+  // Returns the clk cycle of a falling edge of hclk that lies well inside a
+  // clk cycle, with the crossing idle. A write issued TIMED_WAIT hclk cycles
+  // after such an edge reaches the clk side a fixed number of cycles later,
+  // because no hclk edge of the transfer comes near a clk edge.
+  task automatic timed_start(output longint start);
+    realtime phase;
+    hclk_wait(12);
+    forever begin
+      @(negedge hclk);
+      phase = $realtime - clk_rise_time;
+      if (phase > 0.1 * period_ns && phase < 0.9 * period_ns) break;
+    end
+    start = cycle;
+  endtask
+
+  task automatic timed_write(logic [12:0] addr, logic [31:0] data, output int resp);
+    logic [31:0] value;
+    int          id;
+    hclk_wait(TIMED_WAIT);
+    id = issue(1'b1, addr, data);
+    wait_done(id, resp, value);
+  endtask
+
+  // The cycle that a timed write ends, counted from its start. A SHIFT write
+  // from 0 to 1 takes effect at the end of cycle k and the first samples
+  // scaled by it are on the pins in cycle k + 2.
+  task automatic measure_write_cycle(output longint offset);
+    longint start;
+    int     resp;
+    timed_start(start);
+    watch_sample = PLAIN_AT_SHIFT_1;
+    watch_cycle = -1;
+    watch_armed = 1'b1;
+    timed_write(SHIFT_ADDR, 1, resp);
+    clk_wait(12);
+    offset = watch_cycle - 2 - start;
+    if (watch_cycle < 0) fail("the timed SHIFT write never showed on the pins");
+    watch_armed = 1'b0;
+    write_word(SHIFT_ADDR, 0);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Runs
   // ---------------------------------------------------------------------------
 
@@ -1469,9 +1552,11 @@ module txps_tb;
         end
         2: begin
           read_word(STATUS_ADDR, value);
+          read_word(CLIP_ADDR, value);
           read_word(row_addr(random_below(RANDOM_TEST, 2), 4 * active + 1, 1), value);
           read_word(SHIFT_ADDR, value);
           read_word(VERSION_ADDR, value);
+          read_word(CLIP_ADDR, value);
         end
         default: write_version(active % 4 + 1, random_below(RANDOM_TEST, 3));
       endcase
@@ -1484,8 +1569,27 @@ module txps_tb;
     $display("FIGURE latency_cycles %0d", latency_cycles);
     if (measure_cycles < 1000 || symbols < 8.0) fail("sustained rate below 8 symbols per cycle");
     if (latency_cycles != 7) fail($sformatf("latency %0d cycles, specified 7", latency_cycles));
+
+    // The clip count stops at 65,535. It is cleared with no samples in
+    // flight, so the scoreboard keeps a single state through the long stream.
+    write_clip_version(5);
+    write_word(SHIFT_ADDR, 0);
+    load_version(5);
+    arm_swap(8'h12);
+    clk_wait(40);
+    set_stream(MODE_IDLE, 0, 16, 0);
+    clk_wait(20);
+    write_word(CLIP_ADDR, 1);
+    expect_clip(32'h0, "after a clear with no samples");
+    @(negedge clk);
+    use_fixed_data = 1'b1;
+    fixed_data = CLIP_SYMBOLS;
+    set_stream(MODE_RANDOM, 100, 16, 0);
+    clk_wait(65600);
     set_stream(MODE_IDLE, 0, 0, 0);
+    use_fixed_data = 1'b0;
     clk_wait(30);
+    expect_clip(32'hFFFF_0001, "after 65,600 saturated cycles");
   endtask
 
   task automatic test_reset_clk();
@@ -1505,6 +1609,8 @@ module txps_tb;
     clk_wait(150);
     read_word(STATUS_ADDR, value);
     read_word(SHIFT_ADDR, value);
+    read_word(CLIP_ADDR, value);
+    if (value[31:16] == 0) fail("no clips counted before rst_n");
 
     // rst_n alone, then an access in the first cycle after it
     pulse_rst(6 + random_below(RANDOM_TEST, 4));
@@ -1518,6 +1624,7 @@ module txps_tb;
     read_word(VERSION_ADDR, value);
     read_word(STATUS_ADDR, value);
     if (value != 0) fail($sformatf("STATUS %08h after rst_n", value));
+    expect_clip(32'h0, "after rst_n in traffic");
     clk_wait(40);
 
     // Tap stores keep their contents across rst_n
@@ -1527,6 +1634,8 @@ module txps_tb;
     clk_wait(120);
 
     // rst_n while a load runs, with a long bulk delay and a swap armed
+    read_word(CLIP_ADDR, value);
+    if (value[31:16] == 0) fail("no clips counted before the second rst_n");
     write_word(DELAY_ADDR, 40);
     clk_wait(80);
     id = issue(1'b1, VERSION_ADDR, 6);
@@ -1538,6 +1647,7 @@ module txps_tb;
     wait_ready();
     read_word(DELAY_ADDR, value);
     read_word(STATUS_ADDR, value);
+    expect_clip(32'h0, "after rst_n during a load");
     clk_wait(60);
     load_version(6);
     arm_swap(8'h24);
@@ -1558,9 +1668,12 @@ module txps_tb;
     load_version(6);
     arm_swap(8'h26);
     clk_wait(40);
+    read_word(CLIP_ADDR, value);
+    if (value[31:16] == 0) fail("no clips counted before rst_n in test mode");
     pulse_rst(4);
     wait_rst_release();
     wait_ready();
+    expect_clip(32'h0, "after rst_n in test mode");
     load_version(7);
     arm_swap(8'h27);
     clk_wait(60);
@@ -1573,6 +1686,7 @@ module txps_tb;
 
   task automatic test_reset_hclk();
     logic [31:0] value = '0;
+    logic [31:0] clip;
     int          id;
     int          resp;
 
@@ -1587,6 +1701,18 @@ module txps_tb;
     force_frame = 1'b1;
     set_stream(MODE_RANDOM, 100, 8, 5);
     clk_wait(100);
+
+    // hresetn alone keeps the clip status, read with no samples in flight
+    set_stream(MODE_IDLE, 0, 8, 5);
+    clk_wait(20);
+    read_word(CLIP_ADDR, clip);
+    if (clip[31:16] == 0) fail("no clips counted before hresetn");
+    @(negedge hclk);
+    hreset_hold = 4;
+    hclk_wait(8);
+    expect_clip(clip, "after hresetn alone");
+    set_stream(MODE_RANDOM, 100, 8, 5);
+    clk_wait(40);
 
     for (int round = 0; round < 6; round++) begin
       // Transfer in flight when hresetn comes, or an idle bus
@@ -1616,6 +1742,7 @@ module txps_tb;
       if (resp != RESP_OKAY) fail($sformatf("access after hresetn answered %0d", resp));
       read_word(DELAY_ADDR, value);
       read_word(SHIFT_ADDR, value);
+      read_word(CLIP_ADDR, value);
       clk_wait(30);
     end
     read_word(row_addr(0, 201, 1), value);
@@ -1642,14 +1769,17 @@ module txps_tb;
     set_stream(MODE_RANDOM, 95, 10, 5);
     clk_wait(80);
 
-    for (int round = 0; round < 3; round++) begin
+    for (int round = 0; round < 4; round++) begin
+      read_word(CLIP_ADDR, value);
+      if (value[31:16] == 0) fail($sformatf("no clips counted before rst_n in round %0d", round));
       case (round)
         0: begin
           write_word(row_addr(0, 100, 0), 32'h1111_2222);
           id = issue(1'b1, row_addr(0, 100, 1), 32'h3333_4444);
         end
         1: id = issue(1'b1, DELAY_ADDR, 17);
-        default: id = issue(1'b1, VERSION_ADDR, 10);
+        2: id = issue(1'b1, VERSION_ADDR, 10);
+        default: id = issue(1'b1, CLIP_ADDR, 1);
       endcase
 
       // rst_n falls while the write is on the bus
@@ -1669,6 +1799,7 @@ module txps_tb;
       read_word(DELAY_ADDR, value);
       read_word(VERSION_ADDR, value);
       read_word(STATUS_ADDR, value);
+      expect_clip(32'h0, $sformatf("after rst_n in round %0d", round));
       write_word(DELAY_ADDR, 12);
       read_word(DELAY_ADDR, value);
       write_word(DELAY_ADDR, 0);
@@ -1819,6 +1950,73 @@ module txps_tb;
     clk_wait(40);
   endtask
 
+  // A clear of CLIP with a single saturated output cycle one cycle before its
+  // edge, at it and one cycle after it, then rst_n at its edge. The edge is
+  // found from the pins with a SHIFT write of the same timing.
+  task automatic test_clip_clear();
+    logic [31:0] expected;
+    longint      offset;
+    longint      again;
+    longint      start;
+    longint      clear_cycle;
+    int          resp;
+
+    start_up();
+    write_clip_version(16);
+    write_word(DELAY_ADDR, 0);
+    write_word(SHIFT_ADDR, 0);
+    load_version(16);
+    @(negedge clk);
+    use_fixed_data = 1'b1;
+    fixed_data = '0;
+    marked_data = CLIP_SYMBOLS;
+    set_stream(MODE_RANDOM, 100, 10, 0);
+    arm_swap(8'h74);
+    clk_wait(30);
+    write_word(CLIP_ADDR, 1);
+    expect_clip(32'h0, "with samples that never saturate");
+
+    // The symbol of a clip one cycle before the edge goes on the pins offset - 8
+    // cycles after the start, which must still lie ahead
+    measure_write_cycle(offset);
+    $display("clip_clear: a timed write ends cycle %0d after its start", offset);
+    if (offset < 9) fail($sformatf("timed write ends %0d cycles after its start", offset));
+
+    // Two saturated cycles well before the clear, then one next to its edge
+    for (int distance = -1; distance <= 1; distance++) begin
+      timed_start(start);
+      clear_cycle = start + offset;
+      marked_cycles = '{start + 1, start + 2, clear_cycle + distance - 7};
+      timed_write(CLIP_ADDR, 1, resp);
+      clk_wait(20);
+      marked_cycles.delete();
+      expected = distance < 0 ? 32'h0 : 32'h0001_0001;
+      expect_clip(expected,
+                  $sformatf("after a clear with a clip %0d cycles from its edge", distance));
+    end
+
+    measure_write_cycle(again);
+    if (again != offset) fail($sformatf("timed write moved from %0d to %0d cycles", offset, again));
+
+    // rst_n reaches the domain at the edge of the clear, with a clip in its cycle
+    timed_start(start);
+    clear_cycle = start + offset;
+    marked_cycles = '{start + 1, start + 2, clear_cycle - 7};
+    rst_cycle_hold = 6;
+    rst_cycle = clear_cycle - 2;
+    timed_write(CLIP_ADDR, 1, resp);
+    if (resp != RESP_ERROR)
+      fail($sformatf("clear at the edge of rst_n answered %0d, expected ERROR", resp));
+    wait_rst_release();
+    rst_cycle = -1;
+    marked_cycles.delete();
+    wait_ready();
+    expect_clip(32'h0, "after rst_n at the edge of a clear");
+    use_fixed_data = 1'b0;
+    set_stream(MODE_IDLE, 0, 0, 0);
+    clk_wait(30);
+  endtask
+
   task automatic test_first_samples();
     logic [319:0] expected;
 
@@ -1933,7 +2131,10 @@ module txps_tb;
 
   task automatic test_ahb_errors();
     logic [31:0] value = '0;
-    logic [12:0] unmapped [6] = '{13'h1010, 13'h1014, 13'h1020, 13'h1800, 13'h1ABC, 13'h1FFC};
+    logic [31:0] clip;
+    logic [12:0] unmapped [6] = '{13'h1014, 13'h1018, 13'h1020, 13'h1800, 13'h1ABC, 13'h1FFC};
+    logic [12:0] near_clip [8] = '{13'h1014, 13'h1030, 13'h1050, 13'h1090, 13'h1110, 13'h1210,
+                                   13'h1410, 13'h1810};
     int          id;
     int          resp;
 
@@ -2024,7 +2225,7 @@ module txps_tb;
       id = issue(1'b0, DELAY_ADDR, '0);
       id = issue(1'b0, 13'h0, '0, 3'd2, 2'b10, REQ_OTHER, 2);
       id = issue(1'b0, row_addr(round % 2, 4 + 251 * (round % 2), 1), '0);
-      id = issue(1'b1, 13'h1010 + 4 * round, '0);
+      id = issue(1'b1, 13'h1014 + 4 * round, '0);
       id = issue(1'b0, SHIFT_ADDR, '0);
       wait_done(id, resp, value);
     end
@@ -2040,6 +2241,43 @@ module txps_tb;
     end
     wait_done(id, resp, value);
 
+    // CLIP answers at 0x1010 only, and only a word write with bit 0 set clears it
+    write_clip_version(34);
+    write_word(SHIFT_ADDR, 0);
+    write_word(DELAY_ADDR, 0);
+    load_version(34);
+    arm_swap(8'hA1);
+    @(negedge clk);
+    use_fixed_data = 1'b1;
+    fixed_data = CLIP_SYMBOLS;
+    clk_wait(60);
+    set_stream(MODE_IDLE, 0, 12, 0);
+    clk_wait(20);
+    read_word(CLIP_ADDR, clip);
+    if (clip[0] !== 1'b1 || clip[31:16] == 0)
+      fail($sformatf("CLIP %08h after saturated samples", clip));
+    write_word(CLIP_ADDR, 0);
+    write_word(CLIP_ADDR, 32'hFFFF_FFFE);
+    foreach (near_clip[index]) begin
+      write_word(near_clip[index], 32'hFFFF_FFFF, RESP_ERROR);
+      read_word(near_clip[index], value, RESP_ERROR);
+    end
+    for (int offset = 1; offset < 4; offset++) begin
+      write_word(CLIP_ADDR + offset, 32'hFFFF_FFFF, RESP_ERROR);
+      read_word(CLIP_ADDR + offset, value, RESP_ERROR);
+    end
+    for (int size = 0; size < 8; size++) begin
+      if (size == 2) continue;
+      value = 32'hFFFF_FFFF;
+      access(1'b1, CLIP_ADDR, value, RESP_ERROR, 3'(size));
+      access(1'b0, CLIP_ADDR, value, RESP_ERROR, 3'(size));
+    end
+    expect_clip(clip, "after writes that must not clear it");
+    write_word(CLIP_ADDR, 1);
+    expect_clip(32'h0, "after a clear");
+    use_fixed_data = 1'b0;
+    set_stream(MODE_RANDOM, 70, 12, 0);
+
     // Every transfer gets ERROR while rst_n is low
     pulse_rst(200);
     clk_wait(20);
@@ -2049,8 +2287,11 @@ module txps_tb;
     write_word(row_addr(0, 4, 1), 32'h7777_7777, RESP_ERROR);
     read_word(STATUS_ADDR, value, RESP_ERROR);
     write_word(STATUS_ADDR, 0, RESP_ERROR);
+    read_word(CLIP_ADDR, value, RESP_ERROR);
+    write_word(CLIP_ADDR, 1, RESP_ERROR);
     wait_rst_release();
     wait_ready();
+    expect_clip(32'h0, "after rst_n");
 
     // The holding register is cleared by rst_n
     write_word(row_addr(0, 5, 1), 32'h8765_4321);
@@ -2655,7 +2896,7 @@ module txps_tb;
     random_state[RANDOM_BUS] ^= 32'(seed) * 32'h85EB_CA6B;
     random_state[RANDOM_TEST] ^= 32'(seed) * 32'hC2B2_AE35;
     if (test_name == "reset_edges" || test_name == "tap_write_at_rst"
-        || test_name == "write_at_hreset")
+        || test_name == "write_at_hreset" || test_name == "workload")
       watchdog_ns = SWEEP_WATCHDOG;
 
     fork
@@ -2691,12 +2932,13 @@ module txps_tb;
       "ahb_errors":            test_ahb_errors();
       "sync_bus":              test_sync_bus();
       "swap_timing", "swap_requests", "reset_edges", "tap_write_at_rst", "write_at_hreset",
-      "read_at_rst", "first_after_hreset": ;
+      "read_at_rst", "first_after_hreset", "clip_clear": ;
       default:                 fail($sformatf("unknown test %s", test_name));
     endcase
 
     // Runs of several parts. Every task call is compiled inline, so each
     // part has one call whichever run it belongs to.
+    if (test_name == "bulk_delay" || test_name == "clip_clear") test_clip_clear();
     if (test_name == "swap_timing") test_swap_timing();
     if (test_name == "swap_timing" || test_name == "swap_requests") test_swap_requests();
     if (test_name == "reset_edges" || test_name == "tap_write_at_rst") test_tap_write_at_rst();

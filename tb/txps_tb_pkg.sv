@@ -17,6 +17,7 @@ package txps_tb_pkg;
   localparam logic [12:0] DELAY_ADDR   = 13'h1004;
   localparam logic [12:0] SHIFT_ADDR   = 13'h1008;
   localparam logic [12:0] STATUS_ADDR  = 13'h100C;
+  localparam logic [12:0] CLIP_ADDR    = 13'h1010;
 
   // ---------------------------------------------------------------------------
   // Types
@@ -46,6 +47,10 @@ package txps_tb_pkg;
     logic                   armed;
     logic                   missed;
     logic [7:0]             timestamp;
+    logic                   clip_hit;
+    logic                   clip_taken;
+    logic                   clipped;
+    logic [15:0]            clips;
     tap_set_t               shadow;
     tap_set_t               active;
     slot_t                  inreg;
@@ -79,6 +84,13 @@ package txps_tb_pkg;
     return result[9:0];
   endfunction
 
+  function automatic logic saturates(int value, int shift);
+    int result;
+    result = value;
+    if (shift > 0) result = (value + (1 << (shift - 1))) >>> shift;
+    return result > 511 || result < -512;
+  endfunction
+
   function automatic logic [6:0] clamp_delay(logic [31:0] data);
     return (data[6:0] > 7'd64) ? 7'd64 : data[6:0];
   endfunction
@@ -89,13 +101,17 @@ package txps_tb_pkg;
 
   function automatic logic decode_error(logic [12:0] addr, logic [2:0] size, logic write);
     if (size != 3'd2 || addr[1:0] != 2'd0) return 1'b1;
-    if (addr >= 13'h1010) return 1'b1;
+    if (addr > CLIP_ADDR) return 1'b1;
     return write && addr == STATUS_ADDR;
   endfunction
 
   function automatic logic [31:0] status_word(state_t state);
     return {12'd0, state.missed, state.armed, state.loaded, state.loading, state.timestamp, 2'd0,
             state.active_version};
+  endfunction
+
+  function automatic logic [31:0] clip_word(state_t state);
+    return {state.clips, 15'd0, state.clipped};
   endfunction
 
   // Taps of one version from its store rows
@@ -216,15 +232,25 @@ package txps_tb_pkg;
       next.pipe_valid[stage] = state.pipe_valid[stage - 1];
     end
 
+    // Clip status, from the samples on the pins in the cycle that ends here
+    next.clip_taken = state.clip_hit;
+    if (state.clip_hit) begin
+      next.clipped = 1'b1;
+      if (state.clips != 16'hFFFF) next.clips = state.clips + 16'd1;
+    end
+
     // Output register
     next.out_valid = state.pipe_valid[3];
     next.out_data = '0;
+    next.clip_hit = 1'b0;
     if (state.pipe_valid[3]) begin
       for (int sample = 0; sample < 16; sample++) begin
         real_value = $signed(state.pipe[3][sample][14:0]);
         imag_value = $signed(state.pipe[3][sample][29:15]);
         next.out_data[20 * sample +: 20] = {shape(imag_value, state.shift),
                                             shape(real_value, state.shift)};
+        if (saturates(real_value, state.shift) || saturates(imag_value, state.shift))
+          next.clip_hit = 1'b1;
       end
     end
 
@@ -249,6 +275,10 @@ package txps_tb_pkg;
       next.line = '0;
     end else if (addr == SHIFT_ADDR) begin
       next.shift = clamp_shift(data);
+    end else if (addr == CLIP_ADDR && data[0]) begin
+      // A clip taken at the edge of the clear is kept
+      next.clipped = state.clip_taken;
+      next.clips = {15'd0, state.clip_taken};
     end
     return next;
   endfunction
