@@ -288,8 +288,8 @@ its edge with a SHIFT write of the same timing, measured before and after
 the clears, and relies on the two writes taking the same path. For R19, a
 ``clip_hit`` without its reset gives the same pins and reads, because the
 reset holds for more than one edge and also clears the sums' valid. At
-TAPS = 32 no sum reaches the limits of shift 5, and no steady window hits
-the low limit of shift 4 exactly, so those limits are checked at a margin
-of one or two or not at all (``+test=vectors``). Reads of CLIP while samples
-flow are checked against the model at every clk edge between request and
-response, since the bench cannot tell which edge the read used.
+TAPS = 32 no sum reaches the limits of shift 5, since the largest is 12,288.
+The limits of shifts 0 to 4 are met exactly in each of the 16 slots, on both
+parts (``+test=vectors``). Reads of CLIP while samples flow are checked
+against the model at every clk edge between request and response, since
+the bench cannot tell which edge the read used.

@@ -221,10 +221,14 @@ all 16 copies swap on one frame are in the integration notes, section 2.2.
 ---------------
 
 The output stage compares each valid sum with the range that the shift in
-force leaves after rounding, for both parts of all 16 samples. A register
-(``clip_hit``) is loaded with the result at the edge that loads the output
-register, so it is high in the cycle in which the clipping samples are on
-the pins. The register block counts it into CLIP at the next edge.
+force leaves after rounding, for both parts of all 16 samples. Each slot
+has a flag register beside its output register, loaded at the same edge, so
+the OR of the 16 flags (``clip_hit``) is high in the cycle in which the
+clipping samples are on the pins. The register block counts it into CLIP
+at the next edge. The flags are kept per slot because the slots lie across
+the whole block: one register behind a 32-input compare and OR would take
+the die's width of wire and the compare in one cycle, which missed timing
+by 240 ps at SS in the first patched layout (run 28).
 
 A clear of CLIP is an ordinary register write through the crossing, so it
 takes effect at the same edge as a SHIFT write with the same timing. At

@@ -558,6 +558,7 @@ def build_vectors(seed, taps):
 
     program.write(DELAY_ADDR, 0)
     add_clip_limits(program, first_version=8)
+    add_clip_edges(program, first_version=42)
     program.end()
     return program.words
 
@@ -643,6 +644,128 @@ def add_clip_limits(program, first_version):
         program.stream([steady] * 3 + idle_cycles(10))
         program.read(CLIP_ADDR)
         version += 1
+
+
+# Edge burst symbols for a high limit on the real part. A target on the
+# imaginary part multiplies every symbol by j, and a low limit negates it.
+SURGE = (3, 3)
+ADJUST = (1, 3)
+REST = (-1, -1)
+
+
+def symbol_code(real, imag):
+    return LEVELS.index(real) << 2 | LEVELS.index(imag)
+
+
+def pack_symbols(symbols):
+    data = 0
+    for index, (real, imag) in enumerate(symbols):
+        data |= symbol_code(real, imag) << (4 * index)
+    return data
+
+
+def edge_taps(total, k):
+    """Taps of both phases whose edge burst gives a real sum of total.
+
+    Phase 0 has (a, 0) at tap 0 and c(1 - j) at taps 1 to K-1, phase 1 the
+    same taps in reverse order. A burst of 3 + 3j on the c taps and 1 + 3j on
+    the a tap sums to 6C + a. Every other window has -1 - j or a misplaced
+    symbol on some c tap, which costs at least 2c - 2a, so c must exceed a.
+    The a tap is never 0, because it alone tells the phases apart.
+    Returns None where taps of this layout cannot reach the sum.
+    """
+    adjust = (total - 1) % 6 + 1
+    weights = spread((total - adjust) // 6, k - 1)
+    if max(weights) > 127 or min(weights) <= adjust:
+        return None
+    taps = [(adjust, 0)] + [(weight, -weight) for weight in weights]
+    return [taps, taps[::-1]]
+
+
+def edge_bursts(k):
+    """Symbols that bring the edge burst to every slot, one slot a cycle.
+
+    Returns the symbols, whole cycles of them, and the (symbol index, phase)
+    of each burst's end. Phase 0 takes the adjust symbol newest, phase 1
+    oldest. At least one rest symbol separates the bursts, and 16 pad each
+    end, so no window mixes a burst with the symbols of another stream.
+    """
+    symbols = [REST] * 16
+    ends = []
+    for phase in range(2):
+        for position in range(8):
+            symbols.append(REST)
+            while (len(symbols) + k - 1) % 8 != position:
+                symbols.append(REST)
+            burst = [SURGE] * (k - 1)
+            symbols += (burst + [ADJUST]) if phase == 0 else ([ADJUST] + burst)
+            ends.append((len(symbols) - 1, phase))
+    symbols += [REST] * (-len(symbols) % 8 + 16)
+    return symbols, ends
+
+
+def add_clip_edges(program, first_version):
+    """Every slot at the first sum that clips and at the last that does not.
+
+    Each limit of each shift is set on the real and then the imaginary part.
+    In one stream the burst reaches the limit once in each of the 16 slots,
+    in 16 different cycles, while no other value of the stream saturates. A
+    single slot with a wrong limit then changes the count or sets CLIPPED.
+    """
+    model = program.model
+    k = model.k
+    version = first_version
+    shift_written = None
+    for shift in range(MAX_SHIFT + 1):
+        high = next(value for value in range(1 << 15) if saturates(value, shift))
+        low = next(value for value in range(0, -(1 << 15), -1) if saturates(value, shift))
+        for sign, total in ((1, high), (1, high - 1), (-1, -low), (-1, -low - 1)):
+
+            # Skipped at shift 5 for TAPS = 32, where 2K products of at most
+            # 3 x 128 give 12288, against limits of 16368 and -16401
+            taps = edge_taps(total, k)
+            if taps is None:
+                continue
+
+            # Taps, shift and a swap at the first frame
+            for store in range(2):
+                rows = [0] * 4
+                for tap, (real, imag) in enumerate(taps[store]):
+                    rows[tap // 4] |= tap_word(real, imag) << (16 * (tap % 4))
+                for row in range(4):
+                    program.write_row(store, 4 * version + row, rows[row])
+            if shift != shift_written:
+                program.write(SHIFT_ADDR, shift)
+                shift_written = shift
+            program.write(VERSION_ADDR, version)
+            program.wait_loaded()
+            rest = {"sym_valid": 1, "sym_data": pack_symbols([REST] * 8)}
+            swap = [{"sync_frame": 1, "sync_swap": 1}, {}, dict(rest, sym_frame=1)]
+            program.stream(swap + [rest] * 2 + idle_cycles(10))
+            program.write(CLIP_ADDR, 1)
+
+            # Real part, then imaginary part
+            clipping = saturates(sign * total, shift)
+            for part in range(2):
+                symbols, ends = edge_bursts(k)
+                if part:
+                    symbols = [(-imag, real) for real, imag in symbols]
+                symbols = [(sign * real, sign * imag) for real, imag in symbols]
+                for newest in range(k - 1, len(symbols)):
+                    window = [symbols[newest - tap] for tap in range(k)]
+                    for phase in range(2):
+                        sums = filter_sum(taps[phase], window)
+                        if (newest, phase) in ends:
+                            assert sums[part] == sign * total and not saturates(sums[1 - part], shift)
+                        else:
+                            assert not saturates(sums[0], shift) and not saturates(sums[1], shift)
+                cycles = [{"sym_valid": 1, "sym_data": pack_symbols(symbols[index:index + 8])}
+                          for index in range(0, len(symbols), 8)]
+                program.stream(cycles + idle_cycles(10))
+                expected = len(ends) << 16 | 1 if clipping else 0
+                assert program.read(CLIP_ADDR) == expected, (shift, part, sign * total)
+                program.write(CLIP_ADDR, 1)
+            version += 1
 
 
 def write_vectors(path, words, seed, taps):
@@ -816,6 +939,15 @@ def selftest():
         assert saturates(high, shift) and not saturates(high - 1, shift), shift
         assert saturates(low, shift) and not saturates(low + 1, shift), shift
     assert not saturates(12288, 5) and not saturates(-12288, 5)
+
+    # Edge bursts reach every limit of shifts 0 to 4 at TAPS = 32
+    for total in (511, 512, 513, 1022, 1023, 1025, 1026, 2045, 2046, 2050, 2051,
+                  4091, 4092, 4100, 4101, 8183, 8184, 8200, 8201):
+        taps = edge_taps(total, 16)
+        assert filter_sum(taps[0], [ADJUST] + [SURGE] * 15)[0] == total, total
+        assert filter_sum(taps[1], [SURGE] * 15 + [ADJUST])[0] == total, total
+    symbols, ends = edge_bursts(16)
+    assert sorted(2 * (index % 8) + phase for index, phase in ends) == list(range(16))
 
     # Tap 0 alone, 127 - 128j: 1 + j gives 255 - j, 3 + 3j gives 765 - 3j,
     # which saturates at shift 0 only

@@ -95,16 +95,18 @@ module txps_output (
   // Clip status
   // ===========================================================================
 
-  // High in the cycle in which a valid sample that saturated is on the pins
-  logic [15:0] slot_clips;
+  // One flag a slot, loaded with the slot's output register and kept beside
+  // it; their OR is high in the cycle in which a valid sample that saturated
+  // is on the pins.
+  logic [15:0] slot_clipped;
 
   for (genvar j = 0; j < 16; j++) begin : clip
-    assign slot_clips[j] = sum_valid[j] & (clips(sum_real[j], shift) | clips(sum_imag[j], shift));
+    always_ff @(posedge clk) begin
+      slot_clipped[j] <= reset_n & sum_valid[j] & (clips(sum_real[j], shift) | clips(sum_imag[j], shift));
+    end
   end
 
-  always_ff @(posedge clk) begin
-    clip_hit <= reset_n & (|slot_clips);
-  end
+  assign clip_hit = |slot_clipped;
 
   // ===========================================================================
   // Sync bus repeat

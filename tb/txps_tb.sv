@@ -20,7 +20,7 @@ module txps_tb;
   localparam int    LOAD_SLACK     = 64;
   localparam int    MAX_HYPOTHESES = 256;
   localparam int    MAX_MESSAGES   = 40;
-  localparam int    VECTOR_WORDS   = 32768;
+  localparam int    VECTOR_WORDS   = 65536;
   localparam string VECTOR_FILE    = "tests/cases/txps_vectors.hex";
 
   // ---------------------------------------------------------------------------
