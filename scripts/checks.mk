@@ -27,13 +27,13 @@ CHECK_DESIGN    ?= $(if $(wildcard $(CHECK_FINAL)/txps.def),$(CHECK_FINAL),$(CHE
 CHECK_DEF       ?= $(CHECK_DESIGN)/txps.def
 CHECK_NETLIST   ?= $(CHECK_DESIGN)/txps.v
 CHECK_SPEF      ?= $(if $(filter $(CHECK_FINAL),$(CHECK_DESIGN)),$(CHECK_FINAL)/txps.spef)
-CHECK_CHAINS    ?= $(CHECK_PLACED)/scan_chains.txt
+CHECK_CHAINS    ?= $(if $(filter $(CHECK_FINAL),$(CHECK_DESIGN)),$(CHECK_FINAL),$(CHECK_PLACED))/scan_chains.txt
 CHECK_FLOORPLAN ?= build/txps/floorplan/swapped.def
 
 CHECK_CELLS     := $(CHECK_BUILD)/cells/asap7_cells.v
 CHECK_LIBRARIES := $(CHECK_CELLS) tb/macros/fakeram_256x64.v tb/macros/fakeregfile_32x46.v
 
-CHECKS     := check-clock-tree check-slvt check-utilization check-scan check-reset
+CHECKS     := check-clock-tree check-slvt check-utilization check-scan check-reset check-spares
 CHECKS_BAD := $(addsuffix -bad,$(CHECKS))
 
 .PHONY: checks checks-bad $(CHECKS) $(CHECKS_BAD)
@@ -77,6 +77,20 @@ check-utilization:
 check-utilization-bad:
 	$(call expect_failure,python3 scripts/check_utilization.py --platform $(CHECK_PLATFORM) \
 	    --floorplan tests/cases/unbalanced_clock.def --design tests/cases/unbalanced_clock.def)
+
+# -----------------------------------------------------------------------------
+# Spare cells
+# -----------------------------------------------------------------------------
+
+# Every register within 20 um of a spare cluster of the planned mix, with
+# inputs tied and outputs open
+SPARE_CHECK = python3 scripts/check_spares.py --platform $(CHECK_PLATFORM)
+
+check-spares:
+	$(SPARE_CHECK) $(CHECK_DEF)
+
+check-spares-bad:
+	$(call expect_failure,$(SPARE_CHECK) tests/cases/spares_far.def)
 
 # -----------------------------------------------------------------------------
 # Gate-level simulations

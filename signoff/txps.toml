@@ -2,13 +2,14 @@
 # txps.toml: sign-off configuration of the txps macro
 # =============================================================================
 
-include = "signoff/txps.limits.toml"
+include = ["signoff/txps.limits.toml", "signoff/txps.frozen.toml"]
 design  = "design.json"
 
 [files]
-synth = "build/txps/synth/txps.v"
+synth = "build/txps/eco/synth/txps.v"
 def   = "build/txps/final/txps.def"
 gds   = "build/txps/final/txps.gds"
+
 
 # -----------------------------------------------------------------------------
 # Modes
