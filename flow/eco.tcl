@@ -40,6 +40,12 @@ proc touch {net} {
     }
 }
 
+# The release's names hold their brackets escaped, as the netlist reader
+# wrote them; names from the patch are given the same form.
+proc db_name {name} {
+    string map {[ \\[ ] \\]} $name
+}
+
 proc centre {object} {
     set box [$object getBBox]
     list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -89,7 +95,7 @@ proc output_net {inst pin} {
     }
     set net [$iterm getNet]
     if {$net eq "NULL"} {
-        set net [odb::dbNet_create [ord::get_db_block] "eco_[$inst getName]_$pin"]
+        set net [odb::dbNet_create [ord::get_db_block] "eco_[$inst getName]_[db_name $pin]"]
         $iterm connect $net
     }
     return $net
@@ -139,7 +145,7 @@ proc patch_net {net} {
             set found [isolated $found]
         }
     } else {
-        set found [odb::dbNet_create [ord::get_db_block] "eco_net_$net"]
+        set found [odb::dbNet_create [ord::get_db_block] [db_name "eco_net_$net"]]
     }
     dict set nets $net $found
     touch $found
@@ -212,8 +218,8 @@ foreach entry $::eco_registers {
     if {$twin eq "NULL"} {
         utl::error FLW 964 "$name: $cell has no scan twin"
     }
-    set flop [odb::dbInst_create $block $twin $name]
-    lappend ::added $name
+    set flop [odb::dbInst_create $block $twin [db_name $name]]
+    lappend ::added [$flop getName]
     dict set new_registers $name [list $flop $clock]
 }
 
@@ -221,7 +227,7 @@ foreach entry $::eco_registers {
 foreach {net key} $::eco_boundary {
     if {[regexp {^(.+)/QN$} $key -> owner] && [dict exists $new_registers $owner]} {
         set flop [lindex [dict get $new_registers $owner] 0]
-        set qn [odb::dbNet_create $block "eco_net_$net"]
+        set qn [odb::dbNet_create $block [db_name "eco_net_$net"]]
         [$flop findITerm QN] connect $qn
         dict set nets $net $qn
         touch $qn
@@ -234,8 +240,8 @@ foreach entry $::eco_gates {
     if {$master eq "NULL"} {
         utl::error FLW 965 "no master $cell"
     }
-    set gate [odb::dbInst_create $block $master "eco_$name"]
-    lappend ::added "eco_$name"
+    set gate [odb::dbInst_create $block $master [db_name "eco_$name"]]
+    lappend ::added [$gate getName]
     foreach {pin net} $pins {
         [$gate findITerm $pin] connect [patch_net $net]
     }
@@ -511,7 +517,7 @@ dict for {name entry} $new_registers {
     touch [[$flop findITerm QN] getNet]
     set flops [dict get $chains $index]
     set position [lsearch -exact $flops $next]
-    dict set chains $index [linsert $flops $position $name]
+    dict set chains $index [linsert $flops $position [$flop getName]]
     lappend inserted "$name chain $index before $next"
 }
 
@@ -654,6 +660,10 @@ foreach net [$block getNets] {
         lappend held $net
     }
 }
+# Repair aims past zero: the patched paths are timed from extraction here,
+# but on wires that the second route changes again (run 33: +1.7 ps after a
+# repair that aimed at zero).
+set ::eco_setup_margin 40
 set before_repair {}
 foreach inst [$block getInsts] {
     dict set before_repair [$inst getName] 1
@@ -661,7 +671,7 @@ foreach inst [$block getInsts] {
 set ::touched {}
 global_route -start_incremental
 repair_design
-repair_timing -setup -sequence "sizeup,buffer"
+repair_timing -setup -sequence "sizeup,buffer" -setup_margin $::eco_setup_margin
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 foreach object $held {
     $object setDoNotTouch 0
@@ -685,6 +695,20 @@ foreach inst [$block getInsts] {
     }
 }
 utl::info FLW 979 "eco: repair added [dict size $::movable] cells"
+
+# Repair may shift a held neighbour to make room (run 34: one cell). Each
+# start cell goes back to its place, and the legalizer finds the new cells
+# room around it.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_insts $name]} {
+        set place [lindex [dict get $start_insts $name] 0]
+        if {$place ne [$inst getLocation]} {
+            $inst setLocation {*}$place
+            utl::info FLW 982 "eco: $name put back to its place"
+        }
+    }
+}
 legalize
 report_moved "the repair"
 route_touched $out repair
