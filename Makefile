@@ -46,13 +46,15 @@ endef
 # -----------------------------------------------------------------------------
 
 # Written afresh on every call and compared by content, like every input.
+# Each call works in a folder of its own, since several make calls may run
+# side by side.
 start-rtl:
-	@rm -rf $(START_RTL_DIR).new && mkdir -p $(START_RTL_DIR).new $(START_RTL_DIR)
-	@cp $(RTL_NEW) $(START_RTL_DIR).new/
-	@cd $(START_RTL_DIR).new && patch -s -R -p2 --no-backup-if-mismatch < $(CURDIR)/release/rtl_1_1.diff
-	@for file in $(notdir $(RTL_NEW)); do \
-	  cmp -s $(START_RTL_DIR).new/$$file $(START_RTL_DIR)/$$file || cp $(START_RTL_DIR).new/$$file $(START_RTL_DIR)/$$file; \
-	done; rm -rf $(START_RTL_DIR).new
+	@mkdir -p $(START_RTL_DIR) && work=$$(mktemp -d $(START_RTL_DIR).XXXXXX) && \
+	cp $(RTL_NEW) $$work/ && \
+	( cd $$work && patch -s -R -p2 --no-backup-if-mismatch < $(CURDIR)/release/rtl_1_1.diff ) && \
+	for file in $(notdir $(RTL_NEW)); do \
+	  cmp -s $$work/$$file $(START_RTL_DIR)/$$file || cp $$work/$$file $(START_RTL_DIR)/$$file; \
+	done; status=$$?; rm -rf $$work; exit $$status
 
 # The diff is made from the history, which a checkout without it lacks, so
 # the file is committed.
