@@ -56,16 +56,16 @@ The hold margin between neighbours is the earliest clock-to-output at a
 ``sync_out_*`` pin, into the load of the neighbour's ``sync_in_*`` pin at
 zero wire, less the hold requirement at that pin, both against ``clk`` as
 the Liberty views give them. It is the most by which the upper copy's clk
-may arrive after the lower copy's. The margins of the views of run 25
+may arrive after the lower copy's. The margins of the views of run 34
 (``make sync-hold``) are listed below. The worst pin is ``sync_out_time[6]``
 on its falling edge at every corner.
 
 ======  ===================  ==================================
 Corner  Margin               With the top's 0.95 early derate
 ======  ===================  ==================================
-SS      235.1 ps             213.2 ps
-TT      166.1 ps             149.8 ps
-FF      123.0 ps             109.9 ps
+SS      235.1 ps             213.1 ps
+TT      166.1 ps             149.6 ps
+FF      123.1 ps             109.9 ps
 ======  ===================  ==================================
 
 2.2 Swap window
@@ -273,20 +273,22 @@ Each view holds ``min_clock_tree_path`` and ``max_clock_tree_path`` arcs on
 ``clk`` and ``hclk``. They give the earliest and latest arrival of each
 clock edge at the register and SRAM clock pins, from the clock pin without
 driver or derate, in a table on the clock pin's transition from 0 to
-160 ps. The figures of run 25 at an ideal edge are listed below, with the
+160 ps. The figures of run 34 at an ideal edge are listed below, with the
 insertion delay of the specification, section 6.2.
 
 ======  ==========================================  ==========================================
 Corner  ``clk`` min / insertion / max               ``hclk`` min / insertion / max
 ======  ==========================================  ==========================================
-SS      309.2 / 322.6 / 363.0 ps                    65.1 / 73.1 / 80.1 ps
-TT      232.8 / 243.8 / 273.6 ps                    49.4 / 55.4 / 60.5 ps
-FF      188.6 / 198.9 / 223.2 ps                    40.4 / 45.6 / 49.5 ps
+SS      310.2 / 324.9 / 346.2 ps                    65.2 / 73.1 / 80.1 ps
+TT      233.5 / 245.5 / 262.6 ps                    49.5 / 55.5 / 60.5 ps
+FF      189.3 / 200.2 / 215.3 ps                    40.5 / 45.6 / 49.5 ps
 ======  ==========================================  ==========================================
 
-The latest arrivals are those of the SRAM clock pins, which are clocked up
-to 40 ps after the registers' mean. The project's clock tree check reads the
-same figures from the final layout.
+In release 1.0 the latest arrivals were those of the SRAM clock pins, up to
+363.0 ps at SS; release 1.1 moved them to a branch of their own (section
+8.3), and the latest sink is now a register of the output stage. The
+project's clock tree check reads the same minimum and maximum from the
+final layout, and a mean of 325.0 ps at SS.
 
 ``make check-liberty`` compares every view with flat timing of the final
 netlist and SPEF at five points of each corner: an ideal edge with 5 fF on
@@ -295,14 +297,14 @@ the outputs, and then the slew of the port driver BUFx4_ASAP7_75t_R (33.5,
 driver's slew at ``clk`` and ``hclk`` and 5 fF or 20 fF on the outputs. The
 slow slew is what the driver gives into about 100 um of top-level wire.
 Setup, hold, clock-to-out and the clock tree arcs must agree within 10 ps or
-3%, whichever is larger. In run 25 every arc agreed at every point, and the
+3%, whichever is larger. In run 34 every arc agreed at every point, and the
 worst gap at each corner is listed below.
 
 ======  ===================  =============================================
 Corner  Worst gap            Arc and point
 ======  ===================  =============================================
-SS      +4.6 ps              setup of ``hresetn``, 80 ps slew, 5 fF
-TT      +3.2 ps              setup of ``hresetn``, 80 ps slew, 5 fF
+SS      +4.9 ps              setup of ``hresetn``, 80 ps slew, 5 fF
+TT      +3.3 ps              setup of ``hresetn``, 80 ps slew, 5 fF
 FF      +2.7 ps              setup of ``hresetn``, 80 ps slew, 5 fF
 ======  ===================  =============================================
 
@@ -319,20 +321,21 @@ and names no other file. ``make check-handoff-sdc`` times each file again in
 a fresh session and finds the same endpoints, worst slack and port slack as
 the session that wrote it.
 
-The figures of run 25 at SS are listed below.
+The figures of run 34 at SS are listed below.
 
 ======  =====  ==============  =============  =========
 Mode    Clock  Setup slack     Hold slack     Endpoints
 ======  =====  ==============  =============  =========
-func    clk    +71.7 ps        +42.4 ps       14,407
-func    hclk   +829.0 ps       +32.7 ps       304
-shift   clk    +5,075.6 ps     +47.8 ps       330
-shift   hclk   +5,632.0 ps     +50.5 ps       30
+func    clk    +43.5 ps        +37.3 ps       14,473
+func    hclk   +764.5 ps       +32.7 ps       304
+shift   clk    +5,047.3 ps     +41.2 ps       382
+shift   hclk   +5,567.4 ps     +51.2 ps       30
 ======  =====  ==============  =============  =========
 
 Note that OpenSTA passes no rising edge through a clock gate whose test
-enable is held at 1, so in shift mode it times only the 330 clk and 30 hclk
-endpoints that no gate clocks. The sign-off timer propagates the clock
+enable is held at 1, so in shift mode it times only the 382 clk and 30 hclk
+endpoints that no gate clocks (330 in release 1.0; the new registers are
+ungated). The sign-off timer propagates the clock
 through the gates and checks hold at every scan input in shift mode.
 
 7.4 Abutment
@@ -345,12 +348,103 @@ and width, and all 80 M9 straps (40 VDD, 40 VSS) continue across the edge.
 Apart from these pins, the wires drawn onto them and the straps, no shape
 lies closer to the edge than the smallest spacing of its layer in the kit's
 DRC deck, and no two shapes of different nets across the edge are closer
-than the largest spacing of their layer. In run 25 it passed, and the
-nearest other shape was an M5 via landing 0.037 um from the south edge
+than the largest spacing of their layer. In runs 25 and 34 it passed, and
+the nearest other shape was an M5 via landing 0.037 um from the south edge
 (rule 0.024 um). ``make check-abutment-bad`` moves ``sync_in_time[3]`` one M5
 track east, and the check fails.
 
-8 Not yet checked
+8 Release 1.1
+=============
+
+8.1 What changed
+----------------
+
+Release 1.1 adds the CLIP register at 0x1010 (interface definition,
+section 7.5). It was built as a functional ECO on the routed layout of
+release 1.0, not by a new run of the flow, and it keeps the pins, their
+places and order, the outline, the grid and the placement of every cell of
+release 1.0. The changes that a chip team sees are listed below.
+
+======================  ====================================  ====================================
+Item                    Release 1.0                           Release 1.1
+======================  ====================================  ====================================
+Register map            0x1010 to 0x1FFF unmapped (ERROR)     0x1010 CLIP; 0x1014 to 0x1FFF unmapped
+Samples, latency, pins  --                                    unchanged
+Outline, pins, LEF      --                                    unchanged
+Registers               7,012                                 7,045 (33 for CLIP)
+Scan chains 0 to 6      981 or 982 flops each                 981 to 996 flops (section 6)
+Spare cells             none                                  480 in 32 clusters (section 8.2)
+``clk`` insertion, SS   322.6 ps                              324.9 ps
+Latest ``clk`` sink, SS 363.0 ps (SRAM clock pins)            346.2 ps
+======================  ====================================  ====================================
+
+A user of release 1.0 changes software only. Code that relied on an ERROR
+response at 0x1010 must move to an address that stays unmapped. The scan
+chains are longer, so the chip's test patterns are generated again from the
+release 1.1 netlist. The chip's floorplan, grid, clock tree and sync bus
+stay as they are; the clock tree paths in the views moved inside the
+window (section 8.3).
+
+8.2 Spare cells
+---------------
+
+The macro holds 480 spare cells, for fixes after tape-out that change metal
+only. They stand in 32 clusters on an 8 x 4 grid over the core, at a pitch
+of 26.86 um in x and 25.79 um in y; two sites that fell on the tap store
+``g_store[1]`` were moved to its side. Every register lies within 18.65 um
+of a cluster's centre (``make check-spares``, limit 20 um). Each cluster
+holds the cells below, all LVT.
+
+========================  =====  ==========================================
+Cell                      Count  Use
+========================  =====  ==========================================
+``TIELOx1_ASAP7_75t_L``   1      ties every input of the cluster low
+``INVx1_ASAP7_75t_L``     2      inversion
+``INVx4_ASAP7_75t_L``     1      inversion with drive
+``BUFx2_ASAP7_75t_L``     1      delay, isolation
+``BUFx4_ASAP7_75t_L``     1      repeater
+``NAND2x1_ASAP7_75t_L``   2      gating, decode
+``NOR2x1_ASAP7_75t_L``    2      gating, decode
+``AOI21x1_ASAP7_75t_L``   1      and-or term
+``OAI21x1_ASAP7_75t_L``   1      or-and term
+``XOR2x1_ASAP7_75t_L``    1      compare, parity
+``SDFHx1_ASAP7_75t_L``    2      scan flops, clock and scan enable tied low
+========================  =====  ==========================================
+
+The spares are named ``spare_<cluster>_<index>``, with the tie cell at index
+0 and its net ``spare_<cluster>_low``. Their outputs are open and they are
+marked ``dont_touch``, so that no optimization removes or resizes them; a
+fix clears that mark on the cells it uses. A spare flop used in a fix must
+be moved from the tie net to a clock leaf and into a scan chain, and the
+scan check run again.
+
+8.3 Views
+---------
+
+The views of release 1.1 are written by the same targets (section 7) from
+the ECO's final layout. The LEF's pins, blockages and outline are those of
+release 1.0. The Liberty views differ in the clock tree path arcs and in
+the setup and hold arcs of the AHB address and control inputs, whose decode logic was replaced. The SRAM clock
+buffers of release 1.0 hung on one leaf with 60 registers, and the SRAM
+clock pins arrived 29 to 35 ps after the registers' mean at SS, up to
+363.0 ps. In release 1.1 they hang on a branch buffer of their own, taken
+two levels higher up the tree, and every sink lies inside the window. The
+figures at an ideal edge are listed below, from the views of run 27 and
+run 34; the skew is the own clock tree check's, over all sinks taken midway.
+
+======  ==============================  ==============================  =========
+Corner  ``clk`` min / mean / max, 1.0   ``clk`` min / mean / max, 1.1   Skew 1.1
+======  ==============================  ==============================  =========
+SS      309.2 / 322.6 / 363.0 ps        310.2 / 324.9 / 346.2 ps        21.6 ps
+TT      232.8 / 243.8 / 273.6 ps        233.5 / 245.5 / 262.6 ps        19.3 ps
+FF      188.6 / 198.9 / 223.2 ps        189.3 / 200.2 / 215.3 ps        18.4 ps
+======  ==============================  ==============================  =========
+
+The minimum and maximum are the earliest early and latest late arrival,
+and the mean takes each sink midway, as the specification, section 6.2,
+defines it. ``hclk`` is unchanged (65.2 / 73.1 / 80.1 ps at SS).
+
+9 Not yet checked
 =================
 
 The following points are not yet checked:

@@ -57,14 +57,17 @@ Bulk delay                  0 to 64 cycles
 Filter span ``TAPS``        32 (section 4)
 Tap versions                64 per phase
 Output sample               10-bit real and 10-bit imaginary parts
-Logic cells                 51,327 in the synthesized netlist
-Registers                   7,012 (7,000 scan flops, 12 synchronizer flops)
+Logic cells                 52,194 in the synthesized netlist
+Registers                   7,045 (7,033 scan flops, 12 synchronizer flops)
+Spare cells                 480 in 32 clusters, 64 of them scan flops
 SRAM macros                 2 fakeram_256x64, 2 fakeregfile_32x46
 Die outline                 223.56 x 111.78 um (24,990 um2), frozen with the RTL
 Core outline                214.92 x 103.14 um (section 5.1)
 ==========================  ===============================================
 
-The cell and register counts are those of the release sign-off, run 27.
+The cell and register counts are those of release 1.1, from the whole
+sign-off of run 36; release 1.0 had 51,327 logic cells and 7,012 registers
+(run 27).
 
 1.3 Names
 ---------
@@ -506,9 +509,14 @@ Each chain holds one clock domain.
 =========  =======  ============================  ====================================
 Chains     Clock    Flops (plan)                  Flops (measured)
 =========  =======  ============================  ====================================
-0 to 6     clk      about 5,000 in all, balanced  981 or 982 each, 6,870 in all
+0 to 6     clk      about 5,000 in all, balanced  981 to 996 each, 6,903 in all
 7          hclk     the hclk domain               130
 =========  =======  ============================  ====================================
+
+The chains were balanced at 981 or 982 flops in release 1.0. Release 1.1
+put each of its 33 new flops ahead of the chain flop nearest to it, which
+left chain 4 with 14 more and chain 3 with none. The 64 spare scan flops
+(integration notes, section 8.2) are on no chain.
 
 ASAP7 scan flops have no asynchronous reset, so all registers are reset
 synchronously behind reset synchronizers. The synchronizer flops stay off the

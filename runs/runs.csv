@@ -26,3 +26,12 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 25,14_release.rst,final,32,51327,func,65.9,0.0,829.0,0.0,14.4,47,0,11152,46.0,root aimed at 338 ps (4 BUFx12); insertion 322.6 ps at SS; views with clock tree arcs; hand-off SDC; abutment check
 26,14_release.rst,signoff,32,51327,func,77.8,0.0,-,0.0,13.2,-,0,11152,46.0,whole sign-off of run 25 with --record: SIGNOFF PASS; runs/signoff.csv renewed
 27,14_release.rst,signoff,32,51327,func,77.8,0.0,-,0.0,13.2,-,0,11152,46.0,make signoff in a clean checkout of release commit 1c68ba7: --release SIGNOFF PASS and every own check; release 1.0
+28,15_release_1_1.rst,eco,32,-,flow,-239.8,-,-,-,-21.6,-,-,-,46.0,ECO first patch: one clip_hit register behind a 32-input compare and OR; slack after the patch route
+29,15_release_1_1.rst,eco,32,-,func,-4.8,-7.7,766.7,0.0,12.8,-,0,-,46.0,one clip flag a slot; cfg_shift's new comparator load slows the release's sample paths
+30,15_release_1_1.rst,eco,32,-,-,-,-,-,-,-,1457,1465,-,46.0,isolation buffer on every boundary net: detailed route stopped at 1465 violations; extraction refused
+31,15_release_1_1.rst,eco,32,-,flow,-56.0,-,-,-,-0.1,-,0,-,46.0,isolation where a net gets four or more new loads; slack before repair; final step stopped at the exceptions list
+32,15_release_1_1.rst,eco,32,-,func,15.7,0.0,766.2,0.0,12.7,-,0,-,46.0,SRAM clock buffers on a branch of their own; new names without escaped brackets
+33,15_release_1_1.rst,eco,32,-,func,1.7,0.0,765.1,0.0,12.7,-,0,-,46.0,escaped names; repair aimed at zero
+34,15_release_1_1.rst,eco,32,-,func,39.0,0.0,765.1,0.0,12.7,-,0,-,46.0,repair aims 40 ps past zero; start cells that repair shifted go back; release 1.1 layout
+35,15_release_1_1.rst,signoff,32,52194,func,68.8,0.0,-,0.0,12.7,-,0,11338,46.0,whole sign-off of run 34 with --record: SIGNOFF PASS; power averaged over the clip count's saturated stream too (39.5 mW)
+36,15_release_1_1.rst,signoff,32,52194,func,68.8,0.0,-,0.0,12.7,-,0,11338,46.0,power on the sustained stream (62.0 mW); whole sign-off with --record: SIGNOFF PASS; runs/signoff.csv renewed

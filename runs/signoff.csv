@@ -1,16 +1,17 @@
 name,figure,value
 txps,bench_latency_cycles,7
 txps,bench_symbols_per_cycle,8
-txps,cell_area_um2,9461.14
+txps,bench_workload_end_ns,5245
+txps,cell_area_um2,9647.54
 txps,core_area_um2,22166.8
 txps,die_area_um2,24989.5
 txps,excepted_endpoints,344
 txps,exceptions,14
-txps,hold_slack_ns,0.013174
+txps,hold_slack_ns,0.012736
 txps,max_delays_ns,11
 txps,period_ns,1
-txps,power_mw,60.837
-txps,setup_slack_ns,0.077798
-txps,synth_cells,51440
-txps,timed_endpoints,29432
-txps,wire_length_um,509729
+txps,power_mw,62.0415
+txps,setup_slack_ns,0.068827
+txps,synth_cells,52311
+txps,timed_endpoints,29564
+txps,wire_length_um,548825

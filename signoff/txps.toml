@@ -24,6 +24,16 @@ name = "shift"
 sdc  = ["constraints/txps_shift.sdc"]
 
 # -----------------------------------------------------------------------------
+# Power
+# -----------------------------------------------------------------------------
+
+# The workload run ends with 65,600 cycles of one saturating symbol pattern
+# that checks the clip count's ceiling; power is taken on the sustained
+# random stream before it.
+[power]
+to_ns = "workload_end_ns"
+
+# -----------------------------------------------------------------------------
 # Macros
 # -----------------------------------------------------------------------------
 

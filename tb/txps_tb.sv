@@ -1567,6 +1567,9 @@ module txps_tb;
     symbols = 8.0 * measure_valid / measure_cycles;
     $display("FIGURE symbols_per_cycle %0.2f", symbols);
     $display("FIGURE latency_cycles %0d", latency_cycles);
+    // Power is judged on the sustained stream above, not on the clip count
+    // below, whose long saturated stream hardly toggles.
+    $display("FIGURE workload_end_ns %0d", $time);
     if (measure_cycles < 1000 || symbols < 8.0) fail("sustained rate below 8 symbols per cycle");
     if (latency_cycles != 7) fail($sformatf("latency %0d cycles, specified 7", latency_cycles));
 

@@ -11,110 +11,146 @@ AHB-Lite slave on a 500 MHz fabric clock reaches the stores and registers.
 
 ![Routed layout](doc/figures/txps_final.png)
 
-The picture is the routed design of run 25: tap stores upright in their own
-halves with pins east, bulk-delay files beside the west symbol pins, the 16
-lanes' sample pins in stripes on the east edge and the sync pins near the
-east end of the north and south edges. It is made by `make figure` from the
-final DEF.
+The picture is the routed design of run 34, release 1.1: tap stores upright
+in their own halves with pins east, bulk-delay files beside the west symbol
+pins, the 16 lanes' sample pins in stripes on the east edge and the sync
+pins near the east end of the north and south edges. It is made by
+`make figure` from the final DEF.
 
 ## Status
 
-This is **release 1.0** of the macro, at commit 1c68ba7 (tag `v1.0`).
-`make signoff`, run in a clean checkout of that commit with an empty build
-folder, built the layout from the RTL, ran the sign-off command under its
-release bars (`--release`) and then the project's own checks, the chained
-copies, the hand-off views and their checks and the abutment check. It
-ended in **SIGNOFF PASS** after 50 minutes (run 27 of `runs/runs.csv`,
-record `runs/14_release.rst`, excerpt `runs/signoff_excerpt.txt`): 29 checks
-pass, including the record check against `runs/signoff.csv`, and five have
-nothing to judge (no frozen start, no antenna rules in the kit, no rebuilt
-views, no lower level, no project faults). Every own check passed in the
-same command. The figures below are those of run 27, on the layout of run
-25.
+This is **release 1.1** of the macro. It adds the CLIP status register at
+0x1010 (interface definition, section 7.5), which tells software whether
+the SHIFT setting clips, to release 1.0 (commit 1c68ba7). Release 1.0's
+README named a tag `v1.0`; that tag was not kept in the repository, and
+release 1.0 is the commit alone. Release 1.1 is a functional ECO on the
+routed layout of release 1.0: `make final` rebuilds release 1.0 from its
+own RTL as the start, synthesizes the new RTL with the same settings,
+patches the changed fan-in cones into the routed database and routes the
+touched nets (`runs/15_release_1_1.rst`, section 2). The pins, their places
+and order, the outline, the placement of every cell and the clock tree of
+release 1.0 are kept, and the sign-off command checks that under
+`[frozen]`.
 
-The table compares the specification's targets with what was measured.
+The whole sign-off of the final layout (run 36 of `runs/runs.csv`, record
+`runs/15_release_1_1.rst`) ended in **SIGNOFF PASS**: 29 checks pass,
+`frozen`, `equiv` and `rtl` among them, and five have nothing to judge (no
+antenna rules in the kit, no rebuilt views, no lower level, no project
+faults, and `record`, since a `--record` run writes `runs/signoff.csv`
+instead of comparing with it). Every own check passed on the same layout. The figures
+below are those of run 36 and of the own checks on the layout of run 34.
+The release run, `make signoff` in a clean checkout of the release commit,
+is recorded in section 7 of the run record by the commit that follows it.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
 | Throughput | 8 symbols per cycle | 8 (bench workload) | met |
 | Latency, bulk delay 0 | at most 11 cycles | 7 (bench workload) | met |
-| Sample clock at SS with 5% OCV | 1.0 GHz | setup slack +77.8 ps, every mode | met |
+| Sample clock at SS with 5% OCV | 1.0 GHz | setup slack +68.8 ps, every mode | met |
 | Fabric clock at SS | 500 MHz | met in the same run | met |
-| Hold at FF | no violation | +13.2 ps (func and shift) | met |
-| Insertion delay at SS | 300 to 350 ps, as the specification, section 6.2, defines it | 322.6 ps | met |
-| Clock skew at SS | at most 80 ps | 42.2 ps with the SRAM clock pins, 23.8 ps over the registers (sign-off) | met |
-| Port registers against the mean arrival | ASAP7 limit in sign-off | 16.0 ps | met |
-| SLVT share | at most 25% of cells | 0 cells (own check) | met |
+| Hold at FF | no violation | +12.7 ps (func and shift) | met |
+| Insertion delay at SS | 300 to 350 ps, as the specification, section 6.2, defines it | 324.9 ps; every sink between 310.2 and 346.2 ps | met |
+| Clock skew at SS | at most 80 ps | 21.6 ps with the SRAM clock pins (own check), 21.4 ps (sign-off) | met |
+| Port registers against the mean arrival | ASAP7 limit in sign-off | 13.2 ps | met |
+| SLVT share | at most 25% of cells | 43 of 63,108 cells, 0.07% (own check) | met |
 | Static IR drop | at most 3% per rail | 1.43% VDD, 2.49% VSS | met |
-| Starting utilization | 46% | 45.99% at the floorplan, 50.3% routed | met |
+| Starting utilization | 46% | 45.99% at the floorplan, 51.15% final | met |
 | Outline | 2:1, west to east | 223.56 x 111.78 um die (24,990 um2), core 214.92 x 103.14 um | frozen |
-| Cell count | about 50,000 | 51,327 logic cells, 7,012 registers at TAPS=32 | met |
-| Liberty agreement at SS, TT and FF | 10 ps or 3%, at the chip's slews and loads | worst +4.6 ps (SS), +3.2 ps (TT), +2.7 ps (FF) over five points a corner; `rst_n` not judged | met |
+| Cell count | about 50,000 | 52,194 logic cells, 7,045 registers at TAPS=32 | met |
+| Liberty agreement at SS, TT and FF | 10 ps or 3%, at the chip's slews and loads | worst +4.9 ps (SS), +3.3 ps (TT), +2.7 ps (FF) over five points a corner; `rst_n` not judged | met |
 | Hand-off views | GDS, LEF, netlist, SPEF, SDC per mode, Liberty x3 | all built: `make final`, `make views`, `make handoff-sdc` | met |
+
+### Changes against release 1.0
+
+| Item | Release 1.0 (run 27) | Release 1.1 (runs 34 and 36) |
+|---|---|---|
+| Function | -- | CLIP at 0x1010: CLIPPED (bit 0, write 1 to clear), CLIPS (bits 31:16) |
+| Register map | 0x1010 to 0x1FFF unmapped | 0x1010 CLIP, 0x1014 to 0x1FFF unmapped |
+| Pins, outline, LEF | -- | unchanged (`frozen`: ports, pins, pin order, outline) |
+| Cells (sign-off's frozen figures) | -- | 1,748 added, 109 removed, 0 resized, 0 moved; 2,939 nets rerouted |
+| Registers | 7,012 | 7,045 |
+| Spare cells | none | 480 in 32 clusters, every register within 18.65 um of one |
+| Setup at SS, hold at FF | +77.8 ps, +13.2 ps | +68.8 ps, +12.7 ps |
+| Power on the workload, TT | 60.8 mW | 62.0 mW |
+| IR drop, VDD / VSS | 1.43% / 2.49% | 1.43% / 2.49% |
+| `clk` at SS, min / mean / max | 309.2 / 322.6 / 363.0 ps | 310.2 / 324.9 / 346.2 ps |
+| `clk` at TT, min / mean / max | 232.8 / 243.8 / 273.6 ps | 233.5 / 245.5 / 262.6 ps |
+| `clk` at FF, min / mean / max | 188.6 / 198.9 / 223.2 ps | 189.3 / 200.2 / 215.3 ps |
+| Skew over all `clk` sinks at SS (own check) | 42.2 ps | 21.6 ps |
+| Scan chains 0 to 6 | 981 or 982 flops | 981 to 996 flops |
+
+A user of release 1.0 changes software only: code that relied on an ERROR
+at 0x1010 moves to an unmapped address, and the chip's scan patterns are
+generated again for the longer chains. Pins, outline, abstract, grid and
+sync bus are those of release 1.0 (integration notes, section 8).
 
 The insertion delay is quoted once, as the specification defines it: the
 mean arrival at the register and SRAM clock pins from an ideal edge at the
 `clk` pin, extracted, without port driver or on-chip variation, each sink
-midway between its early and late arrival. The SS Liberty view and the own
-clock tree check both give 322.6 ps (run 27). The sign-off command's clock
-latency, 347.7 ps, also counts the port's BUFx4 driver and the 5% late
-derate, and is not compared with the window.
+midway between its early and late arrival. The min and max are the
+earliest early and latest late arrival, which the Liberty views carry as
+clock tree path arcs. The SS view gives 324.9 ps and the own clock tree
+check 325.0 ps. The sign-off command's clock latency, 350.2 ps, also
+counts the port's BUFx4 driver and the 5% late derate, and is not compared
+with the window.
 
-Coverage is 100% of lines and branches, and the benches catch 100% of the
-30 drawn mutants and 90% of the 20 in control logic. Power on the workload
-is 60.8 mW at TT, an estimate because the SRAMs have typical views only.
-The macro is a single hardened level, so flat timing across levels does not
-apply. The DRC deck checks 56 of the die's 276 windows a run. Five further
-seeds were run on the same layout, and all passed (`runs/14_release.rst`,
-section 5).
+Coverage is 100% of lines and branches, and the benches catch
+100% of the 30 drawn mutants and 90% of the 20 in control logic of the drawn mutants. Power is an estimate because the SRAMs
+have typical views only. The macro is a single hardened level, so flat
+timing across levels does not apply. The DRC deck checks a fifth of the
+die's windows a run.
 
 The project's own checks measure what the sign-off command does not. Each
 was seen to fail on a bad input (its `-bad` target). The figures are from
-run 27.
+the layout of run 34.
 
 | Check | Target | Figure | Failing case |
 |---|---|---|---|
-| `make check-clock-tree` | clk at SS: insertion 300 to 350 ps, skew at most 80 ps | 322.6 ps, 42.2 ps; tree paths 309.2 to 363.1 ps; hclk 73.1 ps | `check-clock-tree-bad` |
-| `make check-slvt` | SLVT at most 25% of logic cells | 0 of 61,465 | `check-slvt-bad` |
-| `make check-utilization` | 46% at the floorplan | 45.99%, 48.18% placed, 50.31% final | `check-utilization-bad` |
-| `make check-scan` | every chain shifts a known pattern through | 8 of 8 chains (981/982 flops on clk, 130 on hclk) | `check-scan-bad` |
+| `make check-clock-tree` | clk at SS: insertion 300 to 350 ps, skew at most 80 ps | 325.0 ps, 21.6 ps; tree paths 310.3 to 346.2 ps; hclk 73.1 ps | `check-clock-tree-bad` |
+| `make check-slvt` | SLVT at most 25% of logic cells | 43 of 63,108 | `check-slvt-bad` |
+| `make check-utilization` | 46% at the floorplan | 45.99%, 48.18% placed (release 1.0), 51.15% final | `check-utilization-bad` |
+| `make check-scan` | every chain shifts a known pattern through | 8 of 8 chains (981 to 996 flops on clk, 130 on hclk) | `check-scan-bad` |
 | `make check-reset` | no unknown control output after reset, zero data while invalid | 0 faults | `check-reset-bad` |
-| `make check-floorplan` | floorplan and scan targets of the placed design | 0 failures | `check-floorplan-bad` |
+| `make check-spares` | a spare cluster within 20 um of every register, mix complete, inputs tied, outputs open | 480 cells in 32 clusters, farthest register 18.65 um | `check-spares-bad` |
+| `make check-floorplan` | floorplan and scan targets of the placed start design | 0 failures | `check-floorplan-bad` |
 | `make chain` | 16 chained copies swap on one frame inside the window (R5), also after one copy was reset alone (R14) | all 16 on the target frame | `chain-bad` |
 | `make check-liberty` | each view loads without a message; port arcs and clock tree arcs within 10 ps or 3% of flat timing at five points a corner | all arcs agree | `check-liberty-bad` (three cases) |
 | `make check-handoff-sdc` | each hand-off SDC times again as the session that wrote it | func and shift agree in endpoints and slack | `check-handoff-sdc-bad` |
 | `make check-abutment` | two stacked copies: sync pins meet, M9 straps continue, edge spacing kept | 10 pin pairs, 80 straps, nearest shape 0.037 um (rule 0.024 um) | `check-abutment-bad` |
-| `make sync-hold` | neighbour hold margin of the sync bus, for the integration notes | 123.0 ps at FF (109.9 ps with a 0.95 early derate) | -- |
+| `make sync-hold` | neighbour hold margin of the sync bus, for the integration notes | 123.1 ps at FF (109.9 ps with a 0.95 early derate) | -- |
 
-### Closed for release 1.0
+### Closed for release 1.1
 
-- The insertion delay has one definition and one figure, aimed at the
-  middle of the window, in the views and the own check alike.
-- Each Liberty view carries minimum and maximum clock tree path arcs on
-  `clk` and `hclk`, checked against flat timing.
-- The Liberty agreement is judged at the driver's slew and a slow one, and
-  at 5 fF and 20 fF.
-- The hand-off SDC is one file a mode, written by the timer and standing
-  alone.
-- The abutment of two stacked copies is checked, and the neighbour hold
-  margin is in the integration notes (section 2.1).
-- The locked limits hold the frozen outline, and `lock` and `goals` pass.
+- The CLIP register, in the specification (section 3.3), the interface
+  definition (section 7.5), the model and the bench, with the review of the
+  change plan in the review table (R16 to R26, each with its test).
+- The ECO from the release 1.0 database, as one make target from committed
+  files, signed off against its start with `frozen`, and `equiv` and `rtl`
+  against the new RTL.
+- Spare cells for metal-only fixes, with an own check.
+- Finding 1 of the release 1.0 reading: every `clk` sink lies inside the
+  300 to 350 ps window at SS (latest 346.2 ps, was 363.0 ps), and the skew
+  over all sinks halved (section 4 of the run record).
+- Finding 2: the release commit is named alone; the tag was not kept.
 
 ### Open
 
 - The items under known weaknesses below.
 - The kit's DRC deck on two abutted copies, and timing at more than one
-  extraction corner (integration notes, section 8).
+  extraction corner (integration notes, section 9).
 
 ## RTL freeze
 
 The RTL and the outline were frozen at commit a9b3748, and the outline is
 fixed in `flow/config.mk` (die 223.56 x 111.78 um, core 214.92 x 103.14 um,
-die_area_um2 24,990 in the sign-off placement figures). Since then the RTL
-has changed once, in commit 3e5fc60, for the review findings R12 and R14
-(`doc/design_review.rst`); the layout was rebuilt from it with the same
-outline and settings. A later RTL change needs a reason from a report, a
-review finding or a failing test, named in its commit.
+die_area_um2 24,990 in the sign-off placement figures). The RTL changed in
+commit 3e5fc60, for the review findings R12 and R14 (`doc/design_review.rst`),
+and in commits 706c604 and 871795f for release 1.1. `release/rtl_1_1.diff`
+(written by `make release-diff`) holds the release 1.1 change, and the flow
+takes it out again to rebuild release 1.0, the start of the ECO. A later
+RTL change needs a reason from a report, a review finding, a failing test
+or a release, named in its commit, and a new `make release-diff` if it
+touches the RTL of release 1.1.
 
 ## Known weaknesses
 
@@ -152,8 +188,32 @@ review finding or a failing test, named in its commit.
 - The DRC deck checks a fifth of the die's windows a run, and its report
   does not name them, so the share of windows that the six draws covered
   is not known.
-- The SRAM clock pins arrive 29 to 35 ps after the registers' mean at SS,
-  which doubles the skew over all sinks (42.2 ps against about 22 ps).
+- The ECO takes a sink as unchanged only when random simulation and the
+  SAT sweep of the miter agree; a sink that the sweep does not settle is
+  patched, so the patch may be larger than the change, never smaller. The
+  proof that the patched layout is the new RTL is the sign-off command's
+  `equiv` and `rtl`, not the patch step.
+- The patch copies its cones from a fresh synthesis, so it duplicates logic
+  that the release already holds (the read data mux, the address decode)
+  instead of reusing it: 1,054 gates and 113 isolation buffers for a
+  change of 33 registers. The cones are placed at the mean of the pins that
+  they reach and only legalized, so the new read data and clip paths are
+  now the worst at SS, and setup fell from +77.8 ps to +68.8 ps.
+- The new registers went into the chain whose flop lay nearest, which left
+  chains 0 to 6 at 981 to 996 flops instead of 981 or 982.
+- The spare flops are on no chain and their clock is tied; a fix that uses
+  one must clock and stitch it. The spare check measures from register
+  centre to cluster centre, not along a route, and takes any tie cell as
+  the driver of a spare input.
+- The list of removed cells that the frozen check excepts is generated from
+  the ECO's record and committed; the final step fails when they differ, so
+  a change to the patch needs `make frozen-list` and a new commit.
+- The new cones keep the synthesized flavours, 43 SLVT cells among them,
+  whereas the release's repair used LVT only.
+- The bench cannot reach the clip limits at shift 5 (the largest sum at
+  TAPS=32 is 12,288), cannot tell the priority of `rst_n` over a clear in
+  the same edge at the pins, and a mutant that drops the reset of the clip
+  flags is masked by the reset of the sums' valid.
 
 ## Building and testing
 
@@ -162,22 +222,28 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (`lock`, `design`, `bench`,
-`coverage`, `mutants`), the floorplan and scan check, the equivalence of the
-placed netlist with the RTL, the early sign-off on the placed DEF, the flow
-to the final layout, the own checks on it, the abutment check, and the
-failing cases of all of them. It passed (14 targets) in 13 minutes from a
-clean checkout of commit f316b04 with an empty HOME. `make signoff` builds the final
-layout from a clean checkout, runs the whole sign-off under the release
-bars and then the own checks, the chained copies, the views and their
-checks and the abutment check. `make record` runs the whole sign-off and
-writes its figures to `runs/signoff.csv`, which a release run is held to.
+`coverage`, `mutants`), the floorplan and scan check and the equivalence of
+the placed netlist with the RTL on the release 1.0 start, the early
+sign-off on its placed DEF, the flow to the start and the ECO to the final
+layout, the own checks on it, the abutment check, and the failing cases of
+all of them. Its time from a clean checkout is recorded with the release
+run. It leaves to `make signoff` the whole sign-off of the
+final layout (the frozen comparison, timing, drop, DRC, LVS, equivalence
+and gate simulation), the chained copies, the views and their checks, the
+hand-off SDC and the neighbour hold. `make signoff` builds the final layout
+from a clean checkout, runs the whole sign-off under the release bars and
+then those own checks. `make record` runs the whole sign-off and writes its
+figures to `runs/signoff.csv`, which a release run is held to.
 Other targets:
 
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist and cell counts under `build/txps/synth` |
 | `make floorplan`, `make place` | floorplan with scan flops, macros, pins and grid; placed design |
-| `make cts`, `make route`, `make final` | clock tree, routed design, final DEF, GDS and netlist |
+| `make cts`, `make route`, `make start` | clock tree, routed design, and the release 1.0 layout under `build/txps/start` |
+| `make eco-synth`, `make eco-patch`, `make eco-route` | the new RTL synthesized, the patch of changed cones, the patched and routed database under `build/txps/eco` |
+| `make final` | the release 1.1 final DEF, GDS, netlist, SPEF and chain list under `build/txps/final` |
+| `make frozen-list`, `make release-diff` | the frozen check's list of removed cells; the RTL difference to release 1.0 |
 | `make equivalence` | placed netlist proved equal to the RTL |
 | `make early` | early sign-off on the placed DEF |
 | `make checks`, `make checks-bad` | the own checks, and their failing cases |
@@ -208,8 +274,9 @@ listed. Only a SIGNOFF PASS of the whole run signs the design off.
 | `model/` | bit-exact Python reference model |
 | `tests/` | model vectors, bad inputs of the own checks, scan and reset testbenches |
 | `constraints/` | SDC for the func and shift modes and for the flow |
-| `flow/` | flow settings and hook scripts (floorplan, pins, grid, scan, clock tree) |
-| `scripts/` | the own checks |
+| `flow/` | flow settings and hook scripts (floorplan, pins, grid, scan, clock tree), the ECO stage |
+| `release/` | the RTL difference between release 1.0 and 1.1 |
+| `scripts/` | the own checks, the ECO's patch and exception list |
 | `tools/` | everything that names a specific tool |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface definition, review table, integration notes |
