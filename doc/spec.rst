@@ -439,6 +439,14 @@ adds about 22 ps at SS, so one buffer fewer would bring it near the lower
 end. Port registers are kept within 40 ps (half the skew bound) of the mean
 arrival.
 
+In release 1.0 the SRAM clock buffers hung on the one register leaf near
+them, and the SRAM clock pins arrived last, at up to 363.0 ps at SS, outside
+the window. Release 1.1 feeds them from a branch buffer of their own, two
+levels higher up, so that the latest late arrival of every sink also lies
+inside the window (346.2 ps at SS, views of the layout of run 34). A chip tool that takes the
+maximum clock tree path as the pin's insertion delay then sees the macro
+inside the window too.
+
 The clk pin lies at the middle of the west edge and the hclk pin beside the
 AHB pins. Clock gates are instantiated through ``txps_clock_gate`` for each
 register group with an enable (taps, registers, AHB words, and the pipeline

@@ -203,8 +203,45 @@ figures of run 36.
 7 Release sign-off
 ==================
 
-The release run, ``make signoff`` in a clean checkout of the release
-commit, is recorded here by the commit that follows it.
+Commit b95a9ad, the release commit, was cloned into an empty folder with
+an empty build folder, and ``make signoff CPUS=0-7 THREADS=8`` was run
+there (run 37). It rebuilt release 1.0 from its own RTL, and the start's
+final DEF was byte-identical to release 1.0's (run 27); it then ran the
+ECO, whose final DEF equalled run 34's, ``signoff run signoff/txps.toml
+--release``, the own checks, the chained copies, the views and their
+checks, the hand-off SDC check, the abutment check and the neighbour hold.
+It ended with exit 0 after 48 minutes. The sign-off's last lines were:
+
+.. code-block:: text
+
+   PASS  mutants      2 of 2 items passed, 1440 s
+   N/A   levels       no macro is a hardened block with a gds and no netlist
+   PASS  goals        4 of 4 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   PASS  record       18 of 18 items passed, 0 s
+   SIGNOFF PASS txps: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Every figure lay within 2% of the record of run 36, and the frozen check
+passed every item with the figures of section 6. The worst setup path at
+SS is the release's own, ``u_regs.cfg_shift[2]`` to
+``u_output.sample[1].sample_real[8]`` (+68.8 ps, +77.8 ps in release
+1.0): the ``cfg_shift`` nets took an isolation buffer's pin and were
+routed again. The worst hold path at FF is ``sync_in_swap`` to
+``u_output.sync_out_swap`` (+12.7 ps). The mutant draw left the two
+control survivors that release 1.0's draw left under other numbers; section
+4 of record 12 gives the reasoning for release 1.1's draw. The own checks
+gave: insertion 324.9 ps at SS (views; 325.0 ps own check), every sink
+between 310.2 and 346.2 ps, skew 21.6 ps; SLVT 43 of 63,108 cells;
+utilization 45.99% at the floorplan and 51.15% final; 8 of 8 chains; no
+reset fault; 480 spares with every register within 18.65 um of a cluster;
+all 16 chained copies on the target frame; every Liberty arc in agreement
+(worst +4.9 / +3.3 / +2.7 ps at SS / TT / FF); both hand-off SDCs timed
+again alike (func clk +43.5 ps setup, +37.3 ps hold at SS, 14,473
+endpoints); the copies abutting; 123.1 ps of neighbour hold margin at FF.
+The excerpt is in ``runs/signoff_excerpt.txt``.
+
+CI (``.ci/run``) passed its 14 targets in 18 minutes from a clean checkout
+of the same commit with an empty HOME, on cores 8 to 14 beside this run.
 
 8 Not checked
 =============

@@ -35,3 +35,4 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 34,15_release_1_1.rst,eco,32,-,func,39.0,0.0,765.1,0.0,12.7,-,0,-,46.0,repair aims 40 ps past zero; start cells that repair shifted go back; release 1.1 layout
 35,15_release_1_1.rst,signoff,32,52194,func,68.8,0.0,-,0.0,12.7,-,0,11338,46.0,whole sign-off of run 34 with --record: SIGNOFF PASS; power averaged over the clip count's saturated stream too (39.5 mW)
 36,15_release_1_1.rst,signoff,32,52194,func,68.8,0.0,-,0.0,12.7,-,0,11338,46.0,power on the sustained stream (62.0 mW); whole sign-off with --record: SIGNOFF PASS; runs/signoff.csv renewed
+37,15_release_1_1.rst,signoff,32,52194,func,68.8,0.0,-,0.0,12.7,-,0,11338,46.0,make signoff in a clean checkout of release commit b95a9ad: start DEF identical to release 1.0; --release SIGNOFF PASS (frozen included) and every own check; release 1.1

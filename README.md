@@ -32,15 +32,19 @@ and order, the outline, the placement of every cell and the clock tree of
 release 1.0 are kept, and the sign-off command checks that under
 `[frozen]`.
 
-The whole sign-off of the final layout (run 36 of `runs/runs.csv`, record
-`runs/15_release_1_1.rst`) ended in **SIGNOFF PASS**: 29 checks pass,
-`frozen`, `equiv` and `rtl` among them, and five have nothing to judge (no
-antenna rules in the kit, no rebuilt views, no lower level, no project
-faults, and `record`, since a `--record` run writes `runs/signoff.csv`
-instead of comparing with it). Every own check passed on the same layout. The figures
-below are those of run 36 and of the own checks on the layout of run 34.
-The release run, `make signoff` in a clean checkout of the release commit,
-is recorded in section 7 of the run record by the commit that follows it.
+The release commit is **b95a9ad**. `make signoff`, run in a clean checkout
+of it with an empty build folder, rebuilt release 1.0 from its own RTL
+(its final DEF came out byte-identical to release 1.0's), applied the ECO,
+ran the sign-off command under its release bars (`--release`) and then the
+project's own checks, the chained copies, the hand-off views and their
+checks and the abutment check. It ended in **SIGNOFF PASS** after 48
+minutes (run 37 of `runs/runs.csv`, record `runs/15_release_1_1.rst`,
+excerpt `runs/signoff_excerpt.txt`): 30 checks pass, `frozen`, `equiv`,
+`rtl` and the record check against `runs/signoff.csv` among them, and four
+have nothing to judge (no antenna rules in the kit, no rebuilt views, no
+lower level, no project faults). Every own check passed in the same
+command, and the final DEF equalled that of run 34. The figures below are
+those of run 37, which equal the record run 36's.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -62,7 +66,7 @@ is recorded in section 7 of the run record by the commit that follows it.
 
 ### Changes against release 1.0
 
-| Item | Release 1.0 (run 27) | Release 1.1 (runs 34 and 36) |
+| Item | Release 1.0 (run 27) | Release 1.1 (run 37) |
 |---|---|---|
 | Function | -- | CLIP at 0x1010: CLIPPED (bit 0, write 1 to clear), CLIPS (bits 31:16) |
 | Register map | 0x1010 to 0x1FFF unmapped | 0x1010 CLIP, 0x1014 to 0x1FFF unmapped |
@@ -102,7 +106,7 @@ die's windows a run.
 
 The project's own checks measure what the sign-off command does not. Each
 was seen to fail on a bad input (its `-bad` target). The figures are from
-the layout of run 34.
+run 37.
 
 | Check | Target | Figure | Failing case |
 |---|---|---|---|
@@ -197,8 +201,9 @@ touches the RTL of release 1.1.
   that the release already holds (the read data mux, the address decode)
   instead of reusing it: 1,054 gates and 113 isolation buffers for a
   change of 33 registers. The cones are placed at the mean of the pins that
-  they reach and only legalized, so the new read data and clip paths are
-  now the worst at SS, and setup fell from +77.8 ps to +68.8 ps.
+  they reach and only legalized. Setup fell from +77.8 ps to +68.8 ps on
+  the release's own worst path, `cfg_shift` to the sample registers, whose
+  net took an isolation buffer's pin and was routed again.
 - The new registers went into the chain whose flop lay nearest, which left
   chains 0 to 6 at 981 to 996 flops instead of 981 or 982.
 - The spare flops are on no chain and their clock is tied; a fix that uses
@@ -226,8 +231,9 @@ It runs the sign-off command's function checks (`lock`, `design`, `bench`,
 the placed netlist with the RTL on the release 1.0 start, the early
 sign-off on its placed DEF, the flow to the start and the ECO to the final
 layout, the own checks on it, the abutment check, and the failing cases of
-all of them. Its time from a clean checkout is recorded with the release
-run. It leaves to `make signoff` the whole sign-off of the
+all of them. It passed (14 targets) in 18 minutes from a clean checkout of
+commit b95a9ad with an empty HOME, on 7 cores beside the release run. It
+leaves to `make signoff` the whole sign-off of the
 final layout (the frozen comparison, timing, drop, DRC, LVS, equivalence
 and gate simulation), the chained copies, the views and their checks, the
 hand-off SDC and the neighbour hold. `make signoff` builds the final layout
