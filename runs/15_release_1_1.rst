@@ -243,6 +243,11 @@ The excerpt is in ``runs/signoff_excerpt.txt``.
 CI (``.ci/run``) passed its 14 targets in 18 minutes from a clean checkout
 of the same commit with an empty HOME, on cores 8 to 14 beside this run.
 
+A copy of commit f5afebf's tree without its history (``git archive``) gave,
+from ``make start-rtl``, the four changed RTL files of release 1.0 equal to
+those of commit 1c68ba7, so the start needs no history. Only that step was
+run on the copy.
+
 8 Not checked
 =============
 
