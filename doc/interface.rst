@@ -230,7 +230,7 @@ Address          Name         Access
 0x1004           DELAY        read and write
 0x1008           SHIFT        read and write
 0x100C           STATUS       read only
-0x1010           CLIP         read, write 1 to clear
+0x1010           CLIP         read to clear, write 1 to clear
 0x1014-0x1FFF    --           unmapped
 ===============  ===========  ==========================================
 
@@ -252,8 +252,8 @@ STATUS      [16]     0      LOADING: a load is running
 STATUS      [17]     0      LOADED: the shadow holds a complete version not yet swapped in
 STATUS      [18]     0      ARMED: a swap is armed
 STATUS      [19]     0      MISSED: the last swap request was not taken, or a load cancelled the armed swap
-CLIP        [0]      0      CLIPPED: an output cycle clipped since the last clear; write 1 to clear
-CLIP        [31:16]  0      CLIPS: output cycles that clipped since the last clear, up to 65,535
+CLIP        [0]      0      CLIPPED: an output cycle clipped since the last clear; a read or a write of 1 clears
+CLIP        [31:16]  0      CLIPS: output cycles that clipped since the last clear, up to 65,535; a read or a write of 1 clears
 ==========  =======  =====  ===========================================
 
 All registers are in the clk domain and are reset by ``rst_n``.
@@ -296,16 +296,30 @@ Each such cycle sets CLIPPED and adds one to CLIPS, which stays at 65,535
 once it gets there.
 
 Let cycle n be the cycle in which a clipping cycle's samples are on
-``smp_data``. CLIP takes the clip at the clk edge that ends cycle n. A read
-returns CLIP as it stands after one clk edge R between the read's address
-phase and its completion, so it includes the clip if R is the edge that
-ends cycle n or a later one.
+``smp_data``. CLIP takes the clip at the clk edge that ends cycle n.
 
-A write of CLIP with bit 0 set clears it at one clk edge W. W is the edge
+A read of CLIP clears it. The read takes effect at one clk edge R, the edge
 at which a write of SHIFT issued with the same timing would take effect,
 since both take the same path through the crossing. A SHIFT write that
 takes effect at the edge that ends cycle k first changes the samples on the
-pins in cycle k + 2. At W the register keeps the clip of the cycle that W
+pins in cycle k + 2. The read returns CLIP as it stands in the cycle that R
+ends, which holds the clips of every earlier cycle, and at R the register
+loads the clip of the cycle that R ends instead of adding it. Each clip is
+therefore returned by exactly one read, or stays in the register, and the
+CLIPS values of successive reads add up to the clipping cycles between them
+while the count stays below 65,535. The outcomes of a single clipping cycle
+next to the read, with CLIP clear before it, are listed below.
+
+=====================================  =======================  ===========================
+Clipping cycle                         Value returned           CLIP after R and that cycle
+=====================================  =======================  ===========================
+the cycle before the one that R ends   CLIPPED 1, CLIPS 1       CLIPPED 0, CLIPS 0
+the cycle that R ends                  CLIPPED 0, CLIPS 0       CLIPPED 1, CLIPS 1
+the cycle after the one that R ends    CLIPPED 0, CLIPS 0       CLIPPED 1, CLIPS 1
+=====================================  =======================  ===========================
+
+A write of CLIP with bit 0 set clears it at one clk edge W, found in the
+same way, and at W the register also keeps the clip of the cycle that W
 ends, so no clip is lost. The outcomes of a single clipping cycle next to
 the clear are listed below.
 
@@ -318,8 +332,19 @@ the cycle after the one that W ends    CLIPPED 1, CLIPS 1
 =====================================  ================================
 
 A write of CLIP with bit 0 clear changes nothing, and bits 15:1 read as
-zero and ignore writes. Both kinds of write answer OKAY. ``rst_n`` clears
-CLIP, and ``hresetn`` leaves it as it is.
+zero and ignore writes. Both kinds of write answer OKAY, as does a read. The
+data on ``ahb_wdata`` during a read has no effect. Reads of every other
+address leave CLIP as it is. CLIPS stops at 65,535, which therefore means
+65,535 or more clipping cycles. ``rst_n`` clears CLIP, and ``hresetn``
+leaves it as it is.
+
+A read of CLIP that a reset cuts after R has cleared the register, and its
+value may never reach the host. If ``rst_n`` cuts it, the reset clears CLIP
+as well, and the transfer ends as section 9.1 states. If ``hresetn`` alone
+cuts it, the clk side completes the read at R but the slave returns no
+data (section 9.2), so the clips counted before R are lost, and CLIP counts
+on from R. The integration notes, section 8, give the handling that this
+asks of software.
 
 8 AHB-Lite slave
 ================
@@ -366,6 +391,7 @@ Swap request in the cycle of a load start       not taken: the load runs and MIS
 DELAY written in mid-stream                     as section 6: D cycles invalid, then the new delay
 SHIFT written in mid-stream                     samples leaving the output stage from one edge on use the new shift
 CLIP cleared in the cycle of a clip             the clip is kept, as section 7.5 states
+CLIP read in the cycle of a clip                the clip is kept, not returned, as section 7.5 states
 Tap store row written while it is loaded        the order is free: the shadow gets the old or the new row
 rst_n alone in mid-traffic                      see section 9
 hresetn alone in mid-traffic                    see section 9
@@ -396,7 +422,8 @@ clears the holding register (section 7.3). A transfer in
 the first hclk cycle after ``rst_n`` rises gets ERROR, because the clk side
 is not yet ready. The clk side is ready again at most 12 hclk cycles after
 ``rst_n`` rises, and from then on transfers complete normally. The hclk domain keeps its state apart from the
-transfer in flight.
+transfer in flight. A read of CLIP that the clk side completed before the
+reset has cleared CLIP, which the reset clears in any case.
 
 9.2 hresetn alone
 -----------------
@@ -408,7 +435,8 @@ transfer whose address phase is sampled at the first edge at which
 ``hresetn`` is high again is accepted and waits (``ahb_readyout`` low) until
 the clk side has finished any transfer from before the reset, then completes
 with its own response. The data path is not disturbed, and CLIP keeps
-counting.
+counting. A read of CLIP cut in this way still clears CLIP on the clk side,
+and its value is lost (section 7.5).
 
 9.3 Words across the crossing
 -----------------------------

@@ -233,11 +233,17 @@ the whole block: one register behind a 32-input compare and OR would take
 the die's width of wire and the compare in one cycle, which missed timing
 by 240 ps at SS in the first patched layout (run 28).
 
-A clear of CLIP is an ordinary register write through the crossing, so it
-takes effect at the same edge as a SHIFT write with the same timing. At
-that edge CLIP loads ``clip_hit`` instead of adding it, which keeps a clip
-in the cycle of the clear. The register is reset by ``rst_n`` only. The
-rules are those of the interface definition, section 7.5.
+CLIP is cleared by a read of it and by a write with bit 0 set. Both are
+ordinary register accesses through the crossing, so each takes effect at
+the same edge as a SHIFT write with the same timing. At that edge a read's
+data is taken from CLIP as it stands, and CLIP loads ``clip_hit`` instead
+of adding it, which keeps a clip in the cycle of the clear. A clip is
+therefore either in the value that a read returns or in the register after
+it, never in both and never in neither, and the counts of successive reads
+add up to the clipping cycles between them. The register is reset by
+``rst_n`` only. The rules are those of the interface definition, section
+7.5. Release 1.1 cleared CLIP on a write only; release 1.2 adds the clear on
+a read, with no other change at the pins.
 
 4 Filter span
 =============
