@@ -61,7 +61,9 @@ module txps_regs (
   assign write_version = write_strobe && access_addr[4:2] == {1'b0, INDEX_VERSION};
   assign write_delay   = write_strobe && access_addr[4:2] == {1'b0, INDEX_DELAY};
   assign write_shift   = write_strobe && access_addr[4:2] == {1'b0, INDEX_SHIFT};
-  assign clip_clear    = write_strobe && access_addr == ADDR_CLIP && access_wdata[0];
+  // Release 1.2: a read of CLIP clears it at the edge that takes the read
+  // data into the response word; a write clears it only with bit 0 set.
+  assign clip_clear    = regs_done && access_addr == ADDR_CLIP && (!access_write || access_wdata[0]);
 
   // Clamp to the legal range
   assign delay_value = (access_wdata[6:0] > 7'd64) ? 7'd64 : access_wdata[6:0];
@@ -133,8 +135,9 @@ module txps_regs (
   // ---------------------------------------------------------------------------
 
   // clip_hit is high in the cycle in which a valid sample that saturated is
-  // on the output pins. A clear takes the hit of its own cycle, so no event
-  // is lost, and the count saturates at 65,535.
+  // on the output pins. A clear, by a read or by a write of 1, takes the hit
+  // of its own cycle, so no event is lost or returned twice, and the count
+  // saturates at 65,535.
   logic        clipped;
   logic [15:0] clips;
 
