@@ -2,14 +2,15 @@
 # eco.mk: release 1.1 as a functional ECO on the release 1.0 layout
 # =============================================================================
 
-# The new RTL is synthesized with the release's settings, compared with the
-# release's netlist register by register, and the changed cones are patched
-# into the release's routed database. The flow's finishing step then writes
-# the final layout, which the sign-off configuration names.
+# The release 1.1 RTL is synthesized with the release's settings, compared
+# with the release's netlist register by register, and the changed cones are
+# patched into the release's routed database. The flow's finishing step then
+# writes the release 1.1 layout, the start of the release 1.2 ECO.
 ECO_DIR       := $(BUILD)/eco
 ECO_SYNTH_DIR := $(ECO_DIR)/synth
 ECO_PATCH_DIR := $(ECO_DIR)/patch
 ECO_ROUTE_DIR := $(ECO_DIR)/route
+ECO_FINAL_DIR := $(ECO_DIR)/final
 ECO_WORK      := $(CURDIR)/$(ECO_DIR)/orfs
 ECO_RESULTS   := $(ECO_WORK)/results/asap7/txps/base
 ECO_PATTERNS  ?= 4096
@@ -18,18 +19,18 @@ ECO_FLOW      := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(ECO_SYNTH_DIR)/txps.v \
                  DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_TOOL_VARS)
 
-.PHONY: eco-synth eco-patch eco-route frozen-list
+.PHONY: eco-synth eco-patch eco-route eco-final frozen-list
 
 # -----------------------------------------------------------------------------
 # New netlist and patch
 # -----------------------------------------------------------------------------
 
-$(eval $(call stamp,eco_synth,$(SYNTH_SETTINGS),$(RTL_NEW) $(CONSTRAINTS) tools/synth.tcl))
+$(eval $(call stamp,eco_synth,$(SYNTH_SETTINGS),$(RTL_1_1) $(CONSTRAINTS) tools/synth.tcl,start-rtl))
 
 eco-synth: $(ECO_SYNTH_DIR)/txps.v
 
 $(ECO_SYNTH_DIR)/txps.v: $(STAMPS)/eco_synth.sha
-	$(call synthesize,$(ECO_SYNTH_DIR),$(RTL_NEW))
+	$(call synthesize,$(ECO_SYNTH_DIR),$(RTL_1_1))
 
 ECO_PATCH_INPUTS := $(SYNTH_DIR)/txps.v $(ECO_SYNTH_DIR)/txps.v scripts/eco_cones.py scripts/netlist.py
 
@@ -69,13 +70,13 @@ $(ECO_ROUTE_DIR)/txps.odb: $(STAMPS)/eco_route.sha
 	grep -E 'FLW-09(69|75|76)' $(ECO_ROUTE_DIR)/eco.log
 
 # -----------------------------------------------------------------------------
-# Final layout
+# Release 1.1 layout
 # -----------------------------------------------------------------------------
 
-$(eval $(call stamp,final,$(FLOW_DONT_USE),$(ECO_ROUTE_DIR)/txps.odb $(START_DIR)/txps.sdc $(CONSTRAINTS) \
-    $(FINAL_HOOKS),$(ECO_ROUTE_DIR)/txps.odb))
+$(eval $(call stamp,eco_final,$(FLOW_DONT_USE),$(ECO_ROUTE_DIR)/txps.odb $(START_DIR)/txps.sdc $(CONSTRAINTS) \
+    $(FINAL_HOOKS) release/frozen_1_1.toml,$(ECO_ROUTE_DIR)/txps.odb))
 
-final: $(FINAL_DIR)/txps.gds
+eco-final: $(ECO_FINAL_DIR)/txps.gds
 
 # Times a database of the ECO's results folder, as report_stage does for
 # the flow's.
@@ -84,27 +85,27 @@ define eco_report
 	    REPORT_ODB=$(1) REPORT_SDC=$(2) REPORT_PARASITICS=$(3) REPORT_OUT=$(CURDIR)/$(4) > $(4).log 2>&1
 endef
 
-# The final DEF, GDS, netlist and chain list are those that the sign-off
-# configuration and the own checks read.
-$(FINAL_DIR)/txps.gds: $(STAMPS)/final.sha
-	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
+# Its removed cells must be those of the release's record of the frozen check.
+$(ECO_FINAL_DIR)/txps.gds: $(STAMPS)/eco_final.sha
+	rm -rf $(ECO_FINAL_DIR) && mkdir -p $(ECO_FINAL_DIR)
 	rm -f $(ECO_RESULTS)/6_*
 	cp $(ECO_ROUTE_DIR)/txps.odb $(ECO_RESULTS)/5_route.odb
 	cp $(START_DIR)/txps.sdc $(ECO_RESULTS)/5_route.sdc
-	$(ECO_FLOW) do-finish > $(FINAL_DIR)/flow.log 2>&1 || { tail -20 $(FINAL_DIR)/flow.log; exit 1; }
-	$(ECO_FLOW) do-gds > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
-	for kind in odb def v spef sdc; do cp $(ECO_RESULTS)/6_final.$$kind $(FINAL_DIR)/txps.$$kind; done
-	cp $(ECO_ROUTE_DIR)/scan_chains.txt $(ECO_ROUTE_DIR)/changes.txt $(FINAL_DIR)/
+	$(ECO_FLOW) do-finish > $(ECO_FINAL_DIR)/flow.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/flow.log; exit 1; }
+	$(ECO_FLOW) do-gds > $(ECO_FINAL_DIR)/gds.log 2>&1 || { tail -20 $(ECO_FINAL_DIR)/gds.log; exit 1; }
+	for kind in odb def v spef sdc; do cp $(ECO_RESULTS)/6_final.$$kind $(ECO_FINAL_DIR)/txps.$$kind; done
+	cp $(ECO_ROUTE_DIR)/scan_chains.txt $(ECO_ROUTE_DIR)/changes.txt $(ECO_FINAL_DIR)/
 	cp constraints/txps_func.sdc $(ECO_RESULTS)/txps_func.sdc
-	$(call eco_report,6_final.odb,6_final.sdc,$(ECO_RESULTS)/6_final.spef,$(FINAL_DIR)/timing_flow)
-	$(call eco_report,6_final.odb,txps_func.sdc,$(ECO_RESULTS)/6_final.spef,$(FINAL_DIR)/timing_func)
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DIR)/txps.def PICTURE_PNG=$(FINAL_DIR)/final.png \
-	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture_routed.tcl > $(FINAL_DIR)/final.png.log 2>&1
-	python3 scripts/frozen_list.py $(FINAL_DIR)/changes.txt --check signoff/txps.frozen.toml
+	$(call eco_report,6_final.odb,6_final.sdc,$(ECO_RESULTS)/6_final.spef,$(ECO_FINAL_DIR)/timing_flow)
+	$(call eco_report,6_final.odb,txps_func.sdc,$(ECO_RESULTS)/6_final.spef,$(ECO_FINAL_DIR)/timing_func)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(ECO_FINAL_DIR)/txps.def PICTURE_PNG=$(ECO_FINAL_DIR)/final.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture_routed.tcl > $(ECO_FINAL_DIR)/final.png.log 2>&1
+	python3 scripts/frozen_list.py $(ECO_FINAL_DIR)/changes.txt --check release/frozen_1_1.toml
 	cp $(ECO_RESULTS)/6_final.gds $@
-	@cat $(FINAL_DIR)/timing_flow.txt $(FINAL_DIR)/timing_func.txt
+	@cat $(ECO_FINAL_DIR)/timing_flow.txt $(ECO_FINAL_DIR)/timing_func.txt
 
-# The sign-off comparison's exceptions name the removed cells, which only the
-# layout knows: after a change to the patch, write the list again and commit it.
+# The release 1.1 sign-off comparison's exceptions name the removed cells,
+# which only the layout knows: after a change to the patch, write the list
+# again and commit it.
 frozen-list:
-	python3 scripts/frozen_list.py $(ECO_ROUTE_DIR)/changes.txt --write signoff/txps.frozen.toml
+	python3 scripts/frozen_list.py $(ECO_ROUTE_DIR)/changes.txt --write release/frozen_1_1.toml

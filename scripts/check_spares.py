@@ -9,6 +9,7 @@ import os
 import re
 import statistics
 import sys
+import tomllib
 import traceback
 from collections import Counter, defaultdict
 from pathlib import Path
@@ -163,6 +164,8 @@ def main():
                              "nearest cluster, taken as the mean of its cells' centres (default %(default)s)")
     parser.add_argument("--mix", help="cells of a cluster as MASTER=COUNT,..., tie cell included "
                                       "(default the table in this script)")
+    parser.add_argument("--plan", help="plan of a metal-only fix (TOML with [patch] connect): the spare cells "
+                                       "that it connects are used, and the others must stay spare")
     arguments = parser.parse_args()
 
     print(f"check_spares: design {arguments.design}")
@@ -180,7 +183,11 @@ def main():
         for name in [name for names in spares.values() for name in names] + registers:
             if len(components[name]) > 1 and components[name][0] not in masters:
                 raise SpareError(f"no LEF for master {components[name][0]} of {name}")
-    except (SpareError, OSError, ValueError) as error:
+        planned_use = set()
+        if arguments.plan:
+            plan = tomllib.loads(Path(arguments.plan).read_text())
+            planned_use = {instance for instance, _, _ in plan["patch"]["connect"] if SPARE.match(instance)}
+    except (SpareError, OSError, ValueError, KeyError) as error:
         print(f"check_spares: ERROR, {error}")
         return 2
 
@@ -212,12 +219,13 @@ def main():
     if odd:
         failures.append(f"{len(odd)} clusters differ from the planned mix, clusters {odd[:SHOWN]}")
 
-    # ties and open outputs
+    # ties and open outputs; a cell with any input off a tie or an output in
+    # use is a used spare
     pins_on = defaultdict(list)
     for net, pins in nets.items():
         for instance, pin in pins:
             pins_on[instance, pin].append(net)
-    untied, driven = [], []
+    untied, driven, used = defaultdict(list), defaultdict(list), set()
     for names in spares.values():
         for name in names:
             master = components[name][0]
@@ -232,19 +240,37 @@ def main():
                                if (instance, other) != (name, pin) and instance in components
                                and TIE.match(components[instance][0])]
                     if len(on) != 1 or not drivers:
-                        untied.append(f"{name}/{pin}")
+                        untied[name].append(f"{name}/{pin}")
                 elif direction == "OUTPUT":
                     if any(len(nets[net]) > 1 for net in on):
-                        driven.append(f"{name}/{pin}")
-    if untied:
-        failures.append(f"{len(untied)} spare inputs not on a tie cell's net, {', '.join(untied[:SHOWN])}")
-    if driven:
-        failures.append(f"{len(driven)} spare outputs connected, {', '.join(driven[:SHOWN])}")
+                        driven[name].append(f"{name}/{pin}")
+            if name in untied or name in driven:
+                used.add(name)
+    unplanned = sorted(used - planned_use)
+    missing = sorted(planned_use - used)
+    loose_in = [pin for name in unplanned for pin in untied.get(name, [])]
+    loose_out = [pin for name in unplanned for pin in driven.get(name, [])]
+    if loose_in:
+        failures.append(f"{len(loose_in)} spare inputs not on a tie cell's net, {', '.join(loose_in[:SHOWN])}")
+    if loose_out:
+        failures.append(f"{len(loose_out)} spare outputs connected, {', '.join(loose_out[:SHOWN])}")
+    if missing:
+        failures.append(f"{len(missing)} spare cells that the fix names are not in use, {', '.join(missing[:SHOWN])}")
+    if used:
+        print()
+        print("Spare cells in use by the fix, and what their clusters keep.")
+        print(f"{'cluster':<8} {'used':<40} {'left':>5}")
+        for cluster in sorted({int(SPARE.match(name).group(1)) for name in used}):
+            names = sorted(name for name in used if int(SPARE.match(name).group(1)) == cluster)
+            label = ", ".join(f"{name} {components[name][0].split('_')[0]}" for name in names)
+            print(f"{cluster:<8} {label:<40} {len(spares[cluster]) - 1 - len(names):>5}")
+    left = count - len(spares) - len(used)
 
     # reach
     centres, spread = {}, 0.0
     for cluster, names in spares.items():
-        points = [centre(components[name], masters, arguments.design) for name in names if len(components[name]) > 1]
+        points = [centre(components[name], masters, arguments.design) for name in names
+                  if len(components[name]) > 1 and name not in used]
         if points:
             centres[cluster] = (statistics.fmean(x for x, _ in points), statistics.fmean(y for _, y in points))
             spread = max(spread, max(math.dist(point, centres[cluster]) for point in points))
@@ -288,6 +314,7 @@ def main():
     for failure in failures:
         print(f"check_spares: {failure}")
     print(f"check_spares: {'FAIL' if failures else 'PASS'}, {count} spare cells in {len(spares)} clusters, "
+          f"{len(used)} in use, {left} logic cells and flops left, "
           f"farthest register {worst:.2f} um against {arguments.distance:g}")
     return 1 if failures else 0
 

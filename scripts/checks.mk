@@ -33,7 +33,7 @@ CHECK_FLOORPLAN ?= build/txps/floorplan/swapped.def
 CHECK_CELLS     := $(CHECK_BUILD)/cells/asap7_cells.v
 CHECK_LIBRARIES := $(CHECK_CELLS) tb/macros/fakeram_256x64.v tb/macros/fakeregfile_32x46.v
 
-CHECKS     := check-clock-tree check-slvt check-utilization check-scan check-reset check-spares
+CHECKS     := check-clock-tree check-slvt check-utilization check-scan check-reset check-spares check-patch-drc
 CHECKS_BAD := $(addsuffix -bad,$(CHECKS))
 
 .PHONY: checks checks-bad $(CHECKS) $(CHECKS_BAD)
@@ -86,11 +86,27 @@ check-utilization-bad:
 # inputs tied and outputs open
 SPARE_CHECK = python3 scripts/check_spares.py --platform $(CHECK_PLATFORM)
 
+# The spare cells that the release 1.2 fix uses are those of its plan
 check-spares:
-	$(SPARE_CHECK) $(CHECK_DEF)
+	$(SPARE_CHECK) $(CHECK_DEF) --plan flow/metal_eco.toml
 
+# Clusters out of reach, and the final layout read without the fix's plan
 check-spares-bad:
 	$(call expect_failure,$(SPARE_CHECK) tests/cases/spares_far.def)
+	$(call expect_failure,$(SPARE_CHECK) $(CHECK_DEF))
+
+# The kit's deck on the window of the release 1.2 fix, before and after it;
+# the sign-off command's deck runs on a draw of windows that may miss it.
+PATCH_DRC = $(CHECK_PIN) $(PYTHON_EXE) scripts/patch_drc.py --platform $(CHECK_PLATFORM) \
+            --start-def build/txps/eco/final/txps.def --final-def $(CHECK_DEF) \
+            --start-gds build/txps/eco/final/txps.gds --final-gds $(CHECK_FINAL)/txps.gds \
+            --changed build/txps/fix/route/changed.txt
+
+check-patch-drc:
+	$(PATCH_DRC) --out $(CHECK_BUILD)/patch_drc
+
+check-patch-drc-bad:
+	$(call expect_failure,$(PATCH_DRC) --out $(CHECK_BUILD)/patch_drc_bad --flaw)
 
 # -----------------------------------------------------------------------------
 # Gate-level simulations
