@@ -144,6 +144,9 @@ class Txps:
     edge at its end, which samples the given pins. access() performs a
     register or tap-store transfer on the clk side at the edge just applied.
     A write takes effect at that edge, and a read returns the state after it.
+    A read of CLIP is the exception: it returns CLIP as it stood in the cycle
+    that the edge ends and clears it at that edge, as a write of 1 does.
+    Accesses between two calls of cycle() act at the same edge in turn.
     """
 
     def __init__(self, taps=TAPS, load_cycles=None):
@@ -181,6 +184,7 @@ class Txps:
         self.clip_taken = False
         self.clipped = False
         self.clips = 0
+        self.clip_before = 0
         self.inreg = EMPTY
         self.line = [EMPTY] * LINE_DEPTH
         self.fi = EMPTY
@@ -266,6 +270,7 @@ class Txps:
             self._load_step()
 
         # Clip status takes the samples on the pins in the cycle ending here
+        self.clip_before = self.clip()
         self.clip_taken = self.clip_hit
         if self.clip_hit:
             self.clipped = True
@@ -349,14 +354,22 @@ class Txps:
             elif addr == SHIFT_ADDR:
                 self.shift = clamp_shift(data)
             elif addr == CLIP_ADDR and data & 1:
-                # The clear keeps a clip that is taken at its own edge
-                self.clipped = self.clip_taken
-                self.clips = int(self.clip_taken)
+                self._clear_clip()
             return False, 0
+        if addr == CLIP_ADDR:
+            value = self.clip_before
+            self._clear_clip()
+            return False, value
         value = {VERSION_ADDR: self.version, DELAY_ADDR: self.delay,
-                 SHIFT_ADDR: self.shift, STATUS_ADDR: self.status(),
-                 CLIP_ADDR: self.clip()}[addr]
+                 SHIFT_ADDR: self.shift, STATUS_ADDR: self.status()}[addr]
         return False, value
+
+    def _clear_clip(self):
+        # The clear keeps a clip that is taken at its own edge, and a second
+        # access at the same edge finds nothing left to return
+        self.clipped = self.clip_taken
+        self.clips = int(self.clip_taken)
+        self.clip_before = 0
 
 
 # -----------------------------------------------------------------------------
@@ -512,14 +525,17 @@ def build_vectors(seed, taps):
     program.stream(first + idle_cycles(24))
     program.read(STATUS_ADDR)
 
-    # Clip status: writes without bit 0 change nothing, a write of 1 clears
-    program.read(CLIP_ADDR)
+    # Clip status: a read returns the count and clears it, writes without
+    # bit 0 change nothing, and a write of 1 clears
+    counts = [program.read(CLIP_ADDR), program.read(CLIP_ADDR)]
+    program.stream(stream_cycles(rng, 30, 1.0, 12, {}, saturate_at=(8,)) + idle_cycles(24))
     program.write(CLIP_ADDR, 0)
-    program.read(CLIP_ADDR)
     program.write(CLIP_ADDR, 0xFFFFFFFE)
-    program.read(CLIP_ADDR)
+    counts.append(program.read(CLIP_ADDR))
+    program.stream(stream_cycles(rng, 30, 1.0, 12, {}, saturate_at=(8,)) + idle_cycles(24))
     program.write(CLIP_ADDR, 1)
-    program.read(CLIP_ADDR)
+    counts.append(program.read(CLIP_ADDR))
+    assert counts[0] >> 16 and counts[1] == 0 and counts[2] >> 16 and counts[3] == 0, counts
 
     # Second configuration, swap in mid-stream behind a long bulk delay
     program.write(VERSION_ADDR, second_version)
@@ -983,6 +999,63 @@ def selftest():
                 model.access(True, CLIP_ADDR, 1)
         assert model.access(False, CLIP_ADDR) == (False, expected), (offset, hex(model.clip()))
 
+    # A read returns CLIP of the cycle that its edge ends and clears it at
+    # that edge. The clips of cycles 9 and 10 are returned, with one in cycle
+    # 19, while one in cycle 20 or 21 is left for the next read.
+    for offset, returned, left in ((-1, 3 << 16 | 1, 0), (0, 2 << 16 | 1, 1 << 16 | 1),
+                                   (1, 2 << 16 | 1, 1 << 16 | 1)):
+        model = clip_model()
+        data = [0] * 32
+        data[2] = data[3] = data[13 + offset] = 0x55555555
+        for index in range(32):
+            model.cycle(sym_valid=1, sym_data=data[index])
+            if index == 20:
+                assert model.access(False, CLIP_ADDR) == (False, returned), offset
+        assert model.access(False, CLIP_ADDR) == (False, left), offset
+        model.cycle()
+        assert model.access(False, CLIP_ADDR) == (False, 0), offset
+
+    # Reads at random gaps in a long stream return every clipping cycle once.
+    # Reads of other registers and writes without bit 0 change nothing.
+    model = clip_model()
+    rng = random.Random(7)
+    clipping = 0
+    returned = 0
+    reads = 0
+    for _ in range(6000):
+        data = 0x5 << 4 * rng.randrange(8) if rng.random() < 0.4 else 0
+        valid, samples, _ = model.cycle(sym_valid=int(rng.random() < 0.9), sym_data=data)
+        clipping += valid and any((samples >> 20 * slot) & 0x3FF == 511 for slot in range(16))
+        choice = rng.random()
+        if choice < 0.04:
+            value = model.access(False, CLIP_ADDR)[1]
+            assert value & 0xFFFE == 0 and value & 1 == int(value >> 16 > 0), hex(value)
+            returned += value >> 16
+            reads += 1
+        elif choice < 0.08:
+            model.access(False, rng.choice((VERSION_ADDR, DELAY_ADDR, SHIFT_ADDR, STATUS_ADDR)))
+            model.access(True, CLIP_ADDR, rng.getrandbits(32) & ~1)
+    for _ in range(12):
+        valid, samples, _ = model.cycle()
+        clipping += valid and any((samples >> 20 * slot) & 0x3FF == 511 for slot in range(16))
+    returned += model.access(False, CLIP_ADDR)[1] >> 16
+    assert returned == clipping and clipping > 1000 and reads > 100, (returned, clipping, reads)
+
+    # A read right after a clear at the same edge finds nothing, and a write of
+    # 1 right after a read keeps the clip of their edge
+    model = clip_model()
+    for index in range(10):
+        model.cycle(sym_valid=1, sym_data=0x55555555 if index in (0, 2, 3) else 0)
+    model.access(True, CLIP_ADDR, 1)
+    assert model.access(False, CLIP_ADDR) == (False, 0)
+    model.cycle()
+    assert model.access(False, CLIP_ADDR) == (False, 1 << 16 | 1)
+    model.access(True, CLIP_ADDR, 1)
+    model.cycle()
+    assert model.access(False, CLIP_ADDR) == (False, 1 << 16 | 1)
+    model.cycle()
+    assert model.access(False, CLIP_ADDR) == (False, 0)
+
     # Writes without bit 0, a shift that does not saturate, the count limit
     # and rst_n
     model = clip_model()
@@ -992,15 +1065,20 @@ def selftest():
     model.access(True, CLIP_ADDR, 0)
     model.access(True, CLIP_ADDR, 0xFFFFFFFE)
     assert model.access(False, CLIP_ADDR) == (False, 3 << 16 | 1)
+    assert model.clip() == 0
     model.access(True, SHIFT_ADDR, 1)
     for index in range(12):
         model.cycle(sym_valid=1, sym_data=0x55555555)
-    assert model.clip() == 3 << 16 | 1
+    assert model.clip() == 0
     model.access(True, SHIFT_ADDR, 0)
     model.clips = CLIPS_MAX - 2
     for index in range(12):
         model.cycle(sym_valid=1, sym_data=0x55555555 if index < 4 else 0)
     assert model.clip() == CLIPS_MAX << 16 | 1
+    assert model.access(False, CLIP_ADDR) == (False, CLIPS_MAX << 16 | 1)
+    assert model.clip() == 0
+    for index in range(12):
+        model.cycle(sym_valid=1, sym_data=0x55555555 if index < 2 else 0)
     model.cycle(rst_n=0)
     model.cycle(rst_n=0)
     model.cycle(rst_n=0)

@@ -393,12 +393,8 @@ module txps_tb;
       for (int index = 0; index < count; index++) begin
         if (!hypotheses[index].op_done) begin
           next = hypotheses[index];
-          if (operation_write) begin
-            next = apply_write(next, operation_addr, operation_data);
-          end else begin
-            next.op_done = 1'b1;
-            next.read_value = operation_addr == CLIP_ADDR ? clip_word(next) : status_word(next);
-          end
+          if (operation_write) next = apply_write(next, operation_addr, operation_data);
+          else next = apply_read(next, operation_addr);
           hypotheses.push_back(next);
         end
       end
@@ -457,6 +453,7 @@ module txps_tb;
   int          rst_hold = 8;
   logic [31:0] fixed_data = '0;
   logic        use_fixed_data = 1'b0;
+  int          clip_percent = 0;
   int          frames_since = 0;
 
   // Symbols for chosen cycles, and a reset that starts at a chosen cycle
@@ -480,6 +477,12 @@ module txps_tb;
   logic        watch_armed = 1'b0;
   logic [19:0] watch_sample = '0;
   longint      watch_cycle = -1;
+
+  // Clipping cycles as the scoreboard and the pins show them. The pins tell
+  // a clip only under the clip taps with symbols of 1+j and 3+3j alone,
+  // where the real part reaches 511 in clipping samples only.
+  longint      model_clips = 0;
+  longint      pin_clips = 0;
 
   // Vector replay
   logic [31:0] vector_words [VECTOR_WORDS];
@@ -519,6 +522,15 @@ module txps_tb;
     check_sync();
     check_samples();
     check_vector_record();
+    if (hypotheses[0].known && hypotheses[0].clip_hit) model_clips++;
+    if (smp_valid === 1'b1) begin
+      for (int sample = 0; sample < 16; sample++) begin
+        if (smp_data[20 * sample +: 10] === 10'd511) begin
+          pin_clips++;
+          break;
+        end
+      end
+    end
     if (measuring) begin
       measure_cycles++;
       if (smp_valid === 1'b1) measure_valid++;
@@ -589,8 +601,11 @@ module txps_tb;
       end else begin
         sym_frame <= 1'b0;
       end
-      if (use_fixed_data) sym_data <= fixed_data;
-      else if (random_below(RANDOM_CLK, 100) < saturate_percent)
+      if (use_fixed_data) begin
+        sym_data <= fixed_data;
+        if (clip_percent > 0 && random_below(RANDOM_CLK, 100) < clip_percent)
+          sym_data <= fixed_data | 32'h5 << 4 * noise[3:1];
+      end else if (random_below(RANDOM_CLK, 100) < saturate_percent)
         sym_data <= noise[1] ? 32'hFFFF_FFFF : (noise[2] ? 32'h5555_5555 : 32'hDDDD_DDDD);
       foreach (marked_cycles[index]) if (marked_cycles[index] == cycle) sym_data <= marked_data;
       if (latency_probe) begin
@@ -1464,16 +1479,18 @@ module txps_tb;
     end
   endtask
 
-  task automatic expect_clip(logic [31:0] expected, string what);
+  // A read with wdata on ahb_wdata in its data phase
+  task automatic expect_clip(logic [31:0] expected, string what, logic [31:0] wdata = '0);
     logic [31:0] value;
-    read_word(CLIP_ADDR, value);
+    value = wdata;
+    access(1'b0, CLIP_ADDR, value);
     if (value !== expected) fail($sformatf("CLIP %08h %s, expected %08h", value, what, expected));
   endtask
 
   // Returns the clk cycle of a falling edge of hclk that lies well inside a
-  // clk cycle, with the crossing idle. A write issued TIMED_WAIT hclk cycles
-  // after such an edge reaches the clk side a fixed number of cycles later,
-  // because no hclk edge of the transfer comes near a clk edge.
+  // clk cycle, with the crossing idle. A transfer issued TIMED_WAIT hclk
+  // cycles after such an edge reaches the clk side a fixed number of cycles
+  // later, because no hclk edge of the transfer comes near a clk edge.
   task automatic timed_start(output longint start);
     realtime phase;
     hclk_wait(12);
@@ -1491,6 +1508,13 @@ module txps_tb;
     hclk_wait(TIMED_WAIT);
     id = issue(1'b1, addr, data);
     wait_done(id, resp, value);
+  endtask
+
+  task automatic timed_read(logic [12:0] addr, output int resp, output logic [31:0] data);
+    int id;
+    hclk_wait(TIMED_WAIT);
+    id = issue(1'b0, addr, '0);
+    wait_done(id, resp, data);
   endtask
 
   // The cycle that a timed write ends, counted from its start. A SHIFT write
@@ -1517,6 +1541,7 @@ module txps_tb;
 
   task automatic test_workload();
     logic [31:0] value = '0;
+    longint      clips_at_read;
     int          active;
     int          next;
     real         symbols;
@@ -1536,6 +1561,7 @@ module txps_tb;
     set_stream(MODE_RANDOM, 100, 16, 10);
     clk_wait(200);
     measuring = 1'b1;
+    $display("FIGURE stream_start_ns %0d", $time);
 
     for (int round = 0; round < 12; round++) begin
       case (round % 4)
@@ -1593,6 +1619,34 @@ module txps_tb;
     use_fixed_data = 1'b0;
     clk_wait(30);
     expect_clip(32'hFFFF_0001, "after 65,600 saturated cycles");
+    expect_clip(32'h0, "after a read of the full count");
+
+    // A read of the saturated count while clips go on returns FFFF0001, and
+    // CLIP counts again from its edge. The stream carries one read only,
+    // because every read while clipping keeps a hypothesis for each of its
+    // candidate edges, and a second one would multiply them.
+    @(negedge clk);
+    use_fixed_data = 1'b1;
+    fixed_data = CLIP_SYMBOLS;
+    set_stream(MODE_RANDOM, 100, 16, 0);
+    clk_wait(65600);
+    pin_clips = 0;
+    read_word(CLIP_ADDR, value);
+    if (value !== 32'hFFFF_0001)
+      fail($sformatf("CLIP %08h read in a saturated stream, expected FFFF0001", value));
+    clips_at_read = pin_clips;
+    clk_wait(100);
+    set_stream(MODE_IDLE, 0, 0, 0);
+    use_fixed_data = 1'b0;
+    clk_wait(30);
+    read_word(CLIP_ADDR, value);
+    $display("workload: CLIP %08h after a read in a saturated stream, %0d to %0d clips expected",
+             value, pin_clips - clips_at_read, pin_clips);
+    if (value[0] !== 1'b1 || value[15:1] !== '0 || value[31:16] < pin_clips - clips_at_read
+        || value[31:16] > pin_clips)
+      fail($sformatf("CLIP %08h after a read in a saturated stream, expected %0d to %0d clips",
+                     value, pin_clips - clips_at_read, pin_clips));
+    expect_clip(32'h0, "after a read of the clips since a read in a saturated stream");
   endtask
 
   task automatic test_reset_clk();
@@ -1705,15 +1759,25 @@ module txps_tb;
     set_stream(MODE_RANDOM, 100, 8, 5);
     clk_wait(100);
 
-    // hresetn alone keeps the clip status, read with no samples in flight
+    // hresetn alone keeps the clip status. Each read comes with no samples in
+    // flight, so the scoreboard's count since the first one is exact.
     set_stream(MODE_IDLE, 0, 8, 5);
     clk_wait(20);
     read_word(CLIP_ADDR, clip);
     if (clip[31:16] == 0) fail("no clips counted before hresetn");
+    model_clips = 0;
+    set_stream(MODE_RANDOM, 100, 8, 5);
+    clk_wait(60);
+    set_stream(MODE_IDLE, 0, 8, 5);
+    clk_wait(20);
+    if (model_clips == 0 || model_clips > 16'hFFFF)
+      fail($sformatf("%0d clips before hresetn", model_clips));
+    clip = {16'(model_clips), 15'd0, 1'b1};
     @(negedge hclk);
     hreset_hold = 4;
     hclk_wait(8);
     expect_clip(clip, "after hresetn alone");
+    expect_clip(32'h0, "after a second read");
     set_stream(MODE_RANDOM, 100, 8, 5);
     clk_wait(40);
 
@@ -1772,7 +1836,7 @@ module txps_tb;
     set_stream(MODE_RANDOM, 95, 10, 5);
     clk_wait(80);
 
-    for (int round = 0; round < 4; round++) begin
+    for (int round = 0; round < 5; round++) begin
       read_word(CLIP_ADDR, value);
       if (value[31:16] == 0) fail($sformatf("no clips counted before rst_n in round %0d", round));
       case (round)
@@ -1782,15 +1846,30 @@ module txps_tb;
         end
         1: id = issue(1'b1, DELAY_ADDR, 17);
         2: id = issue(1'b1, VERSION_ADDR, 10);
-        default: id = issue(1'b1, CLIP_ADDR, 1);
+        3: id = issue(1'b1, CLIP_ADDR, 1);
+        default: begin
+          // A CLIP read with clips to take
+          model_clips = 0;
+          clk_wait(60);
+          if (model_clips == 0) fail("no clips before the CLIP read cut by rst_n");
+          id = issue(1'b0, CLIP_ADDR, 32'hFFFF_FFFF);
+        end
       endcase
 
-      // rst_n falls while the write is on the bus
+      // rst_n falls while the transfer is on the bus. A read that the clk
+      // side completed before the reset may still answer OKAY.
       wait_state(id, STATE_PRESENTED);
       @(negedge clk);
       rst_hold = 10;
       wait_done(id, resp, value);
-      if (resp != RESP_ERROR) fail($sformatf("write in flight at rst_n answered %0d, expected ERROR", resp));
+      if (round < 4 && resp != RESP_ERROR)
+        fail($sformatf("write in flight at rst_n answered %0d, expected ERROR", resp));
+      if (round == 4) begin
+        $display("r1_reset_in_flight: CLIP read cut by rst_n answered %s",
+                 resp == RESP_OKAY ? $sformatf("OKAY with %08h", value) : $sformatf("%0d", resp));
+        if (resp != RESP_ERROR && resp != RESP_OKAY)
+          fail($sformatf("CLIP read in flight at rst_n answered %0d, expected ERROR or OKAY", resp));
+      end
 
       // An access right after the reset, ERROR only while the clk side is not ready
       wait_rst_release();
@@ -1954,10 +2033,13 @@ module txps_tb;
   endtask
 
   // A clear of CLIP with a single saturated output cycle one cycle before its
-  // edge, at it and one cycle after it, then rst_n at its edge. The edge is
-  // found from the pins with a SHIFT write of the same timing.
+  // edge, at it and one cycle after it, then the same for a read, which
+  // returns CLIP and clears it. Reads cut by hresetn and by rst_n after their
+  // edge, and rst_n at the edge of a clear. The edge is found from the pins
+  // with a SHIFT write of the same timing.
   task automatic test_clip_clear();
     logic [31:0] expected;
+    logic [31:0] value;
     longint      offset;
     longint      again;
     longint      start;
@@ -1980,10 +2062,10 @@ module txps_tb;
     expect_clip(32'h0, "with samples that never saturate");
 
     // The symbol of a clip one cycle before the edge goes on the pins offset - 8
-    // cycles after the start, which must still lie ahead
+    // cycles after the start, which must lie beyond the two early clips
     measure_write_cycle(offset);
     $display("clip_clear: a timed write ends cycle %0d after its start", offset);
-    if (offset < 9) fail($sformatf("timed write ends %0d cycles after its start", offset));
+    if (offset < 11) fail($sformatf("timed write ends %0d cycles after its start", offset));
 
     // Two saturated cycles well before the clear, then one next to its edge
     for (int distance = -1; distance <= 1; distance++) begin
@@ -1996,6 +2078,52 @@ module txps_tb;
       expected = distance < 0 ? 32'h0 : 32'h0001_0001;
       expect_clip(expected,
                   $sformatf("after a clear with a clip %0d cycles from its edge", distance));
+    end
+
+    // The same for a read, which returns the two early clips and one in the
+    // cycle before its edge
+    for (int distance = -1; distance <= 1; distance++) begin
+      timed_start(start);
+      clear_cycle = start + offset;
+      marked_cycles = '{start + 1, start + 2, clear_cycle + distance - 7};
+      timed_read(CLIP_ADDR, resp, value);
+      expected = distance < 0 ? 32'h0003_0001 : 32'h0002_0001;
+      if (resp != RESP_OKAY || value !== expected)
+        fail($sformatf("read with a clip %0d cycles from its edge answered %0d with %08h, %s %08h",
+                       distance, resp, value, "expected", expected));
+      clk_wait(20);
+      marked_cycles.delete();
+      expected = distance < 0 ? 32'h0 : 32'h0001_0001;
+      expect_clip(expected,
+                  $sformatf("after a read with a clip %0d cycles from its edge", distance));
+      expect_clip(32'h0, $sformatf("after two reads with a clip %0d cycles from the first edge",
+                                   distance));
+    end
+
+    // hresetn falls within the cycle that the edge of a read ends, so the
+    // read is taken there and the slave is reset before it completes. CLIP
+    // keeps only the clips of that cycle and the next. The first transfer
+    // after the reset must carry no clk-side operation.
+    for (int step = 0; step < 3; step++) begin
+      timed_start(start);
+      clear_cycle = start + offset;
+      marked_cycles = '{start + 1, start + 2, clear_cycle - 7, clear_cycle - 6};
+      fork
+        timed_read(CLIP_ADDR, resp, value);
+        begin
+          wait (cycle == clear_cycle);
+          @(negedge clk);
+          drop_hresetn(0.2 * step, 4);
+        end
+      join
+      if (resp != RESP_ABANDONED)
+        fail($sformatf("read of CLIP cut by hresetn answered %0d with %08h", resp, value));
+      read_word(DELAY_ADDR, value);
+      clk_wait(20);
+      marked_cycles.delete();
+      expect_clip(32'h0002_0001, $sformatf("after a read cut by hresetn %0.1f cycles before its edge",
+                                           0.5 - 0.2 * step));
+      expect_clip(32'h0, "after a read that followed a read cut by hresetn");
     end
 
     measure_write_cycle(again);
@@ -2015,9 +2143,158 @@ module txps_tb;
     marked_cycles.delete();
     wait_ready();
     expect_clip(32'h0, "after rst_n at the edge of a clear");
+
+    // rst_n reaches the domain one to six edges after the edge of a read. The
+    // clk side has completed the read, so it returns what it read, the clip
+    // of the cycle before its edge included, and rst_n clears CLIP.
+    for (int late = 1; late <= 6; late++) begin
+      load_version(16);
+      arm_swap(8'h80 + 8'(late));
+      clk_wait(20);
+      timed_start(start);
+      clear_cycle = start + offset;
+      marked_cycles = '{start + 1, start + 2, clear_cycle - 8};
+      rst_cycle_hold = 6;
+      rst_cycle = clear_cycle + late - 2;
+      timed_read(CLIP_ADDR, resp, value);
+      if (resp != RESP_OKAY || value !== 32'h0003_0001)
+        fail($sformatf("read cut by rst_n %0d edges after its own answered %0d with %08h, %s",
+                       late, resp, value, "expected OKAY with 00030001"));
+      wait_rst_release();
+      rst_cycle = -1;
+      marked_cycles.delete();
+      wait_ready();
+      expect_clip(32'h0, $sformatf("after rst_n %0d edges after the edge of a read", late));
+    end
     use_fixed_data = 1'b0;
     set_stream(MODE_IDLE, 0, 0, 0);
     clk_wait(30);
+  endtask
+
+  // Reads of CLIP at random gaps in a long stream of clipping and plain
+  // cycles, with 0, all ones or random data on ahb_wdata, among reads of
+  // every other register, of rows and of unmapped addresses, and writes of
+  // CLIP without bit 0. The counts read must add up to the clipping cycles
+  // of the stream. In a second stream, writes of 1 join them: the counts
+  // read since the last such write lie between the clips since its
+  // completion and those since its issue.
+  task automatic test_clip_reads();
+    logic [31:0] value;
+    longint      returned;
+    longint      issued;
+    longint      low;
+    longint      high;
+    longint      stop;
+    int          reads;
+    int          clears;
+    int          others;
+    int          action;
+
+    start_up();
+    write_clip_version(17);
+    write_word(DELAY_ADDR, 0);
+    write_word(SHIFT_ADDR, 0);
+    load_version(17);
+    @(negedge clk);
+    use_fixed_data = 1'b1;
+    fixed_data = '0;
+    set_stream(MODE_RANDOM, 100, 10, 0);
+    arm_swap(8'hB7);
+    clk_wait(30);
+    set_stream(MODE_IDLE, 0, 10, 0);
+    clk_wait(20);
+    write_word(CLIP_ADDR, 1);
+    expect_clip(32'h0, "before the streams of reads");
+
+    for (int phase = 0; phase < 2; phase++) begin
+      @(negedge clk);
+      model_clips = 0;
+      pin_clips = 0;
+      returned = 0;
+      low = 0;
+      high = 0;
+      reads = 0;
+      clears = 0;
+      others = 0;
+      clip_percent = 40;
+      set_stream(MODE_RANDOM, 90, 10, 0);
+      stop = cycle + (phase == 0 ? 6000 : 3000);
+      while (cycle < stop) begin
+        clk_wait(random_below(RANDOM_TEST, 40));
+        action = random_below(RANDOM_TEST, 10);
+        case (action)
+          0, 1, 2, 3: begin
+            // Data on ahb_wdata: none, all ones, or random
+            value = action == 0 ? '0 : action == 1 ? '1 : random_word(RANDOM_TEST);
+            access(1'b0, CLIP_ADDR, value);
+            if (value[15:1] !== '0 || value[0] !== (value[31:16] != 0))
+              fail($sformatf("CLIP %08h read in a stream", value));
+            returned += value[31:16];
+            reads++;
+          end
+          4: begin
+            if (phase == 1) begin
+              issued = model_clips;
+              write_word(CLIP_ADDR, random_word(RANDOM_TEST) | 32'h1);
+              low = model_clips;
+              high = issued;
+              returned = 0;
+              clears++;
+            end else begin
+              read_word(STATUS_ADDR, value);
+              others++;
+            end
+          end
+          5: begin
+            read_word(VERSION_ADDR + 13'(4 * random_below(RANDOM_TEST, 4)), value);
+            others++;
+          end
+          6: begin
+            read_word(row_addr(random_below(RANDOM_TEST, 2), 4 * 17 + random_below(RANDOM_TEST, 4),
+                               random_below(RANDOM_TEST, 2)), value);
+            others++;
+          end
+          7: begin
+            write_word(CLIP_ADDR, random_word(RANDOM_TEST) & ~32'h1);
+            others++;
+          end
+          8: begin
+            read_word(13'h1014 + 13'(4 * random_below(RANDOM_TEST, 1019)), value, RESP_ERROR);
+            others++;
+          end
+          default: begin
+            value = '0;
+            if (random_word(RANDOM_TEST) % 2)
+              read_word(CLIP_ADDR + 13'(1 + random_below(RANDOM_TEST, 3)), value, RESP_ERROR);
+            else
+              access(1'b0, CLIP_ADDR, value, RESP_ERROR, 3'(random_below(RANDOM_TEST, 2)));
+            others++;
+          end
+        endcase
+      end
+
+      // The last read comes with no samples in flight
+      set_stream(MODE_IDLE, 0, 10, 0);
+      clk_wait(30);
+      read_word(CLIP_ADDR, value);
+      returned += value[31:16];
+      reads++;
+      $display("clip_reads: %0d reads, %0d clears and %0d other transfers; %0d clips read, %s",
+               reads, clears, others, returned,
+               $sformatf("%0d to %0d expected", model_clips - low, model_clips - high));
+      $display("clip_reads: %0d clipping cycles by the scoreboard, %0d at the pins", model_clips,
+               pin_clips);
+      if (pin_clips != model_clips)
+        fail($sformatf("%0d clipping cycles at the pins, %0d by the scoreboard", pin_clips,
+                       model_clips));
+      if (returned < model_clips - low || returned > model_clips - high)
+        fail($sformatf("reads of CLIP returned %0d clips, expected %0d to %0d", returned,
+                       model_clips - low, model_clips - high));
+      if (model_clips < 1000) fail($sformatf("only %0d clipping cycles in a stream", model_clips));
+    end
+    clip_percent = 0;
+    use_fixed_data = 1'b0;
+    clk_wait(20);
   endtask
 
   task automatic test_first_samples();
@@ -2138,6 +2415,10 @@ module txps_tb;
     logic [12:0] unmapped [6] = '{13'h1014, 13'h1018, 13'h1020, 13'h1800, 13'h1ABC, 13'h1FFC};
     logic [12:0] near_clip [8] = '{13'h1014, 13'h1030, 13'h1050, 13'h1090, 13'h1110, 13'h1210,
                                    13'h1410, 13'h1810};
+    logic [12:0] burst_addr [3] = '{STATUS_ADDR, CLIP_ADDR, 13'h1014};
+    logic [31:0] burst_data [3];
+    logic [31:0] write_data;
+    int          burst [3];
     int          id;
     int          resp;
 
@@ -2244,7 +2525,9 @@ module txps_tb;
     end
     wait_done(id, resp, value);
 
-    // CLIP answers at 0x1010 only, and only a word write with bit 0 set clears it
+    // CLIP answers at 0x1010 only. A word read or a word write with bit 0 set
+    // clears it, and no other transfer does. Every sample of the stream clips,
+    // so the pins give the count.
     write_clip_version(34);
     write_word(SHIFT_ADDR, 0);
     write_word(DELAY_ADDR, 0);
@@ -2259,6 +2542,14 @@ module txps_tb;
     read_word(CLIP_ADDR, clip);
     if (clip[0] !== 1'b1 || clip[31:16] == 0)
       fail($sformatf("CLIP %08h after saturated samples", clip));
+    expect_clip(32'h0, "after a read");
+    pin_clips = 0;
+    set_stream(MODE_RANDOM, 70, 12, 0);
+    clk_wait(40);
+    set_stream(MODE_IDLE, 0, 12, 0);
+    clk_wait(20);
+    if (pin_clips == 0) fail("no clipping samples after the read");
+    clip = {16'(pin_clips), 15'd0, 1'b1};
     write_word(CLIP_ADDR, 0);
     write_word(CLIP_ADDR, 32'hFFFF_FFFE);
     foreach (near_clip[index]) begin
@@ -2275,9 +2566,53 @@ module txps_tb;
       access(1'b1, CLIP_ADDR, value, RESP_ERROR, 3'(size));
       access(1'b0, CLIP_ADDR, value, RESP_ERROR, 3'(size));
     end
-    expect_clip(clip, "after writes that must not clear it");
+    expect_clip(clip, "after transfers that must not clear it");
+    set_stream(MODE_RANDOM, 70, 12, 0);
+    clk_wait(40);
+    set_stream(MODE_IDLE, 0, 12, 0);
+    clk_wait(20);
     write_word(CLIP_ADDR, 1);
     expect_clip(32'h0, "after a clear");
+
+    // Reads with data on ahb_wdata clear CLIP as a read with 0 does
+    write_data = 32'hFFFF_FFFF;
+    for (int step = 0; step < 2; step++) begin
+      pin_clips = 0;
+      set_stream(MODE_RANDOM, 70, 12, 0);
+      clk_wait(40);
+      set_stream(MODE_IDLE, 0, 12, 0);
+      clk_wait(20);
+      if (pin_clips == 0) fail("no clipping samples before a read with data");
+      expect_clip({16'(pin_clips), 15'd0, 1'b1},
+                  $sformatf("read with %08h on ahb_wdata, clips since the last read", write_data),
+                  write_data);
+      write_data = random_word(RANDOM_TEST);
+    end
+    expect_clip(32'h0, "after reads with data on ahb_wdata");
+
+    // Back-to-back reads of STATUS, CLIP and the first unmapped word while
+    // clips go on. The next read of CLIP returns only the clips after the
+    // edge of the one in the burst.
+    pin_clips = 0;
+    set_stream(MODE_RANDOM, 70, 12, 0);
+    clk_wait(30);
+    foreach (burst_addr[index]) burst[index] = issue(1'b0, burst_addr[index], '0);
+    foreach (burst[index]) begin
+      wait_done(burst[index], resp, burst_data[index]);
+      if (resp != (index < 2 ? RESP_OKAY : RESP_ERROR))
+        fail($sformatf("read of %04h in a burst answered %0d", burst_addr[index], resp));
+    end
+    clk_wait(40);
+    set_stream(MODE_IDLE, 0, 12, 0);
+    clk_wait(20);
+    read_word(CLIP_ADDR, value);
+    $display("ahb_errors: CLIP %08h in a burst and %08h after it, %0d clipping cycles at the pins",
+             burst_data[1], value, pin_clips);
+    if (burst_data[1][31:16] == 0 || value[31:16] == 0
+        || burst_data[1][31:16] + value[31:16] != pin_clips)
+      fail($sformatf("CLIP %08h in a burst and %08h after it, expected %0d clips in all",
+                     burst_data[1], value, pin_clips));
+    expect_clip(32'h0, "after a read that followed a burst");
     use_fixed_data = 1'b0;
     set_stream(MODE_RANDOM, 70, 12, 0);
 
@@ -2935,13 +3270,14 @@ module txps_tb;
       "ahb_errors":            test_ahb_errors();
       "sync_bus":              test_sync_bus();
       "swap_timing", "swap_requests", "reset_edges", "tap_write_at_rst", "write_at_hreset",
-      "read_at_rst", "first_after_hreset", "clip_clear": ;
+      "read_at_rst", "first_after_hreset", "clip_clear", "clip_reads": ;
       default:                 fail($sformatf("unknown test %s", test_name));
     endcase
 
     // Runs of several parts. Every task call is compiled inline, so each
     // part has one call whichever run it belongs to.
     if (test_name == "bulk_delay" || test_name == "clip_clear") test_clip_clear();
+    if (test_name == "workload" || test_name == "clip_reads") test_clip_reads();
     if (test_name == "swap_timing") test_swap_timing();
     if (test_name == "swap_timing" || test_name == "swap_requests") test_swap_requests();
     if (test_name == "reset_edges" || test_name == "tap_write_at_rst") test_tap_write_at_rst();

@@ -51,6 +51,7 @@ package txps_tb_pkg;
     logic                   clip_taken;
     logic                   clipped;
     logic [15:0]            clips;
+    logic [31:0]            clip_before;
     tap_set_t               shadow;
     tap_set_t               active;
     slot_t                  inreg;
@@ -233,6 +234,7 @@ package txps_tb_pkg;
     end
 
     // Clip status, from the samples on the pins in the cycle that ends here
+    next.clip_before = clip_word(state);
     next.clip_taken = state.clip_hit;
     if (state.clip_hit) begin
       next.clipped = 1'b1;
@@ -262,6 +264,16 @@ package txps_tb_pkg;
     return next;
   endfunction
 
+  // A clip taken at the edge of the clear is kept
+  function automatic state_t clear_clip(state_t state);
+    state_t next;
+    next = state;
+    next.clipped = state.clip_taken;
+    next.clips = {15'd0, state.clip_taken};
+    next.clip_before = '0;
+    return next;
+  endfunction
+
   // Register writes as seen by the data path
   function automatic state_t apply_write(state_t state, logic [12:0] addr, logic [31:0] data);
     state_t next;
@@ -276,9 +288,23 @@ package txps_tb_pkg;
     end else if (addr == SHIFT_ADDR) begin
       next.shift = clamp_shift(data);
     end else if (addr == CLIP_ADDR && data[0]) begin
-      // A clip taken at the edge of the clear is kept
-      next.clipped = state.clip_taken;
-      next.clips = {15'd0, state.clip_taken};
+      next = clear_clip(next);
+    end
+    return next;
+  endfunction
+
+  // A read of CLIP returns it as it stood in the cycle that the edge ends,
+  // then clears it as a write of 1 does. STATUS is taken as it stands after
+  // the edge.
+  function automatic state_t apply_read(state_t state, logic [12:0] addr);
+    state_t next;
+    next = state;
+    next.op_done = 1'b1;
+    if (addr == CLIP_ADDR) begin
+      next.read_value = state.clip_before;
+      next = clear_clip(next);
+    end else begin
+      next.read_value = status_word(state);
     end
     return next;
   endfunction
