@@ -234,6 +234,94 @@ test or run that covers them.
 |     |          | saturated output) and read as a    |                                | cycles``)                       |
 |     |          | few clips.                         |                                |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R27 | high     | The scoreboard modelled a read of  | The scoreboard keeps CLIP as   | ``+test=workload`` (reads of    |
+|     |          | CLIP without a clear. After a      | it stood before each edge. A   | CLIP while samples flow, and    |
+|     |          | first read returned N and cleared  | read returns that word and     | part ``clip_reads``) and        |
+|     |          | CLIP, every later read was checked | then loads the clip of its own | ``+test=reset_hclk``            |
+|     |          | against N plus new clips and       | edge, as a clear by a write    |                                 |
+|     |          | failed. Returning the old word and | does.                          |                                 |
+|     |          | then loading the clip of the       |                                |                                 |
+|     |          | read's edge from the state after   |                                |                                 |
+|     |          | that edge counts that clip twice,  |                                |                                 |
+|     |          | and an RTL that does so would      |                                |                                 |
+|     |          | pass.                              |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R28 | high     | The model and the vector file      | The model clears on a read.    | ``+test=vectors`` and the       |
+|     |          | followed release 1.1: a read, a    | The program writes 0 and       | model's self-test               |
+|     |          | write of 0 and a second read       | FFFFFFFE after a clipping      |                                 |
+|     |          | expected the same word, which the  | stream with no read before     |                                 |
+|     |          | new RTL returns as 0. Once         | them, and each clear by a      |                                 |
+|     |          | corrected, writes of 0 that follow | write follows clips. The       |                                 |
+|     |          | a read would find nothing to clear | vectors were generated again.  |                                 |
+|     |          | and prove nothing.                 |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R29 | high     | Two directed checks read CLIP as a | No reference read. The checks  | ``+test=reset_hclk`` and        |
+|     |          | reference and expected the same    | count the clips at the pins,   | ``+test=ahb_errors``            |
+|     |          | word after ``hresetn`` and after   | read CLIP once against that    |                                 |
+|     |          | writes that must not clear it.     | count, and require a second    |                                 |
+|     |          | With the read clear both read 0,   | read to give 0.                |                                 |
+|     |          | and expecting 0 would pass a       |                                |                                 |
+|     |          | design that clears on ``hresetn``  |                                |                                 |
+|     |          | or on a write of 0.                |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R30 | medium   | The interface definition said that | Section 7.5 now defines one    | A document fix. The table is    |
+|     |          | a read returns CLIP as it stands   | edge R for the read data and   | checked under R31               |
+|     |          | after an edge R, so a clip in the  | the clear, with a table of a   |                                 |
+|     |          | cycle that R ends would be         | single clip next to it.        |                                 |
+|     |          | returned. The plan returns it      | Sections 7.1, 7.2, 8.3, 9.1,   |                                 |
+|     |          | after the read, in the register.   | 9.2 and the specification,     |                                 |
+|     |          | Both cannot stand.                 | section 3.3, follow.           |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R31 | medium   | No run placed a read next to a     | No change. A timed read, its   | ``+test=bulk_delay``, part      |
+|     |          | clip. A read clear that loads 0    | edge measured with a SHIFT     | ``clip_clear``                  |
+|     |          | (loses the clip of R's cycle),     | write, with one clip in the    |                                 |
+|     |          | read data taken after the clear    | cycle before, in and after the |                                 |
+|     |          | (counts it twice) or a clear one   | cycle that R ends.             |                                 |
+|     |          | edge late would all pass.          |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R32 | medium   | A read of CLIP cut by ``hresetn``  | No change in the RTL. The      | ``+test=bulk_delay``, part      |
+|     |          | after it reached the clk side      | interface definition, section  | ``clip_clear``: three reads cut |
+|     |          | clears CLIP at R, and the host     | 9.2, and the integration notes | by ``hresetn``, then the count  |
+|     |          | gets no data. No run had this      | state the loss.                | from R's cycle on               |
+|     |          | case.                              |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R33 | medium   | The bench read with 0 on           | No change in the RTL, whose    | ``+test=ahb_errors``: reads of  |
+|     |          | ``ahb_wdata``, so every read had   | read clear ignores the data.   | CLIP with all ones and with     |
+|     |          | ``access_wdata[0]`` low. A decode  | The bench reads CLIP with all  | random data on ``ahb_wdata``;   |
+|     |          | ``access_write ==                  | ones and with random data in   | ``+test=workload``, part        |
+|     |          | access_wdata[0]`` passed every     | the data phase.                | ``clip_reads``, with such data  |
+|     |          | run, yet a read with bit 0 high on |                                | on its reads                    |
+|     |          | the bus would not clear.           |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R34 | low      | A read of CLIP that answers ERROR  | No change. The counts taken    | ``+test=r1_reset_in_flight``,   |
+|     |          | can have passed R when ``rst_n``   | are ones that ``rst_n`` clears | round 4: a CLIP read cut by     |
+|     |          | cuts it, and ``rst_n`` may clear   | anyway. Section 9.1 states it. | ``rst_n`` (ERROR or OKAY, then  |
+|     |          | the acknowledge before ``hclk``    |                                | 0), and ``+test=bulk_delay``,   |
+|     |          | sees it, so a read completed on    |                                | part ``clip_clear``: ``rst_n``  |
+|     |          | the clk side can still answer      |                                | one to six edges after R        |
+|     |          | ERROR.                             |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R35 | low      | At 65,535 with a clip every cycle  | No change. Section 7.5 states  | ``+test=workload``: one read in |
+|     |          | a read returns FFFF0001 and leaves | the meaning of 65,535.         | a second saturated stream       |
+|     |          | 00010001, so 65,535 means 65,535   |                                | (FFFF0001), then the count      |
+|     |          | or more. No run read CLIP while    |                                | since its edge, then 0          |
+|     |          | the count was saturated.           |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R36 | medium   | Software of release 1.1 loses      | No change in the RTL. The      | No run. ``+test=workload``,     |
+|     |          | counts: two reads to fetch flag    | integration notes, section     | part ``clip_reads``, mixes      |
+|     |          | and count, a read followed by a    | 9.3, ask for one read into a   | reads and write clears against  |
+|     |          | write-back, or two agents that     | variable, no write-back and    | the model                       |
+|     |          | read CLIP each get only part of    | one owner.                     |                                 |
+|     |          | the count.                         |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| R37 | medium   | A debugger view, a dump of the     | No change in the RTL, which    | ``+test=ahb_errors``: reads of  |
+|     |          | register page or a burst through   | clears on an accepted 32-bit   | 0x100C, 0x1010 and 0x1014 back  |
+|     |          | 0x1010 reads CLIP and clears it,   | read of 0x1010 only. The       | to back while clipping, then    |
+|     |          | and a master that drops a burst on | integration notes ask for CLIP | the count after them, summed    |
+|     |          | the ERROR at 0x1014 drops the      | to be marked as                | against the pins                |
+|     |          | count too.                         | read-sensitive.                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+
 
 
 The testbench runs are selected by the ``+test`` plusarg. The other entries
@@ -254,6 +342,17 @@ access path, and checked each against the plan and the changed RTL. Only
 R18 needed a change, to the interface definition, which now gives the cycle
 in which a SHIFT write shows on the pins. The others hold for the plan as
 written, and each is covered by the run named in the table.
+
+The findings R27 to R37 came from a reading of the change plan of release
+1.2, in which a read of CLIP clears it. The reading worked the read against
+a clip in the cycles around its edge, reads cut by either reset, reads that
+the bench itself issues and reads that software or a debugger may issue
+without meaning to. The RTL held in every case. R27 to R29 were faults of
+the bench, the model and the vectors, which still followed release 1.1,
+and were fixed with the release. R30 needed a change to the interface
+definition. The others hold for the plan as written, and each is covered
+by the run named in the table, R36 and R37 also by the integration notes,
+section 9.3.
 
 The same reading also held that sign-off in ``shift`` mode leaves every
 register behind a clock gate untimed, because the mode holds the gates'
@@ -293,3 +392,12 @@ The limits of shifts 0 to 4 are met exactly in each of the 16 slots, on both
 parts (``+test=vectors``). Reads of CLIP while samples flow are checked
 against the model at every clk edge between request and response, since
 the bench cannot tell which edge the read used.
+
+The read clear of release 1.2 is found, like the write clear, with a timed
+SHIFT write. A read cut by ``rst_n`` one edge after its edge R can answer
+ERROR at one ``hclk`` phase although the clk side executed it (interface
+definition, section 9.1). The timed reads of ``+test=bulk_delay`` meet only
+the phase that answers OKAY, and the round of ``+test=r1_reset_in_flight``
+answered ERROR at seed 1, so each outcome is met by one run only. No RTL
+fault was found that only the cases of R34 or R37 catch, since ``rst_n``
+clears CLIP in any case and 0x1014 never reaches the clk side.

@@ -375,7 +375,7 @@ Registers               7,012                                 7,045 (33 for CLIP
 Scan chains 0 to 6      981 or 982 flops each                 981 to 996 flops (section 6)
 Spare cells             none                                  480 in 32 clusters (section 8.2)
 ``clk`` insertion, SS   322.6 ps                              324.9 ps
-Latest ``clk`` sink, SS 363.0 ps (SRAM clock pins)            346.2 ps
+Latest sink, SS         363.0 ps (SRAM clock pins)            346.2 ps
 ======================  ====================================  ====================================
 
 A user of release 1.0 changes software only. Code that relied on an ERROR
@@ -444,8 +444,103 @@ The minimum and maximum are the earliest early and latest late arrival,
 and the mean takes each sink midway, as the specification, section 6.2,
 defines it. ``hclk`` is unchanged (65.2 / 73.1 / 80.1 ps at SS).
 
-9 Not yet checked
-=================
+9 Release 1.2
+=============
+
+9.1 What changed
+----------------
+
+Release 1.2 makes a read of CLIP clear it (interface definition, section
+7.5). It was built as a metal-only ECO on the routed layout of release 1.1:
+two spare cells of cluster 5 take the new term of the clear, and only the
+wiring on M1 to M3 and the V1 and V2 cuts change. Every cell, fill and tap
+stays where it was, at its size, and the pins, the outline, the abstract,
+the clock tree and every layer from V3 up are those of release 1.1. The
+changes that a chip team sees are listed below.
+
+======================  ====================================  ====================================
+Item                    Release 1.1                           Release 1.2
+======================  ====================================  ====================================
+Read of CLIP            returns CLIP, no side effect          returns CLIP and clears it
+Write of CLIP           bit 0 set clears                      unchanged
+Samples, latency, pins  --                                    unchanged
+Cells and placement     --                                    unchanged (0 added, removed, moved, resized)
+Masks                   --                                    M1, V1, M2, V2 and M3 change
+Spare cells             480 in 32 clusters                    2 in use, 446 logic cells and flops left
+======================  ====================================  ====================================
+
+A user of release 1.1 changes software only, as section 9.3 describes. The
+chip's floorplan, grid, clock tree, sync bus, scan patterns and abstract
+stay as they are.
+
+9.2 The fix
+-----------
+
+In the release 1.1 netlist the clear of CLIP is one AND3 gate of the
+address match, the access strobe, ``access_write`` and ``access_wdata[0]``,
+with ``access_write`` entering through an OA211 gate that feeds the AND3
+alone. The fix feeds both gates, in place of ``access_write`` and
+``access_wdata[0]``, with the term ``!access_write | access_wdata[0]``,
+made by a spare INVx1 (``spare_5_1``) and a spare NAND2x1 (``spare_5_6``)
+of cluster 5, 7.7 um from the AND3. The plan, with the nets cut and the
+reason for each connection, is ``flow/metal_eco.toml``.
+
+Four pins left their nets (the AND3's A, the OA211's C and three inputs
+of the spare cells on the cluster's tie net), and their wire on M1 to M3
+was removed back to the nearest joint. The four nets that gain pins were
+routed on M2 and M3 around the rest of the layout held fixed, and the
+wire of the two existing nets was kept as it was, with branches added.
+One M3 stub of the cut ``access_wdata[0]`` net stays where it lands on an
+M4 via of that net, so that M3 and V3 stay as drawn there. The close-up
+below shows the kept wire of the changed nets in blue, the removed wire in
+red and the new wire in green, with the spare cells in yellow; the other
+nets are not drawn.
+
+.. image:: figures/txps_patch_1_2.png
+
+The masks that change are M1 (via landings only), V1, M2, V2 and M3. The
+sign-off command's frozen check holds every other layer, the cells and
+their places, the fill, the pins and the clock tree to release 1.1.
+
+9.3 Software
+------------
+
+Each read of CLIP now returns the clips since the previous read or clear
+and clears them, and the counts of successive reads add up to every
+clipping cycle between them. Software must therefore:
+
+- read CLIP once and take CLIPPED and CLIPS from that one word, since a
+  second read returns only the clips after the first;
+- drop the write-back of 1 that release 1.1 needed after a read, which now
+  clears only the clips between the read and the write;
+- let one agent own CLIP, since two readers each get part of the count;
+- mark CLIP in the chip's register description as cleared by a read, so
+  that debugger views and register dumps skip it, and never reach it by a
+  burst or a wide access, which reads it and may drop the data on the
+  ERROR at 0x1014;
+- treat the counts as lost when ``hresetn`` cuts a read of CLIP in flight.
+  The clk side may complete the read and clear CLIP, and the host then
+  gets no data. Software that needs every clip reads CLIP once after the
+  fabric reset and counts the interval before it as clipped, with an
+  unknown count. A read cut by ``rst_n`` loses nothing more, because
+  ``rst_n`` clears CLIP.
+
+A CLIPS value of 65,535 means 65,535 or more clipping cycles since the
+last read or clear.
+
+9.4 Spare cells left
+--------------------
+
+The fix uses two of the 480 spare cells. Cluster 5 keeps its tie cell,
+one INVx1, the INVx4, both buffers, one NAND2x1, both NOR2x1, the AOI21,
+the OAI21, the XOR2 and both flops, and the other 31 clusters are whole,
+as section 8.2 lists them. Every register still lies within 18.68 um of a
+cluster's centre, taken from the cells that stay spare (``make
+check-spares``, limit 20 um); the used cells are counted as used, and
+their inputs are no longer tied.
+
+10 Not yet checked
+==================
 
 The following points are not yet checked:
 

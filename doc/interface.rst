@@ -343,7 +343,7 @@ value may never reach the host. If ``rst_n`` cuts it, the reset clears CLIP
 as well, and the transfer ends as section 9.1 states. If ``hresetn`` alone
 cuts it, the clk side completes the read at R but the slave returns no
 data (section 9.2), so the clips counted before R are lost, and CLIP counts
-on from R. The integration notes, section 8, give the handling that this
+on from R. The integration notes, section 9.3, give the handling that this
 asks of software.
 
 8 AHB-Lite slave
@@ -422,8 +422,10 @@ clears the holding register (section 7.3). A transfer in
 the first hclk cycle after ``rst_n`` rises gets ERROR, because the clk side
 is not yet ready. The clk side is ready again at most 12 hclk cycles after
 ``rst_n`` rises, and from then on transfers complete normally. The hclk domain keeps its state apart from the
-transfer in flight. A read of CLIP that the clk side completed before the
-reset has cleared CLIP, which the reset clears in any case.
+transfer in flight. The clk side has completed a transfer in this sense
+once its acknowledge has reached the hclk side. A read of CLIP that the clk
+side executed before the reset may therefore end with ERROR and still have
+cleared CLIP, which the reset clears in any case.
 
 9.2 hresetn alone
 -----------------
