@@ -6,7 +6,7 @@ include = ["signoff/txps.limits.toml", "signoff/txps.frozen.toml"]
 design  = "design.json"
 
 [files]
-synth = "build/txps/eco/synth/txps.v"
+synth = "build/txps/fix/synth/txps.v"
 def   = "build/txps/final/txps.def"
 gds   = "build/txps/final/txps.gds"
 
@@ -27,11 +27,15 @@ sdc  = ["constraints/txps_shift.sdc"]
 # Power
 # -----------------------------------------------------------------------------
 
-# The workload run ends with 65,600 cycles of one saturating symbol pattern
-# that checks the clip count's ceiling; power is taken on the sustained
-# random stream before it.
+# Power is taken on the sustained random stream of the workload run, from
+# the start of its rate measurement, 200 cycles after the first symbols with
+# the filter history full, to its end. Before it lie reset, the tap store
+# writes and a version load with no symbols in the filter; after it the
+# clip checks and two streams of 65,600 cycles of one saturating symbol
+# pattern, which hardly toggle.
 [power]
-to_ns = "workload_end_ns"
+from_ns = "stream_start_ns"
+to_ns   = "workload_end_ns"
 
 # -----------------------------------------------------------------------------
 # Macros
