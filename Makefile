@@ -307,9 +307,11 @@ $(PLACE_DIR)/placed.png: $(PLACE_DIR)/txps.def flow/picture.tcl
 # Continuous integration
 # -----------------------------------------------------------------------------
 
-# Function checks of the sign-off command, then the flow to the final
-# layout and its own checks. Each target runs even when an earlier one failed.
-CI_TARGETS := signoff-function check-floorplan check-floorplan-bad equivalence early final \
+# Function checks of the sign-off command on cores of their own, beside the
+# flow to the final layout and its own checks. Each target runs even when an
+# earlier one failed.
+CI_FUNCTION_CPUS ?= 8-11
+CI_TARGETS := check-floorplan check-floorplan-bad equivalence early final metal-eco-bad \
               check-clock-tree check-slvt check-utilization check-scan check-reset checks-bad \
               check-abutment check-abutment-bad
 
@@ -329,11 +331,17 @@ record: final
 	$(PIN) signoff run signoff/txps.toml --record --out build/signoff/record -j $(THREADS)
 
 ci:
-	@passed=0; failed=0; \
+	@mkdir -p $(BUILD)
+	@( $(MAKE) --no-print-directory signoff-function CPUS=$(CI_FUNCTION_CPUS) THREADS=4 > $(BUILD)/ci_function.log 2>&1; \
+	   echo $$? > $(BUILD)/ci_function.status ) & \
+	passed=0; failed=0; \
 	for target in $(CI_TARGETS); do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
 	done; \
+	wait; cat $(BUILD)/ci_function.log; \
+	if [ "$$(cat $(BUILD)/ci_function.status)" = 0 ]; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "ci: signoff-function failed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
