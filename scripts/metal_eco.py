@@ -625,38 +625,22 @@ def check(args):
 # Command line
 # -----------------------------------------------------------------------------
 
+# Options of each step, all required
+STEPS = {
+    "patch":   ("platform", "plan", "start", "out", "changed", "report"),
+    "scratch": ("platform", "plan", "patched", "changed", "out", "lef", "route"),
+    "splice":  ("platform", "plan", "start", "patched", "routed", "changed", "route", "out", "report"),
+    "check":   ("log", "changed", "report"),
+}
+
+
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Metal-only ECO on spare cells: patch, scratch copy, splice, check.")
     commands = parser.add_subparsers(dest="command", required=True)
-    first = commands.add_parser("patch")
-    first.add_argument("--platform", required=True)
-    first.add_argument("--plan", required=True)
-    first.add_argument("--start", required=True)
-    first.add_argument("--out", required=True)
-    first.add_argument("--changed", required=True)
-    first.add_argument("--report", required=True)
-    second = commands.add_parser("splice")
-    second.add_argument("--platform", required=True)
-    second.add_argument("--plan", required=True)
-    second.add_argument("--start", required=True)
-    second.add_argument("--patched", required=True)
-    second.add_argument("--routed", required=True)
-    second.add_argument("--changed", required=True)
-    second.add_argument("--route", required=True)
-    second.add_argument("--out", required=True)
-    second.add_argument("--report", required=True)
-    third = commands.add_parser("scratch")
-    third.add_argument("--platform", required=True)
-    third.add_argument("--plan", required=True)
-    third.add_argument("--patched", required=True)
-    third.add_argument("--changed", required=True)
-    third.add_argument("--out", required=True)
-    third.add_argument("--lef", required=True)
-    third.add_argument("--route", required=True)
-    fourth = commands.add_parser("check")
-    fourth.add_argument("--log", required=True)
-    fourth.add_argument("--changed", required=True)
-    fourth.add_argument("--report", required=True)
+    for step, options in STEPS.items():
+        command = commands.add_parser(step)
+        for option in options:
+            command.add_argument(f"--{option}", required=True)
     args = parser.parse_args()
     try:
         if args.command == "check":
