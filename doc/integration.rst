@@ -471,7 +471,10 @@ Spare cells             480 in 32 clusters                    2 in use, 446 logi
 
 A user of release 1.1 changes software only, as section 9.3 describes. The
 chip's floorplan, grid, clock tree, sync bus, scan patterns and abstract
-stay as they are.
+stay as they are. The views of release 1.2, written by the same targets
+from its final layout, gave the figures of sections 7.2 and 7.3 again
+(run 50's layout): the clock tree arcs, the worst Liberty gaps and the
+hand-off SDC slacks did not move.
 
 9.2 The fix
 -----------
@@ -493,8 +496,10 @@ wire of the two existing nets was kept as it was, with branches added.
 One M3 stub of the cut ``access_wdata[0]`` net stays where it lands on an
 M4 via of that net, so that M3 and V3 stay as drawn there. The close-up
 below shows the kept wire of the changed nets in blue, the removed wire in
-red and the new wire in green, with the spare cells in yellow; the other
-nets are not drawn.
+red and the new wire in green, with the spare cells in yellow and the
+outline of tap store 0 in the middle; the other nets are not drawn. It
+spans 18 to 50 um in x and 40 to 50 um in y and is made by ``make
+figure``.
 
 .. image:: figures/txps_patch_1_2.png
 

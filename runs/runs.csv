@@ -36,3 +36,16 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 35,15_release_1_1.rst,signoff,32,52194,func,68.8,0.0,-,0.0,12.7,-,0,11338,46.0,whole sign-off of run 34 with --record: SIGNOFF PASS; power averaged over the clip count's saturated stream too (39.5 mW)
 36,15_release_1_1.rst,signoff,32,52194,func,68.8,0.0,-,0.0,12.7,-,0,11338,46.0,power on the sustained stream (62.0 mW); whole sign-off with --record: SIGNOFF PASS; runs/signoff.csv renewed
 37,15_release_1_1.rst,signoff,32,52194,func,68.8,0.0,-,0.0,12.7,-,0,11338,46.0,make signoff in a clean checkout of release commit b95a9ad: start DEF identical to release 1.0; --release SIGNOFF PASS (frozen included) and every own check; release 1.1
+38,16_release_1_2.rst,metal-eco,32,-,-,-,-,-,-,-,-,-,-,46.0,scratch copy with other nets special; routing layers M2-M3: both existing nets rerouted in full; M4 M5 V3 V4 changed
+39,16_release_1_2.rst,metal-eco,32,-,-,-,-,-,-,-,-,-,-,46.0,no routing layer limit: old wire kept but new wire on M4 to M8
+40,16_release_1_2.rst,metal-eco,32,-,-,-,-,-,-,-,-,-,-,46.0,M4-M7 at zero global-route capacity: new wire still on M4 to M6
+41,16_release_1_2.rst,metal-eco,32,-,-,-,-,-,-,-,-,6,-,46.0,kept wire above M3 as special wiring of the same net: not taken as joined; old M4 wire left floating
+42,16_release_1_2.rst,metal-eco,32,-,-,-,-,-,-,-,-,-,-,46.0,block pin with a shape on each kept landing: DRT-0302 stops the router
+43,16_release_1_2.rst,metal-eco,32,-,-,-,-,-,-,-,-,0,-,46.0,stand-in cell pin on the landings: kept M2/M3 wire rerouted; 5.6 um ring; one bare M3 landing
+44,16_release_1_2.rst,metal-eco,32,-,-,-,-,-,-,-,-,59,-,46.0,all kept wire special with a stand-in pin over it; reached pins off the scratch nets; scratch markers only
+45,16_release_1_2.rst,metal-eco,32,-,-,-,-,-,-,-,-,-,-,46.0,reached pins left on the special nets: routed again (105 new elements on the tie net)
+46,16_release_1_2.rst,metal-eco,32,-,-,-,-,-,-,-,-,3,-,46.0,only nets that gain pins routed: 3 dead ends in the patched layout
+47,16_release_1_2.rst,final,32,52194,func,39.0,0.0,765.1,0.0,12.7,-,1,-,46.0,cuts pruned to the nearest joint: 1 dead end; only M1 V1 M2 V2 M3 change; release 1.2 layout
+48,16_release_1_2.rst,signoff,32,52194,func,-,-,-,-,-,-,0,-,46.0,frozen equiv rtl routing drc alone on run 47: all pass; DRC windows hold none of the fix's shapes
+49,16_release_1_2.rst,signoff,32,52194,func,-,-,-,-,-,-,-,-,46.0,power and IR on the sustained stream 1312-5245 ns: release 1.1 and 1.2 both 71.26 mW; drop 1.43/2.49%
+50,16_release_1_2.rst,signoff,32,52194,func,68.8,0.0,-,0.0,12.7,-,0,11338,46.0,whole sign-off with --record: SIGNOFF PASS; frozen 0 added/removed/resized/moved and 5 nets; runs/signoff.csv renewed

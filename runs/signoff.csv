@@ -1,5 +1,6 @@
 name,figure,value
 txps,bench_latency_cycles,7
+txps,bench_stream_start_ns,1312
 txps,bench_symbols_per_cycle,8
 txps,bench_workload_end_ns,5245
 txps,cell_area_um2,9647.54
@@ -10,8 +11,8 @@ txps,exceptions,14
 txps,hold_slack_ns,0.012736
 txps,max_delays_ns,11
 txps,period_ns,1
-txps,power_mw,62.0415
+txps,power_mw,71.2585
 txps,setup_slack_ns,0.068827
-txps,synth_cells,52311
+txps,synth_cells,52332
 txps,timed_endpoints,29564
-txps,wire_length_um,548825
+txps,wire_length_um,548858

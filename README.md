@@ -11,40 +11,37 @@ AHB-Lite slave on a 500 MHz fabric clock reaches the stores and registers.
 
 ![Routed layout](doc/figures/txps_final.png)
 
-The picture is the routed design of run 34, release 1.1: tap stores upright
-in their own halves with pins east, bulk-delay files beside the west symbol
+The picture is the routed design of release 1.2 (run 50; its cells
+and placement are those of run 34, release 1.1): tap stores upright in
+their own halves with pins east, bulk-delay files beside the west symbol
 pins, the 16 lanes' sample pins in stripes on the east edge and the sync
-pins near the east end of the north and south edges. It is made by
-`make figure` from the final DEF.
+pins near the east end of the north and south edges. It is made by `make
+figure` from the final DEF, with the close-up of the release 1.2 fix
+(integration notes, section 9.2).
 
 ## Status
 
-This is **release 1.1** of the macro. It adds the CLIP status register at
-0x1010 (interface definition, section 7.5), which tells software whether
-the SHIFT setting clips, to release 1.0 (commit 1c68ba7). Release 1.0's
-README named a tag `v1.0`; that tag was not kept in the repository, and
-release 1.0 is the commit alone. Release 1.1 is a functional ECO on the
-routed layout of release 1.0: `make final` rebuilds release 1.0 from its
-own RTL as the start, synthesizes the new RTL with the same settings,
-patches the changed fan-in cones into the routed database and routes the
-touched nets (`runs/15_release_1_1.rst`, section 2). The pins, their places
-and order, the outline, the placement of every cell and the clock tree of
-release 1.0 are kept, and the sign-off command checks that under
-`[frozen]`.
+This is **release 1.2** of the macro. A read of the CLIP status register
+at 0x1010 now returns it and clears it in one step (interface definition,
+section 7.5), so that software no longer loses the clips between its read
+and its clear. Release 1.2 is a metal-only ECO on the routed layout of
+release 1.1 (commit b95a9ad), which was a functional ECO on release 1.0
+(commit 1c68ba7; its README named a tag `v1.0`, which was not kept).
+`make final` rebuilds release 1.0 from its own RTL, applies the release
+1.1 ECO and then the release 1.2 fix: two spare cells of cluster 5 take
+the new term of the clear, and only M1, V1, M2, V2 and M3 are rewired
+(`runs/16_release_1_2.rst`). No cell is added, removed, moved or resized,
+fill and taps included, and the sign-off command checks that under
+`[frozen]`, with base layers and every layer from V3 up held to release
+1.1.
 
-The release commit is **b95a9ad**. `make signoff`, run in a clean checkout
-of it with an empty build folder, rebuilt release 1.0 from its own RTL
-(its final DEF came out byte-identical to release 1.0's), applied the ECO,
-ran the sign-off command under its release bars (`--release`) and then the
-project's own checks, the chained copies, the hand-off views and their
-checks and the abutment check. It ended in **SIGNOFF PASS** after 48
-minutes (run 37 of `runs/runs.csv`, record `runs/15_release_1_1.rst`,
-excerpt `runs/signoff_excerpt.txt`): 30 checks pass, `frozen`, `equiv`,
-`rtl` and the record check against `runs/signoff.csv` among them, and four
-have nothing to judge (no antenna rules in the kit, no rebuilt views, no
-lower level, no project faults). Every own check passed in the same
-command, and the final DEF equalled that of run 34. The figures below are
-those of run 37, which equal the record run 36's.
+The figures below are those of run 50: `make record`, the whole sign-off
+with `--record` on the layout that `make final` builds from this commit,
+which ended in **SIGNOFF PASS** (29 checks pass, `frozen`, `equiv` and
+`rtl` among them; antenna, rebuilt views, lower levels, project faults and
+the record comparison have nothing to judge), and wrote
+`runs/signoff.csv`. The own checks, the views, the hand-off SDC, the
+abutment and chain checks ran on the same layout and passed.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -53,69 +50,88 @@ those of run 37, which equal the record run 36's.
 | Sample clock at SS with 5% OCV | 1.0 GHz | setup slack +68.8 ps, every mode | met |
 | Fabric clock at SS | 500 MHz | met in the same run | met |
 | Hold at FF | no violation | +12.7 ps (func and shift) | met |
-| Insertion delay at SS | 300 to 350 ps, as the specification, section 6.2, defines it | 324.9 ps; every sink between 310.2 and 346.2 ps | met |
+| Insertion delay at SS | 300 to 350 ps, as the specification, section 6.2, defines it | 325.0 ps (own check); every sink between 310.2 and 346.2 ps (views) | met |
 | Clock skew at SS | at most 80 ps | 21.6 ps with the SRAM clock pins (own check), 21.4 ps (sign-off) | met |
 | Port registers against the mean arrival | ASAP7 limit in sign-off | 13.2 ps | met |
-| SLVT share | at most 25% of cells | 43 of 63,108 cells, 0.07% (own check) | met |
-| Static IR drop | at most 3% per rail | 1.43% VDD, 2.49% VSS | met |
+| SLVT share | at most 25% of cells | 43 of 63,104 cells, 0.07% (own check) | met |
+| Static IR drop | at most 3% per rail | 1.43% VDD, 2.49% VSS, on the sustained stream | met |
 | Starting utilization | 46% | 45.99% at the floorplan, 51.15% final | met |
 | Outline | 2:1, west to east | 223.56 x 111.78 um die (24,990 um2), core 214.92 x 103.14 um | frozen |
 | Cell count | about 50,000 | 52,194 logic cells, 7,045 registers at TAPS=32 | met |
 | Liberty agreement at SS, TT and FF | 10 ps or 3%, at the chip's slews and loads | worst +4.9 ps (SS), +3.3 ps (TT), +2.7 ps (FF) over five points a corner; `rst_n` not judged | met |
 | Hand-off views | GDS, LEF, netlist, SPEF, SDC per mode, Liberty x3 | all built: `make final`, `make views`, `make handoff-sdc` | met |
 
-### Changes against release 1.0
+### Changes against release 1.1
 
-| Item | Release 1.0 (run 27) | Release 1.1 (run 37) |
+| Item | Release 1.1 (run 37) | Release 1.2 (run 50) |
 |---|---|---|
-| Function | -- | CLIP at 0x1010: CLIPPED (bit 0, write 1 to clear), CLIPS (bits 31:16) |
-| Register map | 0x1010 to 0x1FFF unmapped | 0x1010 CLIP, 0x1014 to 0x1FFF unmapped |
-| Pins, outline, LEF | -- | unchanged (`frozen`: ports, pins, pin order, outline) |
-| Cells (sign-off's frozen figures) | -- | 1,748 added, 109 removed, 0 resized, 0 moved; 2,939 nets rerouted |
-| Registers | 7,012 | 7,045 |
-| Spare cells | none | 480 in 32 clusters, every register within 18.65 um of one |
-| Setup at SS, hold at FF | +77.8 ps, +13.2 ps | +68.8 ps, +12.7 ps |
-| Power on the workload, TT | 60.8 mW | 62.0 mW |
-| IR drop, VDD / VSS | 1.43% / 2.49% | 1.43% / 2.49% |
-| `clk` at SS, min / mean / max | 309.2 / 322.6 / 363.0 ps | 310.2 / 324.9 / 346.2 ps |
-| `clk` at TT, min / mean / max | 232.8 / 243.8 / 273.6 ps | 233.5 / 245.5 / 262.6 ps |
-| `clk` at FF, min / mean / max | 188.6 / 198.9 / 223.2 ps | 189.3 / 200.2 / 215.3 ps |
-| Skew over all `clk` sinks at SS (own check) | 42.2 ps | 21.6 ps |
-| Scan chains 0 to 6 | 981 or 982 flops | 981 to 996 flops |
+| Read of CLIP | returns CLIP | returns CLIP and clears it, keeping the clip of its own edge |
+| Write of CLIP, other registers, samples, pins | -- | unchanged |
+| Cells (sign-off's frozen figures) | -- | 0 added, 0 removed, 0 resized, 0 moved; 5 nets rerouted |
+| Masks | -- | M1 (via landings), V1, M2, V2, M3; V3 and above, and the base layers, unchanged |
+| Spare cells | 480 in 32 clusters | `spare_5_1` (INVx1) and `spare_5_6` (NAND2x1) in use; 446 logic cells and flops left, every register within 18.68 um of a cluster |
+| Setup at SS, hold at FF | +68.8 ps, +12.7 ps | +68.8 ps, +12.7 ps |
+| Power at TT, 0 to 5,245 ns of the workload | 62.0 mW | -- |
+| Power at TT, sustained stream 1,312 to 5,245 ns | 71.26 mW (run 49) | 71.26 mW |
+| IR drop, VDD / VSS, sustained stream | 1.43% / 2.49% (run 49) | 1.43% / 2.49% |
+| `clk` at SS, min / mean / max (views) | 310.2 / 324.9 / 346.2 ps | 310.2 / 324.9 / 346.2 ps |
+| Skew over all `clk` sinks at SS (own check) | 21.6 ps | 21.6 ps |
 
-A user of release 1.0 changes software only: code that relied on an ERROR
-at 0x1010 moves to an unmapped address, and the chip's scan patterns are
-generated again for the longer chains. Pins, outline, abstract, grid and
-sync bus are those of release 1.0 (integration notes, section 8).
+The earlier releases stay buildable from this checkout, and their records
+stay in `runs/`.
+
+| Release | Commit | Sign-off run | Record | Rebuilt by |
+|---|---|---|---|---|
+| 1.0 | 1c68ba7 | run 27 | `runs/14_release.rst` | `make start` (`build/txps/start`) |
+| 1.1 | b95a9ad | run 37 | `runs/15_release_1_1.rst` | `make eco-final` (`build/txps/eco/final`) |
+| 1.2 | this commit | run 50 | `runs/16_release_1_2.rst` | `make final` (`build/txps/final`) |
+
+A user of release 1.1 changes software only: CLIP is read once and its
+word used as it is, without the write of 1 that release 1.1 needed, and
+the chip's register description marks it as cleared by a read
+(integration notes, section 9.3). The pins, outline, abstract, grid,
+clock tree, scan chains and sync bus are those of release 1.1.
+
+Power is now taken on the sustained random stream of the workload, from
+the start of its rate measurement to its end, where every lane filters
+random symbols at full rate. The figures of releases 1.0 and 1.1 (60.8 and
+62.0 mW) were averaged over the reset, the tap loads and the idle filter
+before the stream as well. On the new window release 1.1 gives 71.26 mW,
+and the drop stays at 1.43% and 2.49%, whose worst points lie at a
+bulk-delay register file.
 
 The insertion delay is quoted once, as the specification defines it: the
 mean arrival at the register and SRAM clock pins from an ideal edge at the
 `clk` pin, extracted, without port driver or on-chip variation, each sink
 midway between its early and late arrival. The min and max are the
 earliest early and latest late arrival, which the Liberty views carry as
-clock tree path arcs. The SS view gives 324.9 ps and the own clock tree
-check 325.0 ps. The sign-off command's clock latency, 350.2 ps, also
-counts the port's BUFx4 driver and the 5% late derate, and is not compared
-with the window.
+clock tree path arcs. The sign-off command's clock latency also counts the
+port's BUFx4 driver and the 5% late derate, and is not compared with the
+window.
 
-Coverage is 100% of lines and branches, and the benches catch
-100% of the 30 drawn mutants and 90% of the 20 in control logic of the drawn mutants. Power is an estimate because the SRAMs
-have typical views only. The macro is a single hardened level, so flat
-timing across levels does not apply. The DRC deck checks a fifth of the
-die's windows a run.
+Coverage is 100% of lines and branches, and the benches catch 100% of the
+30 drawn mutants and 90% of the 20 in control logic (survivors 96 and 115,
+as in release 1.1). Power is an estimate because the SRAMs have typical
+views only. The macro is a single hardened level, so flat timing across
+levels does not apply. The DRC deck of the sign-off command checks a fifth
+of the die's windows a run, which in runs 48 and 50 held none of the fix's
+shapes; `make check-patch-drc` runs the same deck on the fix's window
+before and after the fix.
 
 The project's own checks measure what the sign-off command does not. Each
 was seen to fail on a bad input (its `-bad` target). The figures are from
-run 37.
+the layout of run 50.
 
 | Check | Target | Figure | Failing case |
 |---|---|---|---|
 | `make check-clock-tree` | clk at SS: insertion 300 to 350 ps, skew at most 80 ps | 325.0 ps, 21.6 ps; tree paths 310.3 to 346.2 ps; hclk 73.1 ps | `check-clock-tree-bad` |
-| `make check-slvt` | SLVT at most 25% of logic cells | 43 of 63,108 | `check-slvt-bad` |
+| `make check-slvt` | SLVT at most 25% of logic cells | 43 of 63,104 | `check-slvt-bad` |
 | `make check-utilization` | 46% at the floorplan | 45.99%, 48.18% placed (release 1.0), 51.15% final | `check-utilization-bad` |
 | `make check-scan` | every chain shifts a known pattern through | 8 of 8 chains (981 to 996 flops on clk, 130 on hclk) | `check-scan-bad` |
 | `make check-reset` | no unknown control output after reset, zero data while invalid | 0 faults | `check-reset-bad` |
-| `make check-spares` | a spare cluster within 20 um of every register, mix complete, inputs tied, outputs open | 480 cells in 32 clusters, farthest register 18.65 um | `check-spares-bad` |
+| `make check-spares` | a spare cluster within 20 um of every register, mix complete, unused inputs tied, unused outputs open, the fix's cells in use | 480 cells in 32 clusters, 2 in use, farthest register 18.68 um | `check-spares-bad` (far clusters; the fix read without its plan) |
+| `make check-patch-drc` | the kit's DRC deck adds no marker in the window of the release 1.2 fix | 788 markers before and after, 0 added | `check-patch-drc-bad` (a 10 nm M2 square) |
+| `make metal-eco` | the fix changes no layer that its plan holds, and its wiring has no fault but the cut's one stub | M1, V1, M2, V2, M3 changed; 1 dead end | `metal-eco-bad` (M3 held) |
 | `make check-floorplan` | floorplan and scan targets of the placed start design | 0 failures | `check-floorplan-bad` |
 | `make chain` | 16 chained copies swap on one frame inside the window (R5), also after one copy was reset alone (R14) | all 16 on the target frame | `chain-bad` |
 | `make check-liberty` | each view loads without a message; port arcs and clock tree arcs within 10 ps or 3% of flat timing at five points a corner | all arcs agree | `check-liberty-bad` (three cases) |
@@ -123,25 +139,24 @@ run 37.
 | `make check-abutment` | two stacked copies: sync pins meet, M9 straps continue, edge spacing kept | 10 pin pairs, 80 straps, nearest shape 0.037 um (rule 0.024 um) | `check-abutment-bad` |
 | `make sync-hold` | neighbour hold margin of the sync bus, for the integration notes | 123.1 ps at FF (109.9 ps with a 0.95 early derate) | -- |
 
-### Closed for release 1.1
+### Closed for release 1.2
 
-- The CLIP register, in the specification (section 3.3), the interface
-  definition (section 7.5), the model and the bench, with the review of the
-  change plan in the review table (R16 to R26, each with its test).
-- The ECO from the release 1.0 database, as one make target from committed
-  files, signed off against its start with `frozen`, and `equiv` and `rtl`
-  against the new RTL.
-- Spare cells for metal-only fixes, with an own check.
-- Finding 1 of the release 1.0 reading: every `clk` sink lies inside the
-  300 to 350 ps window at SS (latest 346.2 ps, was 363.0 ps), and the skew
-  over all sinks halved (section 4 of the run record).
-- Finding 2: the release commit is named alone; the tag was not kept.
+- The clear on read of CLIP, in the specification (section 3.3), the
+  interface definition (sections 7.5, 8.3, 9.1 and 9.2), the model and the
+  bench, with the review of the change plan in the review table (R27 to
+  R37, each with its test or run).
+- The metal-only ECO on the release 1.1 layout, as one make target from
+  committed files, signed off against its start with `frozen` (base layers
+  and every layer from V3 up kept), and `equiv` and `rtl` against the new
+  RTL.
+- The power window of the sign-off: the sustained stream, for release 1.1
+  and 1.2 alike; the drop stays under 3% on both rails.
 
 ### Open
 
 - The items under known weaknesses below.
 - The kit's DRC deck on two abutted copies, and timing at more than one
-  extraction corner (integration notes, section 9).
+  extraction corner (integration notes, section 10).
 
 ## RTL freeze
 
@@ -149,12 +164,12 @@ The RTL and the outline were frozen at commit a9b3748, and the outline is
 fixed in `flow/config.mk` (die 223.56 x 111.78 um, core 214.92 x 103.14 um,
 die_area_um2 24,990 in the sign-off placement figures). The RTL changed in
 commit 3e5fc60, for the review findings R12 and R14 (`doc/design_review.rst`),
-and in commits 706c604 and 871795f for release 1.1. `release/rtl_1_1.diff`
-(written by `make release-diff`) holds the release 1.1 change, and the flow
-takes it out again to rebuild release 1.0, the start of the ECO. A later
-RTL change needs a reason from a report, a review finding, a failing test
-or a release, named in its commit, and a new `make release-diff` if it
-touches the RTL of release 1.1.
+in commits 706c604 and 871795f for release 1.1, and in commit e0b5534 for
+release 1.2. `release/rtl_1_1.diff` and `release/rtl_1_2.diff` (written by
+`make release-diff`) hold the two release changes, and the flow takes them
+out again to rebuild releases 1.0 and 1.1, the starts of the two ECOs. A
+later RTL change needs a reason from a report, a review finding, a failing
+test or a release, named in its commit, and a new `make release-diff`.
 
 ## Known weaknesses
 
@@ -207,7 +222,7 @@ touches the RTL of release 1.1.
 - The new registers went into the chain whose flop lay nearest, which left
   chains 0 to 6 at 981 to 996 flops instead of 981 or 982.
 - The spare flops are on no chain and their clock is tied; a fix that uses
-  one must clock and stitch it. The spare check measures from register
+  one must clock and stitch it. No fix has used one. The spare check measures from register
   centre to cluster centre, not along a route, and takes any tie cell as
   the driver of a spare input.
 - The list of removed cells that the frozen check excepts is generated from
@@ -215,6 +230,21 @@ touches the RTL of release 1.1.
   a change to the patch needs `make frozen-list` and a new commit.
 - The new cones keep the synthesized flavours, 43 SLVT cells among them,
   whereas the release's repair used LVT only.
+- The release 1.2 fix maps the RTL change onto the netlist by hand, in
+  `flow/metal_eco.toml`; the stage checks that the start is the netlist
+  that the plan names, and `equiv` and `rtl` prove the result, but no tool
+  derived the mapping.
+- The fix's routing holds every other wire by making it special in a
+  scratch copy, and the router's count in that copy holds markers of the
+  copy's own making (special wiring over pins taken off the scratch nets).
+  The patched layout is judged by the wiring check, `check-patch-drc` and
+  the sign-off command, not by that count. One M3 stub of the cut
+  `access_wdata[0]` net is left as a dead end (record 16, section 3.1).
+- A read of CLIP cut by `rst_n` one edge after its edge can end with ERROR
+  although the clk side executed it; each of the two outcomes is met by one
+  run only, and the bench finds the read's edge with a timed SHIFT write.
+- The bench's saturation checks run two streams of 65,600 cycles, which
+  take most of the workload run's time and of the gate-level runs'.
 - The bench cannot reach the clip limits at shift 5 (the largest sum at
   TAPS=32 is 12,288), cannot tell the priority of `rst_n` over a clear in
   the same edge at the pins, and a mutant that drops the reset of the clip
@@ -227,19 +257,19 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (`lock`, `design`, `bench`,
-`coverage`, `mutants`), the floorplan and scan check and the equivalence of
-the placed netlist with the RTL on the release 1.0 start, the early
-sign-off on its placed DEF, the flow to the start and the ECO to the final
-layout, the own checks on it, the abutment check, and the failing cases of
-all of them. It passed (14 targets) in 18 minutes from a clean checkout of
-commit b95a9ad with an empty HOME, on 7 cores beside the release run. It
-leaves to `make signoff` the whole sign-off of the
-final layout (the frozen comparison, timing, drop, DRC, LVS, equivalence
-and gate simulation), the chained copies, the views and their checks, the
-hand-off SDC and the neighbour hold. `make signoff` builds the final layout
-from a clean checkout, runs the whole sign-off under the release bars and
-then those own checks. `make record` runs the whole sign-off and writes its
-figures to `runs/signoff.csv`, which a release run is held to.
+`coverage`, `mutants`) on cores of their own, beside the floorplan and scan
+check and the equivalence of the placed netlist with the RTL on the release
+1.0 start, the early sign-off on its placed DEF, the flow to the start, the
+release 1.1 ECO and the release 1.2 fix to the final layout, the own checks
+on it, the abutment check, and the failing cases of all of them.
+It leaves to `make signoff` the whole sign-off of the final layout (the
+frozen comparison, timing, drop, DRC, LVS, equivalence and gate
+simulation), `check-patch-drc`, the chained copies, the views and their
+checks, the hand-off SDC and the neighbour hold. `make signoff` builds the
+final layout from a clean checkout, runs the whole sign-off under the
+release bars and then those own checks. `make record` runs the whole
+sign-off and writes its figures to `runs/signoff.csv`, which a release run
+is held to.
 Other targets:
 
 | Target | Result |
@@ -247,9 +277,10 @@ Other targets:
 | `make synth` | synthesized netlist and cell counts under `build/txps/synth` |
 | `make floorplan`, `make place` | floorplan with scan flops, macros, pins and grid; placed design |
 | `make cts`, `make route`, `make start` | clock tree, routed design, and the release 1.0 layout under `build/txps/start` |
-| `make eco-synth`, `make eco-patch`, `make eco-route` | the new RTL synthesized, the patch of changed cones, the patched and routed database under `build/txps/eco` |
-| `make final` | the release 1.1 final DEF, GDS, netlist, SPEF and chain list under `build/txps/final` |
-| `make frozen-list`, `make release-diff` | the frozen check's list of removed cells; the RTL difference to release 1.0 |
+| `make eco-synth`, `make eco-patch`, `make eco-route`, `make eco-final` | release 1.1: its RTL synthesized, the patch of changed cones, the patched and routed database and the release 1.1 layout under `build/txps/eco` |
+| `make fix-synth`, `make metal-eco` | release 1.2: its RTL synthesized (the reference of the equivalence check), the spare-cell patch routed on M1 to M3 under `build/txps/fix` |
+| `make final` | the release 1.2 final DEF, GDS, netlist, SPEF and chain list under `build/txps/final` |
+| `make frozen-list`, `make release-diff` | the release 1.1 frozen check's list of removed cells; the RTL differences of releases 1.1 and 1.2 |
 | `make equivalence` | placed netlist proved equal to the RTL |
 | `make early` | early sign-off on the placed DEF |
 | `make checks`, `make checks-bad` | the own checks, and their failing cases |
@@ -259,7 +290,7 @@ Other targets:
 | `make check-abutment`, `make sync-hold` | two stacked copies checked at their common edge; neighbour hold margin |
 | `make signoff` | the whole sign-off under the release bars, the own checks, the views and their checks, from the final layout |
 | `make record` | the whole sign-off, writing `runs/signoff.csv` |
-| `make figure` | the picture above |
+| `make figure` | the picture above and the close-up of the release 1.2 fix |
 
 Each stage reruns only when the content of its inputs changes. `build/` may
 be a link to a cache folder, and is never committed.
@@ -280,9 +311,9 @@ listed. Only a SIGNOFF PASS of the whole run signs the design off.
 | `model/` | bit-exact Python reference model |
 | `tests/` | model vectors, bad inputs of the own checks, scan and reset testbenches |
 | `constraints/` | SDC for the func and shift modes and for the flow |
-| `flow/` | flow settings and hook scripts (floorplan, pins, grid, scan, clock tree), the ECO stage |
-| `release/` | the RTL difference between release 1.0 and 1.1 |
-| `scripts/` | the own checks, the ECO's patch and exception list |
+| `flow/` | flow settings and hook scripts (floorplan, pins, grid, scan, clock tree), the release 1.1 ECO stage, the release 1.2 fix's plan and routing |
+| `release/` | the RTL differences of releases 1.1 and 1.2, and the release 1.1 frozen check's exceptions |
+| `scripts/` | the own checks, the release 1.1 patch and exception list, the release 1.2 patch, splice and pictures |
 | `tools/` | everything that names a specific tool |
 | `signoff/` | sign-off configuration and locked limits |
 | `doc/` | specification, interface definition, review table, integration notes |
