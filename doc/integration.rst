@@ -542,7 +542,10 @@ the OAI21, the XOR2 and both flops, and the other 31 clusters are whole,
 as section 8.2 lists them. Every register still lies within 18.68 um of a
 cluster's centre, taken from the cells that stay spare (``make
 check-spares``, limit 20 um); the used cells are counted as used, and
-their inputs are no longer tied.
+their inputs are no longer tied. The fix passes through DEF, which carries
+no ``dont_touch`` mark, so the release 1.2 database holds none on the spare
+cells: a later fix that lets an optimization step run must set the mark
+again first.
 
 10 Not yet checked
 ==================

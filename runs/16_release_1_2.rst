@@ -166,8 +166,22 @@ utilization, scan, reset, spares, ``check-patch-drc``), the views and
 ``check-liberty``, ``check-handoff-sdc``, ``check-abutment``, ``chain`` and
 ``sync-hold`` all passed on the same layout, with the figures of the README.
 
-Run 51 is ``make signoff`` in a clean checkout of the release commit.
-RUN51_TEXT
+Run 51 is ``make signoff`` in a clean checkout of the release commit
+0f480b3, with an empty build folder, on cores 0 to 7 with 8 threads. It
+rebuilt release 1.0 (its start DEF equal to that of the development build),
+the release 1.1 ECO (its final DEF equal to the one signed off in run 37,
+and its removed cells those of ``release/frozen_1_1.toml``) and the release
+1.2 fix (its final DEF equal to run 50's). The sign-off command under
+``--release`` ended in SIGNOFF PASS (30 checks pass, ``frozen``,
+``equiv``, ``rtl`` and the record comparison with ``runs/signoff.csv``
+among them; antenna, rebuilt views, lower levels and project faults have
+nothing to judge). Every own check, the chained copies, the views with
+``check-liberty``, ``check-handoff-sdc``, ``check-abutment`` and
+``sync-hold`` then passed, with the figures of run 50. The whole run took
+60 minutes. ``runs/signoff_excerpt.txt`` holds its verdict and items.
+
+CI (``make ci``, 15 targets) passed in 19 minutes from a clean checkout of
+the same commit with an empty HOME, on 7 cores beside the release run.
 
 6 Not checked
 =============

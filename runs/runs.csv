@@ -49,3 +49,4 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 48,16_release_1_2.rst,signoff,32,52194,func,-,-,-,-,-,-,0,-,46.0,frozen equiv rtl routing drc alone on run 47: all pass; DRC windows hold none of the fix's shapes
 49,16_release_1_2.rst,signoff,32,52194,func,-,-,-,-,-,-,-,-,46.0,power and IR on the sustained stream 1312-5245 ns: release 1.1 and 1.2 both 71.26 mW; drop 1.43/2.49%
 50,16_release_1_2.rst,signoff,32,52194,func,68.8,0.0,-,0.0,12.7,-,0,11338,46.0,whole sign-off with --record: SIGNOFF PASS; frozen 0 added/removed/resized/moved and 5 nets; runs/signoff.csv renewed
+51,16_release_1_2.rst,signoff,32,52194,func,68.8,0.0,-,0.0,12.7,-,0,11338,46.0,make signoff in a clean checkout of release commit 0f480b3: all three releases rebuilt equal; --release SIGNOFF PASS (frozen equiv rtl record) and every own check; release 1.2

@@ -11,7 +11,7 @@ AHB-Lite slave on a 500 MHz fabric clock reaches the stores and registers.
 
 ![Routed layout](doc/figures/txps_final.png)
 
-The picture is the routed design of release 1.2 (run 50; its cells
+The picture is the routed design of release 1.2 (runs 50 and 51; its cells
 and placement are those of run 34, release 1.1): tap stores upright in
 their own halves with pins east, bulk-delay files beside the west symbol
 pins, the 16 lanes' sample pins in stripes on the east edge and the sync
@@ -35,13 +35,19 @@ fill and taps included, and the sign-off command checks that under
 `[frozen]`, with base layers and every layer from V3 up held to release
 1.1.
 
-The figures below are those of run 50: `make record`, the whole sign-off
-with `--record` on the layout that `make final` builds from this commit,
-which ended in **SIGNOFF PASS** (29 checks pass, `frozen`, `equiv` and
-`rtl` among them; antenna, rebuilt views, lower levels, project faults and
-the record comparison have nothing to judge), and wrote
-`runs/signoff.csv`. The own checks, the views, the hand-off SDC, the
-abutment and chain checks ran on the same layout and passed.
+The release commit is **0f480b3**. `make signoff`, run in a clean
+checkout of it with an empty build folder, rebuilt release 1.0 from its
+own RTL, the release 1.1 ECO and the release 1.2 fix (each final DEF equal
+to the development build's), ran the sign-off command under its release
+bars (`--release`) and then the project's own checks, the chained copies,
+the hand-off views and their checks and the abutment check. It ended in
+**SIGNOFF PASS** after 60 minutes (run 51 of `runs/runs.csv`, record
+`runs/16_release_1_2.rst`, excerpt `runs/signoff_excerpt.txt`): 30 checks
+pass, `frozen`, `equiv`, `rtl` and the record check against
+`runs/signoff.csv` among them, and four have nothing to judge (no antenna
+rules in the kit, no rebuilt views, no lower level, no project faults).
+Every own check passed in the same command. The figures below are those
+of run 51, which equal those of the record run 50.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -63,7 +69,7 @@ abutment and chain checks ran on the same layout and passed.
 
 ### Changes against release 1.1
 
-| Item | Release 1.1 (run 37) | Release 1.2 (run 50) |
+| Item | Release 1.1 (run 37) | Release 1.2 (run 51) |
 |---|---|---|
 | Read of CLIP | returns CLIP | returns CLIP and clears it, keeping the clip of its own edge |
 | Write of CLIP, other registers, samples, pins | -- | unchanged |
@@ -84,7 +90,7 @@ stay in `runs/`.
 |---|---|---|---|---|
 | 1.0 | 1c68ba7 | run 27 | `runs/14_release.rst` | `make start` (`build/txps/start`) |
 | 1.1 | b95a9ad | run 37 | `runs/15_release_1_1.rst` | `make eco-final` (`build/txps/eco/final`) |
-| 1.2 | this commit | run 50 | `runs/16_release_1_2.rst` | `make final` (`build/txps/final`) |
+| 1.2 | 0f480b3 | run 51 | `runs/16_release_1_2.rst` | `make final` (`build/txps/final`) |
 
 A user of release 1.1 changes software only: CLIP is read once and its
 word used as it is, without the write of 1 that release 1.1 needed, and
@@ -114,13 +120,13 @@ Coverage is 100% of lines and branches, and the benches catch 100% of the
 as in release 1.1). Power is an estimate because the SRAMs have typical
 views only. The macro is a single hardened level, so flat timing across
 levels does not apply. The DRC deck of the sign-off command checks a fifth
-of the die's windows a run, which in runs 48 and 50 held none of the fix's
+of the die's windows a run, which in runs 48, 50 and 51 held none of the fix's
 shapes; `make check-patch-drc` runs the same deck on the fix's window
 before and after the fix.
 
 The project's own checks measure what the sign-off command does not. Each
 was seen to fail on a bad input (its `-bad` target). The figures are from
-the layout of run 50.
+the layout of runs 50 and 51.
 
 | Check | Target | Figure | Failing case |
 |---|---|---|---|
@@ -240,6 +246,9 @@ test or a release, named in its commit, and a new `make release-diff`.
   The patched layout is judged by the wiring check, `check-patch-drc` and
   the sign-off command, not by that count. One M3 stub of the cut
   `access_wdata[0]` net is left as a dead end (record 16, section 3.1).
+- The fix passes through DEF, which carries no `dont_touch` mark, so the
+  release 1.2 database holds none on the spare cells (integration notes,
+  section 9.4).
 - A read of CLIP cut by `rst_n` one edge after its edge can end with ERROR
   although the clk side executed it; each of the two outcomes is met by one
   run only, and the bench finds the read's edge with a timed SHIFT write.
@@ -261,8 +270,10 @@ It runs the sign-off command's function checks (`lock`, `design`, `bench`,
 check and the equivalence of the placed netlist with the RTL on the release
 1.0 start, the early sign-off on its placed DEF, the flow to the start, the
 release 1.1 ECO and the release 1.2 fix to the final layout, the own checks
-on it, the abutment check, and the failing cases of all of them.
-It leaves to `make signoff` the whole sign-off of the final layout (the
+on it, the abutment check, and the failing cases of all of them. It passed
+(15 targets) in 19 minutes from a clean checkout of commit 0f480b3 with an
+empty HOME, on 7 cores (5 for the flow, 2 for the function checks) beside
+the release run. It leaves to `make signoff` the whole sign-off of the final layout (the
 frozen comparison, timing, drop, DRC, LVS, equivalence and gate
 simulation), `check-patch-drc`, the chained copies, the views and their
 checks, the hand-off SDC and the neighbour hold. `make signoff` builds the
