@@ -183,6 +183,10 @@ nothing to judge). Every own check, the chained copies, the views with
 CI (``make ci``, 15 targets) passed in 19 minutes from a clean checkout of
 the same commit with an empty HOME, on 7 cores beside the release run.
 
+A ``git archive`` copy of commit c51c57b, without history, gave from ``make
+start-rtl`` the 15 RTL files of release 1.1 and of release 1.0 equal to
+those of commits b95a9ad and 1c68ba7; only that step was run on it.
+
 6 Not checked
 =============
 
