@@ -6,7 +6,11 @@
 # Clocks
 # -----------------------------------------------------------------------------
 
-create_clock -name clk  -period 1000 [get_ports clk]
+# The sample clock period in ps is that of the speed grade, 1000 unless
+# TXPS_CLK_PERIOD_PS names another.
+set clk_period_ps [expr {[info exists ::env(TXPS_CLK_PERIOD_PS)] ? $::env(TXPS_CLK_PERIOD_PS) : 1000}]
+
+create_clock -name clk  -period $clk_period_ps [get_ports clk]
 create_clock -name hclk -period 2000 [get_ports hclk]
 
 set_clock_uncertainty -setup 30 [all_clocks]

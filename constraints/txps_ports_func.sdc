@@ -27,12 +27,16 @@ set_output_delay {*}$at_clk -min 0   $samples
 # clk: sync bus, south in and north out
 # -----------------------------------------------------------------------------
 
+# Abutted copies meet on this bus directly, so the input and output budgets
+# share one period. Each is 500 ps unless TXPS_SYNC_BUDGET_PS names another.
+set sync_budget_ps [expr {[info exists ::env(TXPS_SYNC_BUDGET_PS)] ? $::env(TXPS_SYNC_BUDGET_PS) : 500}]
+
 set sync_in [get_ports {sync_in_frame sync_in_swap sync_in_time[*]}]
-set_input_delay {*}$at_clk -max 500 $sync_in
+set_input_delay {*}$at_clk -max $sync_budget_ps $sync_in
 set_input_delay {*}$at_clk -min 0   $sync_in
 
 set sync_out [get_ports {sync_out_frame sync_out_swap sync_out_time[*]}]
-set_output_delay {*}$at_clk -max 500 $sync_out
+set_output_delay {*}$at_clk -max $sync_budget_ps $sync_out
 set_output_delay {*}$at_clk -min 0   $sync_out
 
 # -----------------------------------------------------------------------------
