@@ -9,9 +9,49 @@ TAPS    := $(shell sed -n 's/.*parameter int TAPS *= *\([0-9]*\).*/\1/p' rtl/txp
 THREADS ?= 8
 CPUS    ?= 0-7
 
-BUILD        := build/txps
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 RTL_NEW      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+# -----------------------------------------------------------------------------
+# Speed grade
+# -----------------------------------------------------------------------------
+
+# GRADE=1000 is the released level txps. GRADE=1200 is the level txps_1200,
+# the same RTL with the sample clock at 833 ps and the sync bus budgets at
+# half of it, built in a folder of its own from the release 1.2 RTL. Its
+# period and budgets reach the constraint files through the environment.
+GRADE ?= 1000
+ifeq ($(GRADE),1200)
+LEVEL          := txps_1200
+FLOW_CONFIG    := flow/config_1200.mk
+FLOW_SDC       := constraints/txps_flow_1200.sdc
+GRADE_SETTINGS := TXPS_CLK_PERIOD_PS=833 TXPS_SYNC_BUDGET_PS=416
+GRADE_PLACE_HOOKS := flow/spares.tcl flow/eco_spares.tcl
+GRADE_CTS_HOOKS   :=
+export TXPS_CLK_PERIOD_PS  := 833
+export TXPS_SYNC_BUDGET_PS := 416
+else ifeq ($(GRADE),1000)
+LEVEL          := txps
+FLOW_CONFIG    := flow/config.mk
+FLOW_SDC       := constraints/txps_flow.sdc
+GRADE_SETTINGS :=
+GRADE_PLACE_HOOKS :=
+GRADE_CTS_HOOKS   :=
+else
+$(error GRADE is 1000 or 1200)
+endif
+BUILD          := build/$(LEVEL)
+SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+
+# The grade is built through global routing so far. The release stages,
+# ECOs, views and own checks of the layout serve the 1.0 GHz level only.
+GRADE_GOALS := synth counts floorplan place cts groute report-classes check-floorplan early equivalence \
+               signoff-function ci-grade picture
+ifeq ($(GRADE),1200)
+ifneq ($(filter-out $(GRADE_GOALS),$(or $(MAKECMDGOALS),all)),)
+$(error GRADE=1200 takes only $(GRADE_GOALS))
+endif
+endif
 
 # Each release is built on the layout of the one before. Release 1.0 is built
 # from its own RTL, that of rtl/ with release/rtl_1_2.diff and then
@@ -21,11 +61,17 @@ RTL_NEW      := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 RTL_1_1_DIR   := $(BUILD)/rtl_1_1
 START_RTL_DIR := $(BUILD)/rtl_1_0
 RTL_1_1       := $(addprefix $(RTL_1_1_DIR)/,$(notdir $(RTL_NEW)))
+ifeq ($(GRADE),1200)
+RTL           := $(RTL_NEW)
+RTL_PREREQ    :=
+else
 RTL           := $(addprefix $(START_RTL_DIR)/,$(notdir $(RTL_NEW)))
+RTL_PREREQ    := start-rtl
+endif
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
 PIN          := taskset -c $(CPUS)
 
-.PHONY: all start-rtl release-diff synth counts floorplan place cts route start final check-floorplan check-floorplan-bad early equivalence picture figure signoff-function signoff record ci versions clean FORCE
+.PHONY: all start-rtl release-diff synth counts floorplan place cts route start final groute report-classes check-floorplan check-floorplan-bad early equivalence picture figure signoff-function ci-grade signoff record ci versions clean FORCE
 all: final
 
 # -----------------------------------------------------------------------------
@@ -85,9 +131,10 @@ SYNTH_VT       := LVT RVT SLVT
 SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLLx* SDF* ICG* *_ASAP7_75t_R
 SYNTH_EFFORT   ?= medium
 SYNTH_DERATE   ?= 1.10
-SYNTH_SETTINGS := TAPS=$(TAPS) VT=$(SYNTH_VT) DONT_USE=$(SYNTH_DONT_USE) EFFORT=$(SYNTH_EFFORT) DERATE=$(SYNTH_DERATE)
+SYNTH_SETTINGS := $(strip TAPS=$(TAPS) VT=$(SYNTH_VT) DONT_USE=$(SYNTH_DONT_USE) EFFORT=$(SYNTH_EFFORT) \
+                  DERATE=$(SYNTH_DERATE) $(GRADE_SETTINGS))
 
-$(eval $(call stamp,synth,$(SYNTH_SETTINGS),$(RTL) $(CONSTRAINTS) tools/synth.tcl,start-rtl))
+$(eval $(call stamp,synth,$(SYNTH_SETTINGS),$(RTL) $(CONSTRAINTS) tools/synth.tcl,$(RTL_PREREQ)))
 
 synth: $(SYNTH_DIR)/txps.v
 
@@ -99,7 +146,7 @@ define synthesize
 	MACROS='fakeram_256x64 fakeregfile_32x46' DESIGN_TOP=txps TAPS=$(TAPS) RTL_FILES='$(2)' \
 	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	SC_LEFS='$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)' \
-	SYNTH_SDC=constraints/txps_flow.sdc \
+	SYNTH_SDC=$(FLOW_SDC) \
 	$(PIN) $(SYNTH_CMD) > $(1)/synth.log 2>&1 || { tail -20 $(1)/synth.log; exit 1; }
 	@cat $(1)/counts.txt
 endef
@@ -119,11 +166,12 @@ counts: $(SYNTH_DIR)/txps.v
 # because the timing-driven placer otherwise trades LVT adders on the
 # critical stage for RVT ones (run 10). The RTL clock gates stay RVT.
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* *_ASAP7_75t_SL *_ASAP7_75t_R
+FLOW_SETTINGS := $(strip $(FLOW_DONT_USE) $(GRADE_SETTINGS))
 FLOW_WORK     := $(CURDIR)/$(BUILD)/orfs
 RESULTS       := $(FLOW_WORK)/results/asap7/txps/base
 REPORTS       := $(FLOW_WORK)/reports/asap7/txps/base
 FLOW          := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
-                 DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(FLOW_WORK) \
+                 DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
                  NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/txps.v \
                  DONT_USE_CELLS='$(FLOW_DONT_USE)' $(FLOW_TOOL_VARS)
 
@@ -139,17 +187,17 @@ define report_place
 endef
 
 FLOORPLAN_DIR := $(BUILD)/floorplan
-FLOORPLAN_HOOKS := flow/config.mk flow/outline.tcl flow/routing.tcl flow/pins.tcl flow/scan_rules.tcl \
+FLOORPLAN_HOOKS := $(sort flow/config.mk $(FLOW_CONFIG)) flow/outline.tcl flow/routing.tcl flow/pins.tcl flow/scan_rules.tcl \
                    flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/grid_straps.tcl flow/grid_check.tcl
 
-$(eval $(call stamp,floorplan,$(FLOW_DONT_USE),$(SYNTH_DIR)/txps.v $(CONSTRAINTS) $(FLOORPLAN_HOOKS),$(SYNTH_DIR)/txps.v))
+$(eval $(call stamp,floorplan,$(FLOW_SETTINGS),$(SYNTH_DIR)/txps.v $(CONSTRAINTS) $(FLOORPLAN_HOOKS),$(SYNTH_DIR)/txps.v))
 
 floorplan: $(FLOORPLAN_DIR)/txps.def
 
 $(FLOORPLAN_DIR)/txps.def: $(STAMPS)/floorplan.sha
 	rm -rf $(FLOW_WORK) $(FLOORPLAN_DIR) && mkdir -p $(RESULTS) $(FLOORPLAN_DIR)
 	cp $(SYNTH_DIR)/txps.v $(RESULTS)/1_2_yosys.v
-	cp constraints/txps_flow.sdc $(RESULTS)/1_2_yosys.sdc
+	cp $(FLOW_SDC) $(RESULTS)/1_2_yosys.sdc
 	$(FLOW) do-1_synth do-floorplan > $(FLOORPLAN_DIR)/flow.log 2>&1 || { tail -20 $(FLOORPLAN_DIR)/flow.log; exit 1; }
 	cp $(RESULTS)/2_1_floorplan.odb $(FLOORPLAN_DIR)/swapped.odb
 	cp $(RESULTS)/2_floorplan.odb $(FLOORPLAN_DIR)/txps.odb
@@ -157,9 +205,9 @@ $(FLOORPLAN_DIR)/txps.def: $(STAMPS)/floorplan.sha
 	$(call export_stage,$(RESULTS)/2_floorplan.odb,$@)
 
 PLACE_DIR   := $(BUILD)/place
-PLACE_HOOKS := flow/config.mk flow/scan_rules.tcl flow/scan_stitch.tcl flow/report_place.tcl
+PLACE_HOOKS := $(sort flow/config.mk $(FLOW_CONFIG)) $(GRADE_PLACE_HOOKS) flow/scan_rules.tcl flow/scan_stitch.tcl flow/report_place.tcl
 
-$(eval $(call stamp,place,$(FLOW_DONT_USE),$(FLOORPLAN_DIR)/txps.odb $(CONSTRAINTS) $(PLACE_HOOKS),$(FLOORPLAN_DIR)/txps.def))
+$(eval $(call stamp,place,$(FLOW_SETTINGS),$(FLOORPLAN_DIR)/txps.odb $(CONSTRAINTS) $(PLACE_HOOKS),$(FLOORPLAN_DIR)/txps.def))
 
 place: $(PLACE_DIR)/txps.def
 
@@ -186,9 +234,9 @@ define report_stage
 endef
 
 CTS_DIR   := $(BUILD)/cts
-CTS_HOOKS := flow/config.mk flow/clock_prepare.tcl flow/clock_repair.tcl flow/report_timing.tcl
+CTS_HOOKS := $(sort flow/config.mk $(FLOW_CONFIG)) $(GRADE_CTS_HOOKS) flow/clock_prepare.tcl flow/clock_repair.tcl flow/report_timing.tcl
 
-$(eval $(call stamp,cts,$(FLOW_DONT_USE),$(PLACE_DIR)/txps.odb $(CONSTRAINTS) $(CTS_HOOKS),$(PLACE_DIR)/txps.def))
+$(eval $(call stamp,cts,$(FLOW_SETTINGS),$(PLACE_DIR)/txps.odb $(CONSTRAINTS) $(CTS_HOOKS),$(PLACE_DIR)/txps.def))
 
 cts: $(CTS_DIR)/txps.def
 
@@ -209,9 +257,9 @@ $(CTS_DIR)/txps.def: $(STAMPS)/cts.sha
 	@cat $(CTS_DIR)/timing_flow.txt $(CTS_DIR)/timing_func.txt
 
 ROUTE_DIR   := $(BUILD)/route
-ROUTE_HOOKS := flow/config.mk flow/routing.tcl flow/report_timing.tcl
+ROUTE_HOOKS := $(sort flow/config.mk $(FLOW_CONFIG)) flow/routing.tcl flow/report_timing.tcl
 
-$(eval $(call stamp,route,$(FLOW_DONT_USE),$(CTS_DIR)/txps.odb $(CTS_DIR)/txps.sdc $(CONSTRAINTS) $(ROUTE_HOOKS),$(CTS_DIR)/txps.def))
+$(eval $(call stamp,route,$(FLOW_SETTINGS),$(CTS_DIR)/txps.odb $(CTS_DIR)/txps.sdc $(CONSTRAINTS) $(ROUTE_HOOKS),$(CTS_DIR)/txps.def))
 
 route: $(ROUTE_DIR)/txps.def
 
@@ -239,9 +287,9 @@ $(ROUTE_DIR)/txps.def: $(STAMPS)/route.sha
 # The release 1.0 layout, which the release 1.1 ECO starts from
 START_DIR   := $(BUILD)/start
 FINAL_DIR   := $(BUILD)/final
-FINAL_HOOKS := flow/config.mk flow/final_rc.tcl flow/report_timing.tcl flow/picture_routed.tcl
+FINAL_HOOKS := $(sort flow/config.mk $(FLOW_CONFIG)) flow/final_rc.tcl flow/report_timing.tcl flow/picture_routed.tcl
 
-$(eval $(call stamp,start,$(FLOW_DONT_USE),$(ROUTE_DIR)/txps.odb $(ROUTE_DIR)/txps.sdc $(CONSTRAINTS) $(FINAL_HOOKS),$(ROUTE_DIR)/txps.def))
+$(eval $(call stamp,start,$(FLOW_SETTINGS),$(ROUTE_DIR)/txps.odb $(ROUTE_DIR)/txps.sdc $(CONSTRAINTS) $(FINAL_HOOKS),$(ROUTE_DIR)/txps.def))
 
 start: $(START_DIR)/txps.gds
 
@@ -266,13 +314,49 @@ $(START_DIR)/txps.gds: $(STAMPS)/start.sha
 	cp $(RESULTS)/6_final.gds $@
 	@cat $(START_DIR)/timing_flow.txt $(START_DIR)/timing_func.txt
 
+# Global routing alone, on which settings are judged before any detailed
+# route. It shares the results folder with the route stage.
+GROUTE_DIR := $(BUILD)/groute
+
+groute: $(GROUTE_DIR)/txps.odb
+
+$(GROUTE_DIR)/txps.odb: $(STAMPS)/route.sha
+	rm -rf $(GROUTE_DIR) && mkdir -p $(GROUTE_DIR)
+	rm -f $(RESULTS)/5_* $(RESULTS)/6_*
+	cp $(CTS_DIR)/txps.odb $(RESULTS)/4_cts.odb
+	cp $(CTS_DIR)/txps.sdc $(RESULTS)/4_cts.sdc
+	$(FLOW) do-5_1_grt > $(GROUTE_DIR)/global.log 2>&1 || { tail -20 $(GROUTE_DIR)/global.log; exit 1; }
+	cp $(REPORTS)/congestion.rpt $(GROUTE_DIR)/congestion.rpt
+	cp constraints/txps_func.sdc $(RESULTS)/txps_func.sdc
+	$(call report_stage,5_1_grt.odb,5_1_grt.sdc,global_routing,$(GROUTE_DIR)/timing_global)
+	cp $(RESULTS)/5_1_grt.odb $@
+	@cat $(GROUTE_DIR)/timing_global.txt
+
+# Slack by path class from the functional constraints: at placement with
+# ideal clocks, after the clock tree, or at global route (CLASS_STAGE=place,
+# cts or groute)
+CLASS_STAGE ?= cts
+CLASS_DIR   := $(BUILD)/$(CLASS_STAGE)
+CLASS_ODB   := $(or $(if $(filter place,$(CLASS_STAGE)),3_place.odb),$(if $(filter groute,$(CLASS_STAGE)),5_1_grt.odb),4_cts.odb)
+CLASS_RC    := $(if $(filter groute,$(CLASS_STAGE)),global_routing,placement)
+CLASS_TREE  := $(if $(filter place,$(CLASS_STAGE)),0,1)
+
+report-classes:
+	cp $(CLASS_DIR)/txps.odb $(RESULTS)/$(CLASS_ODB)
+	cp constraints/txps_func.sdc $(RESULTS)/txps_func.sdc
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/report_classes.tcl RUN_LOG_NAME_STEM=classes_$(CLASS_STAGE) \
+	    REPORT_ODB=$(CLASS_ODB) REPORT_SDC=txps_func.sdc REPORT_PARASITICS=$(CLASS_RC) REPORT_TREE=$(CLASS_TREE) \
+	    REPORT_OUT=$(CURDIR)/$(CLASS_DIR)/classes > $(CLASS_DIR)/classes.log 2>&1 || \
+	    { tail -20 $(CLASS_DIR)/classes.log; exit 1; }
+	@cat $(CLASS_DIR)/classes.txt
+
 # -----------------------------------------------------------------------------
 # Checks and views
 # -----------------------------------------------------------------------------
 
 check-floorplan: $(PLACE_DIR)/txps.def
 	PLATFORM_DIR=$(PLATFORM_DIR) FLOORPLAN_DEF=$(FLOORPLAN_DIR)/swapped.def PLACED_DEF=$(PLACE_DIR)/txps.def \
-	SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt FLOW_CONFIG=flow/config.mk ROUTING_TCL=flow/routing.tcl \
+	SCAN_CHAINS=$(PLACE_DIR)/scan_chains.txt FLOW_CONFIG=$(FLOW_CONFIG) ROUTING_TCL=flow/routing.tcl \
 	python3 scripts/check_floorplan.py
 
 # The check must fail on this small layout with turned macros, pins on the
@@ -283,7 +367,7 @@ check-floorplan-bad:
 	  python3 scripts/check_floorplan.py
 
 early: $(PLACE_DIR)/txps.def
-	$(PIN) signoff run signoff/txps.toml --early $(PLACE_DIR)/txps.def --out $(BUILD)/early -j $(THREADS)
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/txps.def --out $(BUILD)/early -j $(THREADS)
 
 equivalence: $(PLACE_DIR)/txps.def
 	TAPS=$(TAPS) PLATFORM_DIR=$(PLATFORM_DIR) RTL_FILES='$(RTL)' $(PIN) $(EQUIV_CMD) \
@@ -308,15 +392,38 @@ $(PLACE_DIR)/placed.png: $(PLACE_DIR)/txps.def flow/picture.tcl
 # -----------------------------------------------------------------------------
 
 # Function checks of the sign-off command on cores of their own, beside the
-# flow to the final layout and its own checks. Each target runs even when an
-# earlier one failed.
+# flow to the final layout and its own checks. The 1.2 GHz grade runs its
+# function checks and its flow through placement on cores of their own too.
+# Each target runs even when an earlier one failed.
 CI_FUNCTION_CPUS ?= 8-11
-CI_TARGETS := check-floorplan check-floorplan-bad equivalence early final metal-eco-bad \
-              check-clock-tree check-slvt check-utilization check-scan check-reset checks-bad \
-              check-abutment check-abutment-bad
+CI_GRADE_CPUS    ?= 12-14
+CI_TARGETS       := check-floorplan check-floorplan-bad equivalence early final metal-eco-bad \
+                    check-clock-tree check-slvt check-utilization check-scan check-reset checks-bad \
+                    check-abutment check-abutment-bad
+CI_GRADE_TARGETS := signoff-function check-floorplan early equivalence
+
+# The grade has no layout of its own yet, so its function checks stop at
+# the bench.
+comma := ,
+FUNCTION_CHECKS := $(if $(filter 1200,$(GRADE)),lock$(comma)design$(comma)bench,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
+
 
 signoff-function:
-	$(PIN) signoff run signoff/txps.toml --only lock,design,bench,coverage,mutants --out $(BUILD)/function -j $(THREADS)
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/function -j $(THREADS)
+
+# $(call ci_run,TARGETS,LOG): each target in turn, counting the failures
+define ci_run
+	passed=0; failed=0; \
+	for target in $(1); do \
+	  if $(MAKE) --no-print-directory $$target >> $(2) 2>&1; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "ci: $$target failed" >> $(2); fi; \
+	done; echo "$$passed passed, $$failed failed" >> $(2); test $$failed -eq 0
+endef
+
+ci-grade:
+	@mkdir -p $(BUILD)
+	@rm -f $(BUILD)/ci_grade.log
+	@$(call ci_run,$(CI_GRADE_TARGETS),$(BUILD)/ci_grade.log)
 
 # The whole sign-off on the final layout under the release bars, then the
 # project's own checks, the chained copies, the hand-off views with their
@@ -331,9 +438,11 @@ record: final
 	$(PIN) signoff run signoff/txps.toml --record --out build/signoff/record -j $(THREADS)
 
 ci:
-	@mkdir -p $(BUILD)
+	@mkdir -p $(BUILD) build/txps_1200
 	@( $(MAKE) --no-print-directory signoff-function CPUS=$(CI_FUNCTION_CPUS) THREADS=4 > $(BUILD)/ci_function.log 2>&1; \
 	   echo $$? > $(BUILD)/ci_function.status ) & \
+	( $(MAKE) --no-print-directory ci-grade GRADE=1200 CPUS=$(CI_GRADE_CPUS) > build/txps_1200/ci_grade.out 2>&1; \
+	   echo $$? > build/txps_1200/ci_grade.status ) & \
 	passed=0; failed=0; \
 	for target in $(CI_TARGETS); do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
@@ -342,6 +451,9 @@ ci:
 	wait; cat $(BUILD)/ci_function.log; \
 	if [ "$$(cat $(BUILD)/ci_function.status)" = 0 ]; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "ci: signoff-function failed"; fi; \
+	echo "ci: 1.2 GHz grade"; cat build/txps_1200/ci_grade.out build/txps_1200/ci_grade.log; \
+	if [ "$$(cat build/txps_1200/ci_grade.status)" = 0 ]; then passed=$$((passed + 1)); \
+	else failed=$$((failed + 1)); echo "ci: ci-grade failed"; fi; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

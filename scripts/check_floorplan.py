@@ -18,6 +18,7 @@ UTILIZATION_TOLERANCE = 2.0
 FLUSH_TOLERANCE = 0.05
 CHAIN_CLOCKS = ["clk"] * 7 + ["hclk"]
 SYNCHRONIZER = re.compile(r"(^|\.)u_sync\w*\.stage([12])\b")
+SPARE        = re.compile(r"^spare_\d+_\d+$")
 
 PIN_SIDES = [
     (re.compile(r"^(sym_|ahb_|clk$|hclk$|rst_n$|hresetn$|scan_en$|test_mode$|scan_in|scan_out)"), "west"),
@@ -126,8 +127,17 @@ class Design:
 # Checks
 # -----------------------------------------------------------------------------
 
+def config_settings(config_path):
+    text = Path(config_path).read_text()
+    settings = {}
+    for included in re.findall(r"^include\s+.*?([\w.]+\.mk)\s*$", text, re.M):
+        settings.update(config_settings(Path(config_path).parent / included))
+    settings.update(re.findall(r"^export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", text, re.M))
+    return settings
+
+
 def flow_settings(config_path, routing_path):
-    settings = dict(re.findall(r"^export\s+(\w+)\s*[:?]?=\s*(.*?)\s*$", Path(config_path).read_text(), re.M))
+    settings = config_settings(config_path)
     routing = re.search(r"set_routing_layers\s+-signal\s+(M\d)-(M\d)(?:\s+-clock\s+(M\d)-(M\d))?",
                         Path(routing_path).read_text())
     return settings, routing
@@ -375,7 +385,9 @@ def check_chains(design, masters, record):
 
     on_chains = [flop for flops in traced for flop in flops]
     check(len(on_chains) == len(set(on_chains)), "a flop is on two chains")
-    missing = scan_flops - set(on_chains)
+    # Spare flops of the spare clusters have every input tied low and drive
+    # nothing until a metal-only fix takes them, so they stay off the chains.
+    missing = {flop for flop in scan_flops - set(on_chains) if not SPARE.match(flop)}
     check(not missing, f"{len(missing)} scan flops are on no chain, such as {sorted(missing)[:3]}")
     check(len(record) == len(CHAIN_CLOCKS), f"chain record holds {len(record)} chains, not {len(CHAIN_CLOCKS)}")
     for chain, (flops, recorded) in enumerate(zip(traced, record)):

@@ -1,0 +1,20 @@
+# =============================================================================
+# config_1200.mk: flow settings of the 1.2 GHz grade
+# =============================================================================
+
+# The grade starts from the settings and floorplan of release 1.2. Only
+# what differs is set below.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+
+export SDC_FILE = $(PROJECT_ROOT)/constraints/txps_flow_1200.sdc
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+
+# The spare plan of release 1.1, which that release added by ECO
+export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
