@@ -51,14 +51,15 @@ module txps_chain_tb;
 
   always #0.5 clk = ~clk;
 
-  // hclk runs 1 ps slow, so its phase drifts against clk
+  // hclk runs 2 ps slow, so its phase drifts against clk. Its edges lie on
+  // odd picoseconds and those of clk on even ones, so the two never meet.
   initial begin
-    #0.3;
+    #0.301;
     forever begin
       hclk = 1'b1;
       #1.0;
       hclk = 1'b0;
-      #1.001;
+      #1.002;
     end
   end
 
@@ -146,6 +147,25 @@ module txps_chain_tb;
     errors++;
     if (errors <= 40) $display("ERROR %0.1f ns %s", $realtime, message);
   endfunction
+
+  // Where edges of the two clocks meet, the simulator alone decides which
+  // domain moves first
+  realtime clk_edge_time = -1.0;
+  realtime hclk_edge_time = -2.0;
+
+  always @(clk) begin
+    if ($realtime > 0.0) begin
+      clk_edge_time = $realtime;
+      if (clk_edge_time == hclk_edge_time) fail("an edge of clk meets an edge of hclk");
+    end
+  end
+
+  always @(hclk) begin
+    if ($realtime > 0.0) begin
+      hclk_edge_time = $realtime;
+      if (hclk_edge_time == clk_edge_time) fail("an edge of hclk meets an edge of clk");
+    end
+  end
 
   // ---------------------------------------------------------------------------
   // Symbol stream and sync bus

@@ -12,26 +12,30 @@ module txps_tb;
   // Limits
   // ---------------------------------------------------------------------------
 
-  localparam int    WATCHDOG_NS    = 60000;
+  localparam int    WATCHDOG       = 60000;
   localparam int    SWEEP_WATCHDOG = 300000;
   localparam int    TRANSFER_LIMIT = 48;
-  localparam int    READY_CYCLES   = 25;
+  localparam int    READY_HCLK     = 12;
   localparam int    RESET_SETTLE   = 8;
   localparam int    LOAD_SLACK     = 64;
   localparam int    MAX_HYPOTHESES = 256;
   localparam int    MAX_MESSAGES   = 40;
   localparam int    VECTOR_WORDS   = 65536;
   localparam string VECTOR_FILE    = "tests/cases/txps_vectors.hex";
+  localparam int    HCLK_PERIOD_PS = 2000;
+  localparam int    HCLK_SWEEP_PS  = 2;
+  localparam int    EDGE_SKEW_PS   = 2;
 
   // ---------------------------------------------------------------------------
   // Run options and clocks
   // ---------------------------------------------------------------------------
 
   real   period_ns = 1.0;
-  real   hclk_phase_ns = 0.8;
+  int    clk_half_ps = 500;
+  int    hclk_start_ps = 701;
   string test_name = "workload";
   int    seed = 1;
-  int    watchdog_ns = WATCHDOG_NS;
+  int    watchdog_cycles = WATCHDOG;
 
   logic clk = 1'b0;
   logic hclk = 1'b0;
@@ -134,6 +138,50 @@ module txps_tb;
 
   function automatic int random_below(int source, int limit);
     return int'(random_word(source) % limit);
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Edge check
+  // ---------------------------------------------------------------------------
+
+  // Where an edge of clk meets one of hclk, or a reset falls on either, the
+  // simulator alone decides which domain moves first. The initial values
+  // of both clocks count as no edge.
+  realtime clk_edge_time = -1.0;
+  realtime hclk_edge_time = -2.0;
+  realtime drop_time = -3.0;
+  realtime hclk_rise_time = 0.0;
+
+  always @(clk) begin
+    if ($realtime > 0.0) begin
+      clk_edge_time = $realtime;
+      if (clk_edge_time == hclk_edge_time) fail("an edge of clk meets an edge of hclk");
+      if (clk_edge_time == drop_time) fail("a reset falls at an edge of clk");
+    end
+  end
+
+  always @(hclk) begin
+    if ($realtime > 0.0) begin
+      hclk_edge_time = $realtime;
+      if (hclk) hclk_rise_time = $realtime;
+      if (hclk_edge_time == clk_edge_time) fail("an edge of hclk meets an edge of clk");
+      if (hclk_edge_time == drop_time) fail("a reset falls at an edge of hclk");
+    end
+  end
+
+  // Phase of the present time in the cycle of each clock
+  function automatic real clk_phase();
+    return ($realtime - clk_rise_time) / period_ns;
+  endfunction
+
+  function automatic real hclk_phase();
+    return ($realtime - hclk_rise_time) * 1000.0 / HCLK_PERIOD_PS;
+  endfunction
+
+  function automatic void note_drop();
+    drop_time = $realtime;
+    if (drop_time == clk_edge_time || drop_time == hclk_edge_time)
+      fail("a reset falls at a clock edge");
   endfunction
 
   // ---------------------------------------------------------------------------
@@ -462,6 +510,10 @@ module txps_tb;
   longint      rst_cycle = -1;
   int          rst_cycle_hold = 0;
 
+  // Edge of the last swap request and the last edge in reset
+  longint      request_cycle = -1;
+  longint      reset_cycle = -1;
+
   // Measurements
   logic        measuring = 1'b0;
   longint      measure_cycles = 0;
@@ -569,6 +621,8 @@ module txps_tb;
     bus_time = sync_in_time;
     bus_known = 1'b1;
     clk_in_reset = reset_edge;
+    if (request) request_cycle = cycle;
+    if (reset_edge) reset_cycle = cycle;
     if (reset_edge) begin
       reset_registers();
       clk_resets++;
@@ -725,6 +779,8 @@ module txps_tb;
   logic        abandoned_pending = 1'b0;
   int          abandoned_wait = 0;
   realtime     data_item_time = 0.0;
+  logic        hresetn_before = 1'b0;
+  int          rise_transfer = -1;
 
   // Taken when the data phase starts: a write in flight uses the holding
   // register of that time, and a read cut by rst_n returns the value of then
@@ -766,7 +822,8 @@ module txps_tb;
     if (decode_error(item.addr, item.size, item.write)) return EXPECT_ERROR_NOW;
     if ((rst_n === 1'b0 || clk_in_reset) && now - rst_fall_time > RESET_SETTLE * period_ns)
       return EXPECT_ERROR;
-    if (rst_n === 1'b1 && now - rst_rise_time > READY_CYCLES * period_ns) return EXPECT_OKAY;
+    if (rst_n === 1'b1 && now - rst_rise_time > READY_HCLK * HCLK_PERIOD_PS / 1000.0)
+      return EXPECT_OKAY;
     return EXPECT_EITHER;
   endfunction
 
@@ -1089,6 +1146,11 @@ module txps_tb;
       start_data_phase();
     end
 
+    // Transfer sampled at the first edge at which hresetn is high again
+    if (hresetn_now === 1'b1 && hresetn_before !== 1'b1)
+      rise_transfer = data_kind == DATA_DUT ? data_item.id : -1;
+    hresetn_before = hresetn_now;
+
     // hresetn, with the next address phase on the bus when it rises
     drive_reset = hreset_hold > 0;
     if (drive_reset) begin
@@ -1160,6 +1222,21 @@ module txps_tb;
     requests.push_back(item);
     next_id++;
     return item.id;
+  endfunction
+
+  function automatic string response_name(int resp);
+    case (resp)
+      RESP_OKAY:      return "OKAY";
+      RESP_ERROR:     return "ERROR";
+      RESP_ABANDONED: return "cut by hresetn";
+      RESP_DROPPED:   return "dropped";
+      default:        return "never completed";
+    endcase
+  endfunction
+
+  function automatic void expect_first_after_hreset(int id);
+    if (rise_transfer != id)
+      fail($sformatf("transfer %0d was not sampled at the first edge after hresetn", id));
   endfunction
 
   task automatic wait_done(int id, output int resp, output logic [31:0] data);
@@ -1363,20 +1440,28 @@ module txps_tb;
   // Resets between clock edges, row groups and pin checks
   // ---------------------------------------------------------------------------
 
-  // Every asynchronous fall lands 2 ps after its nominal time. Clock edges
-  // fall on whole nanoseconds and odd picoseconds, so a fall never meets one.
-  localparam real EDGE_SKEW_NS = 0.002;
+  // A fall lands an even number of picoseconds, and then 2 ps, after the
+  // edge that it is timed from. Edges of clk lie on even picoseconds and
+  // those of hclk on odd ones, so a fall timed from one clock never meets an
+  // edge of the other.
+  function automatic real skewed(real delay_ns);
+    int half_ps;
+    half_ps = $rtoi(delay_ns * 500.0 + 0.5);
+    return (2 * half_ps + EDGE_SKEW_PS) / 1000.0;
+  endfunction
 
   // The clock process then holds the reset low for the given edges
   task automatic drop_rst(real delay_ns, int cycles);
-    #(delay_ns + EDGE_SKEW_NS);
+    #(skewed(delay_ns));
+    note_drop();
     rst_fall_time = $realtime;
     rst_n <= 1'b0;
     rst_hold = cycles;
   endtask
 
   task automatic drop_hresetn(real delay_ns, int cycles);
-    #(delay_ns + EDGE_SKEW_NS);
+    #(skewed(delay_ns));
+    note_drop();
     hresetn <= 1'b0;
     hreset_hold = cycles;
   endtask
@@ -1471,6 +1556,11 @@ module txps_tb;
   localparam logic [31:0] CLIP_SYMBOLS     = 32'h5555_5555;
   localparam logic [19:0] PLAIN_AT_SHIFT_1 = {10'd0, 10'd128};
   localparam int          TIMED_WAIT       = 2;
+  localparam int          TIMED_EDGES      = 12;
+
+  int timed_reference_ps = -1;
+  int timed_margin_ps = 0;
+  int timed_phase_ps = 0;
 
   task automatic write_clip_version(int version);
     for (int store = 0; store < 2; store++) begin
@@ -1487,20 +1577,78 @@ module txps_tb;
     if (value !== expected) fail($sformatf("CLIP %08h %s, expected %08h", value, what, expected));
   endtask
 
-  // Returns the clk cycle of a falling edge of hclk that lies well inside a
-  // clk cycle, with the crossing idle. A transfer issued TIMED_WAIT hclk
-  // cycles after such an edge reaches the clk side a fixed number of cycles
-  // later, because no hclk edge of the transfer comes near a clk edge.
+  // Edge 0 is a falling edge of hclk at phase_ps past a rising edge of clk,
+  // and edge k the k-th rising edge of hclk after it, in picoseconds from
+  // that clk edge
+  function automatic int timed_edge(int phase_ps, int k);
+    if (k == 0) return phase_ps;
+    return phase_ps + HCLK_PERIOD_PS / 2 + HCLK_SWEEP_PS
+           + (k - 1) * (HCLK_PERIOD_PS + HCLK_SWEEP_PS);
+  endfunction
+
+  // Closest approach of those edges to a rising edge of clk
+  function automatic int timed_clearance(int phase_ps);
+    int period_ps;
+    int offset;
+    int clearance;
+    period_ps = 2 * clk_half_ps;
+    clearance = period_ps;
+    for (int k = 0; k <= TIMED_EDGES; k++) begin
+      offset = timed_edge(phase_ps, k) % period_ps;
+      if (offset < clearance) clearance = offset;
+      if (period_ps - offset < clearance) clearance = period_ps - offset;
+    end
+    return clearance;
+  endfunction
+
+  // The reference phase keeps the edges furthest from the rising edges of
+  // clk. A phase is taken if each edge lies in the same clk cycle as from
+  // the reference and clear of its ends.
+  function automatic logic timed_phase_fits(int phase_ps);
+    int period_ps;
+    int best;
+    period_ps = 2 * clk_half_ps;
+    if (timed_reference_ps < 0) begin
+      best = -1;
+      for (int phase = 0; phase < period_ps; phase++) begin
+        if (timed_clearance(phase) > best) begin
+          best = timed_clearance(phase);
+          timed_reference_ps = phase;
+        end
+      end
+      timed_margin_ps = (best / 2 < period_ps / 10) ? best / 2 : period_ps / 10;
+    end
+    if (timed_clearance(phase_ps) < timed_margin_ps) return 1'b0;
+    for (int k = 0; k <= TIMED_EDGES; k++) begin
+      if (timed_edge(phase_ps, k) / period_ps != timed_edge(timed_reference_ps, k) / period_ps)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // Returns the clk cycle of a falling edge of hclk at a timed phase, with
+  // the crossing idle. A transfer issued TIMED_WAIT hclk cycles after such an
+  // edge reaches the clk side a fixed number of cycles later, and its answer
+  // reaches hclk a fixed number of cycles after that, whatever the ratio of
+  // the clocks.
   task automatic timed_start(output longint start);
-    realtime phase;
+    int phase_ps;
     hclk_wait(12);
     forever begin
       @(negedge hclk);
-      phase = $realtime - clk_rise_time;
-      if (phase > 0.1 * period_ns && phase < 0.9 * period_ns) break;
+      phase_ps = $rtoi(($realtime - clk_rise_time) * 1000.0 + 0.5);
+      if (timed_phase_fits(phase_ps)) break;
     end
+    timed_phase_ps = phase_ps;
     start = cycle;
   endtask
+
+  // Rising edges of hclk while cycle lies in a range
+  longint count_from = -1;
+  longint count_until = -1;
+  int     counted_edges = 0;
+
+  always @(posedge hclk) if (cycle >= count_from && cycle < count_until) counted_edges++;
 
   task automatic timed_write(logic [12:0] addr, logic [31:0] data, output int resp);
     logic [31:0] value;
@@ -1806,6 +1954,7 @@ module txps_tb;
         default: id = issue(1'b0, DELAY_ADDR, '0);
       endcase
       wait_done(id, resp, value);
+      expect_first_after_hreset(id);
       if (resp != RESP_OKAY) fail($sformatf("access after hresetn answered %0d", resp));
       read_word(DELAY_ADDR, value);
       read_word(SHIFT_ADDR, value);
@@ -1898,6 +2047,7 @@ module txps_tb;
     int          write_id;
     int          id;
     int          resp;
+    int          cut = 0;
 
     start_up();
     write_version(9, STYLE_RANDOM);
@@ -1929,6 +2079,10 @@ module txps_tb;
       if (resp != RESP_OKAY) fail($sformatf("read after hresetn answered %0d", resp));
       if (value !== (offset % 2 ? 32'hFEDC_BA98 : 32'd42))
         fail($sformatf("read after hresetn returned %08h", value));
+      expect_first_after_hreset(id);
+      if (result_resp[write_id % 1024] == RESP_ABANDONED) cut++;
+      $display("r2_hreset_behind_load: hresetn %0d hclk cycles after the row write was %s %s",
+               offset, "accepted, write", response_name(result_resp[write_id % 1024]));
 
       // The write is whole or absent
       read_word(row_addr(0, 120, 1), value);
@@ -1937,6 +2091,7 @@ module txps_tb;
       arm_swap(8'h60 + offset);
       clk_wait(40);
     end
+    if (cut == 0) fail("hresetn never met the row write in flight");
     set_stream(MODE_IDLE, 0, 0, 0);
     clk_wait(60);
   endtask
@@ -2044,6 +2199,8 @@ module txps_tb;
     longint      again;
     longint      start;
     longint      clear_cycle;
+    realtime     edge_time;
+    realtime     sampled_time;
     int          resp;
 
     start_up();
@@ -2064,7 +2221,8 @@ module txps_tb;
     // The symbol of a clip one cycle before the edge goes on the pins offset - 8
     // cycles after the start, which must lie beyond the two early clips
     measure_write_cycle(offset);
-    $display("clip_clear: a timed write ends cycle %0d after its start", offset);
+    $display("clip_clear: a timed write ends cycle %0d after its start, %0d ps past a clk edge",
+             offset, timed_phase_ps);
     if (offset < 11) fail($sformatf("timed write ends %0d cycles after its start", offset));
 
     // Two saturated cycles well before the clear, then one next to its edge
@@ -2112,10 +2270,17 @@ module txps_tb;
         timed_read(CLIP_ADDR, resp, value);
         begin
           wait (cycle == clear_cycle);
+          edge_time = $realtime + period_ns;
           @(negedge clk);
-          drop_hresetn(0.2 * step, 4);
+          drop_hresetn(0.2 * step * period_ns, 4);
+          @(posedge hclk);
+          sampled_time = $realtime;
         end
       join
+      $display("clip_clear: hresetn fell %0d ps before the edge of a read and %0d ps %s %s",
+               $rtoi((edge_time - drop_time) * 1000.0 + 0.5),
+               $rtoi((sampled_time - drop_time) * 1000.0 + 0.5), "before a rising hclk edge, read",
+               response_name(resp));
       if (resp != RESP_ABANDONED)
         fail($sformatf("read of CLIP cut by hresetn answered %0d with %08h", resp, value));
       read_word(DELAY_ADDR, value);
@@ -2146,7 +2311,9 @@ module txps_tb;
 
     // rst_n reaches the domain one to six edges after the edge of a read. The
     // clk side has completed the read, so it returns what it read, the clip
-    // of the cycle before its edge included, and rst_n clears CLIP.
+    // of the cycle before its edge included, and rst_n clears CLIP. The
+    // acknowledge is up only until the reset, and if no hclk edge comes in
+    // that time the read ends with ERROR.
     for (int late = 1; late <= 6; late++) begin
       load_version(16);
       arm_swap(8'h80 + 8'(late));
@@ -2156,8 +2323,16 @@ module txps_tb;
       marked_cycles = '{start + 1, start + 2, clear_cycle - 8};
       rst_cycle_hold = 6;
       rst_cycle = clear_cycle + late - 2;
+      count_from = clear_cycle + 1;
+      count_until = clear_cycle + late + 1;
+      counted_edges = 0;
       timed_read(CLIP_ADDR, resp, value);
-      if (resp != RESP_OKAY || value !== 32'h0003_0001)
+      $display("clip_clear: rst_n %0d edges after the edge of a read, %0d hclk edges %s %s", late,
+               counted_edges, "while it was acknowledged, read", response_name(resp));
+      if (counted_edges == 0 && resp != RESP_ERROR)
+        fail($sformatf("read cut by rst_n %0d edges after its own answered %0d, %s", late, resp,
+                       "expected ERROR with no hclk edge while it was acknowledged"));
+      if (counted_edges > 0 && (resp != RESP_OKAY || value !== 32'h0003_0001))
         fail($sformatf("read cut by rst_n %0d edges after its own answered %0d with %08h, %s",
                        late, resp, value, "expected OKAY with 00030001"));
       wait_rst_release();
@@ -2779,6 +2954,9 @@ module txps_tb;
 
   task automatic test_sync_bus();
     logic [31:0] value = '0;
+    longint      distance;
+    int          in_reset = 0;
+    int          after_reset = 0;
 
     start_up();
     write_version(30, STYLE_RANDOM);
@@ -2808,8 +2986,14 @@ module txps_tb;
       wait_rst_release();
       wait_ready();
       read_word(STATUS_ADDR, value);
+      distance = request_cycle - reset_cycle;
+      if (distance <= 0) in_reset++;
+      else after_reset++;
+      $display("sync_bus: request %0d edges after the last edge in reset, MISSED %b", distance,
+               value[19]);
       clk_wait(10);
     end
+    if (in_reset == 0 || after_reset == 0) fail("the requests did not span the end of rst_n");
 
     // Quiet and busy stretches on the bus while the data path runs
     load_version(30);
@@ -2834,6 +3018,7 @@ module txps_tb;
   task automatic test_tap_write_at_rst();
     int          targets [2] = '{8'h5A, 8'hC3};
     int          outcome [4] = '{0, 0, 0, 0};
+    logic [9:0]  tenths = '0;
     logic [63:0] content;
     logic [31:0] value;
     int          store;
@@ -2857,7 +3042,8 @@ module txps_tb;
         @(posedge hclk);
         @(posedge hclk);
         repeat (step) @(posedge clk);
-        drop_rst(0.1 * tenth, 3 + tenth % 3);
+        drop_rst(0.1 * tenth * period_ns, 3 + tenth % 3);
+        tenths |= 10'(1) << $rtoi(10.0 * clk_phase());
         wait_done(id, resp, value);
 
         // From 12 hclk cycles after the release every transfer completes
@@ -2873,7 +3059,10 @@ module txps_tb;
 
     $display("tap_write_at_rst: ERROR with the old row %0d, the new row %0d, %s %0d; OKAY %0d",
              outcome[0], outcome[1], "the new row written after the reset", outcome[2], outcome[3]);
+    $display("tap_write_at_rst: rst_n fell in %0d of the 10 tenths of a clk cycle",
+             $countones(tenths));
     if (outcome[0] == 0 || outcome[3] == 0) fail("the rst_n times did not span the row write");
+    if (tenths != '1) fail("rst_n did not fall in every tenth of a clk cycle");
   endtask
 
   // The row write follows a read, so it waits for the crossing before its
@@ -2884,6 +3073,7 @@ module txps_tb;
   task automatic test_write_at_hreset();
     int          targets [2] = '{8'h96, 8'h2D};
     int          outcome [3] = '{0, 0, 0};
+    logic [4:0]  fifths = '0;
     logic [63:0] content;
     logic [63:0] other;
     logic [31:0] value;
@@ -2909,7 +3099,8 @@ module txps_tb;
         id = issue(1'b1, row_addr(store, row, 1), content[63:32]);
         wait (result_state[id % 1024] >= STATE_ACCEPTED);
         repeat (step) @(posedge hclk);
-        drop_hresetn(0.4 * fifth, 3 + fifth % 2);
+        drop_hresetn(0.2 * fifth * HCLK_PERIOD_PS / 1000.0, 3 + fifth % 2);
+        fifths |= 5'(1) << $rtoi(5.0 * hclk_phase());
         wait_done(next, resp, value);
         if (resp != RESP_OKAY || value === '0) fail("bench left no non-zero word on ahb_rdata");
         if ((fifth + step / 2) % 2) begin
@@ -2935,14 +3126,18 @@ module txps_tb;
 
     $display("write_at_hreset: %0d cut with the old row, %0d cut with the new row, %0d OKAY",
              outcome[0], outcome[1], outcome[2]);
+    $display("write_at_hreset: hresetn fell in %0d of the 5 fifths of an hclk cycle",
+             $countones(fifths));
     if (outcome[0] + outcome[1] == 0 || outcome[2] == 0)
       fail("the hresetn times did not span the row write");
+    if (fifths != '1) fail("hresetn did not fall in every fifth of an hclk cycle");
   endtask
 
   // rst_n falls around the cycle in which the clk side completes a read of
   // a non-zero row or register
   task automatic test_read_at_rst();
     int          outcome [2] = '{0, 0};
+    logic [3:0]  quarters = '0;
     logic [12:0] addr;
     logic [31:0] value;
     int          row = 8'h71;
@@ -2969,7 +3164,8 @@ module txps_tb;
         @(posedge hclk);
         @(posedge hclk);
         repeat (step) @(posedge clk);
-        drop_rst(0.25 * kind, 3);
+        drop_rst(0.25 * kind * period_ns, 3);
+        quarters |= 4'(1) << $rtoi(4.0 * clk_phase());
         wait_done(id, resp, value);
         if (resp == RESP_OKAY && value === '0)
           fail($sformatf("read of %04h across rst_n answered OKAY with zero", addr));
@@ -2979,8 +3175,10 @@ module txps_tb;
       end
     end
 
-    $display("read_at_rst: %0d ERROR, %0d OKAY", outcome[0], outcome[1]);
+    $display("read_at_rst: %0d ERROR, %0d OKAY, rst_n in %0d of the 4 quarters of a clk cycle",
+             outcome[0], outcome[1], $countones(quarters));
     if (outcome[0] == 0 || outcome[1] == 0) fail("the rst_n times did not span the read");
+    if (quarters != '1) fail("rst_n did not fall in every quarter of a clk cycle");
   endtask
 
   // Transfers sampled at the first edge at which hresetn is high again
@@ -3006,6 +3204,7 @@ module txps_tb;
       hclk_wait(1);
       id = issue(1'b1, row_addr(round % 2, row, 1), content[63:32]);
       wait_done(id, resp, value);
+      expect_first_after_hreset(id);
       if (resp != RESP_OKAY || result_cycles[id % 1024] < 2)
         fail($sformatf("write after hresetn answered %0d after %0d cycles", resp,
                        result_cycles[id % 1024]));
@@ -3015,6 +3214,7 @@ module txps_tb;
       hclk_wait(1);
       id = issue(1'b0, row_addr(round % 2, row, 1), '0);
       wait_done(id, resp, value);
+      expect_first_after_hreset(id);
       if (resp != RESP_OKAY || value !== content[63:32] || result_cycles[id % 1024] < 2)
         fail($sformatf("read after hresetn answered %0d with %08h after %0d cycles", resp, value,
                        result_cycles[id % 1024]));
@@ -3033,6 +3233,7 @@ module txps_tb;
       hclk_wait(1);
       id = issue(1'b1, row_addr(round, row, 1), content[63:32]);
       wait_done(id, resp, value);
+      expect_first_after_hreset(id);
       if (resp != RESP_OKAY)
         fail($sformatf("write after hresetn in test mode answered %0d", resp));
       read_word(row_addr(round, row, 1), value);
@@ -3059,6 +3260,7 @@ module txps_tb;
         rst_hold = 4;
       end
       wait_done(id, resp, value);
+      expect_first_after_hreset(id);
       outcome[resp == RESP_OKAY]++;
       wait_rst_release();
       wait_ready();
@@ -3072,6 +3274,7 @@ module txps_tb;
   // swap later on their own
   task automatic test_swap_requests();
     int          outcome [3] = '{0, 0, 0};
+    string       pattern = "";
     logic [31:0] value;
     logic [31:0] status;
     logic [7:0]  stamp;
@@ -3182,21 +3385,26 @@ module txps_tb;
 
       if (value === status_of(1'b1, 1'b0, 1'b1, stamp, active)) begin
         outcome[0]++;
+        pattern = {pattern, "c"};
         check_pins(version_taps(active), $sformatf("request %0d cycles into a load", step));
       end else if (value === status_of(1'b1, 1'b0, 1'b1, status[15:8], active)) begin
         outcome[1]++;
+        pattern = {pattern, "n"};
         check_pins(version_taps(active), $sformatf("request %0d cycles into a load", step));
       end else if (value === status_of(1'b0, 1'b0, 1'b0, stamp, loaded)) begin
         outcome[2]++;
+        pattern = {pattern, "s"};
         active = loaded;
         loaded = 6'd0;
         check_pins(version_taps(active), $sformatf("request %0d cycles into a load", step));
       end else begin
         fail($sformatf("STATUS %08h after a request %0d cycles into a load", value, step));
+        pattern = {pattern, "?"};
       end
     end
     $display("swap_requests: across a load, %0d cancelled, %0d not taken, %0d swapped", outcome[0],
              outcome[1], outcome[2]);
+    $display("swap_requests: by clk cycle, %s (c cancelled, n not taken, s swapped)", pattern);
     if (outcome[0] == 0 || outcome[1] == 0 || outcome[2] == 0)
       fail("the requests did not span the load");
 
@@ -3229,29 +3437,40 @@ module txps_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
-    hclk_phase_ns = period_ns * (0.6 + 0.1 * (seed % 4)) + 0.001;
+
+    // Both halves of clk are an even number of picoseconds and every edge of
+    // hclk lies on an odd one, so the two clocks never meet. The sample
+    // period is rounded down to a multiple of 4 ps for that (832 ps for
+    // 0.833 ns), and the hclk start sets the phase of the sweep.
+    clk_half_ps = 2 * ($rtoi(period_ns * 1000.0 + 0.5) / 4);
+    period_ns = 2 * clk_half_ps / 1000.0;
+    hclk_start_ps = 601 + 100 * (seed % 4);
+
     random_state[RANDOM_CLK] ^= 32'(seed) * 32'h9E37_79B9;
     random_state[RANDOM_BUS] ^= 32'(seed) * 32'h85EB_CA6B;
     random_state[RANDOM_TEST] ^= 32'(seed) * 32'hC2B2_AE35;
     if (test_name == "reset_edges" || test_name == "tap_write_at_rst"
         || test_name == "write_at_hreset" || test_name == "workload")
-      watchdog_ns = SWEEP_WATCHDOG;
+      watchdog_cycles = SWEEP_WATCHDOG;
 
     fork
-      forever #(period_ns / 2.0) clk = ~clk;
-      // hclk runs 2 ps slow, so its phase against clk drifts through every
-      // value. Its edges stay on odd picoseconds and never meet an edge of clk.
+      forever #(clk_half_ps / 1000.0) clk = ~clk;
+
+      // hclk runs 2 ps slow, so its phase against clk drifts. At a sample
+      // period of 832 ps it takes only 32 values, 26 ps apart, because 2002
+      // and 832 share the factor 26.
       begin
-        #(hclk_phase_ns);
+        #(hclk_start_ps / 1000.0);
         forever begin
           hclk = 1'b1;
-          #(period_ns);
+          #(HCLK_PERIOD_PS / 2 / 1000.0);
           hclk = 1'b0;
-          #(period_ns + 0.002);
+          #((HCLK_PERIOD_PS / 2 + HCLK_SWEEP_PS) / 1000.0);
         end
       end
+
       begin
-        #(watchdog_ns * period_ns);
+        #(watchdog_cycles * period_ns);
         fail("watchdog expired");
         $display("BENCH FAIL");
         $finish;
