@@ -27,7 +27,7 @@ FLOW_CONFIG    := flow/config_1200.mk
 FLOW_SDC       := constraints/txps_flow_1200.sdc
 GRADE_SETTINGS := TXPS_CLK_PERIOD_PS=833 TXPS_SYNC_BUDGET_PS=416
 GRADE_PLACE_HOOKS := flow/spares.tcl flow/eco_spares.tcl
-GRADE_CTS_HOOKS   :=
+GRADE_CTS_HOOKS   := flow/clock_repair_1200.tcl flow/clock_early.tcl flow/eco_clock.tcl
 export TXPS_CLK_PERIOD_PS  := 833
 export TXPS_SYNC_BUDGET_PS := 416
 else ifeq ($(GRADE),1000)
@@ -46,7 +46,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 # The grade is built through global routing so far. The release stages,
 # ECOs, views and own checks of the layout serve the 1.0 GHz level only.
 GRADE_GOALS := synth counts floorplan place cts groute report-classes check-floorplan early equivalence \
-               signoff-function ci-grade picture
+               signoff-function ci-grade picture drop-release drop-macros drop-grid
 ifeq ($(GRADE),1200)
 ifneq ($(filter-out $(GRADE_GOALS),$(or $(MAKECMDGOALS),all)),)
 $(error GRADE=1200 takes only $(GRADE_GOALS))
@@ -71,7 +71,7 @@ endif
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
 PIN          := taskset -c $(CPUS)
 
-.PHONY: all start-rtl release-diff synth counts floorplan place cts route start final groute report-classes check-floorplan check-floorplan-bad early equivalence picture figure signoff-function ci-grade signoff record ci versions clean FORCE
+.PHONY: all start-rtl release-diff synth counts floorplan place cts route start final groute report-classes drop-release drop-macros drop-grid check-floorplan check-floorplan-bad early equivalence picture figure signoff-function ci-grade signoff record ci versions clean FORCE
 all: final
 
 # -----------------------------------------------------------------------------
@@ -161,11 +161,13 @@ counts: $(SYNTH_DIR)/txps.v
 # Layout flow
 # -----------------------------------------------------------------------------
 
-# Repair may not add SLVT cells, so the share that synthesis chose is the
-# most the layout can have. RVT is barred in synthesis and layout alike,
-# because the timing-driven placer otherwise trades LVT adders on the
-# critical stage for RVT ones (run 10). The RTL clock gates stay RVT.
-FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* *_ASAP7_75t_SL *_ASAP7_75t_R
+# Repair may not add SLVT cells to the 1.0 GHz grade, so the share that
+# synthesis chose is the most its layout can have. The 1.2 GHz grade lets
+# repair take SLVT where a path misses its margin (run record 18). RVT is
+# barred in synthesis and layout alike, because the timing-driven placer
+# otherwise trades LVT adders on the critical stage for RVT ones (run 10).
+# The RTL clock gates stay RVT.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* $(if $(filter 1200,$(GRADE)),,*_ASAP7_75t_SL) *_ASAP7_75t_R
 FLOW_SETTINGS := $(strip $(FLOW_DONT_USE) $(GRADE_SETTINGS))
 FLOW_WORK     := $(CURDIR)/$(BUILD)/orfs
 RESULTS       := $(FLOW_WORK)/results/asap7/txps/base
@@ -349,6 +351,32 @@ report-classes:
 	    REPORT_OUT=$(CURDIR)/$(CLASS_DIR)/classes > $(CLASS_DIR)/classes.log 2>&1 || \
 	    { tail -20 $(CLASS_DIR)/classes.log; exit 1; }
 	@cat $(CLASS_DIR)/classes.txt
+
+# Static drop and power of the grade, judged before its layout is routed:
+# on the routed release 1.2 layout at the grade's clock and macro power
+# (drop-release), with the counted macro power at 1 uW each (the command
+# takes no zero) to show what that counted power adds (drop-macros), and
+# with the grade's grid change copied in (drop-grid).
+# The release layout comes from make final.
+PROBE_DIR    := $(BUILD)/probe
+PROBE_LIMITS := $(PROBE_DIR)/macros.limits.toml
+PROBE_RUN     = $(PIN) signoff run $(1) --only power,ir -D layout=$(2) --out $(PROBE_DIR)/$(3) -j $(THREADS)
+
+drop-release:
+	$(call PROBE_RUN,$(SIGNOFF_CONFIG),build/txps/final,release)
+
+drop-macros:
+	@mkdir -p $(PROBE_DIR)
+	sed 's/^macro_mw = .*/macro_mw = { fakeram_256x64 = 0.001, fakeregfile_32x46 = 0.001 }/' \
+	    signoff/$(LEVEL).limits.toml > $(PROBE_LIMITS)
+	sed 's|"signoff/$(LEVEL).limits.toml"|"$(PROBE_LIMITS)"|' $(SIGNOFF_CONFIG) > $(PROBE_DIR)/macros.toml
+	grep -q 0.001 $(PROBE_LIMITS) && grep -q $(PROBE_LIMITS) $(PROBE_DIR)/macros.toml
+	$(call PROBE_RUN,$(PROBE_DIR)/macros.toml,build/txps/final,macros)
+
+drop-grid: $(FLOORPLAN_DIR)/txps.def
+	python3 scripts/grid_probe.py --base build/txps/floorplan/txps.def --changed $(FLOORPLAN_DIR)/txps.def \
+	    --layout build/txps/final/txps.def --out $(PROBE_DIR)/grid_layout/txps.def
+	$(call PROBE_RUN,$(SIGNOFF_CONFIG),$(PROBE_DIR)/grid_layout,grid)
 
 # -----------------------------------------------------------------------------
 # Checks and views

@@ -18,3 +18,21 @@ export SDC_FILE = $(PROJECT_ROOT)/constraints/txps_flow_1200.sdc
 
 # The spare plan of release 1.1, which that release added by ECO
 export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree
+# -----------------------------------------------------------------------------
+
+export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_repair_1200.tcl
+
+# Repair aims 40 ps past every setup requirement, taking SLVT cells where
+# sizing and buffering with LVT fall short (run record 18).
+export SETUP_SLACK_MARGIN = 40
+
+# -----------------------------------------------------------------------------
+# Power grid
+# -----------------------------------------------------------------------------
+
+# M5 and M6 VSS straps over the bulk-delay files, under the fixed M9 pitch
+# (run record 18)
+export GRID_FILE_STRAPS = 1

@@ -49,6 +49,25 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # drop analysis feeds each stripe at its middle, and a bulk-delay file is
 # crossed by one M9 strap of each net only, so these stacks carry the
 # file's whole current.
-define_pdn_grid -name macros -voltage_domains CORE -macro \
-    -cells {fakeram_256x64 fakeregfile_32x46}
+#
+# GRID_FILE_STRAPS (1.2 GHz grade) gives the bulk-delay files a grid of their
+# own. The VSS strap that crosses a file lies 1.7 um from the middle of its
+# stripes, so half of a file's VSS drop lies along its M4 stripes. Two M5
+# VSS straps beside the middle join every VSS stripe there, and an M6 VSS
+# strap along each stripe carries the current to the M9 strap, in parallel
+# with the M4. The VDD strap already crosses the stripes near their middle.
+set file_straps [expr {[info exists ::env(GRID_FILE_STRAPS)] && $::env(GRID_FILE_STRAPS)}]
+set macro_cells [expr {$file_straps ? {fakeram_256x64} : {fakeram_256x64 fakeregfile_32x46}}]
+
+define_pdn_grid -name macros -voltage_domains CORE -macro -cells $macro_cells
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 6
+
+if {$file_straps} {
+    define_pdn_grid -name files -voltage_domains CORE -macro -cells {fakeregfile_32x46}
+    add_pdn_stripe -grid files -layer M5 -nets VSS -width 0.312 -pitch 0.8 -offset 1.8 -number_of_straps 2
+    add_pdn_stripe -grid files -layer M6 -nets VSS -width 0.288 -pitch 1.536 -offset 1.488
+    add_pdn_connect -grid files -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 6
+    add_pdn_connect -grid files -layers {M4 M5}
+    add_pdn_connect -grid files -layers {M5 M6}
+    add_pdn_connect -grid files -layers {M6 M9} -cut_pitch {0.114 0.114}
+}

@@ -222,6 +222,29 @@ foreach {label selection} $sets {
 # Threshold flavours
 # -----------------------------------------------------------------------------
 
+# Each SLVT cell counts for the class of the worst setup path through it,
+# taken from the worst path to every endpoint, worst first.
+set slvt_class [dict create]
+foreach path [lsort -real -command {apply {{a b} {expr {[get_property $a slack] < [get_property $b slack] ? -1 : 1}}}} \
+                  [endpoint_paths max slow]] {
+    set name [path_class $path]
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {![$pin is_driver] || [$pin is_top_level_port]} {
+            continue
+        }
+        set inst [$pin instance]
+        set full [get_full_name $inst]
+        if {![dict exists $slvt_class $full] && [string match *_ASAP7_75t_SL [get_property $inst ref_name]]} {
+            dict set slvt_class $full $name
+        }
+    }
+}
+set slvt_counts [dict create]
+dict for {inst name} $slvt_class {
+    dict incr slvt_counts $name
+}
+
 set flavours [dict create L 0 R 0 SL 0 other 0]
 set all 0
 foreach inst [[ord::get_db_block] getInsts] {
@@ -240,4 +263,15 @@ puts $report ""
 puts $report [format "cells %d: LVT %d, RVT %d, SLVT %d (%.2f%%), other %d" $all [dict get $flavours L] \
     [dict get $flavours R] [dict get $flavours SL] [expr {100.0 * [dict get $flavours SL] / $all}] \
     [dict get $flavours other]]
+puts $report ""
+puts $report "SLVT cells by the class of the worst setup path through them"
+puts $report [format "%-14s %7s" class cells]
+set on_paths 0
+foreach name $class_order {
+    if {[dict exists $slvt_counts $name]} {
+        puts $report [format "%-14s %7d" $name [dict get $slvt_counts $name]]
+        incr on_paths [dict get $slvt_counts $name]
+    }
+}
+puts $report [format "%-14s %7d" "on no path" [expr {[dict get $flavours SL] - $on_paths}]]
 close $report
