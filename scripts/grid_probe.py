@@ -101,7 +101,7 @@ def main():
             sys.exit(f"grid_probe.py: {net}: {found} of {len(removed[net])} segments to take out are in the layout")
         wiring = [f"      {'+ ROUTED' if index == 0 else 'NEW'} {wire.strip()}" for index, wire in enumerate(kept)]
         body = body[:head.start()] + "\n".join(header + wiring) + " ;" + body[head.end():].lstrip(" ")
-    layout = layout[:start.end()] + body + layout[end.start():]
+    layout = layout[:start.end()] + body.rstrip("\n") + "\n" + layout[end.start():]
     Path(args.out).parent.mkdir(parents=True, exist_ok=True)
     Path(args.out).write_text(layout)
     print(f"grid_probe.py: {len(needed)} via definitions added, written to {args.out}")
