@@ -20,6 +20,11 @@ specification* together with the *TXPS interface definition*.
 A change to the architecture after this point is reviewed the same way, and
 its findings are added to the table below.
 
+The 1.2 GHz speed grade ``txps_1200`` (specification, section 9) was
+reviewed the same way, by one reader who had only the requirements and the
+plan of the grade and who looked for faults against the grade's budgets and
+limits. Its findings are G1 to G4 in the table below.
+
 2 Findings
 ==========
 
@@ -320,6 +325,37 @@ test or run that covers them.
 |     |          | and a master that drops a burst on | integration notes ask for CLIP | the count after them, summed    |
 |     |          | the ERROR at 0x1014 drops the      | to be marked as                | against the pins                |
 |     |          | count too.                         | read-sensitive.                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| G1  | high     | The sample registers end the worst | The two paths are budgeted as  | Slack by class at placement,    |
+|     |          | internal path (``cfg_shift``       | one deficit. A register is     | tree and global route, with the |
+|     |          | through shift, round and saturate, | clocked early only where the   | two paths side by side (runs 53 |
+|     |          | -98 ps at 0.833 ns) and start the  | stage that feeds it has placed | to 56, run records 17 and 18),  |
+|     |          | sample port path (-52 ps). Clocked | slack, and the static          | and the grade's sign-off, not   |
+|     |          | 25 ps early, they give -123 ps on  | configuration registers may    | yet run                         |
+|     |          | the internal path and -27 ps at    | share the early branch.        |                                 |
+|     |          | the ports, so the sum stays        |                                |                                 |
+|     |          | -150 ps.                           |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| G2  | high     | Sign-off requires a buffer at      | One port buffer beside each    | The grade's sign-off electrical |
+|     |          | every port that switches. With the | flop at the pin, SLVT first.   | check and output setup slack,   |
+|     |          | flops driving the pins, the 321    | Clock lateness, OCV,           | not yet run, and the sample     |
+|     |          | sample ports and the sync outputs  | clock-to-output and the buffer | port slack of runs 53 to 56     |
+|     |          | fail the electrical check.         | fit in 153 ps.                 | (run records 17 and 18)         |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| G3  | medium   | At 0.833 ns the bench puts         | Both ``clk`` halves are an     | Every bench run at both         |
+|     |          | ``hclk`` edges on ``clk`` edges    | even number of ps (416 at      | periods, with the bench's own   |
+|     |          | once every 2,000 clk cycles,       | 0.833 ns), ``hclk`` is high    | check that no two edges meet    |
+|     |          | because at 1 ps resolution the two | for 1,000 ps and low for       |                                 |
+|     |          | periods have no common factor.     | 1,002 ps from an odd start,    |                                 |
+|     |          | With ``hclk`` at exactly 2,000 ps, | and fabric events are timed on |                                 |
+|     |          | the bench would see one phase only | ``hclk`` edges.                |                                 |
+|     |          | at 1.0 ns.                         |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| G4  | medium   | A die of 224.10 x 111.51 um        | Goals on ``die_width_um`` and  | The grade's sign-off goals,     |
+|     |          | (24,989.4 um2), or the outline     | ``die_height_um`` in the       | checked in a whole run, not yet |
+|     |          | turned by 90 degrees, passes       | grade's limits.                | run                             |
+|     |          | ``die_area_um2`` but changes the   |                                |                                 |
+|     |          | column pitch.                      |                                |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
 
 

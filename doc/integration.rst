@@ -556,3 +556,93 @@ The following points are not yet checked:
   pins, straps and edge spacing only (section 7.4).
 - Timing of the views at more than one extraction corner, since the kit's
   extraction rules have a single corner.
+
+11 Speed grade at 1.2 GHz
+=========================
+
+11.1 Grade
+----------
+
+The level ``txps_1200`` runs ``clk`` at 0.833 ns (1.2 GHz) for subcarriers
+of 9.6 GBd. It is built by a new run of the flow from the RTL of release
+1.2, and its clocks, port budgets and targets are given in the
+specification, section 9. It fits the column of section 1 in place of the
+1.0 GHz level. Nothing of the grade is signed off yet, and the layout is
+still being closed.
+
+11.2 What differs
+-----------------
+
+The hand-off items in which the grade differs from release 1.2 are listed
+below.
+
+====================  ======================================  ========================================================
+Item                  Release 1.2                             ``txps_1200``
+====================  ======================================  ========================================================
+Liberty SS, TT, FF    views of section 7.2                    the grade's own, each written in a session of its corner
+Hand-off SDC          ``clk`` at 1.0 ns, sync budgets 500 ps  ``clk`` at 0.833 ns, sync budgets 416 ps
+Power                 measured on the workload at 1.0 ns      dynamic part rises about with the clock (1.2 times)
+Macro power for drop  3.0 and 1.5 mW per macro, 9 mW in all   3.6 and 1.8 mW per macro, 10.8 mW in all
+====================  ======================================  ========================================================
+
+The macro's static drop must stay within 3% of the supply at the grade's
+power (specification, section 9.5). A column of the grade draws more
+current than one of release 1.2, and the chip's grid must carry it within
+its own share of the drop (section 4). The GDS, the netlist and the scan
+chains come from the grade's own layout, so the chip's test patterns for
+the grade are generated from its netlist.
+
+11.3 What is identical
+----------------------
+
+The items below are the same in both grades, so that the chip's floorplan,
+grid and column do not depend on the grade. Each is shown with the check
+that holds it and what that check has seen so far.
+
+======================  ==================================================  ================================
+Item                    Check                                               State
+======================  ==================================================  ================================
+Outline                 sign-off goals on ``die_width_um`` (223.56 um) and  not yet run for the grade
+                        ``die_height_um`` (111.78 um), review finding G4
+Pins and pin order      the same pin script in both builds, then the        not yet checked
+                        abstract LEF compared with that of release 1.2
+M9 supply straps        the same M9 settings in both builds (the grade      not yet checked
+                        adds straps below M9 only), then the abstract LEF
+                        compared with that of release 1.2
+Latency and function    the same testbench at both periods, and the         all twelve runs pass at both
+                        latency goal of at most 11 cycles                   periods, 7 cycles at each
+Sync bus                the same pin script and budgets of half a period,   not yet checked
+                        then the abutment check of section 7.4 on two
+                        copies of the grade
+Spare plan              the spare check of section 8.2 (32 clusters of 15   placed by the flow, every
+                        cells, every register within 20 um of a cluster)    register within 18.6 um; the
+                                                                            check not yet run
+======================  ==================================================  ================================
+
+The comparison of the abstract LEF with that of release 1.2, for outline,
+pins and supply straps, is made by a project script when the grade's views
+are built, which is the next step. Until then pins, pin order and straps
+rest on the shared scripts alone.
+
+11.4 Columns
+------------
+
+The chip must clock a whole column at the period of one grade. A column at
+1.2 GHz holds copies of ``txps_1200`` only, because a copy of release 1.2 is
+not timed at 0.833 ns.
+
+11.5 Not yet checked
+--------------------
+
+Beyond the identities of section 11.3, the following are not yet checked
+for the grade:
+
+- The grade's own sign-off, and with it the setup slack at 0.833 ns, which
+  release 1.2 would miss on its worst internal path and its sample ports
+  (specification, section 9.3).
+- The Liberty views, their agreement with the extracted timing, and the
+  hand-off SDCs (sections 7.2 and 7.3).
+- The clock tree figures and the hold margins between neighbours on the
+  sync bus (sections 2.1 and 7.2).
+- The abutment of two copies of the grade (section 7.4).
+- The power and the static drop at the grade's power.

@@ -606,3 +606,226 @@ Copy k of the column sees the sync bus k cycles after copy 0, and the bulk
 delays of the copies differ by up to 64 cycles. The copies swap on the same
 frame only if the request meets the window of the interface definition,
 section 5. The integration notes, section 2.2, work an example.
+
+9 Speed grade at 1.2 GHz
+========================
+
+9.1 Grade
+---------
+
+The level ``txps_1200`` is a second speed grade of the macro. It runs the
+sample clock at 1.2 GHz for subcarriers of 9.6 GBd and is built from the RTL
+of release 1.2. Its function, RTL behaviour, latency in cycles (7, limit 11),
+throughput (8 symbols per cycle), pins, pin order, outline (223.56 x
+111.78 um, long side west to east) and M9 grid are those of release 1.2, so
+the chip can place either grade in the same column of 16 copies. Only the
+timing views and the power figures differ. The 1.0 GHz level ``txps`` and
+its releases stay as they are and can still be built.
+
+``make GRADE=1200 <stage>`` builds the grade in ``build/txps_1200`` with the
+flow settings ``flow/config_1200.mk``. These start from the release settings
+(``flow/config.mk``) and add only what differs. So far that is the spare plan
+of release 1.1 (32 clusters of 15 cells, with every register within 20 um
+of a cluster), which that release added by ECO and the grade places after
+detailed placement. The grade is signed off with ``signoff/txps_1200.toml`` on the
+design file ``designs/txps_1200.json``, against the limits locked in
+``signoff/txps_1200.limits.toml``. It uses the constraint files of the
+1.0 GHz level, which take the sample period and the sync bus budgets from
+``TXPS_CLK_PERIOD_PS`` (833) and ``TXPS_SYNC_BUDGET_PS`` (416). Without
+them the files give 1000 and 500, the figures of ``txps``.
+
+The figures in which the two grades differ are listed below.
+
+==================================  ==============  ================
+Item                                ``txps``        ``txps_1200``
+==================================  ==============  ================
+Sample clock ``clk``                1.0 ns          0.833 ns
+Symbol rate of one copy             8 GBd           9.6 GBd
+Clock ratio, ``hclk`` to ``clk``    2               2.4
+Sync bus budgets, in and out        500 ps each     416 ps each
+Crossing bound, one clk period      1.0 ns          0.833 ns
+Macro power for the drop analysis   3.0 and 1.5 mW  3.6 and 1.8 mW
+==================================  ==============  ================
+
+9.2 Clocks
+----------
+
+The clocks of the grade are listed below.
+
+======  ==========  ===========  ==================================================
+Clock   ``func``    ``shift``    Domain
+======  ==========  ===========  ==================================================
+clk     0.833 ns    10 ns        data path, taps, tap stores, registers
+hclk    2.0 ns      10 ns        AHB slave and the hclk side of the crossing
+======  ==========  ===========  ==================================================
+
+The modes and their case analysis are those of section 6.1. Clock
+uncertainty is 30 ps for setup and 8 ps for hold in every mode, with 5% OCV.
+Setup is closed at SS (0.63 V, 100 C) and hold at FF, and the views are
+written at SS, TT and FF, as for 1.0 GHz. The crossings keep their bound of
+one clk period (section 6.4), which is now 0.833 ns.
+
+9.3 Port budgets
+----------------
+
+The port budgets count from the mean clock arrival at the registers, as in
+section 6.3. The symbol and sample budgets keep their values in picoseconds,
+because they are mostly the top's wire along the column and the neighbours'
+own clock-to-output and setup, none of which shrinks with the period. Each
+sync bus budget is half of the period (section 9.4). The budgets are shown
+below with the period less the outside delay, and with what is left inside
+once the 30 ps setup uncertainty and the 40 ps for a port register clocked
+away from the mean are taken off.
+
+========================  =====  ===========  ============  ==================  ===========
+Ports                     Mode   Input delay  Output delay  Period less delay   Left inside
+========================  =====  ===========  ============  ==================  ===========
+``sym_*``                 func   450 ps       --            383 ps              313 ps
+``smp_*``                 func   --           650 ps        183 ps              113 ps
+``sync_in_*``             func   416 ps       --            417 ps              347 ps
+``sync_out_*``            func   --           416 ps        417 ps              347 ps
+``ahb_*`` (hclk)          func   800 ps       800 ps        1,200 ps            1,130 ps
+test ports                func   40%          40%           --                  --
+all ports                 shift  40%          40%           --                  --
+========================  =====  ===========  ============  ==================  ===========
+
+The sample outputs are the tight case. Of their 183 ps the setup
+uncertainty takes 30 ps, and the remaining 153 ps must hold the output
+register's clock lateness against the mean (at most 40 ps), OCV, its
+clock-to-output and the one port buffer that sign-off requires at every
+switching port (section 6.3). Release 1.2 closes at 1.0 GHz with +68.8 ps
+on its worst internal path, from ``cfg_shift`` through shift, round and
+saturate to the sample registers, and with about +115 ps on the sample
+ports. The period is 167 ps shorter, so at 0.833 ns the two would fail by
+about 98 ps and 52 ps if the logic stayed as it is. Section 9.7 gives what
+the grade's own synthesis and placement showed.
+
+Hold at the ports counts from a minimum outside delay of zero, as at
+1.0 GHz.
+
+9.4 Sync bus between abutted copies
+-----------------------------------
+
+The sync bus joins abutted copies with no wire between them. The output
+budget of copy k and the input budget of copy k+1 together stand for the
+whole path between their registers, so they must fit in one period. Each
+is half of it in whole picoseconds, 416 ps at 0.833 ns and 500 ps at
+1.0 GHz.
+
+A path from the ``sync_out_*`` register of copy k to the ``sync_in_*``
+register of copy k+1 is counted below for a period T and a budget B, from
+the mean clock arrival, which the chip's tree gives both copies alike.
+
+=================================================  ================  ========  ========
+Part of the path                                   Bound             0.833 ns  1.0 ns
+=================================================  ================  ========  ========
+Copy k, register to ``sync_out_*`` pin             T - B - 30 ps     387 ps    470 ps
+Copy k+1, ``sync_in_*`` pin to register, setup     T - B - 30 ps     387 ps    470 ps
+Both copies' parts                                 2T - 2B - 60 ps   774 ps    940 ps
+Real path, period less one uncertainty             T - 30 ps         803 ps    970 ps
+Left over                                          2B - T + 30 ps    29 ps     30 ps
+=================================================  ================  ========  ========
+
+Each copy's own check takes off the 30 ps setup uncertainty, but the real
+path has it only once, so 30 ps is counted twice. The offset of each
+register from its copy's mean arrival and the OCV of each copy's cells are
+counted once, in that copy's part, as in the real path. The two budgets add
+up to 832 ps, 1 ps less than the period, because 833 ps has no two equal
+halves in whole picoseconds. That 1 ps goes to the two copies' parts, which
+together get 774 ps instead of 773 ps, and it is paid from the doubled
+uncertainty. The real path therefore fits in one period with 29 ps to
+spare, against 30 ps at 1.0 GHz, whenever each copy meets its own budget.
+
+Hold between the copies counts from the minimum outside delays of zero.
+Copy k's hold check at ``sync_out_*`` then keeps the pin steady until at
+least 8 ps (the hold uncertainty) after its mean arrival. Copy k+1's check
+at ``sync_in_*`` keeps data that changes at the pin at its mean arrival out
+of the register's hold window, again with 8 ps to spare. Between two copies
+with the same mean arrival the data therefore changes at least 16 ps after
+the end of the capture register's hold window, at either period. The chip
+checks the real margin, which the Liberty views give, against the
+difference of the neighbours' arrivals at FF (integration notes, section
+2.1).
+
+9.5 Targets
+-----------
+
+The targets below are those of the 1.0 GHz level and apply to the grade
+unchanged.
+
+==================================  ==========================================================
+Item                                Target
+==================================  ==========================================================
+``clk`` insertion delay at SS       300 to 350 ps (section 6.2)
+``clk`` skew                        at most 80 ps
+SLVT cells                          at most 25% of all cells
+Static IR drop                      at most 3% of the supply on each rail
+Liberty views at SS, TT and FF      within 10 ps or 3% of the extracted timing, whichever is larger
+==================================  ==========================================================
+
+The drop analysis counts the macros' power as it scales with the clock, as
+a memory's dynamic power does: 3.6 mW for each fakeram_256x64 and 1.8 mW for
+each fakeregfile_32x46, 10.8 mW in all against the 9 mW of section 5.4. The
+standard cells' power is taken on the workload at 0.833 ns, and its dynamic
+part rises about with the clock.
+
+9.6 Testbench at both clocks
+----------------------------
+
+The same testbench runs at both sample periods, which it takes from the
+plusarg ``+period_ns`` (0.833 for the grade). It drives ``hclk`` at its own
+period, high for 1,000 ps and low for 1,002 ps as at 1.0 GHz, so that its
+phase against ``clk`` still sweeps. At 1 ps resolution 833 ps and 2,000 ps
+have no common factor, so with ``clk`` at exactly 833 ps an edge of each
+clock would meet once in every 2,000 clk cycles. Both halves of ``clk`` are
+therefore an even number of picoseconds (416 ps at 0.833 ns, which makes the
+bench's ``clk`` 0.12% fast, and 500 ps at 1.0 ns), and every ``hclk`` edge
+falls on an odd picosecond from an odd start. The fabric side's events are
+timed on ``hclk`` edges, and the bench fails if a ``clk`` edge and an
+``hclk`` edge ever meet.
+
+Every run must pass at both sample periods. The bench is then held
+unchanged while the grade is closed.
+
+9.7 Closure
+-----------
+
+The trial runs of the grade (run records 17 and 18) showed that synthesis at
+833 ps restructures the data path, so the scaled figures of section 9.3 do
+not hold. At the release settings every class of the data path met at
+global routing, with 12.8 ps on the sample ports and 30.4 ps from
+``cfg_shift`` to the sample registers, and one class failed, the reset pin
+``rst_n`` through the reset bypass. The grade is closed from the settings of
+the last trial, which adds the three changes below to those of the release.
+
+- The slot clock gates of the sample registers and ``smp_valid`` take the
+  clock two buffers up the tree, on buffers of their own, so that the
+  sample ports start near the mean arrival. This moves slack from the
+  output stage to the sample ports, so the two are judged together.
+- Repair may use SLVT cells and aims 40 ps past every setup requirement.
+  It took 9.6% of the cells as SLVT, of at most 25%.
+- M5 and M6 VSS straps join the middle of each bulk-delay file's stripes to
+  the M9 strap that crosses the file, under the fixed M9 pitch.
+
+The remaining work and its expected gain are listed below. Only the reset
+bypass needs the RTL, and no register moves between stages unless routing
+takes more than 40 ps from a stage, so the latency stays 7 cycles.
+
+=====================  ================================================  ==============================
+Class                  Fix                                               Expected result
+=====================  ================================================  ==============================
+``rst_n``              reset bypass of ``clk`` and ``hclk`` behind a     only the synchronizer's first
+                       wrapper of kept kit cells (three NAND2), which    stage sees ``rst_n``
+                       ``test_mode`` at 0 closes in the timer
+sample ports           early branch, SLVT flop, inverter and buffer      about +40 ps at global route
+output stage           shares the branch's cost with the ports           about +80 ps
+final adder            margin and SLVT; if routing takes over 40 ps,     +55 ps; a move frees about
+                       its top carry levels move into the output stage   150 ps
+stage 1                margin and SLVT; if routing takes over 40 ps,     +62 ps; a move frees 40 to
+                       its registers move one compressor level up        60 ps
+hold                   chains restitched after the early branch, repair  met
+                       after detailed routing
+static drop            the straps over the bulk-delay files              run record 18, section 5
+=====================  ================================================  ==============================
+
+The SLVT share is to stay under 12% of the cells.

@@ -50,3 +50,12 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 49,16_release_1_2.rst,signoff,32,52194,func,-,-,-,-,-,-,-,-,46.0,power and IR on the sustained stream 1312-5245 ns: release 1.1 and 1.2 both 71.26 mW; drop 1.43/2.49%
 50,16_release_1_2.rst,signoff,32,52194,func,68.8,0.0,-,0.0,12.7,-,0,11338,46.0,whole sign-off with --record: SIGNOFF PASS; frozen 0 added/removed/resized/moved and 5 nets; runs/signoff.csv renewed
 51,16_release_1_2.rst,signoff,32,52194,func,68.8,0.0,-,0.0,12.7,-,0,11338,46.0,make signoff in a clean checkout of release commit 0f480b3: all three releases rebuilt equal; --release SIGNOFF PASS (frozen equiv rtl record) and every own check; release 1.2
+52,17_grade_baseline.rst,place,32,52534,flow,-38.0,-586.8,-558.6,-73475.9,-,-,-,-,46.5,1.2 GHz grade first trial: scan_en and test_mode into hclk logic budgeted against clk meet an hclk edge 1 ps later; the grade's flow SDC times them against hclk
+53,17_grade_baseline.rst,groute,32,52160,func,-366.3,-295782.6,766.4,0.0,18.4,0,-,-,46.5,1.2 GHz grade baseline at the release settings: data path met (sample ports +12.8); rst_n through the merged reset bypass fails on 1828 endpoints
+54,18_grade_trials.rst,groute,32,52160,func,-412.7,-321207.4,766.3,0.0,2.9,0,-,-,46.5,sample register gates two buffers up the tree: sample ports +40.7 and cfg_shift to sample registers +10.3 (G1)
+55,18_grade_trials.rst,groute,32,52160,func,-274.4,-124328.0,791.1,0.0,-1.9,0,-,-,46.5,repair with SLVT and a 40 ps setup margin: every data-path class +37.7 or more; SLVT 10.21%
+56,18_grade_trials.rst,groute,32,52160,func,-274.6,-130271.3,794.4,0.0,-8.5,0,-,-,46.5,M5 and M6 VSS straps over the bulk-delay files; timing within 10 ps; SLVT 9.63%
+57,18_grade_trials.rst,synth,32,52356,flow,-78.1,-,-,-,-,-,-,-,-,synthesis with reset_n kept whole: the bypass is again one OA222 with its consensus term; closes nothing
+58,18_grade_trials.rst,signoff,32,52194,func,-,-,-,-,-,-,-,-,46.0,power and drop on the release 1.2 layout at 0.833 ns with the grade's macro power: 85.49 mW; 1.72/2.99%
+59,18_grade_trials.rst,signoff,32,52194,func,-,-,-,-,-,-,-,-,46.0,as 58 with 1 uW for each macro: 1.35/2.35%; the counted macro power gives 4.5 mV of the VSS drop
+60,18_grade_trials.rst,signoff,32,52194,func,-,-,-,-,-,-,-,-,46.0,as 58 with the supply wiring of run 56 copied in: VSS 0.99% (file 6.4 mV); VDD 1.72%

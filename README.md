@@ -164,6 +164,76 @@ the layout of runs 50 and 51.
 - The kit's DRC deck on two abutted copies, and timing at more than one
   extraction corner (integration notes, section 10).
 
+## 1.2 GHz grade
+
+A second speed grade, level `txps_1200`, runs the sample clock at 0.833 ns
+(1.2 GHz) for 9.6 GBd subcarriers, with the function, latency, throughput,
+pins, pin order, outline and M9 grid of release 1.2 (specification, section
+9; integration notes, section 11; review findings G1 to G4). It is built
+from the release 1.2 RTL by `make GRADE=1200 <stage>` in `build/txps_1200`,
+with the release floorplan and flow settings and the changes of
+`flow/config_1200.mk`, and is configured for sign-off in
+`signoff/txps_1200.toml` with its locked limits
+`signoff/txps_1200.limits.toml`. The constraint files are those of the
+1.0 GHz level, with the period and the sync budgets as parameters. **The
+grade is not signed off.** It is built through global routing so far, as
+the first of two steps, and its closure plan is in `runs/18_grade_trials.rst`
+and the specification, section 9.7.
+
+The figures below come from run 56 (the flow settings of commit e7d29c4),
+at global routing, with the functional constraints, SS for setup and FF for
+hold, and for the drop and power from runs 58 to 60. They are estimates,
+since nothing of the grade is routed in detail.
+
+| Target | Specification | Run 56, global route | State |
+|---|---|---|---|
+| Throughput, latency | 8 symbols per cycle, at most 11 cycles | 8 and 7 (bench at 0.833 ns) | met |
+| Sample clock 1.2 GHz at SS, data path | no violation | worst class +39.6 ps (sample ports); stages +56.8 to +534.8 ps | open: not routed |
+| Sample clock, `rst_n` | no violation | -274.6 ps on 1,182 endpoints through the reset bypass, false in functional mode; needs the RTL | open |
+| Fabric clock 500 MHz | no violation | +772.2 ps | open: not routed |
+| Hold at FF | no violation | -8.5 ps on one scan input | open |
+| SLVT share | at most 25% | 6,109 of 63,446 cells, 9.63% | met so far |
+| Static drop | at most 3% per rail | on the routed release 1.2 layout at the grade's clock and macro power: 1.72% VDD, 2.99% VSS; with the grade's straps over the bulk-delay files copied in, 0.99% VSS | open: the grade's layout is not routed |
+| Power at TT, sustained stream | -- | 85.49 mW on the release 1.2 layout at 0.833 ns (71.26 mW at 1.0 GHz); about 86 mW expected with the grade's SLVT cells | estimate |
+| Outline, pins, M9 grid | as release 1.2 | same scripts; not yet compared | open |
+
+`signoff run signoff/txps_1200.toml --only lock,design,bench` passes at
+0.833 ns, and `--early` passes on the grade's placed design. The
+testbench runs all twelve runs at both periods, with `hclk` at its own
+2.0 ns period and no clock edge ever meeting another (review finding G3).
+At 1.0 ns its figures are those of release 1.2 (stream_start_ns 1312,
+workload_end_ns 5245); at 0.833 ns they are 1278 and 4888. Coverage is
+100/100 and the mutant bars 30/30 and 18/20 (survivors 96 and 115) at both
+periods. The baseline and the trials are recorded in
+`runs/17_grade_baseline.rst` and `runs/18_grade_trials.rst`.
+
+Closed in this step:
+
+- The grade's clocks, budgets, targets and the sync bus between abutted
+  copies in the specification (section 9), what the chip gets and what is
+  identical in the integration notes (section 11), and findings G1 to G4 in
+  the review table.
+- The bench at both periods, now held unchanged while the grade is closed.
+- The grade's design file, sign-off configuration, constraints by
+  parameter, flow settings and build folder; CI runs its function checks,
+  its flow through placement with the floorplan check, `--early` and the
+  equivalence of the placed netlist. `make final` still gives the release
+  1.2 DEF of run 51.
+- The baseline and three trials at global routing, and the closure plan.
+
+Open for the grade:
+
+- `rst_n` reaches 1,182 clk endpoints in functional mode through the reset
+  bypass, which synthesis merged into an OA222 with its consensus term;
+  the path is false, but the timer cannot see it. The plan puts the bypass
+  behind a wrapper of kept kit cells, an RTL change.
+- One hold endpoint (-8.5 ps at FF, a scan input fed from the early branch).
+- Detailed routing, the sign-off, the hand-off views and their checks, the
+  comparison of the grade's LEF with that of release 1.2, the spare check
+  and the abutment check of the grade.
+- The review findings G1, G2 and G4 are covered only by the grade's
+  sign-off, which has not run.
+
 ## RTL freeze
 
 The RTL and the outline were frozen at commit a9b3748, and the outline is
@@ -270,10 +340,11 @@ It runs the sign-off command's function checks (`lock`, `design`, `bench`,
 check and the equivalence of the placed netlist with the RTL on the release
 1.0 start, the early sign-off on its placed DEF, the flow to the start, the
 release 1.1 ECO and the release 1.2 fix to the final layout, the own checks
-on it, the abutment check, and the failing cases of all of them. It passed
-(15 targets) in 19 minutes from a clean checkout of commit 0f480b3 with an
-empty HOME, on 7 cores (5 for the flow, 2 for the function checks) beside
-the release run. It leaves to `make signoff` the whole sign-off of the final layout (the
+on it, the abutment check, and the failing cases of all of them. On a third
+share of the cores it runs, for the 1.2 GHz grade, `lock`, `design` and
+`bench` at 0.833 ns, the flow through placement with the floorplan and scan
+check, `--early` on the placed DEF and the equivalence of the placed netlist.
+`.ci/run` splits the cores by `nproc`. It leaves to `make signoff` the whole sign-off of the final layout (the
 frozen comparison, timing, drop, DRC, LVS, equivalence and gate
 simulation), `check-patch-drc`, the chained copies, the views and their
 checks, the hand-off SDC and the neighbour hold. `make signoff` builds the
@@ -302,12 +373,16 @@ Other targets:
 | `make signoff` | the whole sign-off under the release bars, the own checks, the views and their checks, from the final layout |
 | `make record` | the whole sign-off, writing `runs/signoff.csv` |
 | `make figure` | the picture above and the close-up of the release 1.2 fix |
+| `make GRADE=1200 synth`, `floorplan`, `place`, `cts`, `groute` | the 1.2 GHz grade's stages under `build/txps_1200`, through global routing |
+| `make GRADE=1200 report-classes CLASS_STAGE=place`, `cts` or `groute` | setup and hold by path class, slack histogram, worst paths and SLVT cells of the grade (or, without GRADE, of the 1.0 GHz build) |
+| `make GRADE=1200 early`, `equivalence`, `check-floorplan`, `signoff-function` | the grade's early sign-off, equivalence, floorplan check and function checks |
 
 Each stage reruns only when the content of its inputs changes. `build/` may
 be a link to a cache folder, and is never committed.
 
 The project needs the installed sign-off command `signoff` (configuration in
-`signoff/txps.toml`, which includes the locked limits `signoff/txps.limits.toml`),
+`signoff/txps.toml`, which includes the locked limits `signoff/txps.limits.toml`,
+and in `signoff/txps_1200.toml` for the 1.2 GHz grade),
 OpenROAD-flow-scripts with its ASAP7 platform, KLayout, ImageMagick for the
 picture, and the synthesis, layout, simulation and equivalence tools named
 in `tools/README.rst`, where their versions and the step each one runs are
@@ -326,6 +401,7 @@ listed. Only a SIGNOFF PASS of the whole run signs the design off.
 | `release/` | the RTL differences of releases 1.1 and 1.2, and the release 1.1 frozen check's exceptions |
 | `scripts/` | the own checks, the release 1.1 patch and exception list, the release 1.2 patch, splice and pictures |
 | `tools/` | everything that names a specific tool |
-| `signoff/` | sign-off configuration and locked limits |
+| `signoff/` | sign-off configuration and locked limits of both grades |
+| `designs/` | the design file of the 1.2 GHz grade |
 | `doc/` | specification, interface definition, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
