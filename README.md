@@ -320,8 +320,22 @@ test or a release, named in its commit, and a new `make release-diff`.
   release 1.2 database holds none on the spare cells (integration notes,
   section 9.4).
 - A read of CLIP cut by `rst_n` one edge after its edge can end with ERROR
-  although the clk side executed it; each of the two outcomes is met by one
-  run only, and the bench finds the read's edge with a timed SHIFT write.
+  although the clk side executed it. The bench expects OKAY where an `hclk`
+  edge saw the acknowledge and ERROR where none did, but no committed run
+  meets the ERROR outcome at either period: at 1.0 ns the timed read cannot
+  reach it, and at 0.833 ns only scratch runs at other phases did. The
+  bench finds the read's edge with a timed SHIFT write.
+- At 0.833 ns the bench's `clk` is 832 ps, and 2,002 and 832 share the
+  factor 26, so the `hclk` phase against `clk` takes 32 values, 26 ps
+  apart, instead of drifting through every value. The chained-copies bench
+  runs at 1.0 ns only, and the watchdogs count `clk` cycles (the longest run
+  at 0.833 ns uses 94,000 of 300,000).
+- The `rst_n` sweep across row writes never meets a new row written with a
+  zero low word after the reset (interface definition, section 9.1), at
+  either period. Round 4 of `r1_reset_in_flight` shows its outcome only as
+  OKAY or ERROR, not whether the read executed. At 1.0 ns the bench's
+  timed starts span most of a cycle, so the three reads cut by `hresetn`
+  meet `hclk` at different phases.
 - The bench's saturation checks run two streams of 65,600 cycles, which
   take most of the workload run's time and of the gate-level runs'.
 - The bench cannot reach the clip limits at shift 5 (the largest sum at
