@@ -211,7 +211,32 @@ macros (10.8 mW of it counted). The SLVT cells of run 56 add little:
 0.122 mW on the tree of run 53 and 0.226 mW on that of run 56. The grade's
 power at TT on the sustained stream is therefore expected near 86 mW.
 
-6 Not checked
+6 Sign-off items run
+====================
+
+The CI run on commit 6368c5e, from a clean checkout, gave these lines for
+the grade (``make ci``, its ``ci-grade`` part). The placed DEF equals that
+of run 56.
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 21 s
+   PASS  bench        16 of 16 items passed, 95 s
+   figures: bench_stream_start_ns=1278 bench_symbols_per_cycle=8 bench_latency_cycles=7 bench_workload_end_ns=4888
+
+   signoff run signoff/txps_1200.toml --early build/txps_1200/place/txps.def
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  placement    2 of 2 items passed, 11 s
+   PASS  constrained  19 of 19 items passed, 155 s
+   PASS  exceptions   3 of 3 items passed, 155 s
+   PASS  sdc          21 of 21 items passed, 156 s
+
+   check_floorplan: floorplan utilization 46.48% (target 46.0%)
+   check_floorplan: PASS (0 failures)
+   eqcheck.py: placed netlist equal to the RTL
+
+7 Not checked
 =============
 
 Nothing was routed in detail, and nothing of the grade was signed off
