@@ -46,7 +46,7 @@ SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 # The grade is built through global routing so far. The release stages,
 # ECOs, views and own checks of the layout serve the 1.0 GHz level only.
 GRADE_GOALS := synth counts floorplan place cts groute report-classes check-floorplan early equivalence \
-               signoff-function ci-grade picture drop-release drop-macros drop-grid
+               signoff-function ci-grade picture figure-grade drop-release drop-macros drop-grid
 ifeq ($(GRADE),1200)
 ifneq ($(filter-out $(GRADE_GOALS),$(or $(MAKECMDGOALS),all)),)
 $(error GRADE=1200 takes only $(GRADE_GOALS))
@@ -71,7 +71,7 @@ endif
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
 PIN          := taskset -c $(CPUS)
 
-.PHONY: all start-rtl release-diff synth counts floorplan place cts route start final groute report-classes drop-release drop-macros drop-grid check-floorplan check-floorplan-bad early equivalence picture figure signoff-function ci-grade signoff record ci versions clean FORCE
+.PHONY: all start-rtl release-diff synth counts floorplan place cts route start final groute report-classes drop-release drop-macros drop-grid check-floorplan check-floorplan-bad early equivalence picture figure figure-grade signoff-function ci-grade signoff record ci versions clean FORCE
 all: final
 
 # -----------------------------------------------------------------------------
@@ -410,6 +410,10 @@ figure: $(FINAL_DIR)/txps.gds
 	$(PYTHON_EXE) scripts/patch_picture.py --platform $(PLATFORM_DIR) --start $(ECO_FINAL_DIR)/txps.def \
 	    --final $(FINAL_DIR)/txps.def --changed $(FIX_ROUTE_DIR)/changed.txt --area 18 40 50 50 \
 	    --out doc/figures/txps_patch_1_2.png
+
+# The README's small picture of the 1.2 GHz grade's placed design
+figure-grade: $(PLACE_DIR)/placed.png
+	convert $< -resize 800x -colors 16 doc/figures/txps_1200_placed.png
 
 $(PLACE_DIR)/placed.png: $(PLACE_DIR)/txps.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \

@@ -180,6 +180,11 @@ grade is not signed off.** It is built through global routing so far, as
 the first of two steps, and its closure plan is in `runs/18_grade_trials.rst`
 and the specification, section 9.7.
 
+![1.2 GHz grade, placed](doc/figures/txps_1200_placed.png)
+
+The picture is the placed design of the grade in run 56 (`make GRADE=1200
+figure-grade`), with the floorplan, macros and pins of release 1.2.
+
 The figures below come from run 56 (the flow settings of commit e7d29c4),
 at global routing, with the functional constraints, SS for setup and FF for
 hold, and for the drop and power from runs 58 to 60. They are estimates,
