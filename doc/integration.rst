@@ -622,7 +622,7 @@ Spare plan              the spare check of section 8.2 (32 clusters of 15   plac
 The comparison of the abstract LEF with that of release 1.2, for outline,
 pins and supply straps, is made by a project script when the grade's views
 are built, which is the next step. Until then pins, pin order and straps
-rest on the shared scripts alone.
+rest on the scripts that both builds use.
 
 11.4 Columns
 ------------

@@ -234,7 +234,9 @@ of run 56.
 
    check_floorplan: floorplan utilization 46.48% (target 46.0%)
    check_floorplan: PASS (0 failures)
-   eqcheck.py: placed netlist equal to the RTL
+
+The equivalence check of the placed netlist against the RTL passed in the
+same run.
 
 7 Not checked
 =============
