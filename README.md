@@ -364,10 +364,10 @@ share of the cores it runs, for the 1.2 GHz grade, `lock`, `design` and
 `bench` at 0.833 ns, the flow through placement with the floorplan and scan
 check, `--early` on the placed DEF and the equivalence of the placed netlist.
 `.ci/run` splits the cores by `nproc`. It passed (16 targets, the grade's
-four among them) in 20 minutes from a clean checkout of commit 6368c5e with
-an empty HOME, on 15 cores (7 for the flow, 3 for the function checks, 5
-for the grade); its final DEF equals that of run 51, and the grade's placed
-DEF equals that of run 56. It leaves to `make signoff` the whole sign-off of the final layout (the
+four among them) in 20 and 21 minutes from clean checkouts of commits
+6368c5e and 03b1da7 with an empty HOME, on 15 cores (7 for the flow, 3 for
+the function checks, 5 for the grade); each final DEF equals that of run
+51, and each placed DEF of the grade equals that of run 56. It leaves to `make signoff` the whole sign-off of the final layout (the
 frozen comparison, timing, drop, DRC, LVS, equivalence and gate
 simulation), `check-patch-drc`, the chained copies, the views and their
 checks, the hand-off SDC and the neighbour hold. `make signoff` builds the
