@@ -3,6 +3,7 @@
   "files": [
     "rtl/txps_sync.sv",
     "rtl/txps_clock_gate.sv",
+    "rtl/txps_reset_bypass.sv",
     "rtl/txps_sram_sp256x64.sv",
     "rtl/txps_sram_tp32x46.sv",
     "rtl/txps_input.sv",

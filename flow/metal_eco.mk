@@ -26,12 +26,12 @@ FIX_FLOW      := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 
 # The reference of the equivalence check: the release 1.2 RTL, synthesized
 # with the release's settings. The layout takes none of its cells.
-$(eval $(call stamp,fix_synth,$(SYNTH_SETTINGS),$(RTL_NEW) $(CONSTRAINTS) tools/synth.tcl))
+$(eval $(call stamp,fix_synth,$(SYNTH_SETTINGS),$(RTL_1_2) $(CONSTRAINTS) tools/synth.tcl,start-rtl))
 
 fix-synth: $(FIX_SYNTH_DIR)/txps.v
 
 $(FIX_SYNTH_DIR)/txps.v: $(STAMPS)/fix_synth.sha
-	$(call synthesize,$(FIX_SYNTH_DIR),$(RTL_NEW))
+	$(call synthesize,$(FIX_SYNTH_DIR),$(RTL_1_2))
 
 # -----------------------------------------------------------------------------
 # Patched and routed layout

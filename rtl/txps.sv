@@ -73,8 +73,24 @@ module txps #(
     .data_out (hreset_synced)
   );
 
-  assign reset_n  = test_mode ? rst_n : reset_synced;
-  assign hreset_n = test_mode ? hresetn : (hresetn | hreset_synced);
+  logic hreset_held;
+
+  assign hreset_held = hresetn | hreset_synced;
+
+  // test_mode hands both resets to their ports in shift
+  txps_reset_bypass u_bypass_reset (
+    .test_mode    (test_mode),
+    .test_reset_n (rst_n),
+    .func_reset_n (reset_synced),
+    .reset_n      (reset_n)
+  );
+
+  txps_reset_bypass u_bypass_hreset (
+    .test_mode    (test_mode),
+    .test_reset_n (hresetn),
+    .func_reset_n (hreset_held),
+    .reset_n      (hreset_n)
+  );
 
   // ===========================================================================
   // AHB slave, crossing and registers
