@@ -60,7 +60,12 @@ set_timing_derate -late $::env(SYNTH_LATE_DERATE) -cell_delay
 # Synthesis
 # -----------------------------------------------------------------------------
 
-synthesize -effort $::env(SYNTH_EFFORT) -stages $out_dir/stages
+# A goal other than the default balanced one, where the level names it
+set goal {}
+if {[info exists ::env(SYNTH_GOAL)]} {
+    set goal [list -goal $::env(SYNTH_GOAL)]
+}
+synthesize -effort $::env(SYNTH_EFFORT) {*}$goal -stages $out_dir/stages
 
 write_netlist $out_dir/$::env(DESIGN_TOP).v
 report_results               > $out_dir/results.txt
