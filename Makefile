@@ -26,30 +26,41 @@ LEVEL          := txps_1200
 FLOW_CONFIG    := flow/config_1200.mk
 FLOW_SDC       := constraints/txps_flow_1200.sdc
 GRADE_SETTINGS := TXPS_CLK_PERIOD_PS=833 TXPS_SYNC_BUDGET_PS=416
+GRADE_FLOORPLAN_HOOKS := flow/footprint_1200.tcl
 GRADE_PLACE_HOOKS := flow/spares.tcl flow/eco_spares.tcl
-GRADE_CTS_HOOKS   := flow/clock_repair_1200.tcl flow/clock_early.tcl flow/eco_clock.tcl
+GRADE_CTS_HOOKS   := flow/clock_repair_1200.tcl flow/clock_early.tcl flow/eco_clock.tcl flow/scan_restitch.tcl
+# At the release's settings the grade's floorplan filled 46.67% of the
+# core (run 63). Synthesis aims at the layout's own late derate, and for
+# area under the same constraints, which with the floorplan's repair left
+# out (flow/config_1200.mk) starts at 46.44% (run 66).
+SYNTH_DERATE      ?= 1.05
+SYNTH_GOAL        := area
 export TXPS_CLK_PERIOD_PS  := 833
 export TXPS_SYNC_BUDGET_PS := 416
 else ifeq ($(GRADE),1000)
+unexport TXPS_CLK_PERIOD_PS TXPS_SYNC_BUDGET_PS
 LEVEL          := txps
 FLOW_CONFIG    := flow/config.mk
 FLOW_SDC       := constraints/txps_flow.sdc
 GRADE_SETTINGS :=
+GRADE_FLOORPLAN_HOOKS :=
 GRADE_PLACE_HOOKS :=
 GRADE_CTS_HOOKS   :=
 else
 $(error GRADE is 1000 or 1200)
 endif
-BUILD          := build/$(LEVEL)
+BUILD          ?= build/$(LEVEL)
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
+LEVEL_LIMITS   := signoff/$(LEVEL).limits.toml
+CLK_PERIOD_PS  := $(if $(filter 1200,$(GRADE)),833,1000)
 
-# The grade is built through global routing so far. The release stages,
-# ECOs, views and own checks of the layout serve the 1.0 GHz level only.
-GRADE_GOALS := synth counts floorplan place cts groute report-classes check-floorplan early equivalence \
-               signoff-function ci-grade picture figure-grade drop-release drop-macros drop-grid
+# The release stages of the 1.0 GHz level (release 1.0 from its own RTL and
+# the ECOs of releases 1.1 and 1.2) have no counterpart in the grade, which
+# is built from the RTL of rtl/ in one pass (flow/grade.mk).
+RELEASE_ONLY_GOALS := start-rtl release-diff start figure
 ifeq ($(GRADE),1200)
-ifneq ($(filter-out $(GRADE_GOALS),$(or $(MAKECMDGOALS),all)),)
-$(error GRADE=1200 takes only $(GRADE_GOALS))
+ifneq ($(filter $(RELEASE_ONLY_GOALS),$(MAKECMDGOALS)),)
+$(error $(RELEASE_ONLY_GOALS) serve the 1.0 GHz level only)
 endif
 endif
 
@@ -76,7 +87,7 @@ endif
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
 PIN          := taskset -c $(CPUS)
 
-.PHONY: all start-rtl release-diff synth counts floorplan place cts route start final groute report-classes drop-release drop-macros drop-grid check-floorplan check-floorplan-bad early equivalence picture figure figure-grade signoff-function ci-grade signoff record ci versions clean FORCE
+.PHONY: all start-rtl release-diff synth counts floorplan place cts route start final groute report-classes drop-release drop-macros drop-grid check-floorplan check-floorplan-bad early equivalence picture figure figure-grade signoff-function ci-grade signoff signoff-level record ci versions clean FORCE
 all: final
 
 # -----------------------------------------------------------------------------
@@ -147,7 +158,7 @@ SYNTH_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQ* DFFASRHQN* DHLx* DLL
 SYNTH_EFFORT   ?= medium
 SYNTH_DERATE   ?= 1.10
 SYNTH_SETTINGS := $(strip TAPS=$(TAPS) VT=$(SYNTH_VT) DONT_USE=$(SYNTH_DONT_USE) EFFORT=$(SYNTH_EFFORT) \
-                  DERATE=$(SYNTH_DERATE) $(GRADE_SETTINGS))
+                  DERATE=$(SYNTH_DERATE) $(if $(SYNTH_GOAL),GOAL=$(SYNTH_GOAL)) $(GRADE_SETTINGS))
 
 $(eval $(call stamp,synth,$(SYNTH_SETTINGS),$(RTL) $(CONSTRAINTS) tools/synth.tcl,$(RTL_PREREQ)))
 
@@ -158,6 +169,7 @@ define synthesize
 	rm -rf $(1) && mkdir -p $(1)
 	PLATFORM_DIR=$(PLATFORM_DIR) SYNTH_DIR=$(1) NUM_CORES=$(THREADS) \
 	SYNTH_VT='$(SYNTH_VT)' SYNTH_DONT_USE='$(SYNTH_DONT_USE)' SYNTH_EFFORT=$(SYNTH_EFFORT) SYNTH_LATE_DERATE=$(SYNTH_DERATE) \
+	$(if $(SYNTH_GOAL),SYNTH_GOAL=$(SYNTH_GOAL)) \
 	MACROS='fakeram_256x64 fakeregfile_32x46' DESIGN_TOP=txps TAPS=$(TAPS) RTL_FILES='$(2)' \
 	TECH_LEF=$(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
 	SC_LEFS='$(foreach vt,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef)' \
@@ -204,7 +216,7 @@ define report_place
 endef
 
 FLOORPLAN_DIR := $(BUILD)/floorplan
-FLOORPLAN_HOOKS := $(sort flow/config.mk $(FLOW_CONFIG)) flow/outline.tcl flow/routing.tcl flow/pins.tcl flow/scan_rules.tcl \
+FLOORPLAN_HOOKS := $(sort flow/config.mk $(FLOW_CONFIG)) $(GRADE_FLOORPLAN_HOOKS) flow/outline.tcl flow/routing.tcl flow/pins.tcl flow/scan_rules.tcl \
                    flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/grid_straps.tcl flow/grid_check.tcl
 
 $(eval $(call stamp,floorplan,$(FLOW_SETTINGS),$(SYNTH_DIR)/txps.v $(CONSTRAINTS) $(FLOORPLAN_HOOKS),$(SYNTH_DIR)/txps.v))
@@ -263,9 +275,11 @@ $(CTS_DIR)/txps.def: $(STAMPS)/cts.sha
 	rm -rf $(CTS_DIR) && mkdir -p $(CTS_DIR)
 	rm -f $(RESULTS)/4_* $(RESULTS)/5_* $(RESULTS)/6_*
 	cp $(PLACE_DIR)/txps.odb $(RESULTS)/3_place.odb
+	cp $(PLACE_DIR)/scan_chains.txt $(RESULTS)/scan_chains.txt
 	cp $(RESULTS)/2_floorplan.sdc $(RESULTS)/3_place.sdc
 	$(FLOW) do-cts > $(CTS_DIR)/flow.log 2>&1 || { tail -20 $(CTS_DIR)/flow.log; exit 1; }
 	cp $(RESULTS)/4_cts.odb $(CTS_DIR)/txps.odb
+	cp $(RESULTS)/scan_chains.txt $(CTS_DIR)/scan_chains.txt
 	cp $(RESULTS)/4_cts.sdc $(CTS_DIR)/txps.sdc
 	cp constraints/txps_func.sdc $(RESULTS)/txps_func.sdc
 	$(call report_stage,4_cts.odb,4_cts.sdc,placement,$(CTS_DIR)/timing_flow)
@@ -350,12 +364,12 @@ $(GROUTE_DIR)/txps.odb: $(STAMPS)/route.sha
 	@cat $(GROUTE_DIR)/timing_global.txt
 
 # Slack by path class from the functional constraints: at placement with
-# ideal clocks, after the clock tree, or at global route (CLASS_STAGE=place,
-# cts or groute)
+# ideal clocks, after the clock tree, at global route, or on the final
+# layout's extracted wires (CLASS_STAGE=place, cts, groute or final)
 CLASS_STAGE ?= cts
 CLASS_DIR   := $(BUILD)/$(CLASS_STAGE)
-CLASS_ODB   := $(or $(if $(filter place,$(CLASS_STAGE)),3_place.odb),$(if $(filter groute,$(CLASS_STAGE)),5_1_grt.odb),4_cts.odb)
-CLASS_RC    := $(if $(filter groute,$(CLASS_STAGE)),global_routing,placement)
+CLASS_ODB   := $(or $(if $(filter place,$(CLASS_STAGE)),3_place.odb),$(if $(filter groute,$(CLASS_STAGE)),5_1_grt.odb),$(if $(filter final,$(CLASS_STAGE)),6_final.odb),4_cts.odb)
+CLASS_RC    := $(or $(if $(filter groute,$(CLASS_STAGE)),global_routing),$(if $(filter final,$(CLASS_STAGE)),$(CURDIR)/$(CLASS_DIR)/txps.spef),placement)
 CLASS_TREE  := $(if $(filter place,$(CLASS_STAGE)),0,1)
 
 report-classes:
@@ -447,10 +461,11 @@ CI_GRADE_CPUS    ?= 12-14
 CI_TARGETS       := check-floorplan check-floorplan-bad equivalence early final metal-eco-bad \
                     check-clock-tree check-slvt check-utilization check-scan check-reset checks-bad \
                     check-abutment check-abutment-bad
-CI_GRADE_TARGETS := signoff-function check-floorplan early equivalence
+CI_GRADE_TARGETS := signoff-function check-floorplan early equivalence chain-periods chain-bad
 
-# The grade has no layout of its own yet, so its function checks stop at
-# the bench.
+# CI takes the grade's function checks to the bench only, since its
+# coverage and mutants run on the same RTL as the 1.0 GHz level's, and its
+# whole sign-off runs them again at its own period.
 comma := ,
 FUNCTION_CHECKS := $(if $(filter 1200,$(GRADE)),lock$(comma)design$(comma)bench,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 
@@ -472,23 +487,46 @@ ci-grade:
 	@rm -f $(BUILD)/ci_grade.log
 	@$(call ci_run,$(CI_GRADE_TARGETS),$(BUILD)/ci_grade.log)
 
-# The whole sign-off on the final layout under the release bars, then the
-# project's own checks, the chained copies, the hand-off views with their
-# checks and the abutment of stacked copies
-signoff: final
-	$(PIN) signoff run signoff/txps.toml --release --out build/signoff/txps -j $(THREADS)
-	$(MAKE) --no-print-directory checks chain views check-liberty check-handoff-sdc check-abutment sync-hold
+# Both levels: the final layouts are built side by side, each on cores of
+# its own at the thread count that made its figures. The sign-off runs then
+# follow one another under the release bars, each with its level's own
+# checks, views and their checks after it.
+SIGNOFF_1000_CPUS ?= 0-7
+SIGNOFF_1200_CPUS ?= 7-14
+
+signoff:
+	@mkdir -p build/signoff
+	@( $(MAKE) --no-print-directory GRADE=1000 final CPUS=$(SIGNOFF_1000_CPUS) THREADS=8 > build/signoff/final_1000.log 2>&1; \
+	   echo $$? > build/signoff/final_1000.status ) & \
+	( $(MAKE) --no-print-directory GRADE=1200 final CPUS=$(SIGNOFF_1200_CPUS) THREADS=8 > build/signoff/final_1200.log 2>&1; \
+	   echo $$? > build/signoff/final_1200.status ) & \
+	wait; \
+	for grade in 1000 1200; do \
+	  tail -8 build/signoff/final_$$grade.log; \
+	  test "$$(cat build/signoff/final_$$grade.status)" = 0 || { echo "signoff: final layout of GRADE=$$grade failed"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory GRADE=1000 signoff-level
+	$(MAKE) --no-print-directory GRADE=1200 signoff-level
+
+# One level's sign-off on its final layout as it stands, then its own checks
+LEVEL_CHECKS := checks views check-liberty check-handoff-sdc check-abutment sync-hold \
+                $(if $(filter 1200,$(GRADE)),check-lef-identity chain-periods,chain)
+
+signoff-level:
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/$(LEVEL) -j $(THREADS)
+	$(MAKE) --no-print-directory $(LEVEL_CHECKS)
 
 # A release run compares its figures with runs/signoff.csv, which a whole
 # run of its own writes after a change that moves them.
 record: final
-	$(PIN) signoff run signoff/txps.toml --record --out build/signoff/record -j $(THREADS)
+	$(PIN) signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/record_$(LEVEL) -j $(THREADS)
 
 ci:
 	@mkdir -p $(BUILD) build/txps_1200
 	@( $(MAKE) --no-print-directory signoff-function CPUS=$(CI_FUNCTION_CPUS) THREADS=4 > $(BUILD)/ci_function.log 2>&1; \
 	   echo $$? > $(BUILD)/ci_function.status ) & \
-	( $(MAKE) --no-print-directory ci-grade GRADE=1200 CPUS=$(CI_GRADE_CPUS) > build/txps_1200/ci_grade.out 2>&1; \
+	( $(MAKE) --no-print-directory ci-grade GRADE=1200 CPUS=$(CI_GRADE_CPUS) BENCH_CPUS=$(CI_GRADE_CPUS) \
+	    > build/txps_1200/ci_grade.out 2>&1; \
 	   echo $$? > build/txps_1200/ci_grade.status ) & \
 	passed=0; failed=0; \
 	for target in $(CI_TARGETS); do \
@@ -514,8 +552,12 @@ clean:
 # Own checks and bench targets
 # -----------------------------------------------------------------------------
 
+ifeq ($(GRADE),1200)
+include flow/grade.mk
+else
 include flow/eco.mk
 include flow/metal_eco.mk
+endif
 include scripts/checks.mk
 include tb/bench.mk
 include flow/views.mk

@@ -51,7 +51,11 @@ proc clock_port_branch {patterns levels} {
             set branch [[eco_clock_input [$driver getInst]] getNet]
         }
 
-        set name   clk_port_[llength $added]
+        set index 0
+        while {[$block findInst clk_port_$index] ne "NULL"} {
+            incr index
+        }
+        set name   clk_port_$index
         set buffer [odb::dbInst_create $block [$beside getMaster] $name]
         set output [odb::dbNet_create $block ${name}_net]
         $output setSigType CLOCK

@@ -13,6 +13,19 @@ include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 export SDC_FILE = $(PROJECT_ROOT)/constraints/txps_flow_1200.sdc
 
 # -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+
+export FOOTPRINT_TCL = $(PROJECT_ROOT)/flow/footprint_1200.tcl
+
+# The floorplan step's repair times the netlist with ideal clocks, where the
+# sample ports miss until the early branch is built, and at the margin of 40
+# ps below it upsized 3,304 cells and swapped 2,632 to SLVT (run 66), all
+# counted in the starting utilization. The synthesis buffers are taken out
+# instead, as the flow offers, and placement repairs with estimated wires.
+export REMOVE_ABC_BUFFERS = 1
+
+# -----------------------------------------------------------------------------
 # Placement
 # -----------------------------------------------------------------------------
 

@@ -109,13 +109,24 @@ utl::info FLW 907 "M8 straps: $count pieces, [expr {$strap_width / double($dbu)}
 # The grid generator gives every stack a single V5 cut, whatever the cut
 # count of the other layers, and at 11.8 ohm that one cut set half the drop
 # of a bulk-delay file. Over the macros four more cuts are added beside it,
-# 0.114 um apart along the pads, which are wide enough for five.
+# 0.114 um apart along the pads, which are wide enough for five. Vias that
+# already hold an array, as the M5 to M6 joins of the grade's file straps
+# do, are left as they are.
 set cut_pitch [expr {round(0.114 * $dbu)}]
 set added 0
 foreach name {VDD VSS} {
     foreach swire [[$block findNet $name] getSWires] {
         foreach box [$swire getWires] {
             if {![$box isVia] || [$box getBlockVia] eq "NULL" || ![string match via5_6_* [[$box getBlockVia] getName]]} {
+                continue
+            }
+            set cuts 0
+            foreach shape [[$box getBlockVia] getBoxes] {
+                if {[[$shape getTechLayer] getName] eq "V5"} {
+                    incr cuts
+                }
+            }
+            if {$cuts != 1} {
                 continue
             }
             lassign [$box getViaXY] x y

@@ -56,6 +56,8 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 # VSS straps beside the middle join every VSS stripe there, and an M6 VSS
 # strap along each stripe carries the current to the M9 strap, in parallel
 # with the M4. The VDD strap already crosses the stripes near their middle.
+# The V6 cuts of an M6 strap's stack are bars 0.288 um long, which stood
+# 34 nm apart at the default pitch, against the rule's 45 nm (run 63).
 set file_straps [expr {[info exists ::env(GRID_FILE_STRAPS)] && $::env(GRID_FILE_STRAPS)}]
 set macro_cells [expr {$file_straps ? {fakeram_256x64} : {fakeram_256x64 fakeregfile_32x46}}]
 
@@ -69,5 +71,5 @@ if {$file_straps} {
     add_pdn_connect -grid files -layers {M4 M9} -cut_pitch {0.114 0.114} -max_columns 6
     add_pdn_connect -grid files -layers {M4 M5}
     add_pdn_connect -grid files -layers {M5 M6}
-    add_pdn_connect -grid files -layers {M6 M9} -cut_pitch {0.114 0.114}
+    add_pdn_connect -grid files -layers {M6 M9} -cut_pitch {0.34 0.114}
 }

@@ -1,0 +1,69 @@
+# =============================================================================
+# grade.mk: timing repair after routing and final layout of the grade
+# =============================================================================
+
+.PHONY: route-repair final
+
+# -----------------------------------------------------------------------------
+# Repair on the routed database
+# -----------------------------------------------------------------------------
+
+# Setup and hold are repaired from extracted wires, and only the nets of new
+# and resized cells are routed again. The flow's hold margin of 20 ps took
+# 1,280 hold buffers here and setup down to +0.8 ps (run 62), so hold repair
+# aims at 8 ps and keeps the setup margin.
+REPAIR_DIR         := $(BUILD)/repair
+REPAIR_MARGIN      ?= 20
+REPAIR_HOLD_MARGIN ?= 8
+
+# SLVT cells return to LVT down to this setup slack. Sign-off read +75 ps at
+# SS where the routed database read +45 ps under the flow's constraints
+# (run 63), so the margin keeps both positive.
+REPAIR_RECOVER_MARGIN ?= 30
+REPAIR_HOOKS  := $(sort flow/config.mk $(FLOW_CONFIG)) flow/route_repair.tcl
+
+$(eval $(call stamp,route_repair,$(FLOW_SETTINGS) $(REPAIR_MARGIN) $(REPAIR_HOLD_MARGIN) $(REPAIR_RECOVER_MARGIN),$(ROUTE_DIR)/txps.odb $(ROUTE_DIR)/txps.sdc \
+    $(CONSTRAINTS) $(REPAIR_HOOKS),$(ROUTE_DIR)/txps.def))
+
+route-repair: $(REPAIR_DIR)/txps.odb
+
+$(REPAIR_DIR)/txps.odb: $(STAMPS)/route_repair.sha
+	rm -rf $(REPAIR_DIR) && mkdir -p $(REPAIR_DIR)
+	rm -f $(RESULTS)/6_*
+	cp $(ROUTE_DIR)/txps.odb $(RESULTS)/repair_start.odb
+	cp $(ROUTE_DIR)/txps.sdc $(RESULTS)/repair_start.sdc
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/route_repair.tcl RUN_LOG_NAME_STEM=route_repair \
+	    REPAIR_OUT=$(CURDIR)/$(REPAIR_DIR) REPAIR_SETUP_MARGIN=$(REPAIR_MARGIN) REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
+	    REPAIR_RECOVER_MARGIN=$(REPAIR_RECOVER_MARGIN) > $(REPAIR_DIR)/repair.log 2>&1 || \
+	    { tail -20 $(REPAIR_DIR)/repair.log; exit 1; }
+	cp $(RESULTS)/5_route.odb $@
+	cp $(ROUTE_DIR)/txps.sdc $(REPAIR_DIR)/txps.sdc
+	grep -E 'FLW-099[0-3]' $(REPAIR_DIR)/repair.log
+
+# -----------------------------------------------------------------------------
+# Final layout
+# -----------------------------------------------------------------------------
+
+# The final DEF, GDS, netlist, SPEF and chain list are those that the grade's
+# sign-off configuration and the own checks read.
+$(eval $(call stamp,final,$(FLOW_SETTINGS),$(REPAIR_DIR)/txps.odb $(REPAIR_DIR)/txps.sdc $(CONSTRAINTS) \
+    $(FINAL_HOOKS),$(REPAIR_DIR)/txps.odb))
+
+final: $(FINAL_DIR)/txps.gds
+
+$(FINAL_DIR)/txps.gds: $(STAMPS)/final.sha
+	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
+	rm -f $(RESULTS)/6_*
+	cp $(REPAIR_DIR)/txps.odb $(RESULTS)/5_route.odb
+	cp $(REPAIR_DIR)/txps.sdc $(RESULTS)/5_route.sdc
+	$(FLOW) do-finish > $(FINAL_DIR)/flow.log 2>&1 || { tail -20 $(FINAL_DIR)/flow.log; exit 1; }
+	$(FLOW) do-gds > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
+	for kind in odb def v spef sdc; do cp $(RESULTS)/6_final.$$kind $(FINAL_DIR)/txps.$$kind; done
+	cp $(CTS_DIR)/scan_chains.txt $(FINAL_DIR)/
+	cp constraints/txps_func.sdc $(RESULTS)/txps_func.sdc
+	$(call report_stage,6_final.odb,6_final.sdc,$(RESULTS)/6_final.spef,$(FINAL_DIR)/timing_flow)
+	$(call report_stage,6_final.odb,txps_func.sdc,$(RESULTS)/6_final.spef,$(FINAL_DIR)/timing_func)
+	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DIR)/txps.def PICTURE_PNG=$(FINAL_DIR)/final.png \
+	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture_routed.tcl > $(FINAL_DIR)/final.png.log 2>&1
+	cp $(RESULTS)/6_final.gds $@
+	@cat $(FINAL_DIR)/timing_flow.txt $(FINAL_DIR)/timing_func.txt

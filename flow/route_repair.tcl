@@ -1,0 +1,162 @@
+# =============================================================================
+# route_repair.tcl: timing repair on the routed grade, then reroute
+# =============================================================================
+
+source $::env(SCRIPTS_DIR)/load.tcl
+
+set ::clock_tree_built 1
+load_design repair_start.odb repair_start.sdc
+set_propagated_clock [all_clocks]
+
+set_dont_use $::env(DONT_USE_CELLS)
+
+set block [ord::get_db_block]
+set out   $::env(REPAIR_OUT)
+set_thread_count $::env(NUM_CORES)
+
+set start_insts {}
+foreach inst [$block getInsts] {
+    dict set start_insts [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+
+# -----------------------------------------------------------------------------
+# Extracted timing
+# -----------------------------------------------------------------------------
+
+proc extract_and_read {spef} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+    write_spef $spef
+    foreach corner $::env(CORNERS) {
+        read_spef -corner $corner $spef
+    }
+}
+
+proc worst_slacks {label} {
+    set line "repair: $label"
+    foreach corner $::env(CORNERS) {
+        foreach delay {max min} {
+            set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
+            set worst ""
+            foreach path $paths {
+                set slack [get_property $path slack]
+                if {$worst eq "" || $slack < $worst} {
+                    set worst $slack
+                }
+            }
+            append line " $corner $delay [expr {$worst eq "" ? "none" : [format %.1f $worst]}]"
+        }
+    }
+    utl::info FLW 990 $line
+}
+
+extract_and_read $out/routed.spef
+worst_slacks "routed"
+report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout capacitance slew} > $out/routed_setup.txt
+report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout capacitance slew} > $out/routed_hold.txt
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+
+# Repair leaves the clock nets alone, and the branch buffers are dont_touch
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -sequence "sizeup,swap,buffer"
+
+# SLVT cells go back to LVT where setup keeps the recovery margin. Only the
+# threshold changes, so the cells keep their footprints and wires.
+proc slvt_count {} {
+    set count 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match *_ASAP7_75t_SL [[$inst getMaster] getName]]} {
+            incr count
+        }
+    }
+    return $count
+}
+set slvt_before [slvt_count]
+repair_timing -recover_power 100 -setup_margin $::env(REPAIR_RECOVER_MARGIN) -skip_size_down -match_cell_footprint
+utl::info FLW 993 "repair: SLVT cells $slvt_before before recovery, [slvt_count] after"
+
+repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -setup_margin $::env(REPAIR_SETUP_MARGIN)
+
+proc footprint {master} {
+    regsub {_ASAP7_75t_(L|R|SL)$} $master {} stem
+    return $stem
+}
+
+set movable {}
+set touched {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $start_insts $name]
+        || [footprint [lindex [dict get $start_insts $name] 1]] ne [footprint [[$inst getMaster] getName]]} {
+        dict set movable $name 1
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
+utl::info FLW 991 "repair: [dict size $movable] cells added or resized, threshold swaps aside"
+
+# Cells that repair moved go back, and only the new and resized ones are
+# legalized around the rest.
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $start_insts $name] && ![dict exists $movable $name]} {
+        set place [lindex [dict get $start_insts $name] 0]
+        if {$place ne [$inst getLocation]} {
+            $inst setLocation {*}$place
+        }
+    }
+}
+set locked {}
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+foreach name [dict keys $movable] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL"} {
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL"} {
+                dict set touched [[$iterm getNet] getName] 1
+            }
+        }
+    }
+}
+
+# -----------------------------------------------------------------------------
+# Reroute
+# -----------------------------------------------------------------------------
+
+foreach name [dict keys $touched] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+        }
+    }
+}
+global_route -end_incremental
+detailed_route -output_drc $out/repair_drc.rpt -output_maze $out/repair_maze.log -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement
+
+extract_and_read $out/repaired.spef
+worst_slacks "repaired"
+utl::info FLW 992 "repair: [dict size $touched] nets rerouted"
+
+orfs_write_db $::env(RESULTS_DIR)/5_route.odb
