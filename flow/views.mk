@@ -2,7 +2,9 @@
 # views.mk: hand-off LEF and Liberty views of txps
 # =============================================================================
 
-VIEWS_DIR    := build/views
+# The released level keeps its views in build/views, where the chip team
+# takes them. The 1.2 GHz grade writes its own beside its layout.
+VIEWS_DIR    ?= $(if $(filter 1200,$(GRADE)),$(BUILD)/views,build/views)
 VIEW_FINAL   := $(BUILD)/final
 VIEW_CPUS    ?= 8-13
 VIEW_THREADS ?= 5
@@ -16,7 +18,7 @@ view_libs   = $(foreach group,$(view_groups),$(foreach vt,LVT RVT SLVT,\
                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) \
               $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
 
-.PHONY: views check-liberty check-liberty-bad
+.PHONY: views view-final check-liberty check-liberty-bad check-lef-identity check-lef-identity-bad
 
 # -----------------------------------------------------------------------------
 # Check settings
@@ -30,7 +32,7 @@ CHECK_DIR := $(VIEWS_DIR)/check
 # driver gives at SS into 20 fF, about 100 um of the platform's signal wire
 # (0.17 fF/um), so a pin at the end of a long top-level run.
 VIEW_LOAD      := $(shell sed -n 's/^set_load *\([0-9.]*\) *\[all_outputs\]/\1/p' constraints/txps_environment.sdc)
-VIEW_DRIVER    := $(shell sed -n 's/^driver *= *"\(.*\)"/\1/p' signoff/txps.limits.toml)
+VIEW_DRIVER    := $(shell sed -n 's/^driver *= *"\(.*\)"/\1/p' $(LEVEL_LIMITS))
 VIEW_SLOW_SLEW := 80
 VIEW_LOADS     := $(VIEW_LOAD) 20
 
@@ -44,13 +46,23 @@ VIEW_EXEMPT := rst_n
 # -----------------------------------------------------------------------------
 
 # The views and the flat port timing rerun when the final layout, the
-# constraints or the scripts change in content.
+# constraints, the scripts or the grade's period and budgets change in
+# content.
 VIEW_INPUTS   := $(VIEW_FINAL)/txps.odb $(VIEW_FINAL)/txps.v $(VIEW_FINAL)/txps.spef $(CONSTRAINTS) \
                  flow/views.tcl scripts/clock_sinks.tcl scripts/clock_tree_arcs.py scripts/port_timing.tcl
 VIEW_SETTINGS := $(VIEW_CORNERS) $(foreach corner,$(VIEW_CORNERS),$(call view_libs,$(corner))) \
                  $(VIEW_DRIVER) $(VIEW_SLOW_SLEW) $(VIEW_LOADS)
+VIEW_SETTINGS += $(GRADE_SETTINGS)
 
-$(eval $(call stamp,views,$(VIEW_SETTINGS),$(VIEW_INPUTS),$(VIEW_FINAL)/txps.gds))
+# The grade's views read its final layout as it stands and never start the
+# closure stages that make it. Without it they stop with exit 2.
+VIEW_LAYOUT := $(if $(filter 1200,$(GRADE)),view-final,$(VIEW_FINAL)/txps.gds)
+
+$(eval $(call stamp,views,$(VIEW_SETTINGS),$(VIEW_INPUTS),$(VIEW_LAYOUT)))
+
+view-final:
+	@for file in txps.odb txps.v txps.spef txps.gds; do test -f $(VIEW_FINAL)/$$file || \
+	    { echo "$(VIEW_FINAL)/$$file is missing, run make GRADE=$(GRADE) final first"; exit 2; }; done
 
 # -----------------------------------------------------------------------------
 # View constraints
@@ -61,7 +73,8 @@ $(eval $(call stamp,views,$(VIEW_SETTINGS),$(VIEW_INPUTS),$(VIEW_FINAL)/txps.gds
 # without the on-chip variation derates, which the model applies to the port
 # checks but not to the clock-to-output arcs. The top's own SDC gives both
 # again, and its derates then reach the views' arcs. The derates of the SRAMs'
-# typical views stay.
+# typical views stay. The grade's period and sync budgets reach the timer
+# through the environment, which the Makefile exports for GRADE=1200.
 $(VIEWS_DIR)/txps_views.sdc: $(STAMPS)/views.sha
 	mkdir -p $(@D)
 	sed -e '/^set_driving_cell/d' -e '/^set_timing_derate.*_delay$$/d' \
@@ -130,7 +143,7 @@ $(CHECK_DIR)/txps_ports_free.sdc: $(VIEWS_DIR)/txps_views.sdc
 
 define port_corner
 $(CHECK_DIR)/port_$(1).txt: $(CHECK_DIR)/txps_ports_free.sdc
-	test -n '$(VIEW_DRIVER)' || { echo "views: no port driver in signoff/txps.limits.toml"; exit 2; }
+	test -n '$(VIEW_DRIVER)' || { echo "views: no port driver in $(LEVEL_LIMITS)"; exit 2; }
 	PORT_LIBS='$(call view_libs,$(1))' PORT_NETLIST=$(VIEW_FINAL)/txps.v PORT_SDC=$(CHECK_DIR)/txps_ports_free.sdc \
 	PORT_SPEF=$(VIEW_FINAL)/txps.spef PORT_DRIVER=$(VIEW_DRIVER) PORT_SLOW_SLEW=$(VIEW_SLOW_SLEW) \
 	PORT_LOADS='$(VIEW_LOADS)' PORT_OUT=$$@ \
@@ -172,3 +185,29 @@ check-liberty-bad: $(VIEWS_DIR)/txps_TT.lib $(CHECK_DIR)/port_TT.txt $(CHECK_DIR
 	$(call expect_failure,$(CHECK_LIBERTY) --view TT $(BAD_DIR)/txps_TT_setup.lib $(CHECK_DIR)/port_TT.txt)
 	$(call expect_failure,$(CHECK_LIBERTY) --view TT $(BAD_DIR)/txps_TT_tree.lib $(CHECK_DIR)/port_TT.txt)
 	$(call expect_failure,$(call load_view,$(BAD_DIR)/txps_TT_template.lib,$(BAD_DIR)/load_template.log))
+
+# -----------------------------------------------------------------------------
+# Abstract against release 1.2
+# -----------------------------------------------------------------------------
+
+# The grade must fit the column in place of release 1.2, so its outline, pins
+# and M9 straps must match the release abstract exactly. Other differences,
+# such as blockages from the grade's own straps below M9, are listed only.
+# The release abstract is never rebuilt from here.
+RELEASE_LEF  := build/views/txps.lef
+LEF_IDENTITY := python3 scripts/check_lef_identity.py --reference $(RELEASE_LEF)
+
+check-lef-identity: $(VIEWS_DIR)/txps.lef
+	@test -f $(RELEASE_LEF) || { echo "$(RELEASE_LEF) is missing, run make views for GRADE=1000 first"; exit 2; }
+	$(LEF_IDENTITY) --lef $<
+
+# The release abstract with sync_in_time[3] one M5 track east must fail, and
+# the failure must name the pin.
+check-lef-identity-bad:
+	@test -f $(RELEASE_LEF) || { echo "$(RELEASE_LEF) is missing, run make views for GRADE=1000 first"; exit 2; }
+	mkdir -p $(BAD_DIR)
+	python3 scripts/move_pin.py --pin 'sync_in_time[3]' --tracks 1 --abstract $(RELEASE_LEF) \
+	    --out $(BAD_DIR)/txps_pin_moved.lef --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef || exit 2
+	$(call expect_failure,$(LEF_IDENTITY) --lef $(BAD_DIR)/txps_pin_moved.lef > $(BAD_DIR)/lef_identity.txt)
+	@cat $(BAD_DIR)/lef_identity.txt
+	@grep -q -F 'sync_in_time[3]' $(BAD_DIR)/lef_identity.txt || { echo "$@: the failure does not name sync_in_time[3]"; exit 1; }

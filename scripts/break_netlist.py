@@ -97,6 +97,11 @@ def main():
         elif words[0] == "cut-reset" and len(words) == 4:
             gate, pin, net, level = cut_reset(netlist, words[1], words[2], int(words[3]))
             text = tie(netlist, gate, pin, net, level)
+        elif words[0] == "tie-pin" and len(words) == 4:
+            gate = netlist.instances.get(words[1])
+            if gate is None or len(gate.pins.get(words[2], [])) != 1:
+                raise NetlistError(f"no pin {words[2]} of {words[1]} on one net")
+            text = tie(netlist, gate, words[2], gate.pins[words[2]][0], int(words[3]))
         else:
             raise ValueError(f"{arguments.case}: cannot read '{' '.join(words)}'")
     except (NetlistError, ValueError, OSError, KeyError, IndexError) as error:

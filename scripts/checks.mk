@@ -9,34 +9,38 @@ endif
 CHECK_CPUS     ?= 0-3
 CHECK_THREADS  ?= 4
 CHECK_PIN      := taskset -c $(CHECK_CPUS)
-CHECK_BUILD    := build/checks
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
+
+# The 1.0 GHz level keeps its results in build/checks, as before the grade.
+CHECK_BUILD    ?= $(if $(filter build/txps,$(BUILD)),build/checks,$(BUILD)/checks)
 
 # -----------------------------------------------------------------------------
 # Design under check
 # -----------------------------------------------------------------------------
 
-# The final layout once it exists, else the placed one. Set CHECK_DESIGN to
-# a stage folder, or CHECK_DEF and CHECK_NETLIST alone, to choose another.
-# On the final layout the clock tree check reads the SPEF that the views
-# read, which the same flow step wrote with the DEF. Elsewhere it extracts
-# from a routed DEF or estimates from placement.
-CHECK_PLACED    := build/txps/place
-CHECK_FINAL     := build/txps/final
+# The level's final layout once it exists, else its placed one. Set
+# CHECK_DESIGN to a stage folder, or CHECK_DEF and CHECK_NETLIST alone, to
+# choose another. On the final layout the clock tree check reads the SPEF
+# that the views read, which the same flow step wrote with the DEF.
+# Elsewhere it extracts from a routed DEF or estimates from placement.
+CHECK_PLACED    := $(BUILD)/place
+CHECK_FINAL     := $(BUILD)/final
 CHECK_DESIGN    ?= $(if $(wildcard $(CHECK_FINAL)/txps.def),$(CHECK_FINAL),$(CHECK_PLACED))
 CHECK_DEF       ?= $(CHECK_DESIGN)/txps.def
 CHECK_NETLIST   ?= $(CHECK_DESIGN)/txps.v
 CHECK_SPEF      ?= $(if $(filter $(CHECK_FINAL),$(CHECK_DESIGN)),$(CHECK_FINAL)/txps.spef)
 CHECK_CHAINS    ?= $(if $(filter $(CHECK_FINAL),$(CHECK_DESIGN)),$(CHECK_FINAL),$(CHECK_PLACED))/scan_chains.txt
-CHECK_FLOORPLAN ?= build/txps/floorplan/swapped.def
+CHECK_FLOORPLAN ?= $(BUILD)/floorplan/swapped.def
 
 CHECK_CELLS     := $(CHECK_BUILD)/cells/asap7_cells.v
 CHECK_LIBRARIES := $(CHECK_CELLS) tb/macros/fakeram_256x64.v tb/macros/fakeregfile_32x46.v
 
-CHECKS     := check-clock-tree check-slvt check-utilization check-scan check-reset check-spares check-patch-drc
+# The release 1.2 metal fix, and so its DRC check, exists at 1.0 GHz only.
+CHECKS     := check-clock-tree check-slvt check-utilization check-scan check-reset check-spares \
+              $(if $(filter 1200,$(GRADE)),,check-patch-drc)
 CHECKS_BAD := $(addsuffix -bad,$(CHECKS))
 
-.PHONY: checks checks-bad $(CHECKS) $(CHECKS_BAD)
+.PHONY: checks checks-bad $(CHECKS) $(CHECKS_BAD) check-patch-drc check-patch-drc-bad
 
 # A failing case must end in a failed check (exit 1). An error (exit 2)
 # means that the check could not run, which proves nothing.
@@ -52,23 +56,39 @@ endef
 
 CLOCK_TREE = $(CHECK_PIN) python3 scripts/check_clock_tree.py --platform $(CHECK_PLATFORM)
 
+# The grade's sample slot gates and smp_valid take the clock from buffers
+# of their own two levels up the tree (clk_port_*), whose sinks are shown
+# as a group. Every sink of the grade, not only their mean, must lie in
+# the insertion delay window.
+CLOCK_GRADE := $(if $(filter 1200,$(GRADE)),--branch 'clk_port_*' --every-sink)
+
 check-clock-tree:
 	$(CLOCK_TREE) --design $(CHECK_DEF) --sdc constraints/txps_func.sdc \
-	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) --work $(CHECK_BUILD)/clock
+	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) $(CLOCK_GRADE) --work $(CHECK_BUILD)/clock
 
+# At the grade also a tree whose mean and skew are met but whose earliest
+# sinks, those of the early branch, arrive before the window
 check-clock-tree-bad:
 	$(call expect_failure,$(CLOCK_TREE) --design tests/cases/unbalanced_clock.def \
-	    --sdc tests/cases/unbalanced_clock.sdc --work $(CHECK_BUILD)/clock_bad)
+	    --sdc tests/cases/unbalanced_clock.sdc $(CLOCK_GRADE) --work $(CHECK_BUILD)/clock_bad)
+ifeq ($(GRADE),1200)
+	$(call expect_failure,$(CLOCK_TREE) --design tests/cases/early_branch.def \
+	    --arrivals tests/cases/early_branch_arrivals $(CLOCK_GRADE) --work $(CHECK_BUILD)/clock_bad)
+endif
 
 # -----------------------------------------------------------------------------
 # SLVT share and utilization
 # -----------------------------------------------------------------------------
 
+# The grade's plan keeps the share under 12%, which is shown beside the
+# limit but not judged.
+SLVT_GRADE := $(if $(filter 1200,$(GRADE)),--plan 12 --by-class)
+
 check-slvt:
-	python3 scripts/check_slvt.py $(CHECK_DEF)
+	python3 scripts/check_slvt.py $(CHECK_DEF) $(SLVT_GRADE)
 
 check-slvt-bad:
-	$(call expect_failure,python3 scripts/check_slvt.py tests/cases/slvt_heavy.v)
+	$(call expect_failure,python3 scripts/check_slvt.py tests/cases/slvt_heavy.v $(SLVT_GRADE))
 
 check-utilization:
 	python3 scripts/check_utilization.py --platform $(CHECK_PLATFORM) --floorplan $(CHECK_FLOORPLAN) \
@@ -86,14 +106,20 @@ check-utilization-bad:
 # inputs tied and outputs open
 SPARE_CHECK = python3 scripts/check_spares.py --platform $(CHECK_PLATFORM)
 
-# The spare cells that the release 1.2 fix uses are those of its plan
-check-spares:
-	$(SPARE_CHECK) $(CHECK_DEF) --plan flow/metal_eco.toml
+# The spare cells that the release 1.2 fix uses are those of its plan. The
+# grade places the same clusters after detailed placement and uses none.
+SPARE_FIX      := --plan flow/metal_eco.toml
+SPARE_PLAN     := $(if $(filter 1200,$(GRADE)),,$(SPARE_FIX))
+SPARE_PLAN_BAD := $(if $(filter 1200,$(GRADE)),$(SPARE_FIX))
 
-# Clusters out of reach, and the final layout read without the fix's plan
+check-spares:
+	$(SPARE_CHECK) $(CHECK_DEF) $(SPARE_PLAN)
+
+# Clusters out of reach, and the final layout read without the fix's plan,
+# or at the grade with it
 check-spares-bad:
 	$(call expect_failure,$(SPARE_CHECK) tests/cases/spares_far.def)
-	$(call expect_failure,$(SPARE_CHECK) $(CHECK_DEF))
+	$(call expect_failure,$(SPARE_CHECK) $(CHECK_DEF) $(SPARE_PLAN_BAD))
 
 # The kit's deck on the window of the release 1.2 fix, before and after it;
 # the sign-off command's deck runs on a draw of windows that may miss it.
@@ -102,11 +128,18 @@ PATCH_DRC = $(CHECK_PIN) $(PYTHON_EXE) scripts/patch_drc.py --platform $(CHECK_P
             --start-gds build/txps/eco/final/txps.gds --final-gds $(CHECK_FINAL)/txps.gds \
             --changed build/txps/fix/route/changed.txt
 
+# The grade has no metal fix, so the check refuses it with exit 2 rather
+# than skipping, which would read as a pass.
+ifeq ($(GRADE),1200)
+check-patch-drc check-patch-drc-bad:
+	@echo "$@: the release 1.2 metal fix exists at 1.0 GHz only, not in $(LEVEL)"; exit 2
+else
 check-patch-drc:
 	$(PATCH_DRC) --out $(CHECK_BUILD)/patch_drc
 
 check-patch-drc-bad:
 	$(call expect_failure,$(PATCH_DRC) --out $(CHECK_BUILD)/patch_drc_bad --flaw)
+endif
 
 # -----------------------------------------------------------------------------
 # Gate-level simulations
@@ -138,13 +171,18 @@ RESET_CHECK = $(CHECK_PIN) python3 scripts/reset_check.py
 RESET_TB    = tests/reset/txps_reset_tb.sv
 RESET_BAD   = $(CHECK_BUILD)/reset_bad
 
+# The grade's resets pass a selection of kept cells (txps_reset_bypass).
+# A cut found from the reset port lands there on the test-mode input, which
+# the bench holds inactive, so the grade's case ties the functional input.
+RESET_CASE := $(if $(filter 1200,$(GRADE)),tests/cases/reset_bypass_cut.txt,tests/cases/reset_cut.txt)
+
 check-reset: $(CHECK_CELLS)
 	$(RESET_CHECK) --netlist $(CHECK_NETLIST) --log $(CHECK_BUILD)/reset/reset.log \
 	    --simulate "$(call check_sim,txps_reset_tb,$(RESET_TB),$(CHECK_NETLIST),$(CHECK_BUILD)/reset)"
 
 check-reset-bad: $(CHECK_CELLS)
 	python3 scripts/break_netlist.py --netlist $(CHECK_NETLIST) \
-	    --case tests/cases/reset_cut.txt --output $(RESET_BAD)/txps.v
+	    --case $(RESET_CASE) --output $(RESET_BAD)/txps.v
 	$(call expect_failure,$(RESET_CHECK) --netlist $(RESET_BAD)/txps.v --log $(RESET_BAD)/reset.log \
 	    --simulate "$(call check_sim,txps_reset_tb,$(RESET_TB),$(RESET_BAD)/txps.v,$(RESET_BAD))")
 

@@ -1,11 +1,12 @@
 #!/usr/bin/env python3
 # =============================================================================
-# move_pin.py: copy of a GDS with one pin moved
+# move_pin.py: copy of a GDS or abstract LEF with one pin moved
 # =============================================================================
 
 import argparse
 import re
 import sys
+from decimal import Decimal
 
 from check_abutment import NET_PROPERTY, Unreadable, layer_map
 
@@ -23,15 +24,63 @@ def track_pitch(lef, layer):
     return float(pitch.group(1))
 
 
+# -----------------------------------------------------------------------------
+# Abstract LEF
+# -----------------------------------------------------------------------------
+
+def move_in_abstract(arguments):
+    """Every RECT of the pin in an abstract LEF, east by whole tracks of its layer"""
+    try:
+        lines = open(arguments.abstract).read().splitlines(keepends=True)
+    except OSError as error:
+        raise Unreadable(f"{arguments.abstract}: {error.strerror}")
+    inside, layer, moved = False, None, 0
+    for number, line in enumerate(lines):
+        words = line.split()
+        if words[:1] == ["PIN"] and len(words) > 1:
+            inside = words[1] == arguments.pin
+        elif words[:1] == ["END"] and len(words) > 1 and words[1] == arguments.pin:
+            inside = False
+        elif inside and words[:1] == ["LAYER"]:
+            layer = words[1]
+        elif inside and words[:1] == ["RECT"]:
+            if layer is None or len(words) != 6 or words[-1] != ";":
+                raise Unreadable(f"{arguments.abstract}:{number + 1}: cannot move {line.strip()!r}")
+            step = arguments.tracks * Decimal(repr(track_pitch(arguments.lef, layer)))
+            left, bottom, right, top = (Decimal(word) for word in words[1:5])
+            corners = " ".join(format(value.normalize(), "f") for value in (left + step, bottom, right + step, top))
+            indent = line[:len(line) - len(line.lstrip())]
+            lines[number] = f"{indent}RECT  {corners} ;\n"
+            moved += 1
+    if not moved:
+        raise Unreadable(f"{arguments.abstract}: no shape of pin {arguments.pin}")
+    with open(arguments.out, "w") as handle:
+        handle.writelines(lines)
+    return moved
+
+
 def main():
-    parser = argparse.ArgumentParser(description="Move one pin of a GDS east by whole routing tracks.")
-    parser.add_argument("--gds", required=True)
+    parser = argparse.ArgumentParser(description="Move one pin of a GDS or an abstract LEF east by whole routing tracks.")
+    source = parser.add_mutually_exclusive_group(required=True)
+    source.add_argument("--gds")
+    source.add_argument("--abstract", help="abstract LEF of the macro")
     parser.add_argument("--out", required=True)
     parser.add_argument("--pin", required=True)
     parser.add_argument("--tracks", type=int, default=1)
-    parser.add_argument("--layers", required=True, help="KLayout technology file with the LEF/DEF layer map")
+    parser.add_argument("--layers", help="KLayout technology file with the LEF/DEF layer map, for a GDS")
     parser.add_argument("--lef", required=True, help="technology LEF")
     arguments = parser.parse_args()
+
+    if arguments.abstract:
+        try:
+            moved = move_in_abstract(arguments)
+        except Unreadable as error:
+            print(f"move_pin: {error}", file=sys.stderr)
+            return 2
+        print(f"{arguments.pin}: {moved} shapes moved by {arguments.tracks} track(s) into {arguments.out}")
+        return 0
+    if not arguments.layers:
+        parser.error("a GDS needs --layers")
 
     import klayout.db as db
 

@@ -13,7 +13,7 @@ BENCH_SEED    ?= 1
 BENCH_PIN     := taskset -c $(BENCH_CPUS)
 BENCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: bench coverage mutants vectors chain chain-bad
+.PHONY: bench coverage mutants vectors chain chain-periods chain-bad
 
 # -----------------------------------------------------------------------------
 # Function checks of the sign-off command
@@ -42,22 +42,49 @@ vectors:
 # Column of copies on one sync bus
 # -----------------------------------------------------------------------------
 
-CHAIN_DIR     := $(BENCH_DIR)/chain
-CHAIN_CELLS   ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
-CHAIN_SOURCES := tb/macros/fakeram_256x64.v tb/macros/fakeregfile_32x46.v $(BENCH_RTL) tb/txps_chain_tb.sv
-CHAIN_RUN      = $(BENCH_PIN) $(call BENCH_SIM,txps_chain_tb,$(CHAIN_CELLS),$(CHAIN_SOURCES),$(CHAIN_DIR),$(BENCH_THREADS))
+# The sample period is the level's (CLK_PERIOD_PS), and chain-periods runs
+# those of both grades in turn.
+CHAIN_DIR       := $(BENCH_DIR)/chain
+CHAIN_PERIOD_PS ?= $(or $(CLK_PERIOD_PS),1000)
+CHAIN_PERIODS   := 1000 833
+CHAIN_CELLS     ?= $(CHAIN_DIR)/cells/asap7_cells.v
+CHAIN_SOURCES   := tb/macros/fakeram_256x64.v tb/macros/fakeregfile_32x46.v $(BENCH_RTL) tb/txps_chain_tb.sv
+CHAIN_RUN        = $(BENCH_PIN) $(call BENCH_SIM,txps_chain_tb,$(CHAIN_CELLS),$(CHAIN_SOURCES),$(CHAIN_DIR),$(BENCH_THREADS))
 
-chain:
-	@mkdir -p $(CHAIN_DIR)
-	@status=0; $(CHAIN_RUN) > $(CHAIN_DIR)/chain.log 2>&1 || status=$$?; \
-	grep -E '^(ERROR|in window|late request|early request|(after a )?lone reset)' $(CHAIN_DIR)/chain.log | head -40; \
-	if [ $$status -eq 0 ] && grep -qx 'CHAIN PASS' $(CHAIN_DIR)/chain.log; then echo "chain: PASS"; \
-	else echo "chain: FAIL, see $(CHAIN_DIR)/chain.log"; exit 1; fi
+# The reset selection of the RTL is made of LVT kit cells, which the kit
+# does not model, so the models of every flavour are built here.
+$(CHAIN_DIR)/cells/asap7_cells.v: scripts/cell_models.py
+	python3 scripts/cell_models.py $(FLOW_HOME)/platforms/asap7 $@
 
-# Requests moved 80 cycles later leave the swap window, so the run must fail
-chain-bad:
+# Runs the column at each period in turn, all of them even when one fails.
+# A good run ends in CHAIN PASS, a bad one (EXPECT=fail) in CHAIN FAIL.
+# $(call chain_runs,PERIODS IN PS,PLUSARGS,LOG STEM,EXPECT)
+CHAIN_SHOWN := in window|late request|early request|(after a )?lone reset
+
+define chain_runs
 	@mkdir -p $(CHAIN_DIR)
-	@status=0; $(CHAIN_RUN) +request_offset=80 > $(CHAIN_DIR)/chain_bad.log 2>&1 || status=$$?; \
-	grep -E '^(ERROR|in window)' $(CHAIN_DIR)/chain_bad.log | head -20; \
-	if [ $$status -ne 0 ] && grep -qx 'CHAIN FAIL' $(CHAIN_DIR)/chain_bad.log; then echo "chain-bad: PASS, the run failed"; \
-	else echo "chain-bad: FAIL, requests outside the window passed"; exit 1; fi
+	@failed=0; \
+	for period in $(1); do \
+	  log=$(CHAIN_DIR)/$(3)_$$period.log; status=0; \
+	  $(CHAIN_RUN) +period_ns=$$(awk -v ps=$$period 'BEGIN { printf "%.3f", ps / 1000 }') $(2) \
+	      > $$log 2>&1 || status=$$?; \
+	  grep -E '^(ERROR|txps_chain_tb: clk|$(CHAIN_SHOWN))' $$log | head -40; \
+	  if [ $(4) = pass ] && [ $$status -eq 0 ] && grep -qx 'CHAIN PASS' $$log; then \
+	    echo "$@ at $$period ps: PASS"; \
+	  elif [ $(4) = fail ] && [ $$status -ne 0 ] && grep -qx 'CHAIN FAIL' $$log; then \
+	    echo "$@ at $$period ps: PASS, the run failed as it must"; \
+	  else echo "$@ at $$period ps: FAIL, see $$log"; failed=$$((failed + 1)); fi; \
+	done; \
+	test $$failed -eq 0
+endef
+
+chain: $(CHAIN_CELLS)
+	$(call chain_runs,$(CHAIN_PERIOD_PS),,chain,pass)
+
+chain-periods: $(CHAIN_CELLS)
+	$(call chain_runs,$(CHAIN_PERIODS),,chain,pass)
+
+# Requests moved 80 cycles later leave the swap window, so the run must
+# fail at either period.
+chain-bad: $(CHAIN_CELLS)
+	$(call chain_runs,$(CHAIN_PERIODS),+request_offset=80,chain_bad,fail)

@@ -15,7 +15,7 @@ module txps_chain_tb;
   localparam int    FRAME_CYCLES  = 256;
   localparam int    FIRST_FRAME   = 100;
   localparam int    HISTORY       = 16384;
-  localparam int    WATCHDOG_NS   = 20000;
+  localparam int    WATCHDOG      = 20000;
   localparam int    LATE_LIMIT    = 15 + 64 + 3;
   localparam int    EARLY_LIMIT   = 3 + 64 + 1;
   localparam string COLUMN_FILE   = "tests/cases/column.hex";
@@ -49,10 +49,13 @@ module txps_chain_tb;
   // A copy may also be reset alone
   logic [COPIES-1:0] copy_rst_n = '1;
 
-  always #0.5 clk = ~clk;
+  // The sample period comes from +period_ns, 1.0 ns by default
+  real period_ns = 1.0;
+  int  clk_half_ps = 500;
 
-  // hclk runs 2 ps slow, so its phase drifts against clk. Its edges lie on
-  // odd picoseconds and those of clk on even ones, so the two never meet.
+  // hclk keeps its own period at either sample period and runs 2 ps slow,
+  // so its phase drifts against clk. Its edges lie on odd picoseconds and
+  // those of clk on even ones, so the two never meet.
   initial begin
     #0.301;
     forever begin
@@ -498,6 +501,14 @@ module txps_chain_tb;
     logic [31:0] value;
 
     void'($value$plusargs("request_offset=%d", request_offset));
+    void'($value$plusargs("period_ns=%f", period_ns));
+
+    // Both halves of clk are an even number of picoseconds, so the sample
+    // period is rounded down to a multiple of 4 ps (832 ps for 0.833 ns).
+    clk_half_ps = 2 * ($rtoi(period_ns * 1000.0 + 0.5) / 4);
+    period_ns = 2 * clk_half_ps / 1000.0;
+    $display("txps_chain_tb: clk period %0d ps, hclk high 1000 ps and low 1002 ps", 2 * clk_half_ps);
+
     $readmemh(COLUMN_FILE, column_words);
     for (int copy = 0; copy < COPIES; copy++) begin
       if ($isunknown(column_words[copy]) || column_words[copy] > 64) begin
@@ -509,8 +520,10 @@ module txps_chain_tb;
     end
 
     fork
+      forever #(clk_half_ps / 1000.0) clk = ~clk;
+
       begin
-        #(WATCHDOG_NS * 1ns);
+        #(WATCHDOG * period_ns);
         fail("watchdog expired");
         $display("CHAIN FAIL");
         $fatal(1);
@@ -547,7 +560,8 @@ module txps_chain_tb;
     reset_one_copy();
     run_case("after a lone reset", 1'b1, 0, 120, SET_B);
 
-    $display("txps_chain_tb: %0d copies, bulk delays %p, %0d errors", COPIES, delays, errors);
+    $display("txps_chain_tb: %0d copies at %0d ps, bulk delays %p, %0d errors", COPIES, 2 * clk_half_ps,
+             delays, errors);
     if (errors == 0) begin
       $display("CHAIN PASS");
       $finish;
