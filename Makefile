@@ -440,9 +440,9 @@ figure: $(FINAL_DIR)/txps.gds
 	    --final $(FINAL_DIR)/txps.def --changed $(FIX_ROUTE_DIR)/changed.txt --area 18 40 50 50 \
 	    --out doc/figures/txps_patch_1_2.png
 
-# The README's small picture of the 1.2 GHz grade's placed design
-figure-grade: $(PLACE_DIR)/placed.png
-	convert $< -resize 800x -colors 16 doc/figures/txps_1200_placed.png
+# The README's small picture of the 1.2 GHz grade's routed layout
+figure-grade: $(FINAL_DIR)/txps.gds
+	convert $(FINAL_DIR)/final.png -resize 800x -colors 16 doc/figures/txps_1200_final.png
 
 $(PLACE_DIR)/placed.png: $(PLACE_DIR)/txps.def flow/picture.tcl
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
@@ -488,11 +488,11 @@ ci-grade:
 	@$(call ci_run,$(CI_GRADE_TARGETS),$(BUILD)/ci_grade.log)
 
 # Both levels: the final layouts are built side by side, each on cores of
-# its own at the thread count that made its figures. The sign-off runs then
+# its own at the thread count and on the cores that made its figures. The sign-off runs then
 # follow one another under the release bars, each with its level's own
 # checks, views and their checks after it.
-SIGNOFF_1000_CPUS ?= 0-7
-SIGNOFF_1200_CPUS ?= 7-14
+SIGNOFF_1000_CPUS ?= 7-14
+SIGNOFF_1200_CPUS ?= 0-7
 
 signoff:
 	@mkdir -p build/signoff

@@ -327,20 +327,20 @@ test or run that covers them.
 |     |          | count too.                         | read-sensitive.                |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
 | G1  | high     | The sample registers end the worst | The two paths are budgeted as  | Slack by class at placement,    |
-|     |          | internal path (``cfg_shift``       | one deficit. A register is     | tree and global route, with the |
-|     |          | through shift, round and saturate, | clocked early only where the   | two paths side by side (runs 53 |
-|     |          | -98 ps at 0.833 ns) and start the  | stage that feeds it has placed | to 56, run records 17 and 18),  |
-|     |          | sample port path (-52 ps). Clocked | slack, and the static          | and the grade's sign-off, not   |
-|     |          | 25 ps early, they give -123 ps on  | configuration registers may    | yet run                         |
+|     |          | internal path (``cfg_shift``       | one deficit. A register is     | tree, global route and on the   |
+|     |          | through shift, round and saturate, | clocked early only where the   | final layout (runs 53 to 56 and |
+|     |          | -98 ps at 0.833 ns) and start the  | stage that feeds it has placed | 61 to 66, run records 17 to     |
+|     |          | sample port path (-52 ps). Clocked | slack, and the static          | 19), and the grade's whole      |
+|     |          | 25 ps early, they give -123 ps on  | configuration registers may    | sign-off runs 67 and 68         |
 |     |          | the internal path and -27 ps at    | share the early branch.        |                                 |
 |     |          | the ports, so the sum stays        |                                |                                 |
 |     |          | -150 ps.                           |                                |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
 | G2  | high     | Sign-off requires a buffer at      | One port buffer beside each    | The grade's sign-off electrical |
-|     |          | every port that switches. With the | flop at the pin, SLVT first.   | check and output setup slack,   |
-|     |          | flops driving the pins, the 321    | Clock lateness, OCV,           | not yet run, and the sample     |
-|     |          | sample ports and the sync outputs  | clock-to-output and the buffer | port slack of runs 53 to 56     |
-|     |          | fail the electrical check.         | fit in 153 ps.                 | (run records 17 and 18)         |
+|     |          | every port that switches. With the | flop at the pin, SLVT first.   | check and output setup slack    |
+|     |          | flops driving the pins, the 321    | Clock lateness, OCV,           | (runs 63, 67 and 68), and the   |
+|     |          | sample ports and the sync outputs  | clock-to-output and the buffer | sample port slack of runs 53 to |
+|     |          | fail the electrical check.         | fit in 153 ps.                 | 66 (run records 17 to 19)       |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
 | G3  | medium   | At 0.833 ns the bench puts         | Both ``clk`` halves are an     | Every bench run at both         |
 |     |          | ``hclk`` edges on ``clk`` edges    | even number of ps (416 at      | periods, with the bench's own   |
@@ -351,9 +351,9 @@ test or run that covers them.
 |     |          | the bench would see one phase only | ``hclk`` edges.                |                                 |
 |     |          | at 1.0 ns.                         |                                |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
-| G4  | medium   | A die of 224.10 x 111.51 um        | Goals on ``die_width_um`` and  | The grade's sign-off goals,     |
-|     |          | (24,989.4 um2), or the outline     | ``die_height_um`` in the       | checked in a whole run, not yet |
-|     |          | turned by 90 degrees, passes       | grade's limits.                | run                             |
+| G4  | medium   | A die of 224.10 x 111.51 um        | Goals on ``die_width_um`` and  | The grade's sign-off goals on   |
+|     |          | (24,989.4 um2), or the outline     | ``die_height_um`` in the       | die_width_um and die_height_um, |
+|     |          | turned by 90 degrees, passes       | grade's limits.                | in the whole runs 63, 67 and 68 |
 |     |          | ``die_area_um2`` but changes the   |                                |                                 |
 |     |          | column pitch.                      |                                |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+

@@ -564,13 +564,31 @@ The following points are not yet checked:
 ----------
 
 The level ``txps_1200`` runs ``clk`` at 0.833 ns (1.2 GHz) for subcarriers
-of 9.6 GBd. It is built by a new run of the flow from the RTL of release
-1.2, and its clocks, port budgets and targets are given in the
+of 9.6 GBd. Its clocks, port budgets and targets are given in the
 specification, section 9. It fits the column of section 1 in place of the
-1.0 GHz level. Nothing of the grade is signed off yet, and the layout is
-still being closed.
+1.0 GHz level. Release 1.3 is its first signed-off release, built by a
+flow run of its own from the RTL of ``rtl/``, whose reset bypass is an
+equivalent form of release 1.2's (run record 19). Release 1.2 of ``txps``
+stays as it is.
 
-11.2 What differs
+11.2 Views of each grade
+------------------------
+
+The views of each grade are built by the targets of section 7.1 with
+``GRADE=1200`` for the grade, in folders of their own.
+
+=====================  =================================  ======================================
+View                   Release 1.2 (``txps``)             Release 1.3 (``txps_1200``)
+=====================  =================================  ======================================
+GDS, netlist, SPEF     ``build/txps/final``               ``build/txps_1200/final``
+Abstract LEF, Liberty  ``build/views``                    ``build/txps_1200/views``
+Hand-off SDC           ``build/handoff``                  ``build/txps_1200/handoff``
+=====================  =================================  ======================================
+
+Both LEFs name the macro ``txps``, so a chip holds one grade only, and its
+netlist must read the views of that grade.
+
+11.3 What differs
 -----------------
 
 The hand-off items in which the grade differs from release 1.2 are listed
@@ -581,68 +599,63 @@ Item                  Release 1.2                             ``txps_1200``
 ====================  ======================================  ========================================================
 Liberty SS, TT, FF    views of section 7.2                    the grade's own, each written in a session of its corner
 Hand-off SDC          ``clk`` at 1.0 ns, sync budgets 500 ps  ``clk`` at 0.833 ns, sync budgets 416 ps
-Power                 measured on the workload at 1.0 ns      dynamic part rises about with the clock (1.2 times)
+Power at TT           71.26 mW on the sustained stream        87.50 mW on the sustained stream at 0.833 ns (run 67)
 Macro power for drop  3.0 and 1.5 mW per macro, 9 mW in all   3.6 and 1.8 mW per macro, 10.8 mW in all
+Clock tree at SS      310.2 / 324.9 / 346.2 ps                302.6 / 320.0 / 344.5 ps (min / insertion / max)
+Abstract blockages    RVT implant shapes                      none of them, since the grade has no RVT logic cells
 ====================  ======================================  ========================================================
 
-The macro's static drop must stay within 3% of the supply at the grade's
-power (specification, section 9.5). A column of the grade draws more
+The grade's clock tree arcs at TT and FF are 228.6 / 241.4 / 261.1 ps and
+185.7 / 196.7 / 213.3 ps. The macro's static drop stays within 3% of the
+supply at the grade's power: 1.72% on VDD and 1.06% on VSS (run 67), both
+at the first bulk-delay file. A column of the grade draws more
 current than one of release 1.2, and the chip's grid must carry it within
 its own share of the drop (section 4). The GDS, the netlist and the scan
 chains come from the grade's own layout, so the chip's test patterns for
 the grade are generated from its netlist.
 
-11.3 What is identical
+11.4 What is identical
 ----------------------
 
 The items below are the same in both grades, so that the chip's floorplan,
 grid and column do not depend on the grade. Each is shown with the check
-that holds it and what that check has seen so far.
+that holds it and its result on release 1.3.
 
 ======================  ==================================================  ================================
-Item                    Check                                               State
+Item                    Check                                               Result
 ======================  ==================================================  ================================
-Outline                 sign-off goals on ``die_width_um`` (223.56 um) and  not yet run for the grade
+Outline                 sign-off goals on ``die_width_um`` (223.56 um) and  met in runs 63 and 67
                         ``die_height_um`` (111.78 um), review finding G4
-Pins and pin order      the same pin script in both builds, then the        not yet checked
-                        abstract LEF compared with that of release 1.2
-M9 supply straps        the same M9 settings in both builds (the grade      not yet checked
-                        adds straps below M9 only), then the abstract LEF
-                        compared with that of release 1.2
+Pins, shapes and        ``make GRADE=1200 check-lef-identity``: the         486 pins, every shape and the
+M9 supply straps        abstract against release 1.2's, for outline, pin    122 M9 shapes of each net the
+                        names, directions, layers, shapes and positions,    same; it fails on one moved pin
+                        and the M9 straps                                   (``check-lef-identity-bad``)
 Latency and function    the same testbench at both periods, and the         all twelve runs pass at both
                         latency goal of at most 11 cycles                   periods, 7 cycles at each
-Sync bus                the same pin script and budgets of half a period,   not yet checked
-                        then the abutment check of section 7.4 on two
-                        copies of the grade
-Spare plan              the spare check of section 8.2 (32 clusters of 15   placed by the flow, every
-                        cells, every register within 20 um of a cluster)    register within 18.6 um; the
-                                                                            check not yet run
+Sync bus                the same pin script and budgets of half a period,   10 pin pairs meet and 80 M9
+                        the abutment check of section 7.4 and the           straps continue; register to
+                        neighbour timing of ``make GRADE=1200 sync-hold``   ``sync_out`` 194.8 ps and
+                                                                            ``sync_in`` to register 149.1
+                                                                            ps, each of 387 ps, the path
+                                                                            324.2 of 803 ps; hold at FF
+                                                                            100.6 ps derated
+Spare plan              the spare check of section 8.2 (32 clusters of 15   480 cells, none in use, every
+                        cells, every register within 20 um of a cluster)    register within 18.52 um
 ======================  ==================================================  ================================
 
-The comparison of the abstract LEF with that of release 1.2, for outline,
-pins and supply straps, is made by a project script when the grade's views
-are built, which is the next step. Until then pins, pin order and straps
-rest on the scripts that both builds use.
+The abstracts differ only in their blockages: release 1.2 blocks the RVT
+implant layers, which the grade, with no RVT logic cell, does not use. The
+grade's M5 and M6 straps over the bulk-delay files lie under layers that
+both abstracts block whole, so the chip sees no difference there.
 
-11.4 Columns
+11.5 Columns
 ------------
 
 The chip must clock a whole column at the period of one grade. A column at
 1.2 GHz holds copies of ``txps_1200`` only, because a copy of release 1.2 is
 not timed at 0.833 ns.
 
-11.5 Not yet checked
+11.6 Not yet checked
 --------------------
 
-Beyond the identities of section 11.3, the following are not yet checked
-for the grade:
-
-- The grade's own sign-off, and with it the setup slack at 0.833 ns, which
-  release 1.2 would miss on its worst internal path and its sample ports
-  (specification, section 9.3).
-- The Liberty views, their agreement with the extracted timing, and the
-  hand-off SDCs (sections 7.2 and 7.3).
-- The clock tree figures and the hold margins between neighbours on the
-  sync bus (sections 2.1 and 7.2).
-- The abutment of two copies of the grade (section 7.4).
-- The power and the static drop at the grade's power.
+The items of section 10 are not checked for the grade either.

@@ -793,39 +793,30 @@ unchanged while the grade is closed.
 The trial runs of the grade (run records 17 and 18) showed that synthesis at
 833 ps restructures the data path, so the scaled figures of section 9.3 do
 not hold. At the release settings every class of the data path met at
-global routing, with 12.8 ps on the sample ports and 30.4 ps from
-``cfg_shift`` to the sample registers, and one class failed, the reset pin
-``rst_n`` through the reset bypass. The grade is closed from the settings of
-the last trial, which adds the three changes below to those of the release.
+global routing, and one class failed, the reset pin ``rst_n`` through the
+reset bypass. The grade was closed with the changes below (run record 19).
 
+- The reset bypass of each domain is an inverter and three NAND2 cells of
+  the kit, instantiated in the RTL as the clock gates are, so that
+  ``test_mode`` at 0 stops ``rst_n`` at the first gate in the timer. Only
+  the synchronizer's first stage sees ``rst_n`` in functional mode.
 - The slot clock gates of the sample registers and ``smp_valid`` take the
-  clock two buffers up the tree, on buffers of their own, so that the
-  sample ports start near the mean arrival. This moves slack from the
-  output stage to the sample ports, so the two are judged together.
+  clock one buffer up the tree, on buffers of their own, so that the sample
+  ports start near the mean arrival. The scan chains are stitched again
+  after that branch is built, with its flops at the end of each chain, so
+  that no shift path runs from an early flop into a later one.
+- The SRAM clock buffers take the tree one level above the register leaf
+  next to them, as release 1.1 took them two levels up.
 - Repair may use SLVT cells and aims 40 ps past every setup requirement.
-  It took 9.6% of the cells as SLVT, of at most 25%.
+  After routing, setup and hold are repaired once more on extracted wires
+  (hold to 8 ps), and SLVT cells return to LVT down to 30 ps of setup
+  slack.
 - M5 and M6 VSS straps join the middle of each bulk-delay file's stripes to
-  the M9 strap that crosses the file, under the fixed M9 pitch.
+  the M9 straps that cross the file, under the fixed M9 pitch.
+- Synthesis aims at the layout's late derate (1.05) and for area, and the
+  floorplan step repairs nothing, so that the grade starts at 46.44% of the
+  core in the outline of release 1.2.
 
-The remaining work and its expected gain are listed below. Only the reset
-bypass needs the RTL, and no register moves between stages unless routing
-takes more than 40 ps from a stage, so the latency stays 7 cycles.
-
-=====================  ================================================  ==============================
-Class                  Fix                                               Expected result
-=====================  ================================================  ==============================
-``rst_n``              reset bypass of ``clk`` and ``hclk`` behind a     only the synchronizer's first
-                       wrapper of kept kit cells (three NAND2), which    stage sees ``rst_n``
-                       ``test_mode`` at 0 closes in the timer
-sample ports           early branch, SLVT flop, inverter and buffer      about +40 ps at global route
-output stage           shares the branch's cost with the ports           about +80 ps
-final adder            margin and SLVT; if routing takes over 40 ps,     +55 ps; a move frees about
-                       its top carry levels move into the output stage   150 ps
-stage 1                margin and SLVT; if routing takes over 40 ps,     +62 ps; a move frees 40 to
-                       its registers move one compressor level up        60 ps
-hold                   chains restitched after the early branch, repair  met
-                       after detailed routing
-static drop            the straps over the bulk-delay files              run record 18, section 5
-=====================  ================================================  ==============================
-
-The SLVT share is to stay under 12% of the cells.
+No register moved between stages, and the latency stays 7 cycles. The
+grade's layout keeps 10.63% of its logic cells as SLVT, under the plan's
+12%.

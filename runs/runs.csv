@@ -59,3 +59,10 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 58,18_grade_trials.rst,signoff,32,52194,func,-,-,-,-,-,-,-,-,46.0,power and drop on the release 1.2 layout at 0.833 ns with the grade's macro power: 85.49 mW; 1.72/2.99%
 59,18_grade_trials.rst,signoff,32,52194,func,-,-,-,-,-,-,-,-,46.0,as 58 with 1 uW for each macro: 1.35/2.35%; the counted macro power gives 4.5 mV of the VSS drop
 60,18_grade_trials.rst,signoff,32,52194,func,-,-,-,-,-,-,-,-,46.0,as 58 with the supply wiring of run 56 copied in: VSS 0.99% (file 6.4 mV); VDD 1.72%
+61,19_grade_closure.rst,groute,32,52213,func,50.6,0.0,763.7,0.0,8.6,120 edges,-,-,46.67,1.2 GHz grade: reset bypass in kept cells (rst_n class leaves); chains restitched after the early branch
+62,19_grade_closure.rst,final,32,52213,flow,0.8,0.0,767.1,0.0,17.0,145 edges,0,-,46.67,grade routed in detail after the grid via fix; repair after routing with 20 ps of hold margin: 1280 hold buffers
+63,19_grade_closure.rst,signoff,32,52213,func,56.7,0.0,-,-,14.0,-,12,-,46.67,repair with 8 ps of hold margin; first whole sign-off: drc fails (V6 and M7 at the file straps); clock sinks 288.9 to 355.3 ps
+64,19_grade_closure.rst,final,32,-,func,44.8,0.0,698.9,0.0,7.5,-,0,-,46.61,synthesis at derate 1.05; smp_valid and SRAM branches moved; Vt recovery; cut pitch of the file straps; sample registers at 282.1 ps
+65,19_grade_closure.rst,final,32,-,func,38.7,0.0,707.6,0.0,16.1,-,0,-,46.57,synthesis for area; sample gates one buffer up; tap stores at 293.4 ps; 13876 RVT cells from the floorplan's repair
+66,19_grade_closure.rst,final,32,52229,func,34.3,0.0,782.4,0.0,6.3,-,0,-,46.44,dont-use list at the floorplan and no floorplan repair; SRAMs one level up; every own check passes
+67,19_grade_closure.rst,signoff,32,52229,func,56.4,0.0,-,-,5.0,-,0,-,46.44,whole sign-off of run 66 with --record: SIGNOFF PASS; 87.50 mW; drop 1.72/1.06%

@@ -21,7 +21,114 @@ figure` from the final DEF, with the close-up of the release 1.2 fix
 
 ## Status
 
-This is **release 1.2** of the macro. A read of the CLIP status register
+The macro comes in two levels, built from one RTL. `txps` runs the sample
+clock at 1.0 GHz and is at **release 1.2**, unchanged. `txps_1200` runs it
+at 1.2 GHz (0.833 ns) for 9.6 GBd subcarriers, with the function, latency,
+throughput, pins, pin order, outline and M9 grid of release 1.2
+(specification, section 9; integration notes, section 11), and is at
+**release 1.3**, its first signed-off release. A column holds copies of
+one level only.
+
+| Release | Level | Commit | Sign-off run | Record | Rebuilt by |
+|---|---|---|---|---|---|
+| 1.0 | `txps` | 1c68ba7 | run 27 | `runs/14_release.rst` | `make start` (`build/txps/start`) |
+| 1.1 | `txps` | b95a9ad | run 37 | `runs/15_release_1_1.rst` | `make eco-final` (`build/txps/eco/final`) |
+| 1.2 | `txps` | 0f480b3 | run 51 | `runs/16_release_1_2.rst` | `make final` (`build/txps/final`) |
+| 1.3 | `txps_1200` | this commit | run 67 (record); the release run follows | `runs/19_grade_closure.rst` | `make GRADE=1200 final` (`build/txps_1200/final`) |
+
+`make signoff` builds both levels' final layouts side by side, signs each
+off under the release bars (`--release`) and runs each level's own checks,
+views and their checks after it. Only a SIGNOFF PASS of the sign-off
+command (`signoff`, a tool that the project needs) is signed off.
+
+### Release 1.3: the 1.2 GHz grade
+
+![1.2 GHz grade, routed](doc/figures/txps_1200_final.png)
+
+The picture is the routed layout of the grade in run 66 (`make GRADE=1200
+figure-grade`), with the floorplan, macros and pins of release 1.2.
+
+The grade is built from the RTL of `rtl/` by `make GRADE=1200 final` in
+`build/txps_1200`, with the release floorplan and flow settings and the
+changes of `flow/config_1200.mk` and `flow/grade.mk`, and is configured for
+sign-off in `signoff/txps_1200.toml` with its locked limits
+`signoff/txps_1200.limits.toml`. The constraint files are those of the
+1.0 GHz level, with the period and the sync budgets as parameters. The RTL
+differs from release 1.2's in one place: the reset bypass of each domain is
+built from kept kit cells, an equivalent form, so that `rst_n` reaches no
+register but its synchronizer in functional mode (run record 19).
+
+The figures below come from the whole sign-off of run 67 (`make GRADE=1200
+record`, excerpt `runs/signoff_excerpt_1200.txt`), which ended in SIGNOFF
+PASS with 28 checks passed on the layout of run 66, and from the own checks
+and views of the same layout.
+
+| Target | Specification | Measured | State |
+|---|---|---|---|
+| Throughput, latency | 8 symbols per cycle, at most 11 cycles | 8 and 7 (bench at 0.833 ns) | met |
+| Sample clock at SS with 5% OCV | 1.2 GHz | setup slack +56.4 ps (func), +5,356 ps (shift) | met |
+| Fabric clock at SS | 500 MHz | met in the same run | met |
+| Hold at FF | no violation | +5.0 ps (func and shift), into a bulk-delay file's write address | met |
+| Insertion delay at SS | 300 to 350 ps, every `clk` sink | 320.0 ps; every sink within 307.9 to 339.1 ps, the early branch's 321 sinks within 310.9 to 324.2 ps (own check, run 66) | met |
+| Clock skew at SS | at most 80 ps | 31.2 ps (own check), 24.2 ps (sign-off) | met |
+| Port registers against the mean arrival | ASAP7 limit in sign-off (41.65 ps) | 10.8 ps | met |
+| SLVT share | at most 25% (plan 12%) | 6,758 of 63,552 logic cells, 10.63% (own check) | met |
+| Static IR drop, sustained stream at 0.833 ns | at most 3% per rail | VDD 1.72% (12.0 mV), VSS 1.06% (7.4 mV), both at the first bulk-delay file | met |
+| Power at TT, sustained stream | about 86 mW (plan) | 87.50 mW, 1,278 to 4,888 ns of the workload | -- |
+| Starting utilization | 46% | 46.44% at the floorplan, 51.5% final | met |
+| Outline | as release 1.2 | 223.56 x 111.78 um (sign-off goals) | met |
+| Pins, shapes, M9 straps | as release 1.2 | equal in the abstract (`check-lef-identity`) | met |
+| Cell count | about 50,000 | 52,229 logic cells, 7,045 registers | met |
+| Liberty agreement at SS, TT and FF | 10 ps or 3% | worst +4.6 ps (SS), +3.1 ps (TT), +2.5 ps (FF); `rst_n` not judged | met |
+| Hand-off views | GDS, LEF, netlist, SPEF, SDC per mode, Liberty x3 | all built: `make GRADE=1200 final views handoff-sdc` | met |
+
+The own checks of the grade, each seen to fail on a bad input, passed on
+the layout of run 66:
+
+| Check | Figure |
+|---|---|
+| `make GRADE=1200 checks` | clock tree as above; SLVT 10.63%; utilization 46.44%; 8 of 8 chains shift; reset check clean; 480 spare cells in 32 clusters, none in use, farthest register 18.52 um |
+| `make GRADE=1200 check-liberty` | every arc of the three views within its limit |
+| `make GRADE=1200 check-handoff-sdc` | both modes time again as written; 2 clocks and 482 ports as the grade's limits |
+| `make GRADE=1200 check-lef-identity` | outline, 486 pins, their shapes and the 122 M9 shapes of each net equal to release 1.2's; only the RVT implant blockages differ |
+| `make GRADE=1200 check-abutment` | 10 sync pin pairs meet, 80 M9 straps continue |
+| `make GRADE=1200 sync-hold` | register to `sync_out` 194.8 ps and `sync_in` to register 149.1 ps, each of 387 ps; the path 324.2 of 803 ps; hold at FF at least 100.6 ps with the early derate |
+| `make chain-periods` | 16 chained copies swap on one frame inside the window at 1.0 and 0.833 ns |
+
+The grade's SLVT cells by class, its slack by class before and after
+routing, and the runs that closed it are in `runs/19_grade_closure.rst`.
+The final adder and stage 1 met after routing (+49.0 and +49.6 ps), so no
+register moved between stages.
+
+Closed in this release:
+
+- The `rst_n` class (-274.6 ps on 1,182 endpoints at global route) left
+  functional timing with no exception added; `crossings` still finds the
+  reset scheme, and the scan and reset checks pass.
+- Detailed routing, repair on extracted wires as a scripted stage, SLVT
+  back to LVT where the slack allows, the early clock branch and the SRAM
+  branch inside the insertion window, chains restitched after the branch.
+- The grade's views, hand-off SDCs and their checks, the abstract compared
+  with release 1.2's, the chained bench at both periods, the abutment and
+  spare checks.
+- Review findings G1, G2 and G4 are covered by runs 63 and 67.
+
+Open for the grade:
+
+- Hold at FF has +5.0 ps, against +12.7 ps in release 1.2, on a path into
+  an SRAM whose view is typical only.
+- The Vt recovery returned 445 of 7,204 SLVT cells at one margin of 30 ps;
+  3,145 SLVT cells lie on no endpoint's worst path. No finer pass was made.
+- The items of the integration notes, section 10, hold for the grade too.
+
+### Release 1.2: the 1.0 GHz level
+
+Release 1.2 is the current release of the 1.0 GHz level, and release 1.3
+leaves it as it is. Since then `rtl/` holds the grade's reset bypass, an
+equivalent form; the level's layout and its `equiv` reference keep the
+release 1.2 RTL, which `release/rtl_1_3.diff` gives back, and `make final`
+still gives the final DEF of run 51 (run record 19, section 1). In
+release 1.2 a read of the CLIP status register
 at 0x1010 now returns it and clears it in one step (interface definition,
 section 7.5), so that software no longer loses the clips between its read
 and its clear. Release 1.2 is a metal-only ECO on the routed layout of
@@ -83,14 +190,8 @@ of run 51, which equal those of the record run 50.
 | `clk` at SS, min / mean / max (views) | 310.2 / 324.9 / 346.2 ps | 310.2 / 324.9 / 346.2 ps |
 | Skew over all `clk` sinks at SS (own check) | 21.6 ps | 21.6 ps |
 
-The earlier releases stay buildable from this checkout, and their records
-stay in `runs/`.
-
-| Release | Commit | Sign-off run | Record | Rebuilt by |
-|---|---|---|---|---|
-| 1.0 | 1c68ba7 | run 27 | `runs/14_release.rst` | `make start` (`build/txps/start`) |
-| 1.1 | b95a9ad | run 37 | `runs/15_release_1_1.rst` | `make eco-final` (`build/txps/eco/final`) |
-| 1.2 | 0f480b3 | run 51 | `runs/16_release_1_2.rst` | `make final` (`build/txps/final`) |
+The earlier releases stay buildable from this checkout (table above), and
+their records stay in `runs/`.
 
 A user of release 1.1 changes software only: CLIP is read once and its
 word used as it is, without the write of 1 that release 1.1 needed, and
@@ -164,93 +265,21 @@ the layout of runs 50 and 51.
 - The kit's DRC deck on two abutted copies, and timing at more than one
   extraction corner (integration notes, section 10).
 
-## 1.2 GHz grade
-
-A second speed grade, level `txps_1200`, runs the sample clock at 0.833 ns
-(1.2 GHz) for 9.6 GBd subcarriers, with the function, latency, throughput,
-pins, pin order, outline and M9 grid of release 1.2 (specification, section
-9; integration notes, section 11; review findings G1 to G4). It is built
-from the release 1.2 RTL by `make GRADE=1200 <stage>` in `build/txps_1200`,
-with the release floorplan and flow settings and the changes of
-`flow/config_1200.mk`, and is configured for sign-off in
-`signoff/txps_1200.toml` with its locked limits
-`signoff/txps_1200.limits.toml`. The constraint files are those of the
-1.0 GHz level, with the period and the sync budgets as parameters. **The
-grade is not signed off.** It is built through global routing so far, as
-the first of two steps, and its closure plan is in `runs/18_grade_trials.rst`
-and the specification, section 9.7.
-
-![1.2 GHz grade, placed](doc/figures/txps_1200_placed.png)
-
-The picture is the placed design of the grade in run 56 (`make GRADE=1200
-figure-grade`), with the floorplan, macros and pins of release 1.2.
-
-The figures below come from run 56 (the flow settings of commit e7d29c4),
-at global routing, with the functional constraints, SS for setup and FF for
-hold, and for the drop and power from runs 58 to 60. They are estimates,
-since nothing of the grade is routed in detail.
-
-| Target | Specification | Run 56, global route | State |
-|---|---|---|---|
-| Throughput, latency | 8 symbols per cycle, at most 11 cycles | 8 and 7 (bench at 0.833 ns) | met |
-| Sample clock 1.2 GHz at SS, data path | no violation | worst class +39.6 ps (sample ports); stages +56.8 to +534.8 ps | open: not routed |
-| Sample clock, `rst_n` | no violation | -274.6 ps on 1,182 endpoints through the reset bypass, false in functional mode; needs the RTL | open |
-| Fabric clock 500 MHz | no violation | +772.2 ps | open: not routed |
-| Hold at FF | no violation | -8.5 ps on one scan input | open |
-| SLVT share | at most 25% | 6,109 of 63,446 cells, 9.63% | met so far |
-| Static drop | at most 3% per rail | on the routed release 1.2 layout at the grade's clock and macro power: 1.72% VDD, 2.99% VSS; with the grade's straps over the bulk-delay files copied in, 0.99% VSS | open: the grade's layout is not routed |
-| Power at TT, sustained stream | -- | 85.49 mW on the release 1.2 layout at 0.833 ns (71.26 mW at 1.0 GHz); about 86 mW expected with the grade's SLVT cells | estimate |
-| Outline, pins, M9 grid | as release 1.2 | same scripts; not yet compared | open |
-
-`signoff run signoff/txps_1200.toml --only lock,design,bench` passes at
-0.833 ns, and `--early` passes on the grade's placed design. The
-testbench runs all twelve runs at both periods, with `hclk` at its own
-2.0 ns period and no clock edge ever meeting another (review finding G3).
-At 1.0 ns its figures are those of release 1.2 (stream_start_ns 1312,
-workload_end_ns 5245); at 0.833 ns they are 1278 and 4888. Coverage is
-100/100 and the mutant bars 30/30 and 18/20 (survivors 96 and 115) at both
-periods. The baseline and the trials are recorded in
-`runs/17_grade_baseline.rst` and `runs/18_grade_trials.rst`.
-
-Closed in this step:
-
-- The grade's clocks, budgets, targets and the sync bus between abutted
-  copies in the specification (section 9), what the chip gets and what is
-  identical in the integration notes (section 11), and findings G1 to G4 in
-  the review table.
-- The bench at both periods, now held unchanged while the grade is closed.
-- The grade's design file, sign-off configuration, constraints by
-  parameter, flow settings and build folder; CI runs its function checks,
-  its flow through placement with the floorplan check, `--early` and the
-  equivalence of the placed netlist. `make final` still gives the release
-  1.2 DEF of run 51.
-- The baseline and three trials at global routing, and the closure plan.
-
-Open for the grade:
-
-- `rst_n` reaches 1,182 clk endpoints in functional mode through the reset
-  bypass, which synthesis merged into an OA222 with its consensus term;
-  the path is false, but the timer cannot see it. The plan puts the bypass
-  behind a wrapper of kept kit cells, an RTL change.
-- One hold endpoint (-8.5 ps at FF, a scan input fed from the early branch).
-- Detailed routing, the sign-off, the hand-off views and their checks, the
-  comparison of the grade's LEF with that of release 1.2, the spare check
-  and the abutment check of the grade.
-- The review findings G1, G2 and G4 are covered only by the grade's
-  sign-off, which has not run.
-
 ## RTL freeze
 
 The RTL and the outline were frozen at commit a9b3748, and the outline is
 fixed in `flow/config.mk` (die 223.56 x 111.78 um, core 214.92 x 103.14 um,
 die_area_um2 24,990 in the sign-off placement figures). The RTL changed in
 commit 3e5fc60, for the review findings R12 and R14 (`doc/design_review.rst`),
-in commits 706c604 and 871795f for release 1.1, and in commit e0b5534 for
-release 1.2. `release/rtl_1_1.diff` and `release/rtl_1_2.diff` (written by
-`make release-diff`) hold the two release changes, and the flow takes them
-out again to rebuild releases 1.0 and 1.1, the starts of the two ECOs. A
-later RTL change needs a reason from a report, a review finding, a failing
-test or a release, named in its commit, and a new `make release-diff`.
+in commits 706c604 and 871795f for release 1.1, in commit e0b5534 for
+release 1.2, and in commit 914967c for the 1.2 GHz grade (the reset bypass
+in kept cells, called for by the `rst_n` class of run 56).
+`release/rtl_1_1.diff`, `release/rtl_1_2.diff` and `release/rtl_1_3.diff`
+(written by `make release-diff`) hold the three changes, and the flow takes
+them out again to rebuild the release 1.2 reference netlist and releases
+1.0 and 1.1, the starts of the two ECOs. A later RTL change needs a reason
+from a report, a review finding, a failing test or a release, named in its
+commit, and a new `make release-diff`.
 
 ## Known weaknesses
 
@@ -332,9 +361,8 @@ test or a release, named in its commit, and a new `make release-diff`.
   bench finds the read's edge with a timed SHIFT write.
 - At 0.833 ns the bench's `clk` is 832 ps, and 2,002 and 832 share the
   factor 26, so the `hclk` phase against `clk` takes 32 values, 26 ps
-  apart, instead of drifting through every value. The chained-copies bench
-  runs at 1.0 ns only, and the watchdogs count `clk` cycles (the longest run
-  at 0.833 ns uses 94,000 of 300,000).
+  apart, instead of drifting through every value. The watchdogs count
+  `clk` cycles (the longest run at 0.833 ns uses 94,000 of 300,000).
 - The `rst_n` sweep across row writes never meets a new row written with a
   zero low word after the reset (interface definition, section 9.1), at
   either period. Round 4 of `r1_reset_in_flight` shows its outcome only as
@@ -347,6 +375,18 @@ test or a release, named in its commit, and a new `make release-diff`.
   TAPS=32 is 12,288), cannot tell the priority of `rst_n` over a clear in
   the same edge at the pins, and a mutant that drops the reset of the clip
   flags is masked by the reset of the sums' valid.
+- The grade's neighbour check (`sync-hold`) applies no derate to the upper
+  copy's setup arcs, since the views carry none, so that copy's part is
+  optimistic by its OCV share (about 20 ps at SS). It takes the mean clock
+  arrival from the views, not from the sign-off's reference pin, with a
+  clock slew of zero.
+- The chained bench's check that no two clock edges meet has no failing
+  case, since its clocks are built so that they cannot meet. The grade's
+  reset bad case is chosen by the level, not by the netlist's content, and
+  the clock tree check asks the early branch for one sink at least.
+- `flow/route_repair.tcl` repeats the extraction of `flow/eco.tcl` and the
+  legalization of new cells of `flow/eco_spares.tcl`, which build the
+  release 1.1 layout and were left as they are.
 
 ## Building and testing
 
@@ -362,19 +402,26 @@ release 1.1 ECO and the release 1.2 fix to the final layout, the own checks
 on it, the abutment check, and the failing cases of all of them. On a third
 share of the cores it runs, for the 1.2 GHz grade, `lock`, `design` and
 `bench` at 0.833 ns, the flow through placement with the floorplan and scan
-check, `--early` on the placed DEF and the equivalence of the placed netlist.
-`.ci/run` splits the cores by `nproc`. It passed (16 targets, the grade's
-four among them) in 20 and 21 minutes from clean checkouts of commits
-6368c5e and 03b1da7 with an empty HOME, on 15 cores (7 for the flow, 3 for
-the function checks, 5 for the grade); each final DEF equals that of run
-51, and each placed DEF of the grade equals that of run 56. It leaves to `make signoff` the whole sign-off of the final layout (the
-frozen comparison, timing, drop, DRC, LVS, equivalence and gate
-simulation), `check-patch-drc`, the chained copies, the views and their
-checks, the hand-off SDC and the neighbour hold. `make signoff` builds the
-final layout from a clean checkout, runs the whole sign-off under the
-release bars and then those own checks. `make record` runs the whole
-sign-off and writes its figures to `runs/signoff.csv`, which a release run
-is held to.
+check, `--early` on the placed DEF, the equivalence of the placed netlist,
+and the chained-copies bench at both periods with its failing case. The
+lock of both levels is checked there. `.ci/run` splits the cores by
+`nproc`. Its last runs are listed in the run record of each release.
+
+CI leaves to `make signoff` the grade's flow after placement and the whole
+sign-off of both levels (timing, drop, DRC, LVS, equivalence, gate
+simulation, and the frozen comparison of release 1.2), `check-patch-drc`,
+the views and their checks, the hand-off SDC, the LEF comparison and the
+neighbour timing. `make signoff` builds both final layouts from a clean
+checkout, side by side, runs the whole sign-off of each under the release
+bars, one after the other, and then each level's own checks. `make record`
+(with `GRADE=1200` for the grade) runs one level's whole sign-off and
+writes its figures to `runs/signoff.csv`, which a release run is held to.
+
+Without `GRADE`, or with `GRADE=1000`, a target serves the 1.0 GHz level;
+with `GRADE=1200` it serves the grade, under `build/txps_1200`. The stages
+of releases 1.0 to 1.2 (`start`, the `eco-*` and `fix-*` targets,
+`metal-eco`, `figure`) serve the 1.0 GHz level only.
+
 Other targets:
 
 | Target | Result |
@@ -393,11 +440,15 @@ Other targets:
 | `make views`, `make check-liberty` | abstract LEF and Liberty at SS, TT and FF under `build/views`, and their agreement check |
 | `make handoff-sdc`, `make check-handoff-sdc` | hand-off SDC of each mode under `build/handoff`, and its check |
 | `make check-abutment`, `make sync-hold` | two stacked copies checked at their common edge; neighbour hold margin |
-| `make signoff` | the whole sign-off under the release bars, the own checks, the views and their checks, from the final layout |
-| `make record` | the whole sign-off, writing `runs/signoff.csv` |
+| `make signoff` | both levels' final layouts, each level's whole sign-off under the release bars, its own checks, views and their checks |
+| `make record`, `make GRADE=1200 record` | one level's whole sign-off, writing `runs/signoff.csv` |
 | `make figure` | the picture above and the close-up of the release 1.2 fix |
-| `make GRADE=1200 synth`, `floorplan`, `place`, `cts`, `groute` | the 1.2 GHz grade's stages under `build/txps_1200`, through global routing |
-| `make GRADE=1200 report-classes CLASS_STAGE=place`, `cts` or `groute` | setup and hold by path class, slack histogram, worst paths and SLVT cells of the grade (or, without GRADE, of the 1.0 GHz build) |
+| `make GRADE=1200 synth`, `floorplan`, `place`, `cts`, `groute`, `route` | the 1.2 GHz grade's stages under `build/txps_1200` |
+| `make GRADE=1200 route-repair`, `final` | the grade's repair on the extracted routed layout, and its final DEF, GDS, netlist, SPEF and chain list under `build/txps_1200/final` |
+| `make GRADE=1200 views`, `handoff-sdc`, `check-lef-identity` | the grade's views under `build/txps_1200/views` and `handoff`, and its abstract compared with release 1.2's |
+| `make chain-periods` | the chained copies at 1.0 and 0.833 ns |
+| `make GRADE=1200 figure-grade` | the grade's picture above |
+| `make GRADE=1200 report-classes CLASS_STAGE=place`, `cts`, `groute` or `final` | setup and hold by path class, slack histogram, worst paths and SLVT cells of the grade (or, without GRADE, of the 1.0 GHz build) |
 | `make GRADE=1200 early`, `equivalence`, `check-floorplan`, `signoff-function` | the grade's early sign-off, equivalence, floorplan check and function checks |
 
 Each stage reruns only when the content of its inputs changes. `build/` may
@@ -420,8 +471,8 @@ listed. Only a SIGNOFF PASS of the whole run signs the design off.
 | `model/` | bit-exact Python reference model |
 | `tests/` | model vectors, bad inputs of the own checks, scan and reset testbenches |
 | `constraints/` | SDC for the func and shift modes and for the flow |
-| `flow/` | flow settings and hook scripts (floorplan, pins, grid, scan, clock tree), the release 1.1 ECO stage, the release 1.2 fix's plan and routing |
-| `release/` | the RTL differences of releases 1.1 and 1.2, and the release 1.1 frozen check's exceptions |
+| `flow/` | flow settings and hook scripts (floorplan, pins, grid, scan, clock tree), the release 1.1 ECO stage, the release 1.2 fix's plan and routing, the grade's settings and its repair after routing |
+| `release/` | the RTL differences of releases 1.1 and 1.2 and of the grade's RTL from release 1.2, and the release 1.1 frozen check's exceptions |
 | `scripts/` | the own checks, the release 1.1 patch and exception list, the release 1.2 patch, splice and pictures |
 | `tools/` | everything that names a specific tool |
 | `signoff/` | sign-off configuration and locked limits of both grades |
