@@ -624,7 +624,7 @@ that holds it and its result on release 1.3.
 ======================  ==================================================  ================================
 Item                    Check                                               Result
 ======================  ==================================================  ================================
-Outline                 sign-off goals on ``die_width_um`` (223.56 um) and  met in runs 63 and 67
+Outline                 sign-off goals on ``die_width_um`` (223.56 um) and  met in runs 63, 67 and 68
                         ``die_height_um`` (111.78 um), review finding G4
 Pins, shapes and        ``make GRADE=1200 check-lef-identity``: the         486 pins, every shape and the
 M9 supply straps        abstract against release 1.2's, for outline, pin    122 M9 shapes of each net the
@@ -658,4 +658,9 @@ not timed at 0.833 ns.
 11.6 Not yet checked
 --------------------
 
-The items of section 10 are not checked for the grade either.
+The items of section 10 are not checked for the grade either. The
+grade's hold margin at FF inside the macro is +5.0 ps (runs 67 and 68),
+on the bulk-delay write address into the first bulk-delay file, whose
+timing view is typical only. Flat timing of the chip with the macro's
+netlist and SPEF may read hold inside the block a few picoseconds worse
+than the macro's own sign-off, and is the place to confirm that path.

@@ -259,8 +259,64 @@ The hold margin of +5.0 ps is less than release 1.2's +12.7 ps. The path
 ends at an SRAM pin whose timing comes from a typical view, so it is an
 estimate.
 
-9 Not run or not checked
-========================
+9 Release run (runs 68 and 69)
+==============================
+
+Run 68 is ``make signoff`` in a clean checkout of the release commit
+975b9b5, with an empty build folder, on a machine of its own. A first try
+of it was cut off during the grade's sign-off when its machine was shut
+down; run 68 is the whole command again from an empty build folder. It
+built both final layouts side by side (the 1.0 GHz level on cores 7 to
+14, the grade on cores 0 to 7, eight threads each) in 17 minutes, then
+signed off each level under ``--release`` and ran its own checks, views
+and their checks. It ended with exit 0 after 73 minutes.
+
+=============================  ==============================  ==============================
+Item                           1.0 GHz level (release 1.2)     Grade (release 1.3)
+=============================  ==============================  ==============================
+Sign-off under ``--release``   SIGNOFF PASS, 30 passed         SIGNOFF PASS, 29 passed
+                               (``frozen``, ``record`` among   (``record`` among them: 19 of
+                               them)                           19 items, against run 67)
+Setup SS / hold FF (func)      +68.8 / +12.7 ps                +56.4 / +5.0 ps
+Power at TT, drop (worst       71.26 mW; 2.49%                 87.50 mW; 1.72%
+rail)
+Own checks                     7 of 7 pass                     6 of 6 pass
+Views, ``check-liberty``       pass; worst +4.9 ps (SS)        pass; worst +4.6 ps (SS)
+``check-handoff-sdc``,         pass                            pass
+``check-abutment``,
+``sync-hold``
+``chain`` / ``chain-periods``  pass at 1.0 ns                  pass at 1.0 and 0.833 ns
+``check-lef-identity``         --                              outline, pins and straps those
+                                                               of release 1.2
+=============================  ==============================  ==============================
+
+The grade's figures in run 68 equal those of runs 66 and 67: the 17
+figures of the record comparison, and, read from the reports, setup at SS,
+TT and FF, hold at FF, skew 24.2 ps, port skew 10.8 ps, drop 1.72% (VDD)
+and 1.06% (VSS), 52,229 logic cells, the clock tree 307.9 to 339.1 ps,
+SLVT 10.63% and spares within 18.52 um.
+``runs/signoff_excerpt_1200.txt`` holds the verdicts of runs 67 and 68.
+
+Run 69 rebuilt release 1.2 from its own commit, 0f480b3, by ``make final``
+in a clean checkout with an empty build folder (cores 0 to 7, eight
+threads, 8 minutes), on the same machine as run 68, and compared the
+result with run 68's 1.0 GHz layout, built from 975b9b5. The start DEF
+of release 1.0, the final DEF of the release 1.1 ECO and the final DEF,
+netlist, SPEF and chain list of release 1.2 are equal byte for byte. The
+two GDS files differ only in the date stamps of their 159 library and
+structure headers. So ``make final`` on the release 1.3 commit still
+gives the layout of release 1.2.
+
+CI (``.ci/run``, that is ``make ci``) passed 16 of 16 targets in 14
+minutes from a clean checkout of 975b9b5 with an empty HOME, after run 68
+and on its own: the lock of both levels, the 1.0 GHz level's flow to its
+final layout with its own checks and their failing cases, and the grade's
+function checks, flow through placement, ``--early``, equivalence and the
+chained bench at both periods with its failing case. Its release 1.2 final
+DEF equals run 68's, and its grade placed DEF equals run 68's.
+
+10 Not run or not checked
+=========================
 
 - The final adder's carry move and the stage 1 register move were not
   made, since no routed slack called for them.

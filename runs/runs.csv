@@ -66,3 +66,5 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 65,19_grade_closure.rst,final,32,-,func,38.7,0.0,707.6,0.0,16.1,-,0,-,46.57,synthesis for area; sample gates one buffer up; tap stores at 293.4 ps; 13876 RVT cells from the floorplan's repair
 66,19_grade_closure.rst,final,32,52229,func,34.3,0.0,782.4,0.0,6.3,-,0,-,46.44,dont-use list at the floorplan and no floorplan repair; SRAMs one level up; every own check passes
 67,19_grade_closure.rst,signoff,32,52229,func,56.4,0.0,-,-,5.0,-,0,-,46.44,whole sign-off of run 66 with --record: SIGNOFF PASS; 87.50 mW; drop 1.72/1.06%
+68,19_grade_closure.rst,signoff,32,52229,func,56.4,0.0,-,-,5.0,-,0,-,46.44,make signoff in a clean checkout of release commit 975b9b5: both finals rebuilt; --release SIGNOFF PASS for txps_1200 (29 with record) and txps (30); every own check and view check; 73 min
+69,19_grade_closure.rst,final,32,52194,-,-,-,-,-,-,-,-,-,46.0,make final in a clean checkout of release 1.2 commit 0f480b3: start; 1.1 and 1.2 final DEF; netlist; SPEF and chains equal to run 68 (975b9b5); GDS equal but for header dates

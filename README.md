@@ -34,7 +34,12 @@ one level only.
 | 1.0 | `txps` | 1c68ba7 | run 27 | `runs/14_release.rst` | `make start` (`build/txps/start`) |
 | 1.1 | `txps` | b95a9ad | run 37 | `runs/15_release_1_1.rst` | `make eco-final` (`build/txps/eco/final`) |
 | 1.2 | `txps` | 0f480b3 | run 51 | `runs/16_release_1_2.rst` | `make final` (`build/txps/final`) |
-| 1.3 | `txps_1200` | this commit | run 67 (record); the release run follows | `runs/19_grade_closure.rst` | `make GRADE=1200 final` (`build/txps_1200/final`) |
+| 1.3 | `txps_1200` | 975b9b5 | run 68 (release), run 67 (record) | `runs/19_grade_closure.rst` | `make GRADE=1200 final` (`build/txps_1200/final`) |
+
+The figures of this README come from layouts built from the release
+commits: release 1.3's from 975b9b5 (runs 66 to 68), release 1.2's from
+0f480b3 (runs 50 and 51) and, for the 1.0 GHz level, again from 975b9b5
+in run 68. The commits after 975b9b5 change documents only.
 
 `make signoff` builds both levels' final layouts side by side, signs each
 off under the release bars (`--release`) and runs each level's own checks,
@@ -58,10 +63,17 @@ differs from release 1.2's in one place: the reset bypass of each domain is
 built from kept kit cells, an equivalent form, so that `rst_n` reaches no
 register but its synchronizer in functional mode (run record 19).
 
-The figures below come from the whole sign-off of run 67 (`make GRADE=1200
-record`, excerpt `runs/signoff_excerpt_1200.txt`), which ended in SIGNOFF
-PASS with 28 checks passed on the layout of run 66, and from the own checks
-and views of the same layout.
+The release commit is **975b9b5**. `make signoff`, run in a clean
+checkout of it with an empty build folder, rebuilt both levels' final
+layouts side by side, signed off each under the release bars and ran each
+level's own checks, views and their checks; it ended with exit 0 after 73
+minutes (run 68, run record 19, section 9). The grade's sign-off ended in
+**SIGNOFF PASS** with 29 checks passed, the record comparison with
+`runs/signoff.csv` among them, and release 1.2's in SIGNOFF PASS with 30.
+The figures below are those of run 68, which equal those of the record
+run 67 (`make GRADE=1200 record` on the layout of run 66; excerpts of both
+in `runs/signoff_excerpt_1200.txt`), and of the own checks and views of
+the same layout.
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -83,7 +95,8 @@ and views of the same layout.
 | Hand-off views | GDS, LEF, netlist, SPEF, SDC per mode, Liberty x3 | all built: `make GRADE=1200 final views handoff-sdc` | met |
 
 The own checks of the grade, each seen to fail on a bad input, passed on
-the layout of run 66:
+the layout of run 66 and again in the release run 68, with the same
+figures:
 
 | Check | Figure |
 |---|---|
@@ -116,7 +129,10 @@ Closed in this release:
 Open for the grade:
 
 - Hold at FF has +5.0 ps, against +12.7 ps in release 1.2, on a path into
-  an SRAM whose view is typical only.
+  an SRAM whose view is typical only. The sign-off command's guide to
+  closing (ASAP7, at 20,000 cells and more) reports hold inside a block 4
+  to 6 ps worse in flat timing of a top than in the block alone, so the
+  margin may not survive at the chip; no top exists here to measure it.
 - The Vt recovery returned 445 of 7,204 SLVT cells at one margin of 30 ps;
   3,145 SLVT cells lie on no endpoint's worst path. No finer pass was made.
 - The items of the integration notes, section 10, hold for the grade too.
@@ -154,7 +170,11 @@ pass, `frozen`, `equiv`, `rtl` and the record check against
 `runs/signoff.csv` among them, and four have nothing to judge (no antenna
 rules in the kit, no rebuilt views, no lower level, no project faults).
 Every own check passed in the same command. The figures below are those
-of run 51, which equal those of the record run 50.
+of run 51, which equal those of the record run 50. On the release 1.3
+commit 975b9b5, `make signoff` rebuilt this level and passed `--release`
+again with 30 checks and the same figures (run 68), and its final DEF,
+netlist and SPEF equal those rebuilt from 0f480b3 (run 69, run record 19,
+section 9).
 
 | Target | Specification | Measured | State |
 |---|---|---|---|
@@ -405,7 +425,9 @@ share of the cores it runs, for the 1.2 GHz grade, `lock`, `design` and
 check, `--early` on the placed DEF, the equivalence of the placed netlist,
 and the chained-copies bench at both periods with its failing case. The
 lock of both levels is checked there. `.ci/run` splits the cores by
-`nproc`. Its last runs are listed in the run record of each release.
+`nproc`. Its last runs are listed in the run record of each release; on
+the release 1.3 commit it passed 16 of 16 targets in 14 minutes (run
+record 19, section 9).
 
 CI leaves to `make signoff` the grade's flow after placement and the whole
 sign-off of both levels (timing, drop, DRC, LVS, equivalence, gate
