@@ -102,6 +102,8 @@ module txps_bulk_delay (
   logic [ROW-1:0] first_row;
   logic [ROW-1:0] relay_row;
   logic [ROW-1:0] second_row;
+  logic           first_clk;
+  logic           second_clk;
   logic           relay_clk;
 
   always_ff @(posedge clk) begin
@@ -112,10 +114,22 @@ module txps_bulk_delay (
     end
   end
 
+  // A file whose rows the delay doesn't use gets no clock edge: the first
+  // at delay 0, the second and the relay register at 0 to 31. Each gate
+  // opens with the file's enables, so a file is clocked on exactly the
+  // edges on which it is written and read. Rows written before it stopped
+  // read as invalid after the delay change that stopped it.
+  txps_clock_gate u_gate_first (
+    .clk         (clk),
+    .enable      (use_first),
+    .test_enable (scan_en),
+    .gated_clk   (first_clk)
+  );
+
   txps_sram_tp32x46 #(
     .WIDTH (ROW)
   ) u_first (
-    .clk           (clk),
+    .clk           (first_clk),
     .write_enable  (use_first),
     .write_address (write_address),
     .write_data    ({in_frame, in_valid, in_symbols}),
@@ -126,9 +140,16 @@ module txps_bulk_delay (
 
   txps_clock_gate u_gate_relay (
     .clk         (clk),
-    .enable      (use_second | ~reset_n),
+    .enable      (use_second),
     .test_enable (scan_en),
     .gated_clk   (relay_clk)
+  );
+
+  txps_clock_gate u_gate_second (
+    .clk         (clk),
+    .enable      (use_second),
+    .test_enable (scan_en),
+    .gated_clk   (second_clk)
   );
 
   always_ff @(posedge relay_clk) begin
@@ -138,7 +159,7 @@ module txps_bulk_delay (
   txps_sram_tp32x46 #(
     .WIDTH (ROW)
   ) u_second (
-    .clk           (clk),
+    .clk           (second_clk),
     .write_enable  (use_second),
     .write_address (write_address),
     .write_data    (relay_row),

@@ -136,6 +136,7 @@ module txps_tap_store #(
   logic [1:0]  store_enable;
   logic [1:0]  store_write;
   logic [63:0] store_data [2];
+  logic [1:0]  store_clk;
 
   assign access_port   = port_free && (row_write || (row_read && !read_wait));
   assign store_address = issue_active ? {cfg_version, issue_row[1:0]} : access_row;
@@ -144,8 +145,17 @@ module txps_tap_store #(
     assign store_enable[phase] = issue_active || (access_port && store_select == 1'(phase));
     assign store_write[phase]  = row_write && port_free && store_select == 1'(phase);
 
+    // The store sees a clock edge only in a cycle in which the loader or a
+    // register access uses it.
+    txps_clock_gate u_gate_store (
+      .clk         (clk),
+      .enable      (store_enable[phase]),
+      .test_enable (scan_en),
+      .gated_clk   (store_clk[phase])
+    );
+
     txps_sram_sp256x64 u_sram (
-      .clk          (clk),
+      .clk          (store_clk[phase]),
       .enable       (store_enable[phase]),
       .write_enable (store_write[phase]),
       .address      (store_address),

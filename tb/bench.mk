@@ -11,7 +11,7 @@ BENCH_CPUS    ?= 4-7
 BENCH_THREADS ?= 4
 BENCH_SEED    ?= 1
 BENCH_PIN     := taskset -c $(BENCH_CPUS)
-BENCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+BENCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/txps_1200.json"))["files"]))')
 
 .PHONY: bench coverage mutants vectors chain chain-periods chain-bad
 
@@ -19,14 +19,14 @@ BENCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 # Function checks of the sign-off command
 # -----------------------------------------------------------------------------
 
-bench:
+bench: start-rtl
 	$(BENCH_PIN) signoff run signoff/txps.toml --only design,bench --out $(BENCH_DIR)/bench -j $(BENCH_THREADS)
 
-coverage:
+coverage: start-rtl
 	$(BENCH_PIN) signoff run signoff/txps.toml --only coverage --out $(BENCH_DIR)/coverage -j $(BENCH_THREADS)
 
 # About seven minutes for each seed
-mutants:
+mutants: start-rtl
 	$(BENCH_PIN) signoff run signoff/txps.toml --only mutants --seed $(BENCH_SEED) \
 	    --out $(BENCH_DIR)/mutants_seed$(BENCH_SEED) -j $(BENCH_THREADS)
 
