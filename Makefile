@@ -28,7 +28,8 @@ FLOW_SDC       := constraints/txps_flow_1200.sdc
 GRADE_SETTINGS := TXPS_CLK_PERIOD_PS=833 TXPS_SYNC_BUDGET_PS=416
 GRADE_FLOORPLAN_HOOKS := flow/footprint_1200.tcl
 GRADE_PLACE_HOOKS := flow/spares.tcl flow/eco_spares.tcl
-GRADE_CTS_HOOKS   := flow/clock_repair_1200.tcl flow/clock_early.tcl flow/eco_clock.tcl flow/scan_restitch.tcl
+GRADE_CTS_HOOKS   := flow/clock_prepare_1200.tcl flow/clock_gated_memories.tcl flow/clock_repair_1200.tcl \
+                     flow/clock_early.tcl flow/eco_clock.tcl flow/scan_restitch.tcl
 # At the release's settings the grade's floorplan filled 46.67% of the
 # core (run 63). Synthesis aims at the layout's own late derate, and for
 # area under the same constraints, which with the floorplan's repair left
@@ -567,5 +568,6 @@ include flow/metal_eco.mk
 endif
 include scripts/checks.mk
 include tb/bench.mk
+include tb/gating.mk
 include flow/views.mk
 include flow/handoff.mk

@@ -125,8 +125,9 @@ set_propagated_clock [all_clocks]
 # buffer on the pin, is taken off the mean register arrival. Routed and
 # extracted, the insertion delay came out 13 ps below this placement estimate
 # (run 24: 333.5 ps estimated, 320.3 ps routed), so the root aims at 338 ps
-# to land near 325 ps.
-set root_target  338.0
+# to land near 325 ps. A level whose tree routes otherwise names its own
+# aim in CLOCK_ROOT_TARGET_PS.
+set root_target  [expr {[info exists ::env(CLOCK_ROOT_TARGET_PS)] ? $::env(CLOCK_ROOT_TARGET_PS) : 338.0}]
 set root_masters {BUFx12_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx6f_ASAP7_75t_L
                   BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
 set clock_net    [$block findNet clk]

@@ -18,12 +18,11 @@ repair_design
 
 source $::env(PROJECT_ROOT)/flow/clock_repair.tcl
 
-# The SRAM clock buffers hang on a register leaf's parent net, which left
-# the second bulk-delay file 33 ps behind the mean arrival and over the
-# 350 ps ceiling (run 63), as in release 1.0. Two levels up, as release 1.1
-# took them, put the tap stores at 293.4 ps (run 65), so they go one level
-# up, and repair runs again.
-eco_sram_clock 1
+# Each memory's gate and buffer land 15 ps ahead of the mean register
+# arrival on placement estimates, since routing brought the registers 23 ps
+# earlier and the memory pins only 10 ps (run record 20). Repair then runs
+# again.
+build_gated_memory_branches [expr {[mean_clock_arrival clk slow] - 15.0}]
 estimate_parasitics -placement
 repair_timing_helper
 detailed_placement

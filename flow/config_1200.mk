@@ -36,6 +36,15 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
 # Clock tree
 # -----------------------------------------------------------------------------
 
+# The clock buffers are BUFx8. With BUFx12 alone they drew 6.57 mW at TT,
+# with BUFx8 5.58 mW and a skew of 27 ps; with BUFx4 to BUFx12, which the
+# tree builder sizes by load, 5.38 mW but a skew of 39 to 54 ps (run
+# record 20). The BUFx8 tree routed 20 ps ahead of the root's aim, which
+# therefore is 350 ps on placement estimates.
+export CTS_ARGS = -buf_list BUFx8_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 50
+export CLOCK_ROOT_TARGET_PS = 350
+
+export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/clock_prepare_1200.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_repair_1200.tcl
 
 # Repair aims 40 ps past every setup requirement, taking SLVT cells where

@@ -11,10 +11,13 @@
 # Setup and hold are repaired from extracted wires, and only the nets of new
 # and resized cells are routed again. The flow's hold margin of 20 ps took
 # 1,280 hold buffers here and setup down to +0.8 ps (run 62), so hold repair
-# aims at 8 ps and keeps the setup margin.
+# keeps the setup margin and aims at 12 ps: the 10 ps that the sign-off must
+# read at FF, and 2 ps for the sign-off's own extraction, which read the
+# worst hold path of release 1.3 1.3 ps shorter than the flow (run record
+# 20).
 REPAIR_DIR         := $(BUILD)/repair
 REPAIR_MARGIN      ?= 20
-REPAIR_HOLD_MARGIN ?= 8
+REPAIR_HOLD_MARGIN ?= 12
 
 # SLVT cells return to LVT down to this setup slack. Sign-off read +75 ps at
 # SS where the routed database read +45 ps under the flow's constraints

@@ -16,7 +16,7 @@ set_thread_count $::env(NUM_CORES)
 
 set start_insts {}
 foreach inst [$block getInsts] {
-    dict set start_insts [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+    dict set start_insts [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
 }
 
 # -----------------------------------------------------------------------------
@@ -56,6 +56,67 @@ report_checks -path_delay max -scenes slow -group_path_count 10 -fields {fanout 
 report_checks -path_delay min -scenes fast -group_path_count 10 -fields {fanout capacitance slew} > $out/routed_hold.txt
 
 # -----------------------------------------------------------------------------
+# Memory clock branches
+# -----------------------------------------------------------------------------
+
+# The placement estimate put the memory pins 10 to 46 ps later than the
+# routed wires did, more on the longer branches (run record 20). On
+# extracted wires each branch's tap buffer and then its pin buffer take the
+# size that brings the pins nearest the mean register arrival. Resized
+# cells are legalized and routed again with the repair's own.
+proc memory_pin_arrival {buffer} {
+    set sum   0.0
+    set count 0
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+            continue
+        }
+        with_output_to_variable text {report_arrival -scene slow [get_pins [$iterm getName]]}
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            utl::error FLW 995 "no rising clk arrival at [$iterm getName]"
+        }
+        set sum [expr {$sum + ($early + $late) / 2.0}]
+        incr count
+    }
+    expr {$sum / $count}
+}
+
+proc size_for_arrival {cell pins_of masters target} {
+    set db [ord::get_db]
+    $cell setDoNotTouch 0
+    set best_master [[$cell getMaster] getName]
+    set best [memory_pin_arrival $pins_of]
+    foreach master $masters {
+        $cell swapMaster [$db findMaster $master]
+        set arrival [memory_pin_arrival $pins_of]
+        if {abs($arrival - $target) < abs($best - $target)} {
+            set best_master $master
+            set best $arrival
+        }
+    }
+    $cell swapMaster [$db findMaster $best_master]
+    $cell setDoNotTouch 1
+    return $best
+}
+
+# the sign-off's SDC helper, which the port constraints also read
+source /opt/signoff/sdc.tcl
+set register_mean [mean_clock_arrival clk slow]
+foreach buffer [$block getInsts] {
+    if {![regexp {^clkbuf_memory_(\d+)$} [$buffer getName] -> index]} {
+        continue
+    }
+    set tap    [$block findInst clkbuf_memory_tap_$index]
+    set before [memory_pin_arrival $buffer]
+    size_for_arrival $tap $buffer {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L} \
+        $register_mean
+    set after [size_for_arrival $buffer $buffer {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L \
+        BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} $register_mean]
+    utl::info FLW 994 [format "%s: memory pins %.1f ps, %.1f ps with %s and %s (register mean %.1f)" \
+        [$buffer getName] $before $after [[$tap getMaster] getName] [[$buffer getMaster] getName] $register_mean]
+}
+
+# -----------------------------------------------------------------------------
 # Repair
 # -----------------------------------------------------------------------------
 
@@ -66,7 +127,9 @@ repair_design
 repair_timing -setup -setup_margin $::env(REPAIR_SETUP_MARGIN) -sequence "sizeup,swap,buffer"
 
 # SLVT cells go back to LVT where setup keeps the recovery margin. Only the
-# threshold changes, so the cells keep their footprints and wires.
+# threshold changes, so the cells keep their footprints and wires. Without
+# -skip_size_down and -match_cell_footprint the recovery changed no cell at
+# all (run record 20).
 proc slvt_count {} {
     set count 0
     foreach inst [[ord::get_db_block] getInsts] {
@@ -103,12 +166,15 @@ foreach inst [$block getInsts] {
 }
 utl::info FLW 991 "repair: [dict size $movable] cells added or resized, threshold swaps aside"
 
-# Cells that repair moved go back, and only the new and resized ones are
-# legalized around the rest.
+# Cells that repair moved go back, in their own orientation, and only the
+# new and resized ones are legalized around the rest.
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $start_insts $name] && ![dict exists $movable $name]} {
-        set place [lindex [dict get $start_insts $name] 0]
+        lassign [dict get $start_insts $name] place master orient
+        if {$orient ne [$inst getOrient]} {
+            $inst setOrient $orient
+        }
         if {$place ne [$inst getLocation]} {
             $inst setLocation {*}$place
         }
@@ -153,7 +219,7 @@ global_route -end_incremental
 detailed_route -output_drc $out/repair_drc.rpt -output_maze $out/repair_maze.log -verbose 1
 filler_placement $::env(FILL_CELLS)
 global_connect
-check_placement
+check_placement -verbose
 
 extract_and_read $out/repaired.spef
 worst_slacks "repaired"
