@@ -90,7 +90,7 @@ endif
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
 PIN          := taskset -c $(CPUS)
 
-.PHONY: all start-rtl release-diff synth counts floorplan place cts route start final groute report-classes drop-release drop-macros drop-grid check-floorplan check-floorplan-bad early equivalence picture figure figure-grade signoff-function ci-grade signoff signoff-level record ci versions clean FORCE
+.PHONY: all start-rtl release-diff synth counts floorplan place cts route start final groute report-classes drop-release drop-macros drop-grid check-floorplan check-floorplan-bad early equivalence picture figure figure-grade signoff-function ci-grade signoff signoff-release level-checks signoff-level record ci versions clean FORCE
 all: final
 
 # -----------------------------------------------------------------------------
@@ -469,7 +469,8 @@ CI_GRADE_CPUS    ?= 12-14
 CI_TARGETS       := check-floorplan check-floorplan-bad equivalence early final metal-eco-bad \
                     check-clock-tree check-slvt check-utilization check-scan check-reset checks-bad \
                     check-abutment check-abutment-bad
-CI_GRADE_TARGETS := signoff-function check-floorplan early equivalence chain-periods chain-bad
+CI_GRADE_TARGETS := signoff-function check-floorplan early equivalence chain-periods chain-bad check-gating \
+                    check-gating-bad
 
 # CI takes the grade's function checks to the bench only, since its
 # coverage and mutants run on the same RTL as the 1.0 GHz level's, and its
@@ -496,11 +497,15 @@ ci-grade:
 	@$(call ci_run,$(CI_GRADE_TARGETS),$(BUILD)/ci_grade.log)
 
 # Both levels: the final layouts are built side by side, each on cores of
-# its own at the thread count and on the cores that made its figures. The sign-off runs then
-# follow one another under the release bars, each with its level's own
-# checks, views and their checks after it.
+# its own at the thread count and on the cores that made its figures. The
+# sign-off runs under the release bars follow, side by side too, each on
+# seven cores of its own (one run took 7.2 GB at most). Each level's own
+# checks, views and their checks then run one level after the other, since
+# the bench targets share a build folder.
 SIGNOFF_1000_CPUS ?= 7-14
 SIGNOFF_1200_CPUS ?= 0-7
+RELEASE_1000_CPUS ?= 8-14
+RELEASE_1200_CPUS ?= 0-6
 
 signoff:
 	@mkdir -p build/signoff
@@ -513,16 +518,32 @@ signoff:
 	  tail -8 build/signoff/final_$$grade.log; \
 	  test "$$(cat build/signoff/final_$$grade.status)" = 0 || { echo "signoff: final layout of GRADE=$$grade failed"; exit 1; }; \
 	done
-	$(MAKE) --no-print-directory GRADE=1000 signoff-level
-	$(MAKE) --no-print-directory GRADE=1200 signoff-level
+	@( $(MAKE) --no-print-directory GRADE=1000 signoff-release CPUS=$(RELEASE_1000_CPUS) THREADS=7 > build/signoff/release_1000.log 2>&1; \
+	   echo $$? > build/signoff/release_1000.status ) & \
+	( $(MAKE) --no-print-directory GRADE=1200 signoff-release CPUS=$(RELEASE_1200_CPUS) THREADS=7 > build/signoff/release_1200.log 2>&1; \
+	   echo $$? > build/signoff/release_1200.status ) & \
+	wait; \
+	for grade in 1000 1200; do \
+	  grep -E '^(PASS|FAIL|N/A|SIGNOFF)' build/signoff/release_$$grade.log; \
+	  test "$$(cat build/signoff/release_$$grade.status)" = 0 || { echo "signoff: sign-off of GRADE=$$grade failed"; exit 1; }; \
+	done
+	$(MAKE) --no-print-directory GRADE=1000 level-checks
+	$(MAKE) --no-print-directory GRADE=1200 level-checks
 
-# One level's sign-off on its final layout as it stands, then its own checks
+# One level's sign-off on its final layout as it stands, then its own checks.
+# The grade's checks include the gating check with its bad case and the
+# power probe at bulk delay 64, the power that a chip budgets for a copy.
 LEVEL_CHECKS := checks views check-liberty check-handoff-sdc check-abutment sync-hold \
-                $(if $(filter 1200,$(GRADE)),check-lef-identity chain-periods,chain)
+                $(if $(filter 1200,$(GRADE)),check-lef-identity chain-periods check-gating check-gating-bad power-probe,chain)
 
-signoff-level:
+signoff-release:
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/$(LEVEL) -j $(THREADS)
+
+level-checks:
 	$(MAKE) --no-print-directory $(LEVEL_CHECKS)
+
+signoff-level: signoff-release
+	$(MAKE) --no-print-directory level-checks
 
 # A release run compares its figures with runs/signoff.csv, which a whole
 # run of its own writes after a change that moves them.
@@ -533,7 +554,7 @@ ci:
 	@mkdir -p $(BUILD) build/txps_1200
 	@( $(MAKE) --no-print-directory signoff-function CPUS=$(CI_FUNCTION_CPUS) THREADS=4 > $(BUILD)/ci_function.log 2>&1; \
 	   echo $$? > $(BUILD)/ci_function.status ) & \
-	( $(MAKE) --no-print-directory ci-grade GRADE=1200 CPUS=$(CI_GRADE_CPUS) BENCH_CPUS=$(CI_GRADE_CPUS) \
+	( $(MAKE) --no-print-directory ci-grade GRADE=1200 CPUS=$(CI_GRADE_CPUS) BENCH_CPUS=$(CI_GRADE_CPUS) GATING_CPUS=$(CI_GRADE_CPUS) \
 	    > build/txps_1200/ci_grade.out 2>&1; \
 	   echo $$? > build/txps_1200/ci_grade.status ) & \
 	passed=0; failed=0; \
@@ -569,5 +590,6 @@ endif
 include scripts/checks.mk
 include tb/bench.mk
 include tb/gating.mk
+include scripts/power.mk
 include flow/views.mk
 include flow/handoff.mk

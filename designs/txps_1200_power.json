@@ -1,0 +1,51 @@
+{
+  "top": "txps",
+  "files": [
+    "rtl/txps_sync.sv",
+    "rtl/txps_clock_gate.sv",
+    "rtl/txps_reset_bypass.sv",
+    "rtl/txps_sram_sp256x64.sv",
+    "rtl/txps_sram_tp32x46.sv",
+    "rtl/txps_input.sv",
+    "rtl/txps_bulk_delay.sv",
+    "rtl/txps_window.sv",
+    "rtl/txps_fir_lane.sv",
+    "rtl/txps_taps.sv",
+    "rtl/txps_tap_store.sv",
+    "rtl/txps_output.sv",
+    "rtl/txps_regs.sv",
+    "rtl/txps_ahb.sv",
+    "rtl/txps_cdc.sv",
+    "rtl/txps.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 0.833, "target_ns": 0.833},
+    {"port": "hclk", "period_ns": 2.0, "target_ns": 2.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [{"port": "hresetn", "active": "low", "sync": true}],
+  "bench": {
+    "top": "txps_power_tb",
+    "files": ["tb/probe/txps_power_tb.sv"],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=power +delay=64",
+      "+test=power +delay=0",
+      "+test=power +delay=16",
+      "+test=power +delay=1",
+      "+test=power +delay=31",
+      "+test=power +delay=32"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/txps_model.py",
+  "macros": ["fakeram_256x64", "fakeregfile_32x46"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config_1200.mk", "sdc": ["constraints/txps_flow_1200.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

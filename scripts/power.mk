@@ -1,0 +1,87 @@
+# =============================================================================
+# power.mk: power and drop of the grade at a chosen bulk delay
+# =============================================================================
+
+POWER_DELAY   ?= 64
+POWER_DELAYS  ?= 0 16 64
+POWER_LAYOUT  ?= build/txps_1200/final
+POWER_OUT     ?= build/txps_1200/power
+POWER_CPUS    ?= 8-14
+POWER_THREADS ?= 4
+POWER_CONFIG  := signoff/txps_1200_power.toml
+POWER_LIMITS  := signoff/txps_1200.limits.toml
+
+.PHONY: power-probe power-probes power-split power-groups-bad
+
+# -----------------------------------------------------------------------------
+# Probes
+# -----------------------------------------------------------------------------
+
+# The probe's design file must stay the grade's with another bench, so a
+# change to designs/txps_1200.json stops the probe until it is copied over.
+POWER_SAME_DESIGN = python3 -c 'import json, sys; \
+  grade, probe = (json.load(open(f"designs/{name}.json")) for name in ("txps_1200", "txps_1200_power")); \
+  grade.pop("bench"); probe.pop("bench"); \
+  sys.exit(0 if grade == probe else "designs/txps_1200_power.json differs from designs/txps_1200.json outside its bench")'
+
+# $(call POWER_SPLIT,RUN FOLDER)
+POWER_SPLIT = python3 scripts/power_groups.py $(1)/power/instances.tsv --netlist $(1)/layout/final.v \
+              --limits $(POWER_LIMITS) --report $(1)/report.json
+
+# The shell variable delay selects the run, so that one recipe serves both
+# targets. signoff empties its output folder first, so every run is whole.
+# The split is printed even when the drop fails its limit, and the probe
+# then fails after it.
+POWER_PROBE = start=$$(date +%s); \
+  taskset -c $(POWER_CPUS) signoff run $(POWER_CONFIG) --only power,ir -D layout=$(POWER_LAYOUT) -D delay=$$delay \
+    --out $(POWER_OUT)/delay_$$delay -j $(POWER_THREADS); status=$$?; \
+  echo "power-probe: layout $(POWER_LAYOUT), delay $$delay, $$(( $$(date +%s) - start )) s"; \
+  $(call POWER_SPLIT,$(POWER_OUT)/delay_$$delay) && [ $$status -eq 0 ]
+
+power-probe:
+	@$(POWER_SAME_DESIGN)
+	@delay=$(POWER_DELAY); $(POWER_PROBE)
+
+power-probes:
+	@$(POWER_SAME_DESIGN)
+	@for delay in $(POWER_DELAYS); do $(POWER_PROBE) || exit 1; done
+
+# The split of a finished run, the probe's or a whole sign-off's
+# (POWER_RUN=build/signoff/txps_1200)
+POWER_RUN ?= $(POWER_OUT)/delay_$(POWER_DELAY)
+
+power-split:
+	@$(call POWER_SPLIT,$(POWER_RUN))
+
+# -----------------------------------------------------------------------------
+# Bad inputs
+# -----------------------------------------------------------------------------
+
+# Damaged copies of a run's files must each be refused: a table cut in the
+# middle of a row, one cut at a row's end, one with a column more, a
+# netlist and table with a register of a unit that no rule knows, and a
+# report whose power_mw is 1% above the table's.
+POWER_BAD = $(POWER_OUT)/bad
+
+power-groups-bad:
+	@mkdir -p $(POWER_BAD)
+	head -c 400000 $(POWER_RUN)/power/instances.tsv > $(POWER_BAD)/cut_row.tsv
+	head -n 5000 $(POWER_RUN)/power/instances.tsv > $(POWER_BAD)/cut_line.tsv
+	sed '1s/$$/\tpeak_w/; 2,$$s/$$/\t0/' $(POWER_RUN)/power/instances.tsv > $(POWER_BAD)/column.tsv
+	sed 's/^u_regs\.clipped/u_unknown.clipped/' $(POWER_RUN)/power/instances.tsv > $(POWER_BAD)/unit.tsv
+	sed 's/\\u_regs\.clipped/\\u_unknown.clipped/' $(POWER_RUN)/layout/final.v > $(POWER_BAD)/unit.v
+	cp $(POWER_RUN)/power/instances.tsv $(POWER_BAD)/total.tsv
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); report["figures"]["power_mw"] *= 1.01; \
+	  json.dump(report, open(sys.argv[2], "w"))' $(POWER_RUN)/report.json $(POWER_BAD)/total.json
+	@for case in cut_row:2 cut_line:2 column:2 unit:2 total:1; do \
+	  table=$${case%:*}; expected=$${case#*:}; \
+	  netlist=$(POWER_RUN)/layout/final.v; [ $$table = unit ] && netlist=$(POWER_BAD)/unit.v; \
+	  report=$(POWER_RUN)/report.json; [ $$table = total ] && report=$(POWER_BAD)/total.json; \
+	  python3 scripts/power_groups.py $(POWER_BAD)/$$table.tsv --netlist $$netlist \
+	    --limits $(POWER_LIMITS) --report $$report > $(POWER_BAD)/$$table.log 2>&1; status=$$?; \
+	  reason=$$(tail -n 1 $(POWER_BAD)/$$table.log); \
+	  if [ $$status -ne $$expected ] || [ "$${reason#power_groups: }" = "$$reason" ]; then \
+	    echo "power-groups-bad: $$table.tsv ended with exit $$status, expected $$expected: $$reason"; exit 1; \
+	  fi; \
+	  echo "power-groups-bad: $$table.tsv refused, exit $$status: $$reason"; \
+	done
