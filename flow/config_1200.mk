@@ -47,9 +47,17 @@ export CLOCK_ROOT_TARGET_PS = 350
 export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/clock_prepare_1200.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_repair_1200.tcl
 
-# Repair aims 40 ps past every setup requirement, taking SLVT cells where
-# sizing and buffering with LVT fall short (run record 18).
-export SETUP_SLACK_MARGIN = 40
+# Repair after the tree aims 25 ps past every setup requirement, taking
+# SLVT cells where sizing and buffering with LVT fall short (run record 18).
+# At 40 ps the sign-off read +52.3 ps at SS (run 84), and 25 ps took
+# 0.12 mW off the power at delay 64 for 7.6 ps of setup (run record 20).
+export SETUP_SLACK_MARGIN = 25
+
+# Hold repair after the tree aims at the margin that repair after routing
+# keeps (flow/grade.mk). At 20 ps it inserted 4,395 hold buffers, most on
+# scan links, which drew 1.11 mW at TT; at 12 ps 2,238 drew 0.70 mW (run
+# record 20).
+export HOLD_SLACK_MARGIN = 12
 
 # -----------------------------------------------------------------------------
 # Power grid

@@ -11,18 +11,19 @@
 # Setup and hold are repaired from extracted wires, and only the nets of new
 # and resized cells are routed again. The flow's hold margin of 20 ps took
 # 1,280 hold buffers here and setup down to +0.8 ps (run 62), so hold repair
-# keeps the setup margin and aims at 12 ps: the 10 ps that the sign-off must
-# read at FF, and 2 ps for the sign-off's own extraction, which read the
-# worst hold path of release 1.3 1.3 ps shorter than the flow (run record
+# keeps the setup margin and aims at 14 ps: the 10 ps that the sign-off must
+# read at FF, the 1.3 to 1.8 ps by which the sign-off's own extraction read
+# the worst hold paths shorter than the flow, and 2 ps besides (run record
 # 20).
 REPAIR_DIR         := $(BUILD)/repair
 REPAIR_MARGIN      ?= 20
-REPAIR_HOLD_MARGIN ?= 12
+REPAIR_HOLD_MARGIN ?= 14
 
 # SLVT cells return to LVT down to this setup slack. Sign-off read +75 ps at
 # SS where the routed database read +45 ps under the flow's constraints
-# (run 63), so the margin keeps both positive.
-REPAIR_RECOVER_MARGIN ?= 30
+# (run 63), and +44.3 ps where it read +26.3 ps (run 87), so the margin
+# keeps both positive.
+REPAIR_RECOVER_MARGIN ?= 15
 REPAIR_HOOKS  := $(sort flow/config.mk $(FLOW_CONFIG)) flow/route_repair.tcl
 
 $(eval $(call stamp,route_repair,$(FLOW_SETTINGS) $(REPAIR_MARGIN) $(REPAIR_HOLD_MARGIN) $(REPAIR_RECOVER_MARGIN),$(ROUTE_DIR)/txps.odb $(ROUTE_DIR)/txps.sdc \
