@@ -23,7 +23,9 @@ its findings are added to the table below.
 The 1.2 GHz speed grade ``txps_1200`` (specification, section 9) was
 reviewed the same way, by one reader who had only the requirements and the
 plan of the grade and who looked for faults against the grade's budgets and
-limits. Its findings are G1 to G4 in the table below.
+limits. Its findings are G1 to G4 in the table below. The findings P1 to
+P3 concern release 1.4 of the grade, which gates the memory clocks
+(specification, section 9.8).
 
 2 Findings
 ==========
@@ -357,6 +359,33 @@ test or run that covers them.
 |     |          | ``die_area_um2`` but changes the   |                                |                                 |
 |     |          | column pitch.                      |                                |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| P1  | high     | A gated memory clock does not fit  | A planned gated branch per     | ``make GRADE=1200               |
+|     |          | the clock method that was built.   | memory (a tap buffer, the gate | check-clock-tree`` and the      |
+|     |          | The memory clock pins were taken   | and one buffer), fed high      | sign-off's clock and hold items |
+|     |          | off the clock net before the tree  | enough up the tree that the    | on the grade's final layout     |
+|     |          | and hung on a buffer at a register | pins land inside 300 to 350 ps |                                 |
+|     |          | leaf after it. Behind a gate the   | at SS. Every memory clock pin  |                                 |
+|     |          | net has no register leaf, an ICGx1 | is a sink of the project's     |                                 |
+|     |          | cannot drive a file's two clock    | clock tree check, and hold     |                                 |
+|     |          | pins (50 fF) or a store's pin      | into the first file is checked |                                 |
+|     |          | inside the window, and an ICG adds | again.                         |                                 |
+|     |          | about 50 ps at SS.                 |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| P2  | medium   | Sign-off measures power and drop   | The power probe at delay 64 on | The power and drop probes at    |
+|     |          | with both bulk-delay files         | the final netlist and          | delay 64 in run record 20       |
+|     |          | stopped, because the workload runs | parasitics, with the drop      |                                 |
+|     |          | at delay 0. A chip that budgets    | probed at that power. The      |                                 |
+|     |          | the signed-off figure understates  | README gives that figure as    |                                 |
+|     |          | a column of 16 copies by up to     | the power to budget.           |                                 |
+|     |          | about 207 mW.                      |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| P3  | medium   | A gating check at delay 0 cannot   | The gating check also reads    | ``make GRADE=1200               |
+|     |          | see a wrong gate on the second     | the bulk-delay run and holds   | check-gating`` and its bad case |
+|     |          | file. Enabled on any delay other   | each file's clock to the       | ``check-gating-bad``, which     |
+|     |          | than 0 instead of 32 or more, it   | delays that use it.            | must fail                       |
+|     |          | takes every edge at delays 1 to    |                                |                                 |
+|     |          | 31, and no pin changes.            |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
 
 
 
@@ -399,6 +428,11 @@ in ``shift`` mode, and all 7,000 scan flops have a hold check at their scan
 input, the gated ones included. The worst of these, +12.0 ps at FF, ends
 at ``u_ahb.host_write`` behind the gate ``u_gate_address``.
 
+None of the findings P1 to P3 needed a change to the RTL of release 1.4.
+P1 needed a new way of clocking the memories in the layout, P2 a different
+power figure for the chip to budget, and P3 a gating check that reads the
+bulk-delay run as well as the workload.
+
 3 Open coverage
 ===============
 
@@ -437,3 +471,7 @@ the phase that answers OKAY, and the round of ``+test=r1_reset_in_flight``
 answered ERROR at seed 1, so each outcome is met by one run only. No RTL
 fault was found that only the cases of R34 or R37 catch, since ``rst_n``
 clears CLIP in any case and 0x1014 never reaches the clk side.
+
+The gating check of P3 reads the activity of RTL simulation, not of the
+final netlist. Its bulk-delay run visits delays 0 to 5, 30 to 34, 40 and 62
+to 64, so each band of the specification, section 2.4, is met at its edges.

@@ -568,8 +568,8 @@ of 9.6 GBd. Its clocks, port budgets and targets are given in the
 specification, section 9. It fits the column of section 1 in place of the
 1.0 GHz level. Release 1.3 is its first signed-off release, built by a
 flow run of its own from the RTL of ``rtl/``, whose reset bypass is an
-equivalent form of release 1.2's (run record 19). Release 1.2 of ``txps``
-stays as it is.
+equivalent form of release 1.2's (run record 19). Release 1.4 gates the
+grade's memory clocks (section 12). Release 1.2 of ``txps`` stays as it is.
 
 11.2 Views of each grade
 ------------------------
@@ -595,7 +595,7 @@ The hand-off items in which the grade differs from release 1.2 are listed
 below.
 
 ====================  ======================================  ========================================================
-Item                  Release 1.2                             ``txps_1200``
+Item                  Release 1.2                             ``txps_1200``, release 1.3
 ====================  ======================================  ========================================================
 Liberty SS, TT, FF    views of section 7.2                    the grade's own, each written in a session of its corner
 Hand-off SDC          ``clk`` at 1.0 ns, sync budgets 500 ps  ``clk`` at 0.833 ns, sync budgets 416 ps
@@ -664,3 +664,91 @@ on the bulk-delay write address into the first bulk-delay file, whose
 timing view is typical only. Flat timing of the chip with the macro's
 netlist and SPEF may read hold inside the block a few picoseconds worse
 than the macro's own sign-off, and is the place to confirm that path.
+
+12 Release 1.4 of the 1.2 GHz grade
+===================================
+
+12.1 What changed
+-----------------
+
+Release 1.4 of ``txps_1200`` lowers the grade's power by clocking each
+memory only in the cycles that use it (specification, sections 2.4 and
+9.8). The 1.0 GHz level stays at release 1.2. The changes that a chip team
+sees are listed below.
+
+=========================  ========================================  ===============================================
+Item                       Release 1.3                               Release 1.4
+=========================  ========================================  ===============================================
+Tap store clocks           every edge                                only in cycles in which a load or a register
+                                                                     access uses the store
+Bulk-delay file clocks     every edge                                first file at delays 1 to 64, second file and
+                                                                     relay register at 32 to 64
+Memory clock pins          on a buffer one level above a register    on a planned gated branch of their own, inside
+                           leaf                                      300 to 350 ps at SS like every register
+Clock tree buffers         BUFx12_ASAP7_75t_L                        BUFx8_ASAP7_75t_L
+Power, clock tree arcs     section 11.3                              the README's power table and run record 20
+=========================  ========================================  ===============================================
+
+Release 1.4 is built by a flow run of its own, so its GDS, netlist, SPEF,
+scan chains and Liberty views come from a new layout. The views are written
+by the targets and into the folders of section 11.2. The chip's test
+patterns for the grade are generated again from the release 1.4 netlist.
+Every clock gate takes ``scan_en`` as its test enable, so the memories are
+clocked in scan shift as before.
+
+Release 1.3 can still be built from its own commit 975b9b5, by ``make
+GRADE=1200 final`` in a checkout of it.
+
+12.2 What is identical
+----------------------
+
+The items below are those of release 1.3, so the chip's floorplan, grid,
+column and software do not change:
+
+- function at the pins, register map and reset behaviour
+- pins, pin order, outline and abstract
+- the M9 grid and its supply straps
+- the form of the timing views (the same arcs, clock tree path arcs
+  included, at SS, TT and FF)
+- the sync bus, its pins and budgets
+- latency (7 + D cycles at bulk delay D), throughput, and the gap that a
+  DELAY write leaves (interface definition, section 6)
+
+They are held by the checks of section 11.4, which are run again on the
+release 1.4 layout.
+
+12.3 Power to budget per copy
+-----------------------------
+
+The power of a copy depends on its bulk delay, as listed below.
+
+==========  =======================================  ===============================================
+Delay       Bulk-delay memories clocked              Power
+==========  =======================================  ===============================================
+0           none (bypass register)                   lowest, the figure of the sign-off's workload
+1 to 31     first file                               between the two
+32 to 64    both files and the relay register        highest, measured at delay 64
+==========  =======================================  ===============================================
+
+The sign-off's workload runs at delay 0, so the signed-off power is the best
+case. DELAY can be written at any time, and the chip must budget each copy
+at the delay-64 figure, which the power probe measures on the final netlist
+and parasitics (specification, section 9.8). The macro's static drop is
+probed at that power as well. The figures of both delays are those of the
+README's power table and of run record 20. The tap stores are clocked only
+during loads and tap-store accesses in every band.
+
+12.4 Not yet checked
+--------------------
+
+The items of section 10 still apply. Section 11.6 applies as well, with the
+hold paths into the first bulk-delay file now clocked through its gate, and
+sign-off checks them again on the release 1.4 layout. The following points
+are not yet checked:
+
+- Glitch power is not counted in the power figures.
+- The gating is checked in RTL simulation only (specification, section
+  9.8), not on the final netlist.
+- The power probe drives a stream of its own bench, not the sign-off's
+  workload. On release 1.3 the two read 87.59 and 87.50 mW at delay 0
+  (run record 20, section 1), and no other layout or delay was compared.

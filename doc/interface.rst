@@ -211,6 +211,11 @@ taken before W that had not yet reached the filter input are dropped. A
 write of the value already held restarts the delay in the same way. The
 filter history (section 3.3) is kept across the change.
 
+From release 1.4 of the 1.2 GHz grade ``txps_1200`` each bulk-delay file is
+clocked only at the delays that use it (*TXPS specification*, section 2.4).
+The samples, the latency, the registers and the effect of a DELAY write are
+the same as in every earlier release.
+
 7 Registers
 ===========
 
@@ -269,6 +274,10 @@ register. A high-word write with no low-word write before it since the
 clk-domain reset writes zeros in the low word. A read of either word reads
 the row from the store and returns that word. The holding register is reset
 by ``rst_n``; the store contents are not reset.
+
+From release 1.4 of ``txps_1200`` each store is clocked only in the cycles in
+which a load or an access uses it. Accesses, their timing and their results
+are unchanged.
 
 7.4 Version load and swap
 -------------------------

@@ -182,13 +182,36 @@ TAPS = 24 a version uses ceil(12/4) = 3 rows, and a load reads 3 rows from
 each store in parallel. The fourth row of each version is then unused.
 
 A bulk-delay row holds one input cycle, which is 32 symbol bits with valid
-and frame (34 of the 46 bits). Both files are written in every cycle. Delay 0
-takes the bypass register. Delays 1 to 31 come from the first file alone and
-32 to 64 from both files through the register between them. Each file runs
-as a ring of at most 31 rows, so that no row is read at the edge that
-rewrites it. All paths, the bypass included, have the same fixed latency. A
-row that is read before it has been written since the reset or the last delay
-change is marked invalid.
+and frame (34 of the 46 bits). Delay 0 takes the bypass register. Delays 1 to
+31 come from the first file alone and 32 to 64 from both files through the
+register between them (the relay register). A file is written and read in
+every cycle at the delays that use it. Each file runs as a ring of at most
+31 rows, so that no row is read at the edge that rewrites it. All paths, the
+bypass included, have the same fixed latency. A row that is read before it
+has been written since the reset or the last delay change is marked invalid.
+
+In the 1.0 GHz level and in release 1.3 of the 1.2 GHz grade every memory
+takes every clock edge, and the relay register's gate opens at delays 32 to
+64 and in reset. From release 1.4 of the grade each memory is clocked
+through a ``txps_clock_gate`` of its own. A tap store's gate opens exactly
+in the cycles in which the version loader or a register access enables the
+store, so an idle store sees no clock edge. The bulk-delay gates follow the
+DELAY register as listed below.
+
+=========  =================  ============  ====================================
+Delay      Path               First file    Relay register and second file
+=========  =================  ============  ====================================
+0          bypass register    stopped       stopped
+1 to 31    first file         clocked       stopped
+32 to 64   both files         clocked       clocked
+=========  =================  ============  ====================================
+
+A bulk-delay gate opens on the first clock edge that uses the new delay, so
+each file is clocked on exactly the edges on which it is written and read.
+A stopped file holds only rows that the fill tracking reads as invalid after
+the delay change, and the output stream, latency and pins are the same as
+with the memories ungated. Section 9.8 gives the layout and power of the
+change.
 
 3 Control
 =========
@@ -453,10 +476,17 @@ inside the window (346.2 ps at SS, views of the layout of run 34). A chip tool t
 maximum clock tree path as the pin's insertion delay then sees the macro
 inside the window too.
 
+The 1.2 GHz grade clocked its memories in the same way up to release 1.3.
+From release 1.4 each of its memories lies behind a clock gate, and a gated
+net has no register leaf to hang on, so each memory gets a planned gated
+branch instead (section 9.8). The window and the definition above apply to
+its memory clock pins unchanged.
+
 The clk pin lies at the middle of the west edge and the hclk pin beside the
 AHB pins. Clock gates are instantiated through ``txps_clock_gate`` for each
 register group with an enable (taps, registers, AHB words, and the pipeline
-stages on their valid). The gate's test enable is ``scan_en``.
+stages on their valid), and in the grade from release 1.4 for each memory
+(section 2.4). The gate's test enable is ``scan_en``.
 
 6.3 Port budgets
 ----------------
@@ -575,11 +605,12 @@ The request and response words have no reset. Each is loaded only while the
 handshake is idle (interface definition, section 9.3), so a reset of either
 domain never changes a word that the other side is copying.
 
-Each clock gate's enable includes its domain's synchronous reset, so that a
-reset reaches the gated registers. After a clk-domain reset the window's
-present bits are clear, and absent symbols contribute zero. The first samples
-after a reset therefore see silence before the first symbol, rather than a
-run of 1+j, which the all-zero symbol code would give.
+Each clock gate in front of registers that have a reset includes its
+domain's synchronous reset in its enable, so that a reset reaches them.
+After a clk-domain reset the window's present bits are clear, and absent
+symbols contribute zero. The first samples after a reset therefore see
+silence before the first symbol, rather than a run of 1+j, which the
+all-zero symbol code would give.
 
 The sync register has no reset, so a copy in reset still forwards the bus to
 the copies above. Its swap request is ignored while the clk domain is in
@@ -614,13 +645,14 @@ section 5. The integration notes, section 2.2, work an example.
 ---------
 
 The level ``txps_1200`` is a second speed grade of the macro. It runs the
-sample clock at 1.2 GHz for subcarriers of 9.6 GBd and is built from the RTL
-of release 1.2. Its function, RTL behaviour, latency in cycles (7, limit 11),
-throughput (8 symbols per cycle), pins, pin order, outline (223.56 x
-111.78 um, long side west to east) and M9 grid are those of release 1.2, so
-the chip can place either grade in the same column of 16 copies. Only the
-timing views and the power figures differ. The 1.0 GHz level ``txps`` and
-its releases stay as they are and can still be built.
+sample clock at 1.2 GHz for subcarriers of 9.6 GBd. Release 1.3 of the grade
+is built from the RTL of release 1.2, and release 1.4 adds the memories'
+clock gates (section 9.8). Its function at the pins, latency in cycles (7,
+limit 11), throughput (8 symbols per cycle), pins, pin order, outline
+(223.56 x 111.78 um, long side west to east) and M9 grid are those of
+release 1.2, so the chip can place either grade in the same column of 16
+copies. Only the timing views and the power figures differ. The 1.0 GHz
+level ``txps`` and its releases stay as they are and can still be built.
 
 ``make GRADE=1200 <stage>`` builds the grade in ``build/txps_1200`` with the
 flow settings ``flow/config_1200.mk``. These start from the release settings
@@ -820,3 +852,73 @@ reset bypass. The grade was closed with the changes below (run record 19).
 No register moved between stages, and the latency stays 7 cycles. The
 grade's layout keeps 10.63% of its logic cells as SLVT, under the plan's
 12%.
+
+9.8 Power recovery (release 1.4)
+--------------------------------
+
+Release 1.4 of the grade stops the clock of each memory in the cycles that
+do not use it. In release 1.3 both tap stores and both bulk-delay files took
+every clock edge, and each store drew about 3.4 mW at 1.2 GHz at TT, most of
+it per clock edge whether the store was enabled or not. The 1.0 GHz level
+stays at release 1.2 and keeps its ungated memories.
+
+The gates are listed below. Each is a ``txps_clock_gate`` and takes
+``scan_en`` as its test enable, so scan shift clocks the memories as
+before.
+
+=========================================  =====================================  ================================
+Gate                                       Clocks                                 Open when
+=========================================  =====================================  ================================
+``u_tap_store.g_store[p].u_gate_store``    tap store p (``g_store[p].u_sram``)    the store's chip enable is high
+``u_bulk_delay.u_gate_first``              first bulk-delay file                  DELAY is 1 to 64
+``u_bulk_delay.u_gate_second``             second bulk-delay file                 DELAY is 32 to 64
+``u_bulk_delay.u_gate_relay``              relay register                         DELAY is 32 to 64
+=========================================  =====================================  ================================
+
+A store's chip enable is high in the cycles in which the version loader or
+a register access uses that store. The relay register has no reset, so its
+gate no longer opens during reset. Section 2.4 gives the delay bands and
+why a stopped file changes no output. The function at the pins, the
+register map, the reset behaviour, the latency (7 + D cycles at bulk delay
+D) and the gap that a DELAY write leaves are those of release 1.3.
+
+In release 1.3 the memory clock pins were taken off the clock net before
+the tree was built and hung afterwards on a buffer one level above a
+register leaf (section 9.7). A gated net has no register leaf, and one
+ICGx1 can drive neither a file's two clock pins nor a store's pin inside the
+window. Each memory therefore gets a planned gated branch of three cells: a
+tap buffer beside a buffer of the clk tree, the memory's clock gate, and one
+buffer beside the memory's clock pins, which drives both pins of a file.
+The branch is fed from the tree level whose arrival, with the gate's delay
+added, puts the memory's clock pins inside the window of 300 to 350 ps at
+SS, like every register (section 6.2). The project's clock tree check takes
+every memory clock pin as a sink. The first file's clock now passes a gate,
+so the hold paths into it are checked again on the grade's final layout.
+The grade's clock tree buffers are BUFx8_ASAP7_75t_L instead of
+BUFx12_ASAP7_75t_L, which lowers the tree's own power.
+
+The saving depends on the bulk delay. The workload of the sign-off runs at
+delay 0, where both files are stopped, so the signed-off power figure is
+the best case. A chip must budget each copy at delay 64, with both files in
+use, and the figure at delays 1 to 31 lies between the two. The delay-64
+figure is measured by the power probe (``make GRADE=1200 power-probe
+POWER_DELAY=64``), which runs a probe bench of its own on the final netlist
+and parasitics and probes the static drop at that power. The figures are in
+the README's power table and in run record 20.
+
+A gate stuck open changes no pin, so the testbench cannot see it. The
+gating check (``make GRADE=1200 check-gating``) binds a monitor into the
+design and checks the simulated clock activity of two bench runs, with the
+rules below.
+
+=============================  ====================  ============================================
+Memory                         Run                   Clock pin may rise only
+=============================  ====================  ============================================
+Each tap store                 workload              in cycles in which the store is enabled
+First bulk-delay file          bulk delay            at delays 1 to 64
+Second file, relay register    bulk delay            at delays 32 to 64
+=============================  ====================  ============================================
+
+The bulk-delay run visits delays 0 to 5, 30 to 34, 40 and 62 to 64. Its bad
+case (``make GRADE=1200 check-gating-bad``) forces the second file's gate
+open at delays 1 to 31, and the check must fail on it.

@@ -68,3 +68,23 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 67,19_grade_closure.rst,signoff,32,52229,func,56.4,0.0,-,-,5.0,-,0,-,46.44,whole sign-off of run 66 with --record: SIGNOFF PASS; 87.50 mW; drop 1.72/1.06%
 68,19_grade_closure.rst,signoff,32,52229,func,56.4,0.0,-,-,5.0,-,0,-,46.44,make signoff in a clean checkout of release commit 975b9b5: both finals rebuilt; --release SIGNOFF PASS for txps_1200 (29 with record) and txps (30); every own check and view check; 73 min
 69,19_grade_closure.rst,final,32,52194,-,-,-,-,-,-,-,-,-,46.0,make final in a clean checkout of release 1.2 commit 0f480b3: start; 1.1 and 1.2 final DEF; netlist; SPEF and chains equal to run 68 (975b9b5); GDS equal but for header dates
+70,20_power_recovery.rst,signoff,32,52229,func,56.4,0.0,-,-,5.0,-,0,-,46.44,release 1.3 rebuilt from 975b9b5 on this machine; whole sign-off SIGNOFF PASS (record 19 of 19); per-instance power split by group; 87.50 mW
+71,20_power_recovery.rst,power,32,52229,-,-,-,-,-,-,-,-,-,46.44,power probe on release 1.3: 87.59 / 87.52 / 87.73 mW at delay 0 / 16 / 64; drop 1.72 / 1.07%
+72,20_power_recovery.rst,final,32,52244,func,30.0,0.0,719.5,0.0,-5.5,-,-,-,-,gated memories with gate and buffer beside the memory: trunk stubs made registers 6.3 ps later; sample-port hold -5.5 ps at FF; 108 sinks over 350 ps
+73,20_power_recovery.rst,cts,32,52244,func,23.7,0.0,-,-,9.4,-,-,-,-,gate beside the feed net's driver: memory pins 391 to 419 ps estimated
+74,20_power_recovery.rst,final,32,52244,func,38.5,0.0,722.2,0.0,10.9,-,0,-,-,tap buffer branches and BUFx12 tree; sign-off power at delay 0 67.64 mW
+75,20_power_recovery.rst,final,32,52244,func,31.0,0.0,721.2,0.0,15.3,-,0,-,-,tree of BUFx8: clock 5.58 mW; 66.49 mW; skew 26.8 ps; earliest sink 299.3 ps
+76,20_power_recovery.rst,final,32,52244,func,31.1,0.0,725.6,0.0,16.7,-,0,-,-,tree of BUFx4 to BUFx12: clock 5.38 mW; 66.58 mW; skew 39 ps; memory pin 355.6 ps
+77,20_power_recovery.rst,final,32,52244,func,15.3,0.0,721.7,0.0,16.6,-,0,-,-,setup margin 25 ps after the tree with run 76's tree; memory pins from 288.8 ps
+78,20_power_recovery.rst,cts,32,52244,func,9.8,0.0,716.3,0.0,0.9,-,-,-,-,timing-driven placement off: 13307 repair buffers after the tree; stopped
+79,20_power_recovery.rst,final,32,52244,func,26.0,0.0,723.4,0.0,12.9,-,0,-,-,run 76 with memory branches sized after routing: mean 339.6 ps; skew 54.3 ps; registers to 355.0 ps
+80,20_power_recovery.rst,final,32,52244,func,36.1,0.0,719.1,0.0,16.4,-,0,-,-,tree of BUFx8 with root aim 350 ps; every clk sink 317.1 to 344.0 ps; sign-off +56.0 / +17.3 ps; 66.47 mW
+81,20_power_recovery.rst,final,32,52244,func,-,-,-,-,14.8,-,0,-,-,run 80 with the threshold recovery restored; SLVT 6452 to 6190
+82,20_power_recovery.rst,final,32,52244,func,-,-,-,-,-,-,0,-,-,hold margin 12 ps after the tree and BUFx8 tree roots: 66.43 mW; hold buffers 0.70 mW; 770 clock cells 6.12 mW
+83,20_power_recovery.rst,place,32,52244,-,-,-,-,-,-,-,-,-,-,placement keeps only its late repair pass: 6558 repair buffers against 5454; stopped
+84,20_power_recovery.rst,final,32,52244,func,33.9,0.0,722.0,0.0,11.6,-,0,-,-,run 80 with hold margin 12 ps after the tree: 66.15 mW; probe 66.18 / 72.63 / 79.34 mW; sign-off +52.3 / +12.6 ps
+85,20_power_recovery.rst,cts,32,52244,-,-,-,-,-,-,-,-,-,-,RTL clock gates held at ICGx1: 773 clock buffers against 525; stopped
+86,20_power_recovery.rst,final,32,52244,func,35.3,0.0,717.7,0.0,12.3,-,0,-,-,run 84 with setup margin 25 ps after the tree: probe 79.22 mW at delay 64; sign-off +44.7 / +10.7 ps
+87,20_power_recovery.rst,final,32,52244,func,28.5,0.0,717.5,0.0,13.6,-,0,-,46.49,run 86 with recovery margin 15 ps and hold margin 14 ps after routing: probe 79.24 mW at delay 64; sign-off +44.3 / +12.7 ps
+88,20_power_recovery.rst,final,32,52244,func,28.5,0.0,717.5,0.0,13.6,-,0,-,46.49,make GRADE=1200 final from the committed settings: DEF and netlist equal to run 87; every own check and view check passes
+89,20_power_recovery.rst,signoff,32,52240,func,44.3,0.0,-,-,12.7,-,0,-,46.49,whole sign-off of run 88 with --record: SIGNOFF PASS (28 passed); 66.05 mW; drop 0.63 / 0.64%

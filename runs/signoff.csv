@@ -20,16 +20,16 @@ txps_1200,bench_latency_cycles,7
 txps_1200,bench_stream_start_ns,1278
 txps_1200,bench_symbols_per_cycle,8
 txps_1200,bench_workload_end_ns,4888
-txps_1200,cell_area_um2,9736.22
+txps_1200,cell_area_um2,9537.93
 txps_1200,core_area_um2,22166.8
 txps_1200,die_area_um2,24989.5
 txps_1200,excepted_endpoints,344
 txps_1200,exceptions,14
-txps_1200,hold_slack_ns,0.005047
+txps_1200,hold_slack_ns,0.012704
 txps_1200,max_delays_ns,10.833
 txps_1200,period_ns,0.833
-txps_1200,power_mw,87.4967
-txps_1200,setup_slack_ns,0.056409
-txps_1200,synth_cells,52366
-txps_1200,timed_endpoints,29564
-txps_1200,wire_length_um,537057
+txps_1200,power_mw,66.0544
+txps_1200,setup_slack_ns,0.044263
+txps_1200,synth_cells,52409
+txps_1200,timed_endpoints,29572
+txps_1200,wire_length_um,524699

@@ -26,34 +26,135 @@ clock at 1.0 GHz and is at **release 1.2**, unchanged. `txps_1200` runs it
 at 1.2 GHz (0.833 ns) for 9.6 GBd subcarriers, with the function, latency,
 throughput, pins, pin order, outline and M9 grid of release 1.2
 (specification, section 9; integration notes, section 11), and is at
-**release 1.3**, its first signed-off release. A column holds copies of
-one level only.
+**release 1.4**, which gates the clocks of its memories to save power
+(specification, section 9.8; integration notes, section 12). A column
+holds copies of one level only.
 
 | Release | Level | Commit | Sign-off run | Record | Rebuilt by |
 |---|---|---|---|---|---|
 | 1.0 | `txps` | 1c68ba7 | run 27 | `runs/14_release.rst` | `make start` (`build/txps/start`) |
 | 1.1 | `txps` | b95a9ad | run 37 | `runs/15_release_1_1.rst` | `make eco-final` (`build/txps/eco/final`) |
-| 1.2 | `txps` | 0f480b3 | run 51 | `runs/16_release_1_2.rst` | `make final` (`build/txps/final`) |
-| 1.3 | `txps_1200` | 975b9b5 | run 68 (release), run 67 (record) | `runs/19_grade_closure.rst` | `make GRADE=1200 final` (`build/txps_1200/final`) |
+| 1.2 | `txps` | 0f480b3 | run 51 | `runs/16_release_1_2.rst` | `make final` (`build/txps/final`), from this commit too |
+| 1.3 | `txps_1200` | 975b9b5 | run 68 (release), run 67 (record) | `runs/19_grade_closure.rst` | `make GRADE=1200 final` in a checkout of 975b9b5 (run 70) |
+| 1.4 | `txps_1200` | this commit | run 89 (record) | `runs/20_power_recovery.rst` | `make GRADE=1200 final` (`build/txps_1200/final`) |
 
-The figures of this README come from layouts built from the release
-commits: release 1.3's from 975b9b5 (runs 66 to 68), release 1.2's from
-0f480b3 (runs 50 and 51) and, for the 1.0 GHz level, again from 975b9b5
-in run 68. The commits after 975b9b5 change documents only.
+The grade's figures below come from the layout of run 88, built by `make
+GRADE=1200 final` from the committed files, and its whole sign-off, run 89
+(`make GRADE=1200 record`). The 1.0 GHz level's figures are those of
+release 1.2 (runs 50 and 51): its start, release 1.1 and final DEF,
+netlist and SPEF built from this commit equal those built from 975b9b5,
+which run 69 found equal to release 1.2's own.
 
-`make signoff` builds both levels' final layouts side by side, signs each
-off under the release bars (`--release`) and runs each level's own checks,
-views and their checks after it. Only a SIGNOFF PASS of the sign-off
+`make signoff` builds both levels' final layouts side by side, signs both
+off under the release bars (`--release`) side by side, and then runs each
+level's own checks, views and their checks, for the grade also the gating
+check and the power probe at delay 64. Only a SIGNOFF PASS of the sign-off
 command (`signoff`, a tool that the project needs) is signed off.
 
-### Release 1.3: the 1.2 GHz grade
+### Release 1.4: power recovery of the 1.2 GHz grade
 
 ![1.2 GHz grade, routed](doc/figures/txps_1200_final.png)
 
-The picture is the routed layout of the grade in run 66 (`make GRADE=1200
+The picture is the routed layout of release 1.4 (run 88, `make GRADE=1200
 figure-grade`), with the floorplan, macros and pins of release 1.2.
 
-The grade is built from the RTL of `rtl/` by `make GRADE=1200 final` in
+Each tap store is clocked only in the cycles in which the version loader
+or a register access uses it, the first bulk-delay file only at delays 1
+to 64, and the second file with the relay register only at 32 to 64. The
+function at the pins, the register map, the latency and the pins are
+unchanged. In the layout each memory has a gated clock branch of its own
+(a tap buffer on the tree, the gate, one buffer at the memory pins), the
+clock tree is built of BUFx8, and hold is repaired to 14 ps after routing
+(run record 20).
+
+The grade's whole sign-off of the release 1.4 layout ended in **SIGNOFF
+PASS** with 28 checks passed (run 89, `make GRADE=1200 record`, which
+wrote the grade's figures to `runs/signoff.csv`).
+
+| Target | Specification or plan | Measured (run) | State |
+|---|---|---|---|
+| Throughput, latency | 8 symbols per cycle, at most 11 cycles | 8 and 7 (bench at 0.833 ns, run 89) | met |
+| Sample clock at SS with 5% OCV | 1.2 GHz | setup +44.3 ps (func), +5,300 ps (shift), run 89 | met |
+| Fabric clock at SS | 500 MHz | met in run 89 | met |
+| Hold at FF, func and shift | at least +10 ps | +12.7 ps in both (run 89) | met |
+| Insertion delay at SS | every `clk` sink within 300 to 350 ps, the six memory clock pins included | 312.0 to 338.5 ps, mean 331.5 ps; memory pins 325.5 to 334.1 ps (own check, run 88) | met |
+| Clock skew at SS | at most 80 ps | 26.5 ps (own check), 26.9 ps (sign-off) | met |
+| Port registers against the mean arrival | ASAP7 limit in sign-off (41.65 ps) | 18.3 ps (run 89) | met |
+| SLVT share | plan 12%, limit 25% | 5,454 of 60,571 logic cells, 9.00% (run 88) | met |
+| Power to budget per copy, TT, delay 64 | at least 10% below release 1.3's 87.73 mW by the same probe (at most 78.96 mW) | 79.24 mW, 9.68% below (probe, runs 87 and 88) | **missed**, pending |
+| Power on the sign-off's workload, delay 0 | near 65 mW (plan) | 66.05 mW (run 89) | -- |
+| Static drop, each rail | at most 3% | delay 0: 0.64% (run 89); delay 64: see the power table | met |
+| Starting utilization | 46% | 46.49% at the floorplan, 50.7% final | met |
+| Outline, pins, M9 straps | as release 1.2 | equal in the abstract (`check-lef-identity`) | met |
+| Cell count | about 50,000 | 52,240 logic cells, 7,045 registers | met |
+| Liberty agreement at SS, TT and FF | 10 ps or 3% | worst +4.7 ps (SS), +3.1 ps (TT), +2.6 ps (FF); `rst_n` not judged | met |
+| Hand-off views | GDS, LEF, netlist, SPEF, SDC per mode, Liberty x3 | all built: `make GRADE=1200 final views handoff-sdc` | met |
+
+The power of the grade at TT by group, in mW, is listed below: release 1.3
+by the sign-off (run 70) and by the probe at delay 64 (run 71), and
+release 1.4 by the sign-off (run 89) and by the probe at delays 0, 16 and
+64 (run 88). The macro powers of the limits (10.8 mW) stand in every
+column.
+
+| Group | Release 1.3, sign-off (run 70) | Release 1.3, delay 64 (run 71) | Release 1.4, sign-off (run 89) | Release 1.4, delay 0 (run 88) | Release 1.4, delay 16 (run 88) | Release 1.4, delay 64 (run 88) |
+|---|---|---|---|---|---|---|
+| bulk-delay files | 13.19 | 13.23 | 0.26 | 0.26 | 6.75 | 13.22 |
+| tap stores | 6.73 | 6.72 | 0.32 | 0.26 | 0.26 | 0.26 |
+| macro powers of the limits | 10.80 | 10.80 | 10.80 | 10.80 | 10.80 | 10.80 |
+| registers, lanes | 12.33 | 12.33 | 12.64 | 12.65 | 12.65 | 12.65 |
+| registers, window | 0.95 | 0.95 | 0.91 | 0.91 | 0.91 | 0.91 |
+| registers, output stage | 1.55 | 1.54 | 1.73 | 1.72 | 1.72 | 1.72 |
+| registers, other units | 0.30 | 0.28 | 0.31 | 0.28 | 0.22 | 0.29 |
+| data-path logic | 23.87 | 24.08 | 23.41 | 23.59 | 23.59 | 23.62 |
+| repair buffers | 9.68 | 9.70 | 8.72 | 8.73 | 8.73 | 8.73 |
+| clock buffers and gates | 6.22 | 6.22 | 5.58 | 5.58 | 5.60 | 5.65 |
+| hold buffers | 1.27 | 1.30 | 0.69 | 0.65 | 0.64 | 0.73 |
+| port buffers | 0.61 | 0.58 | 0.69 | 0.66 | 0.66 | 0.66 |
+| tie, spare, fill, tap, decap | 0.00 | 0.00 | 0.00 | 0.00 | 0.00 | 0.00 |
+| **Total** | **87.50** | **87.73** | **66.05** | **66.08** | **72.52** | **79.24** |
+
+Release 1.3 draws the same power at every delay, because its memories take
+every clock edge. In release 1.4 a copy at delay 0 draws what the sign-off
+measures, and a copy at 32 to 64 the most, so a chip must budget each
+copy at the delay-64 figure, 79.24 mW, and not at the signed-off 66.05 mW.
+The drop at that power is 1.72% on VDD and 1.07% on VSS, at the first
+bulk-delay file, as in release 1.3; at delay 16 the same, and at delay 0
+0.63% and 0.63%.
+
+The own checks of the grade passed on the layout of run 88:
+
+| Check | Figure |
+|---|---|
+| `make GRADE=1200 checks` | clock tree as above; SLVT 9.00%; utilization 46.49%; 8 of 8 chains shift; reset check clean; 480 spare cells in 32 clusters, none in use, farthest register 18.49 um |
+| `make GRADE=1200 check-liberty` | every arc of the three views within its limit |
+| `make GRADE=1200 check-handoff-sdc` | both modes time again as written; 2 clocks and 482 ports as the grade's limits |
+| `make GRADE=1200 check-lef-identity` | outline, pins, their shapes and the M9 shapes of each net equal to release 1.2's |
+| `make GRADE=1200 check-abutment` | 10 sync pin pairs meet, 80 M9 straps continue |
+| `make GRADE=1200 sync-hold` | register to `sync_out` 241.2 ps and `sync_in` to register 166.7 ps, each of 387 ps; the path 390.6 of 803 ps |
+| `make chain-periods` | 16 chained copies swap on one frame inside the window at 1.0 and 0.833 ns |
+| `make GRADE=1200 check-gating`, `check-gating-bad` | each store clocked only with its chip enable (88 and 86 edges in 147,460 cycles); first file only at delays 1 to 64, second file and relay register only at 32 to 64; the bad case fails |
+
+Open for release 1.4:
+
+- The power to budget at delay 64 is 9.68% below release 1.3's, short of
+  the aim of 10% by 0.28 mW, after the attempts listed in run record 20,
+  section 5 (clock tree cells, hold margins, placement and repair
+  settings, power recovery). The bulk-delay files (13.2 mW, their Liberty
+  clock energy) and the repair buffers that carry the window's decoded
+  symbols to the 16 lanes (8.8 mW, placed by the timing-driven placement)
+  are what limits it. The item stands in `signoff/pending`.
+- The gating check reads RTL simulation of the bench's runs, which visit
+  the delays 0 to 5, 30 to 34, 40 and 62 to 64; a gate that is wrong only at
+  other delays is not seen.
+- The hold margin of +12.7 ps is left to the chip's flat timing to
+  confirm; no top exists here to measure it.
+
+### Release 1.3 of the grade (superseded by release 1.4)
+
+This section keeps the record of release 1.3, whose figures come from runs
+66 to 68 on commit 975b9b5. A checkout of that commit rebuilds it (run 70).
+
+The grade was built from the RTL of `rtl/` by `make GRADE=1200 final` in
 `build/txps_1200`, with the release floorplan and flow settings and the
 changes of `flow/config_1200.mk` and `flow/grade.mk`, and is configured for
 sign-off in `signoff/txps_1200.toml` with its locked limits
@@ -292,12 +393,14 @@ fixed in `flow/config.mk` (die 223.56 x 111.78 um, core 214.92 x 103.14 um,
 die_area_um2 24,990 in the sign-off placement figures). The RTL changed in
 commit 3e5fc60, for the review findings R12 and R14 (`doc/design_review.rst`),
 in commits 706c604 and 871795f for release 1.1, in commit e0b5534 for
-release 1.2, and in commit 914967c for the 1.2 GHz grade (the reset bypass
-in kept cells, called for by the `rst_n` class of run 56).
-`release/rtl_1_1.diff`, `release/rtl_1_2.diff` and `release/rtl_1_3.diff`
-(written by `make release-diff`) hold the three changes, and the flow takes
-them out again to rebuild the release 1.2 reference netlist and releases
-1.0 and 1.1, the starts of the two ECOs. A later RTL change needs a reason
+release 1.2, in commit 914967c for the 1.2 GHz grade (the reset bypass
+in kept cells, called for by the `rst_n` class of run 56), and in commit
+7a275a6 for release 1.4 of the grade (the memories' clock gates, called for
+by the power split of run 70). `release/rtl_1_1.diff` to
+`release/rtl_1_4.diff` (written by `make release-diff`) hold the four
+changes, and the flow takes them out again to rebuild the release 1.2
+reference netlist and releases 1.0 and 1.1, the starts of the two ECOs.
+The 1.0 GHz level's design file names the release 1.2 RTL so rebuilt. A later RTL change needs a reason
 from a report, a review finding, a failing test or a release, named in its
 commit, and a new `make release-diff`.
 
@@ -314,6 +417,12 @@ commit, and a new `make release-diff`.
   the bench, not proved. Two survivors shorten the crossing's hold-off
   after `hresetn` from seven cycles to five or three, so the hold-off has
   margin that no test shows.
+- On the grade's RTL of release 1.4 the default draw's mutant 9 (run 89)
+  inverts the test enable of tap store 1's clock gate, so the store is
+  clocked in every cycle and no pin changes. The locked bench cannot catch
+  it; the gating check, run on a copy of the RTL with that change, fails
+  (run record 20, section 8). Any mutant that holds a memory's gate open is
+  of this kind.
 - The bench sees only the pins. A transfer that the clk side completed just
   before `rst_n` is checked only through its OKAY outcome, and a swap
   request in the very cycle of a load start cannot be told from one during
@@ -423,8 +532,9 @@ on it, the abutment check, and the failing cases of all of them. On a third
 share of the cores it runs, for the 1.2 GHz grade, `lock`, `design` and
 `bench` at 0.833 ns, the flow through placement with the floorplan and scan
 check, `--early` on the placed DEF, the equivalence of the placed netlist,
-and the chained-copies bench at both periods with its failing case. The
-lock of both levels is checked there. `.ci/run` splits the cores by
+the chained-copies bench at both periods with its failing case, and the
+gating check with its failing case. The lock of both levels is checked
+there. `.ci/run` splits the cores by
 `nproc`. Its last runs are listed in the run record of each release; on
 the release 1.3 commit it passed 16 of 16 targets in 14 minutes (run
 record 19, section 9).
@@ -435,7 +545,8 @@ simulation, and the frozen comparison of release 1.2), `check-patch-drc`,
 the views and their checks, the hand-off SDC, the LEF comparison and the
 neighbour timing. `make signoff` builds both final layouts from a clean
 checkout, side by side, runs the whole sign-off of each under the release
-bars, one after the other, and then each level's own checks. `make record`
+bars, side by side too, and then each level's own checks, one level after
+the other, since their bench targets share a build folder. `make record`
 (with `GRADE=1200` for the grade) runs one level's whole sign-off and
 writes its figures to `runs/signoff.csv`, which a release run is held to.
 
@@ -472,6 +583,8 @@ Other targets:
 | `make GRADE=1200 figure-grade` | the grade's picture above |
 | `make GRADE=1200 report-classes CLASS_STAGE=place`, `cts`, `groute` or `final` | setup and hold by path class, slack histogram, worst paths and SLVT cells of the grade (or, without GRADE, of the 1.0 GHz build) |
 | `make GRADE=1200 early`, `equivalence`, `check-floorplan`, `signoff-function` | the grade's early sign-off, equivalence, floorplan check and function checks |
+| `make GRADE=1200 check-gating`, `check-gating-bad` | the memories' clock edges on the bench's workload and bulk-delay runs, and the failing case with the second file's gate forced open |
+| `make GRADE=1200 power-probe POWER_DELAY=64`, `power-probes`, `power-split`, `power-groups-bad` | power and drop at TT with the probe bench's stream at a bulk delay, the split by group of any power run, and its failing inputs |
 
 Each stage reruns only when the content of its inputs changes. `build/` may
 be a link to a cache folder, and is never committed.
@@ -489,15 +602,15 @@ listed. Only a SIGNOFF PASS of the whole run signs the design off.
 | Folder | Contents |
 |---|---|
 | `rtl/` | SystemVerilog RTL, one module per file |
-| `tb/` | self-checking testbench, chained-copies testbench, the macros' simulation models |
+| `tb/` | self-checking testbench, chained-copies testbench, the macros' simulation models, the gating monitor and the power probe bench |
 | `model/` | bit-exact Python reference model |
 | `tests/` | model vectors, bad inputs of the own checks, scan and reset testbenches |
 | `constraints/` | SDC for the func and shift modes and for the flow |
 | `flow/` | flow settings and hook scripts (floorplan, pins, grid, scan, clock tree), the release 1.1 ECO stage, the release 1.2 fix's plan and routing, the grade's settings and its repair after routing |
-| `release/` | the RTL differences of releases 1.1 and 1.2 and of the grade's RTL from release 1.2, and the release 1.1 frozen check's exceptions |
+| `release/` | the RTL differences of releases 1.1 to 1.4, and the release 1.1 frozen check's exceptions |
 | `scripts/` | the own checks, the release 1.1 patch and exception list, the release 1.2 patch, splice and pictures |
 | `tools/` | everything that names a specific tool |
-| `signoff/` | sign-off configuration and locked limits of both grades |
-| `designs/` | the design file of the 1.2 GHz grade |
+| `signoff/` | sign-off configuration and locked limits of both grades, the power probe's configuration, and the pending list of the project's own targets |
+| `designs/` | the design files of the 1.2 GHz grade and of its power probe |
 | `doc/` | specification, interface definition, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
