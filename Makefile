@@ -116,11 +116,13 @@ endef
 
 # Written afresh on every call and compared by content, like every input.
 # Each call works in a folder of its own, since several make calls may run
-# side by side.
+# side by side, and a changed file is renamed into place, so that two calls
+# that write it at once cannot collide.
 # $(call keep_rtl,WORK FOLDER,RELEASE FOLDER)
 define keep_rtl
 	for file in $(notdir $(RTL_RELEASE)); do \
-	  cmp -s $(1)/$$file $(2)/$$file || cp $(1)/$$file $(2)/$$file || exit 1; \
+	  cmp -s $(1)/$$file $(2)/$$file || \
+	  { cp $(1)/$$file $(2)/$$file.$$$$ && mv -f $(2)/$$file.$$$$ $(2)/$$file; } || exit 1; \
 	done
 endef
 
