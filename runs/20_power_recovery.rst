@@ -313,3 +313,37 @@ and 115), listed in the README.
 - The gating check runs on RTL only; the delays that the bench's run
   does not visit are not checked.
 - Hold at FF of +12.7 ps is not checked in flat timing of a chip.
+
+10 Release run (run 90)
+=======================
+
+Run 90 is ``make signoff`` in a clean checkout of the release commit
+acae641, with an empty build folder. It built both final layouts side by
+side in 17 minutes: the grade's DEF, netlist and SPEF equal run 88's, and
+the 1.0 GHz level's start, release 1.1 and final DEF, netlist and SPEF
+equal those built from 975b9b5 (release 1.2's, run 69). The two sign-offs
+under ``--release`` then ran side by side, on seven cores each, 8.6 GB at
+most:
+
+.. code-block:: text
+
+   SIGNOFF PASS txps_1200: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS txps: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+The grade's ``record`` check passed 19 of 19 items against run 89, and the
+1.0 GHz level's 19 of 19 against its recorded figures of release 1.2, with
+``frozen`` 20 of 20. Each level's own
+checks, views and their checks followed and passed, for the grade also
+``check-lef-identity``, ``chain-periods``, ``check-gating``, its bad case,
+and the power probe at delay 64 (79.24 mW, drop 1.72% and 1.07%). The
+command ended with exit 0 after 75 minutes. Its figures equal those of
+runs 88 and 89.
+
+CI (``.ci/run``) from a clean clone of acae641 with an empty HOME passed 15
+of 16 targets in 12.7 minutes. The 1.0 GHz level's function checks now
+read the release 1.2 RTL that ``make start-rtl`` writes, and the flow
+beside them ran ``start-rtl`` at the same time, so that one copy collided
+with the other's (``cp: cannot create regular file ... File exists``).
+Commit 78c01df copies each changed file under a name of its own and renames
+it into place. On that commit CI passed 16 of 16 targets in 11.3 minutes,
+the grade's gating check and its bad case among them.

@@ -88,3 +88,4 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 87,20_power_recovery.rst,final,32,52244,func,28.5,0.0,717.5,0.0,13.6,-,0,-,46.49,run 86 with recovery margin 15 ps and hold margin 14 ps after routing: probe 79.24 mW at delay 64; sign-off +44.3 / +12.7 ps
 88,20_power_recovery.rst,final,32,52244,func,28.5,0.0,717.5,0.0,13.6,-,0,-,46.49,make GRADE=1200 final from the committed settings: DEF and netlist equal to run 87; every own check and view check passes
 89,20_power_recovery.rst,signoff,32,52240,func,44.3,0.0,-,-,12.7,-,0,-,46.49,whole sign-off of run 88 with --record: SIGNOFF PASS (28 passed); 66.05 mW; drop 0.63 / 0.64%
+90,20_power_recovery.rst,signoff,32,52240,func,44.3,0.0,-,-,12.7,-,0,-,46.49,make signoff in a clean checkout of release commit acae641: both finals rebuilt equal to runs 88 and 51; --release SIGNOFF PASS for txps_1200 (29 with record) and txps (30); every own check; gating check; probe 79.24 mW at delay 64; 75 min

@@ -36,11 +36,20 @@ holds copies of one level only.
 | 1.1 | `txps` | b95a9ad | run 37 | `runs/15_release_1_1.rst` | `make eco-final` (`build/txps/eco/final`) |
 | 1.2 | `txps` | 0f480b3 | run 51 | `runs/16_release_1_2.rst` | `make final` (`build/txps/final`), from this commit too |
 | 1.3 | `txps_1200` | 975b9b5 | run 68 (release), run 67 (record) | `runs/19_grade_closure.rst` | `make GRADE=1200 final` in a checkout of 975b9b5 (run 70) |
-| 1.4 | `txps_1200` | this commit | run 89 (record) | `runs/20_power_recovery.rst` | `make GRADE=1200 final` (`build/txps_1200/final`) |
+| 1.4 | `txps_1200` | acae641 | run 90 (release), run 89 (record) | `runs/20_power_recovery.rst` | `make GRADE=1200 final` (`build/txps_1200/final`) |
 
-The grade's figures below come from the layout of run 88, built by `make
-GRADE=1200 final` from the committed files, and its whole sign-off, run 89
-(`make GRADE=1200 record`). The 1.0 GHz level's figures are those of
+The release commit of release 1.4 is **acae641**. The grade's figures
+below come from the layout of run 88, built by `make GRADE=1200 final` from
+the committed files, and its whole sign-off, run 89 (`make GRADE=1200
+record`). `make signoff` in a clean checkout of acae641 with an empty build
+folder rebuilt both levels' layouts, equal to run 88's and to release 1.2's (run 69),
+signed off both under `--release` side by side (**SIGNOFF PASS**, 29
+passed for the grade and 30 for the 1.0 GHz level), ran every own check,
+view and view check, the gating check and the power probe at delay 64
+with the same figures, and ended with exit 0 after 75 minutes (run 90,
+run record 20, section 10). After acae641, commit 78c01df makes the
+writing of the release RTL safe for make calls side by side, which CI
+needed; the later commits change documents only. The 1.0 GHz level's figures are those of
 release 1.2 (runs 50 and 51): its start, release 1.1 and final DEF,
 netlist and SPEF built from this commit equal those built from 975b9b5,
 which run 69 found equal to release 1.2's own.
@@ -535,9 +544,12 @@ check, `--early` on the placed DEF, the equivalence of the placed netlist,
 the chained-copies bench at both periods with its failing case, and the
 gating check with its failing case. The lock of both levels is checked
 there. `.ci/run` splits the cores by
-`nproc`. Its last runs are listed in the run record of each release; on
-the release 1.3 commit it passed 16 of 16 targets in 14 minutes (run
-record 19, section 9).
+`nproc`. Its last runs are listed in the run record of each release. On the release
+1.4 commit acae641 it passed 15 of 16 targets: the 1.0 GHz level's
+function checks and the flow beside them wrote the release 1.2 RTL at once
+and collided. Commit 78c01df renames each file into place, and on it CI
+passed 16 of 16 targets in 11 minutes from a clean clone with an empty
+HOME (run record 20, section 10).
 
 CI leaves to `make signoff` the grade's flow after placement and the whole
 sign-off of both levels (timing, drop, DRC, LVS, equivalence, gate
