@@ -209,6 +209,11 @@ FLOW_SETTINGS := $(strip $(FLOW_DONT_USE) $(GRADE_SETTINGS))
 FLOW_WORK     := $(CURDIR)/$(BUILD)/orfs
 RESULTS       := $(FLOW_WORK)/results/asap7/txps/base
 REPORTS       := $(FLOW_WORK)/reports/asap7/txps/base
+# FLOW_SCRATCH=drop empties the results folder of databases, layouts,
+# DEF and parasitics once a stage has copied out what it keeps, since each
+# stage copies its inputs in again. CI sets it.
+FLOW_SCRATCH  ?= keep
+drop_scratch   = $(if $(filter drop,$(FLOW_SCRATCH)),rm -f $(addprefix $(1)/,*.odb *.gds *.def *.spef route.guide),@true)
 FLOW          := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
                  NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/txps.v \
@@ -242,6 +247,7 @@ $(FLOORPLAN_DIR)/txps.def: $(STAMPS)/floorplan.sha
 	cp $(RESULTS)/2_floorplan.odb $(FLOORPLAN_DIR)/txps.odb
 	$(call export_stage,$(RESULTS)/2_1_floorplan.odb,$(FLOORPLAN_DIR)/swapped.def)
 	$(call export_stage,$(RESULTS)/2_floorplan.odb,$@)
+	$(call drop_scratch,$(RESULTS))
 
 PLACE_DIR   := $(BUILD)/place
 PLACE_HOOKS := $(sort flow/config.mk $(FLOW_CONFIG)) $(GRADE_PLACE_HOOKS) flow/scan_rules.tcl flow/scan_stitch.tcl flow/report_place.tcl
@@ -263,6 +269,7 @@ $(PLACE_DIR)/txps.def: $(STAMPS)/place.sha
 	$(call report_place,txps_func.sdc,func)
 	$(call export_stage,$(RESULTS)/3_3_place_gp.odb,$(PLACE_DIR)/global.def)
 	$(call export_stage,$(RESULTS)/3_place.odb,$@,$(PLACE_DIR)/txps.v)
+	$(call drop_scratch,$(RESULTS))
 	@head -4 $(PLACE_DIR)/timing_flow.txt $(PLACE_DIR)/timing_func.txt
 
 # Times a stage database with one SDC of the results folder, from placement
@@ -295,6 +302,7 @@ $(CTS_DIR)/txps.def: $(STAMPS)/cts.sha
 	$(call report_stage,4_cts.odb,4_cts.sdc,placement,$(CTS_DIR)/timing_flow)
 	$(call report_stage,4_cts.odb,txps_func.sdc,placement,$(CTS_DIR)/timing_func)
 	$(call export_stage,$(RESULTS)/4_cts.odb,$@)
+	$(call drop_scratch,$(RESULTS))
 	@cat $(CTS_DIR)/timing_flow.txt $(CTS_DIR)/timing_func.txt
 
 ROUTE_DIR   := $(BUILD)/route
@@ -323,6 +331,7 @@ $(ROUTE_DIR)/txps.def: $(STAMPS)/route.sha
 	cp $(REPORTS)/5_route_drc.rpt $(ROUTE_DIR)/drc.rpt
 	$(call export_stage,$(RESULTS)/5_1_grt.odb,$(ROUTE_DIR)/global.def)
 	$(call export_stage,$(RESULTS)/5_route.odb,$@)
+	$(call drop_scratch,$(RESULTS))
 	@cat $(ROUTE_DIR)/timing_global.txt
 
 # The release 1.0 layout, which the release 1.1 ECO starts from
@@ -353,6 +362,7 @@ $(START_DIR)/txps.gds: $(STAMPS)/start.sha
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture_routed.tcl > $(START_DIR)/final.png.log 2>&1
 	cp $(PLACE_DIR)/scan_chains.txt $(START_DIR)/
 	cp $(RESULTS)/6_final.gds $@
+	$(call drop_scratch,$(RESULTS))
 	@cat $(START_DIR)/timing_flow.txt $(START_DIR)/timing_func.txt
 
 # Global routing alone, on which settings are judged before any detailed
@@ -371,6 +381,7 @@ $(GROUTE_DIR)/txps.odb: $(STAMPS)/route.sha
 	cp constraints/txps_func.sdc $(RESULTS)/txps_func.sdc
 	$(call report_stage,5_1_grt.odb,5_1_grt.sdc,global_routing,$(GROUTE_DIR)/timing_global)
 	cp $(RESULTS)/5_1_grt.odb $@
+	$(call drop_scratch,$(RESULTS))
 	@cat $(GROUTE_DIR)/timing_global.txt
 
 # Slack by path class from the functional constraints: at placement with
@@ -484,19 +495,30 @@ FUNCTION_CHECKS := $(if $(filter 1200,$(GRADE)),lock$(comma)design$(comma)bench,
 signoff-function: $(if $(filter 1000,$(GRADE)),start-rtl)
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/function -j $(THREADS)
 
-# $(call ci_run,TARGETS,LOG): each target in turn, counting the failures
+# CI keeps its build folder small, since a CI host's disk can hold only a
+# few gigabytes: the results folders of the layout tool keep no databases
+# once a stage has copied out its own (FLOW_SCRATCH, above), and the
+# simulator's compiled images (1.4 GB for the column) are dropped after
+# each target, from the folders of that target's own stream.
+CI_CACHES_FLOW  := build/checks
+CI_CACHES_GRADE := build/bench2 build/txps_1200
+ci_drop_caches   = for root in $(1); do test -d $$root && find $$root -type d -name cache -prune -exec rm -rf {} +; done; true
+
+# $(call ci_run,TARGETS,LOG,CACHE FOLDERS): each target in turn, counting
+# the failures
 define ci_run
 	passed=0; failed=0; \
 	for target in $(1); do \
 	  if $(MAKE) --no-print-directory $$target >> $(2) 2>&1; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$target failed" >> $(2); fi; \
+	  $(call ci_drop_caches,$(3)); \
 	done; echo "$$passed passed, $$failed failed" >> $(2); test $$failed -eq 0
 endef
 
 ci-grade:
 	@mkdir -p $(BUILD)
 	@rm -f $(BUILD)/ci_grade.log
-	@$(call ci_run,$(CI_GRADE_TARGETS),$(BUILD)/ci_grade.log)
+	@$(call ci_run,$(CI_GRADE_TARGETS),$(BUILD)/ci_grade.log,$(CI_CACHES_GRADE))
 
 # Both levels: the final layouts are built side by side, each on cores of
 # its own at the thread count and on the cores that made its figures. The
@@ -552,8 +574,10 @@ signoff-level: signoff-release
 record: final
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --record --out build/signoff/record_$(LEVEL) -j $(THREADS)
 
+ci: export FLOW_SCRATCH = drop
 ci:
 	@mkdir -p $(BUILD) build/txps_1200
+	@echo "ci: disk at the start"; df -h . | tail -1
 	@( $(MAKE) --no-print-directory signoff-function CPUS=$(CI_FUNCTION_CPUS) THREADS=4 > $(BUILD)/ci_function.log 2>&1; \
 	   echo $$? > $(BUILD)/ci_function.status ) & \
 	( $(MAKE) --no-print-directory ci-grade GRADE=1200 CPUS=$(CI_GRADE_CPUS) BENCH_CPUS=$(CI_GRADE_CPUS) GATING_CPUS=$(CI_GRADE_CPUS) \
@@ -563,6 +587,7 @@ ci:
 	for target in $(CI_TARGETS); do \
 	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
+	  $(call ci_drop_caches,$(CI_CACHES_FLOW)); \
 	done; \
 	wait; cat $(BUILD)/ci_function.log; \
 	if [ "$$(cat $(BUILD)/ci_function.status)" = 0 ]; then passed=$$((passed + 1)); \
@@ -570,6 +595,7 @@ ci:
 	echo "ci: 1.2 GHz grade"; cat build/txps_1200/ci_grade.out build/txps_1200/ci_grade.log; \
 	if [ "$$(cat build/txps_1200/ci_grade.status)" = 0 ]; then passed=$$((passed + 1)); \
 	else failed=$$((failed + 1)); echo "ci: ci-grade failed"; fi; \
+	echo "ci: disk at the end, build folder $$(du -sh build/ | cut -f1)"; df -h . | tail -1; \
 	echo "$$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 

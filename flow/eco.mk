@@ -68,6 +68,7 @@ $(ECO_ROUTE_DIR)/txps.odb: $(STAMPS)/eco_route.sha
 	    { tail -20 $(ECO_ROUTE_DIR)/eco.log; exit 1; }
 	cp $(ECO_RESULTS)/5_route.odb $@
 	grep -E 'FLW-09(69|75|76)' $(ECO_ROUTE_DIR)/eco.log
+	$(call drop_scratch,$(ECO_RESULTS))
 
 # -----------------------------------------------------------------------------
 # Release 1.1 layout
@@ -102,6 +103,7 @@ $(ECO_FINAL_DIR)/txps.gds: $(STAMPS)/eco_final.sha
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture_routed.tcl > $(ECO_FINAL_DIR)/final.png.log 2>&1
 	python3 scripts/frozen_list.py $(ECO_FINAL_DIR)/changes.txt --check release/frozen_1_1.toml
 	cp $(ECO_RESULTS)/6_final.gds $@
+	$(call drop_scratch,$(ECO_RESULTS))
 	@cat $(ECO_FINAL_DIR)/timing_flow.txt $(ECO_FINAL_DIR)/timing_func.txt
 
 # The release 1.1 sign-off comparison's exceptions name the removed cells,

@@ -43,6 +43,7 @@ $(REPAIR_DIR)/txps.odb: $(STAMPS)/route_repair.sha
 	cp $(RESULTS)/5_route.odb $@
 	cp $(ROUTE_DIR)/txps.sdc $(REPAIR_DIR)/txps.sdc
 	grep -E 'FLW-099[0-3]' $(REPAIR_DIR)/repair.log
+	$(call drop_scratch,$(RESULTS))
 
 # -----------------------------------------------------------------------------
 # Final layout
@@ -70,4 +71,5 @@ $(FINAL_DIR)/txps.gds: $(STAMPS)/final.sha
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DIR)/txps.def PICTURE_PNG=$(FINAL_DIR)/final.png \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture_routed.tcl > $(FINAL_DIR)/final.png.log 2>&1
 	cp $(RESULTS)/6_final.gds $@
+	$(call drop_scratch,$(RESULTS))
 	@cat $(FINAL_DIR)/timing_flow.txt $(FINAL_DIR)/timing_func.txt

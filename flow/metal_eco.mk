@@ -113,4 +113,5 @@ $(FINAL_DIR)/txps.gds: $(STAMPS)/final.sha
 	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(FINAL_DIR)/txps.def PICTURE_PNG=$(FINAL_DIR)/final.png \
 	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture_routed.tcl > $(FINAL_DIR)/final.png.log 2>&1
 	cp $(FIX_RESULTS)/6_final.gds $@
+	$(call drop_scratch,$(FIX_RESULTS))
 	@cat $(FINAL_DIR)/timing_flow.txt $(FINAL_DIR)/timing_func.txt
