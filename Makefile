@@ -212,8 +212,11 @@ REPORTS       := $(FLOW_WORK)/reports/asap7/txps/base
 # FLOW_SCRATCH=drop empties the results folder of databases, layouts,
 # DEF and parasitics once a stage has copied out what it keeps, since each
 # stage copies its inputs in again. CI sets it.
+# drop_files does the same for other intermediate files that no later step
+# reads.
 FLOW_SCRATCH  ?= keep
-drop_scratch   = $(if $(filter drop,$(FLOW_SCRATCH)),rm -f $(addprefix $(1)/,*.odb *.gds *.def *.spef route.guide),@true)
+drop_files     = $(if $(filter drop,$(FLOW_SCRATCH)),rm -f $(1),@true)
+drop_scratch   = $(call drop_files,$(addprefix $(1)/,*.odb *.gds *.def *.spef route.guide))
 FLOW          := $(PIN) $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) WORK_HOME=$(FLOW_WORK) \
                  NUM_CORES=$(THREADS) SYNTH_NETLIST_FILES=$(CURDIR)/$(SYNTH_DIR)/txps.v \

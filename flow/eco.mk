@@ -69,6 +69,7 @@ $(ECO_ROUTE_DIR)/txps.odb: $(STAMPS)/eco_route.sha
 	cp $(ECO_RESULTS)/5_route.odb $@
 	grep -E 'FLW-09(69|75|76)' $(ECO_ROUTE_DIR)/eco.log
 	$(call drop_scratch,$(ECO_RESULTS))
+	$(call drop_files,$(ECO_ROUTE_DIR)/patch.spef)
 
 # -----------------------------------------------------------------------------
 # Release 1.1 layout

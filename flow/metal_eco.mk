@@ -68,6 +68,7 @@ $(FIX_ROUTE_DIR)/txps.odb: $(STAMPS)/metal_eco.sha
 	    { tail -20 $(FIX_ROUTE_DIR)/check.log; exit 1; }
 	python3 scripts/metal_eco.py check --log $(FIX_ROUTE_DIR)/check.log --changed $(FIX_ROUTE_DIR)/changed.txt \
 	    --report $(FIX_ROUTE_DIR)/check.txt
+	$(call drop_files,$(addprefix $(FIX_ROUTE_DIR)/,patched.def scratch.def routed.def))
 	@cat $(FIX_ROUTE_DIR)/patch.txt $(FIX_ROUTE_DIR)/splice.txt
 
 # The same plan with M3 held must fail, since the cut and the new wire need M3
@@ -75,6 +76,7 @@ metal-eco-bad: $(ECO_FINAL_DIR)/txps.gds
 	mkdir -p $(FIX_DIR)
 	sed 's/^may_change = .*/may_change = ["M1", "V1", "M2", "V2"]/' flow/metal_eco.toml > $(FIX_DIR)/plan_m3_held.toml
 	! $(MAKE) --no-print-directory metal-eco-plan PLAN=$(FIX_DIR)/plan_m3_held.toml PLAN_DIR=$(FIX_DIR)/bad
+	$(call drop_files,$(FIX_DIR)/bad/*.def)
 	@echo "metal-eco-bad: PASS, the plan with M3 held failed"
 
 metal-eco-plan:
