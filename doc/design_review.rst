@@ -380,10 +380,10 @@ test or run that covers them.
 |     |          | about 207 mW.                      |                                |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
 | P3  | medium   | A gating check at delay 0 cannot   | The gating check also reads    | ``make GRADE=1200               |
-|     |          | see a wrong gate on the second     | the bulk-delay run and holds   | check-gating`` and its bad case |
-|     |          | file. Enabled on any delay other   | each file's clock to the       | ``check-gating-bad``, which     |
-|     |          | than 0 instead of 32 or more, it   | delays that use it.            | must fail                       |
-|     |          | takes every edge at delays 1 to    |                                |                                 |
+|     |          | see a wrong gate on the second     | the bulk-delay run and a sweep | check-gating`` and its bad case |
+|     |          | file. Enabled on any delay other   | of every delay, and holds each | ``check-gating-bad``, which     |
+|     |          | than 0 instead of 32 or more, it   | file's clock to the delays     | must fail                       |
+|     |          | takes every edge at delays 1 to    | that use it.                   |                                 |
 |     |          | 31, and no pin changes.            |                                |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
 
@@ -473,5 +473,7 @@ fault was found that only the cases of R34 or R37 catch, since ``rst_n``
 clears CLIP in any case and 0x1014 never reaches the clk side.
 
 The gating check of P3 reads the activity of RTL simulation, not of the
-final netlist. Its bulk-delay run visits delays 0 to 5, 30 to 34, 40 and 62
-to 64, so each band of the specification, section 2.4, is met at its edges.
+final netlist. The bench's bulk-delay run visits delays 0 to 5, 30 to 34,
+40 and 62 to 64, so each band of the specification, section 2.4, is met at
+its edges; the sweep of the power probe bench visits every delay from 0 to
+64, and its bad case is found at delay 10 among the others.

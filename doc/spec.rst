@@ -908,17 +908,22 @@ the README's power table and in run record 20.
 
 A gate stuck open changes no pin, so the testbench cannot see it. The
 gating check (``make GRADE=1200 check-gating``) binds a monitor into the
-design and checks the simulated clock activity of two bench runs, with the
-rules below.
+design and checks the simulated clock activity of two bench runs and of a
+sweep of every delay, with the rules below.
 
-=============================  ====================  ============================================
-Memory                         Run                   Clock pin may rise only
-=============================  ====================  ============================================
-Each tap store                 workload              in cycles in which the store is enabled
-First bulk-delay file          bulk delay            at delays 1 to 64
-Second file, relay register    bulk delay            at delays 32 to 64
-=============================  ====================  ============================================
+=============================  ============================  ============================================
+Memory                         Run                           Clock pin may rise only
+=============================  ============================  ============================================
+Each tap store                 workload, bulk delay, sweep   in cycles in which the store is enabled
+First bulk-delay file          bulk delay, sweep             at delays 1 to 64
+Second file, relay register    bulk delay, sweep             at delays 32 to 64
+=============================  ============================  ============================================
 
-The bulk-delay run visits delays 0 to 5, 30 to 34, 40 and 62 to 64. Its bad
-case (``make GRADE=1200 check-gating-bad``) forces the second file's gate
-open at delays 1 to 31, and the check must fail on it.
+The bench's bulk-delay run visits delays 0 to 5, 30 to 34, 40 and 62 to 64.
+The sweep, a run of the power probe bench, streams at each delay from 0 to
+64 in turn, each from a reset, and checks every sample against its
+reference filter; there each file's clock pins must also rise at every
+delay that uses the file. The bad case (``make GRADE=1200
+check-gating-bad``) forces the second file's gate open at delays 1 to 31 in
+the bulk-delay run and in the sweep, and the check must fail on both, on
+the sweep with a finding at delay 10.

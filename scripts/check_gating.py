@@ -4,7 +4,8 @@
 # =============================================================================
 
 # Reads the logs of the bench runs with tb/gating/txps_gating_monitor.sv
-# bound in. Each finding is printed as "FAIL [KIND] WHAT: ..." with KIND
+# bound in: the locked bench's workload and bulk-delay runs, and the power
+# probe bench's sweep of every delay from 0 to 64. Each finding is printed as "FAIL [KIND] WHAT: ..." with KIND
 #   run        the log can't be judged (missing, simulator error, no lines)
 #   forbidden  a clock edge where the gate must be shut
 #   share      a store clocked in too many cycles
@@ -19,6 +20,7 @@ import traceback
 from pathlib import Path
 
 BULK_DELAYS = [0, 1, 2, 3, 4, 5, 30, 31, 32, 33, 34, 62, 63, 64]
+SWEEP_DELAYS = list(range(0, 65))
 FIRST_ALLOWED = range(1, 65)
 SECOND_ALLOWED = range(32, 65)
 PERIOD_SLACK_PS = 4
@@ -170,9 +172,10 @@ def check_stores(name, monitor, busy, share, verdict):
 # Bulk delay
 # -----------------------------------------------------------------------------
 
-def check_bulk(name, monitor, required, verdict):
+def check_bulk(name, monitor, required, each, verdict):
     """File edges only at the delays that use the file; with required, the
-    delays that must be visited."""
+    delays that must be visited; with each, every clock clocked at every
+    visited delay that allows it."""
     keys = ["clk"] + [clock for clock, _, _ in BULK_CLOCKS]
     rows = {}
     for line in monitor:
@@ -221,6 +224,11 @@ def check_bulk(name, monitor, required, verdict):
         total = sum(counts[clock] for delay, counts in rows.items() if delay != "x" and delay in allowed)
         if total == 0:
             verdict.fail("vacuous", file, f"no {clock} edge at any allowed delay")
+        if not each:
+            continue
+        idle = [delay for delay in required if delay in allowed and rows.get(delay, {}).get(clock, 0) == 0]
+        if idle:
+            verdict.fail("vacuous", file, f"no {clock} edge at delays {', '.join(map(str, idle))}")
 
 
 # -----------------------------------------------------------------------------
@@ -231,6 +239,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--workload", help="log of the +test=workload run")
     parser.add_argument("--bulk", help="log of the +test=bulk_delay run")
+    parser.add_argument("--sweep", help="log of the probe bench's +test=sweep run")
     parser.add_argument("--bad", action="store_true", help="the runs are bad cases (+gating_bad)")
     parser.add_argument("--period-ns", type=float, default=0.833)
     parser.add_argument("--store-share", type=float, default=0.1,
@@ -238,13 +247,13 @@ def main():
     parser.add_argument("--delays", default=",".join(map(str, BULK_DELAYS)),
                         help="delays the bulk-delay run must visit")
     arguments = parser.parse_args()
-    if not arguments.workload and not arguments.bulk:
+    if not arguments.workload and not arguments.bulk and not arguments.sweep:
         print("check_gating: ERROR, no log given")
         return 2
 
     verdict = Verdict()
     required = [int(value) for value in arguments.delays.split(",")]
-    for path, test in ((arguments.workload, "workload"), (arguments.bulk, "bulk_delay")):
+    for path, test in ((arguments.workload, "workload"), (arguments.bulk, "bulk_delay"), (arguments.sweep, "sweep")):
         if not path:
             continue
         monitor = read_log(path, test, arguments.bad, verdict)
@@ -253,7 +262,8 @@ def main():
         name = f"{test} run"
         check_period(name, monitor, arguments.period_ns, verdict)
         check_stores(name, monitor, test == "workload", arguments.store_share, verdict)
-        check_bulk(name, monitor, required if test == "bulk_delay" else None, verdict)
+        delays = {"bulk_delay": required, "sweep": SWEEP_DELAYS}.get(test)
+        check_bulk(name, monitor, delays, test == "sweep", verdict)
 
     if verdict.findings:
         print(f"GATING FAIL ({verdict.findings} findings)")

@@ -2,6 +2,10 @@
 // txps_power_tb.sv: sustained stream at a chosen bulk delay
 // =============================================================================
 
+// +test=power (the default) streams at the delay of +delay for the power
+// probe; +test=sweep streams a short while at each delay from 0 to 64 for
+// the gating check.
+
 `timescale 1ns / 1ps
 
 module txps_power_tb;
@@ -33,6 +37,8 @@ module txps_power_tb;
   localparam int          POLL_CYCLES    = 1000;
   localparam int          TRANSFER_HCLK  = 120;
   localparam int          WATCHDOG_NS    = 30000;
+  localparam int          SWEEP_CYCLES   = 128;
+  localparam int          SWEEP_STEP_NS  = 5000;
   localparam int          HCLK_HIGH_PS   = 1000;
   localparam int          HCLK_LOW_PS    = 1002;
   localparam int          HCLK_START_PS  = 1001;
@@ -399,7 +405,7 @@ module txps_power_tb;
   // Power run
   // ---------------------------------------------------------------------------
 
-  task automatic test_power();
+  task automatic test_power(int measure_cycles);
     logic [31:0] value;
     longint      start;
     longint      next_poll;
@@ -408,6 +414,13 @@ module txps_power_tb;
     history_real = '{default: 0};
     history_imag = '{default: 0};
     last_samples = '0;
+    first_input = -1;
+    first_output = -1;
+    output_cycles = 0;
+    nonzero_cycles = 0;
+    changed_cycles = 0;
+    model_clips = 0;
+    stream_cycles = 0;
 
     reset_both();
     wait_ready();
@@ -431,9 +444,9 @@ module txps_power_tb;
     // Software polls STATUS now and then, as it would in a column
     start = cycle;
     next_poll = start + POLL_CYCLES;
-    while (cycle < start + MEASURE_CYCLES) begin
+    while (cycle < start + measure_cycles) begin
       @(negedge clk);
-      if (cycle >= next_poll && cycle + POLL_CYCLES / 4 < start + MEASURE_CYCLES) begin
+      if (cycle >= next_poll && cycle + POLL_CYCLES / 4 < start + measure_cycles) begin
         check_register(STATUS_ADDR, status_word(1'b0, 1'b0, 1'b0, STAMP, 6'(VERSION)),
                        "STATUS in the stream");
         next_poll += POLL_CYCLES;
@@ -460,6 +473,25 @@ module txps_power_tb;
     $display("txps_power_tb: delay %0d, latency %0d cycles, %0d symbol cycles, %0d sample cycles, %0d not zero, %0d changed, %0d clipped",
              delay, first_output - first_input, stream_cycles, output_cycles, nonzero_cycles, changed_cycles,
              model_clips);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sweep of every delay
+  // ---------------------------------------------------------------------------
+
+  // The stream of the power run at each delay from 0 to 64 in turn, each
+  // from a reset of both domains, so that the gating check (tb/gating.mk)
+  // sees the bulk-delay files' clocks at every delay.
+  task automatic test_sweep();
+    for (int value = 0; value <= MAX_DELAY; value++) begin
+      if (value > 0) begin
+        @(negedge clk);
+        rst_n = 1'b0;
+        hreset_release = 1'b0;
+      end
+      delay = value;
+      test_power(SWEEP_CYCLES);
+    end
   endtask
 
   // ---------------------------------------------------------------------------
@@ -495,7 +527,7 @@ module txps_power_tb;
       end
 
       begin
-        #(WATCHDOG_NS * 1.0);
+        #((test_name == "sweep" ? SWEEP_STEP_NS * (MAX_DELAY + 1) : WATCHDOG_NS) * 1.0);
         fail("watchdog expired");
         $display("BENCH FAIL");
         $finish;
@@ -503,7 +535,8 @@ module txps_power_tb;
     join_none
 
     if (delay < 0 || delay > MAX_DELAY) fail($sformatf("+delay=%0d is outside 0 to %0d", delay, MAX_DELAY));
-    else if (test_name == "power") test_power();
+    else if (test_name == "power") test_power(MEASURE_CYCLES);
+    else if (test_name == "sweep") test_sweep();
     else fail($sformatf("unknown test %s", test_name));
 
     $display("txps_power_tb: %s, %0d errors", test_name, errors);
