@@ -82,7 +82,7 @@ clock pins rose at every visited delay from 1 to 64 and at none at delay
 delays 1 to 31 (``check-gating-bad``) the check fails with one finding for
 each visited delay of that band. The bench's run visits 0 to 5, 30 to 34,
 40 and 62 to 64, so a gate that is wrong only at other delays is not
-seen. Five RTL faults of the gate enables (each enable stuck open, the
+seen (section 11 adds a sweep of every delay). Five RTL faults of the gate enables (each enable stuck open, the
 second gate on the first file's enable) passed the bench and failed the
 check.
 
@@ -310,8 +310,9 @@ and 115), listed in the README.
   real filter's taps and a frame pattern of the chip were not tried.
 - Glitch power is not counted, since the activity comes from a run
   without cell delays.
-- The gating check runs on RTL only; the delays that the bench's run
-  does not visit are not checked.
+- The gating check runs on RTL only. Since section 11 its sweep visits
+  every delay, each from a reset; a DELAY write without a reset is met
+  only at the delays that the bench's bulk-delay run writes.
 - Hold at FF of +12.7 ps is not checked in flat timing of a chip.
 
 10 Release run (run 90)
@@ -347,3 +348,56 @@ with the other's (``cp: cannot create regular file ... File exists``).
 Commit 78c01df copies each changed file under a name of its own and renames
 it into place. On that commit CI passed 16 of 16 targets in 11.3 minutes,
 the grade's gating check and its bad case among them.
+
+11 After the release: CI disk and a sweep of every delay (runs 91 to 95)
+========================================================================
+
+CI on 4f56fee, on a host other than this machine, stopped after 310 s with
+``No space left on device`` while the 1.0 GHz level's ECO synthesis wrote
+its stages, and 7 of its 16 targets failed. Run 91 is the same ``.ci/run``
+in a clean clone of 4f56fee here: it passed 16 of 16 in 21 minutes, and
+its build folder, read every 15 s, grew to 9.8 GB at its end and stood at
+5.8 GB when the 1.0 GHz start layout was written, where the other host's
+run stopped. Of the 9.8 GB, 3.1 GB were the per-stage databases, layouts,
+DEF and SPEF in the layout tool's results folders, which every stage of the
+project's flow copies in again from its own stage folder, and 2.0 GB the
+simulator's compiled images (1.4 GB for the chained bench).
+
+``make ci`` now sets ``FLOW_SCRATCH=drop``: each stage of both levels'
+flows, the release 1.1 ECO and the release 1.2 fix empties its results
+folder of those files once it has copied out its own, the ECO drops its
+patch SPEF, and the metal ECO its patched, scratch and routed DEF, which no
+later step reads (commits 4bf0253 and 45c7017). After each CI target the
+simulator images of that target's own stream are dropped; the chained
+bench's failing case compiles again, about 50 s more on the grade's
+cores. ``make ci`` prints the disk at its start and end. Runs 92 (4bf0253)
+and 93 (1be734c) passed 16 of 16 in 22 and 21 minutes, with the build
+folder, read every 5 and 3 s, at most 4.6 and 4.0 GB (3.7 GB at the end).
+The flows under ``make`` without that setting keep every file as before.
+
+The gating check's bulk-delay run, from the locked bench, visits 14 of the
+65 delays. Commit 1be734c gives the power probe bench a sweep
+(``+test=sweep``): the power run's stream, 128 cycles after the filter has
+filled, at each delay from 0 to 64 in turn, each from a reset of both
+domains, with every sample checked against the bench's reference filter and
+the latency of 7 cycles plus the delay. ``check-gating`` runs it with the
+monitor bound in (7 to 14 s) and then also wants each file's clock pins to
+rise at every delay that uses the file. In run 93 the first file's read and
+write clocks rose 318 to 446 times at each delay from 1 to 64 and never at
+delay 0 (23,911 clk edges there, the loads and resets among them), the
+second file's and the relay register's at each delay from 32 to 64 and at
+none below; each store was clocked only with its chip enable high (520
+edges each). With the second file's gate forced open at 1 to 31 the sweep
+fails with 31 findings, one at each of those delays, and
+``check-gating-bad`` requires the one at delay 10; a copy of that log with
+the first file's read clock taken out at delay 40 fails with the finding
+that the file was idle there. The power run's stimulus is unchanged: its
+measure length became an argument, and the counters that it now sets at its
+start held those values already.
+
+None of these commits changes a layout. Run 95 built both levels' finals in
+a clean checkout of acae641. Run 94, ``make GRADE=1200 final`` on 1be734c,
+gave the grade's DEF, netlist and SPEF equal to run 95's (GDS equal but for
+its date stamps), and the power probe at delay 64 gave 79.240 mW with drop
+1.721% and 1.065%, as in run 88. In run 93 the 1.0 GHz level's start,
+release 1.1 and final DEF, and its final netlist and SPEF, equal run 95's.

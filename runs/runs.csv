@@ -89,3 +89,8 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 88,20_power_recovery.rst,final,32,52244,func,28.5,0.0,717.5,0.0,13.6,-,0,-,46.49,make GRADE=1200 final from the committed settings: DEF and netlist equal to run 87; every own check and view check passes
 89,20_power_recovery.rst,signoff,32,52240,func,44.3,0.0,-,-,12.7,-,0,-,46.49,whole sign-off of run 88 with --record: SIGNOFF PASS (28 passed); 66.05 mW; drop 0.63 / 0.64%
 90,20_power_recovery.rst,signoff,32,52240,func,44.3,0.0,-,-,12.7,-,0,-,46.49,make signoff in a clean checkout of release commit acae641: both finals rebuilt equal to runs 88 and 51; --release SIGNOFF PASS for txps_1200 (29 with record) and txps (30); every own check; gating check; probe 79.24 mW at delay 64; 75 min
+91,20_power_recovery.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 4f56fee: 16 of 16 in 21 min; build folder at most 9.8 GB (5.8 GB when the start layout was written)
+92,20_power_recovery.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on 4bf0253 (results folders and simulator images dropped): 16 of 16 in 22 min; at most 4.6 GB
+93,20_power_recovery.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on 1be734c (ECO intermediates dropped; gating sweep): 16 of 16 in 21 min; at most 4.0 GB; 1.0 GHz start/1.1/final DEF equal to run 95's
+94,20_power_recovery.rst,final,32,52244,func,28.5,0.0,717.5,0.0,13.6,-,0,-,46.49,make GRADE=1200 final on 1be734c: DEF netlist SPEF equal to run 95's; probe at delay 64 79.240 mW; drop 1.721 / 1.065%
+95,20_power_recovery.rst,final,32,52244,func,28.5,0.0,717.5,0.0,13.6,-,0,-,46.49,make GRADE=1200 final and make final in a clean checkout of release commit acae641: reference of runs 93 and 94

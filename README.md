@@ -49,7 +49,12 @@ view and view check, the gating check and the power probe at delay 64
 with the same figures, and ended with exit 0 after 75 minutes (run 90,
 run record 20, section 10). After acae641, commit 78c01df makes the
 writing of the release RTL safe for make calls side by side, which CI
-needed; the later commits change documents only. The 1.0 GHz level's figures are those of
+needed; commits 4bf0253 and 45c7017 keep CI's build folder within 4 GB, and
+1be734c adds the gating check's sweep of every delay (run record 20,
+section 11). None of them changes a layout: on 1be734c the grade's final
+DEF, netlist and SPEF and the 1.0 GHz level's start, release 1.1 and final
+DEF equal those built from acae641, and the power probe at delay 64 gives
+79.240 mW again (runs 93 to 95). The 1.0 GHz level's figures are those of
 release 1.2 (runs 50 and 51): its start, release 1.1 and final DEF,
 netlist and SPEF built from this commit equal those built from 975b9b5,
 which run 69 found equal to release 1.2's own.
@@ -141,7 +146,7 @@ The own checks of the grade passed on the layout of run 88:
 | `make GRADE=1200 check-abutment` | 10 sync pin pairs meet, 80 M9 straps continue |
 | `make GRADE=1200 sync-hold` | register to `sync_out` 241.2 ps and `sync_in` to register 166.7 ps, each of 387 ps; the path 390.6 of 803 ps |
 | `make chain-periods` | 16 chained copies swap on one frame inside the window at 1.0 and 0.833 ns |
-| `make GRADE=1200 check-gating`, `check-gating-bad` | each store clocked only with its chip enable (88 and 86 edges in 147,460 cycles); first file only at delays 1 to 64, second file and relay register only at 32 to 64; the bad case fails |
+| `make GRADE=1200 check-gating`, `check-gating-bad` | each store clocked only with its chip enable (88 and 86 edges in 147,460 cycles); first file only at delays 1 to 64, second file and relay register only at 32 to 64, on the bench's bulk-delay run and on the sweep of every delay from 0 to 64 (each file clocked at every delay that uses it); the bad case fails on both runs, on the sweep at each of the delays 1 to 31 (run record 20, section 11) |
 
 Open for release 1.4:
 
@@ -152,9 +157,11 @@ Open for release 1.4:
   clock energy) and the repair buffers that carry the window's decoded
   symbols to the 16 lanes (8.8 mW, placed by the timing-driven placement)
   are what limits it. The item stands in `signoff/pending`.
-- The gating check reads RTL simulation of the bench's runs, which visit
-  the delays 0 to 5, 30 to 34, 40 and 62 to 64; a gate that is wrong only at
-  other delays is not seen.
+- The gating check reads RTL simulation, not the final netlist. Its sweep
+  visits every delay from 0 to 64, each from a reset; a gate that is wrong
+  only right after a DELAY write without a reset is seen only at the
+  delays that the bench's bulk-delay run writes (0 to 5, 30 to 34, 40 and
+  62 to 64).
 - The hold margin of +12.7 ps is left to the chip's flat timing to
   confirm; no top exists here to measure it.
 
@@ -551,6 +558,16 @@ and collided. Commit 78c01df renames each file into place, and on it CI
 passed 16 of 16 targets in 11 minutes from a clean clone with an empty
 HOME (run record 20, section 10).
 
+CI needs about 4 GB of free disk. `make ci` sets `FLOW_SCRATCH=drop`,
+under which each layout stage empties the layout tool's results folder of
+databases, layouts, DEF and SPEF once it has copied out its own, and the
+ECO stages drop their intermediate DEF and SPEF; after each target the
+simulator images of that target's stream are dropped. It prints the disk
+at its start and end. On 4f56fee another host ran out of disk after 310 s;
+here that commit's CI grew its build folder to 9.8 GB, and on 1be734c to
+4.0 GB at most, passing 16 of 16 targets in 21 minutes from a clean clone
+with an empty HOME (runs 91 and 93, run record 20, section 11).
+
 CI leaves to `make signoff` the grade's flow after placement and the whole
 sign-off of both levels (timing, drop, DRC, LVS, equivalence, gate
 simulation, and the frozen comparison of release 1.2), `check-patch-drc`,
@@ -595,7 +612,7 @@ Other targets:
 | `make GRADE=1200 figure-grade` | the grade's picture above |
 | `make GRADE=1200 report-classes CLASS_STAGE=place`, `cts`, `groute` or `final` | setup and hold by path class, slack histogram, worst paths and SLVT cells of the grade (or, without GRADE, of the 1.0 GHz build) |
 | `make GRADE=1200 early`, `equivalence`, `check-floorplan`, `signoff-function` | the grade's early sign-off, equivalence, floorplan check and function checks |
-| `make GRADE=1200 check-gating`, `check-gating-bad` | the memories' clock edges on the bench's workload and bulk-delay runs, and the failing case with the second file's gate forced open |
+| `make GRADE=1200 check-gating`, `check-gating-bad` | the memories' clock edges on the bench's workload and bulk-delay runs and on the probe bench's sweep of every delay, and the failing cases with the second file's gate forced open |
 | `make GRADE=1200 power-probe POWER_DELAY=64`, `power-probes`, `power-split`, `power-groups-bad` | power and drop at TT with the probe bench's stream at a bulk delay, the split by group of any power run, and its failing inputs |
 
 Each stage reruns only when the content of its inputs changes. `build/` may
