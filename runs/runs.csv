@@ -94,3 +94,7 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 93,20_power_recovery.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on 1be734c (ECO intermediates dropped; gating sweep): 16 of 16 in 21 min; at most 4.0 GB; 1.0 GHz start/1.1/final DEF equal to run 95's
 94,20_power_recovery.rst,final,32,52244,func,28.5,0.0,717.5,0.0,13.6,-,0,-,46.49,make GRADE=1200 final on 1be734c: DEF netlist SPEF equal to run 95's; probe at delay 64 79.240 mW; drop 1.721 / 1.065%
 95,20_power_recovery.rst,final,32,52244,func,28.5,0.0,717.5,0.0,13.6,-,0,-,46.49,make GRADE=1200 final and make final in a clean checkout of release commit acae641: reference of runs 93 and 94
+96,21_release_1_5.rst,final,32,52332,func,39.0,0.0,765.1,0.0,12.7,-,0,-,-,make final and make GRADE=1200 final from 88e6797 on this host: release 1.2 through its chain and release 1.4 (flow view +28.5 / +13.6 ps)
+97,21_release_1_5.rst,final,32,52332,func,39.0,0.0,765.1,0.0,12.7,-,0,-,-,make final in a fresh checkout of 88e6797: start / release 1.1 / final DEF and final netlist and SPEF equal to run 96's
+98,21_release_1_5.rst,signoff,32,52332,func,68.8,0.0,-,-,12.7,-,0,-,-,whole sign-off of release 1.2 (88e6797): SIGNOFF PASS 29 passed; 71.259 mW; drop 1.43 / 2.49%; split by group with the ECO cells
+99,21_release_1_5.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,power probe of release 1.2 at 1.0 ns: 71.313 / 71.248 / 71.460 mW at delays 0 / 16 / 64; drop at delay 64 1.44 / 2.50%

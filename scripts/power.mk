@@ -1,28 +1,43 @@
 # =============================================================================
-# power.mk: power and drop of the grade at a chosen bulk delay
+# power.mk: power and drop of a level at a chosen bulk delay
 # =============================================================================
 
 POWER_DELAY   ?= 64
 POWER_DELAYS  ?= 0 16 64
-POWER_LAYOUT  ?= build/txps_1200/final
-POWER_OUT     ?= build/txps_1200/power
 POWER_CPUS    ?= 8-14
 POWER_THREADS ?= 4
-POWER_CONFIG  := signoff/txps_1200_power.toml
-POWER_LIMITS  := signoff/txps_1200.limits.toml
 
 .PHONY: power-probe power-probes power-split power-groups-bad
 
 # -----------------------------------------------------------------------------
-# Probes
+# Levels
 # -----------------------------------------------------------------------------
 
-# The probe's design file must stay the grade's with another bench, so a
-# change to designs/txps_1200.json stops the probe until it is copied over.
+# A probe's design file must stay its level's with another bench, so a
+# change to the level's design file stops the probe until it is copied over.
+ifeq ($(GRADE),1200)
+POWER_LAYOUT  ?= build/txps_1200/final
+POWER_OUT     ?= build/txps_1200/power
+POWER_CONFIG  := signoff/txps_1200_power.toml
+POWER_LIMITS  := signoff/txps_1200.limits.toml
 POWER_SAME_DESIGN = python3 -c 'import json, sys; \
   grade, probe = (json.load(open(f"designs/{name}.json")) for name in ("txps_1200", "txps_1200_power")); \
   grade.pop("bench"); probe.pop("bench"); \
   sys.exit(0 if grade == probe else "designs/txps_1200_power.json differs from designs/txps_1200.json outside its bench")'
+else
+POWER_LAYOUT  ?= build/txps/final
+POWER_OUT     ?= build/txps/power
+POWER_CONFIG  := signoff/txps_power.toml
+POWER_LIMITS  := signoff/txps.limits.toml
+POWER_SAME_DESIGN = python3 -c 'import json, sys; \
+  level, probe = (json.load(open(name)) for name in ("design.json", "designs/txps_power.json")); \
+  level.pop("bench"); probe.pop("bench"); \
+  sys.exit(0 if level == probe else "designs/txps_power.json differs from design.json outside its bench")'
+endif
+
+# -----------------------------------------------------------------------------
+# Probes
+# -----------------------------------------------------------------------------
 
 # $(call POWER_SPLIT,RUN FOLDER)
 POWER_SPLIT = python3 scripts/power_groups.py $(1)/power/instances.tsv --netlist $(1)/layout/final.v \
@@ -47,7 +62,7 @@ power-probes:
 	@for delay in $(POWER_DELAYS); do $(POWER_PROBE) || exit 1; done
 
 # The split of a finished run, the probe's or a whole sign-off's
-# (POWER_RUN=build/signoff/txps_1200)
+# (POWER_RUN=build/signoff/txps_1200, or build/signoff/txps)
 POWER_RUN ?= $(POWER_OUT)/delay_$(POWER_DELAY)
 
 power-split:
@@ -60,7 +75,9 @@ power-split:
 # Damaged copies of a run's files must each be refused: a table cut in the
 # middle of a row, one cut at a row's end, one with a column more, a
 # netlist and table with a register of a unit that no rule knows, and a
-# report whose power_mw is 1% above the table's.
+# report whose power_mw is 1% above the table's. For the 1.0 GHz level,
+# whose release 1.2 layout holds ECO cells, a synthesized gate renamed to
+# an ECO name of no known kind (eco_unknown) must be refused too.
 POWER_BAD = $(POWER_OUT)/bad
 
 power-groups-bad:
@@ -85,3 +102,16 @@ power-groups-bad:
 	  fi; \
 	  echo "power-groups-bad: $$table.tsv refused, exit $$status: $$reason"; \
 	done
+ifneq ($(GRADE),1200)
+	@name=$$(awk -F '\t' '$$1 ~ /^_[0-9]+_$$/ { print $$1; exit }' $(POWER_RUN)/power/instances.tsv); \
+	sed "s/^$$name\t/eco_unknown$$name\t/" $(POWER_RUN)/power/instances.tsv > $(POWER_BAD)/eco.tsv; \
+	sed "s/ $$name (/ eco_unknown$$name (/" $(POWER_RUN)/layout/final.v > $(POWER_BAD)/eco.v; \
+	python3 scripts/power_groups.py $(POWER_BAD)/eco.tsv --netlist $(POWER_BAD)/eco.v \
+	  --limits $(POWER_LIMITS) --report $(POWER_RUN)/report.json > $(POWER_BAD)/eco.log 2>&1; status=$$?; \
+	reason=$$(tail -n 1 $(POWER_BAD)/eco.log); \
+	if [ $$status -ne 2 ] || ! grep -q "^power_groups: no group for eco_unknown$$name " $(POWER_BAD)/eco.log; then \
+	  echo "power-groups-bad: eco.tsv ended with exit $$status, expected 2 with no group for eco_unknown$$name: $$reason"; \
+	  exit 1; \
+	fi; \
+	echo "power-groups-bad: eco.tsv refused, exit $$status: $$reason"
+endif

@@ -8,7 +8,14 @@ into memories, registers by unit, logic, buffers and the clock tree. The
 instance names and the clock network come from the layout's netlist. The
 macro power of the limits file, which the check adds to each macro but
 does not write in the table, is a group of its own, so the groups add up
-to the check's power_mw."""
+to the check's power_mw.
+
+The release 1.2 layout of the 1.0 GHz level, rebuilt from commit 88e6797,
+also holds the cells of its two ECOs. The release 1.1 patch adds its cone
+gates under their synthesized names with the prefix eco_, which count as
+logic, and isolation buffers (eco_iso_N), which count as repair buffers.
+Its repair cells take the same prefix. The release 1.2 fix rewires two
+spare cells, which then count as logic."""
 
 import argparse
 import json
@@ -71,12 +78,13 @@ UNITS = ["u_lane", "u_window", "u_output", "u_taps", "u_bulk_delay", "u_input", 
 LANE = re.compile(r"^phase\[\d+\]\.lane\[\d+\]\.u_lane\.")
 UNIT = re.compile(r"^(u_[a-z_]+)\.")
 SYNC = re.compile(r"^u_sync_(reset|hreset)\.")
-SYNTHESIZED = re.compile(r"^_\d+_$")
+SYNTHESIZED = re.compile(r"^(eco_)?_\d+_$")
 SPARE = re.compile(r"^spare_\d+_\d+$")
 CLOCK_NAMES = re.compile(r"^(eco_)?(clkbuf|clk_port|clkload|eco_clk|cts_)")
 HOLD = re.compile(r"^(eco_)?hold\d+$")
 PORT = re.compile(r"^(eco_)?(input|output)\d+$")
 REPAIR = re.compile(r"^(eco_)?(rebuffer|split|wire|place|load_slew|max_cap|max_length|fanout|remap)\d+$")
+ISOLATION = re.compile(r"^eco_iso_\d+$")
 
 GROUPS = ["bulk-delay files", "tap stores", "macro allowance (limits)",
           *(f"registers, {unit}" for unit in UNITS), "registers, synthesis names",
@@ -97,7 +105,7 @@ def register_unit(name):
     return None
 
 
-def group_of(name, cell, clock_cells):
+def group_of(name, cell, clock_cells, spares_used):
     """The group of one instance, or None where no rule takes it."""
     kind = cell_kind(cell)
     if kind is None:
@@ -107,7 +115,7 @@ def group_of(name, cell, clock_cells):
     if kind == "physical":
         return "fill, tap and decap"
     if SPARE.match(name):
-        return "spare cells"
+        return "data-path logic" if name in spares_used else "spare cells"
     if kind == "tie":
         return "tie cells"
     if kind == "clock gate" or name in clock_cells or (kind == "buffer" and CLOCK_NAMES.match(name)):
@@ -120,7 +128,9 @@ def group_of(name, cell, clock_cells):
             return "hold buffers"
         if PORT.match(name):
             return "port buffers"
-        if REPAIR.match(name):
+        # The ECO's isolation buffers keep its new loads off the release's
+        # nets, as the repair's split buffers do
+        if REPAIR.match(name) or ISOLATION.match(name):
             return "repair buffers"
         # Inverters that synthesis mapped, or inside a unit, are logic
         if SYNTHESIZED.match(name) or UNIT.match(name) or LANE.match(name):
@@ -147,6 +157,16 @@ def clock_network(netlist, ports):
                 cells.add(name)
                 frontier += [bit for output in ("Y", "GCLK") for bit in netlist.instances[name].pins.get(output, [])]
     return cells
+
+
+def spares_in_use(netlist):
+    """Spare cells with an input off the tie nets of the spare clusters."""
+    tied = {net for name, instance in netlist.instances.items()
+            if SPARE.match(name) and cell_kind(instance.cell) == "tie"
+            for nets in instance.pins.values() for net in nets}
+    return {name for name, instance in netlist.instances.items()
+            if SPARE.match(name) and any(net not in tied for pin, nets in instance.pins.items()
+                                         if netlist.is_input(instance, pin) for net in nets)}
 
 
 # -----------------------------------------------------------------------------
@@ -250,11 +270,12 @@ def main():
         fail(f"{len(changed)} instances have another cell in the netlist, e.g. {changed[0]}")
 
     clock_cells = clock_network(netlist, arguments.clocks)
+    spares_used = spares_in_use(netlist)
     milliwatts = dict.fromkeys(GROUPS, 0.0)
     counts = dict.fromkeys(GROUPS, 0)
     unmatched = []
     for name, (cell, watts) in rows.items():
-        group = group_of(name, cell, clock_cells)
+        group = group_of(name, cell, clock_cells, spares_used)
         if group is None:
             unmatched.append(f"{name} ({cell})")
             continue
@@ -284,6 +305,10 @@ def main():
     print(f"table {table_total:.3f} mW (leakage {leakage:.3f} mW), macro allowance {allowance:.3f} mW: "
           + ", ".join(f"{copies[master]} x {table[master]} mW {master}" for master in table))
     print(f"clock network traced from {', '.join(arguments.clocks)}: {len(clock_cells)} buffers, inverters and gates")
+    eco = [watts[3] for name, (_, watts) in rows.items() if name.startswith("eco_")]
+    if eco or spares_used:
+        print(f"ECO cells (eco_*) {len(eco)}, {sum(eco) * 1e3:.3f} mW, within the groups above; "
+              f"spare cells in use {len(spares_used)}" + (f" ({', '.join(sorted(spares_used))})" if spares_used else ""))
     for name, (cell, watts) in sorted(rows.items()):
         if cell in MACRO_GROUPS:
             print(f"{name:<40} {cell:<18} {watts[3] * 1e3:>7.3f} mW from Liberty")
