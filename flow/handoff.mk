@@ -2,9 +2,8 @@
 # handoff.mk: hand-off SDC per mode, abutment and neighbour hold
 # =============================================================================
 
-# The released level hands off from build/handoff, the grade from its own
-# folder.
-HANDOFF_DIR     ?= $(if $(filter 1200,$(GRADE)),$(BUILD)/handoff,build/handoff)
+# Each level hands off from a folder beside its own layout.
+HANDOFF_DIR     ?= $(BUILD)/handoff
 HANDOFF_FINAL   := $(BUILD)/final
 HANDOFF_CPUS    ?= 13-14
 HANDOFF_THREADS ?= 2

@@ -2,9 +2,9 @@
 # views.mk: hand-off LEF and Liberty views of txps
 # =============================================================================
 
-# The released level keeps its views in build/views, where the chip team
-# takes them. The 1.2 GHz grade writes its own beside its layout.
-VIEWS_DIR    ?= $(if $(filter 1200,$(GRADE)),$(BUILD)/views,build/views)
+# Each level writes its views beside its own layout, apart from the release
+# 1.2 abstract of flow/reference.mk, which both are compared with.
+VIEWS_DIR    ?= $(BUILD)/views
 VIEW_FINAL   := $(BUILD)/final
 VIEW_CPUS    ?= 8-13
 VIEW_THREADS ?= 5
@@ -17,6 +17,8 @@ view_groups = AO_%_211120.lib.gz INVBUF_%_220122.lib.gz OA_%_211120.lib.gz SIMPL
 view_libs   = $(foreach group,$(view_groups),$(foreach vt,LVT RVT SLVT,\
                   $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(subst %,$(vt)_$(1)_nldm,$(group)))) \
               $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_32x46.lib
+
+include flow/reference.mk
 
 .PHONY: views view-final check-liberty check-liberty-bad check-lef-identity check-lef-identity-bad
 
@@ -190,24 +192,41 @@ check-liberty-bad: $(VIEWS_DIR)/txps_TT.lib $(CHECK_DIR)/port_TT.txt $(CHECK_DIR
 # Abstract against release 1.2
 # -----------------------------------------------------------------------------
 
-# The grade must fit the column in place of release 1.2, so its outline, pins
-# and M9 straps must match the release abstract exactly. Other differences,
-# such as blockages from the grade's own straps below M9, are listed only.
-# The release abstract is never rebuilt from here.
-RELEASE_LEF  := build/views/txps.lef
-LEF_IDENTITY := python3 scripts/check_lef_identity.py --reference $(RELEASE_LEF)
+# Either level must fit the column in place of release 1.2, so its outline,
+# pins and M9 straps must match release 1.2's abstract exactly. Other
+# differences, such as blockages from the grade's own straps below M9, are
+# listed only. The reference is never rebuilt from here, and the check
+# refuses it with exit 2 unless its SHA-256 is the committed one.
+lef_identity    = python3 scripts/check_lef_identity.py --reference $(1) --reference-sha256 $(REFERENCE_HASH)
+LEF_IDENTITY   := $(call lef_identity,$(REFERENCE_LEF))
+REFERENCE_READY = test -f $(REFERENCE_LEF) || { echo "$(REFERENCE_LEF) is missing, run make reference-abstract first"; exit 2; }
 
 check-lef-identity: $(VIEWS_DIR)/txps.lef
-	@test -f $(RELEASE_LEF) || { echo "$(RELEASE_LEF) is missing, run make views for GRADE=1000 first"; exit 2; }
+	@$(REFERENCE_READY)
 	$(LEF_IDENTITY) --lef $<
 
-# The release abstract with sync_in_time[3] one M5 track east must fail, and
-# the failure must name the pin.
-check-lef-identity-bad:
-	@test -f $(RELEASE_LEF) || { echo "$(RELEASE_LEF) is missing, run make views for GRADE=1000 first"; exit 2; }
+# The level's abstract with sync_in_time[3] one M5 track east must fail, and
+# the failure must name the pin, as must one with that pin written after
+# sync_in_time[4]. The reference with its first space turned
+# into a tab reads as the same abstract, so only its hash can refuse it.
+check-lef-identity-bad: $(VIEWS_DIR)/txps.lef
+	@$(REFERENCE_READY)
 	mkdir -p $(BAD_DIR)
-	python3 scripts/move_pin.py --pin 'sync_in_time[3]' --tracks 1 --abstract $(RELEASE_LEF) \
+	python3 scripts/move_pin.py --pin 'sync_in_time[3]' --tracks 1 --abstract $< \
 	    --out $(BAD_DIR)/txps_pin_moved.lef --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef || exit 2
 	$(call expect_failure,$(LEF_IDENTITY) --lef $(BAD_DIR)/txps_pin_moved.lef > $(BAD_DIR)/lef_identity.txt)
 	@cat $(BAD_DIR)/lef_identity.txt
-	@grep -q -F 'sync_in_time[3]' $(BAD_DIR)/lef_identity.txt || { echo "$@: the failure does not name sync_in_time[3]"; exit 1; }
+	@grep -q -F 'FAIL pin shapes: sync_in_time[3]:' $(BAD_DIR)/lef_identity.txt || \
+	    { echo "$@: the failure does not name sync_in_time[3]"; exit 1; }
+	python3 scripts/move_pin.py --pin 'sync_in_time[3]' --after 'sync_in_time[4]' --abstract $< \
+	    --out $(BAD_DIR)/txps_pin_order.lef --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef || exit 2
+	$(call expect_failure,$(LEF_IDENTITY) --lef $(BAD_DIR)/txps_pin_order.lef > $(BAD_DIR)/lef_order.txt)
+	@cat $(BAD_DIR)/lef_order.txt
+	@grep -q -F 'FAIL pin order:' $(BAD_DIR)/lef_order.txt || { echo "$@: the failure is not one of pin order"; exit 1; }
+	sed '0,/ /s//\t/' $(REFERENCE_LEF) > $(BAD_DIR)/txps_1_2_byte.lef
+	test "$$(cmp -l $(REFERENCE_LEF) $(BAD_DIR)/txps_1_2_byte.lef | wc -l)" -eq 1 || exit 2
+	@status=0; $(call lef_identity,$(BAD_DIR)/txps_1_2_byte.lef) --lef $(REFERENCE_LEF) \
+	    > $(BAD_DIR)/reference_byte.txt 2>&1 || status=$$?; cat $(BAD_DIR)/reference_byte.txt; \
+	if [ $$status -eq 2 ] && grep -q SHA-256 $(BAD_DIR)/reference_byte.txt; then \
+	  echo "$@: the changed reference was refused, as it must"; \
+	else echo "$@: expected the changed reference to be refused with exit 2, got exit $$status"; exit 1; fi

@@ -4,6 +4,7 @@
 # =============================================================================
 
 import argparse
+import hashlib
 import os
 import re
 import sys
@@ -205,6 +206,25 @@ def read_lef(path):
 
 
 # -----------------------------------------------------------------------------
+# Reference hash
+# -----------------------------------------------------------------------------
+
+def check_hash(path, listing):
+    """Refuses a reference whose SHA-256 is not the one of the listing"""
+    try:
+        with open(listing) as handle:
+            lines = [line.split() for line in handle if line.strip() and not line.startswith("#")]
+        with open(path, "rb") as handle:
+            found = hashlib.sha256(handle.read()).hexdigest()
+    except OSError as error:
+        raise Unreadable(f"{error.filename}: {error.strerror}")
+    if len(lines) != 1 or len(lines[0]) != 2 or not re.fullmatch(r"[0-9a-f]{64}", lines[0][0]):
+        raise Unreadable(f"{listing}: one line of a SHA-256 and a file name expected")
+    if found != lines[0][0]:
+        raise Unreadable(f"{path} is refused, because its SHA-256 {found} is not {lines[0][0]} of {listing}")
+
+
+# -----------------------------------------------------------------------------
 # Comparison
 # -----------------------------------------------------------------------------
 
@@ -214,10 +234,10 @@ def shown(shape):
     return f"{layer} {kind}{mask} " + " ".join(format(value.normalize(), "f") for value in values)
 
 
-def shape_gap(reference, grade):
+def shape_gap(reference, level):
     """Lines naming the shapes found in one file only"""
     lines = []
-    for side, own, other in (("release", reference, grade), ("grade", grade, reference)):
+    for side, own, other in (("release", reference, level), ("level", level, reference)):
         extra = sorted((own - other).elements(), key=shown)
         lines += [f"only in the {side}: {shown(shape)}" for shape in extra[:SHOWN]]
         if len(extra) > SHOWN:
@@ -240,18 +260,18 @@ def flat(ports, keep):
     return shapes
 
 
-def compare(reference, grade):
+def compare(reference, level):
     """Failures by compared item, the strap figures and the differences that are only listed"""
     failures = {}
     listed = []
-    (reference_header, release), (grade_header, macro) = reference, grade
+    (reference_header, release), (level_header, macro) = reference, level
 
     def fail(item, text):
         failures.setdefault(item, []).append(text)
 
     # Outline
     if release.name != macro.name:
-        fail("outline", f"MACRO {release.name} in the release, {macro.name} in the grade")
+        fail("outline", f"MACRO {release.name} in the release, {macro.name} in the level")
     for keyword in OUTLINE:
         default = ["0 0"] if keyword == "ORIGIN" else []
         before = release.statements.get(keyword, default)
@@ -259,20 +279,20 @@ def compare(reference, grade):
         if keyword == "SYMMETRY":
             before, after = ([" ".join(sorted(" ".join(found).split()))] if found else [] for found in (before, after))
         if before != after:
-            fail("outline", f"{keyword} {said(before)} in the release, {said(after)} in the grade")
+            fail("outline", f"{keyword} {said(before)} in the release, {said(after)} in the level")
 
     # Pin names, then each pin
     for name in sorted(set(release.pins) ^ set(macro.pins)):
-        fail("pin names", f"{name} only in the {'release' if name in release.pins else 'grade'}")
+        fail("pin names", f"{name} only in the {'release' if name in release.pins else 'level'}")
     straps = {}
     for name in sorted(set(release.pins) & set(macro.pins)):
         before, after = release.pins[name], macro.pins[name]
         for keyword, item in (("DIRECTION", "pin directions"), ("USE", "pin uses")):
             if before.statements.get(keyword) != after.statements.get(keyword):
                 fail(item, f"{name}: {keyword} {said(before.statements.get(keyword))} in the release, "
-                           f"{said(after.statements.get(keyword))} in the grade")
+                           f"{said(after.statements.get(keyword))} in the level")
         if len(before.ports) != len(after.ports):
-            fail("pin shapes", f"{name}: {len(before.ports)} PORT groups in the release, {len(after.ports)} in the grade")
+            fail("pin shapes", f"{name}: {len(before.ports)} PORT groups in the release, {len(after.ports)} in the level")
 
         is_supply = supply(before) or supply(after)
         on_strap = (lambda shape: shape[0] == STRAP_LAYER) if is_supply else (lambda shape: False)
@@ -282,7 +302,7 @@ def compare(reference, grade):
         layers_after = sorted({shape[0] for shape in shapes_after})
         if layers_before != layers_after:
             fail("pin layers", f"{name}: {' '.join(layers_before) or 'none'} in the release, "
-                               f"{' '.join(layers_after) or 'none'} in the grade")
+                               f"{' '.join(layers_after) or 'none'} in the level")
         if shapes_before != shapes_after:
             for line in shape_gap(shapes_before, shapes_after):
                 fail("pin shapes", f"{name}: {line}")
@@ -298,17 +318,17 @@ def compare(reference, grade):
     if not straps or not any(before for before, _ in straps.values()):
         fail(f"{STRAP_LAYER} straps", f"the release has no {STRAP_LAYER} supply shape")
 
-    # Listed only: blockages, other statements, header and pin order
+    # Listed only: blockages, other statements and header
     for layer in sorted({shape[0] for shape in release.obstructions + macro.obstructions}):
         before = Counter({shape: count for shape, count in release.obstructions.items() if shape[0] == layer})
         after = Counter({shape: count for shape, count in macro.obstructions.items() if shape[0] == layer})
         if before != after:
             listed.append(f"OBS {layer}: {sum((before - after).values())} shapes only in the release, "
-                          f"{sum((after - before).values())} only in the grade")
+                          f"{sum((after - before).values())} only in the level")
     for keyword in sorted((set(release.statements) | set(macro.statements)) - set(OUTLINE)):
         if release.statements.get(keyword) != macro.statements.get(keyword):
             listed.append(f"MACRO {keyword}: {said(release.statements.get(keyword))} in the release, "
-                          f"{said(macro.statements.get(keyword))} in the grade")
+                          f"{said(macro.statements.get(keyword))} in the level")
     differing = Counter()
     example = {}
     for name in sorted(set(release.pins) & set(macro.pins)):
@@ -317,16 +337,23 @@ def compare(reference, grade):
             if before.get(keyword) != after.get(keyword):
                 differing[keyword] += 1
                 example.setdefault(keyword, f"{name}: {said(before.get(keyword))} in the release, "
-                                            f"{said(after.get(keyword))} in the grade")
+                                            f"{said(after.get(keyword))} in the level")
     for keyword, count in sorted(differing.items()):
         listed.append(f"PIN {keyword}: differs in {count} pins, for example {example[keyword]}")
-    for keyword in sorted(set(reference_header) | set(grade_header)):
-        if reference_header.get(keyword) != grade_header.get(keyword):
+    for keyword in sorted(set(reference_header) | set(level_header)):
+        if reference_header.get(keyword) != level_header.get(keyword):
             listed.append(f"{keyword}: {said(reference_header.get(keyword))} in the release, "
-                          f"{said(grade_header.get(keyword))} in the grade")
+                          f"{said(level_header.get(keyword))} in the level")
+    # Signal pin order judged, supply pins only listed
+    signals_before = [name for name in release.pins if name in macro.pins and not supply(release.pins[name])]
+    signals_after = [name for name in macro.pins if name in release.pins and not supply(release.pins[name])]
+    if signals_before != signals_after:
+        first = next(index for index, (before, after) in enumerate(zip(signals_before, signals_after)) if before != after)
+        fail("pin order", f"signal pin {first + 1} is {signals_before[first]} in the release, "
+                          f"{signals_after[first]} in the level")
     common = [name for name in release.pins if name in macro.pins]
-    if common != [name for name in macro.pins if name in release.pins]:
-        listed.append("the pins are written in another order")
+    if common != [name for name in macro.pins if name in release.pins] and signals_before == signals_after:
+        listed.append("the supply pins are written at other places among the signal pins")
     return failures, straps, listed
 
 
@@ -346,24 +373,26 @@ def full_height(shapes, macro):
 def main():
     parser = argparse.ArgumentParser(description="Compare an abstract LEF with the release abstract.")
     parser.add_argument("--reference", required=True, help="abstract LEF of the release")
+    parser.add_argument("--reference-sha256", required=True, help="committed SHA-256 of the reference, as sha256sum writes it")
     parser.add_argument("--lef", required=True, help="abstract LEF to check")
     arguments = parser.parse_args()
 
     try:
+        check_hash(arguments.reference, arguments.reference_sha256)
         reference = read_lef(arguments.reference)
-        grade = read_lef(arguments.lef)
-        failures, straps, listed = compare(reference, grade)
+        level = read_lef(arguments.lef)
+        failures, straps, listed = compare(reference, level)
     except Unreadable as error:
         print(f"check_lef_identity: {error}", file=sys.stderr)
         return 2
 
     if os.path.realpath(arguments.reference) == os.path.realpath(arguments.lef):
         print(f"{arguments.lef} is the release abstract itself\n")
-    macro = grade[1]
+    macro = level[1]
     print(f"MACRO {macro.name}, SIZE {macro.statements.get('SIZE', ['-'])[0]}, "
           f"{len(macro.pins)} pins against {len(reference[1].pins)} in {arguments.reference}\n")
 
-    items = ("outline", "pin names", "pin directions", "pin uses", "pin layers", "pin shapes", f"{STRAP_LAYER} straps")
+    items = ("outline", "pin names", "pin directions", "pin uses", "pin layers", "pin shapes", "pin order", f"{STRAP_LAYER} straps")
     print(f"{'item':<16} {'differences':>11}  result")
     for item in items:
         count = len(failures.get(item, []))
@@ -371,7 +400,7 @@ def main():
     print()
     for name, (before, after) in sorted(straps.items()):
         print(f"{name}: {sum(before.values())} {STRAP_LAYER} shapes with {full_height(before, reference[1])} "
-              f"full-height straps in the release, {sum(after.values())} with {full_height(after, macro)} in the grade")
+              f"full-height straps in the release, {sum(after.values())} with {full_height(after, macro)} in the level")
 
     if listed:
         print("\nOther differences, listed only")

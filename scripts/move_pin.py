@@ -59,6 +59,31 @@ def move_in_abstract(arguments):
     return moved
 
 
+def pin_block(lines, pin, path):
+    start = next((number for number, line in enumerate(lines) if line.split()[:2] == ["PIN", pin]), None)
+    if start is None:
+        raise Unreadable(f"{path}: no pin {pin}")
+    end = next((number for number in range(start, len(lines)) if lines[number].split()[:2] == ["END", pin]), None)
+    if end is None:
+        raise Unreadable(f"{path}: pin {pin} has no END")
+    return start, end + 1
+
+
+def reorder_in_abstract(arguments):
+    """The pin's block of an abstract LEF written after that of another pin"""
+    try:
+        lines = open(arguments.abstract).read().splitlines(keepends=True)
+    except OSError as error:
+        raise Unreadable(f"{arguments.abstract}: {error.strerror}")
+    start, end = pin_block(lines, arguments.pin, arguments.abstract)
+    block = lines[start:end]
+    del lines[start:end]
+    _, after = pin_block(lines, arguments.after, arguments.abstract)
+    lines[after:after] = block
+    with open(arguments.out, "w") as handle:
+        handle.writelines(lines)
+
+
 def main():
     parser = argparse.ArgumentParser(description="Move one pin of a GDS or an abstract LEF east by whole routing tracks.")
     source = parser.add_mutually_exclusive_group(required=True)
@@ -69,8 +94,17 @@ def main():
     parser.add_argument("--tracks", type=int, default=1)
     parser.add_argument("--layers", help="KLayout technology file with the LEF/DEF layer map, for a GDS")
     parser.add_argument("--lef", required=True, help="technology LEF")
+    parser.add_argument("--after", help="in an abstract, write the pin after this one instead of moving it")
     arguments = parser.parse_args()
 
+    if arguments.abstract and arguments.after:
+        try:
+            reorder_in_abstract(arguments)
+        except Unreadable as error:
+            print(f"move_pin: {error}", file=sys.stderr)
+            return 2
+        print(f"{arguments.pin}: written after {arguments.after} into {arguments.out}")
+        return 0
     if arguments.abstract:
         try:
             moved = move_in_abstract(arguments)
