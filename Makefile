@@ -16,10 +16,11 @@ RTL_NEW      := $(shell python3 -c 'import json; print(" ".join(json.load(open("
 # Speed grade
 # -----------------------------------------------------------------------------
 
-# GRADE=1000 is the released level txps. GRADE=1200 is the level txps_1200,
+# GRADE=1000 is the level txps at 1.0 GHz, GRADE=1200 the level txps_1200,
 # the same RTL with the sample clock at 833 ps and the sync bus budgets at
-# half of it, built in a folder of its own from the release 1.2 RTL. Its
-# period and budgets reach the constraint files through the environment.
+# half of it. Both are built from the RTL of rtl/ in one pass, each in a
+# folder of its own. The grade's period and budgets reach the constraint
+# files through the environment.
 GRADE ?= 1000
 ifeq ($(GRADE),1200)
 LEVEL          := txps_1200
@@ -41,56 +42,35 @@ export TXPS_SYNC_BUDGET_PS := 416
 else ifeq ($(GRADE),1000)
 unexport TXPS_CLK_PERIOD_PS TXPS_SYNC_BUDGET_PS
 LEVEL          := txps
-FLOW_CONFIG    := flow/config.mk
-FLOW_SDC       := constraints/txps_flow.sdc
+FLOW_CONFIG    := flow/config_1000.mk
+FLOW_CONFIG_BASE := flow/config_1200.mk
+FLOW_SDC       := constraints/txps_flow_1000.sdc
 GRADE_SETTINGS :=
-GRADE_FLOORPLAN_HOOKS :=
-GRADE_PLACE_HOOKS :=
-GRADE_CTS_HOOKS   :=
+GRADE_FLOORPLAN_HOOKS := flow/footprint_1200.tcl
+GRADE_PLACE_HOOKS := flow/spares.tcl flow/eco_spares.tcl
+GRADE_CTS_HOOKS   := flow/clock_prepare_1200.tcl flow/clock_gated_memories.tcl flow/clock_repair_1000.tcl
+SYNTH_DERATE      ?= 1.05
+SYNTH_GOAL        := area
+# Setup repair after routing aims 10 ps past each requirement, half the
+# grade's margin (flow/grade.mk)
+REPAIR_MARGIN     ?= 10
 else
 $(error GRADE is 1000 or 1200)
 endif
 BUILD          ?= build/$(LEVEL)
+FLOW_CONFIGS   := $(sort flow/config.mk $(FLOW_CONFIG) $(FLOW_CONFIG_BASE))
 SIGNOFF_CONFIG := signoff/$(LEVEL).toml
 LEVEL_LIMITS   := signoff/$(LEVEL).limits.toml
 CLK_PERIOD_PS  := $(if $(filter 1200,$(GRADE)),833,1000)
 
-# The release stages of the 1.0 GHz level (release 1.0 from its own RTL and
-# the ECOs of releases 1.1 and 1.2) have no counterpart in the grade, which
-# is built from the RTL of rtl/ in one pass (flow/grade.mk).
-RELEASE_ONLY_GOALS := start-rtl release-diff start figure
-ifeq ($(GRADE),1200)
-ifneq ($(filter $(RELEASE_ONLY_GOALS),$(MAKECMDGOALS)),)
-$(error $(RELEASE_ONLY_GOALS) serve the 1.0 GHz level only)
-endif
-endif
-
-# Each release is built on the layout of the one before. Release 1.0 is built
-# from its own RTL, that of rtl/ with release/rtl_1_4.diff, release/rtl_1_3.diff,
-# release/rtl_1_2.diff and then release/rtl_1_1.diff taken out; release 1.1 is
-# a functional ECO on it from the release 1.1 RTL, and release 1.2 a
-# metal-only ECO on release 1.1. The stages from synthesis to the start
-# layout below build release 1.0. The files added since release 1.2 take no
-# part in these builds. The 1.0 GHz level's design file (design.json) names
-# the release 1.2 RTL of $(RTL_1_2_DIR), which its layout implements.
-RTL_ADDED     := rtl/txps_reset_bypass.sv
-RTL_RELEASE   := $(filter-out $(RTL_ADDED),$(RTL_NEW))
-RTL_1_2_DIR   := $(BUILD)/rtl_1_2
-RTL_1_1_DIR   := $(BUILD)/rtl_1_1
-START_RTL_DIR := $(BUILD)/rtl_1_0
-RTL_1_2       := $(addprefix $(RTL_1_2_DIR)/,$(notdir $(RTL_RELEASE)))
-RTL_1_1       := $(addprefix $(RTL_1_1_DIR)/,$(notdir $(RTL_RELEASE)))
-ifeq ($(GRADE),1200)
-RTL           := $(RTL_NEW)
-RTL_PREREQ    :=
-else
-RTL           := $(addprefix $(START_RTL_DIR)/,$(notdir $(RTL_RELEASE)))
-RTL_PREREQ    := start-rtl
-endif
+# Releases 1.0 to 1.2 of the 1.0 GHz level, built from older RTL through
+# a functional and a metal-only ECO, are rebuilt from a checkout of commit
+# 88e6797 (make start, make eco-final, make final there).
+RTL          := $(RTL_NEW)
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
 PIN          := taskset -c $(CPUS)
 
-.PHONY: all start-rtl release-diff synth counts floorplan place cts route start final groute report-classes drop-release drop-macros drop-grid check-floorplan check-floorplan-bad early equivalence picture figure figure-grade signoff-function ci-grade signoff signoff-release level-checks signoff-level record ci versions clean FORCE
+.PHONY: all synth counts floorplan place cts route final groute report-classes check-floorplan check-floorplan-bad early equivalence picture figure figure-grade signoff-function ci-grade check-grade-release check-grade-release-bad signoff signoff-release level-checks signoff-level record ci versions clean FORCE
 all: final
 
 # -----------------------------------------------------------------------------
@@ -111,54 +91,6 @@ $(STAMPS)/$(1).sha: FORCE | $(4)
 endef
 
 # -----------------------------------------------------------------------------
-# Release 1.0 RTL
-# -----------------------------------------------------------------------------
-
-# Written afresh on every call and compared by content, like every input.
-# Each call works in a folder of its own, since several make calls may run
-# side by side, and a changed file is renamed into place, so that two calls
-# that write it at once cannot collide.
-# $(call keep_rtl,WORK FOLDER,RELEASE FOLDER)
-define keep_rtl
-	for file in $(notdir $(RTL_RELEASE)); do \
-	  cmp -s $(1)/$$file $(2)/$$file || \
-	  { cp $(1)/$$file $(2)/$$file.$$$$ && mv -f $(2)/$$file.$$$$ $(2)/$$file; } || exit 1; \
-	done
-endef
-
-start-rtl:
-	@mkdir -p $(RTL_1_2_DIR) $(RTL_1_1_DIR) $(START_RTL_DIR) && work=$$(mktemp -d $(START_RTL_DIR).XXXXXX) && \
-	( cp $(RTL_NEW) $$work/ && \
-	  ( cd $$work && patch -s -R -p2 --no-backup-if-mismatch < $(CURDIR)/release/rtl_1_4.diff ) && \
-	  ( cd $$work && patch -s -R -p2 --no-backup-if-mismatch < $(CURDIR)/release/rtl_1_3.diff ) && \
-	  $(call keep_rtl,$$work,$(RTL_1_2_DIR)) && \
-	  ( cd $$work && patch -s -R -p2 --no-backup-if-mismatch < $(CURDIR)/release/rtl_1_2.diff ) && \
-	  $(call keep_rtl,$$work,$(RTL_1_1_DIR)) && \
-	  ( cd $$work && patch -s -R -p2 --no-backup-if-mismatch < $(CURDIR)/release/rtl_1_1.diff ) && \
-	  $(call keep_rtl,$$work,$(START_RTL_DIR)) ); status=$$?; rm -rf $$work; exit $$status
-
-# The diffs are made from the history, which a checkout without it lacks, so
-# they are committed. Release 1.1's RTL is that of commit b95a9ad, release
-# 1.2's that of commit 0f480b3.
-release-diff:
-	{ echo "# Generated by 'make release-diff' (git diff of rtl/ from the release 1.0 commit"; \
-	  echo "# 1c68ba7 to the release 1.1 RTL). The flow applies it in reverse to rtl/ to"; \
-	  echo "# rebuild the release 1.0 layout, the start of the release 1.1 ECO. Do not edit."; \
-	  git diff 1c68ba7 b95a9ad -- rtl/; } > release/rtl_1_1.diff
-	{ echo "# Generated by 'make release-diff' (git diff of rtl/ from the release 1.1 commit"; \
-	  echo "# b95a9ad to the release 1.2 RTL). The flow applies it in reverse to rtl/ to"; \
-	  echo "# rebuild the release 1.1 layout, the start of the release 1.2 ECO. Do not edit."; \
-	  git diff b95a9ad 0f480b3 -- rtl/; } > release/rtl_1_2.diff
-	{ echo "# Generated by 'make release-diff' (git diff of rtl/ from the release 1.2 commit"; \
-	  echo "# 0f480b3 to the release 1.3 RTL). The flow applies it in reverse to obtain"; \
-	  echo "# the release 1.2 RTL, which the 1.0 GHz level's layout implements. Do not edit."; \
-	  git diff 0f480b3 975b9b5 -- rtl/; } > release/rtl_1_3.diff
-	{ echo "# Generated by 'make release-diff' (git diff of rtl/ from the release 1.3 commit"; \
-	  echo "# 975b9b5 to the RTL of rtl/). The flow applies it in reverse to rtl/ to obtain"; \
-	  echo "# the release 1.3 RTL, the start of the release 1.2 RTL. Do not edit."; \
-	  git diff 975b9b5 -- rtl/; } > release/rtl_1_4.diff
-
-# -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------
 
@@ -170,7 +102,7 @@ SYNTH_DERATE   ?= 1.10
 SYNTH_SETTINGS := $(strip TAPS=$(TAPS) VT=$(SYNTH_VT) DONT_USE=$(SYNTH_DONT_USE) EFFORT=$(SYNTH_EFFORT) \
                   DERATE=$(SYNTH_DERATE) $(if $(SYNTH_GOAL),GOAL=$(SYNTH_GOAL)) $(GRADE_SETTINGS))
 
-$(eval $(call stamp,synth,$(SYNTH_SETTINGS),$(RTL) $(CONSTRAINTS) tools/synth.tcl,$(RTL_PREREQ)))
+$(eval $(call stamp,synth,$(SYNTH_SETTINGS),$(RTL) $(CONSTRAINTS) tools/synth.tcl))
 
 synth: $(SYNTH_DIR)/txps.v
 
@@ -234,7 +166,7 @@ define report_place
 endef
 
 FLOORPLAN_DIR := $(BUILD)/floorplan
-FLOORPLAN_HOOKS := $(sort flow/config.mk $(FLOW_CONFIG)) $(GRADE_FLOORPLAN_HOOKS) flow/outline.tcl flow/routing.tcl flow/pins.tcl flow/scan_rules.tcl \
+FLOORPLAN_HOOKS := $(FLOW_CONFIGS) $(GRADE_FLOORPLAN_HOOKS) flow/outline.tcl flow/routing.tcl flow/pins.tcl flow/scan_rules.tcl \
                    flow/scan_swap.tcl flow/macros.tcl flow/pdn.tcl flow/grid_straps.tcl flow/grid_check.tcl
 
 $(eval $(call stamp,floorplan,$(FLOW_SETTINGS),$(SYNTH_DIR)/txps.v $(CONSTRAINTS) $(FLOORPLAN_HOOKS),$(SYNTH_DIR)/txps.v))
@@ -253,7 +185,7 @@ $(FLOORPLAN_DIR)/txps.def: $(STAMPS)/floorplan.sha
 	$(call drop_scratch,$(RESULTS))
 
 PLACE_DIR   := $(BUILD)/place
-PLACE_HOOKS := $(sort flow/config.mk $(FLOW_CONFIG)) $(GRADE_PLACE_HOOKS) flow/scan_rules.tcl flow/scan_stitch.tcl flow/report_place.tcl
+PLACE_HOOKS := $(FLOW_CONFIGS) $(GRADE_PLACE_HOOKS) flow/scan_rules.tcl flow/scan_stitch.tcl flow/report_place.tcl
 
 $(eval $(call stamp,place,$(FLOW_SETTINGS),$(FLOORPLAN_DIR)/txps.odb $(CONSTRAINTS) $(PLACE_HOOKS),$(FLOORPLAN_DIR)/txps.def))
 
@@ -283,7 +215,7 @@ define report_stage
 endef
 
 CTS_DIR   := $(BUILD)/cts
-CTS_HOOKS := $(sort flow/config.mk $(FLOW_CONFIG)) $(GRADE_CTS_HOOKS) flow/clock_prepare.tcl flow/clock_repair.tcl flow/report_timing.tcl
+CTS_HOOKS := $(FLOW_CONFIGS) $(GRADE_CTS_HOOKS) flow/clock_prepare.tcl flow/clock_repair.tcl flow/report_timing.tcl
 
 $(eval $(call stamp,cts,$(FLOW_SETTINGS),$(PLACE_DIR)/txps.odb $(CONSTRAINTS) $(CTS_HOOKS),$(PLACE_DIR)/txps.def))
 
@@ -309,7 +241,7 @@ $(CTS_DIR)/txps.def: $(STAMPS)/cts.sha
 	@cat $(CTS_DIR)/timing_flow.txt $(CTS_DIR)/timing_func.txt
 
 ROUTE_DIR   := $(BUILD)/route
-ROUTE_HOOKS := $(sort flow/config.mk $(FLOW_CONFIG)) flow/routing.tcl flow/report_timing.tcl
+ROUTE_HOOKS := $(FLOW_CONFIGS) flow/routing.tcl flow/report_timing.tcl
 
 $(eval $(call stamp,route,$(FLOW_SETTINGS),$(CTS_DIR)/txps.odb $(CTS_DIR)/txps.sdc $(CONSTRAINTS) $(ROUTE_HOOKS),$(CTS_DIR)/txps.def))
 
@@ -337,36 +269,8 @@ $(ROUTE_DIR)/txps.def: $(STAMPS)/route.sha
 	$(call drop_scratch,$(RESULTS))
 	@cat $(ROUTE_DIR)/timing_global.txt
 
-# The release 1.0 layout, which the release 1.1 ECO starts from
-START_DIR   := $(BUILD)/start
 FINAL_DIR   := $(BUILD)/final
-FINAL_HOOKS := $(sort flow/config.mk $(FLOW_CONFIG)) flow/final_rc.tcl flow/report_timing.tcl flow/picture_routed.tcl
-
-$(eval $(call stamp,start,$(FLOW_SETTINGS),$(ROUTE_DIR)/txps.odb $(ROUTE_DIR)/txps.sdc $(CONSTRAINTS) $(FINAL_HOOKS),$(ROUTE_DIR)/txps.def))
-
-start: $(START_DIR)/txps.gds
-
-$(START_DIR)/txps.gds: $(STAMPS)/start.sha
-	rm -rf $(START_DIR) && mkdir -p $(START_DIR)
-	rm -f $(RESULTS)/6_*
-	cp $(ROUTE_DIR)/txps.odb $(RESULTS)/5_route.odb
-	cp $(ROUTE_DIR)/txps.sdc $(RESULTS)/5_route.sdc
-	$(FLOW) do-finish > $(START_DIR)/flow.log 2>&1 || { tail -20 $(START_DIR)/flow.log; exit 1; }
-	$(FLOW) do-gds > $(START_DIR)/gds.log 2>&1 || { tail -20 $(START_DIR)/gds.log; exit 1; }
-	cp $(RESULTS)/6_final.odb $(START_DIR)/txps.odb
-	cp $(RESULTS)/6_final.def $(START_DIR)/txps.def
-	cp $(RESULTS)/6_final.v $(START_DIR)/txps.v
-	cp $(RESULTS)/6_final.spef $(START_DIR)/txps.spef
-	cp $(RESULTS)/6_final.sdc $(START_DIR)/txps.sdc
-	cp constraints/txps_func.sdc $(RESULTS)/txps_func.sdc
-	$(call report_stage,6_final.odb,6_final.sdc,$(RESULTS)/6_final.spef,$(START_DIR)/timing_flow)
-	$(call report_stage,6_final.odb,txps_func.sdc,$(RESULTS)/6_final.spef,$(START_DIR)/timing_func)
-	PLATFORM_DIR=$(PLATFORM_DIR) PICTURE_DEF=$(START_DIR)/txps.def PICTURE_PNG=$(START_DIR)/final.png \
-	    QT_QPA_PLATFORM=offscreen openroad -exit -no_splash flow/picture_routed.tcl > $(START_DIR)/final.png.log 2>&1
-	cp $(PLACE_DIR)/scan_chains.txt $(START_DIR)/
-	cp $(RESULTS)/6_final.gds $@
-	$(call drop_scratch,$(RESULTS))
-	@cat $(START_DIR)/timing_flow.txt $(START_DIR)/timing_func.txt
+FINAL_HOOKS := $(FLOW_CONFIGS) flow/final_rc.tcl flow/report_timing.tcl flow/picture_routed.tcl
 
 # Global routing alone, on which settings are judged before any detailed
 # route. It shares the results folder with the route stage.
@@ -405,32 +309,6 @@ report-classes:
 	    { tail -20 $(CLASS_DIR)/classes.log; exit 1; }
 	@cat $(CLASS_DIR)/classes.txt
 
-# Static drop and power of the grade, judged before its layout is routed:
-# on the routed release 1.2 layout at the grade's clock and macro power
-# (drop-release), with the counted macro power at 1 uW each (the command
-# takes no zero) to show what that counted power adds (drop-macros), and
-# with the grade's grid change copied in (drop-grid).
-# The release layout comes from make final.
-PROBE_DIR    := $(BUILD)/probe
-PROBE_LIMITS := $(PROBE_DIR)/macros.limits.toml
-PROBE_RUN     = $(PIN) signoff run $(1) --only power,ir -D layout=$(2) --out $(PROBE_DIR)/$(3) -j $(THREADS)
-
-drop-release:
-	$(call PROBE_RUN,$(SIGNOFF_CONFIG),build/txps/final,release)
-
-drop-macros:
-	@mkdir -p $(PROBE_DIR)
-	sed 's/^macro_mw = .*/macro_mw = { fakeram_256x64 = 0.001, fakeregfile_32x46 = 0.001 }/' \
-	    signoff/$(LEVEL).limits.toml > $(PROBE_LIMITS)
-	sed 's|"signoff/$(LEVEL).limits.toml"|"$(PROBE_LIMITS)"|' $(SIGNOFF_CONFIG) > $(PROBE_DIR)/macros.toml
-	grep -q 0.001 $(PROBE_LIMITS) && grep -q $(PROBE_LIMITS) $(PROBE_DIR)/macros.toml
-	$(call PROBE_RUN,$(PROBE_DIR)/macros.toml,build/txps/final,macros)
-
-drop-grid: $(FLOORPLAN_DIR)/txps.def
-	python3 scripts/grid_probe.py --base build/txps/floorplan/txps.def --changed $(FLOORPLAN_DIR)/txps.def \
-	    --layout build/txps/final/txps.def --out $(PROBE_DIR)/grid_layout/txps.def
-	$(call PROBE_RUN,$(SIGNOFF_CONFIG),$(PROBE_DIR)/grid_layout,grid)
-
 # -----------------------------------------------------------------------------
 # Checks and views
 # -----------------------------------------------------------------------------
@@ -456,15 +334,10 @@ equivalence: $(PLACE_DIR)/txps.def
 
 picture: $(PLACE_DIR)/placed.png
 
-# The README's small picture of the routed layout (ImageMagick), and the
-# close-up of the release 1.2 fix around spare cluster 5 (KLayout)
+# The README's small pictures of the routed layouts (ImageMagick)
 figure: $(FINAL_DIR)/txps.gds
 	convert $(FINAL_DIR)/final.png -resize 800x -colors 16 doc/figures/txps_final.png
-	$(PYTHON_EXE) scripts/patch_picture.py --platform $(PLATFORM_DIR) --start $(ECO_FINAL_DIR)/txps.def \
-	    --final $(FINAL_DIR)/txps.def --changed $(FIX_ROUTE_DIR)/changed.txt --area 18 40 50 50 \
-	    --out doc/figures/txps_patch_1_2.png
 
-# The README's small picture of the 1.2 GHz grade's routed layout
 figure-grade: $(FINAL_DIR)/txps.gds
 	convert $(FINAL_DIR)/final.png -resize 800x -colors 16 doc/figures/txps_1200_final.png
 
@@ -482,9 +355,9 @@ $(PLACE_DIR)/placed.png: $(PLACE_DIR)/txps.def flow/picture.tcl
 # Each target runs even when an earlier one failed.
 CI_FUNCTION_CPUS ?= 8-11
 CI_GRADE_CPUS    ?= 12-14
-CI_TARGETS       := check-floorplan check-floorplan-bad equivalence early final metal-eco-bad \
+CI_TARGETS       := check-floorplan check-floorplan-bad equivalence early final \
                     check-clock-tree check-slvt check-utilization check-scan check-reset checks-bad \
-                    check-abutment check-abutment-bad
+                    check-abutment check-abutment-bad check-gating check-gating-bad
 CI_GRADE_TARGETS := signoff-function check-floorplan early equivalence chain-periods chain-bad check-gating \
                     check-gating-bad
 
@@ -495,7 +368,7 @@ comma := ,
 FUNCTION_CHECKS := $(if $(filter 1200,$(GRADE)),lock$(comma)design$(comma)bench,lock$(comma)design$(comma)bench$(comma)coverage$(comma)mutants)
 
 
-signoff-function: $(if $(filter 1000,$(GRADE)),start-rtl)
+signoff-function:
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --only $(FUNCTION_CHECKS) --out $(BUILD)/function -j $(THREADS)
 
 # CI keeps its build folder small, since a CI host's disk can hold only a
@@ -503,7 +376,7 @@ signoff-function: $(if $(filter 1000,$(GRADE)),start-rtl)
 # once a stage has copied out its own (FLOW_SCRATCH, above), and the
 # simulator's compiled images (1.4 GB for the column) are dropped after
 # each target, from the folders of that target's own stream.
-CI_CACHES_FLOW  := build/checks
+CI_CACHES_FLOW  := build/txps/checks build/txps/gating
 CI_CACHES_GRADE := build/bench2 build/txps_1200
 ci_drop_caches   = for root in $(1); do test -d $$root && find $$root -type d -name cache -prune -exec rm -rf {} +; done; true
 
@@ -524,11 +397,13 @@ ci-grade:
 	@$(call ci_run,$(CI_GRADE_TARGETS),$(BUILD)/ci_grade.log,$(CI_CACHES_GRADE))
 
 # Both levels: the final layouts are built side by side, each on cores of
-# its own at the thread count and on the cores that made its figures. The
-# sign-off runs under the release bars follow, side by side too, each on
-# seven cores of its own (one run took 7.2 GB at most). Each level's own
-# checks, views and their checks then run one level after the other, since
-# the bench targets share a build folder.
+# its own at the thread count and on the cores that made its figures, and
+# beside them release 1.2's abstract from its own commit, the reference of
+# both levels' LEF. The grade's layout is then compared with release 1.4's
+# byte for byte. The sign-off runs under the release bars follow, side by
+# side too, each on seven cores of its own (one run took 7.2 GB at most).
+# Each level's own checks, views and their checks then run one level after
+# the other, since the bench targets share a build folder.
 SIGNOFF_1000_CPUS ?= 7-14
 SIGNOFF_1200_CPUS ?= 0-7
 RELEASE_1000_CPUS ?= 8-14
@@ -536,7 +411,9 @@ RELEASE_1200_CPUS ?= 0-6
 
 signoff:
 	@mkdir -p build/signoff
-	@( $(MAKE) --no-print-directory GRADE=1000 final CPUS=$(SIGNOFF_1000_CPUS) THREADS=8 > build/signoff/final_1000.log 2>&1; \
+	@( $(MAKE) --no-print-directory reference-abstract REFERENCE_CPUS=0-14 > build/signoff/reference.log 2>&1; \
+	   echo $$? > build/signoff/reference.status ) & \
+	( $(MAKE) --no-print-directory GRADE=1000 final CPUS=$(SIGNOFF_1000_CPUS) THREADS=8 > build/signoff/final_1000.log 2>&1; \
 	   echo $$? > build/signoff/final_1000.status ) & \
 	( $(MAKE) --no-print-directory GRADE=1200 final CPUS=$(SIGNOFF_1200_CPUS) THREADS=8 > build/signoff/final_1200.log 2>&1; \
 	   echo $$? > build/signoff/final_1200.status ) & \
@@ -544,7 +421,10 @@ signoff:
 	for grade in 1000 1200; do \
 	  tail -8 build/signoff/final_$$grade.log; \
 	  test "$$(cat build/signoff/final_$$grade.status)" = 0 || { echo "signoff: final layout of GRADE=$$grade failed"; exit 1; }; \
-	done
+	done; \
+	tail -3 build/signoff/reference.log; \
+	test "$$(cat build/signoff/reference.status)" = 0 || { echo "signoff: release 1.2's abstract failed"; exit 1; }
+	$(MAKE) --no-print-directory check-grade-release check-grade-release-bad
 	@( $(MAKE) --no-print-directory GRADE=1000 signoff-release CPUS=$(RELEASE_1000_CPUS) THREADS=7 > build/signoff/release_1000.log 2>&1; \
 	   echo $$? > build/signoff/release_1000.status ) & \
 	( $(MAKE) --no-print-directory GRADE=1200 signoff-release CPUS=$(RELEASE_1200_CPUS) THREADS=7 > build/signoff/release_1200.log 2>&1; \
@@ -557,11 +437,13 @@ signoff:
 	$(MAKE) --no-print-directory GRADE=1000 level-checks
 	$(MAKE) --no-print-directory GRADE=1200 level-checks
 
-# One level's sign-off on its final layout as it stands, then its own checks.
-# The grade's checks include the gating check with its bad case and the
-# power probe at bulk delay 64, the power that a chip budgets for a copy.
-LEVEL_CHECKS := checks views check-liberty check-handoff-sdc check-abutment sync-hold \
-                $(if $(filter 1200,$(GRADE)),check-lef-identity chain-periods check-gating check-gating-bad power-probe,chain)
+# One level's sign-off on its final layout as it stands, then its own checks
+# with their bad cases: for both levels the LEF comparison with release
+# 1.2's abstract, the gating check and the power probe at bulk delay 64, the
+# power that a chip budgets for a copy.
+LEVEL_CHECKS := checks checks-bad views check-liberty check-handoff-sdc check-abutment sync-hold \
+                check-lef-identity check-lef-identity-bad check-gating check-gating-bad power-probe \
+                $(if $(filter 1200,$(GRADE)),chain-periods,chain)
 
 signoff-release:
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/$(LEVEL) -j $(THREADS)
@@ -571,6 +453,22 @@ level-checks:
 
 signoff-level: signoff-release
 	$(MAKE) --no-print-directory level-checks
+
+# The grade's final layout must stay that of release 1.4, byte for byte.
+# The bad case is the list with one hash changed.
+GRADE_RELEASE_HASHES := release/txps_1200_1_4.sha256
+grade_hashes_match    = grep -v '^\#' $(1) | sha256sum --check --strict -
+
+check-grade-release:
+	$(call grade_hashes_match,$(GRADE_RELEASE_HASHES))
+
+check-grade-release-bad:
+	@mkdir -p build/checks_grade_release
+	for file in $$(grep -v '^#' $(GRADE_RELEASE_HASHES) | awk '{ print $$2 }'); do test -f $$file || exit 2; done
+	awk '!done && /^[0-9a-f]/ { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2); done = 1 } { print }' \
+	    $(GRADE_RELEASE_HASHES) > build/checks_grade_release/hashes_bad.sha256
+	! cmp -s $(GRADE_RELEASE_HASHES) build/checks_grade_release/hashes_bad.sha256 || exit 2
+	$(call expect_failure,$(call grade_hashes_match,build/checks_grade_release/hashes_bad.sha256))
 
 # A release run compares its figures with runs/signoff.csv, which a whole
 # run of its own writes after a change that moves them.
@@ -588,7 +486,7 @@ ci:
 	   echo $$? > build/txps_1200/ci_grade.status ) & \
 	passed=0; failed=0; \
 	for target in $(CI_TARGETS); do \
-	  if $(MAKE) --no-print-directory $$target; then passed=$$((passed + 1)); \
+	  if $(MAKE) --no-print-directory $$target GATING_CPUS=$(CPUS); then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "ci: $$target failed"; fi; \
 	  $(call ci_drop_caches,$(CI_CACHES_FLOW)); \
 	done; \
@@ -612,12 +510,7 @@ clean:
 # Own checks and bench targets
 # -----------------------------------------------------------------------------
 
-ifeq ($(GRADE),1200)
 include flow/grade.mk
-else
-include flow/eco.mk
-include flow/metal_eco.mk
-endif
 include scripts/checks.mk
 include tb/bench.mk
 include tb/gating.mk

@@ -1,21 +1,22 @@
 {
   "top": "txps",
   "files": [
-    "build/txps/rtl_1_2/txps_sync.sv",
-    "build/txps/rtl_1_2/txps_clock_gate.sv",
-    "build/txps/rtl_1_2/txps_sram_sp256x64.sv",
-    "build/txps/rtl_1_2/txps_sram_tp32x46.sv",
-    "build/txps/rtl_1_2/txps_input.sv",
-    "build/txps/rtl_1_2/txps_bulk_delay.sv",
-    "build/txps/rtl_1_2/txps_window.sv",
-    "build/txps/rtl_1_2/txps_fir_lane.sv",
-    "build/txps/rtl_1_2/txps_taps.sv",
-    "build/txps/rtl_1_2/txps_tap_store.sv",
-    "build/txps/rtl_1_2/txps_output.sv",
-    "build/txps/rtl_1_2/txps_regs.sv",
-    "build/txps/rtl_1_2/txps_ahb.sv",
-    "build/txps/rtl_1_2/txps_cdc.sv",
-    "build/txps/rtl_1_2/txps.sv"
+    "rtl/txps_sync.sv",
+    "rtl/txps_clock_gate.sv",
+    "rtl/txps_reset_bypass.sv",
+    "rtl/txps_sram_sp256x64.sv",
+    "rtl/txps_sram_tp32x46.sv",
+    "rtl/txps_input.sv",
+    "rtl/txps_bulk_delay.sv",
+    "rtl/txps_window.sv",
+    "rtl/txps_fir_lane.sv",
+    "rtl/txps_taps.sv",
+    "rtl/txps_tap_store.sv",
+    "rtl/txps_output.sv",
+    "rtl/txps_regs.sv",
+    "rtl/txps_ahb.sv",
+    "rtl/txps_cdc.sv",
+    "rtl/txps.sv"
   ],
   "inc": [],
   "clocks": [
@@ -77,9 +78,9 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/config.mk",
+    "config": "flow/config_1000.mk",
     "sdc": [
-      "constraints/txps_flow.sdc"
+      "constraints/txps_flow_1000.sdc"
     ]
   },
   "goal": {

@@ -11,8 +11,7 @@ CHECK_THREADS  ?= 4
 CHECK_PIN      := taskset -c $(CHECK_CPUS)
 CHECK_PLATFORM := $(FLOW_HOME)/platforms/asap7
 
-# The 1.0 GHz level keeps its results in build/checks, as before the grade.
-CHECK_BUILD    ?= $(if $(filter build/txps,$(BUILD)),build/checks,$(BUILD)/checks)
+CHECK_BUILD    ?= $(BUILD)/checks
 
 # -----------------------------------------------------------------------------
 # Design under check
@@ -35,12 +34,10 @@ CHECK_FLOORPLAN ?= $(BUILD)/floorplan/swapped.def
 CHECK_CELLS     := $(CHECK_BUILD)/cells/asap7_cells.v
 CHECK_LIBRARIES := $(CHECK_CELLS) tb/macros/fakeram_256x64.v tb/macros/fakeregfile_32x46.v
 
-# The release 1.2 metal fix, and so its DRC check, exists at 1.0 GHz only.
-CHECKS     := check-clock-tree check-slvt check-utilization check-scan check-reset check-spares \
-              $(if $(filter 1200,$(GRADE)),,check-patch-drc)
+CHECKS     := check-clock-tree check-slvt check-utilization check-scan check-reset check-spares
 CHECKS_BAD := $(addsuffix -bad,$(CHECKS))
 
-.PHONY: checks checks-bad $(CHECKS) $(CHECKS_BAD) check-patch-drc check-patch-drc-bad
+.PHONY: checks checks-bad $(CHECKS) $(CHECKS_BAD)
 
 # A failing case must end in a failed check (exit 1). An error (exit 2)
 # means that the check could not run, which proves nothing.
@@ -56,33 +53,31 @@ endef
 
 CLOCK_TREE = $(CHECK_PIN) python3 scripts/check_clock_tree.py --platform $(CHECK_PLATFORM)
 
-# The grade's sample slot gates and smp_valid take the clock from buffers
-# of their own two levels up the tree (clk_port_*), whose sinks are shown
-# as a group. Every sink of the grade, not only their mean, must lie in
-# the insertion delay window.
-CLOCK_GRADE := $(if $(filter 1200,$(GRADE)),--branch 'clk_port_*' --every-sink)
+# Every sink, the memory clock pins behind their gates included, must lie
+# in the insertion delay window, not only their mean. The grade's sample
+# slot gates and smp_valid take the clock from buffers of their own two
+# levels up the tree (clk_port_*), whose sinks are shown as a group.
+CLOCK_GRADE := $(if $(filter 1200,$(GRADE)),--branch 'clk_port_*') --every-sink
 
 check-clock-tree:
 	$(CLOCK_TREE) --design $(CHECK_DEF) --sdc constraints/txps_func.sdc \
 	    $(if $(CHECK_SPEF),--spef $(CHECK_SPEF)) $(CLOCK_GRADE) --work $(CHECK_BUILD)/clock
 
-# At the grade also a tree whose mean and skew are met but whose earliest
-# sinks, those of the early branch, arrive before the window
+# Also a tree whose mean and skew are met but whose earliest sinks arrive
+# before the window
 check-clock-tree-bad:
 	$(call expect_failure,$(CLOCK_TREE) --design tests/cases/unbalanced_clock.def \
 	    --sdc tests/cases/unbalanced_clock.sdc $(CLOCK_GRADE) --work $(CHECK_BUILD)/clock_bad)
-ifeq ($(GRADE),1200)
 	$(call expect_failure,$(CLOCK_TREE) --design tests/cases/early_branch.def \
 	    --arrivals tests/cases/early_branch_arrivals $(CLOCK_GRADE) --work $(CHECK_BUILD)/clock_bad)
-endif
 
 # -----------------------------------------------------------------------------
 # SLVT share and utilization
 # -----------------------------------------------------------------------------
 
-# The grade's plan keeps the share under 12%, which is shown beside the
+# Each level's plan (12% at 1.2 GHz, 2% at 1.0 GHz) is shown beside the
 # limit but not judged.
-SLVT_GRADE := $(if $(filter 1200,$(GRADE)),--plan 12 --by-class)
+SLVT_GRADE := --plan $(if $(filter 1200,$(GRADE)),12,2) --by-class
 
 check-slvt:
 	python3 scripts/check_slvt.py $(CHECK_DEF) $(SLVT_GRADE)
@@ -106,40 +101,18 @@ check-utilization-bad:
 # inputs tied and outputs open
 SPARE_CHECK = python3 scripts/check_spares.py --platform $(CHECK_PLATFORM)
 
-# The spare cells that the release 1.2 fix uses are those of its plan. The
-# grade places the same clusters after detailed placement and uses none.
-SPARE_FIX      := --plan flow/metal_eco.toml
-SPARE_PLAN     := $(if $(filter 1200,$(GRADE)),,$(SPARE_FIX))
-SPARE_PLAN_BAD := $(if $(filter 1200,$(GRADE)),$(SPARE_FIX))
+# Both levels place the clusters after detailed placement and use none.
+# A plan that takes two of them, that of the release 1.2 metal fix, must
+# fail.
+SPARE_PLAN_BAD := --plan tests/cases/spares_fix_plan.toml
 
 check-spares:
-	$(SPARE_CHECK) $(CHECK_DEF) $(SPARE_PLAN)
+	$(SPARE_CHECK) $(CHECK_DEF)
 
-# Clusters out of reach, and the final layout read without the fix's plan,
-# or at the grade with it
+# Clusters out of reach, and the final layout read with the fix's plan
 check-spares-bad:
 	$(call expect_failure,$(SPARE_CHECK) tests/cases/spares_far.def)
 	$(call expect_failure,$(SPARE_CHECK) $(CHECK_DEF) $(SPARE_PLAN_BAD))
-
-# The kit's deck on the window of the release 1.2 fix, before and after it;
-# the sign-off command's deck runs on a draw of windows that may miss it.
-PATCH_DRC = $(CHECK_PIN) $(PYTHON_EXE) scripts/patch_drc.py --platform $(CHECK_PLATFORM) \
-            --start-def build/txps/eco/final/txps.def --final-def $(CHECK_DEF) \
-            --start-gds build/txps/eco/final/txps.gds --final-gds $(CHECK_FINAL)/txps.gds \
-            --changed build/txps/fix/route/changed.txt
-
-# The grade has no metal fix, so the check refuses it with exit 2 rather
-# than skipping, which would read as a pass.
-ifeq ($(GRADE),1200)
-check-patch-drc check-patch-drc-bad:
-	@echo "$@: the release 1.2 metal fix exists at 1.0 GHz only, not in $(LEVEL)"; exit 2
-else
-check-patch-drc:
-	$(PATCH_DRC) --out $(CHECK_BUILD)/patch_drc
-
-check-patch-drc-bad:
-	$(call expect_failure,$(PATCH_DRC) --out $(CHECK_BUILD)/patch_drc_bad --flaw)
-endif
 
 # -----------------------------------------------------------------------------
 # Gate-level simulations
@@ -171,10 +144,10 @@ RESET_CHECK = $(CHECK_PIN) python3 scripts/reset_check.py
 RESET_TB    = tests/reset/txps_reset_tb.sv
 RESET_BAD   = $(CHECK_BUILD)/reset_bad
 
-# The grade's resets pass a selection of kept cells (txps_reset_bypass).
-# A cut found from the reset port lands there on the test-mode input, which
-# the bench holds inactive, so the grade's case ties the functional input.
-RESET_CASE := $(if $(filter 1200,$(GRADE)),tests/cases/reset_bypass_cut.txt,tests/cases/reset_cut.txt)
+# The resets pass a selection of kept cells (txps_reset_bypass). A cut
+# found from the reset port lands there on the test-mode input, which the
+# bench holds inactive, so the case ties the functional input.
+RESET_CASE := tests/cases/reset_bypass_cut.txt
 
 check-reset: $(CHECK_CELLS)
 	$(RESET_CHECK) --netlist $(CHECK_NETLIST) --log $(CHECK_BUILD)/reset/reset.log \

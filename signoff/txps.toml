@@ -2,13 +2,18 @@
 # txps.toml: sign-off configuration of the txps macro
 # =============================================================================
 
-include = ["signoff/txps.limits.toml", "signoff/txps.frozen.toml", "signoff/txps_common.toml"]
+include = ["signoff/txps.limits.toml", "signoff/txps_common.toml"]
 design  = "design.json"
 
+# The layout folder is a variable, so that a check can be run on another
+# layout of the level while it is being closed (-D layout=FOLDER).
+[vars]
+layout = "build/txps/final"
+
 [files]
-synth = "build/txps/fix/synth/txps.v"
-def   = "build/txps/final/txps.def"
-gds   = "build/txps/final/txps.gds"
+synth = "build/txps/synth/txps.v"
+def   = "$layout/txps.def"
+gds   = "$layout/txps.gds"
 
 # -----------------------------------------------------------------------------
 # Modes

@@ -19,14 +19,14 @@ BENCH_RTL     := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 # Function checks of the sign-off command
 # -----------------------------------------------------------------------------
 
-bench: start-rtl
+bench:
 	$(BENCH_PIN) signoff run signoff/txps.toml --only design,bench --out $(BENCH_DIR)/bench -j $(BENCH_THREADS)
 
-coverage: start-rtl
+coverage:
 	$(BENCH_PIN) signoff run signoff/txps.toml --only coverage --out $(BENCH_DIR)/coverage -j $(BENCH_THREADS)
 
 # About seven minutes for each seed
-mutants: start-rtl
+mutants:
 	$(BENCH_PIN) signoff run signoff/txps.toml --only mutants --seed $(BENCH_SEED) \
 	    --out $(BENCH_DIR)/mutants_seed$(BENCH_SEED) -j $(BENCH_THREADS)
 

@@ -6,17 +6,23 @@ ifndef BENCH_SIM
 include tools/sim.mk
 endif
 
-# The bench's workload and bulk-delay runs at the grade's period, and the
+# The bench's workload and bulk-delay runs at the level's period, and the
 # power probe bench's sweep of every delay from 0 to 64, with the monitor
 # of tb/gating bound into the design; scripts/check_gating.py judges their
 # logs. The bench's bulk-delay run visits 14 of the 65 delays, the sweep
 # all of them.
+ifeq ($(GRADE),1200)
 GATING_DIR       ?= build/txps_1200/gating
+GATING_PERIOD_NS ?= 0.833
+GATING_DESIGN    ?= designs/txps_1200.json
+else
+GATING_DIR       ?= build/txps/gating
+GATING_PERIOD_NS ?= 1.0
+GATING_DESIGN    ?= design.json
+endif
 GATING_CPUS      ?= 8-11
 GATING_THREADS   ?= 4
 GATING_SEED      ?= 1
-GATING_PERIOD_NS ?= 0.833
-GATING_DESIGN    ?= designs/txps_1200.json
 GATING_PIN       := taskset -c $(GATING_CPUS)
 GATING_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("$(GATING_DESIGN)"))["files"]))')
 GATING_CELLS     := $(GATING_DIR)/cells/asap7_cells.v
