@@ -442,7 +442,7 @@ signoff:
 # 1.2's abstract, the gating check and the power probe at bulk delay 64, the
 # power that a chip budgets for a copy.
 LEVEL_CHECKS := checks checks-bad views check-liberty check-handoff-sdc check-abutment sync-hold \
-                check-lef-identity check-lef-identity-bad check-gating check-gating-bad power-probe \
+                check-lef-identity check-lef-identity-bad check-gating check-gating-bad power-probe power-groups-bad \
                 $(if $(filter 1200,$(GRADE)),chain-periods,chain)
 
 signoff-release:

@@ -25,7 +25,8 @@ reviewed the same way, by one reader who had only the requirements and the
 plan of the grade and who looked for faults against the grade's budgets and
 limits. Its findings are G1 to G4 in the table below. The findings P1 to
 P3 concern release 1.4 of the grade, which gates the memory clocks
-(specification, section 9.8).
+(specification, section 9.8), and L1 to L4 release 1.5 of the 1.0 GHz
+level, which takes the same RTL (specification, section 10).
 
 2 Findings
 ==========
@@ -386,6 +387,38 @@ test or run that covers them.
 |     |          | takes every edge at delays 1 to    | that use it.                   |                                 |
 |     |          | 31, and no pin changes.            |                                |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| L1  | high     | The 1.0 GHz level's build and      | Release 1.5's own              | ``make record`` (run 105) and   |
+|     |          | sign-off are the release 1.0 to    | configuration (no frozen       | the release run of              |
+|     |          | 1.2 chain: the release 1.0 RTL,    | table, ``rtl/`` at 1.0 ns, its | ``make signoff``; release 1.2's |
+|     |          | a metal-only ``final``, the        | own synthesis as reference), a | final DEF rebuilt from 88e6797  |
+|     |          | frozen table and the release 1.2   | recorded whole sign-off before | equal to an earlier build of    |
+|     |          | synthesis as reference. A gated    | the release run, and releases  | the same commit (run 97)        |
+|     |          | new layout fails ``frozen``,       | 1.0 to 1.2 rebuilt from a      |                                 |
+|     |          | ``equiv`` and ``record``.          | checkout of 88e6797.           |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| L2  | high     | The level's own checks are keyed   | Checks keyed to the release:   | ``make checks checks-bad``,     |
+|     |          | to the grade: the spare check      | no spare plan (the fix's plan  | ``check-gating``,               |
+|     |          | reads the fix's plan, the reset    | is the failing case), the      | ``check-gating-bad`` and        |
+|     |          | bad case cuts a net that the       | reset bad case on the kept     | ``power-probe`` on release      |
+|     |          | bypass holds inactive,             | selection's functional input,  | 1.5, and the probe's baseline   |
+|     |          | ``--every-sink`` is given at 1.2   | every sink judged at 1.0 GHz,  | on release 1.2 (run 99)         |
+|     |          | GHz only, and the probe reads the  | and a 1.0 ns probe and gating  |                                 |
+|     |          | grade's configuration.             | check with the level's limits. |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| L3  | medium   | Release 1.5's views overwrite the  | Release 1.2's abstract built   | ``check-lef-identity`` for both |
+|     |          | release 1.2 abstract, so the LEF   | once from 88e6797 into a       | levels against the hashed       |
+|     |          | comparison holds release 1.5       | folder of its own, its SHA-256 | reference, and                  |
+|     |          | against itself.                    | committed and checked before   | ``check-lef-identity-bad`` (a   |
+|     |          |                                    | each use; release 1.5's views  | pin moved, a pin out of order,  |
+|     |          |                                    | in a folder of their own.      | the reference changed)          |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| L4  | high     | Shared scripts let release 1.5     | 1.0 GHz changes in new files   | ``make check-grade-release`` in |
+|     |          | move the grade's released layout,  | or behind variables whose      | the release run, with its bad   |
+|     |          | which then passes its record       | defaults keep the grade's      | case; run 107                   |
+|     |          | within 2% while it differs from    | values, and the grade's final  |                                 |
+|     |          | runs 88 and 89.                    | DEF, netlist and SPEF compared |                                 |
+|     |          |                                    | byte for byte.                 |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
 
 
 
@@ -432,6 +465,11 @@ None of the findings P1 to P3 needed a change to the RTL of release 1.4.
 P1 needed a new way of clocking the memories in the layout, P2 a different
 power figure for the chip to budget, and P3 a gating check that reads the
 bulk-delay run as well as the workload.
+
+None of the findings L1 to L4 needed a change to the RTL. Each asked for a
+change to the build, the checks or the release run, so that release 1.5
+is judged as a new layout from ``rtl/``, against release 1.2's abstract,
+while the grade's release 1.4 layout cannot move.
 
 3 Open coverage
 ===============

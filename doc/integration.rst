@@ -256,7 +256,7 @@ SDC, scan shift        ``txps_shift.sdc``    ``make handoff-sdc``   shift       
 =====================  ====================  =====================  ===============  ==========================================
 
 ``make final`` writes under ``build/txps/final``, ``make views`` under
-``build/views`` and ``make handoff-sdc`` under ``build/handoff``. The flow's
+``build/txps/views`` and ``make handoff-sdc`` under ``build/txps/handoff``. The flow's
 own SDC (``build/txps/final/txps.sdc``) leaves the test controls free and is
 not a hand-off view.
 
@@ -499,7 +499,7 @@ below shows the kept wire of the changed nets in blue, the removed wire in
 red and the new wire in green, with the spare cells in yellow and the
 outline of tap store 0 in the middle; the other nets are not drawn. It
 spans 18 to 50 um in x and 40 to 50 um in y and is made by ``make
-figure``.
+figure`` in a checkout of 88e6797.
 
 .. image:: figures/txps_patch_1_2.png
 
@@ -578,11 +578,11 @@ The views of each grade are built by the targets of section 7.1 with
 ``GRADE=1200`` for the grade, in folders of their own.
 
 =====================  =================================  ======================================
-View                   Release 1.2 (``txps``)             Release 1.3 (``txps_1200``)
+View                   ``txps``                           ``txps_1200``
 =====================  =================================  ======================================
 GDS, netlist, SPEF     ``build/txps/final``               ``build/txps_1200/final``
-Abstract LEF, Liberty  ``build/views``                    ``build/txps_1200/views``
-Hand-off SDC           ``build/handoff``                  ``build/txps_1200/handoff``
+Abstract LEF, Liberty  ``build/txps/views``               ``build/txps_1200/views``
+Hand-off SDC           ``build/txps/handoff``             ``build/txps_1200/handoff``
 =====================  =================================  ======================================
 
 Both LEFs name the macro ``txps``, so a chip holds one grade only, and its
@@ -673,7 +673,7 @@ than the macro's own sign-off, and is the place to confirm that path.
 
 Release 1.4 of ``txps_1200`` lowers the grade's power by clocking each
 memory only in the cycles that use it (specification, sections 2.4 and
-9.8). The 1.0 GHz level stays at release 1.2. The changes that a chip team
+9.8). The changes that a chip team
 sees are listed below.
 
 =========================  ========================================  ===============================================
@@ -752,3 +752,62 @@ are not yet checked:
 - The power probe drives a stream of its own bench, not the sign-off's
   workload. On release 1.3 the two read 87.59 and 87.50 mW at delay 0
   (run record 20, section 1), and no other layout or delay was compared.
+
+13 Release 1.5 of the 1.0 GHz level
+===================================
+
+13.1 What changed
+-----------------
+
+Release 1.5 of ``txps`` is a new layout from the RTL of release 1.4 of the
+grade, so both levels are now built from one RTL. It clocks each memory
+only in the cycles that use it, as section 12.1 describes for the grade
+(specification, sections 2.4 and 10). Releases 1.0 to 1.2 are rebuilt in
+a checkout of commit 88e6797 (``make final`` there), and the chips that
+carry release 1.2 keep its views.
+
+13.2 What a column built with release 1.2 keeps
+-----------------------------------------------
+
+The items below are those of release 1.2, so the column's floorplan,
+grid, sync bus, software and system function do not change:
+
+- function at the pins, register map and reset behaviour, the clear on
+  read of CLIP included
+- pins, pin order, outline and abstract, compared with release 1.2's
+  hashed abstract (``make check-lef-identity``)
+- the M9 grid and its supply straps
+- the sync bus, its pins and budgets, and the swap window
+- latency (7 + D cycles at bulk delay D), throughput, and the gap that a
+  DELAY write leaves (interface definition, section 6)
+
+13.3 What it must take anew
+---------------------------
+
+The items below change, and the chip must take them from release 1.5:
+
+=============================  ==============================================================
+Item                           Release 1.5
+=============================  ==============================================================
+Liberty views at SS, TT, FF    new arcs; worst agreement gap with flat timing +4.1 ps at SS
+GDS, netlist, SPEF             new layout (run 104)
+Scan chains                    new order and lengths (``build/txps/final/scan_chains.txt``);
+                               the chip's test patterns are generated again
+Clock tree                     BUFx8, every ``clk`` sink 305.8 to 338.4 ps at SS, the memory
+                               clock pins on gated branches of their own
+Power to budget per copy       the delay-64 figure of the README's power table, with the
+                               bands of section 12.3
+Static drop at that power      1.44% VDD, 0.89% VSS (release 1.2: 1.43%, 2.49%)
+=============================  ==============================================================
+
+The macro's current at delay 0 is lower than release 1.2's, and at delay
+64 it is lower as well, so a grid sized for release 1.2 carries it.
+Every clock gate takes ``scan_en`` as its test enable, so the memories
+are clocked in scan shift as before.
+
+13.4 Not yet checked
+--------------------
+
+The items of sections 10 and 12.4 apply to release 1.5 too. The gating is
+checked in RTL simulation at 1.0 ns only, and the hold margin of +11.9 ps
+at FF is not checked in flat timing of a chip.

@@ -57,7 +57,7 @@ Bulk delay                  0 to 64 cycles
 Filter span ``TAPS``        32 (section 4)
 Tap versions                64 per phase
 Output sample               10-bit real and 10-bit imaginary parts
-Logic cells                 52,194 in the synthesized netlist
+Logic cells                 52,428 in the synthesized netlist
 Registers                   7,045 (7,033 scan flops, 12 synchronizer flops)
 Spare cells                 480 in 32 clusters, 64 of them scan flops
 SRAM macros                 2 fakeram_256x64, 2 fakeregfile_32x46
@@ -65,9 +65,10 @@ Die outline                 223.56 x 111.78 um (24,990 um2), frozen with the RTL
 Core outline                214.92 x 103.14 um (section 5.1)
 ==========================  ===============================================
 
-The cell and register counts are those of release 1.1, from the whole
-sign-off of run 36; release 1.0 had 51,327 logic cells and 7,012 registers
-(run 27).
+The cell and register counts are those of release 1.5, from its whole
+sign-off (run 105). Release 1.2 had 52,332 logic cells in its reference
+synthesis (run 98), release 1.1 52,194 (run 36) and release 1.0 51,327
+(run 27), each with 7,045 registers but release 1.0's 7,012.
 
 1.3 Names
 ---------
@@ -190,9 +191,10 @@ every cycle at the delays that use it. Each file runs as a ring of at most
 bypass included, have the same fixed latency. A row that is read before it
 has been written since the reset or the last delay change is marked invalid.
 
-In the 1.0 GHz level and in release 1.3 of the 1.2 GHz grade every memory
-takes every clock edge, and the relay register's gate opens at delays 32 to
-64 and in reset. From release 1.4 of the grade each memory is clocked
+In releases 1.0 to 1.2 of the 1.0 GHz level and in release 1.3 of the
+1.2 GHz grade every memory takes every clock edge, and the relay
+register's gate opens at delays 32 to 64 and in reset. From release 1.4 of
+the grade and release 1.5 of the 1.0 GHz level each memory is clocked
 through a ``txps_clock_gate`` of its own. A tap store's gate opens exactly
 in the cycles in which the version loader or a register access enables the
 store, so an idle store sees no clock edge. The bulk-delay gates follow the
@@ -210,8 +212,8 @@ A bulk-delay gate opens on the first clock edge that uses the new delay, so
 each file is clocked on exactly the edges on which it is written and read.
 A stopped file holds only rows that the fill tracking reads as invalid after
 the delay change, and the output stream, latency and pins are the same as
-with the memories ungated. Section 9.8 gives the layout and power of the
-change.
+with the memories ungated. Sections 9.8 and 10 give the layout and power
+of the change.
 
 3 Control
 =========
@@ -479,13 +481,14 @@ inside the window too.
 The 1.2 GHz grade clocked its memories in the same way up to release 1.3.
 From release 1.4 each of its memories lies behind a clock gate, and a gated
 net has no register leaf to hang on, so each memory gets a planned gated
-branch instead (section 9.8). The window and the definition above apply to
-its memory clock pins unchanged.
+branch instead (section 9.8), and so does release 1.5 of the 1.0 GHz level
+(section 10). The window and the definition above apply to their memory
+clock pins unchanged, and every sink, not only the mean, must lie in it.
 
 The clk pin lies at the middle of the west edge and the hclk pin beside the
 AHB pins. Clock gates are instantiated through ``txps_clock_gate`` for each
 register group with an enable (taps, registers, AHB words, and the pipeline
-stages on their valid), and in the grade from release 1.4 for each memory
+stages on their valid), and from releases 1.4 and 1.5 for each memory
 (section 2.4). The gate's test enable is ``scan_en``.
 
 6.3 Port budgets
@@ -859,8 +862,8 @@ grade's layout keeps 10.63% of its logic cells as SLVT, under the plan's
 Release 1.4 of the grade stops the clock of each memory in the cycles that
 do not use it. In release 1.3 both tap stores and both bulk-delay files took
 every clock edge, and each store drew about 3.4 mW at 1.2 GHz at TT, most of
-it per clock edge whether the store was enabled or not. The 1.0 GHz level
-stays at release 1.2 and keeps its ungated memories.
+it per clock edge whether the store was enabled or not. Release 1.5 of the
+1.0 GHz level takes the same RTL (section 10).
 
 The gates are listed below. Each is a ``txps_clock_gate`` and takes
 ``scan_en`` as its test enable, so scan shift clocks the memories as
@@ -927,3 +930,72 @@ delay that uses the file. The bad case (``make GRADE=1200
 check-gating-bad``) forces the second file's gate open at delays 1 to 31 in
 the bulk-delay run and in the sweep, and the check must fail on both, on
 the sweep with a finding at delay 10.
+
+10 Power recovery of the 1.0 GHz level (release 1.5)
+=====================================================
+
+10.1 Level
+----------
+
+Release 1.5 of ``txps`` is built from the RTL of release 1.4, with the
+memory clock gates of section 9.8, at the 1.0 GHz period. Releases 1.0 to
+1.2 were built as a chain from the release 1.0 RTL through a functional
+and a metal-only ECO, with every memory clocked in every cycle. Release
+1.5 is a new layout, not an ECO, since the gates and the branches behind
+them change the clock tree and the spare cells hold no clock gate. The
+level's name, clocks, modes, pins, pin order, outline, M9 grid and
+abstract are those of release 1.2. Its Liberty views, its scan chain order
+and its power figures are new. The RTL of releases 1.0 to 1.2 and their
+layouts are rebuilt in a checkout of commit 88e6797.
+
+10.2 Layout
+-----------
+
+The layout takes the grade's flow (section 9.8) with the settings below.
+
+=============================  ==========================================  ================================================
+Item                           Release 1.5                                 Reason
+=============================  ==========================================  ================================================
+Synthesis                      area, late derate 1.05                      +87 ps at placement with ideal clocks
+Memory clock branches          tap buffer on the tree, gate, one buffer    as the grade, aimed 15 ps ahead of the register
+                               at the pins, sized again after routing      mean
+Clock tree                     BUFx8, root aimed at 340 ps                 registers 305.8 to 338.4 ps routed; 350 ps put
+                                                                           the latest at 347.2 ps
+Sample register branch         none                                        the sample ports keep about 100 ps at 1.0 GHz
+Setup margin                   10 ps after the tree and after routing      the sign-off read +90.5 ps
+Hold margin                    12 ps after the tree, 14 ps after routing   10 ps at sign-off, 1.3 to 1.8 ps of extraction
+                                                                           difference and 2 ps besides
+Grid                           M5 and M6 VSS straps over the files         2.49% of VSS drop at the first file in release
+                                                                           1.2
+Spare cells                    32 clusters of 15, within 20 um of every    the plan of release 1.1
+                               register
+=============================  ==========================================  ================================================
+
+The flow SDC of the level (``txps_flow_1000.sdc``) is the grade's, which
+times the test controls into the hclk domain against ``hclk`` alone.
+``test_mode`` also selects the reset of the hclk registers, and with the
+clk-timed budgets of release 1.2's flow SDC the ten-cycle exception of the
+test-mode reset asked for 8.7 ns of hold at 43 hclk endpoints. The
+sign-off modes hold ``test_mode`` by case analysis and are unchanged.
+
+Release 1.2 has 43 SLVT cells, and the plan keeps release 1.5 within 2%.
+Repair in the layout takes no SLVT cell at 1.0 GHz, and the 320 SLVT
+flops that synthesis chose stay (0.52%).
+
+10.3 Power
+----------
+
+The aims are set against release 1.2 at TT, with the limits' macro powers
+of 3 mW for each 256x64 macro and 1.5 mW for each 32x46 macro.
+
+=====================================  ================  ====================
+Figure                                 Release 1.2       Aim of release 1.5
+=====================================  ================  ====================
+Sign-off's workload, bulk delay 0      71.26 mW          at most 57.0 mW
+Power probe, bulk delay 64             71.46 mW          at most 65.74 mW
+Static drop, each rail, both figures   2.49%             at most 3%
+=====================================  ================  ====================
+
+As in the grade, a chip budgets each copy at the delay-64 figure, which the
+power probe measures (``make power-probe POWER_DELAY=64``). The measured
+figures are in the README's power table and in run record 21.

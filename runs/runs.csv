@@ -98,3 +98,11 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 97,21_release_1_5.rst,final,32,52332,func,39.0,0.0,765.1,0.0,12.7,-,0,-,-,make final in a fresh checkout of 88e6797: start / release 1.1 / final DEF and final netlist and SPEF equal to run 96's
 98,21_release_1_5.rst,signoff,32,52332,func,68.8,0.0,-,-,12.7,-,0,-,-,whole sign-off of release 1.2 (88e6797): SIGNOFF PASS 29 passed; 71.259 mW; drop 1.43 / 2.49%; split by group with the ECO cells
 99,21_release_1_5.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,power probe of release 1.2 at 1.0 ns: 71.313 / 71.248 / 71.460 mW at delays 0 / 16 / 64; drop at delay 64 1.44 / 2.50%
+100,21_release_1_5.rst,final,32,-,func,83.0,0.0,735.8,0.0,14.2,-,0,-,46.37,release 1.5 first layout: grade's flow at 1.0 ns with release 1.2's flow SDC; 43 hclk endpoints asked for 8.7 ns of hold in the flow; sinks 315.2 to 343.7 ps; 53.52 mW at delay 0
+101,21_release_1_5.rst,final,32,52428,func,79.8,0.0,770.7,0.0,14.2,-,0,-,46.43,flow SDC txps_flow_1000.sdc (test controls into hclk timed against hclk): hold repaired in full; sinks 317.1 to 347.2 ps; 54.08 mW at delay 0
+102,21_release_1_5.rst,final,32,52428,func,79.7,0.0,769.2,0.0,12.4,-,0,-,46.43,clock root aimed at 340 ps: sinks 305.8 to 338.4 ps; memory pins 316.8 to 321.4 ps
+103,21_release_1_5.rst,final,32,52428,func,86.8,0.0,769.7,0.0,13.0,-,0,-,46.43,clock root aimed at 343 ps: sinks 313.8 to 346.0 ps; not taken
+104,21_release_1_5.rst,final,32,52428,func,79.7,0.0,769.2,0.0,12.4,-,0,-,46.43,make final in build/txps: DEF netlist SPEF equal to run 102; own checks and bad cases pass; views and their checks pass; LEF equal to release 1.2's
+105,21_release_1_5.rst,signoff,32,52428,func,90.5,0.0,-,-,11.9,-,0,-,46.43,make record on run 104: SIGNOFF PASS (28 passed); 54.27 mW; drop 0.68 / 0.41%; figures written to runs/signoff.csv
+106,21_release_1_5.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,power probe of release 1.5 at 1.0 ns: 65.23 mW at delay 64 (8.7% below release 1.2's 71.46); drop 1.44 / 0.89%
+107,21_release_1_5.rst,final,32,52244,func,28.5,0.0,717.5,0.0,13.6,-,0,-,46.49,make GRADE=1200 final on the release 1.5 flow commit: DEF netlist SPEF equal to release 1.4's hashes (check-grade-release)

@@ -11,59 +11,150 @@ AHB-Lite slave on a 500 MHz fabric clock reaches the stores and registers.
 
 ![Routed layout](doc/figures/txps_final.png)
 
-The picture is the routed design of release 1.2 (runs 50 and 51; its cells
-and placement are those of run 34, release 1.1): tap stores upright in
-their own halves with pins east, bulk-delay files beside the west symbol
-pins, the 16 lanes' sample pins in stripes on the east edge and the sync
-pins near the east end of the north and south edges. It is made by `make
-figure` from the final DEF, with the close-up of the release 1.2 fix
-(integration notes, section 9.2).
+The picture is the routed layout of release 1.5 (run 104, `make figure`):
+tap stores upright in their own halves with pins east, bulk-delay files
+beside the west symbol pins, the 16 lanes' sample pins in stripes on the
+east edge and the sync pins near the east end of the north and south
+edges, as in every release since 1.0.
 
 ## Status
 
-The macro comes in two levels, built from one RTL. `txps` runs the sample
-clock at 1.0 GHz and is at **release 1.2**, unchanged. `txps_1200` runs it
-at 1.2 GHz (0.833 ns) for 9.6 GBd subcarriers, with the function, latency,
-throughput, pins, pin order, outline and M9 grid of release 1.2
-(specification, section 9; integration notes, section 11), and is at
-**release 1.4**, which gates the clocks of its memories to save power
-(specification, section 9.8; integration notes, section 12). A column
-holds copies of one level only.
+The macro comes in two levels, built from the one RTL in `rtl/`. `txps`
+runs the sample clock at 1.0 GHz and is at **release 1.5**, which gates
+the clocks of its memories to save power, as the grade does (specification,
+section 10; integration notes, section 13). `txps_1200` runs it at
+1.2 GHz (0.833 ns) for 9.6 GBd subcarriers and is at **release 1.4**
+(specification, sections 9 and 9.8; integration notes, sections 11 and
+12). Both levels have the function, latency, throughput, pins, pin order,
+outline, M9 grid and abstract of release 1.2, so a column planned with
+release 1.2 takes either. A column holds copies of one level only.
 
 | Release | Level | Commit | Sign-off run | Record | Rebuilt by |
 |---|---|---|---|---|---|
-| 1.0 | `txps` | 1c68ba7 | run 27 | `runs/14_release.rst` | `make start` (`build/txps/start`) |
-| 1.1 | `txps` | b95a9ad | run 37 | `runs/15_release_1_1.rst` | `make eco-final` (`build/txps/eco/final`) |
-| 1.2 | `txps` | 0f480b3 | run 51 | `runs/16_release_1_2.rst` | `make final` (`build/txps/final`), from this commit too |
+| 1.0 | `txps` | 1c68ba7 | run 27 | `runs/14_release.rst` | `make start` in a checkout of 88e6797 |
+| 1.1 | `txps` | b95a9ad | run 37 | `runs/15_release_1_1.rst` | `make eco-final` in a checkout of 88e6797 |
+| 1.2 | `txps` | 0f480b3 | run 51 | `runs/16_release_1_2.rst` | `make final` in a checkout of 88e6797 (run 97) |
 | 1.3 | `txps_1200` | 975b9b5 | run 68 (release), run 67 (record) | `runs/19_grade_closure.rst` | `make GRADE=1200 final` in a checkout of 975b9b5 (run 70) |
 | 1.4 | `txps_1200` | acae641 | run 90 (release), run 89 (record) | `runs/20_power_recovery.rst` | `make GRADE=1200 final` (`build/txps_1200/final`) |
+| 1.5 | `txps` | this commit | run 105 (record) | `runs/21_release_1_5.rst` | `make final` (`build/txps/final`) |
 
-The release commit of release 1.4 is **acae641**. The grade's figures
-below come from the layout of run 88, built by `make GRADE=1200 final` from
-the committed files, and its whole sign-off, run 89 (`make GRADE=1200
-record`). `make signoff` in a clean checkout of acae641 with an empty build
-folder rebuilt both levels' layouts, equal to run 88's and to release 1.2's (run 69),
-signed off both under `--release` side by side (**SIGNOFF PASS**, 29
-passed for the grade and 30 for the 1.0 GHz level), ran every own check,
-view and view check, the gating check and the power probe at delay 64
-with the same figures, and ended with exit 0 after 75 minutes (run 90,
-run record 20, section 10). After acae641, commit 78c01df makes the
-writing of the release RTL safe for make calls side by side, which CI
-needed; commits 4bf0253 and 45c7017 keep CI's build folder within 4 GB, and
-1be734c adds the gating check's sweep of every delay (run record 20,
-section 11). None of them changes a layout: on 1be734c the grade's final
-DEF, netlist and SPEF and the 1.0 GHz level's start, release 1.1 and final
-DEF equal those built from acae641, and the power probe at delay 64 gives
-79.240 mW again (runs 93 to 95). The 1.0 GHz level's figures are those of
-release 1.2 (runs 50 and 51): its start, release 1.1 and final DEF,
-netlist and SPEF built from this commit equal those built from 975b9b5,
-which run 69 found equal to release 1.2's own.
+Releases 1.0 to 1.2 were built as a chain: release 1.0 from its own RTL,
+release 1.1 as a functional ECO on it and release 1.2 as a metal-only fix
+on release 1.1. Chips carry release 1.2, so the chain stays buildable in
+a checkout of commit 88e6797, whose README describes it. In run 97 a fresh
+checkout of 88e6797 rebuilt the start, release 1.1 and final DEF, the
+final netlist and the SPEF equal byte for byte to an earlier build of the
+same commit (run 96). Release 1.2's abstract, written once from that
+commit (`make reference-abstract`), is the reference of both levels' LEF,
+and its SHA-256 is committed in `release/txps_1_2.lef.sha256`.
 
-`make signoff` builds both levels' final layouts side by side, signs both
-off under the release bars (`--release`) side by side, and then runs each
-level's own checks, views and their checks, for the grade also the gating
-check and the power probe at delay 64. Only a SIGNOFF PASS of the sign-off
-command (`signoff`, a tool that the project needs) is signed off.
+The figures of release 1.5 below come from the layout of run 104, built
+by `make final` from the committed files, its recorded whole sign-off,
+run 105 (`make record`), and the power probe, run 106. The grade's figures
+are those of release 1.4 (runs 88 and 89). Its final DEF, netlist and SPEF
+are held to release 1.4's by their SHA-256 (`release/txps_1200_1_4.sha256`,
+`make check-grade-release`), and run 107 rebuilt them equal on this commit.
+
+`make signoff` builds both levels' final layouts and release 1.2's
+abstract side by side, compares the grade's layout with release 1.4's,
+signs both levels off under the release bars (`--release`) side by side,
+and then runs each level's own checks with their failing cases, views and
+their checks, the LEF comparison with release 1.2's abstract, the gating
+check and the power probe at delay 64. Only a SIGNOFF PASS of the
+sign-off command (`signoff`, a tool that the project needs) is signed off.
+
+### Release 1.5: the 1.0 GHz level on the one RTL
+
+Release 1.5 of `txps` is a new layout of the 1.0 GHz level from the RTL
+of release 1.4, with no change to the RTL. Each tap store is clocked only
+in the cycles in which the version loader or a register access uses it,
+the first bulk-delay file only at delays 1 to 64, and the second file with
+the relay register only at 32 to 64. The layout takes the grade's flow at
+the 1.0 GHz period: a planned gated branch for each memory, a tree of
+BUFx8 aimed at 340 ps, M5 and M6 VSS straps over the bulk-delay files,
+hold repaired to 14 ps after routing, and the spare cells of release 1.1.
+The level's settings are `flow/config_1000.mk` and
+`constraints/txps_flow_1000.sdc`, and its sign-off configuration is
+`signoff/txps.toml` (run record 21).
+
+The whole sign-off of the release 1.5 layout ended in **SIGNOFF PASS**
+with 28 checks passed (run 105, `make record`, which wrote the level's
+figures to `runs/signoff.csv`; excerpt in `runs/signoff_excerpt.txt`).
+
+| Target | Specification or plan | Measured (run) | State |
+|---|---|---|---|
+| Throughput, latency | 8 symbols per cycle, at most 11 cycles | 8 and 7 (bench at 1.0 ns, run 105) | met |
+| Sample clock at SS with 5% OCV | 1.0 GHz | setup +90.5 ps (func), +5,199 ps (shift), run 105 | met |
+| Fabric clock at SS | 500 MHz | met in run 105 | met |
+| Hold at FF, func and shift | at least +10 ps | +11.9 ps in both (run 105) | met |
+| Insertion delay at SS | every `clk` sink within 300 to 350 ps, the six memory clock pins included | 305.8 to 338.4 ps, mean 322.6 ps; memory pins 316.8 to 321.4 ps (own check, run 104) | met |
+| Clock skew at SS | at most 80 ps | 32.6 ps (own check) | met |
+| Port registers against the mean arrival | ASAP7 limit in sign-off (50 ps) | 17.0 ps (run 105) | met |
+| SLVT share | plan 2%, limit 25% | 320 of 61,657 logic cells, 0.52% (run 104) | met |
+| Power on the sign-off's workload, delay 0 | at least 20% below release 1.2's 71.26 mW (at most 57.0 mW) | 54.27 mW, 23.8% below (run 105) | met |
+| Power to budget per copy, TT, delay 64 | at least 8% below release 1.2's 71.46 mW by the same probe (at most 65.74 mW) | 65.23 mW, 8.7% below (probe, runs 99 and 106) | met |
+| Static drop, each rail | at most 3% | delay 0: 0.68% VDD, 0.41% VSS (run 105); delay 64: 1.44%, 0.89% (run 106) | met |
+| Starting utilization | 46% | 46.43% at the floorplan, 50.87% final | met |
+| Outline, pins, pin order, M9 straps | as release 1.2 | equal to the hashed release 1.2 abstract (`check-lef-identity`) | met |
+| Cell count | about 50,000 | 52,428 logic cells in synthesis, 7,045 registers | met |
+| Liberty agreement at SS, TT and FF | 10 ps or 3% | worst +4.1 ps (SS), +2.8 ps (TT), +2.2 ps (FF); `rst_n` not judged | met |
+| Hand-off views | GDS, LEF, netlist, SPEF, SDC per mode, Liberty x3 | all built: `make final views handoff-sdc` | met |
+
+The power of the 1.0 GHz level at TT by group, in mW, is listed below:
+release 1.2 by its whole sign-off (run 98) and by the probe at delays 0, 16
+and 64 (run 99), and release 1.5 by its whole sign-off (run 105) and by
+the probe (run 106). The macro powers of the limits (9.0 mW at 1.0 GHz)
+stand in every column. The grade's table follows in its own section.
+
+| Group | Release 1.2, sign-off (run 98) | Release 1.2, delay 0 | Release 1.2, delay 16 | Release 1.2, delay 64 | Release 1.5, sign-off (run 105) | Release 1.5, delay 0 | Release 1.5, delay 16 | Release 1.5, delay 64 |
+|---|---|---|---|---|---|---|---|---|
+| bulk-delay files | 11.018 | 11.018 | 11.042 | 11.046 | 0.258 | 0.258 | 5.661 | 11.047 |
+| tap stores | 5.647 | 5.638 | 5.638 | 5.638 | 0.319 | 0.258 | 0.258 | 0.258 |
+| macro powers of the limits | 9.000 | 9.000 | 9.000 | 9.000 | 9.000 | 9.000 | 9.000 | 9.000 |
+| registers, lanes | 10.807 | 10.816 | 10.816 | 10.816 | 10.190 | 10.194 | 10.194 | 10.194 |
+| registers, window | 0.403 | 0.403 | 0.403 | 0.403 | 0.546 | 0.545 | 0.545 | 0.545 |
+| registers, output stage | 0.712 | 0.703 | 0.703 | 0.703 | 0.804 | 0.794 | 0.794 | 0.794 |
+| registers, other units | 0.258 | 0.231 | 0.179 | 0.236 | 0.260 | 0.233 | 0.181 | 0.242 |
+| data-path logic | 19.428 | 19.594 | 19.588 | 19.612 | 19.098 | 19.270 | 19.264 | 19.287 |
+| repair buffers | 7.289 | 7.295 | 7.295 | 7.297 | 7.814 | 7.815 | 7.815 | 7.815 |
+| clock buffers and gates | 5.291 | 5.286 | 5.266 | 5.286 | 4.883 | 4.877 | 4.885 | 4.950 |
+| hold buffers | 0.833 | 0.790 | 0.778 | 0.881 | 0.850 | 0.819 | 0.817 | 0.885 |
+| port buffers | 0.572 | 0.541 | 0.541 | 0.541 | 0.247 | 0.218 | 0.218 | 0.218 |
+| tie, spare, fill, tap, decap | 0.001 | 0.001 | 0.001 | 0.001 | 0.001 | 0.001 | 0.001 | 0.001 |
+| **Total** | **71.259** | **71.313** | **71.248** | **71.460** | **54.268** | **54.281** | **59.633** | **65.234** |
+
+Release 1.2 draws the same power at every delay, because its memories take
+every clock edge. In release 1.5 the tap stores give 5.4 mW at every delay
+and the bulk-delay files 10.8 mW at delay 0 and 5.4 mW at delay 16; at
+delay 64 both files are in use. The tree of BUFx8 gives 0.4 mW and the
+port buffers 0.3 mW, while the repair buffers take 0.5 mW more. A chip
+must budget each copy at the delay-64 figure, 65.23 mW. The drop at that
+power is 1.44% on VDD and 0.89% on VSS, at the first bulk-delay file
+(release 1.2: 1.44% and 2.50%), and at delay 0 0.68% and 0.41%.
+
+The own checks of the level passed on the layout of run 104, and each
+failing case failed as it must:
+
+| Check | Figure |
+|---|---|
+| `make checks`, `checks-bad` | clock tree as above; SLVT 0.52%; utilization 46.43%; 8 of 8 chains shift; reset check clean; 480 spare cells in 32 clusters, none in use, farthest register 18.82 um |
+| `make check-liberty` | every arc of the three views within its limit |
+| `make check-handoff-sdc` | both modes time again as written; 2 clocks and 482 ports as the level's limits |
+| `make check-lef-identity`, `check-lef-identity-bad` | outline, pins, pin shapes, signal pin order and the M9 shapes of each net equal to release 1.2's; a pin moved one track, a pin written out of order and a reference with one byte changed are refused |
+| `make check-abutment` | 10 sync pin pairs meet, 80 M9 straps continue |
+| `make sync-hold` | register to `sync_out` 187.5 ps and `sync_in` to register 162.1 ps, each of 470 ps |
+| `make chain` | 16 chained copies swap on one frame inside the window at 1.0 ns |
+| `make check-gating`, `check-gating-bad` | at 1.0 ns each store clocked only with its chip enable (90 and 86 edges in 146,662 cycles); first file only at delays 1 to 64, second file and relay register only at 32 to 64, on the bench's bulk-delay run and on the sweep of every delay; the bad case fails on both runs |
+| `make power-probe`, `power-groups-bad` | the figures of the power table; damaged inputs of the split, and a gate renamed to an unknown ECO kind, refused |
+
+Open for release 1.5:
+
+- The items of the grade's release 1.4 below that concern the gating check
+  and flat timing hold here too: the gating check reads RTL simulation
+  only, and the hold margin of +11.9 ps is left to the chip's flat timing
+  to confirm.
+- The power at delay 64 meets its aim by 0.51 mW. The bulk-delay files'
+  Liberty clock energy (11.0 mW at delay 64) is what limits it.
 
 ### Release 1.4: power recovery of the 1.2 GHz grade
 
@@ -254,153 +345,34 @@ Open for the grade:
   3,145 SLVT cells lie on no endpoint's worst path. No finer pass was made.
 - The items of the integration notes, section 10, hold for the grade too.
 
-### Release 1.2: the 1.0 GHz level
+### Release 1.2 of the 1.0 GHz level (superseded by release 1.5)
 
-Release 1.2 is the current release of the 1.0 GHz level, and release 1.3
-leaves it as it is. Since then `rtl/` holds the grade's reset bypass, an
-equivalent form; the level's layout and its `equiv` reference keep the
-release 1.2 RTL, which `release/rtl_1_3.diff` gives back, and `make final`
-still gives the final DEF of run 51 (run record 19, section 1). In
-release 1.2 a read of the CLIP status register
-at 0x1010 now returns it and clears it in one step (interface definition,
-section 7.5), so that software no longer loses the clips between its read
-and its clear. Release 1.2 is a metal-only ECO on the routed layout of
-release 1.1 (commit b95a9ad), which was a functional ECO on release 1.0
-(commit 1c68ba7; its README named a tag `v1.0`, which was not kept).
-`make final` rebuilds release 1.0 from its own RTL, applies the release
-1.1 ECO and then the release 1.2 fix: two spare cells of cluster 5 take
-the new term of the clear, and only M1, V1, M2, V2 and M3 are rewired
-(`runs/16_release_1_2.rst`). No cell is added, removed, moved or resized,
-fill and taps included, and the sign-off command checks that under
-`[frozen]`, with base layers and every layer from V3 up held to release
-1.1.
+Release 1.2 made a read of the CLIP status register at 0x1010 return it
+and clear it in one step (interface definition, section 7.5). It is a
+metal-only fix on the routed layout of release 1.1 (commit b95a9ad), which
+was a functional ECO on release 1.0 (commit 1c68ba7): two spare cells of
+cluster 5 take the new term of the clear, and only M1, V1, M2, V2 and M3
+were rewired (`runs/16_release_1_2.rst`). Its release commit is
+**0f480b3**, its release run 51 (**SIGNOFF PASS**, 30 checks, excerpt of
+that time in `runs/signoff_excerpt.txt` of 88e6797). A checkout of
+88e6797 rebuilds it with `make final`, signs it off with its frozen-layer
+table, and runs its own checks, among them `make check-patch-drc` on the
+fix's window; its README gives the figures below and the checks of the
+chain. On this host its whole sign-off passed again with the same figures
+(run 98).
 
-The release commit is **0f480b3**. `make signoff`, run in a clean
-checkout of it with an empty build folder, rebuilt release 1.0 from its
-own RTL, the release 1.1 ECO and the release 1.2 fix (each final DEF equal
-to the development build's), ran the sign-off command under its release
-bars (`--release`) and then the project's own checks, the chained copies,
-the hand-off views and their checks and the abutment check. It ended in
-**SIGNOFF PASS** after 60 minutes (run 51 of `runs/runs.csv`, record
-`runs/16_release_1_2.rst`, excerpt `runs/signoff_excerpt.txt`): 30 checks
-pass, `frozen`, `equiv`, `rtl` and the record check against
-`runs/signoff.csv` among them, and four have nothing to judge (no antenna
-rules in the kit, no rebuilt views, no lower level, no project faults).
-Every own check passed in the same command. The figures below are those
-of run 51, which equal those of the record run 50. On the release 1.3
-commit 975b9b5, `make signoff` rebuilt this level and passed `--release`
-again with 30 checks and the same figures (run 68), and its final DEF,
-netlist and SPEF equal those rebuilt from 0f480b3 (run 69, run record 19,
-section 9).
-
-| Target | Specification | Measured | State |
-|---|---|---|---|
-| Throughput | 8 symbols per cycle | 8 (bench workload) | met |
-| Latency, bulk delay 0 | at most 11 cycles | 7 (bench workload) | met |
-| Sample clock at SS with 5% OCV | 1.0 GHz | setup slack +68.8 ps, every mode | met |
-| Fabric clock at SS | 500 MHz | met in the same run | met |
-| Hold at FF | no violation | +12.7 ps (func and shift) | met |
-| Insertion delay at SS | 300 to 350 ps, as the specification, section 6.2, defines it | 325.0 ps (own check); every sink between 310.2 and 346.2 ps (views) | met |
-| Clock skew at SS | at most 80 ps | 21.6 ps with the SRAM clock pins (own check), 21.4 ps (sign-off) | met |
-| Port registers against the mean arrival | ASAP7 limit in sign-off | 13.2 ps | met |
-| SLVT share | at most 25% of cells | 43 of 63,104 cells, 0.07% (own check) | met |
-| Static IR drop | at most 3% per rail | 1.43% VDD, 2.49% VSS, on the sustained stream | met |
-| Starting utilization | 46% | 45.99% at the floorplan, 51.15% final | met |
-| Outline | 2:1, west to east | 223.56 x 111.78 um die (24,990 um2), core 214.92 x 103.14 um | frozen |
-| Cell count | about 50,000 | 52,194 logic cells, 7,045 registers at TAPS=32 | met |
-| Liberty agreement at SS, TT and FF | 10 ps or 3%, at the chip's slews and loads | worst +4.9 ps (SS), +3.3 ps (TT), +2.7 ps (FF) over five points a corner; `rst_n` not judged | met |
-| Hand-off views | GDS, LEF, netlist, SPEF, SDC per mode, Liberty x3 | all built: `make final`, `make views`, `make handoff-sdc` | met |
-
-### Changes against release 1.1
-
-| Item | Release 1.1 (run 37) | Release 1.2 (run 51) |
+| Target | Specification | Release 1.2 (runs 51 and 98) |
 |---|---|---|
-| Read of CLIP | returns CLIP | returns CLIP and clears it, keeping the clip of its own edge |
-| Write of CLIP, other registers, samples, pins | -- | unchanged |
-| Cells (sign-off's frozen figures) | -- | 0 added, 0 removed, 0 resized, 0 moved; 5 nets rerouted |
-| Masks | -- | M1 (via landings), V1, M2, V2, M3; V3 and above, and the base layers, unchanged |
-| Spare cells | 480 in 32 clusters | `spare_5_1` (INVx1) and `spare_5_6` (NAND2x1) in use; 446 logic cells and flops left, every register within 18.68 um of a cluster |
-| Setup at SS, hold at FF | +68.8 ps, +12.7 ps | +68.8 ps, +12.7 ps |
-| Power at TT, 0 to 5,245 ns of the workload | 62.0 mW | -- |
-| Power at TT, sustained stream 1,312 to 5,245 ns | 71.26 mW (run 49) | 71.26 mW |
-| IR drop, VDD / VSS, sustained stream | 1.43% / 2.49% (run 49) | 1.43% / 2.49% |
-| `clk` at SS, min / mean / max (views) | 310.2 / 324.9 / 346.2 ps | 310.2 / 324.9 / 346.2 ps |
-| Skew over all `clk` sinks at SS (own check) | 21.6 ps | 21.6 ps |
-
-The earlier releases stay buildable from this checkout (table above), and
-their records stay in `runs/`.
-
-A user of release 1.1 changes software only: CLIP is read once and its
-word used as it is, without the write of 1 that release 1.1 needed, and
-the chip's register description marks it as cleared by a read
-(integration notes, section 9.3). The pins, outline, abstract, grid,
-clock tree, scan chains and sync bus are those of release 1.1.
-
-Power is now taken on the sustained random stream of the workload, from
-the start of its rate measurement to its end, where every lane filters
-random symbols at full rate. The figures of releases 1.0 and 1.1 (60.8 and
-62.0 mW) were averaged over the reset, the tap loads and the idle filter
-before the stream as well. On the new window release 1.1 gives 71.26 mW,
-and the drop stays at 1.43% and 2.49%, whose worst points lie at a
-bulk-delay register file.
-
-The insertion delay is quoted once, as the specification defines it: the
-mean arrival at the register and SRAM clock pins from an ideal edge at the
-`clk` pin, extracted, without port driver or on-chip variation, each sink
-midway between its early and late arrival. The min and max are the
-earliest early and latest late arrival, which the Liberty views carry as
-clock tree path arcs. The sign-off command's clock latency also counts the
-port's BUFx4 driver and the 5% late derate, and is not compared with the
-window.
-
-Coverage is 100% of lines and branches, and the benches catch 100% of the
-30 drawn mutants and 90% of the 20 in control logic (survivors 96 and 115,
-as in release 1.1). Power is an estimate because the SRAMs have typical
-views only. The macro is a single hardened level, so flat timing across
-levels does not apply. The DRC deck of the sign-off command checks a fifth
-of the die's windows a run, which in runs 48, 50 and 51 held none of the fix's
-shapes; `make check-patch-drc` runs the same deck on the fix's window
-before and after the fix.
-
-The project's own checks measure what the sign-off command does not. Each
-was seen to fail on a bad input (its `-bad` target). The figures are from
-the layout of runs 50 and 51.
-
-| Check | Target | Figure | Failing case |
-|---|---|---|---|
-| `make check-clock-tree` | clk at SS: insertion 300 to 350 ps, skew at most 80 ps | 325.0 ps, 21.6 ps; tree paths 310.3 to 346.2 ps; hclk 73.1 ps | `check-clock-tree-bad` |
-| `make check-slvt` | SLVT at most 25% of logic cells | 43 of 63,104 | `check-slvt-bad` |
-| `make check-utilization` | 46% at the floorplan | 45.99%, 48.18% placed (release 1.0), 51.15% final | `check-utilization-bad` |
-| `make check-scan` | every chain shifts a known pattern through | 8 of 8 chains (981 to 996 flops on clk, 130 on hclk) | `check-scan-bad` |
-| `make check-reset` | no unknown control output after reset, zero data while invalid | 0 faults | `check-reset-bad` |
-| `make check-spares` | a spare cluster within 20 um of every register, mix complete, unused inputs tied, unused outputs open, the fix's cells in use | 480 cells in 32 clusters, 2 in use, farthest register 18.68 um | `check-spares-bad` (far clusters; the fix read without its plan) |
-| `make check-patch-drc` | the kit's DRC deck adds no marker in the window of the release 1.2 fix | 788 markers before and after, 0 added | `check-patch-drc-bad` (a 10 nm M2 square) |
-| `make metal-eco` | the fix changes no layer that its plan holds, and its wiring has no fault but the cut's one stub | M1, V1, M2, V2, M3 changed; 1 dead end | `metal-eco-bad` (M3 held) |
-| `make check-floorplan` | floorplan and scan targets of the placed start design | 0 failures | `check-floorplan-bad` |
-| `make chain` | 16 chained copies swap on one frame inside the window (R5), also after one copy was reset alone (R14) | all 16 on the target frame | `chain-bad` |
-| `make check-liberty` | each view loads without a message; port arcs and clock tree arcs within 10 ps or 3% of flat timing at five points a corner | all arcs agree | `check-liberty-bad` (three cases) |
-| `make check-handoff-sdc` | each hand-off SDC times again as the session that wrote it | func and shift agree in endpoints and slack | `check-handoff-sdc-bad` |
-| `make check-abutment` | two stacked copies: sync pins meet, M9 straps continue, edge spacing kept | 10 pin pairs, 80 straps, nearest shape 0.037 um (rule 0.024 um) | `check-abutment-bad` |
-| `make sync-hold` | neighbour hold margin of the sync bus, for the integration notes | 123.1 ps at FF (109.9 ps with a 0.95 early derate) | -- |
-
-### Closed for release 1.2
-
-- The clear on read of CLIP, in the specification (section 3.3), the
-  interface definition (sections 7.5, 8.3, 9.1 and 9.2), the model and the
-  bench, with the review of the change plan in the review table (R27 to
-  R37, each with its test or run).
-- The metal-only ECO on the release 1.1 layout, as one make target from
-  committed files, signed off against its start with `frozen` (base layers
-  and every layer from V3 up kept), and `equiv` and `rtl` against the new
-  RTL.
-- The power window of the sign-off: the sustained stream, for release 1.1
-  and 1.2 alike; the drop stays under 3% on both rails.
-
-### Open
-
-- The items under known weaknesses below.
-- The kit's DRC deck on two abutted copies, and timing at more than one
-  extraction corner (integration notes, section 10).
+| Sample clock at SS with 5% OCV | 1.0 GHz | setup +68.8 ps |
+| Hold at FF | no violation | +12.7 ps (func and shift) |
+| Insertion delay at SS | 300 to 350 ps | every sink 310.2 to 346.2 ps, mean 325.0 ps |
+| Clock skew at SS | at most 80 ps | 21.6 ps (own check) |
+| SLVT share | at most 25% | 43 of 63,104 cells, 0.07% |
+| Power at TT, delay 0 | -- | 71.26 mW (71.46 mW at delay 64 by the probe) |
+| Static drop | at most 3% per rail | 1.43% VDD, 2.49% VSS, at the first bulk-delay file |
+| Starting utilization | 46% | 45.99% at the floorplan, 51.15% final |
+| Cell count | about 50,000 | 52,194 logic cells, 7,045 registers |
+| Liberty agreement | 10 ps or 3% | worst +4.9 ps (SS), +3.3 ps (TT), +2.7 ps (FF) |
 
 ## RTL freeze
 
@@ -412,13 +384,12 @@ in commits 706c604 and 871795f for release 1.1, in commit e0b5534 for
 release 1.2, in commit 914967c for the 1.2 GHz grade (the reset bypass
 in kept cells, called for by the `rst_n` class of run 56), and in commit
 7a275a6 for release 1.4 of the grade (the memories' clock gates, called for
-by the power split of run 70). `release/rtl_1_1.diff` to
-`release/rtl_1_4.diff` (written by `make release-diff`) hold the four
-changes, and the flow takes them out again to rebuild the release 1.2
-reference netlist and releases 1.0 and 1.1, the starts of the two ECOs.
-The 1.0 GHz level's design file names the release 1.2 RTL so rebuilt. A later RTL change needs a reason
-from a report, a review finding, a failing test or a release, named in its
-commit, and a new `make release-diff`.
+by the power split of run 70). Release 1.5 of the 1.0 GHz level takes
+the RTL of release 1.4 unchanged, so both levels are now built from the
+RTL of `rtl/`. The RTL of releases 1.0 to 1.2 is rebuilt in a checkout of
+88e6797, whose `make start-rtl` writes it from the committed differences.
+A later RTL change needs a reason from a report, a review finding, a
+failing test or a release, named in its commit, and moves both levels.
 
 ## Known weaknesses
 
@@ -433,12 +404,12 @@ commit, and a new `make release-diff`.
   the bench, not proved. Two survivors shorten the crossing's hold-off
   after `hresetn` from seven cycles to five or three, so the hold-off has
   margin that no test shows.
-- On the grade's RTL of release 1.4 the default draw's mutant 9 (run 89)
-  inverts the test enable of tap store 1's clock gate, so the store is
-  clocked in every cycle and no pin changes. The locked bench cannot catch
-  it; the gating check, run on a copy of the RTL with that change, fails
-  (run record 20, section 8). Any mutant that holds a memory's gate open is
-  of this kind.
+- On the RTL of releases 1.4 and 1.5 the default draw's mutant 9 (runs 89
+  and 105) inverts the test enable of tap store 1's clock gate, so the
+  store is clocked in every cycle and no pin changes. The locked bench
+  cannot catch it; the gating check, run on a copy of the RTL with that
+  change, fails (run record 20, section 8). Any mutant that holds a
+  memory's gate open is of this kind.
 - The bench sees only the pins. A transfer that the clk side completed just
   before `rst_n` is checked only through its OKAY outcome, and a swap
   request in the very cycle of a load start cannot be told from one during
@@ -462,42 +433,15 @@ commit, and a new `make release-diff`.
 - The DRC deck checks a fifth of the die's windows a run, and its report
   does not name them, so the share of windows that the six draws covered
   is not known.
-- The ECO takes a sink as unchanged only when random simulation and the
-  SAT sweep of the miter agree; a sink that the sweep does not settle is
-  patched, so the patch may be larger than the change, never smaller. The
-  proof that the patched layout is the new RTL is the sign-off command's
-  `equiv` and `rtl`, not the patch step.
-- The patch copies its cones from a fresh synthesis, so it duplicates logic
-  that the release already holds (the read data mux, the address decode)
-  instead of reusing it: 1,054 gates and 113 isolation buffers for a
-  change of 33 registers. The cones are placed at the mean of the pins that
-  they reach and only legalized. Setup fell from +77.8 ps to +68.8 ps on
-  the release's own worst path, `cfg_shift` to the sample registers, whose
-  net took an isolation buffer's pin and was routed again.
-- The new registers went into the chain whose flop lay nearest, which left
-  chains 0 to 6 at 981 to 996 flops instead of 981 or 982.
+- The weaknesses of the release 1.1 ECO and the release 1.2 fix (a patch
+  that copies its cones, chains of 981 to 996 flops, the hand-made mapping
+  of the fix, its routing in a scratch copy, no `dont_touch` mark on the
+  two spare cells in use) stay with release 1.2 and are listed in the
+  README of 88e6797.
 - The spare flops are on no chain and their clock is tied; a fix that uses
   one must clock and stitch it. No fix has used one. The spare check measures from register
   centre to cluster centre, not along a route, and takes any tie cell as
   the driver of a spare input.
-- The list of removed cells that the frozen check excepts is generated from
-  the ECO's record and committed; the final step fails when they differ, so
-  a change to the patch needs `make frozen-list` and a new commit.
-- The new cones keep the synthesized flavours, 43 SLVT cells among them,
-  whereas the release's repair used LVT only.
-- The release 1.2 fix maps the RTL change onto the netlist by hand, in
-  `flow/metal_eco.toml`; the stage checks that the start is the netlist
-  that the plan names, and `equiv` and `rtl` prove the result, but no tool
-  derived the mapping.
-- The fix's routing holds every other wire by making it special in a
-  scratch copy, and the router's count in that copy holds markers of the
-  copy's own making (special wiring over pins taken off the scratch nets).
-  The patched layout is judged by the wiring check, `check-patch-drc` and
-  the sign-off command, not by that count. One M3 stub of the cut
-  `access_wdata[0]` net is left as a dead end (record 16, section 3.1).
-- The fix passes through DEF, which carries no `dont_touch` mark, so the
-  release 1.2 database holds none on the spare cells (integration notes,
-  section 9.4).
 - A read of CLIP cut by `rst_n` one edge after its edge can end with ERROR
   although the clk side executed it. The bench expects OKAY where an `hclk`
   edge saw the acknowledge and ERROR where none did, but no committed run
@@ -520,18 +464,20 @@ commit, and a new `make release-diff`.
   TAPS=32 is 12,288), cannot tell the priority of `rst_n` over a clear in
   the same edge at the pins, and a mutant that drops the reset of the clip
   flags is masked by the reset of the sums' valid.
-- The grade's neighbour check (`sync-hold`) applies no derate to the upper
+- The neighbour check (`sync-hold`) applies no derate to the upper
   copy's setup arcs, since the views carry none, so that copy's part is
   optimistic by its OCV share (about 20 ps at SS). It takes the mean clock
   arrival from the views, not from the sign-off's reference pin, with a
   clock slew of zero.
 - The chained bench's check that no two clock edges meet has no failing
-  case, since its clocks are built so that they cannot meet. The grade's
-  reset bad case is chosen by the level, not by the netlist's content, and
-  the clock tree check asks the early branch for one sink at least.
-- `flow/route_repair.tcl` repeats the extraction of `flow/eco.tcl` and the
-  legalization of new cells of `flow/eco_spares.tcl`, which build the
-  release 1.1 layout and were left as they are.
+  case, since its clocks are built so that they cannot meet. The reset bad
+  case names the cell to cut, and is not derived from the netlist.
+- `flow/route_repair.tcl` repeats the legalization of new cells of
+  `flow/eco_spares.tcl`, and its sizing of the memory branches repeats
+  that of `flow/clock_gated_memories.tcl` on extracted wires.
+  `flow/clock_repair_1000.tcl` repeats the last six lines of the grade's
+  `flow/clock_repair_1200.tcl`, which is left as it is so that the grade's
+  layout cannot move.
 
 ## Building and testing
 
@@ -540,80 +486,62 @@ The test command, which CI runs through `.ci/run`, is
     make ci
 
 It runs the sign-off command's function checks (`lock`, `design`, `bench`,
-`coverage`, `mutants`) on cores of their own, beside the floorplan and scan
-check and the equivalence of the placed netlist with the RTL on the release
-1.0 start, the early sign-off on its placed DEF, the flow to the start, the
-release 1.1 ECO and the release 1.2 fix to the final layout, the own checks
-on it, the abutment check, and the failing cases of all of them. On a third
-share of the cores it runs, for the 1.2 GHz grade, `lock`, `design` and
-`bench` at 0.833 ns, the flow through placement with the floorplan and scan
-check, `--early` on the placed DEF, the equivalence of the placed netlist,
-the chained-copies bench at both periods with its failing case, and the
-gating check with its failing case. The lock of both levels is checked
-there. `.ci/run` splits the cores by
-`nproc`. Its last runs are listed in the run record of each release. On the release
-1.4 commit acae641 it passed 15 of 16 targets: the 1.0 GHz level's
-function checks and the flow beside them wrote the release 1.2 RTL at once
-and collided. Commit 78c01df renames each file into place, and on it CI
-passed 16 of 16 targets in 11 minutes from a clean clone with an empty
-HOME (run record 20, section 10).
+`coverage`, `mutants`) of the 1.0 GHz level on cores of their own, beside
+that level's floorplan and scan check, the equivalence of the placed
+netlist with the RTL, the early sign-off on its placed DEF, the flow to
+the final layout, the own checks on it, the abutment check, the gating
+check at 1.0 ns, and the failing cases of all of them. On a third share of
+the cores it runs, for the 1.2 GHz grade, `lock`, `design` and `bench` at
+0.833 ns, the flow through placement with the floorplan and scan check,
+`--early` on the placed DEF, the equivalence of the placed netlist, the
+chained-copies bench at both periods with its failing case, and the gating
+check with its failing case. `.ci/run` splits the cores by `nproc`. Its
+last runs are listed in the run record of each release.
 
 CI needs about 4 GB of free disk. `make ci` sets `FLOW_SCRATCH=drop`,
 under which each layout stage empties the layout tool's results folder of
-databases, layouts, DEF and SPEF once it has copied out its own, and the
-ECO stages drop their intermediate DEF and SPEF; after each target the
-simulator images of that target's stream are dropped. It prints the disk
-at its start and end. On 4f56fee another host ran out of disk after 310 s;
-here that commit's CI grew its build folder to 9.8 GB, and on 1be734c to
-4.0 GB at most, passing 16 of 16 targets in 21 minutes from a clean clone
-with an empty HOME (runs 91 and 93, run record 20, section 11).
+databases, layouts, DEF and SPEF once it has copied out its own, and after
+each target the simulator images of that target's stream are dropped. It
+prints the disk at its start and end.
 
-CI leaves to `make signoff` the grade's flow after placement and the whole
+CI leaves to `make signoff` the grade's flow after placement, the whole
 sign-off of both levels (timing, drop, DRC, LVS, equivalence, gate
-simulation, and the frozen comparison of release 1.2), `check-patch-drc`,
-the views and their checks, the hand-off SDC, the LEF comparison and the
-neighbour timing. `make signoff` builds both final layouts from a clean
-checkout, side by side, runs the whole sign-off of each under the release
-bars, side by side too, and then each level's own checks, one level after
-the other, since their bench targets share a build folder. `make record`
-(with `GRADE=1200` for the grade) runs one level's whole sign-off and
-writes its figures to `runs/signoff.csv`, which a release run is held to.
+simulation), the views and their checks, the hand-off SDC, the LEF
+comparison with release 1.2's abstract, the comparison of the grade's
+layout with release 1.4's, the power probes and the neighbour timing.
+`make signoff` needs the repository's history, since it builds release
+1.2's abstract from commit 88e6797. `make record` (with `GRADE=1200` for
+the grade) runs one level's whole sign-off and writes its figures to
+`runs/signoff.csv`, which a release run is held to.
 
-Without `GRADE`, or with `GRADE=1000`, a target serves the 1.0 GHz level;
-with `GRADE=1200` it serves the grade, under `build/txps_1200`. The stages
-of releases 1.0 to 1.2 (`start`, the `eco-*` and `fix-*` targets,
-`metal-eco`, `figure`) serve the 1.0 GHz level only.
+Without `GRADE`, or with `GRADE=1000`, a target serves the 1.0 GHz level,
+under `build/txps`; with `GRADE=1200` it serves the grade, under
+`build/txps_1200`.
 
-Other targets:
+Targets:
 
 | Target | Result |
 |---|---|
 | `make synth` | synthesized netlist and cell counts under `build/txps/synth` |
-| `make floorplan`, `make place` | floorplan with scan flops, macros, pins and grid; placed design |
-| `make cts`, `make route`, `make start` | clock tree, routed design, and the release 1.0 layout under `build/txps/start` |
-| `make eco-synth`, `make eco-patch`, `make eco-route`, `make eco-final` | release 1.1: its RTL synthesized, the patch of changed cones, the patched and routed database and the release 1.1 layout under `build/txps/eco` |
-| `make fix-synth`, `make metal-eco` | release 1.2: its RTL synthesized (the reference of the equivalence check), the spare-cell patch routed on M1 to M3 under `build/txps/fix` |
-| `make final` | the release 1.2 final DEF, GDS, netlist, SPEF and chain list under `build/txps/final` |
-| `make frozen-list`, `make release-diff` | the release 1.1 frozen check's list of removed cells; the RTL differences of releases 1.1 and 1.2 |
+| `make floorplan`, `place`, `cts`, `groute`, `route` | floorplan with scan flops, macros, pins and grid; placed design; clock tree with the gated memory branches; global and detailed routes |
+| `make route-repair`, `final` | repair on the extracted routed layout, and the final DEF, GDS, netlist, SPEF and chain list under `build/txps/final` |
 | `make equivalence` | placed netlist proved equal to the RTL |
 | `make early` | early sign-off on the placed DEF |
 | `make checks`, `make checks-bad` | the own checks, and their failing cases |
-| `make chain` | the chained-copies simulation |
-| `make views`, `make check-liberty` | abstract LEF and Liberty at SS, TT and FF under `build/views`, and their agreement check |
-| `make handoff-sdc`, `make check-handoff-sdc` | hand-off SDC of each mode under `build/handoff`, and its check |
-| `make check-abutment`, `make sync-hold` | two stacked copies checked at their common edge; neighbour hold margin |
+| `make chain`, `make chain-periods` | the chained copies at the level's period, and at 1.0 and 0.833 ns |
+| `make views`, `make check-liberty` | abstract LEF and Liberty at SS, TT and FF under `build/txps/views`, and their agreement check |
+| `make handoff-sdc`, `make check-handoff-sdc` | hand-off SDC of each mode under `build/txps/handoff`, and its check |
+| `make check-abutment`, `make sync-hold` | two stacked copies checked at their common edge; neighbour margins of the sync bus |
+| `make reference-abstract`, `make reference-hash` | release 1.2's abstract built from 88e6797 into `build/reference` and checked against `release/txps_1_2.lef.sha256`; the hash written anew |
+| `make check-lef-identity`, `check-lef-identity-bad` | the level's abstract against release 1.2's, and its failing cases |
+| `make check-gating`, `check-gating-bad` | the memories' clock edges at the level's period on the bench's workload and bulk-delay runs and on the probe bench's sweep of every delay, and the failing cases with the second file's gate forced open |
+| `make power-probe POWER_DELAY=64`, `power-probes`, `power-split`, `power-groups-bad` | power and drop at TT with the probe bench's stream at a bulk delay, the split by group of any power run (the ECO cells of release 1.2 included), and its failing inputs |
+| `make check-grade-release`, `check-grade-release-bad` | the grade's final DEF, netlist and SPEF against release 1.4's hashes |
 | `make signoff` | both levels' final layouts, each level's whole sign-off under the release bars, its own checks, views and their checks |
 | `make record`, `make GRADE=1200 record` | one level's whole sign-off, writing `runs/signoff.csv` |
-| `make figure` | the picture above and the close-up of the release 1.2 fix |
-| `make GRADE=1200 synth`, `floorplan`, `place`, `cts`, `groute`, `route` | the 1.2 GHz grade's stages under `build/txps_1200` |
-| `make GRADE=1200 route-repair`, `final` | the grade's repair on the extracted routed layout, and its final DEF, GDS, netlist, SPEF and chain list under `build/txps_1200/final` |
-| `make GRADE=1200 views`, `handoff-sdc`, `check-lef-identity` | the grade's views under `build/txps_1200/views` and `handoff`, and its abstract compared with release 1.2's |
-| `make chain-periods` | the chained copies at 1.0 and 0.833 ns |
-| `make GRADE=1200 figure-grade` | the grade's picture above |
-| `make GRADE=1200 report-classes CLASS_STAGE=place`, `cts`, `groute` or `final` | setup and hold by path class, slack histogram, worst paths and SLVT cells of the grade (or, without GRADE, of the 1.0 GHz build) |
-| `make GRADE=1200 early`, `equivalence`, `check-floorplan`, `signoff-function` | the grade's early sign-off, equivalence, floorplan check and function checks |
-| `make GRADE=1200 check-gating`, `check-gating-bad` | the memories' clock edges on the bench's workload and bulk-delay runs and on the probe bench's sweep of every delay, and the failing cases with the second file's gate forced open |
-| `make GRADE=1200 power-probe POWER_DELAY=64`, `power-probes`, `power-split`, `power-groups-bad` | power and drop at TT with the probe bench's stream at a bulk delay, the split by group of any power run, and its failing inputs |
+| `make figure`, `make GRADE=1200 figure-grade` | the pictures above |
+| `make report-classes CLASS_STAGE=place`, `cts`, `groute` or `final` | setup and hold by path class, slack histogram, worst paths and SLVT cells |
+| `make check-floorplan`, `signoff-function` | floorplan check and the function checks of the sign-off command |
 
 Each stage reruns only when the content of its inputs changes. `build/` may
 be a link to a cache folder, and is never committed.
@@ -635,11 +563,11 @@ listed. Only a SIGNOFF PASS of the whole run signs the design off.
 | `model/` | bit-exact Python reference model |
 | `tests/` | model vectors, bad inputs of the own checks, scan and reset testbenches |
 | `constraints/` | SDC for the func and shift modes and for the flow |
-| `flow/` | flow settings and hook scripts (floorplan, pins, grid, scan, clock tree), the release 1.1 ECO stage, the release 1.2 fix's plan and routing, the grade's settings and its repair after routing |
-| `release/` | the RTL differences of releases 1.1 to 1.4, and the release 1.1 frozen check's exceptions |
-| `scripts/` | the own checks, the release 1.1 patch and exception list, the release 1.2 patch, splice and pictures |
+| `flow/` | flow settings and hook scripts (floorplan, pins, grid, scan, clock tree, spares, repair after routing) of both levels, the reference abstract and the views |
+| `release/` | SHA-256 of release 1.2's abstract and of release 1.4's final layout |
+| `scripts/` | the own checks, the power split and the check and make includes |
 | `tools/` | everything that names a specific tool |
-| `signoff/` | sign-off configuration and locked limits of both grades, the power probe's configuration, and the pending list of the project's own targets |
-| `designs/` | the design files of the 1.2 GHz grade and of its power probe |
+| `signoff/` | sign-off configuration and locked limits of both grades, the power probe configuration of each level, and the pending list of the project's own targets |
+| `designs/` | the design files of the 1.2 GHz grade and of the power probe of each level |
 | `doc/` | specification, interface definition, review table, integration notes |
 | `runs/` | table of runs and a record of each run that decided something |
