@@ -70,7 +70,7 @@ RTL          := $(RTL_NEW)
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
 PIN          := taskset -c $(CPUS)
 
-.PHONY: all synth counts floorplan place cts route final groute report-classes check-floorplan check-floorplan-bad early equivalence picture figure figure-grade signoff-function ci-grade check-grade-release check-grade-release-bad signoff signoff-release level-checks signoff-level record ci versions clean FORCE
+.PHONY: all synth counts floorplan place cts route final groute report-classes check-floorplan check-floorplan-bad early equivalence picture figure figure-grade signoff-function ci-grade check-grade-release check-grade-release-bad check-release-1-5 check-release-1-5-bad signoff signoff-release level-checks signoff-level record ci versions clean FORCE
 all: final
 
 # -----------------------------------------------------------------------------
@@ -357,7 +357,8 @@ CI_FUNCTION_CPUS ?= 8-11
 CI_GRADE_CPUS    ?= 12-14
 CI_TARGETS       := check-floorplan check-floorplan-bad equivalence early final \
                     check-clock-tree check-slvt check-utilization check-scan check-reset checks-bad \
-                    check-abutment check-abutment-bad check-gating check-gating-bad
+                    check-abutment check-abutment-bad check-gating check-gating-bad check-release-1-5 \
+                    check-release-1-5-bad
 CI_GRADE_TARGETS := signoff-function check-floorplan early equivalence chain-periods chain-bad check-gating \
                     check-gating-bad
 
@@ -424,7 +425,7 @@ signoff:
 	done; \
 	tail -3 build/signoff/reference.log; \
 	test "$$(cat build/signoff/reference.status)" = 0 || { echo "signoff: release 1.2's abstract failed"; exit 1; }
-	$(MAKE) --no-print-directory check-grade-release check-grade-release-bad
+	$(MAKE) --no-print-directory check-grade-release check-grade-release-bad check-release-1-5 check-release-1-5-bad
 	@( $(MAKE) --no-print-directory GRADE=1000 signoff-release CPUS=$(RELEASE_1000_CPUS) THREADS=7 > build/signoff/release_1000.log 2>&1; \
 	   echo $$? > build/signoff/release_1000.status ) & \
 	( $(MAKE) --no-print-directory GRADE=1200 signoff-release CPUS=$(RELEASE_1200_CPUS) THREADS=7 > build/signoff/release_1200.log 2>&1; \
@@ -454,21 +455,35 @@ level-checks:
 signoff-level: signoff-release
 	$(MAKE) --no-print-directory level-checks
 
-# The grade's final layout must stay that of release 1.4, byte for byte.
-# The bad case is the list with one hash changed.
+# The grade's final layout must stay that of release 1.4, byte for byte, and
+# the 1.0 GHz level's that of release 1.5. Each bad case is its list with one
+# hash changed.
 GRADE_RELEASE_HASHES := release/txps_1200_1_4.sha256
+RELEASE_1_5_HASHES   := release/txps_1_5.sha256
 grade_hashes_match    = grep -v '^\#' $(1) | sha256sum --check --strict -
+
+# $(call hashes_bad,HASH LIST,WORK FOLDER): the list with its first hash
+# changed must fail; a listed file that is missing stops it with exit 2.
+define hashes_bad
+	@mkdir -p $(2)
+	for file in $$(grep -v '^#' $(1) | awk '{ print $$2 }'); do test -f $$file || exit 2; done
+	awk '!done && /^[0-9a-f]/ { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2); done = 1 } { print }' \
+	    $(1) > $(2)/hashes_bad.sha256
+	! cmp -s $(1) $(2)/hashes_bad.sha256 || exit 2
+	$(call expect_failure,$(call grade_hashes_match,$(2)/hashes_bad.sha256))
+endef
 
 check-grade-release:
 	$(call grade_hashes_match,$(GRADE_RELEASE_HASHES))
 
 check-grade-release-bad:
-	@mkdir -p build/checks_grade_release
-	for file in $$(grep -v '^#' $(GRADE_RELEASE_HASHES) | awk '{ print $$2 }'); do test -f $$file || exit 2; done
-	awk '!done && /^[0-9a-f]/ { $$0 = (substr($$0, 1, 1) == "0" ? "1" : "0") substr($$0, 2); done = 1 } { print }' \
-	    $(GRADE_RELEASE_HASHES) > build/checks_grade_release/hashes_bad.sha256
-	! cmp -s $(GRADE_RELEASE_HASHES) build/checks_grade_release/hashes_bad.sha256 || exit 2
-	$(call expect_failure,$(call grade_hashes_match,build/checks_grade_release/hashes_bad.sha256))
+	$(call hashes_bad,$(GRADE_RELEASE_HASHES),build/checks_grade_release)
+
+check-release-1-5:
+	$(call grade_hashes_match,$(RELEASE_1_5_HASHES))
+
+check-release-1-5-bad:
+	$(call hashes_bad,$(RELEASE_1_5_HASHES),build/checks_release_1_5)
 
 # A release run compares its figures with runs/signoff.csv, which a whole
 # run of its own writes after a change that moves them.

@@ -962,7 +962,8 @@ Memory clock branches          tap buffer on the tree, gate, one buffer    as th
 Clock tree                     BUFx8, root aimed at 340 ps                 registers 305.8 to 338.4 ps routed; 350 ps put
                                                                            the latest at 347.2 ps
 Sample register branch         none                                        the sample ports keep about 100 ps at 1.0 GHz
-Setup margin                   10 ps after the tree and after routing      the sign-off read +90.5 ps
+Setup margin                   10 ps after the tree and after routing      +87 ps at placement; the sign-off read +90.5
+                                                                           ps where the flow read +79.7 ps
 Hold margin                    12 ps after the tree, 14 ps after routing   10 ps at sign-off, 1.3 to 1.8 ps of extraction
                                                                            difference and 2 ps besides
 Grid                           M5 and M6 VSS straps over the files         2.49% of VSS drop at the first file in release

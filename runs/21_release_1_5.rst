@@ -3,7 +3,7 @@
 .. =============================================================================
 
 ==================================================================
-Runs 96 to 108: the 1.0 GHz level on the one RTL (release 1.5)
+Runs 96 to 111: the 1.0 GHz level on the one RTL (release 1.5)
 ==================================================================
 
 1 Release 1.2 by group (runs 96 to 99)
@@ -314,8 +314,62 @@ HOME passed 17 of 17 targets in 7.5 minutes, with the build folder at 2.7
 GB at the end. The 1.0 GHz stream now builds release 1.5 and runs its
 gating check and bad case at 1.0 ns; its final DEF equals run 104's.
 
-8 Not checked
-=============
+8 Release run (run 109)
+=======================
+
+Run 109 was ``make signoff`` in a clean checkout of the release commit
+a535e0f with an empty build folder, on a host that had never built the
+project (15 cores, 47 GB). It ended with exit 0 after 81.6 minutes
+(``time``: 428 minutes of user time).
+
+==========================================  ==============================================
+Step                                        Result
+==========================================  ==============================================
+final layouts, side by side (11 minutes)    1.0 GHz level: flow figures of run 104
+                                            (+79.7 ps setup, +12.4 ps hold at FF); grade:
+                                            +28.5 / +13.6 ps as run 88
+release 1.2's abstract from 88e6797         SHA-256 matches ``release/txps_1_2.lef.sha256``
+``check-grade-release``, its bad case       DEF, netlist and SPEF equal to release 1.4's
+                                            hashes; the changed list fails on the DEF
+``signoff run --release``, both levels,     ``txps``: SIGNOFF PASS, 29 passed, record 19 of
+side by side (24 minutes)                   19; ``txps_1200``: SIGNOFF PASS, 29 passed,
+                                            record 19 of 19
+level checks of ``txps``                    clock tree 305.8 to 338.4 ps, skew 32.6 ps;
+                                            SLVT 0.52%; 8 of 8 chains; 480 spares, 18.82
+                                            um; views, Liberty, hand-off SDC, abutment,
+                                            sync-hold, LEF identity and its three bad
+                                            cases, gating and its bad case, chain; probe
+                                            at delay 64 65.234 mW, drop 1.44 / 0.89%
+level checks of ``txps_1200``               clock tree 312.0 to 338.5 ps, skew 26.5 ps;
+                                            SLVT 9.00%, as run 88; the same checks and
+                                            bad cases, chain at both periods; probe at
+                                            delay 64 79.240 mW, drop 1.72 / 1.07%
+==========================================  ==============================================
+
+The mutants of both levels were those of runs 105 and 89: survivor 9 in
+the whole draw, and the control survivors 96 and 115.
+
+The final DEF, netlist and SPEF of run 104 were not hashed, and that
+host's build folder is gone, so run 109's files are known equal to run
+104's by their flow figures and the sign-off's recorded figures only. Run
+109's files are now hashed in ``release/txps_1_5.sha256`` (written with
+``sha256sum``), and ``make check-release-1-5`` compares a new build with
+them, with a bad case of one hash changed. ``make signoff`` runs it beside
+the grade's comparison, and CI after its final layout. Both passed, and
+both bad cases failed, on run 109's files.
+
+9 Release 1.3 at delay 16 (run 110)
+===================================
+
+The README's table of the grade lacked release 1.3 at delay 16. Release
+1.3 was built again from a checkout of 975b9b5 (``make GRADE=1200 final``)
+and measured with the probe at 0.833 ns (``make GRADE=1200 power-probe
+POWER_DELAY=16``): 87.52 mW, between its 87.59 mW at delay 0 and 87.73 mW
+at delay 64 (run 71), since every memory takes every clock edge in that
+release. The column is in the README.
+
+10 Not checked
+==============
 
 
 - The gating check reads RTL simulation at 1.0 ns, not the final netlist.
@@ -325,7 +379,7 @@ gating check and bad case at 1.0 ns; its final DEF equals run 104's.
 - The power at delay 64 meets its aim by 0.51 mW. The probe drives random
   symbols and random taps, and glitch power is not counted.
 - The reference hashes of the grade are those of its build from 88e6797
-  on this host (run 96). Runs 94 and 95 found that commit's and acae641's
+  on the host of run 96; run 109 rebuilt them equal on another host. Runs 94 and 95 found that commit's and acae641's
   grade equal to run 88's on the host of that time; run 88's own files were
   not hashed then.
 - ``flow/clock_repair_1000.tcl`` repeats six lines of the grade's

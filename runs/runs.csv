@@ -106,3 +106,6 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 105,21_release_1_5.rst,signoff,32,52428,func,90.5,0.0,-,-,11.9,-,0,-,46.43,make record on run 104: SIGNOFF PASS (28 passed); 54.27 mW; drop 0.68 / 0.41%; figures written to runs/signoff.csv
 106,21_release_1_5.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,power probe of release 1.5 at 1.0 ns: 65.23 mW at delay 64 (8.7% below release 1.2's 71.46); drop 1.44 / 0.89%
 107,21_release_1_5.rst,final,32,52244,func,28.5,0.0,717.5,0.0,13.6,-,0,-,46.49,make GRADE=1200 final on the release 1.5 flow commit: DEF netlist SPEF equal to release 1.4's hashes (check-grade-release)
+108,21_release_1_5.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 217c82c with an empty HOME: 17 of 17 in 7.5 min; build folder 2.7 GB at the end; 1.0 GHz final DEF equal to run 104's
+109,21_release_1_5.rst,signoff,32,52428,func,90.5,0.0,-,-,11.9,-,0,-,46.43,make signoff in a clean checkout of release commit a535e0f on a new host: grade equal to release 1.4's hashes; --release SIGNOFF PASS for txps and txps_1200 (29 each with record); every level check; probes 65.234 and 79.240 mW at delay 64; 82 min; txps final hashed in release/txps_1_5.sha256
+110,21_release_1_5.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,power probe of release 1.3 (rebuilt from 975b9b5) at 0.833 ns and delay 16: 87.52 mW

@@ -36,7 +36,7 @@ release 1.2 takes either. A column holds copies of one level only.
 | 1.2 | `txps` | 0f480b3 | run 51 | `runs/16_release_1_2.rst` | `make final` in a checkout of 88e6797 (run 97) |
 | 1.3 | `txps_1200` | 975b9b5 | run 68 (release), run 67 (record) | `runs/19_grade_closure.rst` | `make GRADE=1200 final` in a checkout of 975b9b5 (run 70) |
 | 1.4 | `txps_1200` | acae641 | run 90 (release), run 89 (record) | `runs/20_power_recovery.rst` | `make GRADE=1200 final` (`build/txps_1200/final`) |
-| 1.5 | `txps` | this commit | run 105 (record) | `runs/21_release_1_5.rst` | `make final` (`build/txps/final`) |
+| 1.5 | `txps` | a535e0f | run 109 (release), run 105 (record) | `runs/21_release_1_5.rst` | `make final` (`build/txps/final`) |
 
 Releases 1.0 to 1.2 were built as a chain: release 1.0 from its own RTL,
 release 1.1 as a functional ECO on it and release 1.2 as a metal-only fix
@@ -49,8 +49,9 @@ commit (`make reference-abstract`), is the reference of both levels' LEF,
 and its SHA-256 is committed in `release/txps_1_2.lef.sha256`.
 
 The figures of release 1.5 below come from the layout of run 104, built
-by `make final` from the committed files, its recorded whole sign-off,
-run 105 (`make record`), and the power probe, run 106. The grade's figures
+by `make final` from the files of the release commit a535e0f, its
+recorded whole sign-off, run 105 (`make record`), and the power probe, run
+106; the release run 109 gave the same figures. The grade's figures
 are those of release 1.4 (runs 88 and 89). Its final DEF, netlist and SPEF
 are held to release 1.4's by their SHA-256 (`release/txps_1200_1_4.sha256`,
 `make check-grade-release`), and run 107 rebuilt them equal on this commit.
@@ -62,6 +63,23 @@ and then runs each level's own checks with their failing cases, views and
 their checks, the LEF comparison with release 1.2's abstract, the gating
 check and the power probe at delay 64. Only a SIGNOFF PASS of the
 sign-off command (`signoff`, a tool that the project needs) is signed off.
+
+The release run of 1.5, run 109, was `make signoff` in a clean checkout of
+the release commit a535e0f with an empty build folder, on a host that had
+never built the project. It ended with exit 0 after 82 minutes. The
+reference abstract matched its hash; the grade's final DEF, netlist and
+SPEF matched release 1.4's hashes, and the 1.0 GHz level's flow figures
+were those of run 104. Both levels ended in SIGNOFF PASS under
+`--release` with 29 checks passed each and the record comparison 19 of
+19 against `runs/signoff.csv`. Every own check, failing case, view check,
+LEF comparison and gating check passed, and the probe at delay 64 read
+65.23 mW (drop 1.44% and 0.89%) for `txps` and 79.24 mW (1.72% and
+1.07%) for the grade, as the tables below state. The final DEF, netlist
+and SPEF of `txps` that run 109 built are hashed in
+`release/txps_1_5.sha256`, and `make signoff` and CI now compare each new
+build of the level with them (`make check-release-1-5`); the files of run
+104 were not hashed and are not kept, so runs 104 and 109 are known equal
+only by their flow and sign-off figures.
 
 ### Release 1.5: the 1.0 GHz level on the one RTL
 
@@ -196,27 +214,27 @@ wrote the grade's figures to `runs/signoff.csv`).
 | Hand-off views | GDS, LEF, netlist, SPEF, SDC per mode, Liberty x3 | all built: `make GRADE=1200 final views handoff-sdc` | met |
 
 The power of the grade at TT by group, in mW, is listed below: release 1.3
-by the sign-off (run 70) and by the probe at delay 64 (run 71), and
-release 1.4 by the sign-off (run 89) and by the probe at delays 0, 16 and
-64 (run 88). The macro powers of the limits (10.8 mW) stand in every
-column.
+by the sign-off (run 70) and by the probe at delays 0 and 64 (run 71) and
+16 (run 110, on release 1.3 rebuilt from 975b9b5), and release 1.4 by the
+sign-off (run 89) and by the probe at delays 0, 16 and 64 (run 88). The
+macro powers of the limits (10.8 mW) stand in every column.
 
-| Group | Release 1.3, sign-off (run 70) | Release 1.3, delay 64 (run 71) | Release 1.4, sign-off (run 89) | Release 1.4, delay 0 (run 88) | Release 1.4, delay 16 (run 88) | Release 1.4, delay 64 (run 88) |
-|---|---|---|---|---|---|---|
-| bulk-delay files | 13.19 | 13.23 | 0.26 | 0.26 | 6.75 | 13.22 |
-| tap stores | 6.73 | 6.72 | 0.32 | 0.26 | 0.26 | 0.26 |
-| macro powers of the limits | 10.80 | 10.80 | 10.80 | 10.80 | 10.80 | 10.80 |
-| registers, lanes | 12.33 | 12.33 | 12.64 | 12.65 | 12.65 | 12.65 |
-| registers, window | 0.95 | 0.95 | 0.91 | 0.91 | 0.91 | 0.91 |
-| registers, output stage | 1.55 | 1.54 | 1.73 | 1.72 | 1.72 | 1.72 |
-| registers, other units | 0.30 | 0.28 | 0.31 | 0.28 | 0.22 | 0.29 |
-| data-path logic | 23.87 | 24.08 | 23.41 | 23.59 | 23.59 | 23.62 |
-| repair buffers | 9.68 | 9.70 | 8.72 | 8.73 | 8.73 | 8.73 |
-| clock buffers and gates | 6.22 | 6.22 | 5.58 | 5.58 | 5.60 | 5.65 |
-| hold buffers | 1.27 | 1.30 | 0.69 | 0.65 | 0.64 | 0.73 |
-| port buffers | 0.61 | 0.58 | 0.69 | 0.66 | 0.66 | 0.66 |
-| tie, spare, fill, tap, decap | 0.00 | 0.00 | 0.00 | 0.00 | 0.00 | 0.00 |
-| **Total** | **87.50** | **87.73** | **66.05** | **66.08** | **72.52** | **79.24** |
+| Group | Release 1.3, sign-off (run 70) | Release 1.3, delay 0 (run 71) | Release 1.3, delay 16 (run 110) | Release 1.3, delay 64 (run 71) | Release 1.4, sign-off (run 89) | Release 1.4, delay 0 (run 88) | Release 1.4, delay 16 (run 88) | Release 1.4, delay 64 (run 88) |
+|---|---|---|---|---|---|---|---|---|
+| bulk-delay files | 13.19 | 13.19 | 13.22 | 13.23 | 0.26 | 0.26 | 6.75 | 13.22 |
+| tap stores | 6.73 | 6.72 | 6.72 | 6.72 | 0.32 | 0.26 | 0.26 | 0.26 |
+| macro powers of the limits | 10.80 | 10.80 | 10.80 | 10.80 | 10.80 | 10.80 | 10.80 | 10.80 |
+| registers, lanes | 12.33 | 12.33 | 12.33 | 12.33 | 12.64 | 12.65 | 12.65 | 12.65 |
+| registers, window | 0.95 | 0.95 | 0.95 | 0.95 | 0.91 | 0.91 | 0.91 | 0.91 |
+| registers, output stage | 1.55 | 1.54 | 1.54 | 1.54 | 1.73 | 1.72 | 1.72 | 1.72 |
+| registers, other units | 0.30 | 0.27 | 0.21 | 0.28 | 0.31 | 0.28 | 0.22 | 0.29 |
+| data-path logic | 23.87 | 24.06 | 24.05 | 24.08 | 23.41 | 23.59 | 23.59 | 23.62 |
+| repair buffers | 9.68 | 9.70 | 9.70 | 9.70 | 8.72 | 8.73 | 8.73 | 8.73 |
+| clock buffers and gates | 6.22 | 6.22 | 6.20 | 6.22 | 5.58 | 5.58 | 5.60 | 5.65 |
+| hold buffers | 1.27 | 1.23 | 1.21 | 1.30 | 0.69 | 0.65 | 0.64 | 0.73 |
+| port buffers | 0.61 | 0.58 | 0.58 | 0.58 | 0.69 | 0.66 | 0.66 | 0.66 |
+| tie, spare, fill, tap, decap | 0.00 | 0.00 | 0.00 | 0.00 | 0.00 | 0.00 | 0.00 | 0.00 |
+| **Total** | **87.50** | **87.59** | **87.52** | **87.73** | **66.05** | **66.08** | **72.52** | **79.24** |
 
 Release 1.3 draws the same power at every delay, because its memories take
 every clock edge. In release 1.4 a copy at delay 0 draws what the sign-off
@@ -490,7 +508,8 @@ It runs the sign-off command's function checks (`lock`, `design`, `bench`,
 that level's floorplan and scan check, the equivalence of the placed
 netlist with the RTL, the early sign-off on its placed DEF, the flow to
 the final layout, the own checks on it, the abutment check, the gating
-check at 1.0 ns, and the failing cases of all of them. On a third share of
+check at 1.0 ns, the comparison of the final layout with release 1.5's
+hashes, and the failing cases of all of them. On a third share of
 the cores it runs, for the 1.2 GHz grade, `lock`, `design` and `bench` at
 0.833 ns, the flow through placement with the floorplan and scan check,
 `--early` on the placed DEF, the equivalence of the placed netlist, the
@@ -537,6 +556,7 @@ Targets:
 | `make check-gating`, `check-gating-bad` | the memories' clock edges at the level's period on the bench's workload and bulk-delay runs and on the probe bench's sweep of every delay, and the failing cases with the second file's gate forced open |
 | `make power-probe POWER_DELAY=64`, `power-probes`, `power-split`, `power-groups-bad` | power and drop at TT with the probe bench's stream at a bulk delay, the split by group of any power run (the ECO cells of release 1.2 included), and its failing inputs |
 | `make check-grade-release`, `check-grade-release-bad` | the grade's final DEF, netlist and SPEF against release 1.4's hashes |
+| `make check-release-1-5`, `check-release-1-5-bad` | the 1.0 GHz level's final DEF, netlist and SPEF against release 1.5's hashes (run 109) |
 | `make signoff` | both levels' final layouts, each level's whole sign-off under the release bars, its own checks, views and their checks |
 | `make record`, `make GRADE=1200 record` | one level's whole sign-off, writing `runs/signoff.csv` |
 | `make figure`, `make GRADE=1200 figure-grade` | the pictures above |
@@ -564,7 +584,7 @@ listed. Only a SIGNOFF PASS of the whole run signs the design off.
 | `tests/` | model vectors, bad inputs of the own checks, scan and reset testbenches |
 | `constraints/` | SDC for the func and shift modes and for the flow |
 | `flow/` | flow settings and hook scripts (floorplan, pins, grid, scan, clock tree, spares, repair after routing) of both levels, the reference abstract and the views |
-| `release/` | SHA-256 of release 1.2's abstract and of release 1.4's final layout |
+| `release/` | SHA-256 of release 1.2's abstract, of release 1.4's final layout (the grade) and of release 1.5's (the 1.0 GHz level) |
 | `scripts/` | the own checks, the power split and the check and make includes |
 | `tools/` | everything that names a specific tool |
 | `signoff/` | sign-off configuration and locked limits of both grades, the power probe configuration of each level, and the pending list of the project's own targets |
