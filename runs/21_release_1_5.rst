@@ -368,7 +368,16 @@ POWER_DELAY=16``): 87.52 mW, between its 87.59 mW at delay 0 and 87.73 mW
 at delay 64 (run 71), since every memory takes every clock edge in that
 release. The column is in the README.
 
-10 Not checked
+10 CI (run 111)
+===============
+
+``.ci/run`` on a clean clone of 72e6f89 with an empty HOME, on the host of
+run 109, passed 19 of 19 targets in 8.1 minutes, with the build folder at
+2.7 GB at the end. Its final DEF, netlist and SPEF of the 1.0 GHz level
+matched ``release/txps_1_5.sha256`` (``make check-release-1-5``), and the
+bad case of one hash changed failed on the DEF.
+
+11 Not checked
 ==============
 
 

@@ -109,3 +109,4 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 108,21_release_1_5.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 217c82c with an empty HOME: 17 of 17 in 7.5 min; build folder 2.7 GB at the end; 1.0 GHz final DEF equal to run 104's
 109,21_release_1_5.rst,signoff,32,52428,func,90.5,0.0,-,-,11.9,-,0,-,46.43,make signoff in a clean checkout of release commit a535e0f on a new host: grade equal to release 1.4's hashes; --release SIGNOFF PASS for txps and txps_1200 (29 each with record); every level check; probes 65.234 and 79.240 mW at delay 64; 82 min; txps final hashed in release/txps_1_5.sha256
 110,21_release_1_5.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,power probe of release 1.3 (rebuilt from 975b9b5) at 0.833 ns and delay 16: 87.52 mW
+111,21_release_1_5.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 72e6f89 with an empty HOME: 19 of 19 in 8.1 min; build folder 2.7 GB; 1.0 GHz final DEF netlist SPEF equal to release/txps_1_5.sha256
