@@ -20,13 +20,14 @@ set_max_delay $crossing_limit -ignore_clock_latency -from [get_ports rst_n] -to 
 set_false_path -hold -from [get_ports rst_n] -to $reset_first
 
 # -----------------------------------------------------------------------------
-# hclk to clk: request level and request word
+# hclk to clk: request and reset-seen levels, request word
 # -----------------------------------------------------------------------------
 
-set request_level [get_cells {u_cdc.request$*}]
-set request_first [get_pins {u_cdc.u_sync_request.stage1*/D}]
+set request_level [get_cells {u_cdc.request$* u_cdc.reset_seen$*}]
+set request_first [get_pins {u_cdc.u_sync_request.stage1*/D u_cdc.u_sync_reset_seen.stage1*/D}]
 
-# The request level crosses through the two-stage synchronizer u_sync_request.
+# The request and reset-seen levels cross through their own two-stage
+# synchronizers.
 set_max_delay $crossing_limit -ignore_clock_latency -from $request_level -to $request_first
 
 # Synchronizer first stage, no hold check.

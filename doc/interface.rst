@@ -419,22 +419,26 @@ because the arbitration exists.
 
 The clk domain drops its symbols, clears the bulk delay, the filter history,
 the taps, the registers and the holding register, and drives ``smp_valid``
-low with ``smp_data`` zero. The sync bus is still forwarded. A transfer that
-reaches the slave while the clk domain is in reset, or before it is ready
-again, gets ERROR. A transfer that was waiting for the clk side when the
-reset came gets ERROR, and may or may not have taken effect, unless the clk
-side had completed it before the reset: it then ends with its normal
-response, and a read returns the data read before the reset. A high-word
-write that ends with ERROR can also be taken just after the clk-domain
-reset, and it then writes its row with a zero low word, because the reset
-clears the holding register (section 7.3). A transfer in
-the first hclk cycle after ``rst_n`` rises gets ERROR, because the clk side
-is not yet ready. The clk side is ready again at most 12 hclk cycles after
-``rst_n`` rises, and from then on transfers complete normally. The hclk domain keeps its state apart from the
-transfer in flight. The clk side has completed a transfer in this sense
-once its acknowledge has reached the hclk side. A read of CLIP that the clk
-side executed before the reset may therefore end with ERROR and still have
+low with ``smp_data`` zero. The sync bus is still forwarded.
+
+Let e be the first ``clk`` edge at which ``rst_n`` is low (section 2.2). A
+transfer whose address phase is sampled at edge e+2 or later, while the clk
+domain is in reset or before it is ready again, gets ERROR and changes
+nothing. A transfer whose address phase was sampled before edge e+2 and that
+the clk side had not completed by then gets ERROR, and it may or may not
+have taken effect. If it took effect, it used the registers and the holding
+register as they stood before the reset. If the clk side had completed it,
+it ends with its normal response, and a read returns the data read before
+the reset. The clk side has completed a transfer in this sense once its
+acknowledge has reached the hclk side. A read of CLIP that the clk side
+executed before the reset may therefore end with ERROR and still have
 cleared CLIP, which the reset clears in any case.
+
+A transfer whose address phase is sampled at the first ``hclk`` edge after
+``rst_n`` rises gets ERROR, because the clk side is not yet ready. The clk
+side is ready again at most 12 ``hclk`` cycles after ``rst_n`` rises, and
+from then on transfers complete normally. The hclk domain keeps its state
+apart from the transfer in flight.
 
 9.2 hresetn alone
 -----------------

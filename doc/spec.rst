@@ -596,12 +596,28 @@ domain enters reset on a clock edge and every flop sees it at the same edge.
 reset at once, because AHB releases it on an ``hclk`` edge, so the first
 address phase after it is sampled.
 
-The clk side exports a ready level and a busy level to the slave. Ready is
-cleared by ``rst_n`` and set again only after the clk side has seen the
-request low, so a request from before the reset is not executed twice. If
-ready falls while a request is pending, the slave drops the request and ends
-the transfer with ERROR. After ``hresetn`` alone the slave raises no new
-request until busy and acknowledge are both low. A transfer in the first
+The clk side exports a ready level and a busy level to the slave, and the
+slave returns a reset-seen level, which it sets when it sees ready low with
+no request up and clears when it sees ready high. Ready is cleared by
+``rst_n`` and set again only once the clk side sees reset seen high and the
+request low, and no earlier than seven clk cycles after the domain leaves
+reset. A request that the slave raised against a ready that was already
+falling is therefore dropped, and its transfer ended with ERROR, before the
+clk side can take it. The seven cycles cover a reset that cuts a ready pulse
+short. The slave can still see such a pulse for two ``hclk`` cycles after
+the clk domain enters reset, and clear reset seen, and that change reaches
+the clk side within three more clk cycles. This is 7.0 ns at 1.0 GHz and
+6.5 ns at 1.2 GHz, against the 11 clk cycles (11.0 and 9.2 ns) from entry
+to the first edge at which ready may rise. Reset seen has no reset of its
+own, so it is set during ``hresetn`` as well, and a clk side released
+during ``hresetn`` becomes ready. At either grade ready rises at most 13 ns
+after ``rst_n`` rises, after a reset of four cycles that cut a transfer, and
+the slave sees it within three more ``hclk`` edges, 19 ns in all against the
+12 ``hclk`` cycles of the interface definition, section 9.1.
+
+If ready falls while a request is pending, the slave drops the request and
+ends the transfer with ERROR. After ``hresetn`` alone the slave raises no
+new request until busy and acknowledge are both low. A transfer in the first
 cycle after the reset then waits and completes with its own response.
 
 The request and response words have no reset. Each is loaded only while the

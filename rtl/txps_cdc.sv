@@ -84,6 +84,20 @@ module txps_cdc (
       holdoff <= holdoff - 3'd1;
   end
 
+  // Reset seen: ready is low and no request is up. The clk side raises
+  // ready only on this level, so that a request raised against a ready
+  // that was already falling has been dropped before the clk side can take
+  // it. It has no hresetn term, so that a clk side released during hresetn
+  // still becomes ready.
+  logic reset_seen;
+
+  always_ff @(posedge hclk) begin
+    if (ready_sync)
+      reset_seen <= 1'b0;
+    else if (!request)
+      reset_seen <= 1'b1;
+  end
+
   assign host_idle  = !request && !acknowledge_sync && !busy_sync && (holdoff == 3'd0);
   assign host_ready = ready_sync;
   assign host_abort = request && !ready_sync;
@@ -114,6 +128,7 @@ module txps_cdc (
   // ===========================================================================
 
   logic request_sync;
+  logic reset_seen_sync;
   logic take;
   logic access_done;
 
@@ -123,11 +138,31 @@ module txps_cdc (
     .data_out (request_sync)
   );
 
+  txps_sync u_sync_reset_seen (
+    .clk      (clk),
+    .data_in  (reset_seen),
+    .data_out (reset_seen_sync)
+  );
+
+  // Settle time after reset. After a reset that cut short a ready pulse, the
+  // hclk side can still see that pulse for two hclk cycles and clear reset
+  // seen, and the clk side ignores reset seen until that change has crossed
+  // (two hclk and three clk cycles from entry, against four plus seven clk
+  // cycles here).
+  logic [2:0] settle;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      settle <= 3'd0;
+    else if (settle != 3'd7)
+      settle <= settle + 3'd1;
+  end
+
   assign take        = ready && request_sync && !busy;
   assign access_done = access_valid && (regs_done || store_done);
 
-  // Handshake. Ready rises only after the request has been seen low, which
-  // keeps a request from before rst_n from being executed twice.
+  // Handshake. Ready rises once the hclk side has seen it low with no
+  // request up, so no request raised before or during rst_n is taken.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready        <= 1'b0;
@@ -135,7 +170,7 @@ module txps_cdc (
       acknowledge  <= 1'b0;
       access_valid <= 1'b0;
     end else begin
-      if (!request_sync)
+      if (settle == 3'd7 && reset_seen_sync && !request_sync)
         ready <= 1'b1;
       if (take) begin
         busy         <= 1'b1;
