@@ -74,10 +74,11 @@ FF      123.1 ps             109.9 ps
 A swap request is one cycle with ``sync_in_frame`` and ``sync_in_swap`` both
 high on copy 0, with a timestamp on ``sync_in_time``. When the request
 passes a copy's sync register, the copy arms and records the timestamp in
-STATUS if LOADED is set, that is, if its shadow holds a complete version that
-has not been swapped in. It then swaps at the next frame start that reaches
-its filter input. A copy without LOADED ignores the request and sets MISSED
-in STATUS, and it does not swap later on its own.
+STATUS if LOADED is set, that is, if its shadow holds a complete version
+that has not been swapped in. It then swaps at the next frame start that
+reaches its filter input at least two cycles after the request leaves its
+sync register. A copy without LOADED ignores the request and sets MISSED in
+STATUS, and it does not swap later on its own.
 
 All 16 copies swap on the same frame only if the request lies in the window
 of the interface definition, section 5. The request must be on ``sync_in_*``
@@ -90,12 +91,13 @@ of copy 0:
   which it does at most 3 + 64 = 67 cycles after it reached the west edge.
 
 Software writes VERSION in all copies and waits for LOADED in each before it
-sends the request. After the frame, it reads STATUS in each copy: the new
-version with MISSED clear in every copy shows that the column swapped
-together. A copy with MISSED set, for example one that was reset alone after
+sends the request. After the frame, it reads STATUS in each copy. The new
+version with MISSED clear in every copy shows that every copy swapped, and
+only a request inside the window ensures that they swapped on the same
+frame. A copy with MISSED set, for example one that was reset alone after
 its load, keeps its old taps, and software then loads the version into every
-copy again and sends a new request. Under this rule, frame starts must be at least
-67 + 1 + 82 = 150 cycles (1,200 symbols) apart, or no cycle meets both
+copy again and sends a new request. Under this rule, frame starts must be at
+least 67 + 1 + 82 = 150 cycles (1,200 symbols) apart, or no cycle meets both
 conditions.
 
 As an example, take frames of 2,048 symbols (256 cycles) that reach the
@@ -103,22 +105,23 @@ west edges of all copies together, and bulk delays between 0 and 64 cycles.
 Frame N-1 starts at the west edges in cycle 0 and frame N in cycle 256. The
 timeline is shown below.
 
-============  ====================================================================
+============  ========================================================================
 Cycle         Event
-============  ====================================================================
+============  ========================================================================
 0             start of frame N-1 at all west edges
 3 to 67       start of frame N-1 at the filter inputs (bulk delay 0 to 64)
 68            first cycle allowed for the request
 120           request on ``sync_in_*`` of copy 0
-135           request on ``sync_in_*`` of copy 15, all copies armed one cycle later
+135           request on ``sync_in_*`` of copy 15; every copy is armed from cycle 137
 174           last cycle allowed for the request (256 - 82)
 256           start of frame N at all west edges
 259 to 323    start of frame N at the filter inputs, where each copy swaps
-============  ====================================================================
+============  ========================================================================
 
-A request in cycle 250 would miss the window. Copy 0 would arm in time for
-frame N, but copy 15 would arm only at about cycle 266, and with a bulk
-delay under 7 cycles it would swap at frame N+1.
+A request in cycle 250 misses the window. Copy 0 arms in time for frame N,
+but copy 15 has the request on its registered bus in cycle 266 and is armed
+from cycle 267, so with a bulk delay under 9 cycles it swaps at frame N+1.
+Both copies then read the new version, the same timestamp and MISSED clear.
 
 The request arms every copy, and each swaps to the taps in its shadow
 registers. A VERSION write to one copy therefore takes effect in that copy
@@ -250,7 +253,7 @@ SPEF                   ``txps.spef``         ``make final``         single RC   
 Abstract LEF           ``txps.lef``          ``make views``         --               pins, blockages on M1 to M9, M9 supply pins
 Liberty SS             ``txps_SS.lib``       ``make views``         0.63 V, 100 C    SRAM arcs derated typical (estimate)
 Liberty TT             ``txps_TT.lib``       ``make views``         0.70 V, 25 C     SRAM arcs typical
-Liberty FF             ``txps_FF.lib``       ``make views``         0.77 V, 25 C     SRAM arcs derated typical (estimate)
+Liberty FF             ``txps_FF.lib``       ``make views``         0.77 V, 0 C      SRAM arcs derated typical (estimate)
 SDC, functional        ``txps_func.sdc``     ``make handoff-sdc``   func             written at SS, stands alone
 SDC, scan shift        ``txps_shift.sdc``    ``make handoff-sdc``   shift            written at SS, stands alone
 =====================  ====================  =====================  ===============  ==========================================

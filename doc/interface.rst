@@ -89,8 +89,9 @@ address phase. Once high, ``hresetn`` must stay high for at least two
 bypassed and ``hresetn`` resets the domain at every edge at which it is low.
 
 Every register is reset synchronously, so each clock must run while its
-reset is low. Either reset may be asserted alone, at any time, for at least
-four cycles of its own clock.
+reset is low. ``hclk`` may stop while no transfer is in flight; the hclk
+cycles counted in section 9.1 are cycles in which it runs. Either reset may
+be asserted alone, at any time, for at least four cycles of its own clock.
 
 3 Data formats
 ==============
@@ -169,22 +170,27 @@ The sync bus passes one register without a reset: ``sync_out_*`` in cycle
 c+1 equals ``sync_in_*`` in cycle c, also while the clk domain is in reset.
 
 A cycle in which the registered bus (the value on ``sync_out_*``) has both
-frame and swap high is a swap request. A request while the clk domain is in
-reset is ignored and changes nothing. Otherwise the request is taken if, in
-its cycle, the shadow taps hold a complete version that has not been swapped
-in (LOADED set), no swap takes place, and no load starts (section 7.4). A
-taken request arms the swap, records the timestamp and clears MISSED. Taking
-a request again while armed records the new timestamp. A request that is not
-taken leaves ARMED and the timestamp as they are and sets MISSED, so a copy
-that has no new version never swaps later on its own.
+frame and swap high is a swap request. A request is processed at the edge
+that ends its cycle; it is ignored, and changes nothing, if the clk domain
+is in reset at that edge (section 2.2), so the first edge out of reset
+processes it. Otherwise the request is taken if, in its cycle, the shadow
+taps hold a complete version that has not been swapped in (LOADED set), no
+swap takes place, and no load starts (section 7.4). A taken request arms the
+swap, records the timestamp and clears MISSED. Taking a request again while
+armed records the new timestamp. A request that is not taken leaves ARMED
+and the timestamp as they are and sets MISSED, so a copy that has no new
+version never swaps later on its own.
 
-An armed swap takes effect at the first valid cycle whose symbol 0 carries
-a frame start at the filter input. The samples of every symbol of that cycle
-use the new taps. The swap clears ARMED and LOADED, so a further request
-finds no new version until the next load has completed; a request in the
-cycle of the swap is not taken. A load that starts while a swap is armed
-clears ARMED and sets MISSED, because the armed version is leaving the
-shadow.
+An armed swap takes effect at the first valid cycle whose symbol 0 carries a
+frame start at the filter input (cycle T + 3 + D for a frame start on the
+pins in cycle T), if it was armed in the cycle before, which is the cycle of
+the swap. A request must therefore be on the registered bus at least two
+cycles before the frame start reaches the filter input to take that frame.
+The samples of every symbol of that cycle use the new taps. The swap clears
+ARMED and LOADED, so a further request finds no new version until the next
+load has completed; a request in the cycle of the swap is not taken. A load
+that starts while a swap is armed clears ARMED and sets MISSED, because the
+armed version is leaving the shadow.
 
 In a column of copies, copy k sees the bus k cycles after copy 0. All
 copies swap on the same frame if every copy has LOADED set when the request
@@ -204,12 +210,13 @@ MISSED.
 The bulk delay D (0 to 64 cycles) is added between the input register and
 the filter input. Delay 0 is a bypass. A write of DELAY takes effect at one
 clk edge W between the write's address phase and the cycle in which the
-write completes on the bus. The filter input is invalid for the D cycles
-after W, and the symbols that the input register takes at edge W or later
-reach the filter input exactly D cycles later than with delay 0. Symbols
-taken before W that had not yet reached the filter input are dropped. A
-write of the value already held restarts the delay in the same way. The
-filter history (section 3.3) is kept across the change.
+write completes on the bus. At edge W + 1 the filter input still takes a
+symbol of the old delay, at the next D edges it takes none, and from edge
+W + D + 2 it takes the symbols that the input register took at edge W or
+later, exactly D cycles later than with delay 0. Symbols taken before W that
+the filter input had not taken by edge W + 1 are dropped. A write of the
+value already held restarts the delay in the same way. The filter history
+(section 3.3) is kept across the change.
 
 From release 1.4 of the 1.2 GHz grade ``txps_1200`` each bulk-delay file is
 clocked only at the delays that use it (*TXPS specification*, section 2.4).
@@ -256,7 +263,7 @@ STATUS      [15:8]   0      timestamp recorded at the last arming
 STATUS      [16]     0      LOADING: a load is running
 STATUS      [17]     0      LOADED: the shadow holds a complete version not yet swapped in
 STATUS      [18]     0      ARMED: a swap is armed
-STATUS      [19]     0      MISSED: the last swap request was not taken, or a load cancelled the armed swap
+STATUS      [19]     0      MISSED: the last swap request was not taken, or a load started while a swap was armed
 CLIP        [0]      0      CLIPPED: an output cycle clipped since the last clear; a read or a write of 1 clears
 CLIP        [31:16]  0      CLIPS: output cycles that clipped since the last clear, up to 65,535; a read or a write of 1 clears
 ==========  =======  =====  ===========================================
@@ -369,8 +376,9 @@ taken from the first cycle of the data phase.
 
 A transfer completes with OKAY and changes the target as section 7 states.
 ``ahb_rdata`` holds the data of the most recent OKAY read and is zero after
-``hresetn``. A transfer takes at most 40 hclk cycles, plus the rest of a
-version load that is running when it reaches the clk side.
+``hresetn``. A transfer takes at most 40 hclk cycles from the edge that
+samples its address phase to the edge that ends its data phase, plus the
+rest of a version load that is running when it reaches the clk side.
 
 8.2 Errors
 ----------
@@ -396,8 +404,9 @@ VERSION written during a load                   the load restarts with the new v
 Swap request before the load completes          not taken: MISSED is set and no swap follows
 Swap request in the cycle of a swap             not taken: the swap takes place and MISSED is set
 Load started while a swap is armed              the swap is cancelled and MISSED is set
+Load started in the cycle of a swap             the swap takes place and MISSED is set
 Swap request in the cycle of a load start       not taken: the load runs and MISSED is set
-DELAY written in mid-stream                     as section 6: D cycles invalid, then the new delay
+DELAY written in mid-stream                     as section 6: one more old symbol, none for D edges, then the new delay
 SHIFT written in mid-stream                     samples leaving the output stage from one edge on use the new shift
 CLIP cleared in the cycle of a clip             the clip is kept, as section 7.5 states
 CLIP read in the cycle of a clip                the clip is kept, not returned, as section 7.5 states
@@ -443,15 +452,17 @@ apart from the transfer in flight.
 9.2 hresetn alone
 -----------------
 
-From the second ``hclk`` edge after ``hresetn`` falls (section 2.2), the
-slave is idle with ``ahb_readyout`` high, ``ahb_resp`` low and ``ahb_rdata``
-zero. A transfer that had already reached the clk side completes there. A
-transfer whose address phase is sampled at the first edge at which
-``hresetn`` is high again is accepted and waits (``ahb_readyout`` low) until
-the clk side has finished any transfer from before the reset, then completes
-with its own response. The data path is not disturbed, and CLIP keeps
-counting. A read of CLIP cut in this way still clears CLIP on the clk side,
-and its value is lost (section 7.5).
+From edge e+2 of section 2.2, the slave is idle with ``ahb_readyout`` high,
+``ahb_resp`` low and ``ahb_rdata`` zero. A transfer sampled while
+``hresetn`` holds the slave in reset gets a zero-wait OKAY and has no
+effect, so the master must not address a copy whose ``hresetn`` is low. A
+transfer that had already reached the clk side completes there. A transfer
+whose address phase is sampled at the first edge at which ``hresetn`` is
+high again is accepted and waits (``ahb_readyout`` low) until the clk side
+has finished any transfer from before the reset, then completes with its own
+response. The data path is not disturbed, and CLIP keeps counting. A read of
+CLIP cut in this way still clears CLIP on the clk side, and its value is
+lost (section 7.5).
 
 9.3 Words across the crossing
 -----------------------------

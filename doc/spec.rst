@@ -31,7 +31,7 @@ chain up the column. A 32-bit AHB-Lite slave on the fabric clock gives access
 to the tap stores and the control registers.
 
 The macro is one hardened level in ASAP7, closed at SS (0.63 V, 100 C) with
-5% OCV and with hold closed at FF (0.77 V, 25 C). It is not partitioned,
+5% OCV and with hold closed at FF (0.77 V, 0 C). It is not partitioned,
 because the filter's wiring crosses the block in both directions and any cut
 would put the critical paths on partition ports.
 
@@ -239,7 +239,8 @@ A write of VERSION loads ceil(K/4) rows from each store into the shadow taps.
 A swap request on the sync bus arms a swap only while the shadow holds a
 complete version that has not been swapped in. The armed swap copies the
 shadow into the active taps at the next frame start that reaches the filter
-input, so all samples of that cycle use the new taps. A request that finds no
+input at least two cycles after the request, so all samples of that cycle
+use the new taps. A request that finds no
 such version is dropped and flagged in STATUS, so a copy that was reset or
 not reloaded never swaps later on its own. The rules are those
 of the interface definition, sections 5 and 7.4. The conditions under which
@@ -632,8 +633,8 @@ silence before the first symbol, rather than a run of 1+j, which the
 all-zero symbol code would give.
 
 The sync register has no reset, so a copy in reset still forwards the bus to
-the copies above. Its swap request is ignored while the clk domain is in
-reset.
+the copies above. A swap request is ignored at an edge at which the clk
+domain is in reset (interface definition, section 5).
 
 8.2 Idle cycles
 ---------------
