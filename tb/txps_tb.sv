@@ -16,7 +16,6 @@ module txps_tb;
   localparam int    SWEEP_WATCHDOG = 300000;
   localparam int    TRANSFER_LIMIT = 48;
   localparam int    READY_HCLK     = 12;
-  localparam int    RESET_SETTLE   = 8;
   localparam int    LOAD_SLACK     = 64;
   localparam int    MAX_HYPOTHESES = 256;
   localparam int    MAX_MESSAGES   = 40;
@@ -24,6 +23,7 @@ module txps_tb;
   localparam string VECTOR_FILE    = "tests/cases/txps_vectors.hex";
   localparam int    HCLK_PERIOD_PS = 2000;
   localparam int    HCLK_SWEEP_PS  = 2;
+  localparam int    HCLK_CYCLE_PS  = HCLK_PERIOD_PS + HCLK_SWEEP_PS;
   localparam int    EDGE_SKEW_PS   = 2;
 
   // ---------------------------------------------------------------------------
@@ -204,7 +204,10 @@ module txps_tb;
   int          store_alts [2][256];
   logic        store_known [2][256];
 
+  // Edges in reset, entries into reset and the edge of the last entry
   int          clk_resets = 0;
+  int          clk_entries = 0;
+  realtime     entry_time = -1.0;
   logic        clk_in_reset = 1'b1;
   realtime     rst_fall_time = 0.0;
   realtime     rst_rise_time = 0.0;
@@ -293,6 +296,7 @@ module txps_tb;
 
   operation_t operations [$];
   logic        operation_open = 1'b0;
+  logic        operation_blocked = 1'b0;
   logic [12:0] operation_addr = '0;
   logic        operation_write = 1'b0;
   logic [31:0] operation_data = '0;
@@ -414,6 +418,7 @@ module txps_tb;
       if (event_item.open) begin
         if (operation_open) fail("bench issued overlapping clk-side operations");
         operation_open = 1'b1;
+        operation_blocked = 1'b0;
         operation_addr = event_item.addr;
         operation_write = event_item.write;
         operation_data = event_item.data;
@@ -436,8 +441,9 @@ module txps_tb;
       end
     end
 
-    // Open transfer executed at this edge
-    if (operation_open) begin
+    // Open transfer executed at this edge. One that was open at a reset edge
+    // can only have acted before the reset.
+    if (operation_open && !operation_blocked) begin
       for (int index = 0; index < count; index++) begin
         if (!hypotheses[index].op_done) begin
           next = hypotheses[index];
@@ -620,6 +626,11 @@ module txps_tb;
     bus_swap = sync_in_swap;
     bus_time = sync_in_time;
     bus_known = 1'b1;
+    if (reset_edge && !clk_in_reset) begin
+      clk_entries++;
+      entry_time = $realtime;
+    end
+    if (reset_edge && operation_open) operation_blocked = 1'b1;
     clk_in_reset = reset_edge;
     if (request) request_cycle = cycle;
     if (reset_edge) reset_cycle = cycle;
@@ -750,6 +761,8 @@ module txps_tb;
   int          result_resp [1024];
   logic [31:0] result_data [1024];
   int          result_cycles [1024];
+  realtime     result_sampled [1024];
+  realtime     result_entry [1024];
 
   int          hreset_hold = 4;
   logic        hreset_first = 1'b1;
@@ -772,6 +785,7 @@ module txps_tb;
   int          expect_resp = EXPECT_OKAY;
   logic        data_has_operation = 1'b0;
   int          data_resets = 0;
+  int          data_entries = 0;
   logic        data_first_cycle = 1'b0;
   int          other_left = 0;
   logic        slave_known = 1'b0;
@@ -796,6 +810,8 @@ module txps_tb;
       result_resp[index] = RESP_OKAY;
       result_data[index] = '0;
       result_cycles[index] = 0;
+      result_sampled[index] = -1.0;
+      result_entry[index] = -1.0;
     end
   end
 
@@ -815,14 +831,15 @@ module txps_tb;
     operations.push_back(event_item);
   endfunction
 
-  // Expected response of a transfer from the clk domain's reset history
+  // Expected response of a transfer from the clk domain's reset history. A
+  // transfer sampled while the domain is in reset gets ERROR and has no
+  // effect. One sampled between the fall of rst_n and the entry into reset
+  // may be cut, and one sampled after the reset before the clk side is
+  // ready again gets ERROR with no effect or completes normally.
   function automatic int classify(request_t item);
-    realtime now;
-    now = $realtime;
     if (decode_error(item.addr, item.size, item.write)) return EXPECT_ERROR_NOW;
-    if ((rst_n === 1'b0 || clk_in_reset) && now - rst_fall_time > RESET_SETTLE * period_ns)
-      return EXPECT_ERROR;
-    if (rst_n === 1'b1 && now - rst_rise_time > READY_HCLK * HCLK_PERIOD_PS / 1000.0)
+    if (clk_in_reset) return EXPECT_ERROR;
+    if (rst_n === 1'b1 && $realtime - rst_rise_time > READY_HCLK * HCLK_PERIOD_PS / 1000.0)
       return EXPECT_OKAY;
     return EXPECT_EITHER;
   endfunction
@@ -839,10 +856,11 @@ module txps_tb;
     store_alts[store][row]++;
   endfunction
 
-  // Effect of a write that may or may not have happened. One cut by rst_n
-  // can also be taken after the clk-domain reset, with the holding register
-  // cleared.
-  function automatic void uncertain_effect(request_t item);
+  // Effect of a write that may or may not have happened. A write cut by a
+  // clk-domain reset can only have acted before it, with the holding
+  // register of then, and the reset has cleared the registers and the
+  // holding register since.
+  function automatic void uncertain_effect(request_t item, logic cleared);
     int store;
     int row;
     if (item.addr < VERSION_ADDR) begin
@@ -851,12 +869,10 @@ module txps_tb;
       if (item.addr[2]) begin
         if (!data_holding_known) store_known[store][row] = 1'b0;
         add_store_alt(store, row, {item.wdata, data_holding});
-        if (clk_resets != data_resets || rst_fall_time > data_item_time)
-          add_store_alt(store, row, {item.wdata, 32'd0});
-      end else begin
+      end else if (!cleared) begin
         holding_known = 1'b0;
       end
-    end else if (item.addr != STATUS_ADDR && item.addr != CLIP_ADDR) begin
+    end else if (!cleared && item.addr != STATUS_ADDR && item.addr != CLIP_ADDR) begin
       register_alt[register_index(item.addr)] = stored_register(item.addr, item.wdata);
       register_has_alt[register_index(item.addr)] = 1'b1;
     end
@@ -884,7 +900,7 @@ module txps_tb;
     end
   endfunction
 
-  function automatic void check_read(request_t item, logic [31:0] data, logic reset_seen);
+  function automatic void check_read(request_t item, logic [31:0] data, logic cut);
     int          store;
     int          row;
     int          index;
@@ -919,7 +935,7 @@ module txps_tb;
     end
 
     // A read that the clk side completed before rst_n returns the value of then
-    if (reset_seen) begin
+    if (cut) begin
       if (data !== data_register && !(data_register_has_alt && data === data_register_alt))
         fail($sformatf("read of %04h across rst_n returned %08h, expected %08h", item.addr, data,
                        data_register));
@@ -937,11 +953,15 @@ module txps_tb;
     end
   endfunction
 
+  // A transfer is cut when rst_n falls after its address phase. The reset
+  // has then cleared the registers if the domain has entered it since.
   function automatic void complete(int resp, logic [31:0] data);
-    logic reset_seen;
+    logic cut;
+    logic cleared;
     int   id;
     id = data_item.id % 1024;
-    reset_seen = clk_resets != data_resets || rst_fall_time > data_item_time;
+    cleared = clk_entries != data_entries;
+    cut = cleared || rst_fall_time > data_item_time;
     result_resp[id] = resp;
     result_data[id] = data;
     result_cycles[id] = data_cycles;
@@ -958,23 +978,23 @@ module txps_tb;
         fail($sformatf("transfer to %04h answered OKAY, expected ERROR", data_item.addr));
       if (data_item.write) begin
         certain_effect(data_item);
-        if (data_item.addr == VERSION_ADDR && !reset_seen) begin
+        if (data_item.addr == VERSION_ADDR && !cut) begin
           load_deadline = $realtime + LOAD_SLACK * period_ns;
           load_deadline_set = 1'b1;
         end
       end else begin
-        check_read(data_item, data, reset_seen);
+        check_read(data_item, data, cut);
       end
       if (data_has_operation) begin
         if (!data_item.write) push_close(CLOSE_READ, data);
-        else push_close(reset_seen ? CLOSE_MAYBE : CLOSE_DONE, '0);
+        else push_close(cut ? CLOSE_MAYBE : CLOSE_DONE, '0);
       end
     end else begin
-      if (expect_resp == EXPECT_OKAY && !reset_seen)
+      if (expect_resp == EXPECT_OKAY && !cut)
         fail($sformatf("transfer to %04h answered ERROR, expected OKAY", data_item.addr));
-      if (reset_seen && data_item.write && expect_resp != EXPECT_ERROR_NOW)
-        uncertain_effect(data_item);
-      if (data_has_operation) push_close(reset_seen ? CLOSE_MAYBE : CLOSE_NONE, '0);
+      if (cut && data_item.write && (expect_resp == EXPECT_OKAY || expect_resp == EXPECT_EITHER))
+        uncertain_effect(data_item, cleared);
+      if (data_has_operation) push_close(cut ? CLOSE_MAYBE : CLOSE_NONE, '0);
     end
     data_kind = DATA_NONE;
   endfunction
@@ -1030,7 +1050,7 @@ module txps_tb;
       result_resp[data_item.id % 1024] = RESP_ABANDONED;
       result_state[data_item.id % 1024] = STATE_DONE;
       if (data_item.write && !decode_error(data_item.addr, data_item.size, 1'b1))
-        uncertain_effect(data_item);
+        uncertain_effect(data_item, clk_entries != data_entries);
       if (data_has_operation) abandoned_pending = 1'b1;
       abandoned_wait = 0;
     end
@@ -1066,10 +1086,13 @@ module txps_tb;
     data_kind = DATA_DUT;
     data_item = address_item;
     data_item_time = $realtime;
+    result_sampled[address_item.id % 1024] = $realtime;
+    result_entry[address_item.id % 1024] = clk_in_reset ? entry_time : -1.0;
     data_cycles = 0;
     error_first = 1'b0;
     limit_reported = 1'b0;
     data_resets = clk_resets;
+    data_entries = clk_entries;
     data_first_cycle = 1'b1;
     data_holding = holding;
     data_holding_known = holding_known;
@@ -1464,6 +1487,13 @@ module txps_tb;
     note_drop();
     hresetn <= 1'b0;
     hreset_hold = cycles;
+  endtask
+
+  task automatic lift_rst(real delay_ns);
+    #(skewed(delay_ns));
+    rst_rise_time = $realtime;
+    rst_hold = 0;
+    rst_n <= 1'b1;
   endtask
 
   function automatic int neighbour(int row, int bit_index);
@@ -3017,7 +3047,7 @@ module txps_tb;
   // write's address phase to past its response
   task automatic test_tap_write_at_rst();
     int          targets [2] = '{8'h5A, 8'hC3};
-    int          outcome [4] = '{0, 0, 0, 0};
+    int          outcome [3] = '{0, 0, 0};
     logic [9:0]  tenths = '0;
     logic [63:0] content;
     logic [31:0] value;
@@ -3050,18 +3080,17 @@ module txps_tb;
         wait_rst_release();
         hclk_wait(12);
         read_neighbourhood(row, $sformatf("rows after rst_n at %0d.%0d cycles", step, tenth));
-        if (resp == RESP_OKAY) outcome[3]++;
+        if (resp == RESP_OKAY) outcome[2]++;
         else if (store_row[store][row] === content) outcome[1]++;
-        else if (store_row[store][row] === {content[63:32], 32'd0}) outcome[2]++;
         else outcome[0]++;
       end
     end
 
-    $display("tap_write_at_rst: ERROR with the old row %0d, the new row %0d, %s %0d; OKAY %0d",
-             outcome[0], outcome[1], "the new row written after the reset", outcome[2], outcome[3]);
+    $display("tap_write_at_rst: ERROR with the old row %0d, with the new row %0d; OKAY %0d",
+             outcome[0], outcome[1], outcome[2]);
     $display("tap_write_at_rst: rst_n fell in %0d of the 10 tenths of a clk cycle",
              $countones(tenths));
-    if (outcome[0] == 0 || outcome[3] == 0) fail("the rst_n times did not span the row write");
+    if (outcome[0] == 0 || outcome[2] == 0) fail("the rst_n times did not span the row write");
     if (tenths != '1) fail("rst_n did not fall in every tenth of a clk cycle");
   endtask
 
@@ -3268,6 +3297,331 @@ module txps_tb;
       read_word(row_addr(index % 2, row, 0), value);
     end
     $display("first_after_hreset: next to rst_n, %0d ERROR, %0d OKAY", outcome[0], outcome[1]);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Short rst_n pulses
+  // ---------------------------------------------------------------------------
+
+  localparam int          TARGET_DELAY   = 0;
+  localparam int          TARGET_ROW     = 1;
+  localparam int          TARGET_VERSION = 2;
+  localparam int          SHORT_ROW      = 8'h3C;
+  localparam logic [31:0] SHORT_VERSION  = 32'd11;
+
+  function automatic longint time_ps(realtime value);
+    return longint'(value * 1000.0);
+  endfunction
+
+  // Rising edge of clk at or before a time
+  function automatic longint clk_edge_ps(longint at_ps);
+    longint period_ps;
+    longint base_ps;
+    period_ps = 2 * clk_half_ps;
+    base_ps = time_ps(clk_rise_time);
+    return at_ps - (at_ps - base_ps) % period_ps;
+  endfunction
+
+  // Waits for a falling edge of hclk whose rising edge the given cycles
+  // ahead falls in a bin not yet taken, and returns that edge and the bin.
+  // Bin w * parts + k holds the edges w whole cycles and k parts of a cycle
+  // after a rising edge of clk, and the lowest free w is taken for the
+  // phase found.
+  task automatic wait_free_bin(int parts, int cycles, int ahead, inout logic [63:0] taken,
+                               output longint sample_ps, output int bin);
+    longint period_ps;
+    longint phase_ps;
+    period_ps = 2 * clk_half_ps;
+    for (int waited = 0; waited < 1000; waited++) begin
+      @(negedge hclk);
+      sample_ps = time_ps(hclk_rise_time) + ahead * HCLK_CYCLE_PS;
+      phase_ps = sample_ps - clk_edge_ps(sample_ps);
+      for (int whole = 0; whole < cycles; whole++) begin
+        bin = whole * parts + int'(phase_ps * parts / period_ps);
+        if (!taken[bin]) begin
+          taken[bin] = 1'b1;
+          return;
+        end
+      end
+    end
+    fail("no hclk edge came in a free bin");
+    bin = 0;
+  endtask
+
+  // rst_n falls 0.05 cycles after edge e-1, so that the clk domain enters
+  // reset at entry_ps (edge e+2), and rises the given edges and fraction of
+  // a cycle later
+  task automatic short_rst(longint entry_ps, int edges, real fraction);
+    longint period_ps;
+    longint fall_edge_ps;
+    longint rise_edge_ps;
+    period_ps = 2 * clk_half_ps;
+    fall_edge_ps = entry_ps - 3 * period_ps;
+    rise_edge_ps = entry_ps + (edges - 3) * period_ps;
+    if (fall_edge_ps <= time_ps($realtime)) fail("bench timed a short rst_n pulse in the past");
+    fork
+      begin
+        #((fall_edge_ps - time_ps($realtime)) / 1000.0);
+        drop_rst(0.05 * period_ns, edges);
+      end
+      begin
+        #((rise_edge_ps - time_ps($realtime)) / 1000.0);
+        lift_rst((0.05 + fraction) * period_ns);
+      end
+    join
+  endtask
+
+  // The same with a write whose address phase is sampled at the hclk edge
+  // sample_ps
+  task automatic short_pulse(longint entry_ps, int edges, real fraction, longint sample_ps,
+                             logic [12:0] addr, logic [31:0] data, output int id);
+    longint issue_ps;
+    issue_ps = sample_ps - HCLK_CYCLE_PS - 500;
+    if (issue_ps <= time_ps($realtime)) fail("bench timed a write in the past");
+    fork
+      short_rst(entry_ps, edges, fraction);
+      begin
+        #((issue_ps - time_ps($realtime)) / 1000.0);
+        id = issue(1'b1, addr, data);
+      end
+    join
+  endtask
+
+  // Write of a kind that must change nothing. A row write is the high word
+  // of a fresh row, with its low word written first.
+  task automatic short_target(int kind, int round, output logic [12:0] addr,
+                              output logic [31:0] data);
+    logic [63:0] content;
+    case (kind)
+      TARGET_DELAY: begin
+        addr = DELAY_ADDR;
+        data = 32'd9;
+      end
+      TARGET_ROW: begin
+        content = fresh_row(round % 2, SHORT_ROW);
+        write_word(row_addr(round % 2, SHORT_ROW, 0), content[31:0]);
+        addr = row_addr(round % 2, SHORT_ROW, 1);
+        data = content[63:32];
+      end
+      default: begin
+        addr = VERSION_ADDR;
+        data = SHORT_VERSION;
+      end
+    endcase
+  endtask
+
+  // Response of the write and the bench's own view of its timing
+  task automatic short_response(int id, longint entry_ps, longint sample_ps, string what);
+    logic [31:0] value;
+    int          resp;
+    wait_done(id, resp, value);
+    if (time_ps(result_sampled[id % 1024]) != sample_ps)
+      fail($sformatf("%s: bench sampled it at %0.3f ns, timed for %0.3f ns", what,
+                     result_sampled[id % 1024], sample_ps / 1000.0));
+    if (result_entry[id % 1024] < 0.0)
+      fail($sformatf("%s: bench sampled it outside a clk-domain reset", what));
+    else if (time_ps(result_entry[id % 1024]) != entry_ps)
+      fail($sformatf("%s: bench saw the entry into reset at %0.3f ns, timed for %0.3f ns", what,
+                     result_entry[id % 1024], entry_ps / 1000.0));
+    if (resp != RESP_ERROR)
+      fail($sformatf("%s answered %s, expected ERROR", what, response_name(resp)));
+  endtask
+
+  // DELAY writes, from one already issued, until one completes. Those that
+  // end with ERROR must not act. Counts those refused after the clk domain
+  // has left reset.
+  task automatic wait_ready_writing(int id, logic [31:0] data, output logic [31:0] written,
+                                    output int refused);
+    logic [31:0] value;
+    int          resp;
+    refused = 0;
+    written = data;
+    for (int attempt = 1; attempt <= 40; attempt++) begin
+      wait_done(id, resp, value);
+      if (resp == RESP_OKAY) return;
+      if (result_entry[id % 1024] < 0.0) refused++;
+      written = data + 32'(attempt);
+      id = issue(1'b1, DELAY_ADDR, written);
+    end
+    fail("clk side never became ready");
+  endtask
+
+  // Once the clk side is ready, the target must read as the reset and any
+  // later DELAY write left it
+  task automatic short_readback(logic [12:0] addr, logic [63:0] row_before, logic [31:0] delay,
+                                string what);
+    logic [31:0] value;
+    logic        changed;
+    if (addr == DELAY_ADDR || addr == VERSION_ADDR) begin
+      read_word(addr, value);
+      if (value !== (addr == DELAY_ADDR ? delay : '0))
+        fail($sformatf("%s: the register reads %08h, expected %08h", what, value,
+                       addr == DELAY_ADDR ? delay : '0));
+      if (addr == VERSION_ADDR) begin
+        read_word(STATUS_ADDR, value);
+        if (value !== '0) fail($sformatf("%s: STATUS reads %08h, expected 0", what, value));
+      end
+    end else begin
+      read_word(addr, value);
+      if (value !== row_before[63:32])
+        fail($sformatf("%s: the high word reads %08h, expected %08h", what, value,
+                       row_before[63:32]));
+      changed = value !== row_before[63:32];
+      read_word(addr - 13'd4, value);
+      if (value !== row_before[31:0])
+        fail($sformatf("%s: the low word reads %08h, expected %08h", what, value,
+                       row_before[31:0]));
+
+      // A changed row is written again, so the next round starts from a known row
+      if (changed || value !== row_before[31:0]) write_row(addr[11], addr[10:3], row_before);
+    end
+  endtask
+
+  function automatic string short_text(logic [12:0] addr, realtime sampled, realtime reference,
+                                       string event_name, int edges, real fraction);
+    return $sformatf("write of %04h sampled %0.3f ns after %s, rst_n low for %0.3f cycles", addr,
+                     sampled - reference, event_name, edges + fraction);
+  endfunction
+
+  // rst_n pulses of four to seven cycles and a fraction, with a write whose
+  // address phase is sampled after the clk domain has entered reset. Each
+  // write must end with ERROR and change nothing, which the readback and
+  // the samples of a full stream show.
+  task automatic test_short_rst();
+    real         fractions [4] = '{0.078, 0.3, 0.55, 0.8};
+    logic [63:0] taken;
+    realtime     rise_low = 1.0e9;
+    realtime     rise_high = 0.0;
+    longint      period_ps;
+    longint      sample_ps;
+    longint      entry_ps;
+    longint      rise_edge_ps;
+    longint      second_entry_ps;
+    longint      second_sample_ps;
+    logic [12:0] addr;
+    logic [31:0] data;
+    logic [63:0] row_before;
+    logic [31:0] delay;
+    string       what;
+    string       second_what;
+    real         fraction;
+    int          edges;
+    int          bin;
+    int          id;
+    int          second_id;
+    int          refused;
+    int          refused_total = 0;
+    int          distance;
+    logic        first_write;
+    int          both_writes = 0;
+
+    start_up();
+    period_ps = 2 * clk_half_ps;
+    write_row(0, SHORT_ROW, make_row(STYLE_RANDOM));
+    write_row(1, SHORT_ROW, make_row(STYLE_RANDOM));
+    force_frame = 1'b1;
+    set_stream(MODE_RANDOM, 100, 8, 0);
+    clk_wait(20);
+
+    // A pulse of 4.078 cycles with the write in each tenth of the first
+    // four cycles in reset, then pulses of four to seven cycles with the
+    // write in each fifth of the first two
+    for (int round = 0; round < 80; round++) begin
+      if (round == 0 || round >= 40 && round % 10 == 0) taken = '0;
+      edges = round < 40 ? 4 : 4 + (round - 40) / 10;
+      fraction = round < 40 ? 0.078 : fractions[(round / 10 + 1) % 4];
+      short_target(round % 3, round, addr, data);
+      row_before = store_row[round % 2][SHORT_ROW];
+      if (round < 40) begin
+        wait_free_bin(10, 4, 7, taken, sample_ps, bin);
+        entry_ps = clk_edge_ps(sample_ps) - (bin / 10) * period_ps;
+      end else begin
+        wait_free_bin(5, 2, 7, taken, sample_ps, bin);
+        entry_ps = clk_edge_ps(sample_ps) - (bin / 5) * period_ps;
+      end
+      short_pulse(entry_ps, edges, fraction, sample_ps, addr, data, id);
+      what = short_text(addr, sample_ps / 1000.0, entry_ps / 1000.0, "the entry into reset",
+                        edges, fraction);
+      short_response(id, entry_ps, sample_ps, what);
+      wait_rst_release();
+      wait_ready();
+      short_readback(addr, row_before, '0, what);
+    end
+
+    // The address phase at the first hclk edge after rst_n rises, with the
+    // rise one or two clk cycles before the edge. DELAY writes follow from
+    // the edge that ends its ERROR until one completes.
+    for (int round = 0; round < 16; round++) begin
+      if (round % 8 == 0) taken = '0;
+      edges = 4 + round % 4;
+      fraction = fractions[round / 8 * 3];
+      short_target(round % 3, round, addr, data);
+      row_before = store_row[round % 2][SHORT_ROW];
+      wait_free_bin(4, 2, 7, taken, sample_ps, bin);
+      rise_edge_ps = clk_edge_ps(sample_ps - time_ps(skewed((0.05 + fraction) * period_ns))
+                                 - (bin / 4) * period_ps);
+      entry_ps = rise_edge_ps - (edges - 3) * period_ps;
+      short_pulse(entry_ps, edges, fraction, sample_ps, addr, data, id);
+      second_id = issue(1'b1, DELAY_ADDR, 32'd20);
+      what = short_text(addr, sample_ps / 1000.0, rst_rise_time, "rst_n rose", edges, fraction);
+      if (sample_ps - time_ps(rst_rise_time) >= HCLK_CYCLE_PS)
+        fail($sformatf("%s: not the first hclk edge after the rise", what));
+      if (sample_ps / 1000.0 - rst_rise_time < rise_low)
+        rise_low = sample_ps / 1000.0 - rst_rise_time;
+      if (sample_ps / 1000.0 - rst_rise_time > rise_high)
+        rise_high = sample_ps / 1000.0 - rst_rise_time;
+      short_response(id, entry_ps, sample_ps, what);
+      wait_ready_writing(second_id, 32'd20, delay, refused);
+      refused_total += refused;
+      short_readback(addr, row_before, delay, what);
+    end
+
+    // A second pulse of four cycles that enters reset 2 to 14 clk cycles
+    // after the domain leaves the first, with its write in each quarter of
+    // the first two cycles in reset, then 20 to 50 cycles after. The write
+    // can meet a ready pulse that the reset cut short. A DELAY write in the
+    // first reset joins where it and the hold-off after its ERROR end well
+    // before the second.
+    for (int round = 0; round < 108; round++) begin
+      if (round % 8 == 0) taken = '0;
+      distance = round < 104 ? 2 + round / 8 : 20 + 10 * (round - 104);
+      fraction = fractions[round % 4];
+      short_target((round + 1) % 3, round, addr, data);
+      row_before = store_row[round % 2][SHORT_ROW];
+      wait_free_bin(4, 2, 7 + (distance + 9) / 2, taken, second_sample_ps, bin);
+      second_entry_ps = clk_edge_ps(second_sample_ps) - (bin / 4) * period_ps;
+      entry_ps = second_entry_ps - (4 + distance) * period_ps;
+      sample_ps = second_sample_ps;
+      while (sample_ps - HCLK_CYCLE_PS > entry_ps) sample_ps -= HCLK_CYCLE_PS;
+      first_write = second_sample_ps - sample_ps >= 12 * HCLK_CYCLE_PS;
+      if (first_write) both_writes++;
+      fork
+        if (first_write) short_pulse(entry_ps, 4, 0.078, sample_ps, DELAY_ADDR, 32'd9, id);
+        else short_rst(entry_ps, 4, 0.078);
+        short_pulse(second_entry_ps, 4, fraction, second_sample_ps, addr, data, second_id);
+      join
+      what = short_text(DELAY_ADDR, sample_ps / 1000.0, entry_ps / 1000.0,
+                        "the entry into the first of two resets", 4, 0.078);
+      second_what = short_text(addr, second_sample_ps / 1000.0, second_entry_ps / 1000.0,
+                               $sformatf("the entry into reset %0d cycles after the domain left it",
+                                         distance), 4, fraction);
+      if (first_write) short_response(id, entry_ps, sample_ps, what);
+      short_response(second_id, second_entry_ps, second_sample_ps, second_what);
+      wait_rst_release();
+      wait_ready();
+      if (first_write) short_readback(DELAY_ADDR, '0, '0, what);
+      short_readback(addr, row_before, '0, second_what);
+    end
+
+    $display("short_rst: 80 writes in each tenth of 4 cycles or fifth of 2 cycles in reset");
+    $display("short_rst: 16 writes at the first hclk edge, %0.3f to %0.3f ns after rst_n rose",
+             rise_low, rise_high);
+    $display("short_rst: %0d DELAY writes refused after the clk domain left reset", refused_total);
+    $display("short_rst: 108 second resets 2 to 50 cycles after the first, %0d with two writes",
+             both_writes);
+    if (refused_total == 0) fail("no DELAY write came between the reset and the clk side ready");
+    set_stream(MODE_IDLE, 0, 0, 0);
+    clk_wait(30);
   endtask
 
   // Requests that find no new version are not taken, set MISSED and never
@@ -3489,7 +3843,7 @@ module txps_tb;
       "ahb_errors":            test_ahb_errors();
       "sync_bus":              test_sync_bus();
       "swap_timing", "swap_requests", "reset_edges", "tap_write_at_rst", "write_at_hreset",
-      "read_at_rst", "first_after_hreset", "clip_clear", "clip_reads": ;
+      "read_at_rst", "first_after_hreset", "clip_clear", "clip_reads", "short_rst": ;
       default:                 fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3503,6 +3857,7 @@ module txps_tb;
     if (test_name == "reset_edges" || test_name == "write_at_hreset") test_write_at_hreset();
     if (test_name == "reset_edges" || test_name == "read_at_rst") test_read_at_rst();
     if (test_name == "reset_edges" || test_name == "first_after_hreset") test_first_after_hreset();
+    if (test_name == "reset_clk" || test_name == "short_rst") test_short_rst();
 
     $display("txps_tb: %s, %0d sample cycles, %0d bus cycles and %0d vector records checked",
              test_name, sample_checks, response_checks, vector_checks);
