@@ -29,3 +29,7 @@ export CLOCK_ROOT_TARGET_PS = 340
 
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN  = 12
+
+# The tree keeps every register inside the window without the grade's
+# sizing of a late branch (runs 104 and 112).
+export CLOCK_LATE_SINK_PS =

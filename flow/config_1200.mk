@@ -59,6 +59,13 @@ export SETUP_SLACK_MARGIN = 25
 # record 20).
 export HOLD_SLACK_MARGIN = 12
 
+# A branch that holds registers routed more than 9 ps after the mean
+# register arrival gets larger buffers after repair (flow/route_repair.tcl),
+# which keeps them 1 ps inside the window at a mean of 340 ps. The registers
+# at the west end came up to 15.3 ps after it, at 354.9 ps (run 112), while
+# the earliest sinks lie 24 ps before it.
+export CLOCK_LATE_SINK_PS = 9
+
 # -----------------------------------------------------------------------------
 # Power grid
 # -----------------------------------------------------------------------------

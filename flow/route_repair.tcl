@@ -150,79 +150,250 @@ proc footprint {master} {
     return $stem
 }
 
-set movable {}
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $start_insts $name]
-        || [footprint [lindex [dict get $start_insts $name] 1]] ne [footprint [[$inst getMaster] getName]]} {
-        dict set movable $name 1
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-                dict set touched [[$iterm getNet] getName] 1
-            }
-        }
+proc placement_snapshot {} {
+    set snapshot {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set snapshot [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
     }
+    return $snapshot
 }
-utl::info FLW 991 "repair: [dict size $movable] cells added or resized, threshold swaps aside"
 
 # Cells that repair moved go back, in their own orientation, and only the
-# new and resized ones are legalized around the rest.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_insts $name] && ![dict exists $movable $name]} {
-        lassign [dict get $start_insts $name] place master orient
-        if {$orient ne [$inst getOrient]} {
-            $inst setOrient $orient
-        }
-        if {$place ne [$inst getLocation]} {
-            $inst setLocation {*}$place
-        }
-    }
-}
-set locked {}
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-foreach name [dict keys $movable] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-        foreach iterm [$inst getITerms] {
-            if {[$iterm getNet] ne "NULL"} {
-                dict set touched [[$iterm getNet] getName] 1
+# new and resized ones are legalized around the rest. Their nets, and the
+# extra nets given, are then routed again and the layout extracted.
+proc place_and_route_changes {start_insts extra_nets label} {
+    set block [ord::get_db_block]
+    set out   $::env(REPAIR_OUT)
+    set movable {}
+    set touched {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $start_insts $name]
+            || [footprint [lindex [dict get $start_insts $name] 1]] ne [footprint [[$inst getMaster] getName]]} {
+            dict set movable $name 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    dict set touched [[$iterm getNet] getName] 1
+                }
             }
         }
     }
-}
+    foreach name $extra_nets {
+        dict set touched $name 1
+    }
+    utl::info FLW 991 "repair: [dict size $movable] cells added or resized, threshold swaps aside"
 
-# -----------------------------------------------------------------------------
-# Reroute
-# -----------------------------------------------------------------------------
-
-foreach name [dict keys $touched] {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[dict exists $start_insts $name] && ![dict exists $movable $name]} {
+            lassign [dict get $start_insts $name] place master orient
+            if {$orient ne [$inst getOrient]} {
+                $inst setOrient $orient
+            }
+            if {$place ne [$inst getLocation]} {
+                $inst setLocation {*}$place
+            }
         }
     }
-}
-global_route -end_incremental
-detailed_route -output_drc $out/repair_drc.rpt -output_maze $out/repair_maze.log -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $movable [$inst getName]]} {
+            $inst setPlacementStatus LOCKED
+            lappend locked $inst
+        }
+    }
+    detailed_placement
+    foreach inst $locked {
+        $inst setPlacementStatus PLACED
+    }
+    foreach name [dict keys $movable] {
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getNet] ne "NULL"} {
+                    dict set touched [[$iterm getNet] getName] 1
+                }
+            }
+        }
+    }
 
-extract_and_read $out/repaired.spef
-worst_slacks "repaired"
-utl::info FLW 992 "repair: [dict size $touched] nets rerouted"
+    foreach name [dict keys $touched] {
+        set net [$block findNet $name]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            set wire [$net getWire]
+            if {$wire ne "NULL"} {
+                odb::dbWire_destroy $wire
+            }
+        }
+    }
+    global_route -end_incremental
+    detailed_route -output_drc $out/${label}_drc.rpt -output_maze $out/${label}_maze.log -verbose 1
+    filler_placement $::env(FILL_CELLS)
+    global_connect
+    check_placement -verbose
+
+    extract_and_read $out/$label.spef
+    worst_slacks $label
+    utl::info FLW 992 "repair: [dict size $touched] nets rerouted"
+}
+
+place_and_route_changes $start_insts {} repaired
+
+# -----------------------------------------------------------------------------
+# Late clock branch
+# -----------------------------------------------------------------------------
+
+# The registers at the west end of the grade's core hang below a branch that
+# runs to the middle of the core and back, and after repair they arrived up
+# to 15.3 ps after the mean register arrival, 354.9 ps at SS and past the
+# insertion window's 350 ps (run 112), which the placement estimates at the
+# tree did not show. Taking their gates' clocks from higher up loaded that
+# branch and made the rest of it late (run 114). On the repaired and
+# extracted layout, the registers more than CLOCK_LATE_SINK_PS after the
+# mean are therefore grouped by their branch below the tree's top three
+# levels, and in each branch the three lowest buffers that all its late
+# registers share take the size that brings the latest of them earliest.
+# A second pass takes the branches that the first made late; a third made
+# the level-2 buffers early and the rest late (run 116).
+# Hold is then repaired again, since they launch earlier. A level without
+# the setting keeps its tree as repair left it.
+proc rising_clk_arrival {pin_name} {
+    with_output_to_variable text {report_arrival -scene slow [get_pins $pin_name]}
+    if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+        utl::error FLW 996 "no rising clk arrival at $pin_name"
+    }
+    expr {($early + $late) / 2.0}
+}
+
+# Cells that drive a pin's clock, from the pin up to the port
+proc clock_ancestors {iterm} {
+    set cells {}
+    set net [$iterm getNet]
+    while {1} {
+        set driver NULL
+        foreach term [$net getITerms] {
+            if {[$term isOutputSignal]} {
+                set driver $term
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set cell [$driver getInst]
+        lappend cells $cell
+        set input NULL
+        foreach term [$cell getITerms] {
+            if {[$term isInputSignal] && [[$term getMTerm] getName] in {A CLK}} {
+                set input $term
+            }
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $cells
+}
+
+proc latest_arrival {pins} {
+    set latest ""
+    foreach pin $pins {
+        set arrival [rising_clk_arrival $pin]
+        if {$latest eq "" || $arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+
+set late_limit    [expr {[info exists ::env(CLOCK_LATE_SINK_PS)] ? [string trim $::env(CLOCK_LATE_SINK_PS)] : ""}]
+
+for {set pass 1} {$late_limit ne "" && $pass <= 2} {incr pass} {
+    set register_mean [mean_clock_arrival clk slow]
+    set late_pins     {}
+    set groups        {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        set pin    [$inst findITerm CLK]
+        if {![$master isSequential] || [string match ICG* [$master getName]] || $pin eq "NULL" || [$pin getNet] eq "NULL"} {
+            continue
+        }
+        set ancestors [clock_ancestors $pin]
+        if {![llength $ancestors] || ![string match clkbuf_root_* [[lindex $ancestors end] getName]]} {
+            continue
+        }
+        set arrival [rising_clk_arrival [$pin getName]]
+        if {$arrival <= $register_mean + $late_limit} {
+            continue
+        }
+        lappend late_pins [$pin getName]
+
+        # Late registers are grouped by their buffer three levels below
+        # the root buffers, and each group keeps the buffers below that one
+        # that all its registers share.
+        set below {}
+        foreach cell $ancestors {
+            if {[string match clkbuf_root_* [$cell getName]]} {
+                break
+            }
+            lappend below $cell
+        }
+        if {[llength $below] < 3} {
+            continue
+        }
+        set key [[lindex $below end-2] getName]
+        if {![dict exists $groups $key]} {
+            dict set groups $key [list [list [$pin getName]] [lrange $below 0 end-3]]
+        } else {
+            lassign [dict get $groups $key] pins common
+            set kept {}
+            foreach cell $common {
+                if {$cell in $ancestors} {
+                    lappend kept $cell
+                }
+            }
+            dict set groups $key [list [concat $pins [list [$pin getName]]] $kept]
+        }
+    }
+    utl::info FLW 997 [format "repair: %d clk registers more than %s ps after the mean of %.1f ps, in %d branches" \
+        [llength $late_pins] $late_limit $register_mean [dict size $groups]]
+    if {![llength $late_pins]} {
+        break
+    }
+
+    set branch_start [placement_snapshot]
+    remove_fillers
+    global_route -start_incremental
+    set db [ord::get_db]
+    dict for {key group} $groups {
+        lassign $group pins common
+        set branch {}
+        foreach cell $common {
+            if {[llength $branch] < 3 && [string match BUF* [[$cell getMaster] getName]]} {
+                lappend branch $cell
+            }
+        }
+        foreach cell [lreverse $branch] {
+            $cell setDoNotTouch 0
+            set before      [latest_arrival $pins]
+            set best_master [[$cell getMaster] getName]
+            set best        $before
+            foreach master {BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L} {
+                $cell swapMaster [$db findMaster $master]
+                set arrival [latest_arrival $pins]
+                if {$arrival < $best} {
+                    set best_master $master
+                    set best $arrival
+                }
+            }
+            $cell swapMaster [$db findMaster $best_master]
+            $cell setDoNotTouch 1
+            utl::info FLW 998 [format "%s as %s: latest of %d late registers %.1f to %.1f ps" [$cell getName] \
+                $best_master [llength $pins] $before $best]
+        }
+    }
+    repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -setup_margin $::env(REPAIR_SETUP_MARGIN)
+    place_and_route_changes $branch_start {} branch_$pass
+}
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
