@@ -70,7 +70,7 @@ RTL          := $(RTL_NEW)
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
 PIN          := taskset -c $(CPUS)
 
-.PHONY: all synth counts floorplan place cts route final groute report-classes check-floorplan check-floorplan-bad early equivalence picture figure figure-grade signoff-function ci-grade check-grade-release check-grade-release-bad check-release-1-5 check-release-1-5-bad signoff signoff-release level-checks signoff-level record ci versions clean FORCE
+.PHONY: all synth counts floorplan place cts route final groute report-classes check-floorplan check-floorplan-bad early equivalence picture figure figure-grade signoff-function ci-grade signoff signoff-release level-checks signoff-level record ci versions clean FORCE
 all: final
 
 # -----------------------------------------------------------------------------
@@ -357,8 +357,7 @@ CI_FUNCTION_CPUS ?= 8-11
 CI_GRADE_CPUS    ?= 12-14
 CI_TARGETS       := check-floorplan check-floorplan-bad equivalence early final \
                     check-clock-tree check-slvt check-utilization check-scan check-reset checks-bad \
-                    check-abutment check-abutment-bad check-gating check-gating-bad check-release-1-5 \
-                    check-release-1-5-bad
+                    check-abutment check-abutment-bad check-gating check-gating-bad
 CI_GRADE_TARGETS := signoff-function check-floorplan early equivalence chain-periods chain-bad check-gating \
                     check-gating-bad
 
@@ -400,9 +399,8 @@ ci-grade:
 # Both levels: the final layouts are built side by side, each on cores of
 # its own at the thread count and on the cores that made its figures, and
 # beside them release 1.2's abstract from its own commit, the reference of
-# both levels' LEF. The grade's layout is then compared with release 1.4's
-# byte for byte. The sign-off runs under the release bars follow, side by
-# side too, each on seven cores of its own (one run took 7.2 GB at most).
+# both levels' LEF. The sign-off runs under the release bars follow, side
+# by side too, each on seven cores of its own (one run took 7.2 GB at most).
 # Each level's own checks, views and their checks then run one level after
 # the other, since the bench targets share a build folder.
 SIGNOFF_1000_CPUS ?= 7-14
@@ -425,7 +423,6 @@ signoff:
 	done; \
 	tail -3 build/signoff/reference.log; \
 	test "$$(cat build/signoff/reference.status)" = 0 || { echo "signoff: release 1.2's abstract failed"; exit 1; }
-	$(MAKE) --no-print-directory check-grade-release check-grade-release-bad check-release-1-5 check-release-1-5-bad
 	@( $(MAKE) --no-print-directory GRADE=1000 signoff-release CPUS=$(RELEASE_1000_CPUS) THREADS=7 > build/signoff/release_1000.log 2>&1; \
 	   echo $$? > build/signoff/release_1000.status ) & \
 	( $(MAKE) --no-print-directory GRADE=1200 signoff-release CPUS=$(RELEASE_1200_CPUS) THREADS=7 > build/signoff/release_1200.log 2>&1; \
@@ -455,15 +452,10 @@ level-checks:
 signoff-level: signoff-release
 	$(MAKE) --no-print-directory level-checks
 
-# The grade's final layout must stay that of release 1.4, byte for byte, and
-# the 1.0 GHz level's that of release 1.5. Each bad case is its list with one
-# hash changed.
-GRADE_RELEASE_HASHES := release/txps_1200_1_4.sha256
-RELEASE_1_5_HASHES   := release/txps_1_5.sha256
-grade_hashes_match    = grep -v '^\#' $(1) | sha256sum --check --strict -
-
 # $(call hashes_bad,HASH LIST,WORK FOLDER): the list with its first hash
 # changed must fail; a listed file that is missing stops it with exit 2.
+grade_hashes_match = grep -v '^\#' $(1) | sha256sum --check --strict -
+
 define hashes_bad
 	@mkdir -p $(2)
 	for file in $$(grep -v '^#' $(1) | awk '{ print $$2 }'); do test -f $$file || exit 2; done
@@ -472,18 +464,6 @@ define hashes_bad
 	! cmp -s $(1) $(2)/hashes_bad.sha256 || exit 2
 	$(call expect_failure,$(call grade_hashes_match,$(2)/hashes_bad.sha256))
 endef
-
-check-grade-release:
-	$(call grade_hashes_match,$(GRADE_RELEASE_HASHES))
-
-check-grade-release-bad:
-	$(call hashes_bad,$(GRADE_RELEASE_HASHES),build/checks_grade_release)
-
-check-release-1-5:
-	$(call grade_hashes_match,$(RELEASE_1_5_HASHES))
-
-check-release-1-5-bad:
-	$(call hashes_bad,$(RELEASE_1_5_HASHES),build/checks_release_1_5)
 
 # A release run compares its figures with runs/signoff.csv, which a whole
 # run of its own writes after a change that moves them.

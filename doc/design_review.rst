@@ -26,7 +26,10 @@ plan of the grade and who looked for faults against the grade's budgets and
 limits. Its findings are G1 to G4 in the table below. The findings P1 to
 P3 concern release 1.4 of the grade, which gates the memory clocks
 (specification, section 9.8), and L1 to L4 release 1.5 of the 1.0 GHz
-level, which takes the same RTL (specification, section 10).
+level, which takes the same RTL (specification, section 10). C1 and C2
+concern the clk/hclk crossing after a short ``rst_n`` pulse, found by a
+timed case at the pins after release 1.5, and are fixed in release 1.6 of
+both levels.
 
 2 Findings
 ==========
@@ -413,11 +416,30 @@ test or run that covers them.
 |     |          |                                    | in a folder of their own.      | the reference changed)          |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
 | L4  | high     | Shared scripts let release 1.5     | 1.0 GHz changes in new files   | ``make check-grade-release`` in |
-|     |          | move the grade's released layout,  | or behind variables whose      | the release run, with its bad   |
-|     |          | which then passes its record       | defaults keep the grade's      | case; run 107                   |
+|     |          | move the grade's released layout,  | or behind variables whose      | a checkout of a3a9246 (runs 107 |
+|     |          | which then passes its record       | defaults keep the grade's      | and 109)                        |
 |     |          | within 2% while it differs from    | values, and the grade's final  |                                 |
 |     |          | runs 88 and 89.                    | DEF, netlist and SPEF compared |                                 |
 |     |          |                                    | byte for byte.                 |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| C1  | high     | rst_n is low for 4.078 clk cycles, | The slave returns a reset-seen | ``+test=reset_clk`` (its short  |
+|     |          | and an hclk edge 0.41 ns after the | level, and ready rises only on | pulses: 204 writes in short and |
+|     |          | domain enters reset samples a      | it, with the request low and   | repeated resets, each ERROR     |
+|     |          | write of 9 to DELAY. The slave     | no earlier than seven clk      | with no effect), run 113        |
+|     |          | raises the request from a stale    | cycles after the domain leaves |                                 |
+|     |          | ready, the domain leaves reset     | reset (specification, section  |                                 |
+|     |          | while the request is still in its  | 8.1).                          |                                 |
+|     |          | synchronizer, ready rises and the  |                                |                                 |
+|     |          | write is taken, while the slave    |                                |                                 |
+|     |          | ends it with ERROR. DELAY reads 9. |                                |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| C2  | high     | The bench expected either response | The bench's reset rule follows | The bench on the RTL before     |
+|     |          | from any transfer within eight clk | the interface definition,      | C1's fix fails reset_clk and    |
+|     |          | cycles of the rst_n fall and let   | sections 8.2 and 9.1: a        | reset_edges (run 113)           |
+|     |          | an ERROR write that met a reset    | transfer sampled from edge e+2 |                                 |
+|     |          | act, so the sign-off passed while  | until the domain leaves reset  |                                 |
+|     |          | C1 stood.                          | ends with ERROR and changes    |                                 |
+|     |          |                                    | nothing.                       |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
 
 
