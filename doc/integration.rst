@@ -814,3 +814,53 @@ are clocked in scan shift as before.
 The items of sections 10 and 12.4 apply to release 1.5 too. The gating is
 checked in RTL simulation at 1.0 ns only, and the hold margin of +11.9 ps
 at FF is not checked in flat timing of a chip.
+
+14 Release 1.6 of both levels
+=============================
+
+14.1 What changed
+-----------------
+
+Release 1.6 of ``txps`` and of ``txps_1200`` is a new layout of each level
+from one RTL, in which a transfer sampled while the clk domain is in reset
+never acts (interface definition, sections 8.2 and 9.1). In earlier
+releases a write sampled in the first 2 ns of an ``rst_n`` pulse of four
+to six cycles could end with ERROR and still land after the reset. The
+clk side now becomes ready only after the slave has seen it not ready with
+no request up, and no earlier than seven clk cycles after it leaves reset
+(specification, section 8.1). It is ready at most 13 ns after ``rst_n``
+rises, still inside the 12 ``hclk`` cycles of section 9.1, so the start-up
+of section 5.2 is unchanged.
+
+14.2 What a column keeps
+------------------------
+
+Function at the pins apart from the point above, the register map, the
+pins, pin order, outline, abstract (compared with release 1.2's hashed
+abstract), M9 grid, sync bus and its budgets, the swap window, the latency
+and the throughput are those of release 1.5 and of release 1.4.
+
+14.3 What it must take anew
+---------------------------
+
+The items below change at both levels and are taken from release 1.6:
+
+=============================  ==============================================================
+Item                           Release 1.6
+=============================  ==============================================================
+Liberty views at SS, TT, FF    new arcs (README, the own checks of each level)
+GDS, netlist, SPEF             new layouts (``txps``: run 112; ``txps_1200``: run 117)
+Scan chains                    new order and lengths; the chip's test patterns are generated
+                               again
+Clock tree                     new; every ``clk`` sink inside 300 to 350 ps at SS at both
+                               levels (README)
+Power to budget per copy       the delay-64 figures of the README
+=============================  ==============================================================
+
+14.4 Not yet checked
+--------------------
+
+The items of sections 10, 12.4 and 13.4 apply to release 1.6 too. The
+crossing's reset-seen level cannot be seen at the pins at the specified
+clocks, where the seven-cycle settle time alone keeps a stale request out
+(run record 22, section 3).

@@ -917,6 +917,18 @@ so the hold paths into it are checked again on the grade's final layout.
 The grade's clock tree buffers are BUFx8_ASAP7_75t_L instead of
 BUFx12_ASAP7_75t_L, which lowers the tree's own power.
 
+The registers at the west end of the core hang below a branch that runs
+from the root at the west edge to the middle of the core and back, and
+repair after routing leaves them later than the placement estimates at
+the tree show. Route repair therefore ends with up to two passes on the
+extracted layout: registers more than 9 ps after the mean register arrival
+are grouped by their branch below the tree's top three levels, and the
+three lowest buffers that each group shares take the size that brings its
+latest register earliest, after which hold is repaired again. With a mean
+near 340 ps this keeps every register inside the window, while the
+earliest sinks lie about 24 ps before the mean (release 1.6, run record
+22).
+
 The saving depends on the bulk delay. The workload of the sign-off runs at
 delay 0, where both files are stopped, so the signed-off power figure is
 the best case. A chip must budget each copy at delay 64, with both files in

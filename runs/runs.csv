@@ -110,3 +110,12 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 109,21_release_1_5.rst,signoff,32,52428,func,90.5,0.0,-,-,11.9,-,0,-,46.43,make signoff in a clean checkout of release commit a535e0f on a new host: grade equal to release 1.4's hashes; --release SIGNOFF PASS for txps and txps_1200 (29 each with record); every level check; probes 65.234 and 79.240 mW at delay 64; 82 min; txps final hashed in release/txps_1_5.sha256
 110,21_release_1_5.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,power probe of release 1.3 (rebuilt from 975b9b5) at 0.833 ns and delay 16: 87.52 mW
 111,21_release_1_5.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 72e6f89 with an empty HOME: 19 of 19 in 8.1 min; build folder 2.7 GB; 1.0 GHz final DEF netlist SPEF equal to release/txps_1_5.sha256
+112,22_release_1_6.rst,final,32,52534,func,82.6,0.0,810.7,0.0,14.9,-,0,-,46.40,make final on d285bb8 (mended crossing): sinks 307.8 to 332.4 ps; own checks pass; probes 54.24 / 59.60 / 65.18 mW at delays 0 / 16 / 64; sign-off slack +92.2 / +14.6 ps
+112,22_release_1_6.rst,final,32,52401,func,39.0,0.0,790.1,0.0,10.9,-,0,-,46.43,make GRADE=1200 final on d285bb8: 59 clk sinks past 350 ps (354.9 at the west end); probes 67.71 / 74.15 / 80.86 mW; sign-off slack +54.0 / +14.4 ps
+113,22_release_1_6.rst,bench,32,-,-,-,-,-,-,-,-,-,-,-,bench with the restored reset rule and the short-reset test: fails on a3a9246 (reset_clk 1047 errors and reset_edges 1); passes on the mended RTL; coverage 100%; mutants 29/30 and 18/20
+114,22_release_1_6.rst,final,32,52401,func,38.9,0.0,789.8,0.0,10.9,-,0,-,46.43,grade: six late gates fed two buffers up after repair: 63 sinks past 350 ps (358.5)
+115,22_release_1_6.rst,final,32,52401,func,40.4,0.0,789.8,0.0,14.5,-,0,-,46.43,grade: late branch sized once (three buffers to BUFx16f): 11 sinks past 350 ps (350.9)
+116,22_release_1_6.rst,final,32,52401,-,-,-,-,-,-,-,-,-,46.43,grade: three passes that also sized a level-2 buffer: mean fell and 1364 registers came late; setup +12.0 ps on the repair's timer; not checked further
+117,22_release_1_6.rst,final,32,52401,func,36.6,0.0,789.7,0.0,12.6,-,0,-,46.43,grade: two passes by branch below level 3 (CLOCK_LATE_SINK_PS 9): every sink 315.4 to 348.4 ps; skew 32.9 ps; SLVT 10.65%
+118,22_release_1_6.rst,signoff,32,52534,func,92.2,0.0,-,-,14.6,-,0,-,46.40,make record on run 112 (txps): SIGNOFF PASS (28 passed); 54.26 mW; drop 0.66 %; figures written to runs/signoff.csv
+119,22_release_1_6.rst,signoff,32,52401,func,54.0,0.0,-,-,14.4,-,0,-,46.43,make GRADE=1200 record on run 117: SIGNOFF PASS (28 passed); 67.94 mW; drop 0.73 / 0.58 %; figures written to runs/signoff.csv
