@@ -70,7 +70,7 @@ RTL          := $(RTL_NEW)
 CONSTRAINTS  := $(wildcard constraints/*.sdc)
 PIN          := taskset -c $(CPUS)
 
-.PHONY: all synth counts floorplan place cts route final groute report-classes check-floorplan check-floorplan-bad early equivalence picture figure figure-grade signoff-function ci-grade signoff signoff-release level-checks signoff-level record ci versions clean FORCE
+.PHONY: all synth counts floorplan place cts route final groute report-classes check-floorplan check-floorplan-bad early equivalence picture figure figure-grade signoff-function ci-grade check-release check-release-bad signoff signoff-release level-checks signoff-level record ci versions clean FORCE
 all: final
 
 # -----------------------------------------------------------------------------
@@ -357,7 +357,8 @@ CI_FUNCTION_CPUS ?= 8-11
 CI_GRADE_CPUS    ?= 12-14
 CI_TARGETS       := check-floorplan check-floorplan-bad equivalence early final \
                     check-clock-tree check-slvt check-utilization check-scan check-reset checks-bad \
-                    check-abutment check-abutment-bad check-gating check-gating-bad
+                    check-abutment check-abutment-bad check-gating check-gating-bad check-release \
+                    check-release-bad
 CI_GRADE_TARGETS := signoff-function check-floorplan early equivalence chain-periods chain-bad check-gating \
                     check-gating-bad
 
@@ -399,7 +400,8 @@ ci-grade:
 # Both levels: the final layouts are built side by side, each on cores of
 # its own at the thread count and on the cores that made its figures, and
 # beside them release 1.2's abstract from its own commit, the reference of
-# both levels' LEF. The sign-off runs under the release bars follow, side
+# both levels' LEF. Each level's layout is then compared with release
+# 1.6's byte for byte. The sign-off runs under the release bars follow, side
 # by side too, each on seven cores of its own (one run took 7.2 GB at most).
 # Each level's own checks, views and their checks then run one level after
 # the other, since the bench targets share a build folder.
@@ -423,6 +425,8 @@ signoff:
 	done; \
 	tail -3 build/signoff/reference.log; \
 	test "$$(cat build/signoff/reference.status)" = 0 || { echo "signoff: release 1.2's abstract failed"; exit 1; }
+	$(MAKE) --no-print-directory GRADE=1000 check-release check-release-bad
+	$(MAKE) --no-print-directory GRADE=1200 check-release check-release-bad
 	@( $(MAKE) --no-print-directory GRADE=1000 signoff-release CPUS=$(RELEASE_1000_CPUS) THREADS=7 > build/signoff/release_1000.log 2>&1; \
 	   echo $$? > build/signoff/release_1000.status ) & \
 	( $(MAKE) --no-print-directory GRADE=1200 signoff-release CPUS=$(RELEASE_1200_CPUS) THREADS=7 > build/signoff/release_1200.log 2>&1; \
@@ -451,6 +455,16 @@ level-checks:
 
 signoff-level: signoff-release
 	$(MAKE) --no-print-directory level-checks
+
+# Each level's final layout must stay that of release 1.6, byte for byte.
+# The bad case is the list with one hash changed.
+RELEASE_HASHES := release/$(LEVEL)_1_6.sha256
+
+check-release:
+	$(call grade_hashes_match,$(RELEASE_HASHES))
+
+check-release-bad:
+	$(call hashes_bad,$(RELEASE_HASHES),$(BUILD)/checks_release)
 
 # $(call hashes_bad,HASH LIST,WORK FOLDER): the list with its first hash
 # changed must fail; a listed file that is missing stops it with exit 2.
