@@ -3,7 +3,7 @@
 .. =============================================================================
 
 ==================================================================
-Runs 112 to 120: the crossing after a short reset (release 1.6)
+Runs 112 to 122: the crossing after a short reset (release 1.6)
 ==================================================================
 
 1 Fault
@@ -144,12 +144,156 @@ wrote the final DEF, netlist and SPEF of run 112 byte for byte.
 5 Checks and records (runs 112, 117 to 119)
 ============================================
 
-GRADE_CHECKS
+Run 112 built the 1.0 GHz level, and ``make checks checks-bad`` and the
+views with their checks passed on it, each bad case failing as it must.
+The grade's layout of run 117 is hashed in
+``release/txps_1200_1_6.sha256``; its own checks were run in the release
+run 120 (section 6) on a layout equal to it byte for byte. The figures of
+both levels are listed below.
 
-6 Release run (run 120)
-=======================
+==============================  ====================================  ====================================
+Check                           ``txps`` (runs 112 and 120)           ``txps_1200`` (run 120)
+==============================  ====================================  ====================================
+clock tree at SS                sinks 307.8 to 332.4 ps, mean 318.5   sinks 315.4 to 348.4 ps, mean 339.5
+                                ps, skew 24.6 ps; memory clock pins   ps, skew 32.9 ps; memory clock pins
+                                316.7 to 321.8 ps                     321.0 to 344.1 ps; early port branch
+                                                                      321 sinks; none of 5 targets missed
+SLVT                            322 of 61,267 logic cells, 0.53%      6,661 of 62,525, 10.65% (plan 12%,
+                                (plan 2%, limit 25%)                  limit 25%)
+utilization                     46.40% at the floorplan, 50.76%       46.43% at the floorplan, 51.20%
+                                final                                 final
+scan, reset                     8 of 8 chains shift, none faulty;     the same
+                                reset clean, its bad case fails
+spare cells                     480 in 32 clusters, none in use,      farthest register 18.53 um
+                                farthest register 18.68 um
+Liberty agreement               worst gap +4.7 ps (SS), +3.2 ps       +5.1 ps (SS), +3.4 ps (TT), +2.8 ps
+                                (TT), +2.6 ps (FF), limit 10 ps       (FF)
+hand-off SDC                    both modes time again as written,     the same
+                                none of the figures differ
+abutment                        sync pins meet, 80 M9 straps          the same
+                                continue
+sync bus                        184.3 and 167.7 ps of 470 ps          204.6 and 187.5 ps of 387 ps
+                                (register to ``sync_out``,
+                                ``sync_in`` to register)
+LEF against release 1.2         outline, pins, pin order and M9       the same
+                                straps equal
+gating                          passes; its bad case (second file's   the same
+                                gate forced open) fails
+chained bench                   16 copies swap on one frame at        at 1.0 and 0.833 ns
+                                1.0 ns
+==============================  ====================================  ====================================
 
-RELEASE_RUN
+Runs 118 and 119 are the recorded whole sign-offs (``make record`` and
+``make GRADE=1200 record``). Both ended in SIGNOFF PASS with 28 checks
+passed and wrote release 1.6's figures to ``runs/signoff.csv`` in place of
+release 1.5's and release 1.4's. Excerpts are in
+``runs/signoff_excerpt.txt`` and ``runs/signoff_excerpt_1200.txt``.
+
+========================  ==============  ==============  ==============  ==============
+Figure                    ``txps``        ``txps``        ``txps_1200``   ``txps_1200``
+                          1.5 (run 105)   1.6 (run 118)   1.4 (run 89)    1.6 (run 119)
+========================  ==============  ==============  ==============  ==============
+setup at SS, func         +90.5 ps        +92.2 ps        +44.3 ps        +54.0 ps
+setup at SS, shift        +5,199 ps       +5,200 ps       --              +5,312 ps
+hold at FF, func, shift   +11.9 ps        +14.6 ps        +12.7 ps        +14.4 ps
+port skew, clk at SS      17.0 ps         14.0 ps         --              23.7 ps
+                                                                          (limit 41.65)
+power at TT, delay 0      54.27 mW        54.26 mW        66.05 mW        67.94 mW
+drop VDD / VSS, delay 0   0.68 / 0.41%    0.66 / 0.40%    --              0.73 / 0.58%
+logic cells (synthesis)   52,428          52,534          52,409          52,401
+cell area                 9,584.6 um2     9,560.7 um2     9,537.9 um2     9,657.7 um2
+wire length               518,407 um      528,595 um      524,699 um      544,495 um
+mutants caught            29 of 30,       29 of 30,       --              29 of 30,
+                          18 of 20        18 of 20                        18 of 20
+========================  ==============  ==============  ==============  ==============
+
+A dash marks a figure that the record of that release does not hold here.
+The survivors of both levels are mutant 9 of the whole draw (store 1's
+gate test enable inverted, which the gating check catches on a copy of
+the RTL) and the control mutants 96 and 114 (section 3).
+
+The power of both levels at TT is listed in the README by group: the whole
+sign-offs split by ``make power-split`` (54.259 and 67.939 mW), the probe
+at delay 64 of the release run 120 and the probes at delays 0 and 16 of
+run 122, all on the layouts above.
+
+==========  ==========  ==========  ==========  ==========  ====================
+Level       Sign-off    Delay 0     Delay 16    Delay 64    Drop at delay 64,
+                                                            VDD / VSS
+==========  ==========  ==========  ==========  ==========  ====================
+txps        54.259      54.235      59.596      65.180      1.44 / 0.89%
+txps_1200   67.939      67.960      74.403      81.125      1.72 / 1.07%
+==========  ==========  ==========  ==========  ==========  ====================
+
+The 1.0 GHz level is within 0.06 mW of release 1.5 at every delay. The
+grade draws 1.88 mW more than release 1.4 at delay 0 and 1.89 mW more at
+delay 64 (79.24 mW, run record 20, section 6). At delay 64 the groups
+moved as listed below, in mW.
+
+=============================  ============  ==========================================
+Group                          Delay 64      Cause
+=============================  ============  ==========================================
+repair buffers                 +1.27         5,114 cells on the new placement, 10.00 mW
+clock buffers and gates        +0.60         816 cells; new placement, late-branch
+                                             sizing (section 4)
+data-path logic                +0.29         the new placement, 3.8% more wire
+hold buffers                   +0.18         3,504 cells, 1,189 of them after the
+                                             late-branch sizing
+registers                      -0.24         the new placement
+port buffers                   -0.22         the new placement
+Total                          +1.89
+=============================  ============  ==========================================
+
+The grade's layout before the late-branch sizing (run 112) gave 80.86 mW
+at delay 64, so the sizing and the hold repair after it took 0.27 mW, and
+the placement of the mended RTL, with its new flops, the rest. The
+aim of 10% below release 1.3 (78.96 mW) is missed by 2.17 mW. No run of
+this release tried to recover it: the attempts of run record 20, section
+5, on the same limiting groups (the files' clock energy, which delay 64
+needs, and the repair buffers on the window's broadcast) stand, and the
+item stays in ``signoff/pending`` with the figure of run 120.
+
+6 Release run and CI (runs 120 to 122)
+======================================
+
+Run 120 was ``make signoff`` in a clean clone of 8b7856f, which adds the
+hashes of release 1.6 to the release commit 93524cf, with an empty build
+folder, on a host that had not built the project (15 cores, 47 GB). It
+ended with exit 0 after 56.9 minutes, at most 8.3 GB resident. An earlier
+release run and CI run of the same commit on the host before were cut off
+when that host was shut down, and left no result; runs 120 to 122 repeat
+them whole.
+
+==========================================  ==============================================
+Step                                        Result
+==========================================  ==============================================
+final layouts of both levels, side by       1.0 GHz level: +82.6 / +14.9 ps in the flow's
+side                                        view, as run 112; grade: +36.6 / +12.6 ps, as
+                                            run 117
+release 1.2's abstract from 88e6797         SHA-256 matches ``release/txps_1_2.lef.sha256``
+``check-release``, its bad case, both       DEF, netlist and SPEF equal to
+levels                                      ``release/txps_1_6.sha256`` and
+                                            ``release/txps_1200_1_6.sha256``; the bad case
+                                            of one hash changed fails
+``signoff run --release``, both levels,     ``txps``: SIGNOFF PASS, 29 passed, record 19 of
+side by side                                19; ``txps_1200``: SIGNOFF PASS, 29 passed,
+                                            record 19 of 19
+level checks of ``txps``                    every figure of section 5, equal to run 112;
+                                            the bad cases fail; probe at delay 64 65.180
+                                            mW, drop 1.44 / 0.89%
+level checks of ``txps_1200``               the figures of section 5; the bad cases fail;
+                                            probe at delay 64 81.125 mW, drop 1.72 / 1.07%
+==========================================  ==============================================
+
+Run 121 was ``.ci/run`` on a clean clone of 8b7856f with an empty HOME, on
+the host of run 120 and alone on it. It passed 19 of 19 targets in 5.5
+minutes, with the build folder at 2.7 GB at the end, and its final DEF,
+netlist and SPEF of the 1.0 GHz level matched ``release/txps_1_6.sha256``.
+
+Run 122 ran the power probe at delays 0 and 16 on both levels' layouts of
+run 120 (``make power-probe POWER_DELAY=0`` and ``POWER_DELAY=16``, with
+``GRADE=1200`` for the grade). Its figures are in section 5 and the
+README.
 
 7 Not checked
 =============
@@ -159,5 +303,10 @@ RELEASE_RUN
   sign-off only.
 - The late-branch sizing was judged on the grade's layout of run 117 only;
   its effect on the grade's power is in the power table.
-- The grade's probes at delays 0 and 16 were not run on the layout of run
-  117.
+- The power probes drive random symbols and random taps, and glitch power
+  is not counted. The grade's power at delay 64 was not worked on in this
+  release (section 5).
+- The hold margins of +14.6 and +14.4 ps at FF are not checked in flat
+  timing of a chip, which the closing guide of the sign-off command reads
+  4 to 6 ps worse than the block alone. The gating check reads RTL
+  simulation, not the final netlist.

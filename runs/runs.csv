@@ -119,3 +119,7 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 117,22_release_1_6.rst,final,32,52401,func,36.6,0.0,789.7,0.0,12.6,-,0,-,46.43,grade: two passes by branch below level 3 (CLOCK_LATE_SINK_PS 9): every sink 315.4 to 348.4 ps; skew 32.9 ps; SLVT 10.65%
 118,22_release_1_6.rst,signoff,32,52534,func,92.2,0.0,-,-,14.6,-,0,-,46.40,make record on run 112 (txps): SIGNOFF PASS (28 passed); 54.26 mW; drop 0.66 %; figures written to runs/signoff.csv
 119,22_release_1_6.rst,signoff,32,52401,func,54.0,0.0,-,-,14.4,-,0,-,46.43,make GRADE=1200 record on run 117: SIGNOFF PASS (28 passed); 67.94 mW; drop 0.73 / 0.58 %; figures written to runs/signoff.csv
+120,22_release_1_6.rst,signoff,32,52534,func,92.2,0.0,-,-,14.6,-,0,-,46.40,make signoff in a clean clone of 8b7856f on a new host (57 min): both finals equal to release 1.6's hashes; --release SIGNOFF PASS for txps (29 passed; record 19 of 19); every level check and bad case; probe 65.180 mW at delay 64; drop 1.44 / 0.89 %
+120,22_release_1_6.rst,signoff,32,52401,func,54.0,0.0,-,-,14.4,-,0,-,46.43,the same run for txps_1200: --release SIGNOFF PASS (29 passed; record 19 of 19); every level check and bad case; chain at 1000 and 833 ps; probe 81.125 mW at delay 64; drop 1.72 / 1.07 %
+121,22_release_1_6.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 8b7856f with an empty HOME: 19 of 19 in 5.5 min; build folder 2.7 GB; 1.0 GHz final DEF netlist SPEF equal to release/txps_1_6.sha256
+122,22_release_1_6.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,power probes of release 1.6 at delays 0 / 16: txps 54.235 / 59.596 mW; txps_1200 67.960 / 74.403 mW; drop at delay 16 1.44 / 0.89 % and 1.72 / 1.07 %
