@@ -40,6 +40,11 @@ module txps_tb;
   logic clk = 1'b0;
   logic hclk = 1'b0;
 
+  // hclk stops, each held low in place of a rising edge
+  longint  hclk_pause_ps = 0;
+  realtime pause_starts [$];
+  realtime pause_ends [$];
+
   // ---------------------------------------------------------------------------
   // Design under test
   // ---------------------------------------------------------------------------
@@ -831,15 +836,28 @@ module txps_tb;
     operations.push_back(event_item);
   endfunction
 
+  // Time since a moment, less the time in which hclk was stopped
+  function automatic realtime hclk_running_since(realtime from);
+    realtime running;
+    running = $realtime - from;
+    foreach (pause_ends[index]) begin
+      if (pause_ends[index] > from)
+        running -= pause_ends[index] - (pause_starts[index] > from ? pause_starts[index] : from);
+    end
+    return running;
+  endfunction
+
   // Expected response of a transfer from the clk domain's reset history. A
   // transfer sampled while the domain is in reset gets ERROR and has no
   // effect. One sampled between the fall of rst_n and the entry into reset
   // may be cut, and one sampled after the reset before the clk side is
-  // ready again gets ERROR with no effect or completes normally.
+  // ready again gets ERROR with no effect or completes normally. Only the
+  // cycles in which hclk runs count toward the ready limit.
   function automatic int classify(request_t item);
     if (decode_error(item.addr, item.size, item.write)) return EXPECT_ERROR_NOW;
     if (clk_in_reset) return EXPECT_ERROR;
-    if (rst_n === 1'b1 && $realtime - rst_rise_time > READY_HCLK * HCLK_PERIOD_PS / 1000.0)
+    if (rst_n === 1'b1
+        && hclk_running_since(rst_rise_time) > READY_HCLK * HCLK_PERIOD_PS / 1000.0)
       return EXPECT_OKAY;
     return EXPECT_EITHER;
   endfunction
@@ -3784,6 +3802,337 @@ module txps_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // hclk stops
+  // ---------------------------------------------------------------------------
+
+  localparam int          STOP_ROW    = 8'h5A;
+  localparam int          STOP_PULSE  = 20;
+  localparam int          STOP_WRITES = 6;
+  localparam logic [31:0] STOP_DELAY  = 32'd20;
+
+  // Rising edge of hclk due after the present falling edge
+  function automatic longint next_hclk_edge_ps();
+    return time_ps(hclk_rise_time) + HCLK_CYCLE_PS;
+  endfunction
+
+  // Holds hclk low from the rising edge due at stop_ps until the first edge
+  // at or after target_ps that keeps the stop an even number of picoseconds
+  function automatic longint stop_hclk(longint stop_ps, longint target_ps);
+    longint restart_ps;
+    if (hclk !== 1'b0 || stop_ps != next_hclk_edge_ps() || target_ps <= stop_ps)
+      fail("bench stopped hclk outside its low phase");
+    restart_ps = stop_ps + 2 * ((target_ps - stop_ps + 1) / 2);
+    hclk_pause_ps = restart_ps - stop_ps;
+    return restart_ps;
+  endfunction
+
+  function automatic int restart_bin(longint restart_ps);
+    return int'((restart_ps - clk_edge_ps(restart_ps)) * 10 / (2 * clk_half_ps));
+  endfunction
+
+  // Puts a write on the bus for the rising edge that the caller then holds
+  // back, so that the edge which restarts hclk samples its address phase
+  task automatic stop_ahead(logic [12:0] addr, logic [31:0] data, output int id,
+                            output longint stop_ps);
+    @(negedge hclk);
+    if (requests.size() > 0 || address_active || data_kind == DATA_DUT)
+      fail("bench stops hclk with a transfer in flight");
+    id = issue(1'b1, addr, data);
+    @(negedge hclk);
+    stop_ps = next_hclk_edge_ps();
+  endtask
+
+  task automatic stop_response(int id, longint restart_ps, int expected, string what);
+    logic [31:0] value;
+    int          resp;
+    wait_done(id, resp, value);
+    if (time_ps(result_sampled[id % 1024]) != restart_ps)
+      fail($sformatf("%s: bench sampled it at %0.3f ns, not at the restart at %0.3f ns", what,
+                     result_sampled[id % 1024], restart_ps / 1000.0));
+    if (resp != expected)
+      fail($sformatf("%s answered %s, expected %s", what, response_name(resp),
+                     response_name(expected)));
+  endtask
+
+  function automatic void queue_delay_writes(ref int ids [$]);
+    ids.delete();
+    for (int index = 0; index < STOP_WRITES; index++)
+      ids.push_back(issue(1'b1, DELAY_ADDR, STOP_DELAY + 32'(index)));
+  endfunction
+
+  // The DELAY writes queued behind the write at the restart. Those that end
+  // with ERROR must not act, and the last must complete. Returns the value
+  // that DELAY must hold and the hclk cycle of the first that completed.
+  task automatic stop_writes(int ids [$], longint restart_ps, string what,
+                             output logic [31:0] delay, output int ready_cycle);
+    logic [31:0] value;
+    int          resp;
+    delay = '0;
+    ready_cycle = -1;
+    resp = RESP_ERROR;
+    foreach (ids[index]) begin
+      wait_done(ids[index], resp, value);
+      if (resp == RESP_OKAY) begin
+        delay = STOP_DELAY + 32'(index);
+        if (ready_cycle < 0)
+          ready_cycle = int'((time_ps(result_sampled[ids[index] % 1024]) - restart_ps)
+                             / HCLK_CYCLE_PS);
+      end
+    end
+    if (resp != RESP_OKAY)
+      fail($sformatf("%s: the last DELAY write behind it answered %s", what, response_name(resp)));
+  endtask
+
+  // hclk stops with the bus idle and the stream running. After a stop alone
+  // a write at the restart edge completes. After a rst_n pulse within the
+  // stop, or a restart with the clk domain in reset, it ends with ERROR and
+  // changes nothing, and DELAY writes queued behind it find the clk side
+  // ready within the limit of running hclk cycles.
+  task automatic test_hclk_stop();
+    int          pauses [6] = '{40, 95, 160, 230, 310, 64};
+    real         phases [4] = '{0.1, 0.35, 0.6, 0.85};
+    int          pulse_edges [4] = '{4, 4, 20, 4};
+    real         pulse_fractions [4] = '{0.078, 0.55, 0.3, 0.8};
+    int          delays [16] = '{0, 1, 2, 3, 4, 5, 7, 9, 11, 14, 18, 25, 40, 60, 100, 150};
+    real         offsets [8] = '{0.2, 3.6, 9.4, 13.3, 15.1, 16.7, 0.4, 1.3};
+    realtime     start_time;
+    longint      period_ps;
+    longint      stop_ps;
+    longint      restart_ps;
+    longint      entry_ps;
+    longint      rise_ps;
+    longint      high_ps;
+    longint      target_ps;
+    logic [9:0]  phase_bins = '0;
+    logic [12:0] addr;
+    logic [31:0] data;
+    logic [31:0] value;
+    logic [31:0] delay;
+    logic [63:0] content;
+    logic [63:0] row_before;
+    string       what;
+    real         fraction;
+    int          edges;
+    int          store;
+    int          id;
+    int          high_id;
+    int          read_id;
+    int          low_id;
+    int          ids [$];
+    int          resp;
+    int          ready_cycle;
+    int          ready_low = 1000;
+    int          ready_high = -1;
+
+    start_up();
+    start_time = $realtime;
+    period_ps = 2 * clk_half_ps;
+
+    // Known rows for the targets, and for a load that a refused VERSION
+    // write must not start
+    write_row(0, SHORT_ROW, make_row(STYLE_RANDOM));
+    write_row(1, SHORT_ROW, make_row(STYLE_RANDOM));
+    write_version(SHORT_VERSION, STYLE_RANDOM);
+    force_frame = 1'b1;
+    set_stream(MODE_RANDOM, 100, 8, 0);
+    clk_wait(20);
+
+    // Stops alone, with a DELAY write or a tap store row at the restart
+    for (int round = 0; round < 6; round++) begin
+      hclk_wait(round % 3);
+      store = round / 2 % 2;
+      if (round % 2 == 0) begin
+        addr = DELAY_ADDR;
+        data = 32'(1 + random_below(RANDOM_TEST, 64));
+        stop_ahead(addr, data, id, stop_ps);
+        read_id = issue(1'b0, addr, '0);
+      end else begin
+        content = fresh_row(store, STOP_ROW);
+        addr = row_addr(store, STOP_ROW, 0);
+        stop_ahead(addr, content[31:0], id, stop_ps);
+        high_id = issue(1'b1, addr + 13'd4, content[63:32]);
+        read_id = issue(1'b0, addr + 13'd4, '0);
+        low_id = issue(1'b0, addr, '0);
+      end
+      target_ps = clk_edge_ps(stop_ps) + longint'((pauses[round] + phases[round % 4]) * period_ps);
+      restart_ps = stop_hclk(stop_ps, target_ps);
+      phase_bins[restart_bin(restart_ps)] = 1'b1;
+      what = $sformatf("write of %04h at the restart after a stop of %0.3f ns", addr,
+                       (restart_ps - stop_ps) / 1000.0);
+      stop_response(id, restart_ps, RESP_OKAY, what);
+      if (round % 2 == 0) begin
+        wait_done(read_id, resp, value);
+        if (resp != RESP_OKAY || value !== data)
+          fail($sformatf("%s: DELAY read back %s %08h, expected OKAY %08h", what,
+                         response_name(resp), value, data));
+      end else begin
+        wait_done(high_id, resp, value);
+        if (resp != RESP_OKAY)
+          fail($sformatf("%s: the high word answered %s", what, response_name(resp)));
+        wait_done(read_id, resp, value);
+        if (resp != RESP_OKAY || value !== content[63:32])
+          fail($sformatf("%s: the high word read back %s %08h, expected OKAY %08h", what,
+                         response_name(resp), value, content[63:32]));
+        wait_done(low_id, resp, value);
+        if (resp != RESP_OKAY || value !== content[31:0])
+          fail($sformatf("%s: the low word read back %s %08h, expected OKAY %08h", what,
+                         response_name(resp), value, content[31:0]));
+      end
+    end
+
+    // A pulse of rst_n within the stop, with the restart from the first edge
+    // at which rst_n is high to 150 cycles after it
+    for (int round = 0; round < 16; round++) begin
+      edges = pulse_edges[round % 4];
+      fraction = pulse_fractions[round % 4];
+      short_target(round % 3, round, addr, data);
+      row_before = store_row[round % 2][SHORT_ROW];
+      hclk_wait(round % 3);
+      stop_ahead(addr, data, id, stop_ps);
+      queue_delay_writes(ids);
+      entry_ps = clk_edge_ps(stop_ps) + (4 + round % 3) * period_ps;
+      rise_ps = entry_ps + (edges - 3) * period_ps + time_ps(skewed((0.05 + fraction) * period_ns));
+      high_ps = clk_edge_ps(rise_ps) + period_ps;
+      target_ps = high_ps + longint'((delays[round] + phases[(round + round / 4) % 4]) * period_ps);
+      restart_ps = stop_hclk(stop_ps, target_ps);
+      phase_bins[restart_bin(restart_ps)] = 1'b1;
+      short_rst(entry_ps, edges, fraction);
+      if (time_ps(rst_fall_time) <= stop_ps || time_ps(rst_rise_time) != rise_ps)
+        fail("bench timed the rst_n pulse outside the stop");
+      what = $sformatf("write of %04h at the restart %0.3f ns after rst_n rose, low %0.3f cycles",
+                       addr, (restart_ps - rise_ps) / 1000.0, edges + fraction);
+      stop_response(id, restart_ps, RESP_ERROR, what);
+      stop_writes(ids, restart_ps, what, delay, ready_cycle);
+      if (ready_cycle >= 0 && ready_cycle < ready_low) ready_low = ready_cycle;
+      if (ready_cycle > ready_high) ready_high = ready_cycle;
+      short_readback(addr, row_before, delay, what);
+      if (addr != DELAY_ADDR) begin
+        read_word(DELAY_ADDR, value);
+        if (value !== delay)
+          fail($sformatf("%s: DELAY reads %08h, expected %08h", what, value, delay));
+      end
+    end
+
+    // Restarts with the clk domain in reset, six before rst_n rises and two
+    // after it
+    for (int round = 0; round < 8; round++) begin
+      fraction = pulse_fractions[round % 4];
+      short_target((round + 1) % 3, round, addr, data);
+      row_before = store_row[round % 2][SHORT_ROW];
+      hclk_wait(round % 3);
+      stop_ahead(addr, data, id, stop_ps);
+      queue_delay_writes(ids);
+      entry_ps = clk_edge_ps(stop_ps) + (4 + round % 3) * period_ps;
+      rise_ps = entry_ps + (STOP_PULSE - 3) * period_ps
+                + time_ps(skewed((0.05 + fraction) * period_ns));
+      if (round < 6) target_ps = entry_ps + longint'(offsets[round] * period_ps);
+      else target_ps = rise_ps + longint'(offsets[round] * period_ps);
+      restart_ps = stop_hclk(stop_ps, target_ps);
+      phase_bins[restart_bin(restart_ps)] = 1'b1;
+      what = $sformatf("write of %04h at the restart %0.3f ns after the entry into reset", addr,
+                       (restart_ps - entry_ps) / 1000.0);
+      fork
+        short_rst(entry_ps, STOP_PULSE, fraction);
+        stop_response(id, restart_ps, RESP_ERROR, what);
+      join
+      if (result_entry[id % 1024] < 0.0 || time_ps(result_entry[id % 1024]) != entry_ps)
+        fail($sformatf("%s: bench did not sample it in the reset entered at %0.3f ns", what,
+                       entry_ps / 1000.0));
+      stop_writes(ids, restart_ps, what, delay, ready_cycle);
+      short_readback(addr, row_before, delay, what);
+      if (addr != DELAY_ADDR) begin
+        read_word(DELAY_ADDR, value);
+        if (value !== delay)
+          fail($sformatf("%s: DELAY reads %08h, expected %08h", what, value, delay));
+      end
+    end
+
+    $display("hclk_stop: 6 stops of 40 to 310 clk cycles, each with a write at the restart");
+    $display("hclk_stop: 16 rst_n pulses within a stop, restarts 0 to 150 cycles after rst_n rose");
+    $display("hclk_stop: first completed write sampled %0d to %0d hclk cycles after the restart",
+             ready_low, ready_high);
+    $display("hclk_stop: 8 restarts with the clk domain in reset, 6 of them before rst_n rose");
+    $display("hclk_stop: restarts in %0d of 10 tenths of a clk cycle, %0.3f us simulated",
+             $countones(phase_bins), ($realtime - start_time) / 1000.0);
+    set_stream(MODE_IDLE, 0, 0, 0);
+    clk_wait(30);
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // hclk stops before the clk side is ready
+  // ---------------------------------------------------------------------------
+
+  // A first rst_n pulse with hclk running, a DELAY write put on the bus some
+  // hclk edges after rst_n rose, and hclk stopped in place of the edge that
+  // would sample it. A second pulse comes and goes within the stop, and the
+  // edge that restarts hclk samples the write. It is sampled at the first
+  // hclk edge after rst_n rose, so it must end with ERROR and change nothing.
+  // The rounds sweep the stop over the clk side's way back to ready and the
+  // restart over its second settle time.
+  task automatic test_stop_before_ready();
+    longint      period_ps;
+    longint      entry_ps;
+    longint      stop_ps;
+    longint      restart_ps;
+    longint      second_entry_ps;
+    longint      leave_ps;
+    logic [31:0] value;
+    string       what;
+    int          id;
+    int          resp;
+    int          rounds = 0;
+    int          answered_okay = 0;
+    int          acted = 0;
+
+    start_up();
+    period_ps = 2 * clk_half_ps;
+    force_frame = 1'b1;
+    set_stream(MODE_RANDOM, 100, 8, 0);
+    clk_wait(20);
+
+    for (int edges = 1; edges <= 12; edges++) begin
+      for (int offset = -3; offset <= 8; offset++) begin
+        @(negedge hclk);
+        entry_ps = clk_edge_ps(time_ps($realtime)) + 5 * period_ps;
+        short_rst(entry_ps, 4, 0.078);
+
+        // Write on the bus, its sampling edge held back
+        hclk_wait(edges - 1);
+        stop_ahead(DELAY_ADDR, 32'd9, id, stop_ps);
+        second_entry_ps = clk_edge_ps(stop_ps) + 5 * period_ps;
+        leave_ps = second_entry_ps + 4 * period_ps;
+        restart_ps = stop_hclk(stop_ps, leave_ps + offset * period_ps + period_ps / 3);
+        short_rst(second_entry_ps, 4, 0.078);
+        what = $sformatf({"DELAY write %0d hclk edges after a first rst_n pulse, sampled at the ",
+                          "restart %0.3f ns after the clk domain left a second one"},
+                         edges, (restart_ps - leave_ps) / 1000.0);
+
+        // Response, then the register
+        wait_done(id, resp, value);
+        if (time_ps(result_sampled[id % 1024]) != restart_ps)
+          fail($sformatf("%s: bench sampled it at %0.3f ns", what, result_sampled[id % 1024]));
+        wait_ready();
+        read_word(DELAY_ADDR, value);
+        rounds++;
+        if (resp != RESP_ERROR) begin
+          answered_okay++;
+          fail($sformatf("%s answered %s, expected ERROR", what, response_name(resp)));
+        end else if (value !== '0) begin
+          acted++;
+          fail($sformatf("%s ended with ERROR, and DELAY reads %08h, expected 00000000", what,
+                         value));
+        end
+        write_word(DELAY_ADDR, '0);
+      end
+    end
+
+    $display("stop_before_ready: %0d rounds, %0d answered OKAY, %0d ended with ERROR and acted",
+             rounds, answered_okay, acted);
+    set_stream(MODE_IDLE, 0, 0, 0);
+    clk_wait(30);
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Main
   // ---------------------------------------------------------------------------
 
@@ -3812,7 +4161,8 @@ module txps_tb;
 
       // hclk runs 2 ps slow, so its phase against clk drifts. At a sample
       // period of 832 ps it takes only 32 values, 26 ps apart, because 2002
-      // and 832 share the factor 26.
+      // and 832 share the factor 26. A stop lasts an even number of
+      // picoseconds, so the edges stay on odd ones.
       begin
         #(hclk_start_ps / 1000.0);
         forever begin
@@ -3820,6 +4170,12 @@ module txps_tb;
           #(HCLK_PERIOD_PS / 2 / 1000.0);
           hclk = 1'b0;
           #((HCLK_PERIOD_PS / 2 + HCLK_SWEEP_PS) / 1000.0);
+          if (hclk_pause_ps > 0) begin
+            pause_starts.push_back($realtime);
+            #(hclk_pause_ps / 1000.0);
+            pause_ends.push_back($realtime);
+            hclk_pause_ps = 0;
+          end
         end
       end
 
@@ -3843,7 +4199,9 @@ module txps_tb;
       "ahb_errors":            test_ahb_errors();
       "sync_bus":              test_sync_bus();
       "swap_timing", "swap_requests", "reset_edges", "tap_write_at_rst", "write_at_hreset",
-      "read_at_rst", "first_after_hreset", "clip_clear", "clip_reads", "short_rst": ;
+      "read_at_rst", "first_after_hreset", "clip_clear", "clip_reads", "short_rst",
+      "hclk_stop": ;
+      "stop_before_ready":     test_stop_before_ready();
       default:                 fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -3858,6 +4216,7 @@ module txps_tb;
     if (test_name == "reset_edges" || test_name == "read_at_rst") test_read_at_rst();
     if (test_name == "reset_edges" || test_name == "first_after_hreset") test_first_after_hreset();
     if (test_name == "reset_clk" || test_name == "short_rst") test_short_rst();
+    if (test_name == "reset_clk" || test_name == "hclk_stop") test_hclk_stop();
 
     $display("txps_tb: %s, %0d sample cycles, %0d bus cycles and %0d vector records checked",
              test_name, sample_checks, response_checks, vector_checks);
