@@ -29,7 +29,8 @@ P3 concern release 1.4 of the grade, which gates the memory clocks
 level, which takes the same RTL (specification, section 10). C1 and C2
 concern the clk/hclk crossing after a short ``rst_n`` pulse, found by a
 timed case at the pins after release 1.5, and are fixed in release 1.6 of
-both levels.
+both levels. C3, found by a bench part that stops ``hclk``, stands in
+release 1.6.
 
 2 Findings
 ==========
@@ -440,6 +441,17 @@ test or run that covers them.
 |     |          | act, so the sign-off passed while  | until the domain leaves reset  |                                 |
 |     |          | C1 stood.                          | ends with ERROR and changes    |                                 |
 |     |          |                                    | nothing.                       |                                 |
++-----+----------+------------------------------------+--------------------------------+---------------------------------+
+| C3  | high     | rst_n is low for 4.078 cycles,     | None in release 1.6. The chip  | ``+test=stop_before_ready``     |
+|     |          | hclk stops a few edges after rst_n | must not stop hclk after an    | (``make                         |
+|     |          | rises with a write of 9 to         | rst_n pulse before a transfer  | bench-stop-before-ready``,      |
+|     |          | DELAY on the bus, and a second     | has completed with OKAY        | fails: 6 of 144 rounds act at   |
+|     |          | pulse falls in the stop. Reset     | (integration notes, section    | either period), and             |
+|     |          | seen still holds the first pulse's | 14.4). ``+test=reset_clk``     | ``+test=reset_clk`` for every   |
+|     |          | level, ready rises during the      | covers every stop that keeps   | other stop (run 124)            |
+|     |          | stop, and the write sampled at the | the rule.                      |                                 |
+|     |          | restart ends with ERROR and is     |                                |                                 |
+|     |          | executed. DELAY reads 9.           |                                |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
 
 

@@ -857,10 +857,25 @@ Clock tree                     new; every ``clk`` sink inside 300 to 350 ps at S
 Power to budget per copy       the delay-64 figures of the README
 =============================  ==============================================================
 
-14.4 Not yet checked
+14.4 Stopping hclk
+------------------
+
+``hclk`` may stop while no transfer is in flight (interface definition,
+section 2.2), also across an ``rst_n`` pulse. Release 1.6 fails one case of
+this. If ``hclk`` stops after an ``rst_n`` pulse before the clk side is ready
+again, and a second pulse falls within the stop, the clk side can become
+ready during the stop on the reset-seen level that the slave set in the
+first pulse. A write sampled at the restart edge then either ends with ERROR
+and still acts, or ends with OKAY where section 9.1 gives ERROR. Until the
+crossing is mended, ``hclk`` must not be stopped after an ``rst_n`` pulse
+before a transfer has completed with OKAY (a read of STATUS, for example).
+With that rule every stop that the bench makes passes (run record 22,
+section 7).
+
+14.5 Not yet checked
 --------------------
 
-The items of sections 10, 12.4 and 13.4 apply to release 1.6 too. The
-crossing's reset-seen level cannot be seen at the pins at the specified
-clocks, where the seven-cycle settle time alone keeps a stale request out
-(run record 22, section 3).
+The items of sections 10, 12.4 and 13.4 apply to release 1.6 too. With
+``hclk`` running, the seven-cycle settle time alone keeps a stale request
+out, and a settle count of four or a reset-seen level set with a request up
+still pass the bench (run record 22, sections 3 and 7).

@@ -616,6 +616,14 @@ after ``rst_n`` rises, after a reset of four cycles that cut a transfer, and
 the slave sees it within three more ``hclk`` edges, 19 ns in all against the
 12 ``hclk`` cycles of the interface definition, section 9.1.
 
+The settle time assumes that ``hclk`` runs through the reset. If ``hclk``
+stops after an ``rst_n`` pulse before ready has risen, and a second pulse
+falls within the stop, reset seen still holds the level of the first
+pulse. Ready then rises during the stop, and the slave can raise a request
+at the restart against the ready that it saw before the stop, end it with
+ERROR and still have it executed. This is a known fault of release 1.6
+(integration notes, section 14.4).
+
 If ready falls while a request is pending, the slave drops the request and
 ends the transfer with ERROR. After ``hresetn`` alone the slave raises no
 new request until busy and acknowledge are both low. A transfer in the first
