@@ -3,7 +3,7 @@
 .. =============================================================================
 
 ==================================================================
-Runs 112 to 122: the crossing after a short reset (release 1.6)
+Runs 112 to 126: the crossing after a short reset (release 1.6)
 ==================================================================
 
 1 Fault
@@ -295,12 +295,131 @@ run 120 (``make power-probe POWER_DELAY=0`` and ``POWER_DELAY=16``, with
 ``GRADE=1200`` for the grade). Its figures are in section 5 and the
 README.
 
-7 Not checked
+7 hclk stops (runs 123 and 124)
+===============================
+
+Run 123 was ``.ci/run`` on a clean clone of 8d183ed with an empty HOME, on
+a third host. It passed 19 of 19 targets in 5.5 minutes, and its 1.0 GHz
+final DEF, netlist and SPEF matched ``release/txps_1_6.sha256``. ``make
+final`` of both levels on that host matched both levels' hashes as well.
+
+The interface definition, section 2.2, lets ``hclk`` stop while no
+transfer is in flight, and the bench had never stopped it. Run 124 added
+two parts to the bench, each of which holds ``hclk`` low in place of a
+rising edge for an even number of picoseconds, so that the clocks still
+never meet, with a write already on the bus for the edge that restarts it.
+The ready limit of section 9.1 now counts only the time in which ``hclk``
+runs, in every part.
+
+``hclk_stop``, a part of the ``reset_clk`` run, makes six stops of 40 to
+310 clk cycles alone, 16 stops with an ``rst_n`` pulse of 4.078 to 20.3
+cycles inside and restarts 0 to 150 cycles after ``rst_n`` rose, and eight
+restarts with the clk domain in reset. It passed at both periods and at
+seeds 1 to 4, and so did every other run at seeds 2 to 4 (72 runs with the
+simulator). The first write to complete after each restart was sampled 7
+``hclk`` cycles after it. The part adds 5.7 us of simulated time at 1.0 ns
+(``reset_clk`` 23,212 to 28,994 cycles) and 0.2 s of run time. With the new
+bench the sign-off's design, bench and gate-level simulation passed at
+both levels (``signoff run --only design,bench,gatesim``).
+
+The part was run on copies of the RTL, each with one change in the
+crossing. The bench before it passed every one of them at the specified
+clocks (section 3).
+
+==============================================  ==============================================
+Change in ``txps_cdc``                          ``+test=hclk_stop``, 1.0 ns, seed 1
+==============================================  ==============================================
+ready rises without reset seen                  fails: a VERSION write at a restart ends
+                                                with ERROR and still acts
+reset seen never cleared                        fails in the same way
+reset seen set with a request up                passes
+settle count of four                            passes
+settle count not reset by ``rst_n``             fails: the clk side is never ready (settle
+                                                stays unknown); with a start value of 0 the
+                                                ``short_rst`` part fails instead
+==============================================  ==============================================
+
+Reset seen set with a request up only moves the level one ``hclk`` edge
+earlier, to the edge at which the slave drops the request, so the clk side
+never sees both high together. The settle count decides nothing in these
+stops, since reset seen is low through each of them.
+
+``stop_before_ready`` stops ``hclk`` a few edges after a first ``rst_n``
+pulse, before the clk side is ready again, with a second pulse of 4.078
+cycles inside the stop and the restart from 3 clk cycles before to 8
+cycles after the domain leaves that reset (144 rounds). The RTL fails it.
+
+======  ==========================  ==========================
+Period  ERROR, and the write acts    OKAY where ERROR is due
+======  ==========================  ==========================
+1.0 ns  6 of 144                    4 of 144
+0.833   6 of 144                    3 of 144
+======  ==========================  ==========================
+
+The failing round at 1.0 ns, traced on a copy of the bench::
+
+    76.777 ns  hclk rises, the slave's ready synchronizer takes the rise of ready
+    78.779     hclk held low; reset seen is 1 (ready was low with no request)
+    83.500     second reset: ready 0
+    87.500     the domain leaves reset; reset seen on the clk side is still 1
+    90.833     restart samples a write of 9 to DELAY; the slave sees the old ready
+    92.835     request 1 and reset seen 0 on the old ready; the slave's ready now 0
+    94.500     settle count done, reset seen still 1 on the clk side: ready 1
+    94.837     the slave drops the request; the write ends with ERROR
+    95.500     the clk side takes the request: DELAY is 9
+
+Reset seen still holds the level that the slave set in the first reset,
+because ``hclk`` stopped before the slave saw ready rise, and the settle
+time of the specification, section 8.1, assumes that ``hclk`` runs. No
+mend was tried in release 1.6: it needs a reset-seen level that belongs to
+one reset, and both levels would need new layouts. The part stays out of
+the sign-off's runs and CI, and ``make bench-stop-before-ready`` runs it at
+both periods and fails. The item stands in ``signoff/pending``
+(``hclk_stop_before_ready``) and the integration notes, section 14.4, give
+the chip a rule that avoids it: ``hclk`` is not stopped after an ``rst_n``
+pulse before a transfer has completed with OKAY. Every stop of the
+``hclk_stop`` part keeps that rule.
+
+8 Release run on the new bench (runs 125 and 126)
+=================================================
+
+Run 125 was ``make signoff`` in a clean clone of f2b8479, which holds the
+new bench parts, the documents of section 7 and the pending row, with an
+empty build folder, on the host of run 123. It ended with exit 0 after 57.3
+minutes, at most 7.4 GB resident.
+
+==========================================  ==============================================
+Step                                        Result
+==========================================  ==============================================
+final layouts, release 1.2's abstract       both levels' DEF, netlist and SPEF equal to
+                                            release 1.6's hashes, the bad cases fail; the
+                                            abstract matches its hash
+``signoff run --release``, both levels      ``txps``: SIGNOFF PASS, 29 passed, record 19 of
+                                            19; ``txps_1200``: SIGNOFF PASS, 29 passed,
+                                            record 19 of 19; bench 16 of 16 and gate-level
+                                            simulation 24 of 24 with the new bench
+mutants, both levels                        29 of 30 (survivor 9); control 19 of 20
+                                            (survivor 114; 96, 97 and 110 set aside by the
+                                            command's rule and redrawn)
+level checks of both levels                 every check and bad case passed with the
+                                            figures of section 5; probe at delay 64 65.180
+                                            and 81.125 mW, drop 1.44 / 0.89% and 1.72 /
+                                            1.07%
+==========================================  ==============================================
+
+Mutant 96 (``read_valid`` stuck at 1 in the shadow write) survived run 120
+and was set aside and redrawn in run 125, whose control draw caught one
+more mutant. ``make bench-stop-before-ready`` is not part of ``make
+signoff`` and was run on its own (section 7).
+
+9 Not checked
 =============
 
-- Reset seen cannot be shown to matter by the bench at the specified
-  clocks (section 3). Gate-level simulation runs the new bench in the
-  sign-off only.
+- With ``hclk`` running, reset seen cannot be shown to matter at the
+  specified clocks (section 3), and a settle count of four and a reset seen
+  set with a request up pass the bench (section 7). Gate-level simulation
+  runs the bench in the sign-off only.
+- The fault of section 7 is not mended.
 - The late-branch sizing was judged on the grade's layout of run 117 only;
   its effect on the grade's power is in the power table.
 - The power probes drive random symbols and random taps, and glitch power

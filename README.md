@@ -22,12 +22,23 @@ edges, as in every release since 1.0.
 The macro comes in two levels, built from the one RTL in `rtl/`. `txps`
 runs the sample clock at 1.0 GHz and `txps_1200` at 1.2 GHz (0.833 ns) for
 9.6 GBd subcarriers (specification, section 9). Both are at **release
-1.6**, in which a transfer sampled while the clk domain is in reset never
-acts (interface definition, sections 8.2 and 9.1; specification, section
-8.1; integration notes, section 14). Both levels have the function apart
-from that point, the latency, throughput, pins, pin order, outline, M9
-grid and abstract of release 1.2, so a column planned with release 1.2
-takes either. A column holds copies of one level only.
+1.6**, in which a transfer sampled while the clk domain is in reset no
+longer acts after a short `rst_n` pulse (interface definition, sections 8.2
+and 9.1; specification, section 8.1; integration notes, section 14). Both
+levels have the function apart from that point, the latency, throughput,
+pins, pin order, outline, M9 grid and abstract of release 1.2, so a column
+planned with release 1.2 takes either. A column holds copies of one level
+only.
+
+Release 1.6 is not signed off in full. The sign-off command gives SIGNOFF
+PASS at both levels, but two items stand open in `signoff/pending`. A write
+sampled at the restart of an `hclk` stop that began after an `rst_n` pulse,
+before the clk side was ready again, with a second pulse within the stop,
+can end with ERROR and still act (`make bench-stop-before-ready` fails,
+run record 22, section 7). Until the crossing is mended the chip must not
+stop `hclk` after an `rst_n` pulse before a transfer has completed with
+OKAY (integration notes, section 14.4). The grade's power aim at delay 64
+is missed as well.
 
 | Release | Level | Commit | Sign-off run | Record | Rebuilt by |
 |---|---|---|---|---|---|
@@ -73,7 +84,13 @@ release 1.6's hashes, signed both levels off under the release bars with
 **SIGNOFF PASS**, 29 checks passed each (the figures compared with
 `runs/signoff.csv`), and passed every own check of both levels with its
 failing cases; its figures of `txps` equal those of run 112. CI on
-8b7856f (run 121) passed 19 of 19 targets in 5.5 minutes.
+8b7856f (run 121) passed 19 of 19 targets in 5.5 minutes. The bench then
+gained its `hclk` stop parts (run 124, run record 22, section 7), and the
+release run 125 (`make signoff` in a clean checkout of f2b8479 on a third
+host, 57 minutes) gave the same: both layouts equal to the hashes, SIGNOFF
+PASS with 29 checks passed at each level under the release bars, with the
+new bench at RTL and gate level, and every own check passed. The figures
+of this README are from commit f2b8479 and the runs named with them.
 
 ### Release 1.6: the crossing after a short reset
 
@@ -100,6 +117,7 @@ passed (runs 118 and 119, `make record`, which wrote their figures to
 | Target | Specification or plan | `txps` (1.0 GHz) | `txps_1200` (1.2 GHz) | State |
 |---|---|---|---|---|
 | Throughput, latency | 8 symbols per cycle, at most 11 cycles | 8 and 7 (bench at 1.0 ns, run 118) | 8 and 7 (bench at 0.833 ns, run 119) | met |
+| Transfer during a reset of one domain | ERROR and no effect from edge e+2 until ready again, `hclk` may stop (interface definition, sections 2.2, 8.2 and 9.1) | met with `hclk` running and across every stop of the `hclk_stop` part; 6 of 144 rounds act when `hclk` stops before the clk side is ready (run 124) | the same at 0.833 ns | **missed**, pending |
 | Sample clock at SS with 5% OCV | 1.0 GHz, 1.2 GHz | setup +92.2 ps (func), +5,200 ps (shift) | setup +54.0 ps (func), +5,312 ps (shift) | met |
 | Fabric clock at SS | 500 MHz | met (run 118) | met (run 119) | met |
 | Hold at FF, func and shift | at least +10 ps | +14.6 ps | +14.4 ps | met |
@@ -168,6 +186,15 @@ must (run 112 for `txps`, the release run 120 for both levels):
 
 Open for release 1.6:
 
+- A write sampled at the restart of an `hclk` stop can end with ERROR and
+  still act, or end with OKAY where ERROR is due, when the stop began after
+  an `rst_n` pulse before the clk side was ready and a second pulse falls
+  within it: 6 and 4 of the 144 rounds of the bench's `stop_before_ready`
+  part at 1.0 ns, 6 and 3 at 0.833 ns (run 124). The crossing's reset-seen
+  level still holds the first pulse's value through the stop, and the
+  clk side rises on it. No mend was tried in this release. The item stands
+  in `signoff/pending`, and the integration notes, section 14.4, give the
+  rule that avoids it.
 - The grade's power aim at delay 64 (at most 78.96 mW, 10% below release
   1.3's 87.73 mW) is missed: 81.13 mW by the probe of the release run 120, 2.17 mW over.
   The files' clock energy, which delay 64 needs (13.2 mW), and the repair
@@ -177,10 +204,6 @@ Open for release 1.6:
   late-branch sizing, and no run of this release tried to recover it. The
   item stands in
   `signoff/pending`, as it did for release 1.4 at 79.24 mW.
-- The crossing's reset-seen level cannot be seen at the pins at the
-  specified clocks, where the seven-cycle settle time alone keeps a stale
-  request out: mutants of it made by hand survive the bench (run record
-  22, section 3).
 - The gating check reads RTL simulation only, and the hold margins (+14.6
   and +14.4 ps) are left to the chip's flat timing, which the closing
   guide of the sign-off command reads 4 to 6 ps worse than a block alone.
@@ -241,12 +264,13 @@ failing test or a release, named in its commit, and moves both levels.
   cannot catch it; the gating check, run on a copy of the RTL with that
   change, fails (run record 20, section 8). Any mutant that holds a
   memory's gate open is of this kind.
-- The crossing's reset-seen level matters only at an `hclk` slower than
-  specified: at 500 MHz the seven-cycle settle time alone keeps a stale
-  request out, so mutants of reset seen made by hand, and a settle count
-  of four, survive the bench (run record 22, section 3). The bench's
-  short-reset part writes at phases that drift with `hclk`, and does not
-  stop `hclk`.
+- With `hclk` running, the seven-cycle settle time alone keeps a stale
+  request out, so the crossing's reset-seen level is seen at the pins only
+  across an `hclk` stop. The bench's `hclk_stop` part catches ready rising
+  without it and a reset seen that is never cleared, but a reset seen set
+  with a request up and a settle count of four pass the bench (run record
+  22, sections 3 and 7). The bench's short-reset part writes at phases that
+  drift with `hclk`.
 - The grade's late clock branches are sized after repair on the layout's
   own extraction, and the hold repair that follows adds about 1,200 hold
   buffers, since the sized branches launch earlier (run record 22,
@@ -377,6 +401,7 @@ Targets:
 | `make check-gating`, `check-gating-bad` | the memories' clock edges at the level's period on the bench's workload and bulk-delay runs and on the probe bench's sweep of every delay, and the failing cases with the second file's gate forced open |
 | `make power-probe POWER_DELAY=64`, `power-probes`, `power-split`, `power-groups-bad` | power and drop at TT with the probe bench's stream at a bulk delay, the split by group of any power run (the ECO cells of release 1.2 included), and its failing inputs |
 | `make check-release`, `check-release-bad` | the level's final DEF, netlist and SPEF against release 1.6's hashes |
+| `make bench-stop-before-ready` | the bench's `stop_before_ready` part at both periods, which the RTL of release 1.6 fails (a listed miss, outside CI and `make signoff`) |
 | `make signoff` | both levels' final layouts, each level's whole sign-off under the release bars, its own checks, views and their checks |
 | `make record`, `make GRADE=1200 record` | one level's whole sign-off, writing `runs/signoff.csv` |
 | `make figure`, `make GRADE=1200 figure-grade` | the pictures above |
