@@ -412,6 +412,12 @@ and was set aside and redrawn in run 125, whose control draw caught one
 more mutant. ``make bench-stop-before-ready`` is not part of ``make
 signoff`` and was run on its own (section 7).
 
+Run 126 was ``.ci/run`` on a clean clone of ebd60a9, which adds this
+record and the README to f2b8479, with an empty HOME on the same host. It
+passed 19 of 19 targets in 5.9 minutes, with the new bench in its function
+checks, and its 1.0 GHz final DEF, netlist and SPEF matched
+``release/txps_1_6.sha256``.
+
 9 Not checked
 =============
 

@@ -127,3 +127,4 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 124,22_release_1_6.rst,bench,32,-,-,-,-,-,-,-,-,-,-,-,bench parts hclk_stop (passes at both periods and seeds 1 to 4; catches ready without reset seen and reset seen never cleared) and stop_before_ready (fails: 6 of 144 rounds act after ERROR and 4 / 3 answer OKAY at 1.0 / 0.833 ns); design bench gatesim pass at both levels
 125,22_release_1_6.rst,signoff,32,52534,func,92.2,0.0,-,-,14.6,-,0,-,46.40,make signoff in a clean clone of f2b8479 with the new bench (57 min): finals equal to release 1.6's hashes; --release SIGNOFF PASS for txps (29 passed; record 19 of 19); every level check; probe 65.180 mW at delay 64
 125,22_release_1_6.rst,signoff,32,52401,func,54.0,0.0,-,-,14.4,-,0,-,46.43,the same run for txps_1200: --release SIGNOFF PASS (29 passed; record 19 of 19); mutants control 19 of 20; every level check; probe 81.125 mW at delay 64
+126,22_release_1_6.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on a clean clone of ebd60a9 with an empty HOME: 19 of 19 in 5.9 min with the new bench; 1.0 GHz final equal to release/txps_1_6.sha256

@@ -89,8 +89,9 @@ gained its `hclk` stop parts (run 124, run record 22, section 7), and the
 release run 125 (`make signoff` in a clean checkout of f2b8479 on a third
 host, 57 minutes) gave the same: both layouts equal to the hashes, SIGNOFF
 PASS with 29 checks passed at each level under the release bars, with the
-new bench at RTL and gate level, and every own check passed. The figures
-of this README are from commit f2b8479 and the runs named with them.
+new bench at RTL and gate level, and every own check passed. CI on
+ebd60a9 (run 126) passed 19 of 19 targets in 5.9 minutes. The figures of
+this README are from commit f2b8479 and the runs named with them.
 
 ### Release 1.6: the crossing after a short reset
 
