@@ -44,14 +44,15 @@ set_max_delay $crossing_limit -ignore_clock_latency -from $request_word -to $req
 set_false_path -hold -from $request_word -to $request_copy
 
 # -----------------------------------------------------------------------------
-# clk to hclk: status levels and response word
+# clk to hclk: status levels, reset query and response word
 # -----------------------------------------------------------------------------
 
-set status_levels [get_cells {u_cdc.acknowledge$* u_cdc.busy$* u_cdc.ready$*}]
+set status_levels [get_cells {u_cdc.acknowledge$* u_cdc.busy$* u_cdc.ready$* u_cdc.reset_query$*}]
 set status_first  [get_pins {u_cdc.u_sync_acknowledge.stage1*/D u_cdc.u_sync_busy.stage1*/D
-                             u_cdc.u_sync_ready.stage1*/D}]
+                             u_cdc.u_sync_ready.stage1*/D u_cdc.u_sync_reset_query.stage1*/D}]
 
-# Acknowledge, busy and ready cross through their own two-stage synchronizers.
+# Acknowledge, busy, ready and the reset query cross through their own
+# two-stage synchronizers.
 set_max_delay $crossing_limit -ignore_clock_latency -from $status_levels -to $status_first
 
 # Synchronizer first stages, no hold check.

@@ -39,6 +39,7 @@ module txps_cdc (
   logic acknowledge;
   logic busy;
   logic ready;
+  logic reset_query;
   logic acknowledge_sync;
   logic busy_sync;
   logic ready_sync;
@@ -84,17 +85,25 @@ module txps_cdc (
       holdoff <= holdoff - 3'd1;
   end
 
-  // Reset seen: ready is low and no request is up. The clk side raises
-  // ready only on this level, so that a request raised against a ready
-  // that was already falling has been dropped before the clk side can take
-  // it. It has no hresetn term, so that a clk side released during hresetn
-  // still becomes ready.
+  // Reset seen answers the clk side's reset query. It clears when the query
+  // is low and sets, while the query is high, once ready is low and no
+  // request is up. Every rise thus follows a query raised after the clk
+  // side's last reset, so a level held through an hclk stop is never taken
+  // for a later reset. It has no hresetn term, so that a clk side released
+  // during hresetn still becomes ready.
+  logic reset_query_sync;
   logic reset_seen;
 
+  txps_sync u_sync_reset_query (
+    .clk      (hclk),
+    .data_in  (reset_query),
+    .data_out (reset_query_sync)
+  );
+
   always_ff @(posedge hclk) begin
-    if (ready_sync)
+    if (!reset_query_sync)
       reset_seen <= 1'b0;
-    else if (!request)
+    else if (!ready_sync && !request)
       reset_seen <= 1'b1;
   end
 
@@ -144,25 +153,22 @@ module txps_cdc (
     .data_out (reset_seen_sync)
   );
 
-  // Settle time after reset. After a reset that cut short a ready pulse, the
-  // hclk side can still see that pulse for two hclk cycles and clear reset
-  // seen, and the clk side ignores reset seen until that change has crossed
-  // (two hclk and three clk cycles from entry, against four plus seven clk
-  // cycles here).
-  logic [2:0] settle;
-
+  // Reset query: cleared by rst_n, raised once the clk side sees reset seen
+  // low, and held until the next reset. Ready rises only on a reset seen
+  // that answers it.
   always_ff @(posedge clk) begin
     if (!reset_n)
-      settle <= 3'd0;
-    else if (settle != 3'd7)
-      settle <= settle + 3'd1;
+      reset_query <= 1'b0;
+    else if (!reset_seen_sync)
+      reset_query <= 1'b1;
   end
 
   assign take        = ready && request_sync && !busy;
   assign access_done = access_valid && (regs_done || store_done);
 
-  // Handshake. Ready rises once the hclk side has seen it low with no
-  // request up, so no request raised before or during rst_n is taken.
+  // Handshake. Ready rises once the hclk side has answered the reset query,
+  // having seen ready low with no request up, so no request raised before
+  // or during rst_n is taken.
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       ready        <= 1'b0;
@@ -170,7 +176,7 @@ module txps_cdc (
       acknowledge  <= 1'b0;
       access_valid <= 1'b0;
     end else begin
-      if (settle == 3'd7 && reset_seen_sync && !request_sync)
+      if (reset_query && reset_seen_sync && !request_sync)
         ready <= 1'b1;
       if (take) begin
         busy         <= 1'b1;

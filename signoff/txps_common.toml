@@ -56,7 +56,8 @@ reason = "test_mode bypasses the reset synchronizer, and the tester holds rst_n 
 
 [[crossing]]
 scheme = "synchroniser"
-from   = ["u_cdc.request", "u_cdc.acknowledge", "u_cdc.busy", "u_cdc.ready", "u_cdc.reset_seen"]
+from   = ["u_cdc.request", "u_cdc.acknowledge", "u_cdc.busy", "u_cdc.ready", "u_cdc.reset_query",
+          "u_cdc.reset_seen"]
 reason = "handshake levels of the AHB crossing, each through a two-stage synchronizer"
 
 [[crossing]]
