@@ -88,31 +88,3 @@ chain-periods: $(CHAIN_CELLS)
 # fail at either period.
 chain-bad: $(CHAIN_CELLS)
 	$(call chain_runs,$(CHAIN_PERIODS),+request_offset=80,chain_bad,fail)
-
-# -----------------------------------------------------------------------------
-# Listed miss: hclk stopped before the clk side is ready
-# -----------------------------------------------------------------------------
-
-# The bench's stop_before_ready part at both sample periods. The RTL does not
-# meet it yet, so it stays out of the sign-off's runs and of CI, and this
-# target fails until the crossing is mended. Each run passes only on BENCH
-# PASS, since the simulator exits 0 either way.
-MISS_DIR     := $(BENCH_DIR)/stop_before_ready
-MISS_SOURCES := tb/macros/fakeram_256x64.v tb/macros/fakeregfile_32x46.v $(BENCH_RTL) \
-                tb/txps_tb_pkg.sv tb/txps_tb.sv
-MISS_RUN      = $(BENCH_PIN) $(call BENCH_SIM,txps_tb,$(CHAIN_CELLS),$(MISS_SOURCES),$(MISS_DIR),$(BENCH_THREADS))
-
-.PHONY: bench-stop-before-ready
-
-bench-stop-before-ready: $(CHAIN_CELLS)
-	@mkdir -p $(MISS_DIR)
-	@failed=0; \
-	for period in 1.0 0.833; do \
-	  log=$(MISS_DIR)/stop_before_ready_$$period.log; status=0; \
-	  $(MISS_RUN) +test=stop_before_ready +seed=1 +period_ns=$$period > $$log 2>&1 || status=$$?; \
-	  grep -E '^stop_before_ready:' $$log || true; \
-	  if [ $$status -eq 0 ] && grep -qx 'BENCH PASS' $$log; then \
-	    echo "$@ at $$period ns: PASS"; \
-	  else echo "$@ at $$period ns: FAIL, see $$log"; failed=$$((failed + 1)); fi; \
-	done; \
-	test $$failed -eq 0

@@ -4067,8 +4067,8 @@ module txps_tb;
   // would sample it. A second pulse comes and goes within the stop, and the
   // edge that restarts hclk samples the write. It is sampled at the first
   // hclk edge after rst_n rose, so it must end with ERROR and change nothing.
-  // The rounds sweep the stop over the clk side's way back to ready and the
-  // restart over its second settle time.
+  // The rounds sweep the stop over the clk side's way back to ready after
+  // the first pulse, and the restart over its way back after the second.
   task automatic test_stop_before_ready();
     longint      period_ps;
     longint      entry_ps;
@@ -4200,8 +4200,7 @@ module txps_tb;
       "sync_bus":              test_sync_bus();
       "swap_timing", "swap_requests", "reset_edges", "tap_write_at_rst", "write_at_hreset",
       "read_at_rst", "first_after_hreset", "clip_clear", "clip_reads", "short_rst",
-      "hclk_stop": ;
-      "stop_before_ready":     test_stop_before_ready();
+      "hclk_stop", "stop_before_ready": ;
       default:                 fail($sformatf("unknown test %s", test_name));
     endcase
 
@@ -4217,6 +4216,7 @@ module txps_tb;
     if (test_name == "reset_edges" || test_name == "first_after_hreset") test_first_after_hreset();
     if (test_name == "reset_clk" || test_name == "short_rst") test_short_rst();
     if (test_name == "reset_clk" || test_name == "hclk_stop") test_hclk_stop();
+    if (test_name == "reset_clk" || test_name == "stop_before_ready") test_stop_before_ready();
 
     $display("txps_tb: %s, %0d sample cycles, %0d bus cycles and %0d vector records checked",
              test_name, sample_checks, response_checks, vector_checks);
