@@ -39,10 +39,14 @@ export POST_DETAIL_PLACE_TCL = $(PROJECT_ROOT)/flow/spares.tcl
 # The clock buffers are BUFx8. With BUFx12 alone they drew 6.57 mW at TT,
 # with BUFx8 5.58 mW and a skew of 27 ps; with BUFx4 to BUFx12, which the
 # tree builder sizes by load, 5.38 mW but a skew of 39 to 54 ps (run
-# record 20). The BUFx8 tree routed 20 ps ahead of the root's aim, which
-# therefore is 350 ps on placement estimates.
+# record 20). The root buffers step by about 22 ps on placement estimates.
+# With the RTL of release 1.6 the BUFx8 tree routed 10 to 20 ps ahead of
+# the estimate, so the root aimed at 350 ps. With the crossing of release
+# 1.7 four root buffers landed at 349.4 ps and the registers' mean at 345.6
+# ps at SS, and 1,082 sinks lay past 350 ps (run 127), so the root aims at
+# 330 ps, which three buffers meet at 327.2 ps.
 export CTS_ARGS = -buf_list BUFx8_ASAP7_75t_L -root_buf BUFx16f_ASAP7_75t_L -max_skew 50
-export CLOCK_ROOT_TARGET_PS = 350
+export CLOCK_ROOT_TARGET_PS = 330
 
 export PRE_CTS_TCL  = $(PROJECT_ROOT)/flow/clock_prepare_1200.tcl
 export POST_CTS_TCL = $(PROJECT_ROOT)/flow/clock_repair_1200.tcl

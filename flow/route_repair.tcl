@@ -32,18 +32,22 @@ proc extract_and_read {spef} {
     }
 }
 
+proc worst_slack {corner delay} {
+    set worst ""
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1] {
+        set slack [get_property $path slack]
+        if {$worst eq "" || $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
 proc worst_slacks {label} {
     set line "repair: $label"
     foreach corner $::env(CORNERS) {
         foreach delay {max min} {
-            set paths [find_timing_paths -path_delay $delay -scenes $corner -group_path_count 1]
-            set worst ""
-            foreach path $paths {
-                set slack [get_property $path slack]
-                if {$worst eq "" || $slack < $worst} {
-                    set worst $slack
-                }
-            }
+            set worst [worst_slack $corner $delay]
             append line " $corner $delay [expr {$worst eq "" ? "none" : [format %.1f $worst]}]"
         }
     }
@@ -394,6 +398,23 @@ for {set pass 1} {$late_limit ne "" && $pass <= 2} {incr pass} {
     }
     repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -setup_margin $::env(REPAIR_SETUP_MARGIN)
     place_and_route_changes $branch_start {} branch_$pass
+}
+
+# -----------------------------------------------------------------------------
+# Hold on extracted wires
+# -----------------------------------------------------------------------------
+
+# Hold repair times its new buffers on estimated wires. On the grade's
+# memory write data they read 14.3 ps there and 9.3 ps once placed, routed
+# and extracted (run 128), so hold is repaired once more on the extracted
+# layout where it lies below the margin at FF.
+set hold_worst [worst_slack fast min]
+if {$hold_worst ne "" && $hold_worst < $::env(REPAIR_HOLD_MARGIN)} {
+    set hold_start [placement_snapshot]
+    remove_fillers
+    global_route -start_incremental
+    repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -setup_margin $::env(REPAIR_SETUP_MARGIN)
+    place_and_route_changes $hold_start {} hold
 }
 
 orfs_write_db $::env(RESULTS_DIR)/5_route.odb
