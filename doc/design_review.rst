@@ -29,8 +29,8 @@ P3 concern release 1.4 of the grade, which gates the memory clocks
 level, which takes the same RTL (specification, section 10). C1 and C2
 concern the clk/hclk crossing after a short ``rst_n`` pulse, found by a
 timed case at the pins after release 1.5, and are fixed in release 1.6 of
-both levels. C3, found by a bench part that stops ``hclk``, stands in
-release 1.6.
+both levels. C3, found by a bench part that stops ``hclk``, is fixed in
+release 1.7 of both levels.
 
 2 Findings
 ==========
@@ -425,11 +425,11 @@ test or run that covers them.
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
 | C1  | high     | rst_n is low for 4.078 clk cycles, | The slave returns a reset-seen | ``+test=reset_clk`` (its short  |
 |     |          | and an hclk edge 0.41 ns after the | level, and ready rises only on | pulses: 204 writes in short and |
-|     |          | domain enters reset samples a      | it, with the request low and   | repeated resets, each ERROR     |
-|     |          | write of 9 to DELAY. The slave     | no earlier than seven clk      | with no effect), run 113        |
-|     |          | raises the request from a stale    | cycles after the domain leaves |                                 |
-|     |          | ready, the domain leaves reset     | reset (specification, section  |                                 |
-|     |          | while the request is still in its  | 8.1).                          |                                 |
+|     |          | domain enters reset samples a      | it, with the request low       | repeated resets, each ERROR     |
+|     |          | write of 9 to DELAY. The slave     | (specification, section 8.1).  | with no effect), run 113        |
+|     |          | raises the request from a stale    |                                |                                 |
+|     |          | ready, the domain leaves reset     |                                |                                 |
+|     |          | while the request is still in its  |                                |                                 |
 |     |          | synchronizer, ready rises and the  |                                |                                 |
 |     |          | write is taken, while the slave    |                                |                                 |
 |     |          | ends it with ERROR. DELAY reads 9. |                                |                                 |
@@ -442,14 +442,14 @@ test or run that covers them.
 |     |          | C1 stood.                          | ends with ERROR and changes    |                                 |
 |     |          |                                    | nothing.                       |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
-| C3  | high     | rst_n is low for 4.078 cycles,     | None in release 1.6. The chip  | ``+test=stop_before_ready``     |
-|     |          | hclk stops a few edges after rst_n | must not stop hclk after an    | (``make                         |
-|     |          | rises with a write of 9 to         | rst_n pulse before a transfer  | bench-stop-before-ready``,      |
-|     |          | DELAY on the bus, and a second     | has completed with OKAY        | fails: 6 of 144 rounds act at   |
-|     |          | pulse falls in the stop. Reset     | (integration notes, section    | either period), and             |
-|     |          | seen still holds the first pulse's | 14.4). ``+test=reset_clk``     | ``+test=reset_clk`` for every   |
-|     |          | level, ready rises during the      | covers every stop that keeps   | other stop (run 124)            |
-|     |          | stop, and the write sampled at the | the rule.                      |                                 |
+| C3  | high     | rst_n is low for 4.078 cycles,     | The clk side raises a reset    | ``+test=reset_clk`` (its        |
+|     |          | hclk stops a few edges after rst_n | query after each rst_n, and    | stop_before_ready part: 144     |
+|     |          | rises with a write of 9 to         | reset seen answers only it: it | rounds at each period, none     |
+|     |          | DELAY on the bus, and a second     | clears while the query is low  | acts; on release 1.6's RTL 6    |
+|     |          | pulse falls in the stop. Reset     | and sets, while it is high, on | act at either period), runs     |
+|     |          | seen still holds the first pulse's | ready low with no request up   | 124 and 127                     |
+|     |          | level, ready rises during the      | (specification, section 8.1).  |                                 |
+|     |          | stop, and the write sampled at the |                                |                                 |
 |     |          | restart ends with ERROR and is     |                                |                                 |
 |     |          | executed. DELAY reads 9.           |                                |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+

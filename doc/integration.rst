@@ -866,11 +866,12 @@ this. If ``hclk`` stops after an ``rst_n`` pulse before the clk side is ready
 again, and a second pulse falls within the stop, the clk side can become
 ready during the stop on the reset-seen level that the slave set in the
 first pulse. A write sampled at the restart edge then either ends with ERROR
-and still acts, or ends with OKAY where section 9.1 gives ERROR. Until the
-crossing is mended, ``hclk`` must not be stopped after an ``rst_n`` pulse
-before a transfer has completed with OKAY (a read of STATUS, for example).
-With that rule every stop that the bench makes passes (run record 22,
-section 7).
+and still acts, or ends with OKAY where section 9.1 gives ERROR. With
+release 1.6, ``hclk`` must not be stopped after an ``rst_n`` pulse before a
+transfer has completed with OKAY (a read of STATUS, for example). With that
+rule every stop that the bench makes passes (run record 22, section 7).
+Release 1.7 mends the crossing, and the rule does not apply to it (section
+15).
 
 14.5 Not yet checked
 --------------------
@@ -879,3 +880,58 @@ The items of sections 10, 12.4 and 13.4 apply to release 1.6 too. With
 ``hclk`` running, the seven-cycle settle time alone keeps a stale request
 out, and a settle count of four or a reset-seen level set with a request up
 still pass the bench (run record 22, sections 3 and 7).
+
+15 Release 1.7 of both levels
+=============================
+
+15.1 What changed
+-----------------
+
+Release 1.7 of ``txps`` and of ``txps_1200`` is a new layout of each level
+from one RTL, in which ``hclk`` may stop at any point while no transfer is
+in flight, also after an ``rst_n`` pulse before the clk side is ready again
+and across further pulses within the stop. A transfer sampled at the
+restart gets the response of the interface definition, section 9.1. The
+clk side raises a reset query after each ``rst_n``, and the slave's
+reset-seen level answers only that query (specification, section 8.1).
+The slave sees ready again at most 21 ns after ``rst_n`` rises, inside the
+12 ``hclk`` cycles of section 9.1, so the start-up of section 5.2 is
+unchanged. The rule of section 14.4 is not needed with release 1.7.
+
+15.2 What a column keeps
+------------------------
+
+Function at the pins apart from the point above, the register map, the
+pins, pin order, outline, abstract (compared with release 1.2's hashed
+abstract), M9 grid, sync bus and its budgets, the swap window, the latency
+and the throughput are those of release 1.6.
+
+15.3 What it must take anew
+---------------------------
+
+The items below change at both levels and are taken from release 1.7:
+
+=============================  ==============================================================
+Item                           Release 1.7
+=============================  ==============================================================
+Liberty views at SS, TT, FF    new arcs (README, the own checks of each level)
+GDS, netlist, SPEF             new layouts (``txps``: run 127; ``txps_1200``: run 129)
+Scan chains                    new order and lengths; the chip's test patterns are generated
+                               again
+Clock tree                     new; every ``clk`` sink inside 300 to 350 ps at SS at both
+                               levels; the grade's mean is 318.2 ps, 21 ps earlier than in
+                               release 1.6 (README)
+Power to budget per copy       the delay-64 figures of the README
+=============================  ==============================================================
+
+15.4 Not yet checked
+--------------------
+
+The items of sections 10, 12.4 and 13.4 apply to release 1.7 too. Three
+terms of the crossing have no effect in a simulation without delays: the
+request in the set of reset seen, the ready in the set of reset seen and
+the request in the rise of ready. The request terms keep one ``hclk`` cycle
+between the drop of a stale request and the rise of reset seen, against
+skew between the two synchronizers, and the ready term restates what the
+order of the exchange already ensures. A mutant that drops any one of
+them, or both request terms, passes the bench (run record 23, section 3).

@@ -597,32 +597,41 @@ domain enters reset on a clock edge and every flop sees it at the same edge.
 reset at once, because AHB releases it on an ``hclk`` edge, so the first
 address phase after it is sampled.
 
-The clk side exports a ready level and a busy level to the slave, and the
-slave returns a reset-seen level, which it sets when it sees ready low with
-no request up and clears when it sees ready high. Ready is cleared by
-``rst_n`` and set again only once the clk side sees reset seen high and the
-request low, and no earlier than seven clk cycles after the domain leaves
-reset. A request that the slave raised against a ready that was already
-falling is therefore dropped, and its transfer ended with ERROR, before the
-clk side can take it. The seven cycles cover a reset that cuts a ready pulse
-short. The slave can still see such a pulse for two ``hclk`` cycles after
-the clk domain enters reset, and clear reset seen, and that change reaches
-the clk side within three more clk cycles. This is 7.0 ns at 1.0 GHz and
-6.5 ns at 1.2 GHz, against the 11 clk cycles (11.0 and 9.2 ns) from entry
-to the first edge at which ready may rise. Reset seen has no reset of its
-own, so it is set during ``hresetn`` as well, and a clk side released
-during ``hresetn`` becomes ready. At either grade ready rises at most 13 ns
-after ``rst_n`` rises, after a reset of four cycles that cut a transfer, and
-the slave sees it within three more ``hclk`` edges, 19 ns in all against the
-12 ``hclk`` cycles of the interface definition, section 9.1.
+The clk side exports a ready level, a busy level and a reset query to the
+slave, and the slave returns a reset-seen level that answers the query. Each
+level crosses through a two-stage synchronizer of its own. ``rst_n`` clears
+ready and the query, and the clk side raises the query once it sees reset
+seen low. The slave clears reset seen while it sees the query low, and sets
+it, while it sees the query high, once it sees ready low with no request up.
+Ready rises only once the clk side sees reset seen high, with the query up
+and the request low.
 
-The settle time assumes that ``hclk`` runs through the reset. If ``hclk``
-stops after an ``rst_n`` pulse before ready has risen, and a second pulse
-falls within the stop, reset seen still holds the level of the first
-pulse. Ready then rises during the stop, and the slave can raise a request
-at the restart against the ready that it saw before the stop, end it with
-ERROR and still have it executed. This is a known fault of release 1.6
-(integration notes, section 14.4).
+Every rise of reset seen therefore answers a query raised after the clk
+side's last reset. Ready fell no later than the query, and the query rises
+again only after a round trip, so when the slave sees the query high, its
+ready synchronizer holds only samples taken after ready fell. A request that
+the slave raised against a ready that was already falling is dropped, and
+its transfer ended with ERROR, before reset seen rises, and the clk side
+never takes it. This holds when ``hclk`` stops and restarts at any point of
+the exchange, also across further ``rst_n`` pulses within the stop: a reset
+seen held through a stop answers no later query, since the slave must first
+see the query low. Reset seen has no reset of its own, so it answers during
+``hresetn`` as well, and a clk side released during ``hresetn`` becomes
+ready.
+
+With ``hclk`` running, the slave sees the query fall within three ``hclk``
+edges of the entry into reset and clears reset seen, and the clk side sees
+that within three clk edges. The domain is in reset for at least four clk
+cycles and leaves it at most three clk edges after ``rst_n`` rises, so the
+query rises at most three ``hclk`` and two clk cycles after ``rst_n`` rises.
+The slave answers within three ``hclk`` edges, and ready rises within three
+more clk edges: at most six ``hclk`` and five clk cycles after ``rst_n``
+rises, 17.0 ns at 1.0 GHz and 16.2 ns at 1.2 GHz. The slave sees it within
+two more ``hclk`` edges, 21 ns in all against the 12 ``hclk`` cycles of the
+interface definition, section 9.1. The slave's hold-off of seven ``hclk``
+cycles after an ERROR that cut a transfer ends within ten ``hclk`` cycles of
+the entry into reset, before that. After a restart of ``hclk`` the exchange
+needs at most eight ``hclk`` and six clk cycles.
 
 If ready falls while a request is pending, the slave drops the request and
 ends the transfer with ERROR. After ``hresetn`` alone the slave raises no
@@ -932,10 +941,11 @@ the tree show. Route repair therefore ends with up to two passes on the
 extracted layout: registers more than 9 ps after the mean register arrival
 are grouped by their branch below the tree's top three levels, and the
 three lowest buffers that each group shares take the size that brings its
-latest register earliest, after which hold is repaired again. With a mean
-near 340 ps this keeps every register inside the window, while the
-earliest sinks lie about 24 ps before the mean (release 1.6, run record
-22).
+latest register earliest, after which hold is repaired again. A last pass
+repairs hold on the extracted layout wherever it lies below the repair's
+margin at FF. The root aims at 330 ps on placement estimates, and in
+release 1.7 the sinks lie 15.3 ps before to 14.6 ps after a mean of 318.2
+ps, so none of the late-branch passes was needed (run record 23).
 
 The saving depends on the bulk delay. The workload of the sign-off runs at
 delay 0, where both files are stopped, so the signed-off power figure is
