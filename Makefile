@@ -401,7 +401,7 @@ ci-grade:
 # its own at the thread count and on the cores that made its figures, and
 # beside them release 1.2's abstract from its own commit, the reference of
 # both levels' LEF. Each level's layout is then compared with release
-# 1.6's byte for byte. The sign-off runs under the release bars follow, side
+# 1.7's byte for byte. The sign-off runs under the release bars follow, side
 # by side too, each on seven cores of its own (one run took 7.2 GB at most).
 # Each level's own checks, views and their checks then run one level after
 # the other, since the bench targets share a build folder.
@@ -456,9 +456,9 @@ level-checks:
 signoff-level: signoff-release
 	$(MAKE) --no-print-directory level-checks
 
-# Each level's final layout must stay that of release 1.6, byte for byte.
+# Each level's final layout must stay that of release 1.7, byte for byte.
 # The bad case is the list with one hash changed.
-RELEASE_HASHES := release/$(LEVEL)_1_6.sha256
+RELEASE_HASHES := release/$(LEVEL)_1_7.sha256
 
 check-release:
 	$(call grade_hashes_match,$(RELEASE_HASHES))

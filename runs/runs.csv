@@ -128,3 +128,12 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 125,22_release_1_6.rst,signoff,32,52534,func,92.2,0.0,-,-,14.6,-,0,-,46.40,make signoff in a clean clone of f2b8479 with the new bench (57 min): finals equal to release 1.6's hashes; --release SIGNOFF PASS for txps (29 passed; record 19 of 19); every level check; probe 65.180 mW at delay 64
 125,22_release_1_6.rst,signoff,32,52401,func,54.0,0.0,-,-,14.4,-,0,-,46.43,the same run for txps_1200: --release SIGNOFF PASS (29 passed; record 19 of 19); mutants control 19 of 20; every level check; probe 81.125 mW at delay 64
 126,22_release_1_6.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on a clean clone of ebd60a9 with an empty HOME: 19 of 19 in 5.9 min with the new bench; 1.0 GHz final equal to release/txps_1_6.sha256
+127,23_release_1_7.rst,bench,32,-,-,-,-,-,-,-,-,-,-,-,reset query on ce454c0: stop_before_ready 144 rounds none act at 1.0 and 0.833 ns; design and bench 16 of 16 at both levels; hand mutants: 5 caught and 5 pass (terms with no effect without delays)
+127,23_release_1_7.rst,final,32,52447,func,88.3,0.0,811.5,0.0,15.1,-,0,-,46.38,make final on ce454c0: sinks 321.4 to 346.9 ps; own checks pass
+127,23_release_1_7.rst,final,32,52547,func,23.7,0.0,771.9,0.0,14.7,-,0,-,46.48,make GRADE=1200 final on ce454c0 with the flow of release 1.6: root 349.4 ps estimated; 1082 sinks past 350 ps (361.6); mean 345.6 ps
+128,23_release_1_7.rst,final,32,52547,func,28.4,0.0,772.8,0.0,9.3,-,0,-,46.48,grade: root aimed at 330 ps (three buffers at 327.2 ps); hold 14.3 ps on the repair's wires and 9.3 ps extracted at the memory write data
+129,23_release_1_7.rst,final,32,52547,func,28.3,0.0,772.6,0.0,14.6,-,0,-,46.48,grade: hold repaired once more on extracted wires (859 hold buffers): sinks 302.9 to 332.8 ps; skew 29.9 ps; SLVT 8.96%; own checks pass
+130,23_release_1_7.rst,signoff,32,52447,func,95.1,0.0,-,-,14.9,-,0,-,46.38,make record on run 127 (txps): SIGNOFF PASS (28 passed); 53.91 mW; drop 0.83 / 0.44 %; figures written to runs/signoff.csv
+131,23_release_1_7.rst,signoff,32,52547,func,39.4,0.0,-,-,14.4,-,0,-,46.48,make GRADE=1200 record on run 129: SIGNOFF PASS (28 passed); 66.95 mW; drop 0.56 / 0.47 %; figures written to runs/signoff.csv
+132,23_release_1_7.rst,final,32,52447,func,88.3,0.0,811.5,0.0,15.1,-,0,-,46.38,make final of txps on 2d485e6 from the floorplan: DEF netlist SPEF equal to run 127
+133,23_release_1_7.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,level checks of both levels with bad cases, views, gating, chain; probes txps 53.88 / 59.24 / 64.83 mW and txps_1200 66.96 / 73.40 / 80.14 mW at delays 0 / 16 / 64
