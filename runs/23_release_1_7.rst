@@ -253,11 +253,44 @@ The aim of 10% below release 1.3 (78.96 mW) is missed by 1.18 mW. No run
 of this release aimed at it, and the item stays in ``signoff/pending``
 with the figure of run 133.
 
-6 Release run and CI
-====================
+6 Release run and CI (runs 134 and 135)
+=======================================
 
-The release run of this release is recorded in this section once it has
-been made.
+Run 134 was ``make signoff`` in a clean clone of 80c458a, which adds the
+README to the release commit 6404f46, with an empty build folder and an
+empty HOME. It ended with exit 0 after 62 minutes. A first start in a
+clone outside the work folder found no locked limits to compare (``lock``
+not applicable, 28 checks passed at each level) and was stopped after
+its sign-offs; run 134 repeats it whole.
+
+==========================================  ==============================================
+Step                                        Result
+==========================================  ==============================================
+final layouts of both levels, side by       equal to release 1.7's hashes
+side                                        (``release/txps_1_7.sha256``,
+                                            ``release/txps_1200_1_7.sha256``); the bad
+                                            case of one hash changed fails at each level
+release 1.2's abstract from 88e6797         SHA-256 matches ``release/txps_1_2.lef.sha256``
+``signoff run --release``, both levels,     ``txps``: SIGNOFF PASS, 29 passed, record 19 of
+side by side                                19; ``txps_1200``: SIGNOFF PASS, 29 passed,
+                                            record 19 of 19; bench 16 of 16 and gate-level
+                                            simulation 24 of 24 with ``stop_before_ready``
+                                            in ``reset_clk``
+mutants, both levels                        29 of 30 (survivor 9); control 18 of 20
+                                            (survivors 98 and 115; 96, 97 and 111 set
+                                            aside by the command's rule and redrawn)
+level checks of both levels                 every check and bad case passed with the
+                                            figures of section 5; probe at delay 64
+                                            64.825 and 80.138 mW, drop 1.44 / 0.89% and
+                                            1.72 / 1.07%
+==========================================  ==============================================
+
+Run 135 was ``.ci/run`` on a clean clone of 80c458a with an empty HOME
+and an empty environment apart from the tools' paths, alone on the host.
+It passed 19 of 19 targets in 6.0 minutes, with the build folder at 2.7 GB
+at the end; its function checks ran ``stop_before_ready`` in ``reset_clk``
+at both periods, and its 1.0 GHz final DEF, netlist and SPEF matched
+``release/txps_1_7.sha256``.
 
 7 Not checked
 =============

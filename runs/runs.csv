@@ -137,3 +137,6 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 131,23_release_1_7.rst,signoff,32,52547,func,39.4,0.0,-,-,14.4,-,0,-,46.48,make GRADE=1200 record on run 129: SIGNOFF PASS (28 passed); 66.95 mW; drop 0.56 / 0.47 %; figures written to runs/signoff.csv
 132,23_release_1_7.rst,final,32,52447,func,88.3,0.0,811.5,0.0,15.1,-,0,-,46.38,make final of txps on 2d485e6 from the floorplan: DEF netlist SPEF equal to run 127
 133,23_release_1_7.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,level checks of both levels with bad cases, views, gating, chain; probes txps 53.88 / 59.24 / 64.83 mW and txps_1200 66.96 / 73.40 / 80.14 mW at delays 0 / 16 / 64
+134,23_release_1_7.rst,signoff,32,52447,func,95.1,0.0,-,-,14.9,-,0,-,46.38,make signoff in a clean clone of 80c458a (62 min): both finals equal to release 1.7's hashes; --release SIGNOFF PASS for txps (29 passed; record 19 of 19); every level check and bad case; probe 64.825 mW at delay 64
+134,23_release_1_7.rst,signoff,32,52547,func,39.4,0.0,-,-,14.4,-,0,-,46.48,the same run for txps_1200: --release SIGNOFF PASS (29 passed; record 19 of 19); every level check and bad case; chain at 1000 and 833 ps; probe 80.138 mW at delay 64
+135,23_release_1_7.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 80c458a with an empty HOME: 19 of 19 in 6.0 min; build folder 2.7 GB; 1.0 GHz final DEF netlist SPEF equal to release/txps_1_7.sha256

@@ -32,7 +32,7 @@ release 1.2 apart from those points, so a column planned with release 1.2
 takes either. A column holds copies of one level only.
 
 Both levels are signed off: the sign-off command gives **SIGNOFF PASS** at
-each, and every own check passes. One project target stands open in
+each under the release bars (run 134), and every own check passes. One project target stands open in
 `signoff/pending`: the grade's power aim at delay 64.
 
 | Release | Level | Commit | Sign-off run | Record | Rebuilt by |
@@ -76,9 +76,15 @@ The figures below come from the layouts of run 127 (`txps`, built by
 `make final` from commit ce454c0 and again, byte for byte, from 2d485e6 in
 run 132) and run 129 (`txps_1200`, from 2d485e6), their recorded whole
 sign-offs, runs 130 and 131 (`make record`), and the own checks and power
-probes of run 133 on the same layouts. The release run of release 1.7
-(run 134, `make signoff` in a clean checkout) has not been made at this
-commit, so these figures rest on the runs named here.
+probes of run 133 on the same layouts. The release run 134 (`make
+signoff` in a clean checkout of 80c458a, which adds this README's first
+form to 6404f46, 62 minutes) rebuilt both final layouts equal to release
+1.7's hashes, signed both levels off under the release bars with
+**SIGNOFF PASS**, 29 checks passed each (the figures compared with
+`runs/signoff.csv`, record 19 of 19), and passed every own check of both
+levels with its failing cases, with the figures of run 133. CI on 80c458a
+(run 135) passed 19 of 19 targets in 6.0 minutes. The figures of this
+README are from commit 80c458a and the runs named with them.
 
 ### Release 1.7: `hclk` stops across `rst_n`
 
