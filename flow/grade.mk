@@ -24,7 +24,7 @@ REPAIR_HOLD_MARGIN ?= 14
 # (run 63), and +44.3 ps where it read +26.3 ps (run 87), so the margin
 # keeps both positive.
 REPAIR_RECOVER_MARGIN ?= 15
-REPAIR_HOOKS  := $(FLOW_CONFIGS) flow/route_repair.tcl
+REPAIR_HOOKS  := $(FLOW_CONFIGS) flow/route_repair.tcl flow/repair_common.tcl
 
 $(eval $(call stamp,route_repair,$(FLOW_SETTINGS) $(REPAIR_MARGIN) $(REPAIR_HOLD_MARGIN) $(REPAIR_RECOVER_MARGIN),$(ROUTE_DIR)/txps.odb $(ROUTE_DIR)/txps.sdc \
     $(CONSTRAINTS) $(REPAIR_HOOKS),$(ROUTE_DIR)/txps.def))
