@@ -2,7 +2,7 @@
 # grade.mk: timing repair after routing and final layout of the grade
 # =============================================================================
 
-.PHONY: route-repair final
+.PHONY: route-repair power-eco final
 
 # -----------------------------------------------------------------------------
 # Repair on the routed database
@@ -46,21 +46,56 @@ $(REPAIR_DIR)/txps.odb: $(STAMPS)/route_repair.sha
 	$(call drop_scratch,$(RESULTS))
 
 # -----------------------------------------------------------------------------
+# Power ECO (grade)
+# -----------------------------------------------------------------------------
+
+# On the grade's repaired layout the registers of size 4 take size 3, and
+# logic cells and registers take smaller or LVT cells where the paths
+# through them keep the recovery margin (flow/power_eco.tcl). The final
+# layout starts from there. The 1.0 GHz level's final layout starts from
+# its repair, as before.
+ifeq ($(GRADE),1200)
+POWER_ECO_DIR   := $(BUILD)/power_eco
+POWER_ECO_HOOKS := $(FLOW_CONFIGS) flow/power_eco.tcl flow/repair_common.tcl
+FINAL_FROM      := $(POWER_ECO_DIR)
+
+$(eval $(call stamp,power_eco,$(FLOW_SETTINGS) $(REPAIR_MARGIN) $(REPAIR_HOLD_MARGIN) $(REPAIR_RECOVER_MARGIN),$(REPAIR_DIR)/txps.odb $(REPAIR_DIR)/txps.sdc \
+    $(CONSTRAINTS) $(POWER_ECO_HOOKS),$(REPAIR_DIR)/txps.odb))
+
+power-eco: $(POWER_ECO_DIR)/txps.odb
+
+$(POWER_ECO_DIR)/txps.odb: $(STAMPS)/power_eco.sha
+	rm -rf $(POWER_ECO_DIR) && mkdir -p $(POWER_ECO_DIR)
+	rm -f $(RESULTS)/6_*
+	cp $(REPAIR_DIR)/txps.odb $(RESULTS)/power_start.odb
+	cp $(REPAIR_DIR)/txps.sdc $(RESULTS)/power_start.sdc
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/flow/power_eco.tcl RUN_LOG_NAME_STEM=power_eco \
+	    REPAIR_OUT=$(CURDIR)/$(POWER_ECO_DIR) REPAIR_SETUP_MARGIN=$(REPAIR_MARGIN) REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
+	    REPAIR_RECOVER_MARGIN=$(REPAIR_RECOVER_MARGIN) > $(POWER_ECO_DIR)/power_eco.log 2>&1 || { tail -20 $(POWER_ECO_DIR)/power_eco.log; exit 1; }
+	cp $(RESULTS)/5_route.odb $@
+	cp $(REPAIR_DIR)/txps.sdc $(POWER_ECO_DIR)/txps.sdc
+	grep -E 'FLW-09(8[02]|9[0-2])' $(POWER_ECO_DIR)/power_eco.log
+	$(call drop_scratch,$(RESULTS))
+else
+FINAL_FROM      := $(REPAIR_DIR)
+endif
+
+# -----------------------------------------------------------------------------
 # Final layout
 # -----------------------------------------------------------------------------
 
 # The final DEF, GDS, netlist, SPEF and chain list are those that the grade's
 # sign-off configuration and the own checks read.
-$(eval $(call stamp,final,$(FLOW_SETTINGS),$(REPAIR_DIR)/txps.odb $(REPAIR_DIR)/txps.sdc $(CONSTRAINTS) \
-    $(FINAL_HOOKS),$(REPAIR_DIR)/txps.odb))
+$(eval $(call stamp,final,$(FLOW_SETTINGS),$(FINAL_FROM)/txps.odb $(FINAL_FROM)/txps.sdc $(CONSTRAINTS) \
+    $(FINAL_HOOKS),$(FINAL_FROM)/txps.odb))
 
 final: $(FINAL_DIR)/txps.gds
 
 $(FINAL_DIR)/txps.gds: $(STAMPS)/final.sha
 	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
 	rm -f $(RESULTS)/6_*
-	cp $(REPAIR_DIR)/txps.odb $(RESULTS)/5_route.odb
-	cp $(REPAIR_DIR)/txps.sdc $(RESULTS)/5_route.sdc
+	cp $(FINAL_FROM)/txps.odb $(RESULTS)/5_route.odb
+	cp $(FINAL_FROM)/txps.sdc $(RESULTS)/5_route.sdc
 	$(FLOW) do-finish > $(FINAL_DIR)/flow.log 2>&1 || { tail -20 $(FINAL_DIR)/flow.log; exit 1; }
 	$(FLOW) do-gds > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	for kind in odb def v spef sdc; do cp $(RESULTS)/6_final.$$kind $(FINAL_DIR)/txps.$$kind; done

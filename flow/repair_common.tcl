@@ -2,9 +2,9 @@
 # repair_common.tcl: extraction, slack and rerouting of changed cells
 # =============================================================================
 
-# The procedures of the repair after routing. Each reads the loaded design
-# and the flow's variables (RCX_RULES, CORNERS, REPAIR_OUT, FILL_CELLS,
-# REPAIR_HOLD_MARGIN, REPAIR_SETUP_MARGIN).
+# The procedures that the repair after routing and the grade's power ECO
+# share. Each reads the loaded design and the flow's variables (RCX_RULES,
+# CORNERS, REPAIR_OUT, FILL_CELLS, REPAIR_HOLD_MARGIN, REPAIR_SETUP_MARGIN).
 
 # -----------------------------------------------------------------------------
 # Extracted timing
