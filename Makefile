@@ -360,7 +360,7 @@ CI_TARGETS       := check-floorplan check-floorplan-bad equivalence early final 
                     check-abutment check-abutment-bad check-gating check-gating-bad check-release \
                     check-release-bad
 CI_GRADE_TARGETS := signoff-function check-floorplan early equivalence chain-periods chain-bad check-gating \
-                    check-gating-bad
+                    check-gating-bad check-power-listed-bad
 
 # CI takes the grade's function checks to the bench only, since its
 # coverage and mutants run on the same RTL as the 1.0 GHz level's, and its
@@ -442,10 +442,11 @@ signoff:
 # One level's sign-off on its final layout as it stands, then its own checks
 # with their bad cases: for both levels the LEF comparison with release
 # 1.2's abstract, the gating check and the power probe at bulk delay 64, the
-# power that a chip budgets for a copy.
+# power that a chip budgets for a copy, which for the grade may not exceed
+# the figure that the pending list gives.
 LEVEL_CHECKS := checks checks-bad views check-liberty check-handoff-sdc check-abutment sync-hold \
                 check-lef-identity check-lef-identity-bad check-gating check-gating-bad power-probe power-groups-bad \
-                $(if $(filter 1200,$(GRADE)),chain-periods,chain)
+                $(if $(filter 1200,$(GRADE)),check-power-listed check-power-listed-bad chain-periods,chain)
 
 signoff-release:
 	$(PIN) signoff run $(SIGNOFF_CONFIG) --release --out build/signoff/$(LEVEL) -j $(THREADS)

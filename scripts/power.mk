@@ -7,7 +7,7 @@ POWER_DELAYS  ?= 0 16 64
 POWER_CPUS    ?= 8-14
 POWER_THREADS ?= 4
 
-.PHONY: power-probe power-probes power-split power-groups-bad
+.PHONY: power-probe power-probes power-split power-groups-bad check-power-listed check-power-listed-bad
 
 # -----------------------------------------------------------------------------
 # Levels
@@ -114,4 +114,52 @@ ifneq ($(GRADE),1200)
 	  exit 1; \
 	fi; \
 	echo "power-groups-bad: eco.tsv refused, exit $$status: $$reason"
+endif
+
+# -----------------------------------------------------------------------------
+# The grade's figure at bulk delay 64
+# -----------------------------------------------------------------------------
+
+# The aim is 10% below release 1.3's 87.73 mW by the probe. While it is
+# missed the pending list gives what the grade draws, and the probe may
+# read no more than that row lists, nor the row list more than release
+# 1.4's 79.24 mW, the most on record while the aim was missed. Once it is
+# met, as in release 1.8, the bar is the release's figure, which may not
+# lie above the aim (run record 24).
+ifeq ($(GRADE),1200)
+POWER_AIM_MW    := 78.96
+POWER_RECORD_MW := 79.24
+POWER_LISTED_MW := 78.94
+
+# $(call POWER_LISTED,REPORT,PENDING LIST)
+POWER_LISTED = python3 scripts/check_power_listed.py $(1) --pending $(2) --row power_budget_delay64 \
+               --listed $(POWER_LISTED_MW) --aim $(POWER_AIM_MW) --record $(POWER_RECORD_MW)
+
+check-power-listed:
+	$(call POWER_LISTED,$(POWER_OUT)/delay_64/report.json,signoff/pending)
+
+# Each case is a report of the probe's form, against the pending list or a
+# list of its own: release 1.7's figure (80.138 mW) must fail, and so must
+# 0.01 mW above the release's figure, and a figure below the bar with a
+# row above the record; a report without the figure and a row without one
+# must stop the check. None needs a layout, so CI runs them too.
+POWER_LISTED_BAD = $(BUILD)/power_listed_bad
+power_report = python3 -c 'import json, sys; json.dump({"figures": {} if sys.argv[2] == "none" else \
+                 {"power_mw": float(sys.argv[2])}}, open(sys.argv[1], "w"))' $(1) $(2)
+
+check-power-listed-bad:
+	@mkdir -p $(POWER_LISTED_BAD)
+	$(call power_report,$(POWER_LISTED_BAD)/release_1_7.json,80.138)
+	$(call expect_failure,$(call POWER_LISTED,$(POWER_LISTED_BAD)/release_1_7.json,signoff/pending))
+	$(call power_report,$(POWER_LISTED_BAD)/above.json,$$(python3 -c 'print($(POWER_LISTED_MW) + 0.01)'))
+	$(call expect_failure,$(call POWER_LISTED,$(POWER_LISTED_BAD)/above.json,signoff/pending))
+	$(call power_report,$(POWER_LISTED_BAD)/below.json,78.000)
+	echo 'power_budget_delay64  79.30 mW at TT at bulk delay 64' > $(POWER_LISTED_BAD)/pending_raised
+	$(call expect_failure,$(call POWER_LISTED,$(POWER_LISTED_BAD)/below.json,$(POWER_LISTED_BAD)/pending_raised))
+	$(call power_report,$(POWER_LISTED_BAD)/none.json,none)
+	status=0; $(call POWER_LISTED,$(POWER_LISTED_BAD)/none.json,signoff/pending) || status=$$?; \
+	test $$status -eq 2 || { echo "$@: a report without power_mw ended with exit $$status, expected 2"; exit 1; }
+	echo 'power_budget_delay64  no figure given' > $(POWER_LISTED_BAD)/pending_none
+	status=0; $(call POWER_LISTED,$(POWER_LISTED_BAD)/below.json,$(POWER_LISTED_BAD)/pending_none) || status=$$?; \
+	test $$status -eq 2 || { echo "$@: a row without a figure ended with exit $$status, expected 2"; exit 1; }
 endif
