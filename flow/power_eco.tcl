@@ -14,8 +14,12 @@
 #
 # Logic cells and registers then take the LVT cell of their size and
 # smaller sizes wherever the paths through them keep the recovery margin of
-# route repair, in two passes. Hold is repaired after each step as after
-# routing, and the changed cells are placed and routed again.
+# route repair, in two passes. A static control's buffers keep a slack that
+# is no timing margin, and a smaller one may leave its pins' slew past the
+# limit (the scan enable of 64 registers read 0.84 ns at SS, run 142), so
+# the slew, load and fanout limits are repaired after each pass. Hold is
+# repaired after each step as after routing, and the changed cells are
+# placed and routed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 
@@ -192,6 +196,7 @@ for {set pass 1} {$pass <= 2} {incr pass} {
     remove_fillers
     global_route -start_incremental
     set changed [downsize_for_power $::env(REPAIR_RECOVER_MARGIN)]
+    repair_design
     worst_slacks "downsized_$pass"
     repair_timing -hold -hold_margin $::env(REPAIR_HOLD_MARGIN) -setup_margin $::env(REPAIR_RECOVER_MARGIN)
     place_and_route_changes $downsize_start {} smaller_$pass
