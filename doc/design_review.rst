@@ -377,11 +377,11 @@ test or run that covers them.
 |     |          | about 50 ps at SS.                 |                                |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
 | P2  | medium   | Sign-off measures power and drop   | The power probe at delay 64 on | The power and drop probes at    |
-|     |          | with both bulk-delay files         | the final netlist and          | delay 64 in run record 20       |
-|     |          | stopped, because the workload runs | parasitics, with the drop      |                                 |
-|     |          | at delay 0. A chip that budgets    | probed at that power. The      |                                 |
-|     |          | the signed-off figure understates  | README gives that figure as    |                                 |
-|     |          | a column of 16 copies by up to     | the power to budget.           |                                 |
+|     |          | with both bulk-delay files         | the final netlist and          | delay 64 in run records 20 and  |
+|     |          | stopped, because the workload runs | parasitics, with the drop      | 24; ``make GRADE=1200           |
+|     |          | at delay 0. A chip that budgets    | probed at that power. The      | check-power-listed`` and its    |
+|     |          | the signed-off figure understates  | README gives that figure as    | bad case, which hold the probe  |
+|     |          | a column of 16 copies by up to     | the power to budget.           | to the figure listed            |
 |     |          | about 207 mW.                      |                                |                                 |
 +-----+----------+------------------------------------+--------------------------------+---------------------------------+
 | P3  | medium   | A gating check at delay 0 cannot   | The gating check also reads    | ``make GRADE=1200               |

@@ -935,3 +935,46 @@ between the drop of a stale request and the rise of reset seen, against
 skew between the two synchronizers, and the ready term restates what the
 order of the exchange already ensures. A mutant that drops any one of
 them, or both request terms, passes the bench (run record 23, section 3).
+
+16 Release 1.8 of the 1.2 GHz grade
+===================================
+
+16.1 What changed
+-----------------
+
+Release 1.8 of ``txps_1200`` is release 1.7's layout with a power ECO on
+its repaired database (specification, section 9.8). The registers of size
+4 take size 3, and logic cells and registers take smaller or LVT cells
+where the paths through them keep the flow's recovery margin. The grade's
+power to budget per copy at delay 64 falls to the figure of the README,
+inside the aim of 10% below release 1.3. The 1.0 GHz level stays at
+release 1.7.
+
+16.2 What a column keeps
+------------------------
+
+Function at the pins, the register map, the RTL, the pins, pin order,
+outline, abstract (compared with release 1.2's hashed abstract), M9 grid,
+sync bus and its budgets, the swap window, the latency and the throughput
+are those of release 1.7. The clock tree keeps release 1.7's buffers; some
+registers at its leaves changed size, and their leaf nets were routed
+again. The scan chains keep release 1.7's order and lengths.
+
+16.3 What it must take anew
+---------------------------
+
+=============================  ==============================================================
+Item                           Release 1.8
+=============================  ==============================================================
+Liberty views at SS, TT, FF    new arcs (README, the grade's own checks)
+GDS, netlist, SPEF             the layout of run 141
+Power to budget per copy       the delay-64 figure of the README
+=============================  ==============================================================
+
+16.4 Not yet checked
+--------------------
+
+The items of sections 10, 12.4, 13.4 and 15.4 apply to release 1.8 too.
+The ECO sizes each cell by its setup slack at SS on extracted wires, not
+by a power figure: the probe at delay 64 judges the result as a whole, and
+it lies 0.02 mW inside the aim.

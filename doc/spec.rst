@@ -947,6 +947,17 @@ margin at FF. The root aims at 330 ps on placement estimates, and in
 release 1.7 the sinks lie 15.3 ps before to 14.6 ps after a mean of 318.2
 ps, so none of the late-branch passes was needed (run record 23).
 
+From release 1.8 a power ECO follows route repair on the grade's extracted
+layout. Repair takes registers of size 4 for their shorter clock to output
+delay, and their clock pins draw about 1.6 times the power of sizes 1 to 3
+in every cycle. They take size 3, with size 4 kept out, and setup is
+repaired after them. Then, in two passes, each logic cell and scan
+register takes the LVT cell of its size and each smaller size while the
+worst path through it keeps the flow's recovery margin of 15 ps at SS.
+XOR2 and XNOR2 gates and the cells that mostly drive them, synchronizers,
+the clock network, spares and the port buffers keep their cells. Hold is
+repaired after each step (run record 24).
+
 The saving depends on the bulk delay. The workload of the sign-off runs at
 delay 0, where both files are stopped, so the signed-off power figure is
 the best case. A chip must budget each copy at delay 64, with both files in
@@ -954,7 +965,9 @@ use, and the figure at delays 1 to 31 lies between the two. The delay-64
 figure is measured by the power probe (``make GRADE=1200 power-probe
 POWER_DELAY=64``), which runs a probe bench of its own on the final netlist
 and parasitics and probes the static drop at that power. The figures are in
-the README's power table and in run record 20.
+the README's power table and in run records 20 and 24. The grade's own
+check ``check-power-listed`` fails when the probe reads more than the
+figure listed for the grade.
 
 A gate stuck open changes no pin, so the testbench cannot see it. The
 gating check (``make GRADE=1200 check-gating``) binds a monitor into the
