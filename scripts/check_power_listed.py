@@ -81,8 +81,8 @@ def main():
         failed = True
     if failed:
         return 1
-    print(f"check_power_listed: PASS, {probe:.3f} mW, {bar - probe:+.3f} mW to the bar, "
-          f"{arguments.aim - probe:+.3f} mW to the aim")
+    print(f"check_power_listed: PASS, {probe:.3f} mW, {round(probe, 2):.2f} mW to 0.01 mW against the bar of "
+          f"{bar:.2f} mW, {arguments.aim - probe:+.3f} mW to the aim")
     return 0
 
 

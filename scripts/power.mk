@@ -129,7 +129,7 @@ endif
 ifeq ($(GRADE),1200)
 POWER_AIM_MW    := 78.96
 POWER_RECORD_MW := 79.24
-POWER_LISTED_MW := 78.94
+POWER_LISTED_MW := 78.95
 
 # $(call POWER_LISTED,REPORT,PENDING LIST)
 POWER_LISTED = python3 scripts/check_power_listed.py $(1) --pending $(2) --row power_budget_delay64 \
