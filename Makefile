@@ -400,8 +400,8 @@ ci-grade:
 # Both levels: the final layouts are built side by side, each on cores of
 # its own at the thread count and on the cores that made its figures, and
 # beside them release 1.2's abstract from its own commit, the reference of
-# both levels' LEF. Each level's layout is then compared with release
-# 1.7's byte for byte. The sign-off runs under the release bars follow, side
+# both levels' LEF. Each level's layout is then compared with its release's
+# byte for byte. The sign-off runs under the release bars follow, side
 # by side too, each on seven cores of its own (one run took 7.2 GB at most).
 # Each level's own checks, views and their checks then run one level after
 # the other, since the bench targets share a build folder.
@@ -443,7 +443,7 @@ signoff:
 # with their bad cases: for both levels the LEF comparison with release
 # 1.2's abstract, the gating check and the power probe at bulk delay 64, the
 # power that a chip budgets for a copy, which for the grade may not exceed
-# the figure that the pending list gives.
+# the figure listed for it.
 LEVEL_CHECKS := checks checks-bad views check-liberty check-handoff-sdc check-abutment sync-hold \
                 check-lef-identity check-lef-identity-bad check-gating check-gating-bad power-probe power-groups-bad \
                 $(if $(filter 1200,$(GRADE)),check-power-listed check-power-listed-bad chain-periods,chain)
@@ -457,9 +457,10 @@ level-checks:
 signoff-level: signoff-release
 	$(MAKE) --no-print-directory level-checks
 
-# Each level's final layout must stay that of release 1.7, byte for byte.
-# The bad case is the list with one hash changed.
-RELEASE_HASHES := release/$(LEVEL)_1_7.sha256
+# Each level's final layout must stay that of its release, byte for byte:
+# 1.7 at 1.0 GHz, 1.8 for the grade. The bad case is the list with one hash
+# changed.
+RELEASE_HASHES := release/$(LEVEL)_$(if $(filter 1200,$(GRADE)),1_8,1_7).sha256
 
 check-release:
 	$(call grade_hashes_match,$(RELEASE_HASHES))

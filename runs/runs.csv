@@ -136,7 +136,17 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 130,23_release_1_7.rst,signoff,32,52447,func,95.1,0.0,-,-,14.9,-,0,-,46.38,make record on run 127 (txps): SIGNOFF PASS (28 passed); 53.91 mW; drop 0.83 / 0.44 %; figures written to runs/signoff.csv
 131,23_release_1_7.rst,signoff,32,52547,func,39.4,0.0,-,-,14.4,-,0,-,46.48,make GRADE=1200 record on run 129: SIGNOFF PASS (28 passed); 66.95 mW; drop 0.56 / 0.47 %; figures written to runs/signoff.csv
 132,23_release_1_7.rst,final,32,52447,func,88.3,0.0,811.5,0.0,15.1,-,0,-,46.38,make final of txps on 2d485e6 from the floorplan: DEF netlist SPEF equal to run 127
-133,23_release_1_7.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,level checks of both levels with bad cases, views, gating, chain; probes txps 53.88 / 59.24 / 64.83 mW and txps_1200 66.96 / 73.40 / 80.14 mW at delays 0 / 16 / 64
+133,23_release_1_7.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,"level checks of both levels with bad cases, views, gating, chain; probes txps 53.88 / 59.24 / 64.83 mW and txps_1200 66.96 / 73.40 / 80.14 mW at delays 0 / 16 / 64"
 134,23_release_1_7.rst,signoff,32,52447,func,95.1,0.0,-,-,14.9,-,0,-,46.38,make signoff in a clean clone of 80c458a (62 min): both finals equal to release 1.7's hashes; --release SIGNOFF PASS for txps (29 passed; record 19 of 19); every level check and bad case; probe 64.825 mW at delay 64
 134,23_release_1_7.rst,signoff,32,52547,func,39.4,0.0,-,-,14.4,-,0,-,46.48,the same run for txps_1200: --release SIGNOFF PASS (29 passed; record 19 of 19); every level check and bad case; chain at 1000 and 833 ps; probe 80.138 mW at delay 64
 135,23_release_1_7.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 80c458a with an empty HOME: 19 of 19 in 6.0 min; build folder 2.7 GB; 1.0 GHz final DEF netlist SPEF equal to release/txps_1_7.sha256
+136,24_grade_power.rst,final,32,52547,func,20.3,0.0,772.6,0.0,14.6,-,0,-,46.48,grade: route repair's procedures moved to flow/repair_common.tcl (repaired database and the 1.0 GHz final equal to release 1.7's); power ECO swaps 427 registers of size 4 to size 3; probe 79.659 mW at delay 64
+137,24_grade_power.rst,final,32,52547,func,-,-,-,-,-,-,-,-,46.48,grade: the layout tool's power recovery at margins of 5 to 20 ps by the timer and in the ECO stage: 0 to 1174 cells by the timer alone and none in the stage (its steps taken back)
+138,24_grade_power.rst,final,32,52547,func,12.3,0.0,772.5,0.0,14.6,-,0,-,46.48,grade ECO: logic cells take LVT and smaller sizes down to 15 ps of setup slack at SS (4983 cells); probe 79.118 mW at delay 64
+139,24_grade_power.rst,final,32,52547,func,13.5,0.0,772.3,0.0,14.6,-,0,-,46.48,grade ECO: drivers of mostly XOR2/XNOR2 inputs keep their cells and hold buffers take part (4809 cells); probe 79.087 mW
+140,24_grade_power.rst,final,32,52547,func,13.2,0.0,772.4,0.0,14.6,-,0,-,46.48,grade ECO: scan registers take part with the paths to their data pins (5075 cells); probe 78.968 mW
+141,24_grade_power.rst,final,32,52547,func,11.5,0.0,772.5,0.0,14.6,-,0,-,46.48,grade ECO: a second sizing pass on extracted wires (701 cells); probe 78.940 mW; the grade's build folder built the same DEF netlist SPEF
+142,24_grade_power.rst,signoff,32,52547,func,17.1,0.0,-,-,14.3,-,0,-,46.48,make GRADE=1200 record on run 141: SIGNOFF FAIL (27 passed; electrical: 195 pins over the 0.32 ns slew limit at SS; scan enable of 64 hclk registers at 0.84 ns); level checks on run 141 pass
+143,24_grade_power.rst,final,32,52547,func,7.8,0.0,772.4,0.0,14.6,-,0,-,46.48,grade ECO: repair_design after each sizing pass (22 cells resized and 2 buffers); --only slack electrical pass (setup +16.5 ps SS; hold +14.2 ps FF); probe 78.952 mW
+144,24_grade_power.rst,signoff,32,52547,func,16.5,0.0,-,-,14.2,-,0,-,46.48,make GRADE=1200 final on 2b6366c in the grade's build folder (equal to run 143) and make GRADE=1200 record: SIGNOFF PASS (28 passed); 65.76 mW; drop 0.54 / 0.47 %; figures written to runs/signoff.csv
+145,24_grade_power.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,level checks of txps_1200 with bad cases; views; gating; chain at 1000 and 833 ps; check-power-listed (78.952 mW against 78.95); probes 65.77 / 72.22 / 78.95 mW at delays 0 / 16 / 64

@@ -20,16 +20,16 @@ txps_1200,bench_latency_cycles,7
 txps_1200,bench_stream_start_ns,1280
 txps_1200,bench_symbols_per_cycle,8
 txps_1200,bench_workload_end_ns,4888
-txps_1200,cell_area_um2,9615.57
+txps_1200,cell_area_um2,9561.77
 txps_1200,core_area_um2,22166.8
 txps_1200,die_area_um2,24989.5
 txps_1200,excepted_endpoints,352
 txps_1200,exceptions,14
-txps_1200,hold_slack_ns,0.014361
+txps_1200,hold_slack_ns,0.014235
 txps_1200,max_delays_ns,10.833
 txps_1200,period_ns,0.833
-txps_1200,power_mw,66.9532
-txps_1200,setup_slack_ns,0.0394
+txps_1200,power_mw,65.7648
+txps_1200,setup_slack_ns,0.016478
 txps_1200,synth_cells,52547
 txps_1200,timed_endpoints,29588
-txps_1200,wire_length_um,528587
+txps_1200,wire_length_um,531283
