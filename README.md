@@ -21,19 +21,23 @@ edges, as in every release since 1.0.
 
 The macro comes in two levels, built from the one RTL in `rtl/`. `txps`
 runs the sample clock at 1.0 GHz and `txps_1200` at 1.2 GHz (0.833 ns) for
-9.6 GBd subcarriers (specification, section 9). Both are at **release
-1.7**, in which `hclk` may stop at any point while no transfer is in
-flight, also after an `rst_n` pulse before the clk side is ready again,
-and a transfer sampled while the clk domain is in reset never acts
-(interface definition, sections 2.2, 8.2 and 9.1; specification, section
-8.1; integration notes, section 15). Both levels have the function, the
-latency, throughput, pins, pin order, outline, M9 grid and abstract of
-release 1.2 apart from those points, so a column planned with release 1.2
-takes either. A column holds copies of one level only.
+9.6 GBd subcarriers (specification, section 9). `txps` is at **release
+1.7** and `txps_1200` at **release 1.8**, which is the grade's release 1.7
+with a power ECO on its layout. In both, `hclk` may stop at any point
+while no transfer is in flight, also after an `rst_n` pulse before the clk
+side is ready again, and a transfer sampled while the clk domain is in
+reset never acts (interface definition, sections 2.2, 8.2 and 9.1;
+specification, section 8.1; integration notes, sections 15 and 16). Both
+levels have the function, the latency, throughput, pins, pin order,
+outline, M9 grid and abstract of release 1.2 apart from those points, so a
+column planned with release 1.2 takes either. A column holds copies of one
+level only.
 
 Both levels are signed off: the sign-off command gives **SIGNOFF PASS** at
-each under the release bars (run 134), and every own check passes. One project target stands open in
-`signoff/pending`: the grade's power aim at delay 64.
+each in its recorded whole sign-off (runs 130 and 144), and every own
+check passes. No project target stands open: the grade's power to budget
+per copy at delay 64 is 78.95 mW, inside its aim of 78.96 mW, and
+`signoff/pending` is empty.
 
 | Release | Level | Commit | Sign-off run | Record | Rebuilt by |
 |---|---|---|---|---|---|
@@ -45,7 +49,8 @@ each under the release bars (run 134), and every own check passes. One project t
 | 1.5 | `txps` | a535e0f | run 109 (release), run 105 (record) | `runs/21_release_1_5.rst` | `make final` in a checkout of a3a9246, `make check-release-1-5` there |
 | 1.6 | both | 93524cf | runs 120 and 125 (release), 118 and 119 (record) | `runs/22_release_1_6.rst` | `make final` and `make GRADE=1200 final` in a checkout of df1ae53, `make check-release` there for each level |
 | 1.7 | `txps` | 6404f46 | run 134 (release), run 130 (record) | `runs/23_release_1_7.rst` | `make final` (`build/txps/final`), `make check-release` |
-| 1.7 | `txps_1200` | 6404f46 | run 134 (release), run 131 (record) | `runs/23_release_1_7.rst` | `make GRADE=1200 final` (`build/txps_1200/final`), `make GRADE=1200 check-release` |
+| 1.7 | `txps_1200` | 6404f46 | run 134 (release), run 131 (record) | `runs/23_release_1_7.rst` | `make GRADE=1200 final` in a checkout of ac2ba01, `make GRADE=1200 check-release` there |
+| 1.8 | `txps_1200` | 0043df8 | run 144 (record); release run to follow | `runs/24_grade_power.rst` | `make GRADE=1200 final` (`build/txps_1200/final`), `make GRADE=1200 check-release` |
 
 Releases 1.0 to 1.2 were built as a chain (release 1.0 from its own RTL,
 release 1.1 as a functional ECO, release 1.2 as a metal-only fix), and
@@ -54,147 +59,155 @@ commit 88e6797, whose README describes it. Release 1.2's abstract, written
 once from that commit (`make reference-abstract`), is the reference of both
 levels' LEF, and its SHA-256 is committed in `release/txps_1_2.lef.sha256`.
 Releases 1.4 and 1.5 are built from the RTL before the crossing's first
-mend, whose last commit is a3a9246, and release 1.6 from the RTL before
-its second, whose last commit is df1ae53. Their final DEF, netlist and
-SPEF are held by the hashes in `release/txps_1200_1_4.sha256`,
-`release/txps_1_5.sha256`, `release/txps_1_6.sha256` and
-`release/txps_1200_1_6.sha256`, which those commits' `make
+mend, whose last commit is a3a9246, release 1.6 from the RTL before its
+second, whose last commit is df1ae53, and the grade's release 1.7 from
+the flow before its power ECO, whose last commit with release 1.7's
+documents is ac2ba01. Their final DEF, netlist and SPEF are held by the
+hashes in `release/txps_1200_1_4.sha256`, `release/txps_1_5.sha256`,
+`release/txps_1_6.sha256`, `release/txps_1200_1_6.sha256` and
+`release/txps_1200_1_7.sha256`, which those commits' `make
 check-grade-release`, `make check-release-1-5` and `make check-release`
-compare (runs 107, 109, 120 and 125).
+compare (runs 107, 109, 120, 125 and 134).
 
 `make signoff` builds both levels' final layouts and release 1.2's
 abstract side by side, compares each level's final DEF, netlist and SPEF
-with release 1.7's hashes (`release/txps_1_7.sha256`,
-`release/txps_1200_1_7.sha256`), signs both levels off under the release
+with its release's hashes (`release/txps_1_7.sha256`,
+`release/txps_1200_1_8.sha256`), signs both levels off under the release
 bars (`--release`) side by side, and then runs each level's own checks
 with their failing cases, views and their checks, the LEF comparison with
-release 1.2's abstract, the gating check and the power probe at delay 64.
+release 1.2's abstract, the gating check and the power probe at delay 64,
+and for the grade the check of that probe against its listed figure.
 Only a SIGNOFF PASS of the sign-off command (`signoff`, a tool that the
 project needs) is signed off.
 
 The figures below come from the layouts of run 127 (`txps`, built by
 `make final` from commit ce454c0 and again, byte for byte, from 2d485e6 in
-run 132) and run 129 (`txps_1200`, from 2d485e6), their recorded whole
-sign-offs, runs 130 and 131 (`make record`), and the own checks and power
-probes of run 133 on the same layouts. The release run 134 (`make
-signoff` in a clean checkout of 80c458a, which adds this README's first
-form to 6404f46, 62 minutes) rebuilt both final layouts equal to release
-1.7's hashes, signed both levels off under the release bars with
-**SIGNOFF PASS**, 29 checks passed each (the figures compared with
-`runs/signoff.csv`, record 19 of 19), and passed every own check of both
-levels with its failing cases, with the figures of run 133. CI on 80c458a
-(run 135) passed 19 of 19 targets in 6.0 minutes. The figures of this
-README are from commit 80c458a and the runs named with them.
+run 132) and run 143 (`txps_1200`, built by `make GRADE=1200 final` from
+2b6366c and again, byte for byte, in its own build folder in run 144),
+their recorded whole sign-offs, runs 130 and 144 (`make record`), and the
+own checks and power probes of runs 133 and 145 on the same layouts.
+The release run of both levels under the release bars from a clean
+checkout of this README's commit (`make signoff`) and CI on it are to
+follow in run record 24. The figures of this README are from commit
+0043df8 and the runs named with them.
 
-### Release 1.7: `hclk` stops across `rst_n`
+### Release 1.7 of `txps` and release 1.8 of `txps_1200`
 
-If `hclk` stopped after an `rst_n` pulse before the clk side was ready
-again, and a second pulse fell within the stop, release 1.6 could execute
-a write sampled at the restart that it had ended with ERROR (run record 22,
-section 7). The slave's reset-seen level still held the first pulse's
-value, and the clk side became ready on it. In release 1.7 the clk side
-raises a reset query after each `rst_n`, and reset seen answers only that
-query: it clears while the slave sees the query low, and sets, while the
-query is high, once the slave sees ready low with no request up
-(specification, section 8.1). The settle count of release 1.6 is gone. The
-bench's `stop_before_ready` part (144 rounds at each period) now runs in
-`reset_clk` and passes; on the RTL of release 1.6 it fails 6 rounds at
-either period (run record 23, section 3). The slave sees ready again at
-most 21 ns after `rst_n` rises, against the 12 `hclk` cycles (24 ns) of
-the interface definition, section 9.1.
+In both levels the clk side raises a reset query after each `rst_n`, and
+the slave's reset-seen level answers only that query: it clears while the
+slave sees the query low, and sets, while the query is high, once the
+slave sees ready low with no request up. Ready rises only on a reset seen
+that answers the query, with the request low (specification, section
+8.1). So `hclk` may stop at any point while no transfer is in flight, and
+a transfer sampled while the clk domain is in reset ends with ERROR and
+never acts. The slave sees ready again at most 21 ns after `rst_n` rises,
+against the 12 `hclk` cycles (24 ns) of the interface definition, section
+9.1. The bench's `reset_clk` test checks this, with the part
+`stop_before_ready` (144 rounds at each period).
 
-The new flops moved both layouts. The grade's clock tree routed later
-than before against its placement estimates, and 1,082 of its sinks lay
-past 350 ps, so its root now aims at 330 ps with three root buffers
-instead of four. Route repair also repairs hold once more on the
-extracted layout where it lies below its margin, which the grade needed
-at the memory write data (run record 23, section 4).
+Both levels' layouts come from the one flow in `flow/`. The grade's clock
+tree root aims at 330 ps with three root buffers, the 1.0 GHz level's at
+340 ps, and route repair ends with a hold pass on the extracted layout
+wherever hold lies below its margin at FF. The grade's final layout then
+starts from a power ECO on its repaired layout (`flow/power_eco.tcl`,
+specification, section 9.8): its 427 registers of size 4 take size 3,
+whose clock pin draws about 1/1.6 of the power in every cycle, and in two
+passes each logic cell and scan register takes the LVT cell of its size
+and smaller sizes while the paths through it keep 15 ps of setup slack at
+SS, with slew, load, fanout and hold repaired after each pass (run record
+24). The grade's picture below is the routed layout of release 1.8 (run
+143, `make GRADE=1200 figure-grade`).
+
+![Routed layout of the 1.2 GHz grade](doc/figures/txps_1200_final.png)
 
 Both levels' whole sign-offs ended in **SIGNOFF PASS** with 28 checks
-passed (runs 130 and 131, `make record`, which wrote their figures to
+passed (runs 130 and 144, `make record`, which wrote their figures to
 `runs/signoff.csv`; excerpts in `runs/signoff_excerpt.txt` and
 `runs/signoff_excerpt_1200.txt`).
 
 | Target | Specification or plan | `txps` (1.0 GHz) | `txps_1200` (1.2 GHz) | State |
 |---|---|---|---|---|
-| Throughput, latency | 8 symbols per cycle, at most 11 cycles | 8 and 7 (bench at 1.0 ns, run 130) | 8 and 7 (bench at 0.833 ns, run 131) | met |
-| Transfer during a reset of one domain | ERROR and no effect from edge e+2 until ready again, `hclk` may stop (interface definition, sections 2.2, 8.2 and 9.1) | met in every part of `reset_clk`, `stop_before_ready` included (runs 127 and 130) | the same at 0.833 ns (runs 127 and 131) | met |
-| Sample clock at SS with 5% OCV | 1.0 GHz, 1.2 GHz | setup +95.1 ps (func), +5,123 ps (shift) | setup +39.4 ps (func), +5,296 ps (shift) | met |
-| Fabric clock at SS | 500 MHz | met (run 130) | met (run 131) | met |
-| Hold at FF, func and shift | at least +10 ps | +14.9 ps | +14.4 ps | met |
-| Insertion delay at SS | every `clk` sink within 300 to 350 ps, the six memory clock pins included | 321.4 to 346.9 ps, mean 334.5 ps; memory pins 324.4 to 336.9 ps | 302.9 to 332.8 ps, mean 318.2 ps; memory pins 302.9 to 332.8 ps | met |
-| Clock skew at SS | at most 80 ps | 25.5 ps (own check) | 29.9 ps (own check) | met |
-| Port registers against the mean arrival | ASAP7 limit in sign-off | 13.5 ps (limit 50) | 11.4 ps (limit 41.65) | met |
-| SLVT share | limit 25% (plan 2% and 12%) | 321 of 60,619 logic cells, 0.53% | 5,552 of 61,966, 8.96% | met |
-| Power on the sign-off's workload, delay 0, TT | `txps`: at most 57.0 mW (20% below release 1.2); grade: near 65 mW (plan) | 53.91 mW, 24.3% below | 66.95 mW | met / -- |
-| Power to budget per copy, delay 64, TT | `txps`: at most 65.74 mW; grade: at most 78.96 mW (10% below release 1.3) | 64.83 mW, 9.3% below release 1.2 (probe, run 133) | 80.14 mW, 8.7% below release 1.3 (probe, run 133) | met / **missed**, pending |
-| Static drop, each rail | at most 3% | delay 0: 0.83% VDD, 0.44% VSS (run 130); delay 64: 1.44% VDD, 0.89% VSS (run 133) | delay 0: 0.56% VDD, 0.47% VSS (run 131); delay 64: 1.72% VDD, 1.07% VSS (run 133) | met |
-| Starting utilization | 46% | 46.38% at the floorplan, 50.44% final | 46.48% at the floorplan, 51.01% final | met |
+| Throughput, latency | 8 symbols per cycle, at most 11 cycles | 8 and 7 (bench at 1.0 ns, run 130) | 8 and 7 (bench at 0.833 ns, run 144) | met |
+| Transfer during a reset of one domain | ERROR and no effect from edge e+2 until ready again, `hclk` may stop (interface definition, sections 2.2, 8.2 and 9.1) | met in every part of `reset_clk`, `stop_before_ready` included (runs 127 and 130) | the same at 0.833 ns (run 144) | met |
+| Sample clock at SS with 5% OCV | 1.0 GHz, 1.2 GHz | setup +95.1 ps (func), +5,123 ps (shift) | setup +16.5 ps (func), +5,191 ps (shift) | met |
+| Fabric clock at SS | 500 MHz | met (run 130) | met (run 144) | met |
+| Hold at FF, func and shift | at least +10 ps | +14.9 ps | +14.2 ps | met |
+| Insertion delay at SS | every `clk` sink within 300 to 350 ps, the six memory clock pins included | 321.4 to 346.9 ps, mean 334.5 ps; memory pins 324.4 to 336.9 ps | 301.0 to 333.7 ps, mean 318.5 ps; memory pins 301.0 to 333.7 ps | met |
+| Clock skew at SS | at most 80 ps | 25.5 ps (own check) | 32.7 ps (own check) | met |
+| Port registers against the mean arrival | ASAP7 limit in sign-off | 13.5 ps (limit 50) | 10.9 ps (limit 41.65) | met |
+| SLVT share | limit 25% (plan 2% and 12%) | 321 of 60,619 logic cells, 0.53% | 2,168 of 62,791, 3.45% | met |
+| Power on the sign-off's workload, delay 0, TT | `txps`: at most 57.0 mW (20% below release 1.2); grade: near 65 mW (plan) | 53.91 mW, 24.3% below | 65.76 mW | met / -- |
+| Power to budget per copy, delay 64, TT | `txps`: at most 65.74 mW; grade: at most 78.96 mW (10% below release 1.3) | 64.83 mW, 9.3% below release 1.2 (probe, run 133) | 78.95 mW, 10.0% below release 1.3 (probe, run 145) | met |
+| Static drop, each rail | at most 3% | delay 0: 0.83% VDD, 0.44% VSS (run 130); delay 64: 1.44% VDD, 0.89% VSS (run 133) | delay 0: 0.54% VDD, 0.47% VSS (run 144); delay 64: 1.72% VDD, 1.07% VSS (run 145) | met |
+| Starting utilization | 46% | 46.38% at the floorplan, 50.44% final | 46.48% at the floorplan, 50.76% final | met |
 | Outline, pins, pin order, M9 straps | as release 1.2 | equal to the hashed release 1.2 abstract (`check-lef-identity`) | equal (`check-lef-identity`) | met |
 | Cell count | about 50,000 | 52,447 logic cells in synthesis, 7,051 registers | 52,547, 7,051 registers | met |
-| Liberty agreement at SS, TT and FF | 10 ps or 3% | worst +4.5 ps (SS), +3.0 ps (TT), +2.5 ps (FF) | worst +4.9 ps (SS), +3.3 ps (TT), +2.7 ps (FF) | met |
+| Liberty agreement at SS, TT and FF | 10 ps or 3% | worst +4.5 ps (SS), +3.0 ps (TT), +2.5 ps (FF) | worst +5.0 ps (SS), +3.3 ps (TT), +2.7 ps (FF) | met |
 | Hand-off views | GDS, LEF, netlist, SPEF, SDC per mode, Liberty x3 | all built: `make final views handoff-sdc` | all built: `make GRADE=1200 final views handoff-sdc` | met |
 
-The power at TT by group, in mW, is listed below for release 1.7 of both
-levels: the whole sign-offs of runs 130 and 131 and the probes at delays
-0, 16 and 64 of run 133 on the same layouts, split by `make power-split`.
-The macro powers of the limits stand in every column (9.0 mW at 1.0 GHz,
-10.8 mW at 1.2 GHz). Release 1.6's are in run record 22.
+The power at TT by group, in mW, is listed below for release 1.7 of
+`txps` (its whole sign-off, run 130, and the probes at delays 0, 16 and 64
+of run 133) and release 1.8 of `txps_1200` (run 144, and the probes of run
+145), each on the same layout, split by `make power-split`. The macro
+powers of the limits stand in every column (9.0 mW at 1.0 GHz, 10.8 mW at
+1.2 GHz). The grade's release 1.7 split is in run record 24, section 1.
 
 | Group | `txps` sign-off | delay 0 | delay 16 | delay 64 | `txps_1200` sign-off | delay 0 | delay 16 | delay 64 |
 |---|---:|---:|---:|---:|---:|---:|---:|---:|
 | bulk-delay files | 0.258 | 0.258 | 5.662 | 11.047 | 0.258 | 0.258 | 6.752 | 13.226 |
 | tap stores | 0.318 | 0.258 | 0.258 | 0.258 | 0.324 | 0.258 | 0.258 | 0.258 |
 | macro powers of the limits | 9.000 | 9.000 | 9.000 | 9.000 | 10.800 | 10.800 | 10.800 | 10.800 |
-| registers, lanes | 10.676 | 10.679 | 10.679 | 10.679 | 13.032 | 13.036 | 13.036 | 13.036 |
-| registers, window | 0.484 | 0.483 | 0.483 | 0.483 | 0.938 | 0.940 | 0.940 | 0.940 |
-| registers, output stage | 0.800 | 0.792 | 0.792 | 0.792 | 1.691 | 1.685 | 1.685 | 1.685 |
-| registers, other units | 0.266 | 0.240 | 0.188 | 0.249 | 0.314 | 0.283 | 0.221 | 0.294 |
-| data-path logic | 18.930 | 19.095 | 19.089 | 19.112 | 23.651 | 23.813 | 23.806 | 23.833 |
-| repair buffers | 6.921 | 6.891 | 6.891 | 6.891 | 8.435 | 8.453 | 8.453 | 8.453 |
-| clock buffers and gates | 5.071 | 5.065 | 5.076 | 5.135 | 5.916 | 5.910 | 5.936 | 5.996 |
-| hold buffers | 0.641 | 0.599 | 0.597 | 0.659 | 0.953 | 0.906 | 0.899 | 1.002 |
-| port buffers | 0.547 | 0.521 | 0.521 | 0.521 | 0.642 | 0.611 | 0.611 | 0.611 |
+| registers, lanes | 10.676 | 10.679 | 10.679 | 10.679 | 12.984 | 12.989 | 12.989 | 12.989 |
+| registers, window | 0.484 | 0.483 | 0.483 | 0.483 | 0.630 | 0.632 | 0.632 | 0.632 |
+| registers, output stage | 0.800 | 0.792 | 0.792 | 0.792 | 1.300 | 1.293 | 1.293 | 1.293 |
+| registers, other units | 0.266 | 0.240 | 0.188 | 0.249 | 0.311 | 0.280 | 0.219 | 0.293 |
+| data-path logic | 18.930 | 19.095 | 19.089 | 19.112 | 23.596 | 23.768 | 23.761 | 23.788 |
+| repair buffers | 6.921 | 6.891 | 6.891 | 6.891 | 8.042 | 8.058 | 8.058 | 8.058 |
+| clock buffers and gates | 5.071 | 5.065 | 5.076 | 5.135 | 5.885 | 5.879 | 5.905 | 5.965 |
+| hold buffers | 0.641 | 0.599 | 0.597 | 0.659 | 0.973 | 0.926 | 0.917 | 1.017 |
+| port buffers | 0.547 | 0.521 | 0.521 | 0.521 | 0.661 | 0.632 | 0.632 | 0.632 |
 | tie, spare, fill, tap, decap | 0.001 | 0.001 | 0.001 | 0.001 | 0.001 | 0.001 | 0.001 | 0.001 |
-| Total | 53.912 | 53.880 | 59.235 | 64.825 | 66.953 | 66.955 | 73.401 | 80.138 |
+| Total | 53.912 | 53.880 | 59.235 | 64.825 | 65.765 | 65.774 | 72.217 | 78.952 |
 
 A chip must budget each copy at the delay-64 figure. At 1.0 GHz this is
 64.83 mW, 9.3% below release 1.2's 71.46 mW by the same probe, within the
-aim of 8%. The grade's is 80.14 mW, 8.7% below release 1.3's 87.73 mW and
-0.90 mW above release 1.4's 79.24 mW, so the aim of 10% (78.96 mW) is
-missed by 1.18 mW. Against release 1.6 at delay 64 (81.13 mW) the repair
-buffers fell by 1.55 mW to 8.45 mW and the clock tree by 0.26 mW, while
-the lanes' registers rose by 0.64 mW, the port buffers by 0.17 mW and the
-hold buffers by 0.09 mW on the new placement (run record 23, section 5).
+aim of 8%. The grade's is 78.95 mW (78.952), 10.0% below release 1.3's
+87.73 mW by the same probe, within the aim of 10% (78.957 mW), and 1.19
+mW below release 1.7's 80.14 mW: the window's and output stage's
+registers drew 0.70 mW less, the repair buffers 0.40 mW, the lanes'
+registers and the data-path logic 0.09 mW and the clock tree 0.03 mW less,
+and the hold and port buffers 0.04 mW more (run record 24). The grade's own
+check `check-power-listed` fails when the probe reads more than 78.95 mW.
 
 The own checks of both levels passed, and each failing case failed as it
-must (run 133):
+must (`txps`: run 133; `txps_1200`: run 145):
 
 | Own check | `txps` | `txps_1200` |
 |---|---|---|
-| Clock tree at SS | sinks 321.4 to 346.9 ps, mean 334.5 ps, skew 25.5 ps; memory pins 324.4 to 336.9 ps | sinks 302.9 to 332.8 ps, mean 318.2 ps, skew 29.9 ps; memory pins 302.9 to 332.8 ps; early port branch 321 sinks |
-| SLVT share, starting utilization | 0.53%, 46.38% | 8.96%, 46.48% |
+| Clock tree at SS | sinks 321.4 to 346.9 ps, mean 334.5 ps, skew 25.5 ps; memory pins 324.4 to 336.9 ps | sinks 301.0 to 333.7 ps, mean 318.5 ps, skew 32.7 ps; memory pins 301.0 to 333.7 ps; early port branch 321 sinks |
+| SLVT share, starting utilization | 0.53%, 46.38% | 3.45%, 46.48% |
 | Scan flush, four-state reset | 8 chains, none faulty; reset check passed | the same |
-| Spare cells | 480 in 32 clusters, farthest register 18.52 um (at most 20) | farthest register 18.57 um |
+| Spare cells | 480 in 32 clusters, farthest register 18.52 um (at most 20) | farthest register 18.56 um |
 | Liberty agreement, hand-off SDC | every arc within 10 ps; both modes' SDC time as written | the same |
-| Abutment, neighbour timing | copies abut; sync bus 268.4 and 180.2 ps of 470 ps | copies abut; sync bus 235.9 and 191.1 ps of 387 ps |
+| Abutment, neighbour timing | copies abut; sync bus 268.4 and 180.2 ps of 470 ps | copies abut; sync bus 279.3 and 180.0 ps of 387 ps |
 | LEF against release 1.2's abstract | outline, pins, pin order and straps the same | the same |
 | Gating, chained copies | memories clocked only when used; chain at 1.0 ns | the same; chain at 1.0 and 0.833 ns |
-| Final layout against release 1.7's hashes | DEF, netlist, SPEF equal | equal |
+| Power at delay 64 against its listed figure | -- | 78.952 mW against 78.95 mW, to 0.01 mW; the failing cases fail |
+| Final layout against its release's hashes | DEF, netlist, SPEF equal to release 1.7's | equal to release 1.8's |
 
-Open for release 1.7:
+Open for releases 1.7 and 1.8:
 
-- The grade's power aim at delay 64 (at most 78.96 mW, 10% below release
-  1.3's 87.73 mW) is missed: 80.14 mW by the probe of run 133, 1.18 mW
-  over. The files' clock energy, which delay 64 needs (13.2 mW), and the
-  repair buffers on the window's broadcast (8.5 mW) limit it, as in run
-  record 20, section 5. No run of this release aimed at it. The item
-  stands in `signoff/pending`, as it did for releases 1.4 and 1.6.
+- The grade's power ECO gave slack for power down to its recovery margin:
+  its setup at SS fell from +39.4 ps in release 1.7 to +16.5 ps, its
+  register to `sync_out` path from 235.9 to 279.3 ps of its 387 ps, and its
+  earliest sink, tap store 1's clock pin, from 302.9 to 301.0 ps, 1.0 ps
+  inside the window (run record 24). Its power at delay 64 meets the aim
+  by 0.005 mW (78.952 against 78.957 mW, 10% below 87.73 mW).
 - Three terms of the crossing have no effect in a simulation without
   delays, and a mutant that drops them survives the sign-off's control
   draw (Known weaknesses).
 - The gating check reads RTL simulation only, and the hold margins (+14.9
-  and +14.4 ps) are left to the chip's flat timing, which the closing
+  and +14.2 ps) are left to the chip's flat timing, which the closing
   guide of the sign-off command reads 4 to 6 ps worse than a block alone.
 
 ### Earlier releases
@@ -210,6 +223,7 @@ the rest, and the README of each release commit gives its own tables.
 | 1.5 | `txps` | +90.5 ps | +11.9 ps | 305.8 to 338.4 ps | 54.27 mW | 65.23 mW | 0.52% |
 | 1.6 | `txps` | +92.2 ps | +14.6 ps | 307.8 to 332.4 ps | 54.26 mW | 65.18 mW | 0.53% |
 | 1.6 | `txps_1200` | +54.0 ps | +14.4 ps | 315.4 to 348.4 ps | 67.94 mW | 81.13 mW | 10.65% |
+| 1.7 | `txps_1200` | +39.4 ps | +14.4 ps | 302.9 to 332.8 ps | 66.95 mW | 80.14 mW | 8.96% |
 
 Release 1.3 was the grade's first signed-off release, release 1.4 gated
 the memory clocks of the grade and release 1.5 those of the 1.0 GHz level,
@@ -218,6 +232,8 @@ sampled in the first 2 ns of a short `rst_n` pulse land after the reset,
 which release 1.6 mends. Release 1.6 can execute a write that it ended
 with ERROR when `hclk` stops after an `rst_n` pulse before the clk side is
 ready and a second pulse falls within the stop, which release 1.7 mends.
+The grade's release 1.7 draws 80.14 mW at delay 64, above its aim of
+78.96 mW, which release 1.8 meets.
 
 ## RTL freeze
 
@@ -235,8 +251,9 @@ by a write that a short `rst_n` pulse let land after the reset, review
 finding C1), and in commit ce454c0 for release 1.7 of both levels (the
 crossing's reset query, in place of the settle time, called for by a write
 that an `hclk` stop let act after its ERROR, review finding C3). Release
-1.5 of the 1.0 GHz level took the RTL of release 1.4 unchanged, so both
-levels are built from the RTL of `rtl/`. The RTL of releases 1.0 to 1.2
+1.5 of the 1.0 GHz level took the RTL of release 1.4 unchanged, and
+release 1.8 of the grade that of release 1.7, so both levels are built
+from the RTL of `rtl/`. The RTL of releases 1.0 to 1.2
 is rebuilt in a checkout of 88e6797, whose `make start-rtl` writes it from the committed differences.
 A later RTL change needs a reason from a report, a review finding, a
 failing test or a release, named in its commit, and moves both levels.
@@ -254,8 +271,8 @@ failing test or a release, named in its commit, and moves both levels.
   the bench, not proved. Two survivors shorten the crossing's hold-off
   after `hresetn` from seven cycles to five or three, so the hold-off has
   margin that no test shows.
-- On the RTL of releases 1.4 to 1.7 the default draw's mutant 9 (runs 89,
-  105, 118, 119, 130 and 131) inverts the test enable of tap store 1's clock gate, so the
+- On the RTL of releases 1.4 to 1.8 the default draw's mutant 9 (runs 89,
+  105, 118, 119, 130, 131 and 144) inverts the test enable of tap store 1's clock gate, so the
   store is clocked in every cycle and no pin changes. The locked bench
   cannot catch it; the gating check, run on a copy of the RTL with that
   change, fails (run record 20, section 8). Any mutant that holds a
@@ -272,13 +289,22 @@ failing test or a release, named in its commit, and moves both levels.
   proved. The bench's short-reset part writes at phases that drift with
   `hclk`.
 - The insertion delay is set by whole root buffers of about 22 ps each.
-  In release 1.7 the grade's earliest sink (a memory clock pin) lies 2.9
-  ps inside the window's 300 ps, and the 1.0 GHz level's latest 3.1 ps
-  inside its 350 ps (run record 23, sections 4 and 5). The late-branch sizing of release
-  1.6 stays in route repair, and found no late register in release 1.7.
-  Hold repair on the extracted layout pads endpoints that meet hold
-  narrowly, 859 hold buffers at the grade for 3 endpoints below the
-  margin.
+  In release 1.8 the grade's earliest sink (tap store 1's clock pin) lies
+  1.0 ps inside the window's 300 ps, and in release 1.7 the 1.0 GHz
+  level's latest 3.1 ps inside its 350 ps (run records 23 and 24). The
+  late-branch sizing of release 1.6 stays in route repair, and found no
+  late register in release 1.7. Hold repair on the extracted layout pads
+  endpoints that meet hold narrowly, 859 hold buffers at the grade for 3
+  endpoints below the margin.
+- The grade's power ECO sizes each cell by the setup slack through it at
+  SS, one cell at a time in netlist order, not by a power figure. It
+  weighs the slower edges that a smaller cell gives its loads only for
+  drivers of mostly XOR2 and XNOR2 inputs, and the probe judges the result
+  as a whole, 0.005 mW inside the aim. The layout tool's own power
+  recovery is not used, since it took its steps back whole at some
+  margins and not at others (run record 24, section 4). The figure that
+  `check-power-listed` holds the probe to is a make variable
+  (`POWER_LISTED_MW` in `scripts/power.mk`) that a release sets.
 - The bench sees only the pins. A transfer that the clk side completed just
   before `rst_n` is checked only through its OKAY outcome, and a swap
   request in the very cycle of a load start cannot be told from one during
@@ -339,9 +365,10 @@ failing test or a release, named in its commit, and moves both levels.
 - The chained bench's check that no two clock edges meet has no failing
   case, since its clocks are built so that they cannot meet. The reset bad
   case names the cell to cut, and is not derived from the netlist.
-- `flow/route_repair.tcl` repeats the legalization of new cells of
-  `flow/eco_spares.tcl`, and its sizing of the memory branches repeats
-  that of `flow/clock_gated_memories.tcl` on extracted wires.
+- `flow/repair_common.tcl` repeats the legalization of new cells of
+  `flow/eco_spares.tcl`, and the sizing of the memory branches in
+  `flow/route_repair.tcl` repeats that of `flow/clock_gated_memories.tcl`
+  on extracted wires.
   `flow/clock_repair_1000.tcl` repeats the last six lines of the grade's
   `flow/clock_repair_1200.tcl`, which is left as it is so that the grade's
   layout cannot move.
@@ -363,7 +390,9 @@ the cores it runs, for the 1.2 GHz grade, `lock`, `design` and `bench` at
 0.833 ns, the flow through placement with the floorplan and scan check,
 `--early` on the placed DEF, the equivalence of the placed netlist, the
 chained-copies bench at both periods with its failing case, and the gating
-check with its failing case. `.ci/run` splits the cores by `nproc`. Its
+check with its failing case, and the failing cases of the check that holds
+the grade's power at delay 64 to its listed figure. `.ci/run` splits the
+cores by `nproc`. Its
 last runs are listed in the run record of each release.
 
 CI needs about 4 GB of free disk. `make ci` sets `FLOW_SCRATCH=drop`,
@@ -376,7 +405,8 @@ CI leaves to `make signoff` the grade's flow after placement, the whole
 sign-off of both levels (timing, drop, DRC, LVS, equivalence, gate
 simulation), the views and their checks, the hand-off SDC, the LEF
 comparison with release 1.2's abstract, the comparison of the grade's
-layout with release 1.7's, the power probes and the neighbour timing.
+layout with release 1.8's, the power probes, the check of the grade's
+probe against its listed figure and the neighbour timing.
 `make signoff` needs the repository's history, since it builds release
 1.2's abstract from commit 88e6797. `make record` (with `GRADE=1200` for
 the grade) runs one level's whole sign-off and writes its figures to
@@ -393,6 +423,7 @@ Targets:
 | `make synth` | synthesized netlist and cell counts under `build/txps/synth` |
 | `make floorplan`, `place`, `cts`, `groute`, `route` | floorplan with scan flops, macros, pins and grid; placed design; clock tree with the gated memory branches; global and detailed routes |
 | `make route-repair`, `final` | repair on the extracted routed layout, and the final DEF, GDS, netlist, SPEF and chain list under `build/txps/final` |
+| `make GRADE=1200 power-eco` | the grade's power ECO on its repaired layout (`flow/power_eco.tcl`), from which its final layout starts |
 | `make equivalence` | placed netlist proved equal to the RTL |
 | `make early` | early sign-off on the placed DEF |
 | `make checks`, `make checks-bad` | the own checks, and their failing cases |
@@ -404,7 +435,8 @@ Targets:
 | `make check-lef-identity`, `check-lef-identity-bad` | the level's abstract against release 1.2's, and its failing cases |
 | `make check-gating`, `check-gating-bad` | the memories' clock edges at the level's period on the bench's workload and bulk-delay runs and on the probe bench's sweep of every delay, and the failing cases with the second file's gate forced open |
 | `make power-probe POWER_DELAY=64`, `power-probes`, `power-split`, `power-groups-bad` | power and drop at TT with the probe bench's stream at a bulk delay, the split by group of any power run (the ECO cells of release 1.2 included), and its failing inputs |
-| `make check-release`, `check-release-bad` | the level's final DEF, netlist and SPEF against release 1.7's hashes |
+| `make check-release`, `check-release-bad` | the level's final DEF, netlist and SPEF against its release's hashes (1.7 at 1.0 GHz, 1.8 for the grade) |
+| `make GRADE=1200 check-power-listed`, `check-power-listed-bad` | the grade's probe at delay 64 against the figure listed for it (`scripts/power.mk`), and its failing cases |
 | `make signoff` | both levels' final layouts, each level's whole sign-off under the release bars, its own checks, views and their checks |
 | `make record`, `make GRADE=1200 record` | one level's whole sign-off, writing `runs/signoff.csv` |
 | `make figure`, `make GRADE=1200 figure-grade` | the pictures above |
@@ -431,8 +463,8 @@ listed. Only a SIGNOFF PASS of the whole run signs the design off.
 | `model/` | bit-exact Python reference model |
 | `tests/` | model vectors, bad inputs of the own checks, scan and reset testbenches |
 | `constraints/` | SDC for the func and shift modes and for the flow |
-| `flow/` | flow settings and hook scripts (floorplan, pins, grid, scan, clock tree, spares, repair after routing) of both levels, the reference abstract and the views |
-| `release/` | SHA-256 of release 1.2's abstract and of the final layouts of releases 1.4 (the grade), 1.5 (the 1.0 GHz level), 1.6 and 1.7 (both) |
+| `flow/` | flow settings and hook scripts (floorplan, pins, grid, scan, clock tree, spares, repair after routing, the grade's power ECO) of both levels, the reference abstract and the views |
+| `release/` | SHA-256 of release 1.2's abstract and of the final layouts of releases 1.4 (the grade), 1.5 (the 1.0 GHz level), 1.6 and 1.7 (both) and 1.8 (the grade) |
 | `scripts/` | the own checks, the power split and the check and make includes |
 | `tools/` | everything that names a specific tool |
 | `signoff/` | sign-off configuration and locked limits of both grades, the power probe configuration of each level, and the pending list of the project's own targets |
