@@ -943,9 +943,11 @@ are grouped by their branch below the tree's top three levels, and the
 three lowest buffers that each group shares take the size that brings its
 latest register earliest, after which hold is repaired again. A last pass
 repairs hold on the extracted layout wherever it lies below the repair's
-margin at FF. The root aims at 330 ps on placement estimates, and in
-release 1.7 the sinks lie 15.3 ps before to 14.6 ps after a mean of 318.2
-ps, so none of the late-branch passes was needed (run record 23).
+margin at FF. The root aims at 330 ps on placement estimates, and route
+repair found no register more than 9 ps after the mean, so none of the
+late-branch passes was needed (run record 23). In release 1.8 the sinks
+lie 17.5 ps before to 15.2 ps after a mean of 318.5 ps at SS (run record
+24).
 
 From release 1.8 a power ECO follows route repair on the grade's extracted
 layout. Repair takes registers of size 4 for their shorter clock to output
