@@ -3,7 +3,7 @@
 .. =============================================================================
 
 =================================================================
-Runs 136 to 145: the grade's power at bulk delay 64 (release 1.8)
+Runs 136 to 147: the grade's power at bulk delay 64 (release 1.8)
 =================================================================
 
 1 Figure to meet
@@ -86,19 +86,19 @@ repair uses it only for threshold swaps, since without
 ``-skip_size_down`` and ``-match_cell_footprint`` it changed no cell in
 run record 20. It was tried again here:
 
-=====================================  ========  ===========================================
-Layout                                 Margin    Result
-=====================================  ========  ===========================================
-repaired, before the swap (timer only) 15 ps     no cell: its sizing step was taken back
-repaired, before the swap (timer only) 10 ps     1,080 cells resized, 43 buffers, worst +15.1 ps
-after the swap, extracted (timer only) 20, 8 ps  no cell
-after the swap, extracted (timer only) 10 ps     1,055 cells resized, 56 buffers, worst +11.7 ps
-after the swap, extracted (timer only) 5 ps      1,174 cells resized, 64 buffers
-ECO stage, before the swap             20 ps     no cell
-ECO stage, after the swap's repair     10 ps     no cell: 4,034 cells resized took the worst
-                                                 path to +8.2 ps and were all taken back
-ECO stage, after the swap, extracted   10 ps     no cell
-=====================================  ========  ===========================================
+=======================================  ========  ===========================================
+Layout                                   Margin    Result
+=======================================  ========  ===========================================
+repaired, before the swap (timer only)   15 ps     no cell: its sizing step was taken back
+repaired, before the swap (timer only)   10 ps     1,080 cells resized, 43 buffers, worst +15.1 ps
+after the swap, extracted (timer only)   20, 8 ps  no cell
+after the swap, extracted (timer only)   10 ps     1,055 cells resized, 56 buffers, worst +11.7 ps
+after the swap, extracted (timer only)   5 ps      1,174 cells resized, 64 buffers
+ECO stage, before the swap               20 ps     no cell
+ECO stage, after the swap's repair       10 ps     no cell: 4,034 cells resized took the worst
+                                                   path to +8.2 ps and were all taken back
+ECO stage, after the swap, extracted     10 ps     no cell
+=======================================  ========  ===========================================
 
 The recovery takes a whole step back when its last move leaves a path
 below the margin, and whether it does so changed with the margin and the
@@ -204,35 +204,32 @@ listed figure first ran with the figure of run 141 (78.94 mW) and failed
 on 78.952 mW; with the figure of this layout, 78.95 mW, it passed, and its
 failing cases failed.
 
-========================  ==============  ==============
-Figure                    release 1.7     release 1.8
-                          (runs 131, 133) (runs 144, 145)
-========================  ==============  ==============
-setup at SS, func         +39.4 ps        +16.5 ps
-output setup at SS        +59.3 ps        +41.7 ps
-setup at SS, shift        +5,296 ps       +5,191 ps
-hold at FF, func, shift   +14.4 ps        +14.2 ps
-``clk`` sinks at SS       302.9 to 332.8  301.0 to 333.7
-                          ps, mean 318.2  ps, mean 318.5
-skew (own check)          29.9 ps         32.7 ps
-port registers (sign-off) 11.4 ps         10.9 ps
-SLVT                      5,552 of        2,168 of
-                          61,966, 8.96%   62,791, 3.45%
-utilization, final        51.01%          50.76%
-power, workload, delay 0  66.95 mW        65.76 mW
-power, probe, delay 16    73.40 mW        72.22 mW
-power, probe, delay 64    80.14 mW        78.95 mW
-drop, delay 0             0.56%, 0.47%    0.54%, 0.47%
-drop, delay 64            1.72%, 1.07%    1.72%, 1.07%
-Liberty agreement         +4.9, +3.3,     +5.0, +3.3,
-(SS, TT, FF)              +2.7 ps         +2.7 ps
-sync bus, register to     235.9 ps of     279.3 ps of
-``sync_out``              387 ps          387 ps
-spares, farthest          18.57 um        18.56 um
-register
-mutants (all, control)    29 of 30,       29 of 30,
-                          18 of 20        18 of 20
-========================  ==============  ==============
+===========================  ========================  ========================
+Figure                       release 1.7               release 1.8
+                             (runs 131, 133)           (runs 144, 145)
+===========================  ========================  ========================
+setup at SS, func            +39.4 ps                  +16.5 ps
+output setup at SS           +59.3 ps                  +41.7 ps
+setup at SS, shift           +5,296 ps                 +5,191 ps
+hold at FF, func, shift      +14.4 ps                  +14.2 ps
+``clk`` sinks at SS          302.9 to 332.8 ps,        301.0 to 333.7 ps,
+                             mean 318.2 ps             mean 318.5 ps
+skew (own check)             29.9 ps                   32.7 ps
+port registers (sign-off)    11.4 ps                   10.9 ps
+SLVT                         5,552 of 61,966, 8.96%    2,168 of 62,791, 3.45%
+utilization, final           51.01%                    50.76%
+power, workload, delay 0     66.95 mW                  65.76 mW
+power, probe, delay 16       73.40 mW                  72.22 mW
+power, probe, delay 64       80.14 mW                  78.95 mW
+drop, delay 0                0.56%, 0.47%              0.54%, 0.47%
+drop, delay 64               1.72%, 1.07%              1.72%, 1.07%
+Liberty agreement            +4.9, +3.3, +2.7 ps       +5.0, +3.3, +2.7 ps
+(SS, TT, FF)
+sync bus, register to        235.9 ps of 387 ps        279.3 ps of 387 ps
+``sync_out``
+spares, farthest register    18.57 um                  18.56 um
+mutants (all, control)       29 of 30, 18 of 20        29 of 30, 18 of 20
+===========================  ========================  ========================
 
 The earliest sink is tap store 1's clock pin at 301.0 ps, 1.9 ps earlier
 than in release 1.7. The registers of size 3 load the tree 0.17 fF less
@@ -245,7 +242,31 @@ The sign-off's mutant survivors are those of release 1.7: 9 in the whole
 draw, 98 and 115 in the control draw, with 96, 97 and 111 set aside by
 its rule.
 
-8 Not checked
+8 Release run and CI (runs 146 and 147)
+=======================================
+
+Run 146 was ``make signoff`` in a clean clone of 9c3eef1 in a folder
+beside the repository's, with an empty build folder (60 minutes). Both
+final layouts were built side by side; the 1.0 GHz level's final DEF,
+netlist and SPEF equal ``release/txps_1_7.sha256`` and the grade's equal
+``release/txps_1200_1_8.sha256``, and each list with one hash changed
+failed as it must. Release 1.2's abstract was rebuilt equal to its hash.
+Under ``--release`` both levels ended in SIGNOFF PASS with 29 checks
+passed, each with the record check at 19 of 19 against
+``runs/signoff.csv``. Each level's own checks, failing cases, views and
+their checks, the LEF comparison, the gating check and the chained benches
+then passed, and the probes at delay 64 read 64.825 mW (``txps``) and
+78.952 mW (``txps_1200``), where ``check-power-listed`` passed and its
+failing cases failed.
+
+Run 147 was ``.ci/run`` on a clean clone of 7312263 (the release commit
+with the tools' documents and specification 9.8 after it) with an empty
+HOME: 19 of 19 targets passed in 5.3 minutes, with a build folder of 2.7
+GB. Its 1.0 GHz final DEF, netlist and SPEF equal
+``release/txps_1_7.sha256``, and the grade's stream ran
+``check-power-listed-bad``, whose failing cases failed.
+
+9 Not checked
 =============
 
 - The sizing pass was judged only by the probe at delay 64 and the

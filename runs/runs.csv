@@ -150,3 +150,5 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 143,24_grade_power.rst,final,32,52547,func,7.8,0.0,772.4,0.0,14.6,-,0,-,46.48,grade ECO: repair_design after each sizing pass (22 cells resized and 2 buffers); --only slack electrical pass (setup +16.5 ps SS; hold +14.2 ps FF); probe 78.952 mW
 144,24_grade_power.rst,signoff,32,52547,func,16.5,0.0,-,-,14.2,-,0,-,46.48,make GRADE=1200 final on 2b6366c in the grade's build folder (equal to run 143) and make GRADE=1200 record: SIGNOFF PASS (28 passed); 65.76 mW; drop 0.54 / 0.47 %; figures written to runs/signoff.csv
 145,24_grade_power.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,level checks of txps_1200 with bad cases; views; gating; chain at 1000 and 833 ps; check-power-listed (78.952 mW against 78.95); probes 65.77 / 72.22 / 78.95 mW at delays 0 / 16 / 64
+146,24_grade_power.rst,signoff,32,52547,func,16.5,0.0,-,-,14.2,-,0,-,46.48,make signoff in a clean clone of 9c3eef1 (60 min): txps final equal to release/txps_1_7.sha256 and txps_1200 final to release/txps_1200_1_8.sha256; --release SIGNOFF PASS at both levels (29 passed each; record 19 of 19); every level check and bad case; probes 64.825 and 78.952 mW at delay 64; check-power-listed passes
+147,24_grade_power.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 7312263 with an empty HOME: 19 of 19 in 5.3 min; build folder 2.7 GB; 1.0 GHz final DEF netlist SPEF equal to release/txps_1_7.sha256

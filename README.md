@@ -34,8 +34,7 @@ column planned with release 1.2 takes either. A column holds copies of one
 level only.
 
 Both levels are signed off: the sign-off command gives **SIGNOFF PASS** at
-each in its recorded whole sign-off (runs 130 and 144), and every own
-check passes. No project target stands open: the grade's power to budget
+each under the release bars (run 146), and every own check passes. No project target stands open: the grade's power to budget
 per copy at delay 64 is 78.95 mW, inside its aim of 78.96 mW, and
 `signoff/pending` is empty.
 
@@ -48,9 +47,9 @@ per copy at delay 64 is 78.95 mW, inside its aim of 78.96 mW, and
 | 1.4 | `txps_1200` | acae641 | run 90 (release), run 89 (record) | `runs/20_power_recovery.rst` | `make GRADE=1200 final` in a checkout of a3a9246, `make check-grade-release` there |
 | 1.5 | `txps` | a535e0f | run 109 (release), run 105 (record) | `runs/21_release_1_5.rst` | `make final` in a checkout of a3a9246, `make check-release-1-5` there |
 | 1.6 | both | 93524cf | runs 120 and 125 (release), 118 and 119 (record) | `runs/22_release_1_6.rst` | `make final` and `make GRADE=1200 final` in a checkout of df1ae53, `make check-release` there for each level |
-| 1.7 | `txps` | 6404f46 | run 134 (release), run 130 (record) | `runs/23_release_1_7.rst` | `make final` (`build/txps/final`), `make check-release` |
+| 1.7 | `txps` | 6404f46 | runs 134 and 146 (release), run 130 (record) | `runs/23_release_1_7.rst` | `make final` (`build/txps/final`), `make check-release` |
 | 1.7 | `txps_1200` | 6404f46 | run 134 (release), run 131 (record) | `runs/23_release_1_7.rst` | `make GRADE=1200 final` in a checkout of ac2ba01, `make GRADE=1200 check-release` there |
-| 1.8 | `txps_1200` | 0043df8 | run 144 (record); release run to follow | `runs/24_grade_power.rst` | `make GRADE=1200 final` (`build/txps_1200/final`), `make GRADE=1200 check-release` |
+| 1.8 | `txps_1200` | 0043df8 | run 146 (release), run 144 (record) | `runs/24_grade_power.rst` | `make GRADE=1200 final` (`build/txps_1200/final`), `make GRADE=1200 check-release` |
 
 Releases 1.0 to 1.2 were built as a chain (release 1.0 from its own RTL,
 release 1.1 as a functional ECO, release 1.2 as a metal-only fix), and
@@ -86,10 +85,16 @@ run 132) and run 143 (`txps_1200`, built by `make GRADE=1200 final` from
 2b6366c and again, byte for byte, in its own build folder in run 144),
 their recorded whole sign-offs, runs 130 and 144 (`make record`), and the
 own checks and power probes of runs 133 and 145 on the same layouts.
-The release run of both levels under the release bars from a clean
-checkout of this README's commit (`make signoff`) and CI on it are to
-follow in run record 24. The figures of this README are from commit
-0043df8 and the runs named with them.
+The release run 146 (`make signoff` in a clean checkout of 9c3eef1, which
+adds this README's first form to 0043df8, 60 minutes) rebuilt both final
+layouts equal to their releases' hashes, signed both levels off under the
+release bars with **SIGNOFF PASS**, 29 checks passed each (the figures
+compared with `runs/signoff.csv`, record 19 of 19), and passed every own
+check of both levels with its failing cases, with the figures of runs 133
+and 145. CI on 7312263 (run 147, an empty HOME) passed 19 of 19 targets
+in 5.3 minutes, its 1.0 GHz final layout equal to release 1.7's hashes.
+The figures of this README are from commit 0043df8 and the runs named
+with them.
 
 ### Release 1.7 of `txps` and release 1.8 of `txps_1200`
 
