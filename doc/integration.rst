@@ -967,7 +967,7 @@ again. The scan chains keep release 1.7's order and lengths.
 Item                           Release 1.8
 =============================  ==============================================================
 Liberty views at SS, TT, FF    new arcs (README, the grade's own checks)
-GDS, netlist, SPEF             the layout of run 141
+GDS, netlist, SPEF             the layout of release 1.8 (``release/txps_1200_1_8.sha256``)
 Power to budget per copy       the delay-64 figure of the README
 =============================  ==============================================================
 
@@ -977,4 +977,4 @@ Power to budget per copy       the delay-64 figure of the README
 The items of sections 10, 12.4, 13.4 and 15.4 apply to release 1.8 too.
 The ECO sizes each cell by its setup slack at SS on extracted wires, not
 by a power figure: the probe at delay 64 judges the result as a whole, and
-it lies 0.02 mW inside the aim.
+it lies inside the aim by the margin that the README gives.
