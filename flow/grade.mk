@@ -2,7 +2,7 @@
 # grade.mk: timing repair after routing and final layout of the grade
 # =============================================================================
 
-.PHONY: route-repair power-eco final
+.PHONY: route-repair power-eco layout-eco final
 
 # -----------------------------------------------------------------------------
 # Repair on the routed database
@@ -51,9 +51,9 @@ $(REPAIR_DIR)/txps.odb: $(STAMPS)/route_repair.sha
 
 # On the grade's repaired layout the registers of size 4 take size 3, and
 # logic cells and registers take smaller or LVT cells where the paths
-# through them keep the recovery margin (flow/power_eco.tcl). The final
-# layout starts from there. The 1.0 GHz level's final layout starts from
-# its repair, as before.
+# through them keep the recovery margin (flow/power_eco.tcl). The layout
+# ECO below starts from there. At the 1.0 GHz level it starts from the
+# repair.
 ifeq ($(GRADE),1200)
 POWER_ECO_DIR   := $(BUILD)/power_eco
 POWER_ECO_HOOKS := $(FLOW_CONFIGS) flow/power_eco.tcl flow/repair_common.tcl
@@ -81,21 +81,51 @@ FINAL_FROM      := $(REPAIR_DIR)
 endif
 
 # -----------------------------------------------------------------------------
+# Layout ECO
+# -----------------------------------------------------------------------------
+
+# The last metal rules, mended on the routed database that the final layout
+# starts from, at both levels (tools/layout_eco.tcl): the M7 pads of the
+# bulk-delay files' M7 to M8 cut arrays within the kit's width, and the M2
+# and M3 line ends at the kit's spacing (flow/line_end_rules.lef). No cell
+# is added, moved or resized unless hold must be repaired after it.
+LAYOUT_ECO_DIR   := $(BUILD)/layout_eco
+LAYOUT_ECO_HOOKS := $(FLOW_CONFIGS) tools/layout_eco.tcl flow/line_end_rules.lef flow/repair_common.tcl flow/routing.tcl
+
+$(eval $(call stamp,layout_eco,$(FLOW_SETTINGS) $(REPAIR_MARGIN) $(REPAIR_HOLD_MARGIN),$(FINAL_FROM)/txps.odb $(FINAL_FROM)/txps.sdc \
+    $(CONSTRAINTS) $(LAYOUT_ECO_HOOKS),$(FINAL_FROM)/txps.odb))
+
+layout-eco: $(LAYOUT_ECO_DIR)/txps.odb
+
+$(LAYOUT_ECO_DIR)/txps.odb: $(STAMPS)/layout_eco.sha
+	rm -rf $(LAYOUT_ECO_DIR) && mkdir -p $(LAYOUT_ECO_DIR)
+	rm -f $(RESULTS)/6_*
+	cp $(FINAL_FROM)/txps.odb $(RESULTS)/eco_start.odb
+	cp $(FINAL_FROM)/txps.sdc $(RESULTS)/eco_start.sdc
+	$(FLOW) run RUN_SCRIPT=$(CURDIR)/tools/layout_eco.tcl RUN_LOG_NAME_STEM=layout_eco \
+	    REPAIR_OUT=$(CURDIR)/$(LAYOUT_ECO_DIR) REPAIR_SETUP_MARGIN=$(REPAIR_MARGIN) REPAIR_HOLD_MARGIN=$(REPAIR_HOLD_MARGIN) \
+	    > $(LAYOUT_ECO_DIR)/layout_eco.log 2>&1 || { tail -20 $(LAYOUT_ECO_DIR)/layout_eco.log; exit 1; }
+	cp $(RESULTS)/5_route.odb $@
+	cp $(FINAL_FROM)/txps.sdc $(LAYOUT_ECO_DIR)/txps.sdc
+	grep -E 'FLW-(086[5-8]|0990)' $(LAYOUT_ECO_DIR)/layout_eco.log
+	$(call drop_scratch,$(RESULTS))
+
+# -----------------------------------------------------------------------------
 # Final layout
 # -----------------------------------------------------------------------------
 
 # The final DEF, GDS, netlist, SPEF and chain list are those that the grade's
 # sign-off configuration and the own checks read.
-$(eval $(call stamp,final,$(FLOW_SETTINGS),$(FINAL_FROM)/txps.odb $(FINAL_FROM)/txps.sdc $(CONSTRAINTS) \
-    $(FINAL_HOOKS),$(FINAL_FROM)/txps.odb))
+$(eval $(call stamp,final,$(FLOW_SETTINGS),$(LAYOUT_ECO_DIR)/txps.odb $(LAYOUT_ECO_DIR)/txps.sdc $(CONSTRAINTS) \
+    $(FINAL_HOOKS),$(LAYOUT_ECO_DIR)/txps.odb))
 
 final: $(FINAL_DIR)/txps.gds
 
 $(FINAL_DIR)/txps.gds: $(STAMPS)/final.sha
 	rm -rf $(FINAL_DIR) && mkdir -p $(FINAL_DIR)
 	rm -f $(RESULTS)/6_*
-	cp $(FINAL_FROM)/txps.odb $(RESULTS)/5_route.odb
-	cp $(FINAL_FROM)/txps.sdc $(RESULTS)/5_route.sdc
+	cp $(LAYOUT_ECO_DIR)/txps.odb $(RESULTS)/5_route.odb
+	cp $(LAYOUT_ECO_DIR)/txps.sdc $(RESULTS)/5_route.sdc
 	$(FLOW) do-finish > $(FINAL_DIR)/flow.log 2>&1 || { tail -20 $(FINAL_DIR)/flow.log; exit 1; }
 	$(FLOW) do-gds > $(FINAL_DIR)/gds.log 2>&1 || { tail -20 $(FINAL_DIR)/gds.log; exit 1; }
 	for kind in odb def v spef sdc; do cp $(RESULTS)/6_final.$$kind $(FINAL_DIR)/txps.$$kind; done
