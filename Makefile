@@ -357,8 +357,8 @@ CI_FUNCTION_CPUS ?= 8-11
 CI_GRADE_CPUS    ?= 12-14
 CI_TARGETS       := check-floorplan check-floorplan-bad equivalence early final \
                     check-clock-tree check-slvt check-utilization check-scan check-reset checks-bad \
-                    check-abutment check-abutment-bad check-gating check-gating-bad check-release \
-                    check-release-bad
+                    check-abutment check-abutment-bad check-metal-gaps check-metal-gaps-bad check-gating \
+                    check-gating-bad check-release check-release-bad
 CI_GRADE_TARGETS := signoff-function check-floorplan early equivalence chain-periods chain-bad check-gating \
                     check-gating-bad check-power-listed-bad
 
@@ -444,7 +444,8 @@ signoff:
 # 1.2's abstract, the gating check and the power probe at bulk delay 64, the
 # power that a chip budgets for a copy, which for the grade may not exceed
 # the figure listed for it.
-LEVEL_CHECKS := checks checks-bad views check-liberty check-handoff-sdc check-abutment sync-hold \
+LEVEL_CHECKS := checks checks-bad views check-liberty check-handoff-sdc check-abutment check-metal-gaps \
+                check-metal-gaps-bad sync-hold \
                 check-lef-identity check-lef-identity-bad check-gating check-gating-bad power-probe power-groups-bad \
                 $(if $(filter 1200,$(GRADE)),check-power-listed check-power-listed-bad chain-periods,chain)
 

@@ -115,6 +115,30 @@ check-spares-bad:
 	$(call expect_failure,$(SPARE_CHECK) $(CHECK_DEF) $(SPARE_PLAN_BAD))
 
 # -----------------------------------------------------------------------------
+# Gaps at short metal edges
+# -----------------------------------------------------------------------------
+
+# The final GDS over the whole die: every gap of M2, M3, M8 and M9 that has
+# a short edge on at least one side, against the kit's rule for the two edge
+# lengths (scripts/check_metal_gaps.py). The flow's deck never measures a
+# gap between a short edge and a long one.
+GAP_PYTHON ?= $(or $(PYTHON_EXE),python3)
+GAP_CHECK  := $(CHECK_PIN) $(GAP_PYTHON) scripts/check_metal_gaps.py
+
+.PHONY: check-metal-gaps check-metal-gaps-bad
+
+check-metal-gaps: $(CHECK_FINAL)/txps.gds
+	mkdir -p $(CHECK_BUILD)
+	$(GAP_CHECK) --gds $(CHECK_FINAL)/txps.gds --report $(CHECK_BUILD)/metal_gaps.txt
+
+# A small GDS with one gap below its rule on each of M2, M3 and M8, beside
+# gaps at their rules
+check-metal-gaps-bad:
+	mkdir -p $(CHECK_BUILD)
+	$(GAP_PYTHON) tests/cases/metal_gaps_case.py --out $(CHECK_BUILD)/metal_gaps_case.gds || exit 2
+	$(call expect_failure,$(GAP_CHECK) --gds $(CHECK_BUILD)/metal_gaps_case.gds)
+
+# -----------------------------------------------------------------------------
 # Gate-level simulations
 # -----------------------------------------------------------------------------
 
