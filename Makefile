@@ -459,9 +459,8 @@ signoff-level: signoff-release
 	$(MAKE) --no-print-directory level-checks
 
 # Each level's final layout must stay that of its release, byte for byte:
-# 1.7 at 1.0 GHz, 1.8 for the grade. The bad case is the list with one hash
-# changed.
-RELEASE_HASHES := release/$(LEVEL)_$(if $(filter 1200,$(GRADE)),1_8,1_7).sha256
+# 1.9 at both levels. The bad case is the list with one hash changed.
+RELEASE_HASHES := release/$(LEVEL)_1_9.sha256
 
 check-release:
 	$(call grade_hashes_match,$(RELEASE_HASHES))

@@ -152,3 +152,10 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 145,24_grade_power.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,level checks of txps_1200 with bad cases; views; gating; chain at 1000 and 833 ps; check-power-listed (78.952 mW against 78.95); probes 65.77 / 72.22 / 78.95 mW at delays 0 / 16 / 64
 146,24_grade_power.rst,signoff,32,52547,func,16.5,0.0,-,-,14.2,-,0,-,46.48,make signoff in a clean clone of 9c3eef1 (60 min): txps final equal to release/txps_1_7.sha256 and txps_1200 final to release/txps_1200_1_8.sha256; --release SIGNOFF PASS at both levels (29 passed each; record 19 of 19); every level check and bad case; probes 64.825 and 78.952 mW at delay 64; check-power-listed passes
 147,24_grade_power.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 7312263 with an empty HOME: 19 of 19 in 5.3 min; build folder 2.7 GB; 1.0 GHz final DEF netlist SPEF equal to release/txps_1_7.sha256
+149,25_metal_rules.rst,final,32,52547,func,7.8,0.0,772.4,0.0,14.6,-,0,-,46.48,both levels rebuilt from 1a98e9f on a new host (make final side by side; again in a clean clone): finals equal to release/txps_1_7.sha256 and release/txps_1200_1_8.sha256; check_metal_gaps: 651 (txps) and 623 (txps_1200) gaps at short edges below the kit's rules; M7 pads of the files' M7 to M8 arrays 0.712 um at 40 places each
+150,25_metal_rules.rst,final,32,52547,func,2.9,0.0,772.4,0.0,14.6,-,0,-,46.48,layout ECO first form (line-end rule 25 nm; finish_route once then reroute of the nets left): M7 pads 0.628 um; router markers 650 -> 0 (txps) and 620 -> 0 (grade); gaps left 1 (txps) and 3 (grade) at 30.8 nm against 31
+151,25_metal_rules.rst,final,32,52547,func,2.9,0.0,772.4,0.0,14.4,-,0,-,46.48,line-end rule 26 nm: gaps 0 at both levels; signoff --only drc --seed 6 (grade) and --seed 22 (txps) pass; grade probe 78.975 mW at delay 64 (143 and 124 nets rerouted whole); flow setup +2.9 ps (grade) +88.2 ps (txps)
+152,25_metal_rules.rst,final,32,52547,func,7.8,0.0,772.4,0.0,14.4,-,0,-,46.48,markers mended in place while their count falls (3 rounds), then only the nets left rerouted: grade 626 -> 72 -> 4 -> 0 (4 nets), flow setup +7.8 ps, probe 78.956 mW at delay 64; txps stopped with one line end 25 nm from tap store 0's abstract after 3 reroutes
+153,25_metal_rules.rst,final,32,52447,func,88.3,0.0,811.5,0.0,15.2,-,0,-,46.38,line ends at 25 nm or more from a macro's abstract left and reported: txps 659 -> 95 -> 6 -> 1 (5 nets); grade rebuilt equal to run 152; check-metal-gaps passes at both levels; --only drc seeds 6 and 22 pass on these layouts; netlists equal to releases 1.7 and 1.8
+154,25_metal_rules.rst,signoff,32,52447,func,95.1,0.0,-,-,14.9,-,0,-,46.38,make record on run 153 (txps): SIGNOFF PASS (28 passed); 53.91 mW; drop 0.83 / 0.44 %; figures written to runs/signoff.csv
+155,25_metal_rules.rst,signoff,32,52547,func,16.5,0.0,-,-,14.3,-,0,-,46.48,make GRADE=1200 record on run 153: SIGNOFF PASS (28 passed); 65.77 mW; drop 0.54 / 0.47 %; figures written to runs/signoff.csv

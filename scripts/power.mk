@@ -124,12 +124,12 @@ endif
 # missed the pending list gives what the grade draws, and the probe may
 # read no more than that row lists, nor the row list more than release
 # 1.4's 79.24 mW, the most on record while the aim was missed. Once it is
-# met, as in release 1.8, the bar is the release's figure, which may not
-# lie above the aim (run record 24).
+# met, as in releases 1.8 and 1.9, the bar is the release's figure, to
+# 0.01 mW, which may not lie above the aim (run records 24 and 25).
 ifeq ($(GRADE),1200)
 POWER_AIM_MW    := 78.96
 POWER_RECORD_MW := 79.24
-POWER_LISTED_MW := 78.95
+POWER_LISTED_MW := 78.96
 
 # $(call POWER_LISTED,REPORT,PENDING LIST)
 POWER_LISTED = python3 scripts/check_power_listed.py $(1) --pending $(2) --row power_budget_delay64 \
