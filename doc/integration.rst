@@ -978,3 +978,57 @@ The items of sections 10, 12.4, 13.4 and 15.4 apply to release 1.8 too.
 The ECO sizes each cell by its setup slack at SS on extracted wires, not
 by a power figure: the probe at delay 64 judges the result as a whole, and
 it lies inside the aim by the margin that the README gives.
+
+17 Release 1.9 of both levels
+=============================
+
+17.1 What changed
+-----------------
+
+Release 1.9 of ``txps`` is release 1.7's layout, and release 1.9 of
+``txps_1200`` is release 1.8's, each with a layout ECO on its last routed
+database (specification, section 5.4). The change is in metal alone:
+
+- The bulk-delay files' M7 to M8 cut arrays, 40 in each level, had M7 pads
+  0.712 um wide, past the kit's 0.64 um. Their cuts now stand closer, and
+  the pads are 0.628 um wide; the M8 pads and the number of cuts are those
+  of the release before.
+- About 650 places in each level where an M2 or M3 line end stood nearer
+  another wire than the kit's rules allow (25 nm to a long edge, 31 nm to
+  another line end): the wire ends were moved in place, and the nets of
+  the last few, each beside a tap store, were routed again (five in
+  ``txps``, four in ``txps_1200``).
+
+17.2 What a column keeps
+------------------------
+
+Function at the pins, the RTL, the netlist (equal byte for byte to that of
+each level's release before), every cell and its place, the clock tree and
+the scan chains, the register map, the pins, pin order, outline, abstract
+(compared with release 1.2's hashed abstract), M9 grid, sync bus and its
+budgets, the swap window, the latency and the throughput.
+
+17.3 What it must take anew
+---------------------------
+
+=============================  ==============================================================
+Item                           Release 1.9
+=============================  ==============================================================
+GDS, DEF, SPEF                 the layouts of release 1.9 (``release/txps_1_9.sha256``,
+                               ``release/txps_1200_1_9.sha256``)
+Liberty views at SS, TT, FF    arcs written again from the new SPEF (README, the own checks of
+                               each level)
+Power to budget per copy       the delay-64 figures of the README
+=============================  ==============================================================
+
+17.4 Not yet checked
+--------------------
+
+The items of sections 10, 12.4, 13.4, 15.4 and 16.4 apply to release 1.9
+too. The whole-die gap check measures M2, M3, M8 and M9; M1, drawn by the
+kit's cells and the rails, and M4 to M7, whose rules do not depend on edge
+length, are left to the sign-off's DRC, which reads a share of the die's
+windows in each run. The macros have no drawn layout, so no gap to their
+metal is measured in the GDS. In ``txps`` one M3 line end stands 25 nm
+from the edge of tap store 0's abstract, which meets the kit's 25 nm to a
+long edge but not the router's stricter 26 nm, and is left.

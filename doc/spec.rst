@@ -401,6 +401,14 @@ M9 strap pitch         5.4 um for each net, 0.8 um wide
 M9 strap offset        1.0 um from the core's west edge
 =====================  ==============================================
 
+Two of the kit's rules are held by neither the router nor the grid
+generator, and the flow mends them on the routed design, before the final
+layout (layout ECO, release 1.9): the M7 pad of a cut array is at most 0.64
+um wide, and an M2 or M3 line end keeps 25 nm from a long edge and 31 nm
+from another line end, corner to corner included. ``make
+check-metal-gaps`` measures every gap at a short edge of M2, M3, M8 and M9
+over the whole die of the final GDS.
+
 The static IR drop must stay within 3% of the supply on each rail. For the
 analysis each fakeram_256x64 counts 3 mW and each fakeregfile_32x46 counts
 1.5 mW, which adds 9 mW of macro power to the standard cells' power on the
