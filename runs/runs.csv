@@ -159,3 +159,4 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 153,25_metal_rules.rst,final,32,52447,func,88.3,0.0,811.5,0.0,15.2,-,0,-,46.38,line ends at 25 nm or more from a macro's abstract left and reported: txps 659 -> 95 -> 6 -> 1 (5 nets); grade rebuilt equal to run 152; check-metal-gaps passes at both levels; --only drc seeds 6 and 22 pass on these layouts; netlists equal to releases 1.7 and 1.8
 154,25_metal_rules.rst,signoff,32,52447,func,95.1,0.0,-,-,14.9,-,0,-,46.38,make record on run 153 (txps): SIGNOFF PASS (28 passed); 53.91 mW; drop 0.83 / 0.44 %; figures written to runs/signoff.csv
 155,25_metal_rules.rst,signoff,32,52547,func,16.5,0.0,-,-,14.3,-,0,-,46.48,make GRADE=1200 record on run 153: SIGNOFF PASS (28 passed); 65.77 mW; drop 0.54 / 0.47 %; figures written to runs/signoff.csv
+156,25_metal_rules.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,level checks of both levels with bad cases on run 153 (check-metal-gaps and its bad case; views; check-liberty +4.5/+3.0/+2.5 and +5.0/+3.3/+2.7 ps; sync-hold; LEF identity; gating; chain at 1000 and 833 ps); probes 53.88 / 59.24 / 64.83 mW (txps) and 65.78 / 72.22 / 78.956 mW (grade) at delays 0 / 16 / 64; check-power-listed failed with 78.95 and passed with 78.96

@@ -11,7 +11,7 @@ AHB-Lite slave on a 500 MHz fabric clock reaches the stores and registers.
 
 ![Routed layout](doc/figures/txps_final.png)
 
-The picture is the routed layout of release 1.7 (run 127, `make figure`):
+The picture is the routed layout of release 1.9 (run 153, `make figure`):
 tap stores upright in their own halves with pins east, bulk-delay files
 beside the west symbol pins, the 16 lanes' sample pins in stripes on the
 east edge and the sync pins near the east end of the north and south
@@ -21,21 +21,26 @@ edges, as in every release since 1.0.
 
 The macro comes in two levels, built from the one RTL in `rtl/`. `txps`
 runs the sample clock at 1.0 GHz and `txps_1200` at 1.2 GHz (0.833 ns) for
-9.6 GBd subcarriers (specification, section 9). `txps` is at **release
-1.7** and `txps_1200` at **release 1.8**, which is the grade's release 1.7
-with a power ECO on its layout. In both, `hclk` may stop at any point
+9.6 GBd subcarriers (specification, section 9). Both levels are at **release
+1.9**: each is its release before (1.7 for `txps`; 1.8 for `txps_1200`,
+the grade's release 1.7 with a power ECO on its layout) with a layout ECO
+in metal alone, which brings the M7 pads of the bulk-delay files' cut
+arrays and the M2 and M3 line ends within the kit's rules (specification,
+section 5.4; integration notes, section 17). In both, `hclk` may stop at any point
 while no transfer is in flight, also after an `rst_n` pulse before the clk
 side is ready again, and a transfer sampled while the clk domain is in
 reset never acts (interface definition, sections 2.2, 8.2 and 9.1;
-specification, section 8.1; integration notes, sections 15 and 16). Both
+specification, section 8.1; integration notes, sections 15 to 17). Both
 levels have the function, the latency, throughput, pins, pin order,
 outline, M9 grid and abstract of release 1.2 apart from those points, so a
 column planned with release 1.2 takes either. A column holds copies of one
 level only.
 
 Both levels are signed off: the sign-off command gives **SIGNOFF PASS** at
-each under the release bars (run 146), and every own check passes. No project target stands open: the grade's power to budget
-per copy at delay 64 is 78.95 mW, inside its aim of 78.96 mW, and
+each in its recorded whole sign-off (runs 154 and 155), and every own
+check passes (run 156), the whole-die check of gaps at short metal edges
+included. No project target stands open: the grade's power to budget per
+copy at delay 64 is 78.956 mW, 0.001 mW inside its aim of 78.957 mW, and
 `signoff/pending` is empty.
 
 | Release | Level | Commit | Sign-off run | Record | Rebuilt by |
@@ -47,9 +52,10 @@ per copy at delay 64 is 78.95 mW, inside its aim of 78.96 mW, and
 | 1.4 | `txps_1200` | acae641 | run 90 (release), run 89 (record) | `runs/20_power_recovery.rst` | `make GRADE=1200 final` in a checkout of a3a9246, `make check-grade-release` there |
 | 1.5 | `txps` | a535e0f | run 109 (release), run 105 (record) | `runs/21_release_1_5.rst` | `make final` in a checkout of a3a9246, `make check-release-1-5` there |
 | 1.6 | both | 93524cf | runs 120 and 125 (release), 118 and 119 (record) | `runs/22_release_1_6.rst` | `make final` and `make GRADE=1200 final` in a checkout of df1ae53, `make check-release` there for each level |
-| 1.7 | `txps` | 6404f46 | runs 134 and 146 (release), run 130 (record) | `runs/23_release_1_7.rst` | `make final` (`build/txps/final`), `make check-release` |
+| 1.7 | `txps` | 6404f46 | runs 134 and 146 (release), run 130 (record) | `runs/23_release_1_7.rst` | `make final` in a checkout of 1a98e9f, `make check-release` there (run 149) |
 | 1.7 | `txps_1200` | 6404f46 | run 134 (release), run 131 (record) | `runs/23_release_1_7.rst` | `make GRADE=1200 final` in a checkout of ac2ba01, `make GRADE=1200 check-release` there |
-| 1.8 | `txps_1200` | 0043df8 | run 146 (release), run 144 (record) | `runs/24_grade_power.rst` | `make GRADE=1200 final` (`build/txps_1200/final`), `make GRADE=1200 check-release` |
+| 1.8 | `txps_1200` | 0043df8 | run 146 (release), run 144 (record) | `runs/24_grade_power.rst` | `make GRADE=1200 final` in a checkout of 1a98e9f, `make GRADE=1200 check-release` there (run 149) |
+| 1.9 | both | 1aaaf6d | runs 154 and 155 (record) | `runs/25_metal_rules.rst` | `make final` and `make GRADE=1200 final` (`build/txps/final`, `build/txps_1200/final`), `make check-release` for each level |
 
 Releases 1.0 to 1.2 were built as a chain (release 1.0 from its own RTL,
 release 1.1 as a functional ECO, release 1.2 as a metal-only fix), and
@@ -61,17 +67,18 @@ Releases 1.4 and 1.5 are built from the RTL before the crossing's first
 mend, whose last commit is a3a9246, release 1.6 from the RTL before its
 second, whose last commit is df1ae53, and the grade's release 1.7 from
 the flow before its power ECO, whose last commit with release 1.7's
-documents is ac2ba01. Their final DEF, netlist and SPEF are held by the
+documents is ac2ba01, and release 1.7 of `txps` and release 1.8 of the
+grade from the flow before the layout ECO, whose last commit is 1a98e9f. Their final DEF, netlist and SPEF are held by the
 hashes in `release/txps_1200_1_4.sha256`, `release/txps_1_5.sha256`,
-`release/txps_1_6.sha256`, `release/txps_1200_1_6.sha256` and
-`release/txps_1200_1_7.sha256`, which those commits' `make
-check-grade-release`, `make check-release-1-5` and `make check-release`
-compare (runs 107, 109, 120, 125 and 134).
+`release/txps_1_6.sha256`, `release/txps_1200_1_6.sha256`, `release/txps_1200_1_7.sha256`,
+`release/txps_1_7.sha256` and `release/txps_1200_1_8.sha256`, which those
+commits' `make check-grade-release`, `make check-release-1-5` and `make
+check-release` compare (runs 107, 109, 120, 125, 134 and 149).
 
 `make signoff` builds both levels' final layouts and release 1.2's
 abstract side by side, compares each level's final DEF, netlist and SPEF
-with its release's hashes (`release/txps_1_7.sha256`,
-`release/txps_1200_1_8.sha256`), signs both levels off under the release
+with its release's hashes (`release/txps_1_9.sha256`,
+`release/txps_1200_1_9.sha256`), signs both levels off under the release
 bars (`--release`) side by side, and then runs each level's own checks
 with their failing cases, views and their checks, the LEF comparison with
 release 1.2's abstract, the gating check and the power probe at delay 64,
@@ -79,24 +86,47 @@ and for the grade the check of that probe against its listed figure.
 Only a SIGNOFF PASS of the sign-off command (`signoff`, a tool that the
 project needs) is signed off.
 
-The figures below come from the layouts of run 127 (`txps`, built by
-`make final` from commit ce454c0 and again, byte for byte, from 2d485e6 in
-run 132) and run 143 (`txps_1200`, built by `make GRADE=1200 final` from
-2b6366c and again, byte for byte, in its own build folder in run 144),
-their recorded whole sign-offs, runs 130 and 144 (`make record`), and the
-own checks and power probes of runs 133 and 145 on the same layouts.
-The release run 146 (`make signoff` in a clean checkout of 9c3eef1, which
-adds this README's first form to 0043df8, 60 minutes) rebuilt both final
-layouts equal to their releases' hashes, signed both levels off under the
-release bars with **SIGNOFF PASS**, 29 checks passed each (the figures
-compared with `runs/signoff.csv`, record 19 of 19), and passed every own
-check of both levels with its failing cases, with the figures of runs 133
-and 145. CI on 7312263 (run 147, an empty HOME) passed 19 of 19 targets
-in 5.3 minutes, its 1.0 GHz final layout equal to release 1.7's hashes.
-The figures of this README are from commit 0043df8 and the runs named
-with them.
+The figures below come from the layouts of run 153 (`make final` and
+`make GRADE=1200 final` from commit 1aaaf6d, whose final DEF, netlist and
+SPEF are hashed in `release/txps_1_9.sha256` and
+`release/txps_1200_1_9.sha256`), their recorded whole sign-offs, runs 154
+and 155 (`make record`), and the own checks and power probes of run 156
+on the same layouts. The figures of this README are from commit 1aaaf6d
+and the runs named with them. The release run of release 1.9 (`make
+signoff` in a clean checkout) is listed in the run record.
+
+### Release 1.9 of both levels
+
+The final GDS of releases 1.7 and 1.8 broke two of the kit's rules that
+neither the router nor the grid generator holds, and that the sign-off's
+DRC, which reads about a fifth of the die's windows in each draw, had not
+met: the bulk-delay files' M7 to M8 cut arrays had M7 pads 0.712 um wide
+against 0.64 um (M7.W.2, 40 places in each level), and 651 (`txps`) and
+623 (`txps_1200`) gaps at short M2 and M3 edges lay below the kit's rules,
+mostly ends of wires on adjacent tracks 27 nm apart corner to corner
+against 31 nm, and line ends 20 nm from a long edge against 25 nm. The
+flow's deck never measures a gap between a short edge and a long one.
+
+Release 1.9 adds a layout ECO (`make layout-eco`, `tools/layout_eco.tcl`)
+on the database that the final layout starts from, at both levels. The
+cut arrays close their columns, so that their M7 pads are 0.628 um wide,
+with the same M8 pads and cuts. The router then reads a line-end rule of
+26 nm ahead of every M2 and M3 line end and 31 nm between two ends
+(`flow/line_end_rules.lef`), mends its markers in place while their
+count falls, and routes the nets of the last few again (five in `txps`,
+four in the grade). No cell is added, moved or resized; the netlists
+equal those of releases 1.7 and 1.8. `make check-metal-gaps` measures
+every gap at a short edge of M2, M3, M8 and M9 over the whole die of the
+final GDS, and finds none below its rule at either level (run 153); on
+the layouts of releases 1.7 and 1.8 it fails with the counts above. The
+sign-off's DRC with the draws that hold the first faulty place (`--only
+drc --seed 6` for the grade, `--seed 22` for `txps`) passes (run record
+25).
 
 ### Release 1.7 of `txps` and release 1.8 of `txps_1200`
+
+Release 1.9 keeps all that this section describes, apart from the metal
+of the layout ECO above.
 
 In both levels the clk side raises a reset query after each `rst_n`, and
 the slave's reset-seen level answers only that query: it clears while the
@@ -120,40 +150,40 @@ whose clock pin draws about 1/1.6 of the power in every cycle, and in two
 passes each logic cell and scan register takes the LVT cell of its size
 and smaller sizes while the paths through it keep 15 ps of setup slack at
 SS, with slew, load, fanout and hold repaired after each pass (run record
-24). The grade's picture below is the routed layout of release 1.8 (run
-143, `make GRADE=1200 figure-grade`).
+24). The grade's picture below is the routed layout of release 1.9 (run
+153, `make GRADE=1200 figure-grade`).
 
 ![Routed layout of the 1.2 GHz grade](doc/figures/txps_1200_final.png)
 
 Both levels' whole sign-offs ended in **SIGNOFF PASS** with 28 checks
-passed (runs 130 and 144, `make record`, which wrote their figures to
+passed (runs 154 and 155, `make record`, which wrote their figures to
 `runs/signoff.csv`; excerpts in `runs/signoff_excerpt.txt` and
 `runs/signoff_excerpt_1200.txt`).
 
 | Target | Specification or plan | `txps` (1.0 GHz) | `txps_1200` (1.2 GHz) | State |
 |---|---|---|---|---|
-| Throughput, latency | 8 symbols per cycle, at most 11 cycles | 8 and 7 (bench at 1.0 ns, run 130) | 8 and 7 (bench at 0.833 ns, run 144) | met |
-| Transfer during a reset of one domain | ERROR and no effect from edge e+2 until ready again, `hclk` may stop (interface definition, sections 2.2, 8.2 and 9.1) | met in every part of `reset_clk`, `stop_before_ready` included (runs 127 and 130) | the same at 0.833 ns (run 144) | met |
-| Sample clock at SS with 5% OCV | 1.0 GHz, 1.2 GHz | setup +95.1 ps (func), +5,123 ps (shift) | setup +16.5 ps (func), +5,191 ps (shift) | met |
-| Fabric clock at SS | 500 MHz | met (run 130) | met (run 144) | met |
-| Hold at FF, func and shift | at least +10 ps | +14.9 ps | +14.2 ps | met |
-| Insertion delay at SS | every `clk` sink within 300 to 350 ps, the six memory clock pins included | 321.4 to 346.9 ps, mean 334.5 ps; memory pins 324.4 to 336.9 ps | 301.0 to 333.7 ps, mean 318.5 ps; memory pins 301.0 to 333.7 ps | met |
-| Clock skew at SS | at most 80 ps | 25.5 ps (own check) | 32.7 ps (own check) | met |
+| Throughput, latency | 8 symbols per cycle, at most 11 cycles | 8 and 7 (bench at 1.0 ns, run 154) | 8 and 7 (bench at 0.833 ns, run 155) | met |
+| Transfer during a reset of one domain | ERROR and no effect from edge e+2 until ready again, `hclk` may stop (interface definition, sections 2.2, 8.2 and 9.1) | met in every part of `reset_clk`, `stop_before_ready` included (run 154) | the same at 0.833 ns (run 155) | met |
+| Sample clock at SS with 5% OCV | 1.0 GHz, 1.2 GHz | setup +95.1 ps (func), +5,124 ps (shift) | setup +16.5 ps (func), +5,192 ps (shift) | met |
+| Fabric clock at SS | 500 MHz | met (run 154) | met (run 155) | met |
+| Hold at FF, func and shift | at least +10 ps | +14.9 ps | +14.3 ps | met |
+| Insertion delay at SS | every `clk` sink within 300 to 350 ps, the six memory clock pins included | 321.4 to 346.9 ps, mean 334.5 ps; memory pins 324.4 to 337.2 ps | 301.6 to 333.7 ps, mean 318.5 ps; memory pins 301.6 to 333.7 ps | met |
+| Clock skew at SS | at most 80 ps | 25.5 ps (own check) | 32.2 ps (own check) | met |
 | Port registers against the mean arrival | ASAP7 limit in sign-off | 13.5 ps (limit 50) | 10.9 ps (limit 41.65) | met |
 | SLVT share | limit 25% (plan 2% and 12%) | 321 of 60,619 logic cells, 0.53% | 2,168 of 62,791, 3.45% | met |
-| Power on the sign-off's workload, delay 0, TT | `txps`: at most 57.0 mW (20% below release 1.2); grade: near 65 mW (plan) | 53.91 mW, 24.3% below | 65.76 mW | met / -- |
-| Power to budget per copy, delay 64, TT | `txps`: at most 65.74 mW; grade: at most 78.96 mW (10% below release 1.3) | 64.83 mW, 9.3% below release 1.2 (probe, run 133) | 78.95 mW, 10.0% below release 1.3 (probe, run 145) | met |
-| Static drop, each rail | at most 3% | delay 0: 0.83% VDD, 0.44% VSS (run 130); delay 64: 1.44% VDD, 0.89% VSS (run 133) | delay 0: 0.54% VDD, 0.47% VSS (run 144); delay 64: 1.72% VDD, 1.07% VSS (run 145) | met |
+| Power on the sign-off's workload, delay 0, TT | `txps`: at most 57.0 mW (20% below release 1.2); grade: near 65 mW (plan) | 53.91 mW, 24.3% below | 65.77 mW | met / -- |
+| Power to budget per copy, delay 64, TT | `txps`: at most 65.74 mW; grade: at most 78.957 mW (10% below release 1.3) | 64.83 mW, 9.3% below release 1.2 (probe, run 156) | 78.956 mW, 10.0% below release 1.3 (probe, run 156) | met |
+| Static drop, each rail | at most 3% | delay 0: 0.83% VDD, 0.44% VSS (run 154); delay 64: 1.44% VDD, 0.89% VSS (run 156) | delay 0: 0.54% VDD, 0.47% VSS (run 155); delay 64: 1.72% VDD, 1.06% VSS (run 156) | met |
 | Starting utilization | 46% | 46.38% at the floorplan, 50.44% final | 46.48% at the floorplan, 50.76% final | met |
 | Outline, pins, pin order, M9 straps | as release 1.2 | equal to the hashed release 1.2 abstract (`check-lef-identity`) | equal (`check-lef-identity`) | met |
 | Cell count | about 50,000 | 52,447 logic cells in synthesis, 7,051 registers | 52,547, 7,051 registers | met |
 | Liberty agreement at SS, TT and FF | 10 ps or 3% | worst +4.5 ps (SS), +3.0 ps (TT), +2.5 ps (FF) | worst +5.0 ps (SS), +3.3 ps (TT), +2.7 ps (FF) | met |
 | Hand-off views | GDS, LEF, netlist, SPEF, SDC per mode, Liberty x3 | all built: `make final views handoff-sdc` | all built: `make GRADE=1200 final views handoff-sdc` | met |
 
-The power at TT by group, in mW, is listed below for release 1.7 of
-`txps` (its whole sign-off, run 130, and the probes at delays 0, 16 and 64
-of run 133) and release 1.8 of `txps_1200` (run 144, and the probes of run
-145), each on the same layout, split by `make power-split`. The macro
+The power at TT by group, in mW, is listed below for release 1.9 of
+`txps` (its whole sign-off, run 154, and the probes at delays 0, 16 and 64
+of run 156) and of `txps_1200` (run 155, and the probes of run 156), each
+on the same layout, split by `make power-split`. The macro
 powers of the limits stand in every column (9.0 mW at 1.0 GHz, 10.8 mW at
 1.2 GHz). The grade's release 1.7 split is in run record 24, section 1.
 
@@ -165,54 +195,62 @@ powers of the limits stand in every column (9.0 mW at 1.0 GHz, 10.8 mW at
 | registers, lanes | 10.676 | 10.679 | 10.679 | 10.679 | 12.984 | 12.989 | 12.989 | 12.989 |
 | registers, window | 0.484 | 0.483 | 0.483 | 0.483 | 0.630 | 0.632 | 0.632 | 0.632 |
 | registers, output stage | 0.800 | 0.792 | 0.792 | 0.792 | 1.300 | 1.293 | 1.293 | 1.293 |
-| registers, other units | 0.266 | 0.240 | 0.188 | 0.249 | 0.311 | 0.280 | 0.219 | 0.293 |
-| data-path logic | 18.930 | 19.095 | 19.089 | 19.112 | 23.596 | 23.768 | 23.761 | 23.788 |
-| repair buffers | 6.921 | 6.891 | 6.891 | 6.891 | 8.042 | 8.058 | 8.058 | 8.058 |
-| clock buffers and gates | 5.071 | 5.065 | 5.076 | 5.135 | 5.885 | 5.879 | 5.905 | 5.965 |
+| registers, other units | 0.266 | 0.240 | 0.188 | 0.249 | 0.312 | 0.281 | 0.220 | 0.293 |
+| data-path logic | 18.932 | 19.096 | 19.090 | 19.113 | 23.598 | 23.770 | 23.763 | 23.790 |
+| repair buffers | 6.922 | 6.892 | 6.892 | 6.892 | 8.043 | 8.059 | 8.059 | 8.059 |
+| clock buffers and gates | 5.072 | 5.065 | 5.077 | 5.136 | 5.885 | 5.879 | 5.905 | 5.965 |
 | hold buffers | 0.641 | 0.599 | 0.597 | 0.659 | 0.973 | 0.926 | 0.917 | 1.017 |
-| port buffers | 0.547 | 0.521 | 0.521 | 0.521 | 0.661 | 0.632 | 0.632 | 0.632 |
+| port buffers | 0.547 | 0.521 | 0.521 | 0.521 | 0.662 | 0.632 | 0.632 | 0.632 |
 | tie, spare, fill, tap, decap | 0.001 | 0.001 | 0.001 | 0.001 | 0.001 | 0.001 | 0.001 | 0.001 |
-| Total | 53.912 | 53.880 | 59.235 | 64.825 | 65.765 | 65.774 | 72.217 | 78.952 |
+| Total | 53.915 | 53.883 | 59.238 | 64.828 | 65.769 | 65.778 | 72.221 | 78.956 |
 
 A chip must budget each copy at the delay-64 figure. At 1.0 GHz this is
-64.83 mW, 9.3% below release 1.2's 71.46 mW by the same probe, within the
-aim of 8%. The grade's is 78.95 mW (78.952), 10.0% below release 1.3's
-87.73 mW by the same probe, within the aim of 10% (78.957 mW), and 1.19
-mW below release 1.7's 80.14 mW: the window's and output stage's
-registers drew 0.70 mW less, the repair buffers 0.40 mW, the lanes'
-registers and the data-path logic 0.09 mW and the clock tree 0.03 mW less,
-and the hold and port buffers 0.04 mW more (run record 24). The grade's own
-check `check-power-listed` fails when the probe reads more than 78.95 mW.
+64.83 mW (64.828), 9.3% below release 1.2's 71.46 mW by the same probe,
+within the aim of 8%. The grade's is 78.96 mW (78.956), 10.0% below
+release 1.3's 87.73 mW by the same probe, within the aim of 10% (78.957
+mW) by 0.001 mW, and 1.18 mW below release 1.7's 80.14 mW (run record
+24). The layout ECO of release 1.9 added 0.004 mW to release 1.8's 78.952
+mW, and 0.003 mW at 1.0 GHz (run record 25). The grade's own check
+`check-power-listed` fails when the probe reads more than 78.96 mW to
+0.01 mW, so it would pass up to 78.964 mW, above the aim; the figure
+here is the probe's own.
 
 The own checks of both levels passed, and each failing case failed as it
-must (`txps`: run 133; `txps_1200`: run 145):
+must (run 156 at both levels):
 
 | Own check | `txps` | `txps_1200` |
 |---|---|---|
-| Clock tree at SS | sinks 321.4 to 346.9 ps, mean 334.5 ps, skew 25.5 ps; memory pins 324.4 to 336.9 ps | sinks 301.0 to 333.7 ps, mean 318.5 ps, skew 32.7 ps; memory pins 301.0 to 333.7 ps; early port branch 321 sinks |
+| Clock tree at SS | sinks 321.4 to 346.9 ps, mean 334.5 ps, skew 25.5 ps; memory pins 324.4 to 337.2 ps | sinks 301.6 to 333.7 ps, mean 318.5 ps, skew 32.2 ps; memory pins 301.6 to 333.7 ps; early port branch 321 sinks |
 | SLVT share, starting utilization | 0.53%, 46.38% | 3.45%, 46.48% |
 | Scan flush, four-state reset | 8 chains, none faulty; reset check passed | the same |
 | Spare cells | 480 in 32 clusters, farthest register 18.52 um (at most 20) | farthest register 18.56 um |
 | Liberty agreement, hand-off SDC | every arc within 10 ps; both modes' SDC time as written | the same |
-| Abutment, neighbour timing | copies abut; sync bus 268.4 and 180.2 ps of 470 ps | copies abut; sync bus 279.3 and 180.0 ps of 387 ps |
+| Abutment, neighbour timing | copies abut; sync bus 268.3 and 180.3 ps of 470 ps | copies abut; sync bus 279.2 and 180.1 ps of 387 ps |
 | LEF against release 1.2's abstract | outline, pins, pin order and straps the same | the same |
 | Gating, chained copies | memories clocked only when used; chain at 1.0 ns | the same; chain at 1.0 and 0.833 ns |
-| Power at delay 64 against its listed figure | -- | 78.952 mW against 78.95 mW, to 0.01 mW; the failing cases fail |
-| Final layout against its release's hashes | DEF, netlist, SPEF equal to release 1.7's | equal to release 1.8's |
+| Power at delay 64 against its listed figure | -- | 78.956 mW against 78.96 mW, to 0.01 mW; the failing cases fail |
+| Gaps at short metal edges, whole die | none below the kit's rules (94 measured, on M3); the failing case fails | none (93 measured, on M3) |
+| Final layout against its release's hashes | DEF, netlist, SPEF equal to release 1.9's | equal to release 1.9's |
 
-Open for releases 1.7 and 1.8:
+Open for release 1.9:
 
 - The grade's power ECO gave slack for power down to its recovery margin:
   its setup at SS fell from +39.4 ps in release 1.7 to +16.5 ps, its
-  register to `sync_out` path from 235.9 to 279.3 ps of its 387 ps, and its
-  earliest sink, tap store 1's clock pin, from 302.9 to 301.0 ps, 1.0 ps
-  inside the window (run record 24). Its power at delay 64 meets the aim
-  by 0.005 mW (78.952 against 78.957 mW, 10% below 87.73 mW).
+  register to `sync_out` path from 235.9 to 279.2 ps of its 387 ps, and its
+  earliest sink, tap store 1's clock pin, from 302.9 to 301.6 ps, 1.6 ps
+  inside the window (run records 24 and 25). Its power at delay 64 meets
+  the aim by 0.001 mW (78.956 against 78.957 mW, 10% below 87.73 mW).
+- The whole-die gap check measures M2, M3, M8 and M9 only; M1 and M4 to
+  M7 are left to the sign-off's DRC, which reads about a fifth of the
+  die's windows in each draw. The macros have no drawn layout, so no gap
+  to their metal is measured in the GDS; in `txps` one M3 line end stands
+  25 nm from tap store 0's abstract, at the kit's 25 nm to a long edge and
+  1 nm inside the router's stricter line-end rule (run record 25).
 - Three terms of the crossing have no effect in a simulation without
   delays, and a mutant that drops them survives the sign-off's control
   draw (Known weaknesses).
 - The gating check reads RTL simulation only, and the hold margins (+14.9
-  and +14.2 ps) are left to the chip's flat timing, which the closing
+  and +14.3 ps) are left to the chip's flat timing, which the closing
   guide of the sign-off command reads 4 to 6 ps worse than a block alone.
 
 ### Earlier releases
@@ -228,7 +266,9 @@ the rest, and the README of each release commit gives its own tables.
 | 1.5 | `txps` | +90.5 ps | +11.9 ps | 305.8 to 338.4 ps | 54.27 mW | 65.23 mW | 0.52% |
 | 1.6 | `txps` | +92.2 ps | +14.6 ps | 307.8 to 332.4 ps | 54.26 mW | 65.18 mW | 0.53% |
 | 1.6 | `txps_1200` | +54.0 ps | +14.4 ps | 315.4 to 348.4 ps | 67.94 mW | 81.13 mW | 10.65% |
+| 1.7 | `txps` | +95.1 ps | +14.9 ps | 321.4 to 346.9 ps | 53.91 mW | 64.83 mW | 0.53% |
 | 1.7 | `txps_1200` | +39.4 ps | +14.4 ps | 302.9 to 332.8 ps | 66.95 mW | 80.14 mW | 8.96% |
+| 1.8 | `txps_1200` | +16.5 ps | +14.2 ps | 301.0 to 333.7 ps | 65.76 mW | 78.95 mW | 3.45% |
 
 Release 1.3 was the grade's first signed-off release, release 1.4 gated
 the memory clocks of the grade and release 1.5 those of the 1.0 GHz level,
@@ -238,7 +278,9 @@ which release 1.6 mends. Release 1.6 can execute a write that it ended
 with ERROR when `hclk` stops after an `rst_n` pulse before the clk side is
 ready and a second pulse falls within the stop, which release 1.7 mends.
 The grade's release 1.7 draws 80.14 mW at delay 64, above its aim of
-78.96 mW, which release 1.8 meets.
+78.96 mW, which release 1.8 meets. Releases 1.7 of `txps` and 1.8 of the
+grade break the kit's M7 width and M2, M3 line-end rules, which release
+1.9 mends in metal alone.
 
 ## RTL freeze
 
@@ -257,7 +299,8 @@ finding C1), and in commit ce454c0 for release 1.7 of both levels (the
 crossing's reset query, in place of the settle time, called for by a write
 that an `hclk` stop let act after its ERROR, review finding C3). Release
 1.5 of the 1.0 GHz level took the RTL of release 1.4 unchanged, and
-release 1.8 of the grade that of release 1.7, so both levels are built
+release 1.8 of the grade that of release 1.7, and release 1.9 of both
+levels that of release 1.7, so both levels are built
 from the RTL of `rtl/`. The RTL of releases 1.0 to 1.2
 is rebuilt in a checkout of 88e6797, whose `make start-rtl` writes it from the committed differences.
 A later RTL change needs a reason from a report, a review finding, a
@@ -276,8 +319,8 @@ failing test or a release, named in its commit, and moves both levels.
   the bench, not proved. Two survivors shorten the crossing's hold-off
   after `hresetn` from seven cycles to five or three, so the hold-off has
   margin that no test shows.
-- On the RTL of releases 1.4 to 1.8 the default draw's mutant 9 (runs 89,
-  105, 118, 119, 130, 131 and 144) inverts the test enable of tap store 1's clock gate, so the
+- On the RTL of releases 1.4 to 1.9 the default draw's mutant 9 (runs 89,
+  105, 118, 119, 130, 131, 144, 154 and 155) inverts the test enable of tap store 1's clock gate, so the
   store is clocked in every cycle and no pin changes. The locked bench
   cannot catch it; the gating check, run on a copy of the RTL with that
   change, fails (run record 20, section 8). Any mutant that holds a
@@ -294,9 +337,9 @@ failing test or a release, named in its commit, and moves both levels.
   proved. The bench's short-reset part writes at phases that drift with
   `hclk`.
 - The insertion delay is set by whole root buffers of about 22 ps each.
-  In release 1.8 the grade's earliest sink (tap store 1's clock pin) lies
-  1.0 ps inside the window's 300 ps, and in release 1.7 the 1.0 GHz
-  level's latest 3.1 ps inside its 350 ps (run records 23 and 24). The
+  In release 1.9 the grade's earliest sink (tap store 1's clock pin) lies
+  1.6 ps inside the window's 300 ps, and the 1.0 GHz level's latest 3.1
+  ps inside its 350 ps (run records 23 to 25). The
   late-branch sizing of release 1.6 stays in route repair, and found no
   late register in release 1.7. Hold repair on the extracted layout pads
   endpoints that meet hold narrowly, 859 hold buffers at the grade for 3
@@ -305,7 +348,7 @@ failing test or a release, named in its commit, and moves both levels.
   SS, one cell at a time in netlist order, not by a power figure. It
   weighs the slower edges that a smaller cell gives its loads only for
   drivers of mostly XOR2 and XNOR2 inputs, and the probe judges the result
-  as a whole, 0.005 mW inside the aim. The layout tool's own power
+  as a whole, 0.001 mW inside the aim in release 1.9. The layout tool's own power
   recovery is not used, since it took its steps back whole at some
   margins and not at others (run record 24, section 4). The figure that
   `check-power-listed` holds the probe to is a make variable
@@ -331,8 +374,17 @@ failing test or a release, named in its commit, and moves both levels.
   test enable is held at 1, so the hand-off shift SDC times only the 360
   ungated endpoints there. The sign-off command times the gated ones.
 - The DRC deck checks a fifth of the die's windows a run, and its report
-  does not name them, so the share of windows that the six draws covered
-  is not known.
+  does not name them, so the share of windows that the draws covered is
+  not known; releases 1.7 and 1.8 passed it with an M7 pad past the kit's
+  width at 40 places. The flow's deck never measures a gap between a
+  short and a long edge, which `check-metal-gaps` measures on M2, M3, M8
+  and M9 over the whole die; its rules are those that the deck words, and
+  the kit's design rule manual was not read for them (run record 25).
+- The layout ECO holds M2 and M3 line ends to 26 nm ahead, 1 nm more than
+  the kit's 25 nm to a long edge, so that ends on adjacent tracks keep 31
+  nm corner to corner. A line end at 25 nm or more from a macro's
+  abstract is left (one, in `txps`). The ECO runs after every repair; a
+  later change to the routed database would need it again.
 - The weaknesses of the release 1.1 ECO and the release 1.2 fix (a patch
   that copies its cones, chains of 981 to 996 flops, the hand-made mapping
   of the fix, its routing in a scratch copy, no `dont_touch` mark on the
@@ -388,9 +440,10 @@ It runs the sign-off command's function checks (`lock`, `design`, `bench`,
 `coverage`, `mutants`) of the 1.0 GHz level on cores of their own, beside
 that level's floorplan and scan check, the equivalence of the placed
 netlist with the RTL, the early sign-off on its placed DEF, the flow to
-the final layout, the own checks on it, the abutment check, the gating
-check at 1.0 ns, the comparison of the final layout with release 1.7's
-hashes, and the failing cases of all of them. On a third share of
+the final layout, the own checks on it, the abutment check, the gap check
+at short metal edges, the gating check at 1.0 ns, the comparison of the
+final layout with release 1.9's hashes, and the failing cases of all of
+them. On a third share of
 the cores it runs, for the 1.2 GHz grade, `lock`, `design` and `bench` at
 0.833 ns, the flow through placement with the floorplan and scan check,
 `--early` on the placed DEF, the equivalence of the placed netlist, the
@@ -409,8 +462,9 @@ prints the disk at its start and end.
 CI leaves to `make signoff` the grade's flow after placement, the whole
 sign-off of both levels (timing, drop, DRC, LVS, equivalence, gate
 simulation), the views and their checks, the hand-off SDC, the LEF
-comparison with release 1.2's abstract, the comparison of the grade's
-layout with release 1.8's, the power probes, the check of the grade's
+comparison with release 1.2's abstract, the grade's layout ECO, its gap
+check and the comparison of its layout with release 1.9's, the power
+probes, the check of the grade's
 probe against its listed figure and the neighbour timing.
 `make signoff` needs the repository's history, since it builds release
 1.2's abstract from commit 88e6797. `make record` (with `GRADE=1200` for
@@ -428,7 +482,9 @@ Targets:
 | `make synth` | synthesized netlist and cell counts under `build/txps/synth` |
 | `make floorplan`, `place`, `cts`, `groute`, `route` | floorplan with scan flops, macros, pins and grid; placed design; clock tree with the gated memory branches; global and detailed routes |
 | `make route-repair`, `final` | repair on the extracted routed layout, and the final DEF, GDS, netlist, SPEF and chain list under `build/txps/final` |
-| `make GRADE=1200 power-eco` | the grade's power ECO on its repaired layout (`flow/power_eco.tcl`), from which its final layout starts |
+| `make GRADE=1200 power-eco` | the grade's power ECO on its repaired layout (`flow/power_eco.tcl`), from which its layout ECO starts |
+| `make layout-eco` | the layout ECO on the last routed database (`tools/layout_eco.tcl`, `flow/line_end_rules.lef`): M7 pads of the files' cut arrays, M2 and M3 line ends; the final layout starts from it |
+| `make check-metal-gaps`, `check-metal-gaps-bad` | every gap at a short edge of M2, M3, M8 and M9 in the final GDS against the kit's rules, and its failing case |
 | `make equivalence` | placed netlist proved equal to the RTL |
 | `make early` | early sign-off on the placed DEF |
 | `make checks`, `make checks-bad` | the own checks, and their failing cases |
@@ -440,7 +496,7 @@ Targets:
 | `make check-lef-identity`, `check-lef-identity-bad` | the level's abstract against release 1.2's, and its failing cases |
 | `make check-gating`, `check-gating-bad` | the memories' clock edges at the level's period on the bench's workload and bulk-delay runs and on the probe bench's sweep of every delay, and the failing cases with the second file's gate forced open |
 | `make power-probe POWER_DELAY=64`, `power-probes`, `power-split`, `power-groups-bad` | power and drop at TT with the probe bench's stream at a bulk delay, the split by group of any power run (the ECO cells of release 1.2 included), and its failing inputs |
-| `make check-release`, `check-release-bad` | the level's final DEF, netlist and SPEF against its release's hashes (1.7 at 1.0 GHz, 1.8 for the grade) |
+| `make check-release`, `check-release-bad` | the level's final DEF, netlist and SPEF against its release's hashes (1.9 at both levels) |
 | `make GRADE=1200 check-power-listed`, `check-power-listed-bad` | the grade's probe at delay 64 against the figure listed for it (`scripts/power.mk`), and its failing cases |
 | `make signoff` | both levels' final layouts, each level's whole sign-off under the release bars, its own checks, views and their checks |
 | `make record`, `make GRADE=1200 record` | one level's whole sign-off, writing `runs/signoff.csv` |
@@ -469,7 +525,7 @@ listed. Only a SIGNOFF PASS of the whole run signs the design off.
 | `tests/` | model vectors, bad inputs of the own checks, scan and reset testbenches |
 | `constraints/` | SDC for the func and shift modes and for the flow |
 | `flow/` | flow settings and hook scripts (floorplan, pins, grid, scan, clock tree, spares, repair after routing, the grade's power ECO) of both levels, the reference abstract and the views |
-| `release/` | SHA-256 of release 1.2's abstract and of the final layouts of releases 1.4 (the grade), 1.5 (the 1.0 GHz level), 1.6 and 1.7 (both) and 1.8 (the grade) |
+| `release/` | SHA-256 of release 1.2's abstract and of the final layouts of releases 1.4 (the grade), 1.5 (the 1.0 GHz level), 1.6 and 1.7 (both), 1.8 (the grade) and 1.9 (both) |
 | `scripts/` | the own checks, the power split and the check and make includes |
 | `tools/` | everything that names a specific tool |
 | `signoff/` | sign-off configuration and locked limits of both grades, the power probe configuration of each level, and the pending list of the project's own targets |
