@@ -196,8 +196,23 @@ probe's own. In the sign-off's control draw of mutants at 1.0 GHz, mutant
 5 Release run and CI (runs 157 and 158)
 =======================================
 
-See the README's status for the release run of these layouts and the CI
-run on the same commit.
+Run 157 was ``make signoff`` in a clean clone of 9746c28 in a folder
+beside the repository's, with an empty build folder (72 minutes). Both
+final layouts were built side by side and equal ``release/txps_1_9.sha256``
+and ``release/txps_1200_1_9.sha256``; each list with one hash changed
+failed as it must. Release 1.2's abstract was rebuilt equal to its hash.
+Under ``--release`` both levels ended in SIGNOFF PASS with 29 checks
+passed, each with the record check at 19 of 19 against
+``runs/signoff.csv``. Each level's own checks, failing cases, views and
+their checks, the gap check and its failing case, the LEF comparison, the
+gating check and the chained benches then passed, and the probes at delay
+64 read 64.828 mW (``txps``) and 78.956 mW (``txps_1200``), where
+``check-power-listed`` passed and its failing cases failed.
+
+Run 158 was ``.ci/run`` on a clean clone of 9746c28 with an empty HOME:
+21 of 21 targets passed in 7.3 minutes, with a build folder of 2.9 GB,
+``check-metal-gaps`` and its failing case among them. Its 1.0 GHz final
+DEF, netlist and SPEF equal ``release/txps_1_9.sha256``.
 
 6 Not checked
 =============

@@ -160,3 +160,5 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 154,25_metal_rules.rst,signoff,32,52447,func,95.1,0.0,-,-,14.9,-,0,-,46.38,make record on run 153 (txps): SIGNOFF PASS (28 passed); 53.91 mW; drop 0.83 / 0.44 %; figures written to runs/signoff.csv
 155,25_metal_rules.rst,signoff,32,52547,func,16.5,0.0,-,-,14.3,-,0,-,46.48,make GRADE=1200 record on run 153: SIGNOFF PASS (28 passed); 65.77 mW; drop 0.54 / 0.47 %; figures written to runs/signoff.csv
 156,25_metal_rules.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,level checks of both levels with bad cases on run 153 (check-metal-gaps and its bad case; views; check-liberty +4.5/+3.0/+2.5 and +5.0/+3.3/+2.7 ps; sync-hold; LEF identity; gating; chain at 1000 and 833 ps); probes 53.88 / 59.24 / 64.83 mW (txps) and 65.78 / 72.22 / 78.956 mW (grade) at delays 0 / 16 / 64; check-power-listed failed with 78.95 and passed with 78.96
+157,25_metal_rules.rst,signoff,32,52547,func,16.5,0.0,-,-,14.3,-,0,-,46.48,make signoff in a clean clone of 9746c28 (72 min): both finals equal to release/txps_1_9.sha256 and release/txps_1200_1_9.sha256; --release SIGNOFF PASS at both levels (29 passed each; record 19 of 19); every level check and bad case with check-metal-gaps; probes 64.828 and 78.956 mW at delay 64; check-power-listed passes
+158,25_metal_rules.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 9746c28 with an empty HOME: 21 of 21 in 7.3 min; build folder 2.9 GB; 1.0 GHz final DEF netlist SPEF equal to release/txps_1_9.sha256; check-metal-gaps and its bad case pass

@@ -37,9 +37,9 @@ column planned with release 1.2 takes either. A column holds copies of one
 level only.
 
 Both levels are signed off: the sign-off command gives **SIGNOFF PASS** at
-each in its recorded whole sign-off (runs 154 and 155), and every own
-check passes (run 156), the whole-die check of gaps at short metal edges
-included. No project target stands open: the grade's power to budget per
+each under the release bars (run 157) and in its recorded whole sign-off
+(runs 154 and 155), and every own check passes (runs 156 and 157), the
+whole-die check of gaps at short metal edges included. No project target stands open: the grade's power to budget per
 copy at delay 64 is 78.956 mW, 0.001 mW inside its aim of 78.957 mW, and
 `signoff/pending` is empty.
 
@@ -55,7 +55,7 @@ copy at delay 64 is 78.956 mW, 0.001 mW inside its aim of 78.957 mW, and
 | 1.7 | `txps` | 6404f46 | runs 134 and 146 (release), run 130 (record) | `runs/23_release_1_7.rst` | `make final` in a checkout of 1a98e9f, `make check-release` there (run 149) |
 | 1.7 | `txps_1200` | 6404f46 | run 134 (release), run 131 (record) | `runs/23_release_1_7.rst` | `make GRADE=1200 final` in a checkout of ac2ba01, `make GRADE=1200 check-release` there |
 | 1.8 | `txps_1200` | 0043df8 | run 146 (release), run 144 (record) | `runs/24_grade_power.rst` | `make GRADE=1200 final` in a checkout of 1a98e9f, `make GRADE=1200 check-release` there (run 149) |
-| 1.9 | both | 1aaaf6d | runs 154 and 155 (record) | `runs/25_metal_rules.rst` | `make final` and `make GRADE=1200 final` (`build/txps/final`, `build/txps_1200/final`), `make check-release` for each level |
+| 1.9 | both | 1aaaf6d | run 157 (release), runs 154 and 155 (record) | `runs/25_metal_rules.rst` | `make final` and `make GRADE=1200 final` (`build/txps/final`, `build/txps_1200/final`), `make check-release` for each level |
 
 Releases 1.0 to 1.2 were built as a chain (release 1.0 from its own RTL,
 release 1.1 as a functional ECO, release 1.2 as a metal-only fix), and
@@ -91,9 +91,16 @@ The figures below come from the layouts of run 153 (`make final` and
 SPEF are hashed in `release/txps_1_9.sha256` and
 `release/txps_1200_1_9.sha256`), their recorded whole sign-offs, runs 154
 and 155 (`make record`), and the own checks and power probes of run 156
-on the same layouts. The figures of this README are from commit 1aaaf6d
-and the runs named with them. The release run of release 1.9 (`make
-signoff` in a clean checkout) is listed in the run record.
+on the same layouts. The release run 157 (`make signoff` in a clean
+checkout of 9746c28, which adds this README's first form to 1aaaf6d, 72
+minutes) rebuilt both final layouts equal to their hashes, signed both
+levels off under the release bars with **SIGNOFF PASS**, 29 checks passed
+each (the figures compared with `runs/signoff.csv`, record 19 of 19), and
+passed every own check of both levels with its failing cases, with the
+figures of run 156. CI on 9746c28 (run 158, an empty HOME) passed 21 of
+21 targets in 7.3 minutes, its 1.0 GHz final layout equal to release
+1.9's hashes. The figures of this README are from commit 1aaaf6d and the
+runs named with them.
 
 ### Release 1.9 of both levels
 
