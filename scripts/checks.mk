@@ -131,6 +131,14 @@ check-metal-gaps: $(CHECK_FINAL)/txps.gds
 	mkdir -p $(CHECK_BUILD)
 	$(GAP_CHECK) --gds $(CHECK_FINAL)/txps.gds --report $(CHECK_BUILD)/metal_gaps.txt
 
+# M1's gaps at short edges, counted by class with and without the router's
+# V1 landing pads (a measure, no pass or fail; run record 26)
+.PHONY: measure-m1-gaps
+measure-m1-gaps: $(CHECK_FINAL)/txps.gds
+	mkdir -p $(CHECK_BUILD)
+	$(CHECK_PIN) $(GAP_PYTHON) scripts/measure_m1_gaps.py --gds $(CHECK_FINAL)/txps.gds > $(CHECK_BUILD)/m1_gaps.txt
+	cat $(CHECK_BUILD)/m1_gaps.txt
+
 # A small GDS with one gap below its rule on each of M2, M3 and M8, beside
 # gaps at their rules
 check-metal-gaps-bad:
