@@ -155,10 +155,12 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 149,25_metal_rules.rst,final,32,52547,func,7.8,0.0,772.4,0.0,14.6,-,0,-,46.48,both levels rebuilt from 1a98e9f on a new host (make final side by side; again in a clean clone): finals equal to release/txps_1_7.sha256 and release/txps_1200_1_8.sha256; check_metal_gaps: 651 (txps) and 623 (txps_1200) gaps at short edges below the kit's rules; M7 pads of the files' M7 to M8 arrays 0.712 um at 40 places each
 150,25_metal_rules.rst,final,32,52547,func,2.9,0.0,772.4,0.0,14.6,-,0,-,46.48,layout ECO first form (line-end rule 25 nm; finish_route once then reroute of the nets left): M7 pads 0.628 um; router markers 650 -> 0 (txps) and 620 -> 0 (grade); gaps left 1 (txps) and 3 (grade) at 30.8 nm against 31
 151,25_metal_rules.rst,final,32,52547,func,2.9,0.0,772.4,0.0,14.4,-,0,-,46.48,line-end rule 26 nm: gaps 0 at both levels; signoff --only drc --seed 6 (grade) and --seed 22 (txps) pass; grade probe 78.975 mW at delay 64 (143 and 124 nets rerouted whole); flow setup +2.9 ps (grade) +88.2 ps (txps)
-152,25_metal_rules.rst,final,32,52547,func,7.8,0.0,772.4,0.0,14.4,-,0,-,46.48,markers mended in place while their count falls (3 rounds), then only the nets left rerouted: grade 626 -> 72 -> 4 -> 0 (4 nets), flow setup +7.8 ps, probe 78.956 mW at delay 64; txps stopped with one line end 25 nm from tap store 0's abstract after 3 reroutes
+152,25_metal_rules.rst,final,32,52547,func,7.8,0.0,772.4,0.0,14.4,-,0,-,46.48,markers mended in place while their count falls (3 rounds) then only the nets left rerouted: grade 626 -> 72 -> 4 -> 0 (4 nets); flow setup +7.8 ps; probe 78.956 mW at delay 64; txps stopped with one line end 25 nm from tap store 0's abstract after 3 reroutes
 153,25_metal_rules.rst,final,32,52447,func,88.3,0.0,811.5,0.0,15.2,-,0,-,46.38,line ends at 25 nm or more from a macro's abstract left and reported: txps 659 -> 95 -> 6 -> 1 (5 nets); grade rebuilt equal to run 152; check-metal-gaps passes at both levels; --only drc seeds 6 and 22 pass on these layouts; netlists equal to releases 1.7 and 1.8
 154,25_metal_rules.rst,signoff,32,52447,func,95.1,0.0,-,-,14.9,-,0,-,46.38,make record on run 153 (txps): SIGNOFF PASS (28 passed); 53.91 mW; drop 0.83 / 0.44 %; figures written to runs/signoff.csv
 155,25_metal_rules.rst,signoff,32,52547,func,16.5,0.0,-,-,14.3,-,0,-,46.48,make GRADE=1200 record on run 153: SIGNOFF PASS (28 passed); 65.77 mW; drop 0.54 / 0.47 %; figures written to runs/signoff.csv
 156,25_metal_rules.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,level checks of both levels with bad cases on run 153 (check-metal-gaps and its bad case; views; check-liberty +4.5/+3.0/+2.5 and +5.0/+3.3/+2.7 ps; sync-hold; LEF identity; gating; chain at 1000 and 833 ps); probes 53.88 / 59.24 / 64.83 mW (txps) and 65.78 / 72.22 / 78.956 mW (grade) at delays 0 / 16 / 64; check-power-listed failed with 78.95 and passed with 78.96
 157,25_metal_rules.rst,signoff,32,52547,func,16.5,0.0,-,-,14.3,-,0,-,46.48,make signoff in a clean clone of 9746c28 (72 min): both finals equal to release/txps_1_9.sha256 and release/txps_1200_1_9.sha256; --release SIGNOFF PASS at both levels (29 passed each; record 19 of 19); every level check and bad case with check-metal-gaps; probes 64.828 and 78.956 mW at delay 64; check-power-listed passes
 158,25_metal_rules.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 9746c28 with an empty HOME: 21 of 21 in 7.3 min; build folder 2.9 GB; 1.0 GHz final DEF netlist SPEF equal to release/txps_1_9.sha256; check-metal-gaps and its bad case pass
+159,26_m1_gaps.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,make final of both levels (current; check-release equal to the 1.9 hashes) and make measure-m1-gaps at both levels: M1 gaps between facing edges below their rules 36 (txps) and 39 (txps_1200) all at V1 landing pads (0 without the via cells' M1); euclidian 133326 and 128980 (133264 and 128934 without the pads; corners of the kit's cells)
+160,26_m1_gaps.rst,probe,-,-,-,-,-,-,-,-,-,-,-,-,the flow's own gcd for ASAP7 with its default settings in a scratch folder (91 s) and scripts/measure_m1_gaps.py on its GDS: facing 112 (S.2 84; S.4-5 19; mixed 9) and 0 without the via pads; euclidian 267 and 94
