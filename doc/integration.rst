@@ -1025,10 +1025,15 @@ Power to budget per copy       the delay-64 figures of the README
 --------------------
 
 The items of sections 10, 12.4, 13.4, 15.4 and 16.4 apply to release 1.9
-too. The whole-die gap check measures M2, M3, M8 and M9; M1, drawn by the
-kit's cells and the rails, and M4 to M7, whose rules do not depend on edge
-length, are left to the sign-off's DRC, which reads a share of the die's
-windows in each run. The macros have no drawn layout, so no gap to their
-metal is measured in the GDS. In ``txps`` one M3 line end stands 25 nm
-from the edge of tap store 0's abstract, which meets the kit's 25 nm to a
-long edge but not the router's stricter 26 nm, and is left.
+too. The whole-die gap check measures M2, M3, M8 and M9. M1 and M4 to M7
+are left to the sign-off's DRC, which reads a share of the die's windows
+in each run: M4 to M7 because their rules do not depend on edge length,
+and M1 because it holds, besides the kit's cells and the rails, the
+router's landing pads under its V1 cuts, which on the cells' pins leave
+gaps at short edges of the classes that the flow's stock blocks show (S.2,
+S.4-5 and the mixed lengths: 36 gaps of 18 to 27 nm in ``txps`` and 39 of
+18 to 29 nm in ``txps_1200``, run record 26). The macros have no drawn
+layout, so no gap to their metal is measured in the GDS. In ``txps`` one
+M3 line end stands 25 nm from the edge of tap store 0's abstract, which
+meets the kit's 25 nm to a long edge but not the router's stricter 26 nm,
+and is left.

@@ -386,8 +386,9 @@ the bulk-delay files and the AHB logic between them and the pins.
 5.4 Routing and power grid
 --------------------------
 
-Signals may use M1 to M7. The router is given M2 to M7, and M1 holds only
-the cells' own pins and the rails. The power grid has M1 and M2 rails, M8
+Signals may use M1 to M7. The router is given M2 to M7; M1 holds the
+cells' own drawing, the rails and the router's landing pads under its V1
+cuts on the cells' pins. The power grid has M1 and M2 rails, M8
 horizontal and M9 vertical straps, and via stacks between them. The M8
 straps are 0.32 um wide, every 10.8 um for each net, each above a rail of
 its own net. The supply

@@ -217,11 +217,12 @@ DEF, netlist and SPEF equal ``release/txps_1_9.sha256``.
 6 Not checked
 =============
 
-- The gap check measures M2, M3, M8 and M9. M1, drawn by the kit's cells
-  and the rails, and M4 to M7, whose rules do not depend on edge length,
-  are left to the sign-off's DRC, which reads about a fifth of the die's
-  windows in each draw. Only the draws of seeds 6 and 22 and each record's
-  default draw were run on the new layouts.
+- The gap check measures M2, M3, M8 and M9. M1, which holds the router's
+  V1 landing pads besides the kit's cells and the rails (run record 26),
+  and M4 to M7, whose rules do not depend on edge length, are left to the
+  sign-off's DRC, which reads about a fifth of the die's windows in each
+  draw. Only the draws of seeds 6 and 22 and each record's default draw
+  were run on the new layouts.
 - The macros have no drawn layout, so the GDS check measures no gap to
   their metal; the router's check reads their abstracts, and one line end
   in ``txps`` stands 25 nm from one (section 3.3).

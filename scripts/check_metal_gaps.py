@@ -27,8 +27,13 @@ between two edges that do not face each other squarely (a line end beside
 a corner) is measured too. Edges at right angles to each other are not
 paired, as in the deck.
 
-M1 is drawn only by the kit's cells and the supply rails; M4 to M7 have no
-rule that depends on edge length. Neither is measured here.
+M1 is not measured here. It holds the kit's cells' own drawing, the rails
+and the router's landing pads under its V1 cuts: measured this way, the
+cells' own M1 falls below these figures at corners that the deck rules
+apart (M1.S.6), and the pads on the cells' pins leave gaps at short edges
+of the classes that the flow's stock blocks show (S.2 and S.4-5);
+scripts/measure_m1_gaps.py counts both. M4 to M7 have no rule that
+depends on edge length, and are not measured either.
 
 Exit 0: no gap below its rule. Exit 1: gaps below their rules, listed.
 Exit 2: the check could not run (a missing file, cell or layer).

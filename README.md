@@ -247,12 +247,15 @@ Open for release 1.9:
   earliest sink, tap store 1's clock pin, from 302.9 to 301.6 ps, 1.6 ps
   inside the window (run records 24 and 25). Its power at delay 64 meets
   the aim by 0.001 mW (78.956 against 78.957 mW, 10% below 87.73 mW).
-- The whole-die gap check measures M2, M3, M8 and M9 only; M1 and M4 to
-  M7 are left to the sign-off's DRC, which reads about a fifth of the
-  die's windows in each draw. The macros have no drawn layout, so no gap
-  to their metal is measured in the GDS; in `txps` one M3 line end stands
-  25 nm from tap store 0's abstract, at the kit's 25 nm to a long edge and
-  1 nm inside the router's stricter line-end rule (run record 25).
+- The whole-die gap check measures M2, M3, M8 and M9 only; M1 and M4 to M7
+  are left to the sign-off's DRC, which reads about a fifth of the die's
+  windows in each draw. On M1 the router's V1 landing pads on the cells'
+  pins leave gaps at short edges, of the classes that the flow's own `gcd`
+  block shows, and they are left (integration notes, section 17.4; run
+  record 26). The macros have no drawn layout, so no gap to their metal is
+  measured in the GDS; in `txps` one M3 line end stands 25 nm from tap
+  store 0's abstract, at the kit's 25 nm to a long edge and 1 nm inside
+  the router's stricter line-end rule (run record 25).
 - Three terms of the crossing have no effect in a simulation without
   delays, and a mutant that drops them survives the sign-off's control
   draw (Known weaknesses).
@@ -533,7 +536,7 @@ listed. Only a SIGNOFF PASS of the whole run signs the design off.
 | `constraints/` | SDC for the func and shift modes and for the flow |
 | `flow/` | flow settings and hook scripts (floorplan, pins, grid, scan, clock tree, spares, repair after routing, the grade's power ECO) of both levels, the reference abstract and the views |
 | `release/` | SHA-256 of release 1.2's abstract and of the final layouts of releases 1.4 (the grade), 1.5 (the 1.0 GHz level), 1.6 and 1.7 (both), 1.8 (the grade) and 1.9 (both) |
-| `scripts/` | the own checks, the power split and the check and make includes |
+| `scripts/` | the own checks, the power split, the M1 gap measure and the check and make includes |
 | `tools/` | everything that names a specific tool |
 | `signoff/` | sign-off configuration and locked limits of both grades, the power probe configuration of each level, and the pending list of the project's own targets |
 | `designs/` | the design files of the 1.2 GHz grade and of the power probe of each level |
