@@ -100,4 +100,5 @@ lengths), and more of them for its size.
 - The measure takes the deck's wording of the rules, as the gap check
   does; a via cell is known by its name (``VIA*``).
 
-Run 161 is CI on the commit of these changes (runs.csv).
+Run 161 was ``.ci/run`` on a clean clone of 58c66bf with an empty HOME:
+21 of 21 targets passed in 8.1 minutes.

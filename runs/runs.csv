@@ -164,3 +164,4 @@ run,records,stage,taps,logic_cells,sdc,clk_wns_ps,clk_tns_ps,hclk_wns_ps,hclk_tn
 158,25_metal_rules.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 9746c28 with an empty HOME: 21 of 21 in 7.3 min; build folder 2.9 GB; 1.0 GHz final DEF netlist SPEF equal to release/txps_1_9.sha256; check-metal-gaps and its bad case pass
 159,26_m1_gaps.rst,probe,32,-,-,-,-,-,-,-,-,-,-,-,make final of both levels (current; check-release equal to the 1.9 hashes) and make measure-m1-gaps at both levels: M1 gaps between facing edges below their rules 36 (txps) and 39 (txps_1200) all at V1 landing pads (0 without the via cells' M1); euclidian 133326 and 128980 (133264 and 128934 without the pads; corners of the kit's cells)
 160,26_m1_gaps.rst,probe,-,-,-,-,-,-,-,-,-,-,-,-,the flow's own gcd for ASAP7 with its default settings in a scratch folder (91 s) and scripts/measure_m1_gaps.py on its GDS: facing 112 (S.2 84; S.4-5 19; mixed 9) and 0 without the via pads; euclidian 267 and 94
+161,26_m1_gaps.rst,ci,32,-,-,-,-,-,-,-,-,-,-,-,.ci/run on a clean clone of 58c66bf with an empty HOME: 21 of 21 in 8.1 min; build folder 2.9 GB; check-metal-gaps and its bad case pass
