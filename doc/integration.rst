@@ -1030,10 +1030,10 @@ are left to the sign-off's DRC, which reads a share of the die's windows
 in each run: M4 to M7 because their rules do not depend on edge length,
 and M1 because it holds, besides the kit's cells and the rails, the
 router's landing pads under its V1 cuts, which on the cells' pins leave
-gaps at short edges of the classes that the flow's stock blocks show (S.2,
-S.4-5 and the mixed lengths: 36 gaps of 18 to 27 nm in ``txps`` and 39 of
-18 to 29 nm in ``txps_1200``, run record 26). The macros have no drawn
-layout, so no gap to their metal is measured in the GDS. In ``txps`` one
-M3 line end stands 25 nm from the edge of tap store 0's abstract, which
-meets the kit's 25 nm to a long edge but not the router's stricter 26 nm,
-and is left.
+gaps at short edges of the classes that the flow's own ``gcd`` block shows
+(S.2, S.4-5 and the mixed lengths: 36 gaps of 18 to 27 nm in ``txps`` and
+39 of 18 to 29 nm in ``txps_1200``, run record 26). The macros have no
+drawn layout, so no gap to their metal is measured in the GDS. In ``txps``
+one M3 line end stands 25 nm from the edge of tap store 0's abstract,
+which meets the kit's 25 nm to a long edge but not the router's stricter
+26 nm, and is left.

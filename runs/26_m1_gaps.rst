@@ -84,7 +84,7 @@ lengths), and more of them for its size.
 - Integration notes 17.4 and the gap check's description: M1 is left to
   the sign-off's DRC because, besides the kit's cells and the rails, it
   holds the router's V1 landing pads, which leave gaps at short edges of
-  the classes that the flow's stock blocks show; the integration notes
+  the classes that the flow's own ``gcd`` block shows; the integration notes
   give the figures of run 159.
 - Run record 25, section 6, and the README's open list say the same in
   short.

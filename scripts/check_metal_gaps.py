@@ -31,8 +31,8 @@ M1 is not measured here. It holds the kit's cells' own drawing, the rails
 and the router's landing pads under its V1 cuts: measured this way, the
 cells' own M1 falls below these figures at corners that the deck rules
 apart (M1.S.6), and the pads on the cells' pins leave gaps at short edges
-of the classes that the flow's stock blocks show (S.2 and S.4-5);
-scripts/measure_m1_gaps.py counts both. M4 to M7 have no rule that
+of the classes that the flow's own gcd block shows (S.2, S.4-5 and mixed
+lengths); scripts/measure_m1_gaps.py counts both. M4 to M7 have no rule that
 depends on edge length, and are not measured either.
 
 Exit 0: no gap below its rule. Exit 1: gaps below their rules, listed.
